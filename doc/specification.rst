@@ -1,0 +1,498 @@
+==========================
+Catskill-VSI specification
+==========================
+
+Catskill-VSI is the processing core of a through-wall vital-sign radar used in
+search and rescue. Every 8 Hz frame it takes one gated range profile of 64
+cells from each of four receive channels, removes the wall and other static
+clutter with a running singular value decomposition, and measures the energy
+of every range cell in the breathing band. The top back-projects the four
+channels onto a 32 x 32 floor image and sends the image with its eight
+strongest peaks. The block is built in IHP SG13G2 with the kit's standard cells
+and SRAM macros and runs at 100 MHz.
+
+What is seen at the ports and in the registers is given in the interface note
+(Catskill-VSI interface). This document gives the design behind it.
+
+Data flow
+=========
+
+A frame lasts 12,500,000 cycles of ``clk``. In that time each enabled channel
+partition does the following:
+
+#. Ingest takes the 64 beats of a profile into a row register. Once ``tlast``
+   arrives on beat 64, each cell's running background is subtracted and
+   updated, and the difference is scaled and saturated to a window sample.
+#. The new row ``a`` replaces the oldest row of the 64-frame window as
+   ``a V``, so that the window keeps ``B = A V`` from frame to frame.
+#. A one-sided Jacobi engine sweeps the column pairs of ``B`` and applies each
+   rotation to ``B`` and to ``V``, warm-started from the previous frame.
+#. ``V`` is re-orthonormalized once, with the same column operations on ``B``.
+#. The leading one to three components are removed from the newest row, and
+   each clean sample is band-passed to 0.15 to 0.6 Hz and squared.
+#. The 64 energies go to the top on the energy stream.
+
+The top integrates each channel's energies per range cell. Once every enabled
+channel has delivered, it sums the four channels into each of the 1,024 pixels
+through a range-index table, writes the image, keeps the eight largest pixels
+and sends the result frame.
+
+Hierarchy and levels
+====================
+
+We harden one channel partition and place it four times. The top holds the
+shared logic, its three memories and the wiring between the partitions.
+
+================ ============================ =================== ========
+level            instances                    own cells, planned  macros
+================ ============================ =================== ========
+``vsi_channel``  ``u_chan0`` to ``u_chan3``   17,000 each         4 each
+``vsi_top``      block top                    12,000              3
+================ ============================ =================== ========
+
+The cell counts are the plan's estimates. The first synthesis replaces them,
+and the sign-off limits allow twice each. The partition's RTL is part of the
+top's design and is instantiated without parameter overrides, so the four
+copies are one netlist. The level names are also the sign-off names.
+
+Partition units:
+
+========================= ==========================================================
+unit                      function
+========================= ==========================================================
+``chan_ingest``           profile stream, framing check, MTI, scaling, row register
+``chan_window``           window banks, slot schedule, address map, oldest-row pointer
+``chan_rotation_memory``  ``V`` in the 1024-word macro, identity after clearing
+``chan_sequencer``        frame steps, pair order, hazard interlock, sweep count
+``chan_lanes``            ``LANES`` signed 16 x 16 multipliers, 40-bit accumulators, rounding
+``chan_cordic``           iterative vectoring and rotation, gain correction
+``chan_project``          column norms, choice of leading components, row rebuild
+``chan_bandpass``         biquad per cell, squaring, energy stream
+``chan_config``           configuration registers written over ``cfg_*``
+========================= ==========================================================
+
+Top units are ``top_apb``, ``top_bridge``, ``top_registers``, ``top_link``,
+``top_integrate``, ``top_backproject``, ``top_peaks`` and
+``top_result_stream``. SRAMs, clock gates and synchronizers are used only
+through the wrappers ``vsi_sram_64x64``, ``vsi_sram_512x64``,
+``vsi_sram_1024x64``, ``vsi_sram_256x32``, ``vsi_clock_gate``, ``vsi_sync``
+and ``vsi_reset_sync``.
+
+``LANES`` is a parameter of ``vsi_pkg``. It is planned at 4 and may be 3 to 6.
+It is set once, from the first synthesis, to the value that brings the
+partition nearest 17,000 cells among those whose slot table closes (see Frame
+steps and cycle budgets).
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+========= ======== ======== ========================== ==========================================
+clock     func     shift    uncertainty (hold, setup)  drives
+========= ======== ======== ========================== ==========================================
+``clk``   10 ns    40 ns    0.05 ns, 0.3 ns            everything but the APB slave and its half of the bridge
+``pclk``  20 ns    40 ns    0.6 ns, 0.6 ns             APB slave and its half of the bridge
+========= ======== ======== ========================== ==========================================
+
+The two clocks are asynchronous in both modes, and the SDC clock names are the
+port names. Setup is closed at the slow corner (1.08 V, 125 C) with OCV, and
+hold at the slow and fast corners. The 1024-word macro sets the clock, because
+its read (about 7.3 ns at the slow corner) must be captured in a flop at its
+pins within one cycle.
+
+Modes
+-----
+
+========= ============== ============ ================================
+mode      ``scan_mode``  ``scan_en``  periods
+========= ============== ============ ================================
+``func``  0              0            ``clk`` 10 ns, ``pclk`` 20 ns
+``shift`` 1              1            both 40 ns
+========= ============== ============ ================================
+
+Each mode has its own SDC, and the two scan inputs are held by case analysis.
+No scan chain mixes the two domains, so no lockup latch is needed. The top
+has four chains (three of ``clk`` flops and one of ``pclk`` flops) and each
+partition has four. Capture (``scan_mode`` high, ``scan_en`` low) is not
+constrained as a mode of its own. It is meant to run at the shift frequency,
+where the ``func`` paths have a large margin.
+
+Resets
+------
+
+Each domain has an active-low reset that is asserted asynchronously and
+released through ``vsi_reset_sync`` in that domain. The top synchronizes
+``rst_n`` and ``presetn``, and each partition synchronizes ``rst_n`` itself,
+so no reset release path runs between levels. In scan mode the synchronizer
+passes the port straight to the flops, so the tester controls the resets.
+
+=========== ==================== =============================
+reset       minimum length       at the functional period
+=========== ==================== =============================
+``rst_n``   16 ``clk`` cycles    160 ns
+``presetn`` 8 ``pclk`` cycles    160 ns
+=========== ==================== =============================
+
+Every flop that needs a reset clears on assertion, so the pipelines and the
+synchronizers need no minimum length of their own. The length is set by the
+bridge handshake, which runs in both domains and must be idle on both sides
+when the reset ends. At assertion a request or an acknowledge can be up in
+the other domain, and the four-phase handshake returns to idle within
+4 ``clk`` plus 4 ``pclk`` cycles (120 ns). Both minimums are 160 ns, which
+covers that with 40 ns to spare.
+
+What each reset must clear:
+
+* ``rst_n`` clears every core flop at the top and in the partitions, the core
+  half of the bridge and the register slices of the energy links. After
+  release each partition clears its window banks and state memory and loads
+  the identity into ``V`` (about 1,040 cycles), and the top clears the
+  integration and image memories (768 cycles). ``prof*_tready`` stays low
+  until the clearing ends, and ingest then discards beats up to and including
+  the first ``tlast``, so every frame starts from known memory. The top's and
+  the partitions' synchronizers may release one cycle apart. That is
+  harmless, because no energy beat can be offered while the partitions clear.
+* ``presetn`` clears the APB slave and the ``pclk`` half of the bridge. An
+  access whose request already reached the core side is completed there, and
+  the core side drops its acknowledge once it sees the request fall, well
+  inside the minimum length. Register contents are not touched.
+
+The behaviour at the ports during and after each reset, alone and together,
+is given in the interface note (Catskill-VSI interface, Clocks and resets).
+
+Number formats
+==============
+
+======================= ==================================================================
+quantity                format
+======================= ==================================================================
+input amplitude         signed 32 bits
+background              signed 32 bits, in the state word
+new window sample       saturated to plus or minus 4,095 in Q4.12 (below 1.0)
+window entry ``B``      signed 16 bits, Q4.12, saturated on every write
+rotation entry ``V``    signed 16 bits, Q1.14
+``cos``, ``sin``        signed 16 bits, Q1.14
+dot products            40-bit accumulators, normalized before the CORDIC
+clean sample            signed 16 bits, Q4.12, saturated
+band-pass state         two signed 16 bits, in the state word
+band-pass coefficients  signed 16 bits, Q2.14
+energy                  unsigned 32 bits
+integration word        unsigned 32 bits, saturating
+pixel sum               34 bits, saturated to 32 bits before the image and the sorter
+======================= ==================================================================
+
+The state word of cell ``c`` is ``{background[31:0], bandpass_w1[15:0],
+bandpass_w2[15:0]}``. Rotations round to nearest.
+
+The window keeps three guard bits because an entry of ``a V`` reaches the
+row's 2-norm, up to 8 times a sample. For a full-scale constant row the ideal
+leading entry is 32,760, and rounding can give 32,768, which would wrap to
+-8.0. Every write of ``B`` and every clean sample is therefore saturated to
+the signed 16-bit range.
+
+The band-pass recursion has a gain of about 21 at DC and 14 at 0.3 Hz with
+the reset coefficients, so a breathing component above about 0.57 would wrap
+a 16-bit state held in the sample's format. The input is shifted right by
+``BP_SHIFT`` before the recursion to avoid this.
+
+Frame steps and cycle budgets
+=============================
+
+Each partition runs its steps in a fixed order every frame. The lane work of
+the long steps is:
+
+============================ ==================================== ======================
+step                         lane products                        cycles at four lanes
+============================ ==================================== ======================
+row rotation (``a V``)       4,096                                1,024
+one column pair              704                                  at most 200
+one sweep                    2,016 pairs                          at most 403,200
+re-orthonormalization        about 400,000                        about 100,000
+============================ ==================================== ======================
+
+The budgets that verification holds are these:
+
+* **Column pair.** The interval between the starts of two consecutive pairs
+  is at most 800/``LANES`` cycles, for every pair of a sweep and not only on
+  average. A pair forms ``alpha``, ``beta`` and ``gamma`` (192 products) and
+  rotates both columns of ``B`` and of ``V`` (512 products). At four lanes
+  that is 176 cycles of lane work against a budget of 200. The CORDIC (two
+  16-iteration passes, about 36 cycles) overlaps the previous pair's
+  rotation, and within a round the next pair's dot products overlap this
+  pair's rotation.
+* **Round boundary.** A pair may share a column with the pair still rotating,
+  and no column is read before its last rotated word is written back. Each
+  round therefore starts with pairs that avoid the previous round's last two
+  columns (30 of its 32 pairs qualify).
+* **Frame.** Four sweeps and the rest of the frame's work fit within
+  12,500,000 cycles. At four lanes four sweeps take about 1.6 M cycles, and
+  even 15 sweeps fit.
+* **Read to write-back.** A rotated word is written back in the write slot
+  that its read fixes, at most 8 cycles after that read. At four lanes each
+  bank reads one word pair and writes one every 8 cycles, the two banks 4
+  cycles apart, and ``V`` reads and writes one word pair every 4 cycles
+  (read, read, write, write). ``V`` is the tight case.
+
+To meet the write-back rule on ``V``, the lanes issue ``c*p`` as soon as the
+``p`` word is captured, then ``s*q``, ``s*p`` and ``c*q``, and the rounding
+register drives the macro's data input directly, with no transport stage. The
+new ``q`` word is then written at edge 7 after a read of ``p`` at edge 0 and
+of ``q`` at edge 1. A ``LANES`` value whose slot table does not close within 8
+cycles is not used, whatever its cell count. Above four lanes the single port
+of ``V`` needs 64 cycles a pair, so the rotation of ``V`` must overlap the
+window's dot products.
+
+The engine section gives the slot table of each port at the chosen
+``LANES``.
+
+.. include:: spec/channel_io.rst
+
+.. include:: spec/engine.rst
+
+.. include:: spec/top.rst
+
+Memories
+========
+
+=========================== ======================================= ============ ===========================================
+instance                    macro                                   words x bits contents
+=========================== ======================================= ============ ===========================================
+``u_chan*/u_state``         ``RM_IHPSG13_1P_64x64_c2_bm_bist``      64 x 64      state word per cell
+``u_chan*/u_bank0``         ``RM_IHPSG13_1P_512x64_c2_bm_bist``     512 x 64     rows 0 to 31 of ``B``
+``u_chan*/u_bank1``         ``RM_IHPSG13_1P_512x64_c2_bm_bist``     512 x 64     rows 32 to 63 of ``B``
+``u_chan*/u_rotation``      ``RM_IHPSG13_1P_1024x64_c2_bm_bist``    1024 x 64    ``V``
+``u_integ``                 ``RM_IHPSG13_1P_256x32_c2_bm_bist``     256 x 32     integration word per channel and cell
+``u_table``                 ``RM_IHPSG13_1P_512x64_c2_bm_bist``     512 x 64     range-index entries, two pixels a word
+``u_image``                 ``RM_IHPSG13_1P_512x64_c2_bm_bist``     512 x 64     image, two 32-bit pixels a word
+=========================== ======================================= ============ ===========================================
+
+A 64-bit word of ``B`` or ``V`` holds four consecutive rows of one column.
+Both banks serve every pair in parallel. In each bank a column pair takes 16
+reads for its dot products and 16 reads and 16 writes for its rotation. In
+``V`` it takes 32 reads and 32 writes. The top reads and writes each
+integration word once a frame and reads 4,096 of them for each image.
+
+The wrappers write whole words with the bit mask tied high, tie the BIST
+inputs off and ``A_DLY`` high, and hold ``A_MEN`` low while ``scan_en`` is
+high. Whole words halve the inputs that need hold delay cells, because the
+slow-corner hold on ``A_DIN`` and ``A_ADDR`` reaches about 1 ns. Each driven
+input still needs about 0.8 ns of delay cells after its launch flop, and the
+channels keep rows for them. Every read is captured in a flop next to the
+macro's pins with no logic in front of it.
+
+Floorplan
+=========
+
+The block is a strip of about 5:1 with the partitions side by side. From west
+to east it holds partition 0, partition 1, the top's center region, partition 2
+and partition 3. The channels between partitions 0 and 1 and between 2 and 3
+are plain. A strip along the north edge holds the top's profile input buffers
+under the profile pins, each stream above its own partition. A corridor along
+the south edge carries the energy links (a register slice about every
+millimetre), the configuration fan-out, clock and reset distribution and scan
+wiring. APB, the result stream, clocks, resets and scan sit on the south edge
+under the center region.
+
+Partitions block Metal1 to Metal5, so all top-level wiring runs in the
+corridor, the strip and the center region. Partitions are placed with x on
+the 0.48 um grid and y on the 2.1 um grid, so that their Metal5 tracks and
+reserved tracks line up with the top's.
+
+Inside a partition the four macros form one column against the west edge,
+each with its pin edge facing a logic channel:
+
+* ``u_rotation`` (R0, pins down) at the north, over channel A
+* ``u_bank0`` (MX, pins up) under channel A
+* ``u_bank1`` (R0, pins down) under ``u_bank0``, over channel B
+* ``u_state`` (MX, pins up) under channel B, above the south band
+
+Channels A and B hold the macros' capture and launch flops. The lanes, CORDIC
+and sequencer sit in the east region between the heights of the two channels,
+ingest near the north pins and band-pass near the south pins. The macros block
+Metal1 to Metal4 and Metal5 runs east-west, so no signal crosses a macro
+north-south and all vertical traffic uses the east region. Metal5 over the
+macros is left to the supply straps, the reserved tracks and the clock trunk.
+
+The center region stacks ``u_table``, ``u_integ`` and ``u_image`` with their
+pins facing the back-projection logic. Utilization starts at 52% (cells and
+macros over the core), counted with the padded cell area of the first
+synthesis. The sizes and margins are derived in the two sections that follow.
+
+.. include:: spec/partition_budgets.rst
+
+.. include:: spec/top_floorplan.rst
+
+Power grid
+==========
+
+A partition's grid has Metal1 rails, Metal5 straps over the macros that cross
+their Metal4 supply pins, and TopMetal1 straps. Its supply pins are on
+TopMetal1. The top adds TopMetal2, joins the partitions' TopMetal1 pins from
+it, and has its supply pins on TopMetal2.
+
+Static IR drop may be at most 3% per rail. A partition cell sees the top's
+drop down to the partition's pins plus the partition's own drop, and the two
+add. We give 2.0% (24 mV of 1.2 V) to the partition, measured from its
+TopMetal1 pins, and 1.0% (12 mV) to the top, measured from its TopMetal2 pins.
+The partitions draw most of the current and end on TopMetal1, while the top's
+share is carried mainly on the thick top metals.
+
+The Metal5 straps must also keep clear of the reserved tracks, as given in
+the next section.
+
+Yield rules
+===========
+
+One rule script applies the three rules of the yield review to the installed
+kit at build time, at both levels. Our check reports any clock-trunk wire
+below Metal4 (apart from the via stack down to a pin), any block Metal5 shape
+within the clearance of a reserved track in the final layout and in the
+delivered LEF, and any listed instance without its padding.
+
+Padding
+-------
+
+Every flop, and every cell with five or more pins, is padded by one site on
+each side. We count signal pins only. The rule names flops separately, which
+would be redundant if supply pins counted, since every flop has five pins with
+them. Counted with supply pins, 61 of the library's 84 masters would qualify,
+including ``nand2``, ``xor2`` and ``mux2``. Counted as signal pins, 19
+qualify, and the two flops with four signal pins (``sg13g2_dfrbpq_1`` and
+``sg13g2_dfrbpq_2``) are padded as flops. A flop is a master whose Liberty
+cell has an ``ff`` group, so latches and clock gates are padded only by their
+pin count. The script and the check find the masters by query of the LEF and
+Liberty, never by a list of names.
+
+Reserved tracks
+---------------
+
+Every fifth Metal5 track over the whole die is kept for the chip's own nets.
+Metal5 runs east-west at a pitch of 0.42 um, so the reserved tracks lie at
+y = k x 2.1 um at the same absolute phase at every level. The rule is a
+clearance: no block Metal5 shape may come within the spacing rule (0.21 um,
+0.24 um beside shapes wider than 0.39 um) of a minimum-width wire (0.2 um) on
+a reserved track. From that:
+
+* Metal5 straps are at most 1.4 um wide and centred between two reserved
+  tracks, which leaves 0.25 um to the wire.
+* A TopVia1 landing on Metal5 is 0.62 um wide. One track from a reserved track
+  it would leave 0.01 um, so landings sit only on the two middle tracks of each
+  group of four free tracks.
+* Rows are 9 tracks high, so successive rails fall 0, 4, 3, 2 and 1 tracks
+  from a reserved track. The two rails that fall on middle tracks take a
+  straight via stack to TopMetal1. The other three in five reach TopMetal1 through a via stack with a short
+  Metal4 jog inside the strap's footprint.
+
+The stock abstract writer puts one obstruction over the whole block on every
+layer it uses, which would close every reserved track to the chip. Our
+abstract step writes the Metal5 obstruction as strips between the reserved
+tracks instead.
+
+Clock trunks
+------------
+
+Clock trunk nets, meaning every level above the last buffer before the
+flops, are routed on Metal4 and Metal5 only.
+
+Clock plan
+==========
+
+``clk`` enters on the south edge under the center region. The top's tree
+reaches its own flops and the four partitions' clock pins through the south
+corridor, and it is balanced to the insertion delay that the partitions'
+timing views give. Inside a partition the trunk rises through the east region
+on Metal4 and runs along channels A and B on Metal5, where the macros' clock
+pins and the capture flops are. Trunk nets carry a double-spacing rule. The
+library's fanout limit of 8 applies to the tree as well, so leaf clusters hold
+at most 8 sinks.
+
+The engine's clocks pass through ``vsi_clock_gate`` (``sg13g2_slgcp_1``, with
+``scan_en`` on its test enable) and are off between frames, which is most of
+each frame. ``pclk`` enters beside ``clk`` and has a small tree of its own for
+the APB slave and its half of the bridge.
+
+Verification
+============
+
+The specification comes first, then a bit-accurate Python model, then the
+RTL. The model writes the vectors that the benches read into ``tests/cases/``.
+Each level has a self-checking testbench (``vsi_channel_tb`` and
+``vsi_top_tb``), written from this specification and the interface note
+independently of the RTL. A bench's runs take under 40 s together, so most
+runs use one sweep a frame. A write-slot assertion in the RTL checks in every
+run that each write slot of the window banks and of ``V`` finds its data.
+
+``vsi_channel_tb`` runs:
+
+======================= =====================================================================
+run                     shows
+======================= =====================================================================
+``+test=workload``      consecutive frames, energies bit-exact against the model, the figures below, activity for power
+``+test=full_scale``    a constant full-scale profile on every cell from reset, ``B`` against ``A V`` each frame, no wrap
+``+test=random_row``    a random row after frames that have turned ``V`` from the identity, the new row against the model's ``a V``
+``+test=reset``         minimum-length core resets during a profile and during a sweep, the first beat offered in the first cycle after release, against a model that starts empty
+``+test=malformed``     profiles with ``tlast`` early, late and missing, each dropped and counted with the background unchanged
+``+test=enable``        enable and disable mid-frame, the clearing, and beats accepted and dropped while disabled
+``+test=config``        every configuration register written mid-frame and taking effect at the next frame
+``+test=backpressure``  ``eng_tready`` held low in random patterns, no energy lost or repeated
+======================= =====================================================================
+
+``vsi_top_tb`` runs:
+
+========================== ======================================================================
+run                        shows
+========================== ======================================================================
+``+test=workload``         four channels, result frames bit-exact against the model, activity for power
+``+test=reset``            ``rst_n`` and ``presetn`` at their minimum lengths, alone and together, from a random start and in each cycle of a bridge handshake, with an access in the first cycle after each reset ends
+``+test=apb``              every register's reset value, read and write, unmapped and misaligned addresses, writes to read-only registers
+``+test=enable_one``       one channel enabled while the others run, their integration and the image being sent untouched
+``+test=dropped_profile``  one dropped profile costs one ``LATE<n>`` count and the next image is aligned
+``+test=pixel_overflow``   all four channels at 0x4000_0000 and at 0xFFFF_FFFF on one pixel, the pixel saturated and ranked first
+``+test=result_stall``     ``res_tready`` held low across a due image, which is skipped and counted
+``+test=table``            a ``TABLE_DATA_HI`` write during a back-projection held with ``pready`` low, then written
+========================== ======================================================================
+
+The partition's workload prints these figures:
+
+* ``FIGURE lanes N``, from ``vsi_pkg::LANES``
+* ``FIGURE pair_cycles N``, the longest interval between the starts (first
+  dot-product read) of two consecutive column pairs over a whole sweep
+* ``FIGURE sweep_cycles N``, the cycles of one whole sweep
+* ``FIGURE frame_overhead_cycles N``, the cycles from a frame's first accepted
+  profile beat to its last energy beat, less the cycles of its sweeps
+
+The sign-off goals hold ``pair_cycles * lanes <= 800`` and
+``4 * sweep_cycles + frame_overhead_cycles <= 12,500,000``.
+
+The model checks what is too long for a bench:
+
+* a bit-exact run of 30,000 frames (about an hour of radar time), with and
+  without re-orthonormalization, reporting the largest entry of
+  ``V^T V - I`` and the error of rebuilt samples against a floating-point SVD.
+  That run will supply the bound on ``V^T V - I``, which is not stated yet.
+* a constant full-scale profile on every cell for 100 frames, ``B`` against
+  ``A V`` each frame
+* a full-scale sine from 0.15 to 0.6 Hz through the fixed-point biquad, with
+  no wrap and the output SNR reported
+
+The ``signoff`` command judges each level (``vsi_channel`` and ``vsi_top``).
+Our own scripts cover what it does not:
+
+* a scan shift simulation on each level's final netlist, shifting a pattern
+  through every chain in ``shift`` mode and comparing it at ``scan_out``
+* a short four-state simulation (Icarus) with X-filled SRAM models, in which no
+  control output (``prof*_tready``, ``res_tvalid``, ``pready``, ``pslverr``,
+  ``eng_tvalid``, ``sts_busy``) is unknown after reset
+* flat timing in ``sta`` across the hierarchy, reading each level's final
+  netlist and parasitics at each corner, for the paths between the top and
+  the partitions that each level alone leaves out
+* the rule check described under Yield rules, on the placed and final
+  partition, the final top, and the delivered LEF
+* the kit's DRC on a copy of the final GDS with a minimum-width wire drawn on
+  every reserved track, and a detailed route over the delivered LEF with a net
+  on every reserved track, expecting no router marker
+* a check in CI of the placed design against the floorplan and scan targets
+  (utilization, keep-outs, pin sides, macro orientation, chains and routing
+  layers)
