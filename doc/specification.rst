@@ -272,7 +272,8 @@ A 64-bit word of ``B`` or ``V`` holds four consecutive rows of one column.
 Both banks serve every pair in parallel. In each bank a column pair takes 16
 reads for its dot products and 16 reads and 16 writes for its rotation. In
 ``V`` it takes 32 reads and 32 writes. The top reads and writes each
-integration word once a frame and reads 4,096 of them for each image.
+integration word once a frame and makes 4,096 integration reads for each
+image.
 
 The wrappers write whole words with the bit mask tied high, tie the BIST
 inputs off and ``A_DLY`` high, and hold ``A_MEN`` low while ``scan_en`` is
@@ -356,8 +357,8 @@ Padding
 
 Every flop, and every cell with five or more pins, is padded by one site on
 each side. We count signal pins only. The rule names flops separately, which
-would be redundant if supply pins counted, since every flop has five pins with
-them. Counted with supply pins, 61 of the library's 84 masters would qualify,
+would be redundant if supply pins counted, since every flop has at least five
+pins with them. Counted with supply pins, 61 of the library's 84 masters would qualify,
 including ``nand2``, ``xor2`` and ``mux2``. Counted as signal pins, 19
 qualify, and the two flops with four signal pins (``sg13g2_dfrbpq_1`` and
 ``sg13g2_dfrbpq_2``) are padded as flops. A flop is a master whose Liberty
@@ -382,8 +383,8 @@ a reserved track. From that:
   group of four free tracks.
 * Rows are 9 tracks high, so successive rails fall 0, 4, 3, 2 and 1 tracks
   from a reserved track. The two rails that fall on middle tracks take a
-  straight via stack to TopMetal1. The other three in five reach TopMetal1 through a via stack with a short
-  Metal4 jog inside the strap's footprint.
+  straight via stack to TopMetal1. The other three in five reach it through
+  a via stack with a short Metal4 jog inside the strap's footprint.
 
 The stock abstract writer puts one obstruction over the whole block on every
 layer it uses, which would close every reserved track to the chip. Our
