@@ -71,7 +71,9 @@ R2. The window overflows on the warm-start product
        for 100 frames, ``B`` against ``A V`` each frame.
        ``vsi_channel_tb +test=full_scale``.
    * - Status
-     - Format in the specification. Model case and run planned.
+     - Format in the specification. Model case passing
+       (``python3 -m model.engine_check``, constant full-scale row). Bench run
+       planned.
 
 R3. The row rotation has nowhere to keep the new row
 ----------------------------------------------------
@@ -93,7 +95,8 @@ R3. The row rotation has nowhere to keep the new row
        have turned ``V`` from the identity, the new row against the model's
        ``a V``.
    * - Status
-     - planned
+     - Model side passing (``python3 -m model.engine_check``, random rows).
+       Bench run planned.
 
 R4. A core reset leaves stale and unknown memories
 --------------------------------------------------
@@ -123,8 +126,9 @@ R4. A core reset leaves stale and unknown memories
        cycle after release, against a model that starts empty. The four-state
        simulation with X-filled SRAM models.
    * - Status
-     - Fix stated in the interface note and the specification. Run and
-       four-state simulation planned.
+     - Fix stated in the interface note and the specification. The CORDIC
+       case passing in the model (``python3 -m model.engine_check``, idle
+       window). Bench run and four-state simulation planned.
 
 R5. The rotation matrix drifts from orthogonal
 ----------------------------------------------
@@ -153,8 +157,10 @@ R5. The rotation matrix drifts from orthogonal
        samples against a floating-point SVD. The specification then states the
        bound.
    * - Status
-     - Step stated in the specification. Model run planned and bound not yet
-       stated.
+     - Step in place in the engine model. The 30,000-frame run is in place
+       (``python3 -m model.drift``, and with ``--without-gram-schmidt`` for
+       the comparison) but has not been run to the end, so the bound is not
+       stated yet.
 
 R6. The pixel sum overflows
 ---------------------------
@@ -434,7 +440,8 @@ S4. Window entries wrap from +8 to -8
    * - Covered by
      - ``vsi_channel_tb +test=full_scale`` and the model's full-scale case.
    * - Status
-     - Stated in the specification (Number formats). Run and model case
+     - Stated in the specification (Number formats). Model case passing
+       (``python3 -m model.engine_check``, constant full-scale row). Bench run
        planned.
 
 S5. A malformed profile changed the background
