@@ -152,8 +152,8 @@ Open items
 
 Nothing is signed off. At the time of writing no synthesis or layout of the
 block has been run, so none of the views above exists yet and every figure in
-these notes comes from the plan. These will come from the first layout and
-sign-off runs:
+these notes comes from the specification. These will come from the first
+layout and sign-off runs:
 
 * the exact outline, pin positions and supply strap positions
 * the clock latency and the Liberty timing at each corner

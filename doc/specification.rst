@@ -50,7 +50,7 @@ level            instances                    own cells, planned  macros
 ``vsi_top``      block top                    12,000              3
 ================ ============================ =================== ========
 
-The cell counts are the plan's estimates. The first synthesis replaces them,
+The cell counts are estimates. The first synthesis replaces them,
 and the sign-off limits allow twice each. The partition's RTL is part of the
 top's design and is instantiated without parameter overrides, so the four
 copies are one netlist. The level names are also the sign-off names.
