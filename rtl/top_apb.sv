@@ -34,6 +34,8 @@ module top_apb (
   logic   acknowledge_sync;
   logic   core_active_sync;
   logic   start;
+  logic   settled;
+  logic   settling;
 
   // SYNCHRONIZERS
   vsi_sync #(.WIDTH(1)) u_acknowledge_sync (
@@ -50,8 +52,20 @@ module top_apb (
     .sync_out (core_active_sync)
   );
 
+  // After an APB reset the synchronized core state is valid two edges later, so
+  // an access waits for it rather than reporting the core in reset.
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      settling <= 1'b0;
+      settled  <= 1'b0;
+    end else begin
+      settling <= 1'b1;
+      settled  <= settling;
+    end
+  end
+
   // A new access waits until the previous acknowledge has fallen
-  assign start = (state == IDLE) & psel & ~acknowledge_sync;
+  assign start = (state == IDLE) & psel & settled & ~acknowledge_sync;
 
   // ACCESS SEQUENCE
   always_ff @(posedge pclk or negedge prst_n) begin
