@@ -26,6 +26,7 @@ RESET_MIN_CLK = 16
 RESET_MIN_PCLK = 8
 CLEAR_WAIT = 4000                 # longest clearing the bench waits for, in clk cycles
 FRAME_WAIT = 3_000_000            # longest frame at two sweeps, with margin
+END_MARK = 1 << 63
 
 # CHANNEL BENCH COMMANDS
 OP_BEAT = 0x01
@@ -194,7 +195,7 @@ class ChannelCase:
         folder = CASES / f"channel_{self.name}"
         folder.mkdir(parents=True, exist_ok=True)
         write_hex(folder / "stim.hex", self.stim + [0])
-        write_hex(folder / "expect.hex", self.expected)
+        write_hex(folder / "expect.hex", self.expected + [END_MARK])
         return folder
 
 
@@ -399,17 +400,315 @@ def channel_backpressure():
     return case.write()
 
 
+
+# TOP BENCH COMMANDS
+OP_SEND = 0x10
+OP_WAIT_SENT = 0x11
+OP_WAIT_RESULTS = 0x12
+OP_WAIT_CLK = 0x13
+OP_WRITE = 0x14
+OP_READ = 0x15
+OP_START_WRITE = 0x16
+OP_START_READ = 0x17
+OP_WAIT_APB = 0x18
+OP_RESET_CORE = 0x19
+OP_RESET_APB = 0x1A
+OP_RESET_BOTH = 0x1B
+OP_RES_READY = 0x1C
+OP_TOP_WATCHDOG = 0x1D
+OP_MASK = 0x1E
+OP_ALT = 0x1F
+OP_WAIT_PCLK = 0x20
+OP_WAIT_TREADY = 0x21
+OP_WAIT_BEATS = 0x22
+OP_POLL = 0x23
+
+# APB access flags
+EXPECT_ERROR = 1 << 12
+EITHER = 1 << 13
+UNCHECKED = 1 << 14
+NONZERO = 1 << 15
+
+T = top_model
+RESET_VALUES = {
+    T.ID: T.ID_VALUE, T.CONTROL: 0, T.STATUS: 0, T.SWEEPS: 4, T.COMPONENTS: 1, T.MTI_SHIFT: 6, T.INPUT_SHIFT: 8,
+    T.BP_B0: 2482, T.BP_A1: -27034 & 0xFFFF, T.BP_A2: 11420, T.BP_SHIFT: 3, T.ENERGY_SHIFT: 8, T.INTEG_SHIFT: 3,
+    T.FRAME_TIMEOUT: 6_250_000, T.TABLE_ADDR: 0, T.TABLE_DATA_LO: 0, T.TABLE_DATA_HI: 0,
+    **{T.DROPPED + 4 * n: 0 for n in range(CHANNELS)}, **{T.LATE + 4 * n: 0 for n in range(CHANNELS)},
+    T.IMAGES_DROPPED: 0, T.IMAGES: 0, **{T.PAIR_CYCLES + 4 * n: 0 for n in range(CHANNELS)},
+}
+READ_ONLY = [T.ID, T.STATUS, *(T.DROPPED + 4 * n for n in range(CHANNELS)), *(T.LATE + 4 * n for n in range(CHANNELS)),
+             T.IMAGES_DROPPED, T.IMAGES, *(T.PAIR_CYCLES + 4 * n for n in range(CHANNELS))]
+STATUS_MODELLED = 0x1F            # channel busy and result pending; the other bits are checked where stated
+STATUS_CLEARING = 0x40
+STATUS_BACKPROJECTION = 0x20
+
+
+class TopCase:
+    """Stimulus and expected result frames of one vsi_top_tb run.
+
+    The bench controls the timing so that the model sees events in the order
+    in which the hardware does:
+
+    * Every profile of a frame is released to its channel at once, so the
+      enabled channels deliver within a few cycles of each other. The next
+      frame's profiles are released only after the bench has received the
+      result frame that the last one caused (or after the forced image, where
+      a channel is meant to be late).
+    * Registers that the integration or back-projection reads are written
+      only between frames.
+    * A reset cuts a result frame only after some of its beats have been
+      received, and no profile beat is waiting when a core reset starts.
+    """
+
+    def __init__(self, name, watchdog):
+        self.name = name
+        self.top = Top()
+        self.channels = [Channel() for _ in range(CHANNELS)]
+        self.stim = [word(OP_TOP_WATCHDOG, 0, watchdog)]
+        self.beats = [[] for _ in range(CHANNELS)]
+        self.results = []
+        self.frames = 0
+        self.in_flight = [[] for _ in range(CHANNELS)]
+
+    def command(self, opcode, argument=0, value=0):
+        self.stim.append(word(opcode, argument, value))
+
+    # resets
+    def reset_core(self, length=RESET_MIN_CLK):
+        self.command(OP_RESET_CORE, 0, length)
+        self.core_model_reset()
+
+    def reset_apb(self, length=RESET_MIN_PCLK):
+        self.command(OP_RESET_APB, 0, length)
+
+    def reset_both(self, clk=RESET_MIN_CLK, pclk=RESET_MIN_PCLK):
+        self.command(OP_RESET_BOTH, 0, clk | (pclk << 16))
+        self.core_model_reset()
+
+    def core_model_reset(self):
+        self.top.core_reset()
+        self.channels = [Channel() for _ in range(CHANNELS)]
+        self.in_flight = [[] for _ in range(CHANNELS)]
+
+    # APB
+    def write(self, addr, data, either=False):
+        error = self.top.apb_write(addr, data)
+        for channel, cfg_addr, cfg_data in self.top.cfg_writes:
+            self.channel_config(channel, cfg_addr, cfg_data)
+        self.add_results(self.top.last_frames)
+        flags = EITHER if either else (EXPECT_ERROR if error else 0)
+        self.command(OP_WRITE, (addr & 0xFFF) | flags, data)
+
+    def read(self, addr, mask=None, alt=None, either=False, nonzero=False, unchecked=False, expect=None):
+        data, error = self.top.apb_read(addr)
+        data = data if expect is None else expect
+        flags = EITHER if either else (EXPECT_ERROR if error else 0)
+        flags |= (NONZERO if nonzero else 0) | (UNCHECKED if unchecked else 0)
+        self.command(OP_READ, (addr & 0xFFF) | flags, data)
+        if mask is not None:
+            self.command(OP_MASK, 0, mask)
+        if alt is not None:
+            self.command(OP_ALT, 0, alt)
+
+    def start_write(self, addr, data):
+        self.command(OP_START_WRITE, (addr & 0xFFF) | EITHER, data)
+
+    def start_read(self, addr):
+        self.command(OP_START_READ, (addr & 0xFFF) | EITHER | UNCHECKED, 0)
+
+    def poll(self, addr, mask, value):
+        self.command(OP_POLL, addr & 0xFFF, value)
+        self.command(OP_MASK, 0, mask)
+
+    def channel_config(self, channel, addr, data):
+        model = self.channels[channel]
+        if addr == CFG_ENABLE and not data & 1 and model.config["enable"]:
+            assert not self.in_flight[channel], f"{self.name}: channel {channel} disabled with a frame in flight"
+        model.write_config(addr, data)
+
+    def program_table(self, entries):
+        """entries[pixel] = (ch0, ch1, ch2, ch3) range-index entries."""
+        self.write(T.TABLE_ADDR, 0)
+        for address in range(PIXELS // 2):
+            self.write(T.TABLE_DATA_LO, top_model.pack_entries(entries[2 * address]))
+            self.write(T.TABLE_DATA_HI, top_model.pack_entries(entries[2 * address + 1]))
+
+    # streams
+    def send(self, channel, values, last_at=CELLS - 1):
+        model = self.channels[channel]
+        for index, value in enumerate(values):
+            last = index == last_at
+            dropped = model.dropped
+            energies = model.push_beat(value, last)
+            self.beats[channel].append((value & 0xFFFF_FFFF) | (int(last) << 32))
+            if model.dropped != dropped:
+                self.top.partition_status(channel, dropped=model.dropped - dropped)
+            if energies is not None:
+                self.in_flight[channel].append(energies)
+                self.top.partition_status(channel, busy=True)
+        self.command(OP_SEND, channel, len(values))
+
+    def wait_sent(self, timeout=FRAME_WAIT):
+        self.command(OP_WAIT_SENT, 0, timeout)
+
+    def deliver(self, channels=range(CHANNELS)):
+        for channel in channels:
+            for energies in self.in_flight[channel]:
+                self.add_results(self.top.deliver(channel, energies))
+            self.in_flight[channel] = []
+            self.top.partition_status(channel, busy=False)
+
+    def add_results(self, frames):
+        for beats in frames:
+            self.results += [data | (last << 32) | (user << 33) for data, last, user in beats]
+            self.frames += 1
+
+    def wait_results(self, timeout=FRAME_WAIT):
+        self.command(OP_WAIT_RESULTS, timeout // 1024, self.frames)
+
+    def wait_clk(self, cycles):
+        self.command(OP_WAIT_CLK, 0, cycles)
+
+    def ready(self, chance, seed=1):
+        self.command(OP_RES_READY, chance, seed)
+
+    def frame(self, profiles, settle=True):
+        """One profile per channel, released together; the image follows."""
+        for channel, values in profiles.items():
+            self.send(channel, values)
+        self.wait_sent()
+        self.deliver()
+        if settle:
+            self.wait_results()
+
+    def enable(self, mask, scenes):
+        """Write CONTROL and send each newly enabled channel the profile that it discards."""
+        rising = mask & ~self.top.control
+        self.write(T.CONTROL, mask)
+        self.wait_clk(20)
+        for channel in range(CHANNELS):
+            if rising >> channel & 1:
+                self.send(channel, scenes[channel].profile())
+
+    def write_files(self):
+        folder = CASES / f"top_{self.name}"
+        folder.mkdir(parents=True, exist_ok=True)
+        write_hex(folder / "stim.hex", self.stim + [0])
+        write_hex(folder / "result.hex", self.results + [END_MARK])
+        for channel in range(CHANNELS):
+            write_hex(folder / f"prof{channel}.hex", self.beats[channel] or [0])
+        return folder
+
+
+def random_table(rng, valid=0.8):
+    table = []
+    for _ in range(PIXELS):
+        table.append(tuple((0x80 | rng.randrange(CELLS)) if rng.random() < valid else rng.randrange(0x80)
+                           for _ in range(CHANNELS)))
+    return table
+
+
+def read_counters(case, enabled):
+    for channel in range(CHANNELS):
+        case.read(T.DROPPED + 4 * channel)
+        case.read(T.LATE + 4 * channel)
+        case.read(T.PAIR_CYCLES + 4 * channel, nonzero=bool(enabled >> channel & 1), unchecked=False)
+    case.read(T.IMAGES_DROPPED)
+    case.read(T.IMAGES)
+
+
+def top_workload():
+    case = TopCase("workload", 5_000_000)
+    rng = random.Random(101)
+    scenes = [Scene(110 + channel, walls=3, targets=2) for channel in range(CHANNELS)]
+    case.reset_both()
+    case.ready(200, 3)
+    case.program_table(random_table(rng))
+    case.write(T.SWEEPS, 1)
+    case.write(T.ENERGY_SHIFT, 4)
+    case.enable(0xF, scenes)
+    for number in range(3):
+        for channel in range(CHANNELS):
+            case.send(channel, scenes[channel].profile())
+        case.wait_sent()
+        case.wait_clk(2000)
+        case.read(T.STATUS, mask=STATUS_MODELLED | STATUS_CLEARING | STATUS_BACKPROJECTION)
+        case.deliver()
+        case.wait_results()
+        case.read(T.STATUS, mask=STATUS_MODELLED | STATUS_CLEARING | STATUS_BACKPROJECTION)
+    read_counters(case, 0xF)
+    return case.write_files()
+
+
+def top_apb():
+    case = TopCase("apb", 400_000)
+    case.reset_both()
+
+    # reset values, with the clearing seen once
+    case.read(T.STATUS, mask=STATUS_CLEARING, expect=STATUS_CLEARING)
+    case.wait_clk(3000)
+    for addr, value in RESET_VALUES.items():
+        case.read(addr)
+
+    # read and write every field
+    writable = [T.SWEEPS, T.COMPONENTS, T.MTI_SHIFT, T.INPUT_SHIFT, T.BP_B0, T.BP_A1, T.BP_A2, T.BP_SHIFT,
+                T.ENERGY_SHIFT, T.INTEG_SHIFT, T.FRAME_TIMEOUT, T.TABLE_ADDR, T.TABLE_DATA_LO, T.TABLE_DATA_HI]
+    for pattern in (0xFFFF_FFFF, 0x5A5A_A5A5, 0xA5A5_5A5A, 0x0000_0000, 0x1234_5678):
+        for addr in writable:
+            case.write(addr, pattern)
+        for addr in writable:
+            case.read(addr)
+
+    # read-only registers ignore writes
+    for addr in READ_ONLY:
+        case.write(addr, 0xFFFF_FFFF)
+        case.read(addr)
+
+    # unmapped and misaligned addresses
+    for addr in (0x038, 0x03C, 0x04C, 0x07C, 0x0A8, 0x0AC, 0x0C0, 0x0FC, 0x100, 0x400, 0x800, 0xFFC,
+                 0x005, 0x006, 0x007, 0x00D, 0x041, 0x0A3):
+        case.write(addr, 0xFFFF_FFFF)
+        case.read(addr)
+    case.read(T.SWEEPS)
+    case.read(T.ID)
+
+    # table pointer increments and wraps
+    case.write(T.TABLE_ADDR, 0x1FE)
+    for index in range(3):
+        case.write(T.TABLE_DATA_LO, 0x1111_1111 * (index + 1))
+        case.write(T.TABLE_DATA_HI, 0x8080_8080 | index)
+        case.read(T.TABLE_ADDR)
+    case.read(T.TABLE_DATA_LO)
+    case.read(T.TABLE_DATA_HI)
+
+    # channel enables, with every stream accepted while disabled
+    for mask in (0x1, 0x6, 0xF, 0x8, 0x0):
+        case.write(T.CONTROL, mask)
+        case.read(T.CONTROL)
+        case.wait_clk(1200)
+    case.read(T.STATUS, mask=0x7F)
+
+    # back to back accesses
+    for addr in (T.ID, T.SWEEPS, T.ID, T.COMPONENTS):
+        case.read(addr)
+    return case.write_files()
+
+
 CHANNEL_CASES = [channel_workload, channel_full_scale, channel_random_row, channel_reset, channel_malformed,
                  channel_enable, channel_config, channel_backpressure]
 
 
+TOP_CASES = [top_workload, top_apb]
+
+
 def main():
-    for folder in CASES.glob("channel_*"):
+    for folder in [*CASES.glob("channel_*"), *CASES.glob("top_*")]:
         shutil.rmtree(folder)
-    for build in CHANNEL_CASES:
+    for build in CHANNEL_CASES + TOP_CASES:
         folder = build()
-        print(f"{folder.relative_to(ROOT)}: {len((folder / 'stim.hex').read_text().split())} commands, "
-              f"{len((folder / 'expect.hex').read_text().split())} energies")
+        lines = {path.name: len(path.read_text().split()) for path in sorted(folder.glob("*.hex"))}
+        print(f"{folder.relative_to(ROOT)}: " + ", ".join(f"{name} {count}" for name, count in lines.items()))
 
 
 if __name__ == "__main__":
