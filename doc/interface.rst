@@ -44,10 +44,11 @@ Core reset alone (``rst_n``)
 
 APB reset alone (``presetn``)
    ``pready`` and ``pslverr`` are low during reset. An access in progress is
-   abandoned. If its request had already reached the core side, the core side
-   completes the access (a write takes effect) and then drops its
-   acknowledge once it sees the request fall, so the handshake returns to idle
-   before the reset ends. The core side and all register contents are not
+   abandoned. If the core side had already performed the access, a write
+   takes effect, and the core side drops its acknowledge once it sees the
+   request fall, so the handshake returns to idle before the reset ends. A
+   ``TABLE_DATA_HI`` write still held by a running back-projection is
+   abandoned instead. The core side and all register contents are not
    affected.
 
 Both resets together
