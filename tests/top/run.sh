@@ -2,7 +2,7 @@
 # Builds the top unit bench in a scratch folder and runs every case.
 set -e
 repo=$(cd "$(dirname "$0")/../.." && pwd)
-build=${TOP_SCRATCH:-/var/cache/catskill-vsi/scratch/top}/unit
+build=${TOP_SCRATCH:-/var/cache/catskill-vsi/scratch/top_rtl}/unit
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
