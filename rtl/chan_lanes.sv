@@ -1,0 +1,234 @@
+// Multiplier lanes of the engine, with accumulators, rounding and the lane sum.
+module chan_lanes
+  import vsi_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  lane_op_t                          op,              // issue stage
+  input  logic [63:0]                       bank0_word,      // capture flops
+  input  logic [63:0]                       bank1_word,
+  input  logic [63:0]                       rotation_word,
+  input  logic [63:0]                       row_samples,
+  input  logic signed [15:0]                cosine,
+  input  logic signed [15:0]                sine,
+  input  logic [5:0]                        newest_row,      // window row of the newest sample
+  input  logic                              preset,          // load preset_word into the result
+  input  logic [63:0]                       preset_word,
+  output logic [63:0]                       result,          // data-in word of every memory
+  output logic [11:0]                       result_tag,
+  output logic [1:0]                        result_age,      // cycles since the result was loaded
+  output logic                              merge_write,
+  output logic [11:0]                       merge_tag,
+  output logic signed [ACCUMULATOR_BITS-1:0] total_alpha,
+  output logic signed [ACCUMULATOR_BITS-1:0] total_beta,
+  output logic signed [ACCUMULATOR_BITS-1:0] total_gamma,
+  output logic                              total_valid,
+  output logic [11:0]                       total_tag,
+  output logic                              emit_valid,
+  output logic [63:0]                       emit_samples
+);
+
+  localparam int W = ACCUMULATOR_BITS;
+
+  function automatic logic signed [15:0] round_saturate(input logic signed [W-1:0] value);
+    logic signed [W-1:0] rounded;
+    rounded = (value + W'(8192)) >>> 14;
+    if (rounded > W'(SAMPLE_LIMIT)) begin
+      return 16'(SAMPLE_LIMIT);
+    end
+    if (rounded < -W'(SAMPLE_LIMIT)) begin
+      return -16'(SAMPLE_LIMIT);
+    end
+    return rounded[15:0];
+  endfunction
+
+  // OPERAND WORDS
+  logic [63:0] common_word;
+  logic [63:0] previous_word;
+  logic [63:0] delayed_word;
+  logic [63:0] newest_word;
+  logic signed [15:0] newest_sample;
+
+  always_comb begin
+    case (op.memory)
+      MEMORY_BANK0: common_word = bank0_word;
+      MEMORY_BANK1: common_word = bank1_word;
+      default:      common_word = rotation_word;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    previous_word <= common_word;
+    delayed_word <= previous_word;
+  end
+
+  assign newest_word = newest_row[5] ? bank1_word : bank0_word;
+  assign newest_sample = newest_word[16 * newest_row[1:0] +: 16];
+
+  // STAGE CONTROL
+  logic [2:0]  action_1;
+  logic [1:0]  select_1;
+  logic        reduce_1;
+  logic        merge_1;
+  logic        emit_1;
+  logic [11:0] tag_1;
+  logic        reduce_2;
+  logic        merge_2;
+  logic        merge_3;
+  logic        emit_2;
+  logic [11:0] tag_2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      action_1 <= ACTION_NONE;
+      reduce_1 <= 1'b0;
+      merge_1 <= 1'b0;
+      emit_1 <= 1'b0;
+      reduce_2 <= 1'b0;
+      merge_2 <= 1'b0;
+      merge_3 <= 1'b0;
+      emit_2 <= 1'b0;
+      total_valid <= 1'b0;
+    end else begin
+      action_1 <= op.action;
+      reduce_1 <= op.reduce;
+      merge_1 <= op.merge;
+      emit_1 <= op.emit;
+      reduce_2 <= reduce_1;
+      merge_2 <= reduce_1 & merge_1;
+      merge_3 <= merge_2;
+      emit_2 <= emit_1;
+      total_valid <= reduce_2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_1 <= op.select;
+    tag_1 <= op.tag;
+    tag_2 <= tag_1;
+  end
+
+  // LANES
+  logic signed [W-1:0] alpha [LANES];
+  logic signed [W-1:0] beta [LANES];
+  logic signed [W-1:0] gamma [LANES];
+  logic [LANES-1:0]    round_load;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic signed [15:0] x;
+    logic signed [15:0] y;
+    logic signed [8:0]  y_low;
+    logic signed [7:0]  y_high;
+    logic signed [24:0] partial_low;
+    logic signed [23:0] partial_high;
+    logic signed [31:0] product;
+    logic signed [W-1:0] chosen;
+    logic signed [W-1:0] updated;
+
+    // operand select
+    always_comb begin
+      x = op.delayed ? delayed_word[16 * lane +: 16] : common_word[16 * lane +: 16];
+      case (op.y_source)
+        Y_CAPTURE:  y = common_word[16 * lane +: 16];
+        Y_PREVIOUS: y = previous_word[16 * lane +: 16];
+        Y_COSINE:   y = cosine;
+        Y_SINE:     y = sine;
+        Y_ROW:      y = row_samples[16 * lane +: 16];
+        default:    y = newest_sample;
+      endcase
+      if (op.mask) begin
+        y = '0;
+      end
+    end
+
+    // first stage: two 16x8 partial products
+    assign y_low = {1'b0, y[7:0]};
+    assign y_high = y[15:8];
+
+    always_ff @(posedge clk) begin
+      partial_low <= x * y_low;
+      partial_high <= x * y_high;
+    end
+
+    // second stage: product, then accumulate or round
+    assign product = (32'(partial_high) <<< 8) + 32'(partial_low);
+
+    always_comb begin
+      case (select_1)
+        2'd1:    chosen = beta[lane];
+        2'd2:    chosen = gamma[lane];
+        default: chosen = alpha[lane];
+      endcase
+      if (action_1 == ACTION_LOAD) begin
+        updated = W'(product);
+      end else begin
+        updated = chosen + W'(product);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (action_1 == ACTION_LOAD || action_1 == ACTION_ADD) begin
+        case (select_1)
+          2'd1:    beta[lane] <= updated;
+          2'd2:    gamma[lane] <= updated;
+          default: alpha[lane] <= updated;
+        endcase
+      end
+    end
+
+    assign round_load[lane] = (action_1 == ACTION_DIFFERENCE) || (action_1 == ACTION_SUM);
+
+    always_ff @(posedge clk) begin
+      if (preset) begin
+        result[16 * lane +: 16] <= preset_word[16 * lane +: 16];
+      end else if (merge_3) begin
+        if (newest_row[1:0] == 2'(lane)) begin
+          result[16 * lane +: 16] <= round_saturate(total_alpha);
+        end else begin
+          result[16 * lane +: 16] <= newest_word[16 * lane +: 16];
+        end
+      end else if (action_1 == ACTION_DIFFERENCE) begin
+        result[16 * lane +: 16] <= round_saturate(alpha[lane] - W'(product));
+      end else if (action_1 == ACTION_SUM) begin
+        result[16 * lane +: 16] <= round_saturate(alpha[lane] + W'(product));
+      end
+    end
+
+    assign emit_samples[16 * lane +: 16] = round_saturate(alpha[lane]);
+  end
+
+  assign emit_valid = emit_2;
+
+  // LANE SUM
+  always_ff @(posedge clk) begin
+    if (reduce_2) begin
+      total_alpha <= alpha[0] + alpha[1] + alpha[2] + alpha[3];
+      total_beta <= beta[0] + beta[1] + beta[2] + beta[3];
+      total_gamma <= gamma[0] + gamma[1] + gamma[2] + gamma[3];
+      total_tag <= tag_2;
+    end
+  end
+
+  // RESULT TAG
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_age <= 2'd3;
+    end else if (round_load[0] || merge_3 || preset) begin
+      result_age <= '0;
+    end else if (result_age != 2'd3) begin
+      result_age <= result_age + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (merge_3) begin
+      result_tag <= total_tag;
+    end else if (round_load[0]) begin
+      result_tag <= tag_1;
+    end
+  end
+
+  assign merge_write = merge_3;
+  assign merge_tag = total_tag;
+
+endmodule

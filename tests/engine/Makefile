@@ -1,0 +1,42 @@
+ROOT := $(abspath ../..)
+BUILD ?= /var/cache/catskill-vsi/scratch/engine/build
+CASES ?= /var/cache/catskill-vsi/scratch/engine/cases
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SOURCES := $(addprefix $(ROOT)/,$(shell cat sources.f))
+MODELS := $(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+          $(SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+          $(SRAM)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+          sg13g2_slgcp_1.sv
+PYTHON := cd $(ROOT) && PYTHONPATH=$(ROOT) python3
+
+.PHONY: all model engine units clean
+
+all: model units engine
+
+model:
+	$(PYTHON) -m model.engine_check
+
+$(BUILD)/engine/Vengine_tb: $(SOURCES) $(MODELS) engine_tb.sv
+	mkdir -p $(BUILD)/engine
+	verilator --binary --timing -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
+	  --top-module engine_tb --Mdir $(BUILD)/engine $(SOURCES) $(MODELS) engine_tb.sv
+
+$(CASES)/%/count.txt: $(ROOT)/model/engine.py make_case.py
+	$(PYTHON) tests/engine/make_case.py --out $(CASES)/$* $(CASE_ARGUMENTS_$*)
+
+CASE_ARGUMENTS_random := --kind random --frames 3 --sweeps 1 --components 1 2 3 --seed 1
+CASE_ARGUMENTS_fullscale := --kind fullscale --frames 3 --sweeps 1 --components 1
+CASE_ARGUMENTS_twosweeps := --kind random --frames 2 --sweeps 2 1 --components 3 1 --seed 9
+CASE_ARGUMENTS_zero := --kind zero --frames 2 --sweeps 1 --components 1
+
+ENGINE_CASES := random fullscale twosweeps zero
+
+engine: $(BUILD)/engine/Vengine_tb $(foreach case,$(ENGINE_CASES),$(CASES)/$(case)/count.txt)
+	@for case in $(ENGINE_CASES); do \
+	  echo "== $$case"; \
+	  $(BUILD)/engine/Vengine_tb +case=$(CASES)/$$case | tee $(BUILD)/$$case.log | grep -v "^FIGURE frame_cycles"; \
+	  tail -1 $(BUILD)/$$case.log | grep -q "BENCH PASS" || exit 1; \
+	done
+
+clean:
+	rm -rf $(BUILD) $(CASES)
