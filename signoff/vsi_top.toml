@@ -1,0 +1,59 @@
+include = "signoff/vsi_top.limits.toml"
+design = "designs/vsi_top.json"
+
+[files]
+synth = "build/vsi_top/results/ihp-sg13g2/vsi_top/base/1_2_yosys.v"
+odb = "build/vsi_top/results/ihp-sg13g2/vsi_top/base/6_final.odb"
+gds = "build/vsi_top/results/ihp-sg13g2/vsi_top/base/6_final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vsi_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vsi_top_shift.sdc"]
+
+# MEMORIES AND PARTITIONS
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "vsi_channel"
+lef = "build/vsi_channel/abstract/vsi_channel.lef"
+gds = "build/vsi_channel/results/ihp-sg13g2/vsi_channel/base/6_final.gds"
+lib = { slow = "build/vsi_channel/abstract/vsi_channel_slow.lib", typical = "build/vsi_channel/abstract/vsi_channel_typ.lib", fast = "build/vsi_channel/abstract/vsi_channel_fast.lib" }
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan mode bypasses the reset synchronizers so that the tester drives the flops' resets"
