@@ -695,11 +695,252 @@ def top_apb():
     return case.write_files()
 
 
+def top_reset():
+    case = TopCase("reset", 3_000_000)
+    rng = random.Random(131)
+    scenes = [Scene(140 + channel) for channel in range(CHANNELS)]
+
+    # from a random start, both resets together, an access at once
+    case.reset_both()
+    case.read(T.ID, either=True)
+    case.read(T.STATUS, mask=STATUS_CLEARING, expect=STATUS_CLEARING)
+
+    # each reset at its minimum length in each cycle of a bridge handshake
+    for kind in ("core", "apb", "both"):
+        for delay in range(0, 26):
+            value = rng.randrange(1, 1 << 24)
+            before = case.top.frame_timeout
+            case.start_write(T.FRAME_TIMEOUT, value)
+            case.wait_clk(delay)
+            if kind == "core":
+                case.reset_core()
+                case.command(OP_WAIT_APB)
+                case.read(T.FRAME_TIMEOUT, either=True, alt=value)
+                case.read(T.FRAME_TIMEOUT, alt=value)
+            elif kind == "apb":
+                case.reset_apb()
+                case.command(OP_WAIT_APB)
+                case.read(T.FRAME_TIMEOUT, expect=before, alt=value)
+            else:
+                case.reset_both()
+                case.command(OP_WAIT_APB)
+                case.read(T.FRAME_TIMEOUT, either=True)
+            case.write(T.FRAME_TIMEOUT, value)
+            case.read(T.FRAME_TIMEOUT)
+
+    # a read cut by each reset
+    for kind in ("core", "apb"):
+        case.start_read(T.ID)
+        case.wait_clk(6)
+        if kind == "core":
+            case.reset_core()
+        else:
+            case.reset_apb()
+        case.command(OP_WAIT_APB)
+        case.read(T.ID, either=kind == "core")
+
+    # traffic on one channel, then a core reset in the middle of its result frame
+    case.wait_clk(1200)
+    case.program_table(random_table(rng))
+    case.write(T.SWEEPS, 1)
+    case.enable(0x1, scenes)
+    case.frame({0: scenes[0].profile()}, settle=False)
+    case.command(OP_WAIT_BEATS, FRAME_WAIT // 1024, len(case.results) - 700)
+    case.reset_core()
+    case.read(T.IMAGES, either=True)
+    case.read(T.IMAGES)
+    case.read(T.CONTROL)
+
+    # an APB reset during an access while a frame runs, then the frame from an empty model
+    case.write(T.SWEEPS, 1)
+    case.enable(0x1, scenes)
+    for channel in range(1):
+        case.send(channel, scenes[channel].profile())
+    case.wait_sent()
+    case.start_read(T.STATUS)
+    case.wait_clk(9)
+    case.reset_apb()
+    case.command(OP_WAIT_APB)
+    case.read(T.STATUS, mask=STATUS_MODELLED)
+    case.deliver()
+    case.wait_results()
+    read_counters(case, 0x1)
+    return case.write_files()
+
+
+def top_enable_one():
+    case = TopCase("enable_one", 5_000_000)
+    rng = random.Random(151)
+    scenes = [Scene(160 + channel, targets=2) for channel in range(CHANNELS)]
+    case.reset_both()
+    case.ready(256)
+    case.program_table(random_table(rng))
+    case.write(T.SWEEPS, 1)
+    case.write(T.ENERGY_SHIFT, 2)
+    case.enable(0xF, scenes)
+    case.frame({channel: scenes[channel].profile() for channel in range(CHANNELS)})
+
+    # channel 2 off; its profile is taken and dropped
+    case.write(T.CONTROL, 0xB)
+    case.ready(6, 17)
+    case.frame({channel: scenes[channel].profile() for channel in range(CHANNELS)}, settle=False)
+
+    # channel 2 on again while the image is being sent
+    case.command(OP_WAIT_BEATS, FRAME_WAIT // 1024, len(case.results) - 900)
+    case.enable(0xF, scenes)
+    case.read(T.STATUS, mask=0x10, expect=0x10)
+    case.ready(256)
+    case.wait_results()
+    case.frame({channel: scenes[channel].profile() for channel in range(CHANNELS)})
+    read_counters(case, 0xF)
+    return case.write_files()
+
+
+def top_dropped_profile():
+    case = TopCase("dropped_profile", 5_000_000)
+    rng = random.Random(171)
+    scenes = [Scene(180 + channel) for channel in range(CHANNELS)]
+    case.reset_both()
+    case.ready(256)
+    case.program_table(random_table(rng))
+    case.write(T.SWEEPS, 1)
+    case.write(T.FRAME_TIMEOUT, 50_000)
+    case.enable(0xA, scenes)
+    case.frame({1: scenes[1].profile(), 3: scenes[3].profile()})
+
+    # channel 1 sends a short profile, channel 3 delivers alone and the image waits for the time-out
+    case.send(1, scenes[1].profile()[:40], last_at=39)
+    case.send(3, scenes[3].profile())
+    case.wait_sent()
+    case.deliver()
+    case.add_results(case.top.timeout())
+    case.wait_results()
+    case.read(T.LATE + 4)
+    case.read(T.DROPPED + 4)
+
+    # aligned again
+    case.frame({1: scenes[1].profile(), 3: scenes[3].profile()})
+    read_counters(case, 0xA)
+    return case.write_files()
+
+
+def overflow_table(cell):
+    """Pixel 517 takes cell ``cell`` of all four channels, and a few pixels take it from fewer."""
+    rng = random.Random(191)
+    table = random_table(rng, valid=0.3)
+    table[517] = (0x80 | cell,) * CHANNELS
+    table[0] = (0x80 | cell, 0x80 | cell, 0x80 | cell, 0)
+    table[1023] = (0x80 | cell, 0, 0, 0)
+    table[300] = (0x80 | cell, 0x80 | cell, 0, 0x80 | cell)
+    return table
+
+
+def top_pixel_overflow():
+    case = TopCase("pixel_overflow", 5_000_000)
+    rows = random.Random(5)
+    settings = ((T.SWEEPS, 1), (T.INPUT_SHIFT, 0), (T.BP_B0, 32767), (T.BP_A1, -32768 & 0xFFFF), (T.BP_A2, 16384),
+                (T.BP_SHIFT, 0), (T.ENERGY_SHIFT, 31), (T.INTEG_SHIFT, 31))
+    full = [rows.choice((0x7FFF_FFFF, 0x8000_0000)) for _ in range(CELLS)]
+    profiles = [[rows.choice((0x7FFF_FFFF, 0x8000_0000)) for _ in range(CELLS)] for _ in range(4)]
+
+    # find a cell whose fourth energy is 0x4000_0000 (the band-pass output at -32768)
+    probe = Channel()
+    for addr, data in settings:
+        if addr in T.PARTITION_CONFIG:
+            probe.write_config(T.PARTITION_CONFIG[addr][0], data)
+    probe.write_config(CFG_ENABLE, 1)
+    for index, value in enumerate(full):
+        probe.push_beat(value, index == CELLS - 1)
+    for values in profiles:
+        for index, value in enumerate(values):
+            energies = probe.push_beat(value, index == CELLS - 1)
+    cell = energies.index(0x4000_0000)
+
+    case.reset_both()
+    case.ready(256)
+    case.program_table(overflow_table(cell))
+    for addr, data in settings:
+        case.write(addr, data)
+    case.write(T.CONTROL, 0xF)
+    case.wait_clk(20)
+    for channel in range(CHANNELS):
+        case.send(channel, full)
+    for number, values in enumerate(profiles):
+        if number == len(profiles) - 1:
+            case.write(T.ENERGY_SHIFT, 0)
+        case.frame({channel: values for channel in range(CHANNELS)})
+    assert case.results[-1041 + 1 + 517] & 0xFFFF_FFFF == 0xFFFF_FFFF
+    read_counters(case, 0xF)
+    return case.write_files()
+
+
+def top_result_stall():
+    case = TopCase("result_stall", 5_000_000)
+    rng = random.Random(201)
+    scenes = [Scene(210 + channel) for channel in range(CHANNELS)]
+    case.reset_both()
+    case.program_table(random_table(rng))
+    case.write(T.SWEEPS, 1)
+    case.enable(0x5, scenes)
+
+    # the first image is held at its header
+    case.ready(0)
+    case.frame({0: scenes[0].profile(), 2: scenes[2].profile()}, settle=False)
+    case.top.result_busy(True)
+    case.poll(T.STATUS, 0x10, 0x10)
+
+    # the next image falls due while it is held, and is skipped
+    for channel in (0, 2):
+        case.send(channel, scenes[channel].profile())
+    case.wait_sent()
+    case.poll(T.STATUS, 0x0F, 0)
+    case.deliver()
+    case.wait_clk(6000)
+    case.read(T.IMAGES_DROPPED)
+    case.read(T.IMAGES)
+    case.top.result_busy(False)
+    case.ready(256)
+    case.wait_results()
+
+    # and the stream goes on
+    case.frame({0: scenes[0].profile(), 2: scenes[2].profile()})
+    read_counters(case, 0x5)
+    return case.write_files()
+
+
+def top_table():
+    case = TopCase("table", 4_000_000)
+    rng = random.Random(221)
+    scenes = [Scene(230 + channel) for channel in range(CHANNELS)]
+    table = random_table(rng)
+    case.reset_both()
+    case.ready(256)
+    case.program_table(table)
+    case.write(T.SWEEPS, 1)
+    case.write(T.ENERGY_SHIFT, 0)
+    case.enable(0x1, scenes)
+    case.frame({0: scenes[0].profile()})
+
+    # rewrite word 100 while the back-projection reads the table
+    case.write(T.TABLE_ADDR, 100)
+    case.write(T.TABLE_DATA_LO, 0x0000_00BF)
+    case.send(0, scenes[0].profile())
+    case.wait_sent()
+    case.deliver()
+    case.poll(T.STATUS, STATUS_BACKPROJECTION, STATUS_BACKPROJECTION)
+    case.write(T.TABLE_DATA_HI, 0x0000_0080)
+    case.read(T.TABLE_ADDR)
+    case.wait_results()
+    case.frame({0: scenes[0].profile()})
+    return case.write_files()
+
+
 CHANNEL_CASES = [channel_workload, channel_full_scale, channel_random_row, channel_reset, channel_malformed,
                  channel_enable, channel_config, channel_backpressure]
 
 
-TOP_CASES = [top_workload, top_apb]
+TOP_CASES = [top_workload, top_reset, top_apb, top_enable_one, top_dropped_profile, top_pixel_overflow,
+             top_result_stall, top_table]
 
 
 def main():
