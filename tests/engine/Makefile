@@ -35,7 +35,8 @@ engine: $(BUILD)/engine/Vengine_tb $(foreach case,$(ENGINE_CASES),$(CASES)/$(cas
 	@for case in $(ENGINE_CASES); do \
 	  echo "== $$case"; \
 	  $(BUILD)/engine/Vengine_tb +case=$(CASES)/$$case | tee $(BUILD)/$$case.log | grep -v "^FIGURE frame_cycles"; \
-	  tail -1 $(BUILD)/$$case.log | grep -q "BENCH PASS" || exit 1; \
+	  grep -q "^BENCH PASS" $(BUILD)/$$case.log || exit 1; \
+	  ! grep -q "BENCH FAIL\|%Error" $(BUILD)/$$case.log || exit 1; \
 	done
 
 clean:
