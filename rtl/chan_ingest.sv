@@ -76,8 +76,10 @@ module chan_ingest (
     mode_next = mode;
     case (mode)
       CLEAR: begin
-        if (clear_finished) begin
-          mode_next = enable_next ? SYNC : DISABLED;
+        if (clear_finished && enable_next) begin
+          mode_next = SYNC;
+        end else if (clear_finished) begin
+          mode_next = DISABLED;
         end
       end
       DISABLED: begin

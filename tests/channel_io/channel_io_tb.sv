@@ -72,6 +72,14 @@ module channel_io_tb;
       $display("ERROR %0d port active in reset", cycle);
       errors++;
     end
+    if (!in_reset && $isunknown({prof_tready, eng_tvalid, eng_tlast, sts_busy, sts_dropped})) begin
+      $display("ERROR %0d unknown control output", cycle);
+      errors++;
+    end
+    if (eng_tvalid && $isunknown(eng_tdata)) begin
+      $display("ERROR %0d unknown energy", cycle);
+      errors++;
+    end
     if (!eng_tvalid && (eng_tdata != 0 || eng_tlast)) begin
       $display("ERROR %0d energy data without valid", cycle);
       errors++;
@@ -93,6 +101,8 @@ module channel_io_tb;
   longint first;
   longint second;
   longint timeout_cycles;
+  longint beat_start;
+  logic   accepted;
   string  path;
 
   task automatic wait_idle();
@@ -132,8 +142,7 @@ module channel_io_tb;
       end
       case (op)
         "B": begin
-          longint start = cycle;
-          logic   accepted;
+          beat_start = cycle;
           prof_tdata  = first[31:0];
           prof_tlast  = second[0];
           prof_tvalid = 1'b1;
@@ -143,7 +152,7 @@ module channel_io_tb;
             if (accepted) begin
               break;
             end
-            if (cycle - start > timeout_cycles) begin
+            if (cycle - beat_start > timeout_cycles) begin
               $display("ERROR %0d beat not accepted", cycle);
               errors++;
               break;
