@@ -1,0 +1,42 @@
+CHANNEL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHANNEL_WORK = $(CHANNEL_ROOT)/build/vsi_channel
+CHANNEL_RESULTS = $(CHANNEL_WORK)/results/ihp-sg13g2/vsi_channel/base
+CHANNEL_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+               DESIGN_CONFIG=$(CHANNEL_ROOT)/flow/vsi_channel/config.mk WORK_HOME=$(CHANNEL_WORK)
+CHANNEL_ENV = cd $(CHANNEL_ROOT) && CHANNEL_RESULTS=$(CHANNEL_RESULTS) CHANNEL_WORK=$(CHANNEL_WORK)
+OPENROAD_BATCH = openroad -no_init -no_splash -threads 4 -exit
+
+.PHONY: channel-synth channel-floorplan channel-place channel-timing channel-abstract channel-ci channel-image
+
+channel-synth:
+	$(CHANNEL_ORFS) synth
+
+channel-floorplan: channel-synth
+	$(CHANNEL_ORFS) floorplan
+
+channel-place: channel-floorplan
+	$(CHANNEL_ORFS) place
+	cp $(CHANNEL_RESULTS)/3_place.odb $(CHANNEL_WORK)/placed.odb
+	$(MAKE) -f $(CHANNEL_ROOT)/flow/flow.mk channel-timing
+
+channel-timing:
+	$(CHANNEL_ENV) TIMING_MODE=func $(OPENROAD_BATCH) flow/vsi_channel/timing.tcl 2>&1 | tee $(CHANNEL_WORK)/placed_timing_func.log
+	$(CHANNEL_ENV) TIMING_MODE=shift $(OPENROAD_BATCH) flow/vsi_channel/timing.tcl 2>&1 | tee $(CHANNEL_WORK)/placed_timing_shift.log
+
+# Each corner is written in a session of its own, because with both corners loaded the fast view
+# takes the slow clock-to-output.
+channel-abstract: channel-place
+	mkdir -p $(CHANNEL_WORK)/abstract
+	$(CHANNEL_ENV) $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
+	$(CHANNEL_ENV) ABSTRACT_CORNER=slow $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
+	$(CHANNEL_ENV) ABSTRACT_CORNER=fast $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
+
+channel-ci:
+	$(CHANNEL_ORFS) 3_3_place_gp
+	mkdir -p $(CHANNEL_WORK)/ci
+	cp $(CHANNEL_RESULTS)/3_3_place_gp.odb $(CHANNEL_WORK)/ci/placed.odb
+	$(CHANNEL_ENV) $(OPENROAD_BATCH) flow/vsi_channel/ci_check.tcl 2>&1 | tee $(CHANNEL_WORK)/ci/ci_check.log
+
+channel-image:
+	cd $(CHANNEL_ROOT) && CHANNEL_WORK=$(CHANNEL_WORK) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -exit flow/vsi_channel/image.tcl

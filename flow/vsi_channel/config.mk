@@ -1,0 +1,76 @@
+export DESIGN_NAME = vsi_channel
+export DESIGN_NICKNAME = vsi_channel
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = 4
+
+VSI_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+CHANNEL_DIR = $(VSI_ROOT)/flow/vsi_channel
+COMMON_DIR = $(VSI_ROOT)/flow/common
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# DESIGN
+export VERILOG_FILES ?= $(VSI_ROOT)/rtl/vsi_pkg.sv \
+                        $(sort $(wildcard $(VSI_ROOT)/rtl/chan_*.sv)) \
+                        $(sort $(wildcard $(VSI_ROOT)/rtl/vsi_sram_*.sv)) \
+                        $(VSI_ROOT)/rtl/vsi_clock_gate.sv \
+                        $(VSI_ROOT)/rtl/vsi_sync.sv \
+                        $(VSI_ROOT)/rtl/vsi_reset_sync.sv \
+                        $(VSI_ROOT)/rtl/vsi_channel.sv
+export SDC_FILE = $(VSI_ROOT)/constraints/vsi_channel_func.sdc
+export VSI_SDC_FILE = $(SDC_FILE)
+export VSI_RULES = $(COMMON_DIR)/rules.tcl
+export VSI_SCAN_REPLACE = $(COMMON_DIR)/scan_replace.tcl
+
+# MACROS
+CHANNEL_SRAMS = RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(CHANNEL_SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(CHANNEL_SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(CHANNEL_SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(CHANNEL_SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(CHANNEL_SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export CORNERS = slow fast
+
+# SYNTHESIS
+# Mapping runs against the slow corner, where the 10 ns clock has to close. The area script maps
+# faster logic than the speed script on this kit.
+export LIB_FILES = $(SLOW_LIB_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 10000
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+export PARTITION_UTILIZATION = 0.52
+export PARTITION_SOUTH_BAND = 113.4
+export PARTITION_CHANNEL_B = 75.6
+export PARTITION_BANK_GAP = 7.56
+export PARTITION_CHANNEL_A = 75.6
+export PARTITION_NORTH_BAND = 94.5
+export PARTITION_PIN_HALO = 3.78
+export PARTITION_MACRO_HALO = 7.56
+export PRE_FLOORPLAN_TCL = $(CHANNEL_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(CHANNEL_DIR)/floorplan.tcl
+export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
+export PDN_TCL = $(CHANNEL_DIR)/pdn.tcl
+export POST_PDN_TCL = $(VSI_RULES)
+
+# PLACEMENT
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+export PRE_IO_PLACEMENT_TCL = $(CHANNEL_DIR)/pins.tcl
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(VSI_RULES)
+export PRE_GLOBAL_PLACE_TCL = $(VSI_RULES)
+export PRE_RESIZE_TCL = $(VSI_RULES)
+export PRE_DETAIL_PLACE_TCL = $(VSI_RULES)
+export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE AND ROUTING
+export PRE_CTS_TCL = $(VSI_RULES)
+export PRE_GLOBAL_ROUTE_TCL = $(VSI_RULES)

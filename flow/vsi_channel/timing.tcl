@@ -1,0 +1,54 @@
+set results $::env(CHANNEL_RESULTS)
+set reports $::env(CHANNEL_WORK)/reports/placed
+file mkdir $reports
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+# SLOW CORNER
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach lib [glob $srams/RM_IHPSG13_1P_*_slow_1p08V_125C.lib] {
+  read_liberty $lib
+}
+read_db $results/3_place.odb
+source $platform/setRC.tcl
+
+# Levels count the cell outputs from the start pin to the end pin, the start's own clock-to-Q included.
+proc path_summary {path_end} {
+  set path [$path_end path]
+  set start [[$path start_path] pin]
+  set levels 0
+  set counting 0
+  foreach pin [lreverse [$path pins]] {
+    if {$pin eq $start} {
+      set counting 1
+    }
+    if {$counting && [$pin is_driver] && ![$pin is_top_level_port]} {
+      incr levels
+    }
+  }
+  return [format "%8.3f %8.3f %4d  %s -> %s" [sta::time_sta_ui [$path_end slack]] \
+    [sta::time_sta_ui [$path_end data_arrival_time]] $levels [get_full_name $start] [get_full_name [$path_end pin]]]
+}
+
+# MODE
+set mode $::env(TIMING_MODE)
+read_sdc constraints/vsi_channel_$mode.sdc
+estimate_parasitics -placement
+
+set worst [sta::worst_slack_cmd max]
+set total [sta::total_negative_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+puts [format "placed %s slow: worst setup slack %.3f ns, TNS %.3f ns, worst hold slack %.3f ns" \
+  $mode [sta::time_sta_ui $worst] [sta::time_sta_ui $total] [sta::time_sta_ui $hold]]
+
+set summary [open $reports/${mode}_slow_paths.txt w]
+puts $summary "   slack  arrival levels  start -> end"
+foreach path_end [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
+  puts $summary [path_summary $path_end]
+}
+close $summary
+
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 3 \
+  > $reports/${mode}_slow_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/${mode}_slow_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${mode}_slow_drv.rpt
