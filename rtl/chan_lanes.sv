@@ -30,16 +30,18 @@ module chan_lanes
 
   localparam int W = ACCUMULATOR_BITS;
 
-  function automatic logic signed [15:0] round_saturate(input logic signed [W-1:0] value);
-    logic signed [W-1:0] rounded;
-    rounded = (value + W'(8192)) >>> 14;
-    if (rounded > W'(SAMPLE_LIMIT)) begin
+  function automatic logic signed [15:0] saturate(input logic signed [W-1:0] value);
+    if (value > W'(SAMPLE_LIMIT)) begin
       return 16'(SAMPLE_LIMIT);
     end
-    if (rounded < -W'(SAMPLE_LIMIT)) begin
+    if (value < -W'(SAMPLE_LIMIT)) begin
       return -16'(SAMPLE_LIMIT);
     end
-    return rounded[15:0];
+    return value[15:0];
+  endfunction
+
+  function automatic logic signed [15:0] round_saturate(input logic signed [W-1:0] value);
+    return saturate((value + W'(8192)) >>> 14);
   endfunction
 
   // OPERAND WORDS
@@ -121,9 +123,6 @@ module chan_lanes
     logic signed [7:0]  y_high;
     logic signed [24:0] partial_low;
     logic signed [23:0] partial_high;
-    logic signed [31:0] product;
-    logic signed [W-1:0] chosen;
-    logic signed [W-1:0] updated;
 
     // operand select
     always_comb begin
@@ -150,28 +149,46 @@ module chan_lanes
       partial_high <= x * y_high;
     end
 
-    // second stage: product, then accumulate or round
-    assign product = (32'(partial_high) <<< 8) + 32'(partial_low);
+    // second stage: one carry-save sum of the base, both partial products and the constants
+    logic signed [W-1:0] base;
+    logic signed [W-1:0] addend_high;
+    logic signed [W-1:0] addend_low;
+    logic signed [W-1:0] constant;
+    logic signed [W-1:0] sum;
 
     always_comb begin
       case (select_1)
-        2'd1:    chosen = beta[lane];
-        2'd2:    chosen = gamma[lane];
-        default: chosen = alpha[lane];
+        2'd1:    base = beta[lane];
+        2'd2:    base = gamma[lane];
+        default: base = alpha[lane];
       endcase
       if (action_1 == ACTION_LOAD) begin
-        updated = W'(product);
-      end else begin
-        updated = chosen + W'(product);
+        base = '0;
       end
+
+      // The difference adds the inverted partial products and two carries.
+      if (action_1 == ACTION_DIFFERENCE) begin
+        addend_high = ~(W'(partial_high) <<< 8);
+        addend_low = ~W'(partial_low);
+        constant = W'(8192 + 2);
+      end else if (action_1 == ACTION_SUM) begin
+        addend_high = W'(partial_high) <<< 8;
+        addend_low = W'(partial_low);
+        constant = W'(8192);
+      end else begin
+        addend_high = W'(partial_high) <<< 8;
+        addend_low = W'(partial_low);
+        constant = '0;
+      end
+      sum = base + addend_high + addend_low + constant;
     end
 
     always_ff @(posedge clk) begin
       if (action_1 == ACTION_LOAD || action_1 == ACTION_ADD) begin
         case (select_1)
-          2'd1:    beta[lane] <= updated;
-          2'd2:    gamma[lane] <= updated;
-          default: alpha[lane] <= updated;
+          2'd1:    beta[lane] <= sum;
+          2'd2:    gamma[lane] <= sum;
+          default: alpha[lane] <= sum;
         endcase
       end
     end
@@ -187,10 +204,8 @@ module chan_lanes
         end else begin
           result[16 * lane +: 16] <= newest_word[16 * lane +: 16];
         end
-      end else if (action_1 == ACTION_DIFFERENCE) begin
-        result[16 * lane +: 16] <= round_saturate(alpha[lane] - W'(product));
-      end else if (action_1 == ACTION_SUM) begin
-        result[16 * lane +: 16] <= round_saturate(alpha[lane] + W'(product));
+      end else if (round_load[lane]) begin
+        result[16 * lane +: 16] <= saturate(sum >>> 14);
       end
     end
 

@@ -132,17 +132,17 @@ module engine_tb;
     sweeps = 4'd1;
     components = 2'd1;
 
-    repeat (4) @(posedge clk);
-    rst_n <= 1'b1;
-    repeat (4) @(posedge clk);
-    enable <= 1'b1;
-    @(posedge clk);
-    clear_start <= 1'b1;
-    @(posedge clk);
-    clear_start <= 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    enable = 1'b1;
+    @(negedge clk);
+    clear_start = 1'b1;
+    @(negedge clk);
+    clear_start = 1'b0;
     frame_begin = cycle;
     wait (clear_done);
-    @(posedge clk);
+    @(negedge clk);
     $display("clear took %0d cycles", cycle - frame_begin);
     compare_memories(0);
 
@@ -151,12 +151,12 @@ module engine_tb;
         row[position] = frames_file[frame * FRAME_WORDS + 1 + position];
       end
       row_held = 1'b1;
-      sweeps <= frames_file[frame * FRAME_WORDS][7:4];
-      components <= frames_file[frame * FRAME_WORDS][1:0];
-      frame_start <= 1'b1;
+      sweeps = frames_file[frame * FRAME_WORDS][7:4];
+      components = frames_file[frame * FRAME_WORDS][1:0];
+      frame_start = 1'b1;
       frame_begin = cycle;
-      @(posedge clk);
-      frame_start <= 1'b0;
+      @(negedge clk);
+      frame_start = 1'b0;
 
       received = 0;
       mismatches = 0;
