@@ -1,0 +1,26 @@
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+TOP_WORK = $(TOP_ROOT)/build/vsi_top
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+           DESIGN_CONFIG=$(TOP_ROOT)/flow/vsi_top/config.mk WORK_HOME=$(TOP_WORK)
+TOP_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/vsi_top
+
+.PHONY: top-synth top-floorplan top-place top-timing top-image
+
+top-synth: channel-abstract
+	$(TOP_ORFS) synth
+	$(TOP_RUN)/cell_count.tcl RUN_LOG_NAME_STEM=1_cell_count
+
+top-floorplan: top-synth
+	$(TOP_ORFS) floorplan
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+	cp $(TOP_WORK)/results/ihp-sg13g2/vsi_top/base/3_place.odb $(TOP_WORK)/placed.odb
+	$(MAKE) -f $(TOP_ROOT)/flow/top.mk top-timing top-image
+
+top-timing:
+	$(TOP_RUN)/timing.tcl RUN_LOG_NAME_STEM=3_timing_func VSI_MODE=func
+	$(TOP_RUN)/timing.tcl RUN_LOG_NAME_STEM=3_timing_shift VSI_MODE=shift
+
+top-image:
+	$(TOP_RUN)/image.tcl RUN_LOG_NAME_STEM=3_image VSI_IMAGE_STAGE=3_place VSI_IMAGE=$(TOP_WORK)/placed.png

@@ -1,0 +1,64 @@
+export DESIGN_NAME = vsi_top
+export DESIGN_NICKNAME = vsi_top
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = 4
+
+VSI_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+TOP_DIR := $(VSI_ROOT)/flow/vsi_top
+COMMON_DIR = $(VSI_ROOT)/flow/common
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHANNEL_ABSTRACT ?= $(VSI_ROOT)/build/vsi_channel/abstract
+
+# DESIGN
+export VERILOG_FILES ?= $(VSI_ROOT)/rtl/vsi_pkg.sv \
+                        $(sort $(wildcard $(VSI_ROOT)/rtl/top_*.sv)) \
+                        $(sort $(wildcard $(VSI_ROOT)/rtl/vsi_sram_*.sv)) \
+                        $(VSI_ROOT)/rtl/vsi_clock_gate.sv \
+                        $(VSI_ROOT)/rtl/vsi_sync.sv \
+                        $(VSI_ROOT)/rtl/vsi_reset_sync.sv \
+                        $(VSI_ROOT)/rtl/vsi_top.sv
+export SDC_FILE = $(VSI_ROOT)/constraints/vsi_top_func.sdc
+export VSI_ROOT
+export VSI_SDC_FILE = $(SDC_FILE)
+export VSI_RULES = $(COMMON_DIR)/rules.tcl
+
+# MACROS
+# vsi_channel is a black box here, known only by its placed abstract.
+TOP_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(m).lef) \
+                         $(CHANNEL_ABSTRACT)/vsi_channel.lef
+export ADDITIONAL_GDS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
+                              $(CHANNEL_ABSTRACT)/vsi_channel_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \
+                              $(CHANNEL_ABSTRACT)/vsi_channel_fast.lib
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) \
+                             $(CHANNEL_ABSTRACT)/vsi_channel_typ.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export CORNERS = slow fast
+
+# SYNTHESIS
+# Mapping runs against the slow corner, where the 10 ns clock has to close.
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ABC_CLOCK_PERIOD_IN_PS = 10000
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(TOP_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_replace.tcl
+export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(TOP_DIR)/pins.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(VSI_RULES)
+export PRE_GLOBAL_PLACE_TCL = $(VSI_RULES)
+export PRE_RESIZE_TCL = $(VSI_RULES)
+export PRE_DETAIL_PLACE_TCL = $(VSI_RULES)
+export SKIP_REPORT_METRICS = 1

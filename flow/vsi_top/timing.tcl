@@ -1,0 +1,28 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+set mode $::env(VSI_MODE)
+set reports $::env(REPORTS_DIR)
+
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+read_sdc $::env(VSI_ROOT)/constraints/vsi_top_$mode.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+check_setup -verbose
+
+# SETUP AT SLOW
+set report $reports/3_timing_$mode.rpt
+report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap input_pins fanout} -digits 3 > $report
+report_checks -corner slow -path_delay max -format end -group_path_count 200 >> $report
+
+# HOLD AT FAST
+report_checks -corner fast -path_delay min -group_path_count 10 -digits 3 >> $report
+
+# SUMMARY
+foreach clock {clk pclk} {
+  set path [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack -to [get_clocks $clock]] 0]
+  puts [format "VSI %s %s setup_wns_ns %.3f" $mode $clock [get_property $path slack]]
+}
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
