@@ -23,6 +23,7 @@ module chan_cordic
   typedef enum logic [2:0] {
     IDLE,
     ORIENT,
+    MEASURE,
     SCALE,
     VECTOR,
     ROTATE,
@@ -72,6 +73,9 @@ module chan_cordic
           end
         end
         ORIENT: begin
+          state <= MEASURE;
+        end
+        MEASURE: begin
           state <= SCALE;
         end
         SCALE: begin
@@ -126,6 +130,7 @@ module chan_cordic
 
   // NORMALIZATION TO 16 MAGNITUDE BITS
   logic [WIDE-1:0]        magnitude;
+  logic [5:0]             bit_length;
   logic [5:0]             length;
   logic signed [WIDE-1:0] x_scaled;
   logic signed [WIDE-1:0] y_scaled;
@@ -133,12 +138,21 @@ module chan_cordic
   assign magnitude = x_wide | y_magnitude;
 
   always_comb begin
-    length = '0;
+    bit_length = '0;
     for (int bit_index = 0; bit_index < WIDE; bit_index++) begin
       if (magnitude[bit_index]) begin
-        length = 6'(bit_index + 1);
+        bit_length = 6'(bit_index + 1);
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == MEASURE) begin
+      length <= bit_length;
+    end
+  end
+
+  always_comb begin
     if (length > 6'(NORM_BITS)) begin
       x_scaled = x_wide >>> (length - 6'(NORM_BITS));
       y_scaled = y_wide >>> (length - 6'(NORM_BITS));

@@ -101,7 +101,13 @@ module engine_tb;
 
   // RUN
   longint cycle = 0;
-  always @(posedge clk) cycle++;
+  longint phase_cycles [16];
+  longint release_cycle;
+
+  always @(posedge clk) begin
+    cycle++;
+    phase_cycles[dut.u_sequencer.phase]++;
+  end
 
   initial begin
     int received;
@@ -155,6 +161,9 @@ module engine_tb;
       components = frames_file[frame * FRAME_WORDS][1:0];
       frame_start = 1'b1;
       frame_begin = cycle;
+      for (int phase = 0; phase < 16; phase++) begin
+        phase_cycles[phase] = 0;
+      end
       @(negedge clk);
       frame_start = 1'b0;
 
@@ -165,6 +174,7 @@ module engine_tb;
         @(posedge clk);
         if (row_release) begin
           row_held = 1'b0;
+          release_cycle = cycle - frame_begin;
         end
         if (dut.u_sequencer.phase == dut.u_sequencer.PAIRS && dut.u_sequencer.jacobi) begin
           sweep_cycles++;
@@ -194,6 +204,10 @@ module engine_tb;
       $display("frame %0d sweeps %0d components %0d: %0d clean mismatches, pair_cycles %0d",
                frame, frames_file[frame * FRAME_WORDS][7:4], frames_file[frame * FRAME_WORDS][1:0],
                mismatches, pair_cycles);
+      $display("row_release after %0d cycles", release_cycle);
+      for (int phase = 1; phase < 12; phase++) begin
+        $display("phase %0d: %0d cycles", phase, phase_cycles[phase]);
+      end
       $display("FIGURE pair_cycles %0d", pair_cycles);
       $display("FIGURE sweep_cycles %0d", sweep_cycles / frames_file[frame * FRAME_WORDS][7:4]);
       $display("FIGURE frame_cycles %0d", frame_cycles);
