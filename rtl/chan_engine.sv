@@ -139,6 +139,7 @@ module chan_engine
   logic signed [15:0] next_sine;
   logic signed [15:0] cosine;
   logic signed [15:0] sine;
+  logic signed [15:0] minus_sine;
   logic               coefficient_overrun;
   logic               total_valid;
   logic [11:0]        total_tag;
@@ -163,11 +164,14 @@ module chan_engine
     .sine        (next_sine)
   );
 
-  // The previous rotation's last products are still issuing, so the new coefficients switch in one cycle before the first product that uses them.
+  // The previous rotation's last products are still issuing, so the new
+  // coefficients switch in one cycle before the first product that uses them.
+  // The sine is kept negated too, so that the lanes only ever add.
   always_ff @(posedge datapath_clk) begin
     if (op_access.load) begin
       cosine <= next_cosine;
       sine <= next_sine;
+      minus_sine <= -next_sine;
     end
   end
 
@@ -196,6 +200,7 @@ module chan_engine
     .row_samples   (row_capture),
     .cosine        (cosine),
     .sine          (sine),
+    .minus_sine    (minus_sine),
     .newest_row    (newest_row),
     .preset        (preset),
     .preset_word   (preset_word),

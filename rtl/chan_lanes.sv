@@ -11,6 +11,7 @@ module chan_lanes
   input  logic [63:0]                       row_samples,
   input  logic signed [15:0]                cosine,
   input  logic signed [15:0]                sine,
+  input  logic signed [15:0]                minus_sine,
   input  logic [5:0]                        newest_row,      // window row of the newest sample
   input  logic                              preset,          // load preset_word into the result
   input  logic [63:0]                       preset_word,
@@ -132,6 +133,7 @@ module chan_lanes
         Y_PREVIOUS: y = previous_word[16 * lane +: 16];
         Y_COSINE:   y = cosine;
         Y_SINE:     y = sine;
+        Y_MINUS_SINE: y = minus_sine;
         Y_ROW:      y = row_samples[16 * lane +: 16];
         default:    y = newest_sample;
       endcase
@@ -149,10 +151,8 @@ module chan_lanes
       partial_high <= x * y_high;
     end
 
-    // second stage: one carry-save sum of the base, both partial products and the constants
+    // second stage: one carry-save sum of the base, both partial products and the rounding constant
     logic signed [W-1:0] base;
-    logic signed [W-1:0] addend_high;
-    logic signed [W-1:0] addend_low;
     logic signed [W-1:0] constant;
     logic signed [W-1:0] sum;
 
@@ -165,22 +165,8 @@ module chan_lanes
       if (action_1 == ACTION_LOAD) begin
         base = '0;
       end
-
-      // The difference adds the inverted partial products and two carries.
-      if (action_1 == ACTION_DIFFERENCE) begin
-        addend_high = ~(W'(partial_high) <<< 8);
-        addend_low = ~W'(partial_low);
-        constant = W'(8192 + 2);
-      end else if (action_1 == ACTION_SUM) begin
-        addend_high = W'(partial_high) <<< 8;
-        addend_low = W'(partial_low);
-        constant = W'(8192);
-      end else begin
-        addend_high = W'(partial_high) <<< 8;
-        addend_low = W'(partial_low);
-        constant = '0;
-      end
-      sum = base + addend_high + addend_low + constant;
+      constant = (action_1 == ACTION_ROUND) ? W'(8192) : '0;
+      sum = base + (W'(partial_high) <<< 8) + W'(partial_low) + constant;
     end
 
     always_ff @(posedge clk) begin
@@ -193,7 +179,7 @@ module chan_lanes
       end
     end
 
-    assign round_load[lane] = (action_1 == ACTION_DIFFERENCE) || (action_1 == ACTION_SUM);
+    assign round_load[lane] = action_1 == ACTION_ROUND;
 
     always_ff @(posedge clk) begin
       if (preset) begin

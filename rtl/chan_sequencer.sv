@@ -562,8 +562,8 @@ module chan_sequencer
               op.load = word == 5'd0;
             end
             2'd1: begin
-              op.y_source = Y_SINE;
-              op.action = ACTION_DIFFERENCE;
+              op.y_source = Y_MINUS_SINE;
+              op.action = ACTION_ROUND;
               op.tag = word[4] ? {MEMORY_ROTATION, head_p, word[3:0]}
                                : {rotate_memory, 1'b0, head_p, word[3:1]};
             end
@@ -575,7 +575,7 @@ module chan_sequencer
             default: begin
               op.delayed = 1'b1;
               op.y_source = Y_COSINE;
-              op.action = head_both ? ACTION_SUM : ACTION_NONE;
+              op.action = head_both ? ACTION_ROUND : ACTION_NONE;
               op.tag = word[4] ? {MEMORY_ROTATION, head_q, word[3:0]}
                                : {rotate_memory, 1'b0, head_q, word[3:1]};
             end

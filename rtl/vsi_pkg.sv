@@ -28,12 +28,12 @@ package vsi_pkg;
   parameter logic [2:0] Y_SINE = 3'd3;
   parameter logic [2:0] Y_ROW = 3'd4;       // new row samples
   parameter logic [2:0] Y_NEWEST = 3'd5;    // newest window sample of the column, to every lane
+  parameter logic [2:0] Y_MINUS_SINE = 3'd6;
 
   parameter logic [2:0] ACTION_NONE = 3'd0;
   parameter logic [2:0] ACTION_LOAD = 3'd1;
   parameter logic [2:0] ACTION_ADD = 3'd2;
-  parameter logic [2:0] ACTION_DIFFERENCE = 3'd3;  // round(accumulator - product)
-  parameter logic [2:0] ACTION_SUM = 3'd4;         // round(accumulator + product)
+  parameter logic [2:0] ACTION_ROUND = 3'd3;  // round(accumulator + product) into the result
 
   typedef struct packed {
     logic [1:0]  memory;     // capture word that feeds x
