@@ -39,5 +39,17 @@ engine: $(BUILD)/engine/Vengine_tb $(foreach case,$(ENGINE_CASES),$(CASES)/$(cas
 	  ! grep -q "BENCH FAIL\|%Error" $(BUILD)/$$case.log || exit 1; \
 	done
 
+$(BUILD)/cordic/Vcordic_tb: $(ROOT)/rtl/vsi_pkg.sv $(ROOT)/rtl/chan_cordic.sv cordic_tb.sv
+	mkdir -p $(BUILD)/cordic
+	verilator --binary --timing -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module cordic_tb --Mdir $(BUILD)/cordic $^
+
+$(CASES)/cordic/count.txt: $(ROOT)/model/engine.py make_cordic.py
+	$(PYTHON) tests/engine/make_cordic.py --out $(CASES)/cordic
+
+units: $(BUILD)/cordic/Vcordic_tb $(CASES)/cordic/count.txt
+	$(BUILD)/cordic/Vcordic_tb +case=$(CASES)/cordic | tee $(BUILD)/cordic.log
+	grep -q "^BENCH PASS" $(BUILD)/cordic.log
+
 clean:
 	rm -rf $(BUILD) $(CASES)
