@@ -618,25 +618,91 @@ def read_counters(case, enabled):
     case.read(T.IMAGES)
 
 
+def overflow_rows(seed):
+    """Four profiles of full-scale cells with random signs per channel, and the cell of each channel whose fourth
+    energy is 0x4000_0000 under the band-pass settings of the workload."""
+    rng = random.Random(seed)
+    rows = []
+    cells = []
+    for channel in range(CHANNELS):
+        while True:
+            profiles = [[rng.choice((0x7FFF_FFFF, 0x8000_0000)) for _ in range(CELLS)] for _ in range(5)]
+            probe = Channel()
+            for addr, data in OVERFLOW_SETTINGS:
+                if addr in T.PARTITION_CONFIG:
+                    probe.write_config(T.PARTITION_CONFIG[addr][0], data)
+            probe.write_config(CFG_ENABLE, 1)
+            for values in profiles:
+                for index, value in enumerate(values):
+                    energies = probe.push_beat(value, index == CELLS - 1)
+            if 0x4000_0000 in energies:
+                rows.append(profiles)
+                cells.append(energies.index(0x4000_0000))
+                break
+    return rows, cells
+
+
+OVERFLOW_SETTINGS = ((T.SWEEPS, 1), (T.INPUT_SHIFT, 0), (T.BP_B0, 32767), (T.BP_A1, -32768 & 0xFFFF),
+                     (T.BP_A2, 16384), (T.BP_SHIFT, 0), (T.ENERGY_SHIFT, 6), (T.INTEG_SHIFT, 2))
+
+
 def top_workload():
-    case = TopCase("workload", 5_000_000)
+    case = TopCase("workload", 6_000_000)
     rng = random.Random(101)
-    scenes = [Scene(110 + channel, walls=3, targets=2) for channel in range(CHANNELS)]
+    rows, cells = overflow_rows(103)
+
+    # pixel 517 sums the four cells that reach 0x4000_0000, pixel 0 three of them, pixel 1023 one
+    table = random_table(rng)
+    table[517] = tuple(0x80 | cell for cell in cells)
+    table[0] = (0x80 | cells[0], 0x80 | cells[1], 0x80 | cells[2], 0)
+    table[1023] = (0x80 | cells[0], 0, 0, 0)
+
     case.reset_both()
     case.ready(200, 3)
-    case.program_table(random_table(rng))
-    case.write(T.SWEEPS, 1)
-    case.write(T.ENERGY_SHIFT, 4)
-    case.enable(0xF, scenes)
-    for number in range(3):
+    case.program_table(table)
+    for addr, data in OVERFLOW_SETTINGS:
+        case.write(addr, data)
+    case.write(T.CONTROL, 0xF)
+    case.wait_clk(20)
+    for channel in range(CHANNELS):
+        case.send(channel, rows[channel][0])
+
+    for number in range(1, 5):
+        if number == 4:
+            # the newest energy alone, so that the four words are exactly 0x4000_0000
+            case.write(T.ENERGY_SHIFT, 0)
+            case.write(T.INTEG_SHIFT, 0)
         for channel in range(CHANNELS):
-            case.send(channel, scenes[channel].profile())
+            case.send(channel, rows[channel][number])
         case.wait_sent()
         case.wait_clk(2000)
-        case.read(T.STATUS, mask=STATUS_MODELLED | STATUS_CLEARING | STATUS_BACKPROJECTION)
+        case.read(T.STATUS, mask=0x7F)
+        if number == 3:
+            # this image falls due while the last one is held, and is skipped
+            case.poll(T.STATUS, 0x0F, 0)
         case.deliver()
+        if number == 2:
+            # a table write held by the back-projection, seen two images later
+            case.write(T.TABLE_ADDR, 100)
+            case.write(T.TABLE_DATA_LO, 0x8182_8384)
+            case.poll(T.STATUS, STATUS_BACKPROJECTION, STATUS_BACKPROJECTION)
+            case.ready(0)
+            case.write(T.TABLE_DATA_HI, 0x0000_00BF)
+            case.read(T.TABLE_ADDR)
+            case.poll(T.STATUS, 0x10, 0x10)
+            case.top.result_busy(True)
+            continue
+        if number == 3:
+            case.wait_clk(6000)
+            case.read(T.IMAGES_DROPPED)
+            case.read(T.IMAGES)
+            case.read(T.STATUS, mask=0x7F)
+            case.top.result_busy(False)
+            case.ready(200, 9)
         case.wait_results()
-        case.read(T.STATUS, mask=STATUS_MODELLED | STATUS_CLEARING | STATUS_BACKPROJECTION)
+        case.read(T.STATUS, mask=0x7F)
+    assert case.results[-1041 + 1 + 517] & 0xFFFF_FFFF == 0xFFFF_FFFF
+    assert case.results[-1041 + 1026] & 0xFFFF_FFFF == 0xFFFF_FFFF
     read_counters(case, 0xF)
     return case.write_files()
 
@@ -739,199 +805,51 @@ def top_reset():
         case.command(OP_WAIT_APB)
         case.read(T.ID, either=kind == "core")
 
-    # traffic on one channel, then a core reset in the middle of its result frame
-    case.wait_clk(1200)
+    read_counters(case, 0)
+    return case.write_files()
+
+
+def top_alignment():
+    case = TopCase("alignment", 4_000_000)
+    rng = random.Random(171)
+    scenes = [Scene(180 + channel, targets=2) for channel in range(CHANNELS)]
+    case.reset_both()
+    case.ready(256)
     case.program_table(random_table(rng))
     case.write(T.SWEEPS, 1)
-    case.enable(0x1, scenes)
-    case.frame({0: scenes[0].profile()}, settle=False)
+    case.write(T.ENERGY_SHIFT, 3)
+    case.write(T.FRAME_TIMEOUT, 50_000)
+    case.enable(0x3, scenes)
+
+    # channel 1 sends a short profile, channel 0 delivers alone and the image waits for the time-out
+    case.ready(30, 19)
+    case.send(0, scenes[0].profile())
+    case.send(1, scenes[1].profile()[:40], last_at=39)
+    case.wait_sent()
+    case.deliver()
+    case.add_results(case.top.timeout())
+    case.command(OP_WAIT_BEATS, FRAME_WAIT // 1024, len(case.results) - 1040)
+    for addr in (T.LATE + 4, T.DROPPED + 4, T.LATE, T.IMAGES):
+        case.read(addr)
+
+    # channel 1 off and on while that image is sent; only its history clears
     case.command(OP_WAIT_BEATS, FRAME_WAIT // 1024, len(case.results) - 700)
+    case.write(T.CONTROL, 0x1)
+    case.enable(0x3, scenes)
+    case.read(T.STATUS, mask=0x10, expect=0x10)
+    case.ready(256)
+    case.wait_results()
+
+    # aligned again, then a core reset in the middle of that result frame
+    case.ready(180, 5)
+    case.frame({0: scenes[0].profile(), 1: scenes[1].profile()}, settle=False)
+    case.command(OP_WAIT_BEATS, FRAME_WAIT // 1024, len(case.results) - 600)
     case.reset_core()
     case.read(T.IMAGES, either=True)
     case.read(T.IMAGES)
     case.read(T.CONTROL)
-
-    # an APB reset during an access while a frame runs, then the frame from an empty model
-    case.write(T.SWEEPS, 1)
-    case.enable(0x1, scenes)
-    for channel in range(1):
-        case.send(channel, scenes[channel].profile())
-    case.wait_sent()
-    case.start_read(T.STATUS)
-    case.wait_clk(9)
-    case.reset_apb()
-    case.command(OP_WAIT_APB)
-    case.read(T.STATUS, mask=STATUS_MODELLED)
-    case.deliver()
-    case.wait_results()
-    read_counters(case, 0x1)
-    return case.write_files()
-
-
-def top_enable_one():
-    case = TopCase("enable_one", 5_000_000)
-    rng = random.Random(151)
-    scenes = [Scene(160 + channel, targets=2) for channel in range(CHANNELS)]
-    case.reset_both()
-    case.ready(256)
-    case.program_table(random_table(rng))
-    case.write(T.SWEEPS, 1)
-    case.write(T.ENERGY_SHIFT, 2)
-    case.enable(0xF, scenes)
-    case.frame({channel: scenes[channel].profile() for channel in range(CHANNELS)})
-
-    # channel 2 off; its profile is taken and dropped
-    case.write(T.CONTROL, 0xB)
-    case.ready(6, 17)
-    case.frame({channel: scenes[channel].profile() for channel in range(CHANNELS)}, settle=False)
-
-    # channel 2 on again while the image is being sent
-    case.command(OP_WAIT_BEATS, FRAME_WAIT // 1024, len(case.results) - 900)
-    case.enable(0xF, scenes)
-    case.read(T.STATUS, mask=0x10, expect=0x10)
-    case.ready(256)
-    case.wait_results()
-    case.frame({channel: scenes[channel].profile() for channel in range(CHANNELS)})
-    read_counters(case, 0xF)
-    return case.write_files()
-
-
-def top_dropped_profile():
-    case = TopCase("dropped_profile", 5_000_000)
-    rng = random.Random(171)
-    scenes = [Scene(180 + channel) for channel in range(CHANNELS)]
-    case.reset_both()
-    case.ready(256)
-    case.program_table(random_table(rng))
-    case.write(T.SWEEPS, 1)
-    case.write(T.FRAME_TIMEOUT, 50_000)
-    case.enable(0xA, scenes)
-    case.frame({1: scenes[1].profile(), 3: scenes[3].profile()})
-
-    # channel 1 sends a short profile, channel 3 delivers alone and the image waits for the time-out
-    case.send(1, scenes[1].profile()[:40], last_at=39)
-    case.send(3, scenes[3].profile())
-    case.wait_sent()
-    case.deliver()
-    case.add_results(case.top.timeout())
-    case.wait_results()
     case.read(T.LATE + 4)
-    case.read(T.DROPPED + 4)
-
-    # aligned again
-    case.frame({1: scenes[1].profile(), 3: scenes[3].profile()})
-    read_counters(case, 0xA)
-    return case.write_files()
-
-
-def overflow_table(cell):
-    """Pixel 517 takes cell ``cell`` of all four channels, and a few pixels take it from fewer."""
-    rng = random.Random(191)
-    table = random_table(rng, valid=0.3)
-    table[517] = (0x80 | cell,) * CHANNELS
-    table[0] = (0x80 | cell, 0x80 | cell, 0x80 | cell, 0)
-    table[1023] = (0x80 | cell, 0, 0, 0)
-    table[300] = (0x80 | cell, 0x80 | cell, 0, 0x80 | cell)
-    return table
-
-
-def top_pixel_overflow():
-    case = TopCase("pixel_overflow", 5_000_000)
-    rows = random.Random(5)
-    settings = ((T.SWEEPS, 1), (T.INPUT_SHIFT, 0), (T.BP_B0, 32767), (T.BP_A1, -32768 & 0xFFFF), (T.BP_A2, 16384),
-                (T.BP_SHIFT, 0), (T.ENERGY_SHIFT, 31), (T.INTEG_SHIFT, 31))
-    full = [rows.choice((0x7FFF_FFFF, 0x8000_0000)) for _ in range(CELLS)]
-    profiles = [[rows.choice((0x7FFF_FFFF, 0x8000_0000)) for _ in range(CELLS)] for _ in range(4)]
-
-    # find a cell whose fourth energy is 0x4000_0000 (the band-pass output at -32768)
-    probe = Channel()
-    for addr, data in settings:
-        if addr in T.PARTITION_CONFIG:
-            probe.write_config(T.PARTITION_CONFIG[addr][0], data)
-    probe.write_config(CFG_ENABLE, 1)
-    for index, value in enumerate(full):
-        probe.push_beat(value, index == CELLS - 1)
-    for values in profiles:
-        for index, value in enumerate(values):
-            energies = probe.push_beat(value, index == CELLS - 1)
-    cell = energies.index(0x4000_0000)
-
-    case.reset_both()
-    case.ready(256)
-    case.program_table(overflow_table(cell))
-    for addr, data in settings:
-        case.write(addr, data)
-    case.write(T.CONTROL, 0xF)
-    case.wait_clk(20)
-    for channel in range(CHANNELS):
-        case.send(channel, full)
-    for number, values in enumerate(profiles):
-        if number == len(profiles) - 1:
-            case.write(T.ENERGY_SHIFT, 0)
-        case.frame({channel: values for channel in range(CHANNELS)})
-    assert case.results[-1041 + 1 + 517] & 0xFFFF_FFFF == 0xFFFF_FFFF
-    read_counters(case, 0xF)
-    return case.write_files()
-
-
-def top_result_stall():
-    case = TopCase("result_stall", 5_000_000)
-    rng = random.Random(201)
-    scenes = [Scene(210 + channel) for channel in range(CHANNELS)]
-    case.reset_both()
-    case.program_table(random_table(rng))
-    case.write(T.SWEEPS, 1)
-    case.enable(0x5, scenes)
-
-    # the first image is held at its header
-    case.ready(0)
-    case.frame({0: scenes[0].profile(), 2: scenes[2].profile()}, settle=False)
-    case.top.result_busy(True)
-    case.poll(T.STATUS, 0x10, 0x10)
-
-    # the next image falls due while it is held, and is skipped
-    for channel in (0, 2):
-        case.send(channel, scenes[channel].profile())
-    case.wait_sent()
-    case.poll(T.STATUS, 0x0F, 0)
-    case.deliver()
-    case.wait_clk(6000)
-    case.read(T.IMAGES_DROPPED)
-    case.read(T.IMAGES)
-    case.top.result_busy(False)
-    case.ready(256)
     case.wait_results()
-
-    # and the stream goes on
-    case.frame({0: scenes[0].profile(), 2: scenes[2].profile()})
-    read_counters(case, 0x5)
-    return case.write_files()
-
-
-def top_table():
-    case = TopCase("table", 4_000_000)
-    rng = random.Random(221)
-    scenes = [Scene(230 + channel) for channel in range(CHANNELS)]
-    table = random_table(rng)
-    case.reset_both()
-    case.ready(256)
-    case.program_table(table)
-    case.write(T.SWEEPS, 1)
-    case.write(T.ENERGY_SHIFT, 0)
-    case.enable(0x1, scenes)
-    case.frame({0: scenes[0].profile()})
-
-    # rewrite word 100 while the back-projection reads the table
-    case.write(T.TABLE_ADDR, 100)
-    case.write(T.TABLE_DATA_LO, 0x0000_00BF)
-    case.send(0, scenes[0].profile())
-    case.wait_sent()
-    case.deliver()
-    case.poll(T.STATUS, STATUS_BACKPROJECTION, STATUS_BACKPROJECTION)
-    case.write(T.TABLE_DATA_HI, 0x0000_0080)
-    case.read(T.TABLE_ADDR)
-    case.wait_results()
-    case.frame({0: scenes[0].profile()})
     return case.write_files()
 
 
@@ -939,8 +857,7 @@ CHANNEL_CASES = [channel_workload, channel_full_scale, channel_random_row, chann
                  channel_enable, channel_config, channel_backpressure]
 
 
-TOP_CASES = [top_workload, top_reset, top_apb, top_enable_one, top_dropped_profile, top_pixel_overflow,
-             top_result_stall, top_table]
+TOP_CASES = [top_workload, top_apb, top_reset, top_alignment]
 
 
 def main():

@@ -42,7 +42,7 @@ END
 # BUILD
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
-    --top-module "$bench" --Mdir "$work/obj" -o bench -j 4 \
+    --top-module "$bench" --Mdir "$work/obj" -o bench -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
     "${models[@]}" "$work/cells.v" "${rtl[@]}" $helpers "tb/$bench.sv" > "$work/build.log" 2>&1; then
   grep -m 5 '%Error' "$work/build.log"
   echo "BUILD FAIL, see $work/build.log"
