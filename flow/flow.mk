@@ -3,10 +3,11 @@ CHANNEL_WORK = $(CHANNEL_ROOT)/build/vsi_channel
 CHANNEL_RESULTS = $(CHANNEL_WORK)/results/ihp-sg13g2/vsi_channel/base
 CHANNEL_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(CHANNEL_ROOT)/flow/vsi_channel/config.mk WORK_HOME=$(CHANNEL_WORK)
-CHANNEL_ENV = cd $(CHANNEL_ROOT) && CHANNEL_RESULTS=$(CHANNEL_RESULTS) CHANNEL_WORK=$(CHANNEL_WORK)
+CHANNEL_ENV = cd $(CHANNEL_ROOT) && CHANNEL_RESULTS=$(CHANNEL_RESULTS) CHANNEL_WORK=$(CHANNEL_WORK) \
+              VSI_RULES=$(CHANNEL_ROOT)/flow/common/rules.tcl VSI_SDC_FILE=$(CHANNEL_ROOT)/constraints/vsi_channel_func.sdc
 OPENROAD_BATCH = openroad -no_init -no_splash -threads 4 -exit
 
-.PHONY: channel-synth channel-floorplan channel-place channel-timing channel-abstract channel-ci channel-image
+.PHONY: channel-synth channel-floorplan channel-place channel-timing channel-abstract channel-views channel-ci channel-image
 
 channel-synth:
 	$(CHANNEL_ORFS) synth
@@ -26,16 +27,21 @@ channel-timing:
 # Each corner is written in a session of its own, because with both corners loaded the fast view
 # takes the slow clock-to-output.
 channel-abstract: channel-place
+	$(MAKE) -f $(CHANNEL_ROOT)/flow/flow.mk channel-views
+
+channel-views:
 	mkdir -p $(CHANNEL_WORK)/abstract
 	$(CHANNEL_ENV) $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
 	$(CHANNEL_ENV) ABSTRACT_CORNER=slow $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
 	$(CHANNEL_ENV) ABSTRACT_CORNER=fast $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
+	$(CHANNEL_ENV) ABSTRACT_CORNER=typ $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
 
 channel-ci:
 	$(CHANNEL_ORFS) 3_3_place_gp
 	mkdir -p $(CHANNEL_WORK)/ci
 	cp $(CHANNEL_RESULTS)/3_3_place_gp.odb $(CHANNEL_WORK)/ci/placed.odb
-	$(CHANNEL_ENV) $(OPENROAD_BATCH) flow/vsi_channel/ci_check.tcl 2>&1 | tee $(CHANNEL_WORK)/ci/ci_check.log
+	$(CHANNEL_ENV) CHECK_MODE=func $(OPENROAD_BATCH) flow/vsi_channel/ci_check.tcl 2>&1 | tee $(CHANNEL_WORK)/ci/check_func.log
+	$(CHANNEL_ENV) CHECK_MODE=shift $(OPENROAD_BATCH) flow/vsi_channel/ci_check.tcl 2>&1 | tee $(CHANNEL_WORK)/ci/check_shift.log
 
 channel-image:
 	cd $(CHANNEL_ROOT) && CHANNEL_WORK=$(CHANNEL_WORK) QT_QPA_PLATFORM=offscreen \

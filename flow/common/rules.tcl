@@ -229,8 +229,10 @@ proc vsi_rules::reserved_violations {} {
 }
 
 # APPLY
-
-vsi_rules::apply_padding
-vsi_rules::align_tracks
-vsi_rules::reserve_tracks
-vsi_rules::trunk_layers
+# A check sets vsi_rules::check_only to load the procedures alone.
+if {![info exists vsi_rules::check_only]} {
+  vsi_rules::apply_padding
+  vsi_rules::align_tracks
+  vsi_rules::reserve_tracks
+  vsi_rules::trunk_layers
+}

@@ -16,8 +16,8 @@ export VERILOG_FILES ?= $(VSI_ROOT)/rtl/vsi_pkg.sv \
                         $(VSI_ROOT)/rtl/vsi_sync.sv \
                         $(VSI_ROOT)/rtl/vsi_reset_sync.sv \
                         $(VSI_ROOT)/rtl/vsi_channel.sv
-export SDC_FILE = $(VSI_ROOT)/constraints/vsi_channel_func.sdc
-export VSI_SDC_FILE = $(SDC_FILE)
+export SDC_FILE = $(CHANNEL_DIR)/flow.sdc
+export VSI_SDC_FILE = $(VSI_ROOT)/constraints/vsi_channel_func.sdc
 export VSI_RULES = $(COMMON_DIR)/rules.tcl
 export VSI_SCAN_REPLACE = $(COMMON_DIR)/scan_replace.tcl
 
@@ -69,6 +69,9 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(VSI_RULES)
 export PRE_GLOBAL_PLACE_TCL = $(VSI_RULES)
 export PRE_RESIZE_TCL = $(VSI_RULES)
 export PRE_DETAIL_PLACE_TCL = $(VSI_RULES)
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/supplies.tcl
+export POST_RESIZE_TCL = $(COMMON_DIR)/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supplies.tcl
 export SKIP_REPORT_METRICS = 1
 
 # CLOCK TREE AND ROUTING

@@ -6,8 +6,8 @@ set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 # SLOW CORNER
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach lib [glob $srams/RM_IHPSG13_1P_*_slow_1p08V_125C.lib] {
-  read_liberty $lib
+foreach size {1024x64 512x64 64x64} {
+  read_liberty $srams/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
 }
 read_db $results/3_place.odb
 source $platform/setRC.tcl
