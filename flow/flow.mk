@@ -21,8 +21,8 @@ channel-place: channel-floorplan
 	$(MAKE) -f $(CHANNEL_ROOT)/flow/flow.mk channel-timing
 
 channel-timing:
-	$(CHANNEL_ENV) TIMING_MODE=func $(OPENROAD_BATCH) flow/vsi_channel/timing.tcl 2>&1 | tee $(CHANNEL_WORK)/placed_timing_func.log
-	$(CHANNEL_ENV) TIMING_MODE=shift $(OPENROAD_BATCH) flow/vsi_channel/timing.tcl 2>&1 | tee $(CHANNEL_WORK)/placed_timing_shift.log
+	$(CHANNEL_ENV) TIMING_MODE=func $(OPENROAD_BATCH) -log $(CHANNEL_WORK)/placed_timing_func.log flow/vsi_channel/timing.tcl
+	$(CHANNEL_ENV) TIMING_MODE=shift $(OPENROAD_BATCH) -log $(CHANNEL_WORK)/placed_timing_shift.log flow/vsi_channel/timing.tcl
 
 # Each corner is written in a session of its own, because with both corners loaded the fast view
 # takes the slow clock-to-output.
@@ -40,8 +40,8 @@ channel-ci:
 	$(CHANNEL_ORFS) 3_3_place_gp
 	mkdir -p $(CHANNEL_WORK)/ci
 	cp $(CHANNEL_RESULTS)/3_3_place_gp.odb $(CHANNEL_WORK)/ci/placed.odb
-	$(CHANNEL_ENV) CHECK_MODE=func $(OPENROAD_BATCH) flow/vsi_channel/ci_check.tcl 2>&1 | tee $(CHANNEL_WORK)/ci/check_func.log
-	$(CHANNEL_ENV) CHECK_MODE=shift $(OPENROAD_BATCH) flow/vsi_channel/ci_check.tcl 2>&1 | tee $(CHANNEL_WORK)/ci/check_shift.log
+	$(CHANNEL_ENV) CHECK_MODE=func $(OPENROAD_BATCH) -log $(CHANNEL_WORK)/ci/check_func.log flow/vsi_channel/ci_check.tcl
+	$(CHANNEL_ENV) CHECK_MODE=shift $(OPENROAD_BATCH) -log $(CHANNEL_WORK)/ci/check_shift.log flow/vsi_channel/ci_check.tcl
 
 channel-image:
 	cd $(CHANNEL_ROOT) && CHANNEL_WORK=$(CHANNEL_WORK) QT_QPA_PLATFORM=offscreen \

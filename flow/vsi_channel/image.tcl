@@ -1,12 +1,14 @@
 read_db $::env(CHANNEL_WORK)/placed.odb
 
 gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/Metal5" visible true
-gui::set_display_controls "Layers/TopMetal1" visible true
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Tracks/*" visible false
+gui::set_display_controls "Blockages/Routing" visible false
+gui::set_display_controls "Blockages/Placement" visible true
 gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Blockages/*" visible true
-gui::set_display_controls "Misc/Instances/names" visible false
-gui::fit
-save_image -resolution 1.0 $::env(CHANNEL_WORK)/vsi_channel_placed.png
+gui::set_display_controls "Misc/Instances/*" visible false
+
+# The viewer has no size offscreen, so the area is given.
+set die [[ord::get_db_block] getDieArea]
+save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -width 1600 \
+  $::env(CHANNEL_WORK)/vsi_channel_placed.png
