@@ -49,11 +49,11 @@
       "+test=workload",
       "+test=full_scale",
       "+test=random_row",
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+5",
       "+test=malformed",
-      "+test=reset",
       "+test=enable",
-      "+test=backpressure",
-      "+test=config"
+      "+test=config",
+      "+test=backpressure"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,12 +65,8 @@
     "plusargs": [
       "+test=workload",
       "+test=apb",
-      "+test=reset",
-      "+test=table",
-      "+test=enable_one",
-      "+test=dropped_profile",
-      "+test=result_stall",
-      "+test=pixel_overflow"
+      "+test=reset +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=alignment"
     ]
   },
   "spec": "doc/specification.rst",

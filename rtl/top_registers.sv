@@ -190,7 +190,7 @@ module top_registers (
       mti_shift     <= 4'd6;
       input_shift   <= 5'd8;
       bp_b0         <= 16'd2482;
-      bp_a1         <= 16'h969A;   // -27034
+      bp_a1         <= 16'h9666;   // -27034
       bp_a2         <= 16'd11420;
       bp_shift      <= 4'd3;
       energy_shift  <= 5'd8;
