@@ -193,6 +193,7 @@ module chan_engine
   chan_lanes u_lanes (
     .clk           (datapath_clk),
     .rst_n         (rst_n),
+    .op_next       (op_access),
     .op            (op_issue),
     .bank0_word    (bank0_word),
     .bank1_word    (bank1_word),

@@ -4,6 +4,7 @@ module chan_lanes
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  lane_op_t                          op_next,         // one cycle before issue
   input  lane_op_t                          op,              // issue stage
   input  logic [63:0]                       bank0_word,      // capture flops
   input  logic [63:0]                       bank1_word,
@@ -70,7 +71,6 @@ module chan_lanes
 
   // STAGE CONTROL
   logic [2:0]  action_1;
-  logic [1:0]  select_1;
   logic        reduce_1;
   logic        merge_1;
   logic        emit_1;
@@ -106,7 +106,6 @@ module chan_lanes
   end
 
   always_ff @(posedge clk) begin
-    select_1 <= op.select;
     tag_1 <= op.tag;
     tag_2 <= tag_1;
   end
@@ -125,21 +124,34 @@ module chan_lanes
     logic signed [24:0] partial_low;
     logic signed [23:0] partial_high;
 
-    // operand select
-    always_comb begin
-      x = op.delayed ? delayed_word[16 * lane +: 16] : common_word[16 * lane +: 16];
-      case (op.y_source)
-        Y_CAPTURE:  y = common_word[16 * lane +: 16];
-        Y_PREVIOUS: y = previous_word[16 * lane +: 16];
-        Y_COSINE:   y = cosine;
-        Y_SINE:     y = sine;
-        Y_MINUS_SINE: y = minus_sine;
-        Y_ROW:      y = row_samples[16 * lane +: 16];
-        default:    y = newest_sample;
-      endcase
-      if (op.mask) begin
-        y = '0;
+    // Operand choices are decoded a cycle early into one-hot flops per lane,
+    // which keeps the decode and its fanout out of the multiplier stage.
+    logic [2:0] x_choice;       // bank 0, bank 1, rotation
+    logic       x_late;
+    logic [6:0] y_choice;       // capture, previous, cosine, sine, minus sine, row, newest
+
+    always_ff @(posedge clk) begin
+      x_choice[0] <= !op_next.delayed && op_next.memory == MEMORY_BANK0;
+      x_choice[1] <= !op_next.delayed && op_next.memory == MEMORY_BANK1;
+      x_choice[2] <= !op_next.delayed && op_next.memory != MEMORY_BANK0 && op_next.memory != MEMORY_BANK1;
+      x_late <= op_next.delayed;
+      for (int source = 0; source < 7; source++) begin
+        y_choice[source] <= !op_next.mask && op_next.y_source == 3'(source);
       end
+    end
+
+    always_comb begin
+      x = (bank0_word[16 * lane +: 16] & {16{x_choice[0]}})
+        | (bank1_word[16 * lane +: 16] & {16{x_choice[1]}})
+        | (rotation_word[16 * lane +: 16] & {16{x_choice[2]}})
+        | (delayed_word[16 * lane +: 16] & {16{x_late}});
+      y = (x & {16{y_choice[Y_CAPTURE]}})
+        | (previous_word[16 * lane +: 16] & {16{y_choice[Y_PREVIOUS]}})
+        | (cosine & {16{y_choice[Y_COSINE]}})
+        | (sine & {16{y_choice[Y_SINE]}})
+        | (minus_sine & {16{y_choice[Y_MINUS_SINE]}})
+        | (row_samples[16 * lane +: 16] & {16{y_choice[Y_ROW]}})
+        | (newest_sample & {16{y_choice[Y_NEWEST]}});
     end
 
     // first stage: two 16x8 partial products
@@ -151,31 +163,47 @@ module chan_lanes
       partial_high <= x * y_high;
     end
 
+    // Each lane keeps its own decoded copy of the accumulator choice, to keep
+    // the select off the second stage's critical path and its fanout low.
+    logic use_alpha;
+    logic use_beta;
+    logic use_gamma;
+    logic write_alpha;
+    logic write_beta;
+    logic write_gamma;
+    logic accumulate;
+
+    assign accumulate = op.action == ACTION_LOAD || op.action == ACTION_ADD;
+
+    always_ff @(posedge clk) begin
+      use_alpha <= (op.select == 2'd0 || op.select == 2'd3) && op.action != ACTION_LOAD;
+      use_beta <= op.select == 2'd1 && op.action != ACTION_LOAD;
+      use_gamma <= op.select == 2'd2 && op.action != ACTION_LOAD;
+      write_alpha <= (op.select == 2'd0 || op.select == 2'd3) && accumulate;
+      write_beta <= op.select == 2'd1 && accumulate;
+      write_gamma <= op.select == 2'd2 && accumulate;
+    end
+
     // second stage: one carry-save sum of the base, both partial products and the rounding constant
     logic signed [W-1:0] base;
     logic signed [W-1:0] constant;
     logic signed [W-1:0] sum;
 
     always_comb begin
-      case (select_1)
-        2'd1:    base = beta[lane];
-        2'd2:    base = gamma[lane];
-        default: base = alpha[lane];
-      endcase
-      if (action_1 == ACTION_LOAD) begin
-        base = '0;
-      end
+      base = (alpha[lane] & {W{use_alpha}}) | (beta[lane] & {W{use_beta}}) | (gamma[lane] & {W{use_gamma}});
       constant = (action_1 == ACTION_ROUND) ? W'(8192) : '0;
       sum = base + (W'(partial_high) <<< 8) + W'(partial_low) + constant;
     end
 
     always_ff @(posedge clk) begin
-      if (action_1 == ACTION_LOAD || action_1 == ACTION_ADD) begin
-        case (select_1)
-          2'd1:    beta[lane] <= sum;
-          2'd2:    gamma[lane] <= sum;
-          default: alpha[lane] <= sum;
-        endcase
+      if (write_alpha) begin
+        alpha[lane] <= sum;
+      end
+      if (write_beta) begin
+        beta[lane] <= sum;
+      end
+      if (write_gamma) begin
+        gamma[lane] <= sum;
       end
     end
 

@@ -402,9 +402,12 @@ module chan_sequencer
 
         PROJECT: begin
           count <= count + 10'd1;
-          if (count[5:0] == 6'd63) begin
+          if (count == 10'd1023) begin
             in_flight <= 1'b1;
-            phase <= (count == 10'd1023) ? FINISH : PROJECT_WAIT;
+            phase <= FINISH;
+          end else if (count[5:0] == 6'd63) begin
+            in_flight <= 1'b1;
+            phase <= PROJECT_WAIT;
           end
         end
 
