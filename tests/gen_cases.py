@@ -137,9 +137,11 @@ class ChannelCase:
         self.model.write_config(addr, data & 0xFFFF)
 
     def beat(self, data, last, offer_only=False, timeout=0):
+        dropped = self.model.dropped
         energies = self.model.push_beat(data, last)
         due = energies is not None
-        argument = int(bool(last)) | (int(due) << 1) | (int(offer_only) << 2) | (timeout << 4)
+        drops = self.model.dropped != dropped
+        argument = int(bool(last)) | (int(due) << 1) | (int(offer_only) << 2) | (int(drops) << 3) | (timeout << 4)
         self.command(OP_BEAT, argument, data)
         if due:
             self.in_flight.append(energies)
@@ -389,16 +391,20 @@ def channel_config():
 
 
 def channel_backpressure():
-    case = ChannelCase("backpressure", 3_000_000)
-    scene = Scene(59)
-    case.start(scene.profile())
-    case.config(CFG_SWEEPS, 1)
-    for chance, seed in ((128, 7), (20, 9), (240, 13)):
+    case = ChannelCase("backpressure", 5_000_000)
+    rng = random.Random(59)
+    full = [0x7FFF_FFFF, 0x8000_0000]
+    case.start([rng.choice(full) for _ in range(CELLS)])
+
+    # a band-pass on the edge of stability, so that its state and output saturate both ways
+    for addr, data in ((CFG_SWEEPS, 1), (CFG_INPUT_SHIFT, 0), (CFG_BP_B0, 32767), (CFG_BP_A1, -32768),
+                       (CFG_BP_A2, 16384), (CFG_BP_SHIFT, 0)):
+        case.config(addr, data)
+    for chance, seed in ((128, 7), (20, 9), (240, 13), (64, 15), (200, 17)):
         case.ready(chance, seed)
-        case.profile(scene.profile())
+        case.profile([rng.choice(full) for _ in range(CELLS)])
         case.drain()
     return case.write()
-
 
 
 # TOP BENCH COMMANDS
