@@ -787,8 +787,8 @@ def top_reset():
             if kind == "core":
                 case.reset_core()
                 case.command(OP_WAIT_APB)
-                case.read(T.FRAME_TIMEOUT, either=True, alt=value)
-                case.read(T.FRAME_TIMEOUT, alt=value)
+                case.read(T.FRAME_TIMEOUT, either=True)
+                case.read(T.FRAME_TIMEOUT)
             elif kind == "apb":
                 case.reset_apb()
                 case.command(OP_WAIT_APB)
@@ -800,16 +800,34 @@ def top_reset():
             case.write(T.FRAME_TIMEOUT, value)
             case.read(T.FRAME_TIMEOUT)
 
-    # a read cut by each reset
-    for kind in ("core", "apb"):
-        case.start_read(T.ID)
-        case.wait_clk(6)
-        if kind == "core":
-            case.reset_core()
-        else:
-            case.reset_apb()
-        case.command(OP_WAIT_APB)
-        case.read(T.ID, either=kind == "core")
+    # a read cut by each reset in each cycle
+    for kind in ("core", "apb", "both"):
+        for delay in range(0, 26, 2):
+            case.start_read(T.COMPONENTS)
+            case.wait_clk(delay)
+            if kind == "core":
+                case.reset_core()
+            elif kind == "apb":
+                case.reset_apb()
+            else:
+                case.reset_both()
+            case.command(OP_WAIT_APB)
+            case.read(T.ID, either=kind != "apb")
+            case.read(T.COMPONENTS)
+
+    # accesses while the core is held in reset fail and change nothing
+    case.write(T.SWEEPS, 9)
+    case.command(OP_RESET_CORE, 1, 0)
+    case.top.hold_core_reset(True)
+    case.wait_clk(10)
+    case.read(T.ID)
+    case.write(T.SWEEPS, 3)
+    case.read(T.SWEEPS)
+    case.command(OP_RESET_CORE, 2, 0)
+    case.top.hold_core_reset(False)
+    case.channels = [Channel() for _ in range(CHANNELS)]
+    case.read(T.SWEEPS, either=True)
+    case.read(T.SWEEPS)
 
     read_counters(case, 0)
     return case.write_files()
