@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the testbench cases under tests/cases/ from the reference models.
-
-Run from the repository root as ``python3 tests/gen_cases.py``. Every case is
-built from a fixed seed, so the output is the same on every run.
-"""
-
 import math
 import random
 import shutil

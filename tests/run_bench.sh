@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# tests/run_bench.sh channel|top [plusargs of one run ...]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# tests/xcheck/run.sh [folder whose .sv files replace those of rtl/]
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
