@@ -11,12 +11,12 @@ check_setup -verbose
 
 # SETUP AT SLOW
 set report $reports/3_timing_$mode.rpt
-report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap input_pins fanout} -digits 3 > $report
-report_checks -corner slow -path_delay max -format end -group_path_count 200 >> $report
+report_checks -corner slow -path_delay max -sort_by_slack -format end -group_path_count 200 >> $report
 
 # HOLD AT FAST
-report_checks -corner fast -path_delay min -group_path_count 10 -digits 3 >> $report
+report_checks -corner fast -path_delay min -sort_by_slack -group_path_count 10 -digits 3 >> $report
 
 # SUMMARY
 foreach clock {clk pclk} {
