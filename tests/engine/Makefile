@@ -9,9 +9,9 @@ MODELS := $(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
           sg13g2_slgcp_1.sv
 PYTHON := cd $(ROOT) && PYTHONPATH=$(ROOT) python3
 
-.PHONY: all model engine units clean
+.PHONY: all model engine units fourstate clean
 
-all: model units engine
+all: model units engine fourstate
 
 model:
 	$(PYTHON) -m model.engine_check
@@ -50,6 +50,17 @@ $(CASES)/cordic/count.txt: $(ROOT)/model/engine.py make_cordic.py
 units: $(BUILD)/cordic/Vcordic_tb $(CASES)/cordic/count.txt
 	$(BUILD)/cordic/Vcordic_tb +case=$(CASES)/cordic | tee $(BUILD)/cordic.log
 	grep -q "^BENCH PASS" $(BUILD)/cordic.log
+
+$(BUILD)/icarus/engine.vvp: $(SOURCES) $(MODELS) engine_tb.sv
+	mkdir -p $(BUILD)/icarus
+	iverilog -g2012 -DFUNCTIONAL -s engine_tb -o $@ $(SOURCES) $(MODELS) engine_tb.sv 2>&1 \
+	  | grep -v "constant selects in always_\|cannot be synthesized" || true
+
+CASE_ARGUMENTS_single := --kind random --frames 1 --sweeps 1 --components 2 --seed 4
+
+fourstate: $(BUILD)/icarus/engine.vvp $(CASES)/single/count.txt
+	vvp -n $(BUILD)/icarus/engine.vvp +case=$(CASES)/single | tee $(BUILD)/fourstate.log | grep -v "^FIGURE\|^phase"
+	grep -q "^BENCH PASS" $(BUILD)/fourstate.log
 
 clean:
 	rm -rf $(BUILD) $(CASES)
