@@ -1,21 +1,25 @@
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TOP_WORK = $(TOP_ROOT)/build/vsi_top
+TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/vsi_top/base
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(TOP_ROOT)/flow/vsi_top/config.mk WORK_HOME=$(TOP_WORK)
 TOP_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/vsi_top
 
 .PHONY: top-synth top-floorplan top-place top-timing top-image
 
-top-synth: channel-abstract
-	$(TOP_ORFS) synth
-	$(TOP_RUN)/cell_count.tcl RUN_LOG_NAME_STEM=1_cell_count
+# The netlist takes the partition as a black box from its RTL, so it needs no partition views and
+# CI can judge it while the partition is still being placed.
+top-synth:
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
 
-top-floorplan: top-synth
+top-floorplan: channel-abstract top-synth
 	$(TOP_ORFS) floorplan
+	$(TOP_RUN)/cell_count.tcl RUN_LOG_NAME_STEM=1_cell_count
 
 top-place: top-floorplan
 	$(TOP_ORFS) place
-	cp $(TOP_WORK)/results/ihp-sg13g2/vsi_top/base/3_place.odb $(TOP_WORK)/placed.odb
+	cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb
 	$(MAKE) -f $(TOP_ROOT)/flow/top.mk top-timing top-image
 
 top-timing:

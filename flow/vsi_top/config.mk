@@ -16,6 +16,8 @@ export VERILOG_FILES ?= $(VSI_ROOT)/rtl/vsi_pkg.sv \
                         $(VSI_ROOT)/rtl/vsi_clock_gate.sv \
                         $(VSI_ROOT)/rtl/vsi_sync.sv \
                         $(VSI_ROOT)/rtl/vsi_reset_sync.sv \
+                        $(sort $(wildcard $(VSI_ROOT)/rtl/chan_*.sv)) \
+                        $(VSI_ROOT)/rtl/vsi_channel.sv \
                         $(VSI_ROOT)/rtl/vsi_top.sv
 export SDC_FILE = $(VSI_ROOT)/constraints/vsi_top_func.sdc
 export VSI_ROOT
@@ -23,7 +25,8 @@ export VSI_SDC_FILE = $(SDC_FILE)
 export VSI_RULES = $(COMMON_DIR)/rules.tcl
 
 # MACROS
-# vsi_channel is a black box here, known only by its placed abstract.
+# vsi_channel is a black box here. Synthesis takes its ports from the RTL, and the stages after it read the
+# placed abstract, so the netlist can be built before the partition is placed.
 TOP_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(m).lef) \
                          $(CHANNEL_ABSTRACT)/vsi_channel.lef
@@ -33,12 +36,15 @@ export ADDITIONAL_SLOW_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_slow
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \
                               $(CHANNEL_ABSTRACT)/vsi_channel_fast.lib
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
-export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+# Synthesis also knows the partition's SRAMs, because it parses the black box's RTL.
+SYNTH_SRAMS = $(TOP_SRAMS) RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LIBS = $(foreach m,$(SYNTH_SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 export CORNERS = slow fast
 
 # SYNTHESIS
 # Mapping runs against the slow corner, where the 10 ns clock has to close.
-export LIB_FILES = $(SLOW_LIB_FILES)
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export SYNTH_BLACKBOXES = vsi_channel
 export ABC_CLOCK_PERIOD_IN_PS = 10000
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
