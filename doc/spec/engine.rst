@@ -30,27 +30,27 @@ stage stay on ``clk``.
 Ports
 -----
 
-=============== ===== ====== ==================================================================
-port            dir   width  use
-=============== ===== ====== ==================================================================
-``clk``         in    1      core clock, ungated
-``rst_n``       in    1      synchronized core reset
-``scan_en``     in    1      held on the clock gate's test enable and off the macros
-``enable``      in    1      channel enabled; low abandons all work within one cycle
-``clear_start`` in    1      one-cycle pulse: banks to 0, ``V`` to the identity
-``clear_done``  out   1      high from the end of a clear until the next ``clear_start``
-``frame_start`` in    1      one-cycle pulse: the row register holds the new row
-``sweeps``      in    4      1 to 15, valid with ``frame_start``
-``components``  in    2      1 to 3, valid with ``frame_start``
-``row_word``    out   4      row register word of 4 samples that the engine reads
-``row_samples`` in    64     samples ``4*row_word`` to ``4*row_word+3``, the first in bits 15:0
-``row_release`` out   1      one-cycle pulse: the row register is free for the next profile
-``clean_valid`` out   1      clean sample valid
-``clean_sample``out   16     clean sample, cells 0 to 63 in order, signed Q4.12
-``clean_ready`` in    1      clean sample taken
-``busy``        out   1      from ``frame_start`` until the 64th clean sample is taken
-``pair_cycles`` out   10     longest interval between pair starts of the last frame's sweeps
-=============== ===== ====== ==================================================================
+================ ===== ====== ==================================================================
+port             dir   width  use
+================ ===== ====== ==================================================================
+``clk``          in    1      core clock, ungated
+``rst_n``        in    1      synchronized core reset
+``scan_en``      in    1      held on the clock gate's test enable and off the macros
+``enable``       in    1      channel enabled; low abandons all work within one cycle
+``clear_start``  in    1      one-cycle pulse: banks to 0, ``V`` to the identity
+``clear_done``   out   1      high from the end of a clear until the next ``clear_start``
+``frame_start``  in    1      one-cycle pulse: the row register holds the new row
+``sweeps``       in    4      1 to 15, valid with ``frame_start``
+``components``   in    2      1 to 3, valid with ``frame_start``
+``row_word``     out   4      row register word of 4 samples that the engine reads
+``row_samples``  in    64     samples ``4*row_word`` to ``4*row_word+3``, the first in bits 15:0
+``row_release``  out   1      one-cycle pulse: the row register is free for the next profile
+``clean_valid``  out   1      clean sample valid
+``clean_sample`` out   16     clean sample, cells 0 to 63 in order, signed Q4.12
+``clean_ready``  in    1      clean sample taken
+``busy``         out   1      from ``frame_start`` until the 64th clean sample is taken
+``pair_cycles``  out   10     longest interval between pair starts of the last frame's sweeps
+================ ===== ====== ==================================================================
 
 ``frame_start`` is taken only while the engine is idle. The caller must not
 send it before the first ``clear_done``, since the macros hold no defined data
@@ -219,8 +219,10 @@ the row register, or the newest window entry. The first stage forms two
 16 x 8 partial products. The second stage adds them, the base (0, an
 accumulator or the first product of a rotation) and the rounding constant in
 one carry-save sum, and loads an accumulator or the result register. The
-result register drives the data input of all three macros, with no logic in
-between.
+subtraction of a rotation uses a negated copy of ``s``, so the lanes only add.
+The operand and accumulator choices are decoded one cycle ahead into flops of
+each lane. The result register drives the data input of all three macros,
+with no logic in between.
 
 A word pair is four rows of columns ``p`` and ``q``. Its rotation issues
 ``c*p``, ``s*q``, ``s*p`` and ``c*q``, one per cycle, one row per lane. The
@@ -343,16 +345,46 @@ from a clear with one sweep, and the random case 12 frames of uniform rows
 with two sweeps.
 
 ``model/drift.py`` runs the model for 30,000 frames (about an hour of radar
-time) with four sweeps, a wall of 0.3 on four cells, breathing of 0.2 at
-0.25 Hz on one cell and noise of 0.02, and reports the largest entry of
-``V^T V - I``:
+time) with four sweeps and one component, on a wall of 0.3 on four cells,
+breathing of 0.2 at 0.25 Hz on one cell and noise of 0.02 (full scale 1.0).
+Every 100th frame it measures the largest entry of ``V^T V - I``, the window
+against ``A V`` and the clean row against a floating-point SVD of the same
+window. The runs were made with ``python3 -m model.drift --frames 30000``,
+with and without ``--without-gram-schmidt``, each in about 58 minutes:
 
-=========================== ================= ===================
-run                         30,000 frames     largest clean error
-=========================== ================= ===================
-with Gram-Schmidt           DRIFT_WITH        CLEAN_WITH
-without Gram-Schmidt        DRIFT_WITHOUT     CLEAN_WITHOUT
-=========================== ================= ===================
+====================== ======================== ================ ==========================
+run                    largest ``V^T V - I``    window, LSB      clean error, of full scale
+====================== ======================== ================ ==========================
+with Gram-Schmidt      0.000477                 135.7            0.0061
+without Gram-Schmidt   159.4                    1,867.7          2.52
+====================== ======================== ================ ==========================
 
-The clean error is against a floating-point SVD of the same window, in units
-of full scale.
+The specified bound on ``V`` is 0.001 for the largest entry of
+``V^T V - I``, twice the measured value. Without the step, ``V`` passes 1.0 in
+that measure after 300 frames and 12 after 1,000, and the wall then leaks
+into the clean row at full scale, so the step is required.
+
+Verification
+------------
+
+The unit checks are run by ``make -C tests/engine`` outside CI. Cases and
+builds go to a scratch directory, not into the repository.
+
+=========================== ============================================================ ==========================
+check                       what it does                                                 result
+=========================== ============================================================ ==========================
+``model``                   the model checks above                                       pass
+``units``                   ``chan_cordic`` against the model's CORDIC, 4,011 vectors    all equal
+                            with zero, equal norms, largest and tiny values
+``engine`` (Verilator)      ``chan_engine`` against the model: clean samples each        bit exact
+                            frame and every word of the three macros after each
+                            frame, with ``clean_ready`` low one cycle in four.
+                            Cases: three random frames (components 1, 2, 3),
+                            three constant full-scale frames, two random frames
+                            with 2 and 1 sweeps, two empty frames
+``fourstate`` (Icarus)      one random frame from X-filled SRAM models after reset       bit exact, no X
+=========================== ============================================================ ==========================
+
+With the write-back delay set to 7 or 8 cycles in a copy of the RTL, the
+port assertions fire at the first rotation, and with those disabled the
+data-in assertion of ``chan_engine`` fires, so both are live.
