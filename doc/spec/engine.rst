@@ -381,7 +381,9 @@ check                       what it does                                        
                             frame, with ``clean_ready`` low one cycle in four.
                             Cases: three random frames (components 1, 2, 3),
                             three constant full-scale frames, two random frames
-                            with 2 and 1 sweeps, two empty frames
+                            with 2 and 1 sweeps, two empty frames, and the random
+                            case after a frame abandoned in its sweeps and in its
+                            output (idle two cycles after ``enable`` falls)
 ``fourstate`` (Icarus)      one random frame from X-filled SRAM models after reset       bit exact, no X
 =========================== ============================================================ ==========================
 

@@ -31,12 +31,21 @@ CASE_ARGUMENTS_zero := --kind zero --frames 2 --sweeps 1 --components 1
 
 ENGINE_CASES := random fullscale twosweeps zero
 
+# the random case again after a frame abandoned in its sweeps, then in its output
+RERUNS := 200000 742000
+
 engine: $(BUILD)/engine/Vengine_tb $(foreach case,$(ENGINE_CASES),$(CASES)/$(case)/count.txt)
 	@for case in $(ENGINE_CASES); do \
 	  echo "== $$case"; \
 	  $(BUILD)/engine/Vengine_tb +case=$(CASES)/$$case | tee $(BUILD)/$$case.log | grep -v "^FIGURE frame_cycles"; \
 	  grep -q "^BENCH PASS" $(BUILD)/$$case.log || exit 1; \
 	  ! grep -q "BENCH FAIL\|%Error" $(BUILD)/$$case.log || exit 1; \
+	done
+	@for cycles in $(RERUNS); do \
+	  echo "== random, abandon after $$cycles"; \
+	  $(BUILD)/engine/Vengine_tb +case=$(CASES)/random +abandon=$$cycles | tee $(BUILD)/abandon$$cycles.log | grep -v "^FIGURE\|^phase"; \
+	  grep -q "^BENCH PASS" $(BUILD)/abandon$$cycles.log || exit 1; \
+	  ! grep -q "BENCH FAIL\|%Error" $(BUILD)/abandon$$cycles.log || exit 1; \
 	done
 
 $(BUILD)/cordic/Vcordic_tb: $(ROOT)/rtl/vsi_pkg.sv $(ROOT)/rtl/chan_cordic.sv cordic_tb.sv

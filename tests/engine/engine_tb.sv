@@ -60,6 +60,7 @@ module engine_tb;
   logic [15:0] clean_file [MAX_FRAMES * 64];
   logic [63:0] memory_file [(MAX_FRAMES + 1) * MEMORY_WORDS];
   int          frame_count;
+  int          abandon_after;
   int          errors = 0;
   string       case_dir;
 
@@ -150,6 +151,33 @@ module engine_tb;
     wait (clear_done);
     @(negedge clk);
     $display("clear took %0d cycles", cycle - frame_begin);
+
+    // Abandon a frame part way, then clear again; the model starts from that clear.
+    if ($value$plusargs("abandon=%d", abandon_after)) begin
+      for (int position = 0; position < 64; position++) begin
+        row[position] = 16'(position * 37 - 1000);
+      end
+      row_held = 1'b1;
+      frame_start = 1'b1;
+      @(negedge clk);
+      frame_start = 1'b0;
+      repeat (abandon_after) @(negedge clk);
+      enable = 1'b0;
+      repeat (2) @(negedge clk);
+      if (busy || clean_valid || row_release) begin
+        $display("ERROR engine still busy two cycles after enable fell");
+        errors++;
+      end
+      repeat (40) @(negedge clk);
+      enable = 1'b1;
+      @(negedge clk);
+      clear_start = 1'b1;
+      @(negedge clk);
+      clear_start = 1'b0;
+      wait (clear_done);
+      @(negedge clk);
+      $display("abandoned a frame after %0d cycles and cleared again", abandon_after);
+    end
     compare_memories(0);
 
     for (int frame = 0; frame < frame_count; frame++) begin
