@@ -127,13 +127,11 @@ module chan_sequencer
   // KERNEL EVENTS
   logic dot_last;
   logic rotate_last;
-  logic dot_end;
   logic rotate_end;
   logic pair_start;
 
   assign dot_last = word == 5'd15 && cycle == 2'd2;
   assign rotate_last = word == 5'd31 && cycle == 2'd3;
-  assign dot_end = phase == PAIRS && step == DOT && dot_last;
   assign rotate_end = phase == PAIRS && step == ROTATE && rotate_last;
   assign pair_start = phase == PAIRS && step == DOT && jacobi && word == 5'd0 && cycle == 2'd0;
 

@@ -48,7 +48,7 @@ port             dir   width  use
 ``clean_valid``  out   1      clean sample valid
 ``clean_sample`` out   16     clean sample, cells 0 to 63 in order, signed Q4.12
 ``clean_ready``  in    1      clean sample taken
-``busy``         out   1      from ``frame_start`` until the 64th clean sample is taken
+``busy``         out   1      from the cycle after ``frame_start`` to 2 cycles after the 64th take
 ``pair_cycles``  out   10     longest interval between pair starts of the last frame's sweeps
 ================ ===== ====== ==================================================================
 
@@ -179,7 +179,8 @@ projection                    16 groups of 4 samples, 64 words each            1
 
 ``row_release`` pulses after the drain, 1,041 cycles after ``frame_start``.
 The projection figure is with ``clean_ready`` low one cycle in four.
-``busy`` falls when the 64th clean sample is taken. ``t`` then advances.
+``busy`` falls two cycles after the 64th clean sample is taken, and ``t``
+advances.
 
 Column-pair order
 -----------------
