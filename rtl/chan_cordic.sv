@@ -152,15 +152,15 @@ module chan_cordic
     end
   end
 
-  always_comb begin
-    if (length > 6'(NORM_BITS)) begin
-      x_scaled = x_wide >>> (length - 6'(NORM_BITS));
-      y_scaled = y_wide >>> (length - 6'(NORM_BITS));
-    end else begin
-      x_scaled = x_wide <<< (6'(NORM_BITS) - length);
-      y_scaled = y_wide <<< (6'(NORM_BITS) - length);
-    end
-  end
+  // Shifting the top bit to position 40 and dropping 24 bits gives
+  // floor(value * 2^(16 - length)) with one left shifter for both directions.
+  logic signed [WIDE-1:0] x_aligned;
+  logic signed [WIDE-1:0] y_aligned;
+
+  assign x_aligned = x_wide <<< (6'(WIDE - 1) - length);
+  assign y_aligned = y_wide <<< (6'(WIDE - 1) - length);
+  assign x_scaled = x_aligned >>> (WIDE - 1 - NORM_BITS);
+  assign y_scaled = y_aligned >>> (WIDE - 1 - NORM_BITS);
 
   // ITERATIONS
   logic signed [NARROW-1:0] x;

@@ -76,6 +76,8 @@ module chan_lanes
   logic        emit_1;
   logic [11:0] tag_1;
   logic        reduce_2;
+  logic        reduce_3;
+  logic        reduce_4;
   logic        merge_2;
   logic        merge_3;
   logic        emit_2;
@@ -88,6 +90,8 @@ module chan_lanes
       merge_1 <= 1'b0;
       emit_1 <= 1'b0;
       reduce_2 <= 1'b0;
+      reduce_3 <= 1'b0;
+      reduce_4 <= 1'b0;
       merge_2 <= 1'b0;
       merge_3 <= 1'b0;
       emit_2 <= 1'b0;
@@ -101,7 +105,9 @@ module chan_lanes
       merge_2 <= reduce_1 & merge_1;
       merge_3 <= merge_2;
       emit_2 <= emit_1;
-      total_valid <= reduce_2;
+      reduce_3 <= reduce_2;
+      reduce_4 <= reduce_3;
+      total_valid <= reduce_4;
     end
   end
 
@@ -223,18 +229,41 @@ module chan_lanes
       end
     end
 
-    assign emit_samples[16 * lane +: 16] = round_saturate(alpha[lane]);
   end
 
+  // A rounding operation with a masked operand puts the finished samples into the result.
   assign emit_valid = emit_2;
+  assign emit_samples = result;
 
   // LANE SUM
+  // One adder sums the lanes' alpha, beta and gamma in turn. Alpha goes first
+  // because the next rotation reloads it two cycles after the last product.
+  logic signed [W-1:0] lane_word [LANES];
+  logic signed [W-1:0] lane_total;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (reduce_3) begin
+        lane_word[lane] = beta[lane];
+      end else if (reduce_4) begin
+        lane_word[lane] = gamma[lane];
+      end else begin
+        lane_word[lane] = alpha[lane];
+      end
+    end
+    lane_total = lane_word[0] + lane_word[1] + lane_word[2] + lane_word[3];
+  end
+
   always_ff @(posedge clk) begin
     if (reduce_2) begin
-      total_alpha <= alpha[0] + alpha[1] + alpha[2] + alpha[3];
-      total_beta <= beta[0] + beta[1] + beta[2] + beta[3];
-      total_gamma <= gamma[0] + gamma[1] + gamma[2] + gamma[3];
+      total_alpha <= lane_total;
       total_tag <= tag_2;
+    end
+    if (reduce_3) begin
+      total_beta <= lane_total;
+    end
+    if (reduce_4) begin
+      total_gamma <= lane_total;
     end
   end
 

@@ -48,6 +48,7 @@ module chan_sequencer
     NORMS_WAIT,
     PROJECT_WAIT,
     PROJECT,
+    PROJECT_ROUND,
     FINISH
   } phase_t;
 
@@ -400,11 +401,16 @@ module chan_sequencer
 
         PROJECT: begin
           count <= count + 10'd1;
-          if (count == 10'd1023) begin
-            in_flight <= 1'b1;
+          if (count[5:0] == 6'd63) begin
+            phase <= PROJECT_ROUND;
+          end
+        end
+
+        PROJECT_ROUND: begin
+          in_flight <= 1'b1;
+          if (count == 10'd0) begin
             phase <= FINISH;
-          end else if (count[5:0] == 6'd63) begin
-            in_flight <= 1'b1;
+          end else begin
             phase <= PROJECT_WAIT;
           end
         end
@@ -607,7 +613,13 @@ module chan_sequencer
         op.y_source = Y_NEWEST;
         op.mask = leading;
         op.action = (count[5:0] == 6'd0) ? ACTION_LOAD : ACTION_ADD;
-        op.emit = count[5:0] == 6'd63;
+      end
+
+      PROJECT_ROUND: begin
+        op.memory = MEMORY_ROTATION;
+        op.mask = 1'b1;
+        op.action = ACTION_ROUND;
+        op.emit = 1'b1;
       end
 
       default: begin

@@ -233,7 +233,7 @@ module engine_tb;
                frame, frames_file[frame * FRAME_WORDS][7:4], frames_file[frame * FRAME_WORDS][1:0],
                mismatches, pair_cycles);
       $display("row_release after %0d cycles", release_cycle);
-      for (int phase = 1; phase < 12; phase++) begin
+      for (int phase = 1; phase < 14; phase++) begin
         $display("phase %0d: %0d cycles", phase, phase_cycles[phase]);
       end
       $display("FIGURE pair_cycles %0d", pair_cycles);
