@@ -172,9 +172,9 @@ row rotation                  64 columns of 16 ``V`` words, merge into ``B``   1
 drain                         last merge written                               16
 sweeps                        ``sweeps`` x 2,016 pairs                         356,832 each
 switch                        last ``V`` write-back of the sweeps              8
-Gram-Schmidt                  64 normalizations and 2,016 column updates       382,720
-column norms                  64 columns of 16 bank words                      1,031
-projection                    16 groups of 4 samples, 64 words each            1,199
+Gram-Schmidt                  64 normalizations and 2,016 column updates       386,880
+column norms                  64 columns of 16 bank words                      1,033
+projection                    16 groups of 4 samples, 65 operations each       1,233
 ============================= ================================================ =============
 
 ``row_release`` pulses after the drain, 1,041 cycles after ``frame_start``.
@@ -206,7 +206,7 @@ coefficients, so consecutive pairs start 177 cycles apart.
 
 Gram-Schmidt runs ``D``, coefficient, ``R`` for each of its 2,080 steps in
 turn, with ``D`` on ``V`` and ``R`` writing back only the updated column.
-The coefficient takes 8 cycles after the last dot-product read.
+The coefficient takes 10 cycles after the last dot-product read.
 
 Lane pipeline
 -------------
@@ -223,7 +223,10 @@ one carry-save sum, and loads an accumulator or the result register. The
 subtraction of a rotation uses a negated copy of ``s``, so the lanes only add.
 The operand and accumulator choices are decoded one cycle ahead into flops of
 each lane. The result register drives the data input of all three macros,
-with no logic in between.
+with no logic in between. One adder sums the four lanes' accumulators, alpha,
+beta and gamma in three consecutive cycles after a dot product or a column
+sum ends. The clean samples of a group are rounded by one more operation with
+its operand masked, which leaves them in the result register.
 
 A word pair is four rows of columns ``p`` and ``q``. Its rotation issues
 ``c*p``, ``s*q``, ``s*p`` and ``c*q``, one per cycle, one row per lane. The
@@ -291,7 +294,12 @@ lanes   span    new ``p`` ready  new ``q`` ready   writes (``V`` / bank)        
   144 cycles against 133 unless ``V``'s rotation overlaps dot products.
 
 We build four lanes. ``LANES`` sizes the lane array, and the word of four
-samples fixes its value in this RTL.
+samples fixes its value in this RTL. A yosys synthesis of ``chan_engine``
+alone (Booth multipliers, Kogge-Stone adders, slow-corner cells, before
+buffering) gives 19,264 cells, 2,452 of them flops, of which the lanes are
+about 11,900. That is above the partition's planned 17,000 cells on its own,
+and the partition's first synthesis must carry the difference into the
+outline.
 
 Cycle budgets
 -------------
@@ -301,9 +309,9 @@ figure                            budget      measured (unit bench)
 ================================= =========== =========================================
 interval between pair starts      200         177, every pair of every sweep
 one sweep                         403,200     356,832
-engine steps other than sweeps    --          386,000 with the output stalled 1 cycle in 4
-four sweeps and the other steps   12,500,000  1,813,328
-fifteen sweeps and the others     12,500,000  5,738,480
+engine steps other than sweeps    --          390,195 with the output stalled 1 cycle in 4
+four sweeps and the other steps   12,500,000  1,817,523
+fifteen sweeps and the others     12,500,000  5,742,675
 ================================= =========== =========================================
 
 ``pair_cycles`` holds the longest interval between the first dot-product
