@@ -73,8 +73,11 @@ lassign [memory_size [dict get $memories u_table] $dbu] table_width table_height
 lassign [memory_size [dict get $memories u_integ] $dbu] integ_width integ_height
 lassign [memory_size [dict get $memories u_image] $dbu] image_width image_height
 
+# The lower band gets two thirds of the free height, because integration, peaks, result stream and registers
+# all settle there next to the links and the south pins. The band under u_table holds little more than its
+# read capture.
 set free_height [expr {$partition_height - $table_height - $integ_height - $image_height}]
-set lower_band [expr {0.4 * $free_height}]
+set lower_band [expr {0.65 * $free_height}]
 set placements [list \
   u_image [list $image_width $partition_y MX] \
   u_integ [list $integ_width [expr {$partition_y + $image_height + $lower_band}] MX] \

@@ -35,8 +35,9 @@ report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 20 -
   -fields {slew cap input_pins fanout} -digits 3 > $report
 report_checks -corner slow -path_delay max -sort_by_slack -format end -group_path_count 200 >> $report
 
-# HOLD AT FAST
-report_checks -corner fast -path_delay min -sort_by_slack -group_path_count 10 -digits 3 >> $report
+# HOLD AT BOTH CORNERS
+# The SRAMs' input hold is largest at the slow corner, so hold is not judged at the fast corner alone.
+report_checks -path_delay min -sort_by_slack -group_path_count 10 -digits 3 >> $report
 
 # SUMMARY
 foreach clock {clk pclk} {
