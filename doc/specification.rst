@@ -67,13 +67,16 @@ unit                      function
 ``chan_lanes``            ``LANES`` signed 16 x 16 multipliers, 40-bit accumulators, rounding
 ``chan_cordic``           iterative vectoring and rotation, gain correction
 ``chan_project``          column norms, choice of leading components, row rebuild
+``chan_coefficient``      CORDIC input latch, Gram-Schmidt coefficients
+``chan_engine``           assembly of the Jacobi engine and its memories
+``chan_state_port``       owner switch of the state memory between ingest and band-pass
 ``chan_bandpass``         biquad per cell, squaring, energy stream
 ``chan_config``           configuration registers written over ``cfg_*``
 ========================= ==========================================================
 
 Top units are ``top_apb``, ``top_bridge``, ``top_registers``, ``top_link``,
-``top_integrate``, ``top_backproject``, ``top_peaks`` and
-``top_result_stream``. SRAMs, clock gates and synchronizers are used only
+``top_link_slice``, ``top_integrate``, ``top_clear``, ``top_backproject``,
+``top_peaks`` and ``top_result_stream``. SRAMs, clock gates and synchronizers are used only
 through the wrappers ``vsi_sram_64x64``, ``vsi_sram_512x64``,
 ``vsi_sram_1024x64``, ``vsi_sram_256x32``, ``vsi_clock_gate``, ``vsi_sync``
 and ``vsi_reset_sync``.
@@ -209,7 +212,7 @@ step                         lane products                        cycles at four
 row rotation (``a V``)       4,096                                1,024
 one column pair              704                                  at most 200
 one sweep                    2,016 pairs                          at most 403,200
-re-orthonormalization        about 400,000                        about 100,000
+re-orthonormalization        2,080 serial steps                   386,880 (measured)
 ============================ ==================================== ======================
 
 The budgets that verification holds are these:
@@ -219,16 +222,18 @@ The budgets that verification holds are these:
   average. A pair forms ``alpha``, ``beta`` and ``gamma`` (192 products) and
   rotates both columns of ``B`` and of ``V`` (512 products). At four lanes
   that is 176 cycles of lane work against a budget of 200. The CORDIC (two
-  16-iteration passes, about 36 cycles) overlaps the previous pair's
-  rotation, and within a round the next pair's dot products overlap this
-  pair's rotation.
+  16-iteration passes, 37 cycles) overlaps the lane work. The dot products
+  and the rotations take turns on the lanes: the dot products of pair
+  ``k + 1`` run before the rotation of pair ``k``, so each CORDIC result is
+  ready when its rotation starts. Every pair takes 177 cycles.
 * **Round boundary.** A pair may share a column with the pair still rotating,
   and no column is read before its last rotated word is written back. Each
   round therefore starts with pairs that avoid the previous round's last two
   columns (30 of its 32 pairs qualify).
 * **Frame.** Four sweeps and the rest of the frame's work fit within
-  12,500,000 cycles. At four lanes four sweeps take about 1.6 M cycles, and
-  even 15 sweeps fit.
+  12,500,000 cycles. At four lanes one sweep takes 356,832 cycles and the
+  other engine steps 390,195 (Gram-Schmidt 386,880 of them), so four sweeps
+  and those steps take 1.82 M cycles and 15 sweeps 5.74 M.
 * **Read to write-back.** A rotated word is written back in the write slot
   that its read fixes, at most 8 cycles after that read. At four lanes each
   bank reads one word pair and writes one every 8 cycles, the two banks 4
