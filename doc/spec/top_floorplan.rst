@@ -1,0 +1,129 @@
+Top floorplan
+=============
+
+``vsi_top`` is a long strip. From west to east it holds partition 0, partition 1,
+the centre region with the top's three SRAMs and most of its logic, partition 2
+and partition 3. A north strip above the partitions carries the profile input
+buffers, and a south corridor below them carries the energy links, the
+configuration fan-out, clock and reset distribution and the scan wiring. The
+four partitions ``u_chan0`` to ``u_chan3`` are placed copies of one hardened
+``vsi_channel`` and block Metal1 to Metal5 over their whole area, so every top
+wire runs in the corridor, the strip, the two plain channels or the centre.
+
+The outline is computed by ``flow/vsi_top/floorplan.tcl`` from the partition
+abstract, so it follows the abstract when the partition changes. The figures
+below are those of the partition's placed abstract (2088.96 um by 1176.00 um).
+
+Parts of the outline
+--------------------
+
+=================== ============ ==============================================
+part                size         reason
+=================== ============ ==============================================
+partition           2088.96 x    from the abstract, four times, all R0
+                    1176.00 um
+plain channel       20.16 um     between partitions 0/1 and 2/3, 42 sites
+centre region       902.40 um    512x64 macro (784.48 um) and two wiring
+                    wide         columns of 58.8 um beside it
+south corridor      94.50 um     25 rows, room for about 180 free Metal5
+                                 tracks and the link slices
+north strip         22.26 um     at least 20 um, rounded up to whole rows
+core margin         19.20 um x,  pin access and grid ends, 18.9 um is nine
+                    18.90 um y   reserved-track periods
+=================== ============ ==============================================
+
+The core width is 4 x 2088.96 + 2 x 20.16 + 902.40 = 9298.56 um and the core
+height is 94.50 + 1176.00 + 22.26 = 1292.76 um (342 rows). With the margins the
+die is 9336.96 um by 1330.56 um, or 7.0:1.
+
+The plan assumed partitions of about 1.5 mm by 1.2 mm, which gives 6.94 mm by
+1.31 mm and 5.3:1. The partition's synthesis has 35,108 cells against the
+planned 17,000, and its outline, held at 52%, grew to 2.09 mm. The top
+outline widens with it and misses the statement of work's "about 5:1" until the
+partition shrinks. The channels (20.16 um) stay within the 30 um limit.
+
+Utilization
+-----------
+
+We count standard cells with their padding (one site each side on flops and
+on cells with five or more signal pins) and flops at their scan twin's size,
+as the partition outline does.
+
+======================================= ============== ==================
+content                                 area (mm2)     of the core
+======================================= ============== ==================
+four partitions, cells and macros       4.96           41.3%
+top cells, padded (first synthesis)     0.30           2.5%
+top SRAMs (two 512x64, one 256x32)      0.35           2.9%
+flat total over the 12.02 mm2 core     5.61           46.7%
+======================================= ============== ==================
+
+Each partition is held at 52% inside its own outline. The top's own area (core
+less partitions and channels, 2.15 mm2) is filled to 30%, because the corridor
+and the strip run the whole length of the block for wiring. The flat figure
+therefore sits below 52%. The centre alone (1.06 mm2) holds the SRAMs and
+13,664 of the 21,146 placed cells, 53% with padding. Sign-off counts the partitions as macros,
+which gives 87.4% for the placed top.
+
+Grids
+-----
+
+* Tracks on Metal1 to Metal5 start at the die origin with 0.48 um in x and
+  0.42 um in y, so every fifth Metal5 track is a reserved track at
+  y = k x 2.1 um.
+* Partitions are placed with x on the 0.48 um grid and y on the 2.1 um grid.
+  Their own tracks and reserved tracks then coincide with the top's, and the
+  Metal5 strips of their abstract leave the reserved tracks open.
+* The core origin (19.20 um, 18.90 um) lies on both grids, so the rows, the
+  top's grid and the partitions share one phase.
+
+Centre region
+-------------
+
+The three SRAMs are centred in the region, each with its pin edge facing the
+back-projection logic:
+
+* ``u_table`` (R0) at the north edge, pins down.
+* ``u_integ`` (MX) in the middle, pins up, facing ``u_table`` across the
+  main band of the back-projection and integration logic.
+* ``u_image`` (MX) at the south edge, pins up, facing a second band under
+  ``u_integ``. That band joins the main one beside ``u_integ``, which is
+  only 416.64 um wide.
+
+The lower band takes two thirds of the free height, because integration,
+peaks, result stream and registers settle there next to the links and the
+south pins. Each SRAM has a 4.8 um placement
+keep-out, and each plain channel is a placement blockage, so the placer puts no
+cells in them.
+
+Pins
+----
+
+* ``prof<n>_*`` sit on the north edge, each straight above the matching
+  ``prof_*`` pin of ``u_chan<n>`` and on its layer. The path from the pad
+  through the input buffer to the partition is then one vertical run through
+  the strip.
+* APB, ``res_*``, ``clk``, ``pclk``, ``rst_n``, ``presetn`` and ``scan_*``
+  share the south edge under the centre region, ordered by the pin placer.
+
+Power grid
+----------
+
+The partitions bring their own grid up to TopMetal1 block pins. The top adds:
+
+* Metal1 rails on its rows.
+* Metal4 straps (1.2 um, 50.4 um pitch) that take the rails up. A rail never
+  reaches TopMetal1 by a stack straight through Metal5, because three rails in
+  five sit too close to a reserved track for a via landing.
+* Metal5 straps (1.26 um, 25.2 um pitch) centred between two reserved tracks,
+  0.32 um clear of a minimum wire on either.
+* TopMetal1 straps (2.2 um, 75.6 um pitch) outside the partitions.
+* TopMetal2 straps (2.2 um, 75.6 um pitch) over the whole block, with the
+  block's supply pins. They land on the partitions' TopMetal1 pins through a
+  macro grid that only connects.
+* Metal5 straps (1.26 um, 8.4 um pitch) over each SRAM, crossing its Metal4
+  supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and reaching TopMetal1.
+
+Half of every Metal5 pitch is a multiple of 2.1 um, so both nets keep the
+centred phase. Note that pdngen counts a strap offset from the grid's lower
+edge to the first strap's centre.
