@@ -55,15 +55,15 @@ content                                 area (mm2)     of the core
 four partitions, cells and macros       4.96           41.3%
 top cells, padded (first synthesis)     0.30           2.5%
 top SRAMs (two 512x64, one 256x32)      0.35           2.9%
-flat total over the 12.02 mm2 core     5.61           46.7%
+flat total over the 12.02 mm2 core      5.61           46.7%
 ======================================= ============== ==================
 
 Each partition is held at 52% inside its own outline. The top's own area (core
 less partitions and channels, 2.15 mm2) is filled to 30%, because the corridor
 and the strip run the whole length of the block for wiring. The flat figure
 therefore sits below 52%. The centre alone (1.06 mm2) holds the SRAMs and
-13,664 of the 21,146 placed cells, 53% with padding. Sign-off counts the partitions as macros,
-which gives 87.4% for the placed top.
+13,664 of the 21,146 placed cells, 53% with padding. Sign-off counts the
+partitions as macros, which gives 87.4% for the placed top.
 
 Grids
 -----
