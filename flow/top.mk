@@ -5,7 +5,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(TOP_ROOT)/flow/vsi_top/config.mk WORK_HOME=$(TOP_WORK)
 TOP_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/vsi_top
 
-.PHONY: top-synth top-floorplan top-place top-timing top-image
+.PHONY: top-synth top-floorplan top-place top-timing top-image top-route-probe
 
 # The netlist takes the partition as a black box from its RTL, so it needs no partition views and
 # CI can judge it while the partition is still being placed.
@@ -28,3 +28,6 @@ top-timing:
 
 top-image:
 	$(TOP_RUN)/image.tcl RUN_LOG_NAME_STEM=3_image VSI_IMAGE_STAGE=3_place VSI_IMAGE=$(TOP_WORK)/placed.png
+
+top-route-probe:
+	$(TOP_RUN)/route_probe.tcl RUN_LOG_NAME_STEM=3_route_probe

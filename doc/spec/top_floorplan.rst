@@ -121,7 +121,7 @@ The partitions bring their own grid up to TopMetal1 block pins. The top adds:
 * TopMetal2 straps (2.2 um, 75.6 um pitch) over the whole block, with the
   block's supply pins. They land on the partitions' TopMetal1 pins through a
   macro grid that only connects.
-* Metal5 straps (1.26 um, 8.4 um pitch) over each SRAM, crossing its Metal4
+* Metal5 straps (1.26 um, 25.2 um pitch) over each SRAM, crossing its Metal4
   supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) and reaching TopMetal1.
 
 Half of every Metal5 pitch is a multiple of 2.1 um, so both nets keep the

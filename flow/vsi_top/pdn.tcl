@@ -39,14 +39,15 @@ define_pdn_grid -name partitions -macro -cells vsi_channel -grid_over_boundary
 add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 # SRAMS
-# The SRAMs' supply pins run upright on Metal4, and VDD! covers only the periphery next to the pin edge.
-# Metal5 straps every 8.4 um cross all of them and reach the top's TopMetal1.
+# The SRAMs' supply pins run upright on Metal4, and VDD! covers only the 38.8 um periphery next to the pin
+# edge. A VDD strap every 25.2 um still crosses it, and a denser grid leaves no free Metal5 track over the
+# macro for the wires that pass it.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [$master getName] eq "vsi_channel"} continue
   set grid [string map {/ _} [$inst getName]]
   define_pdn_grid -name $grid -macro -instances [$inst getName] -grid_over_boundary -voltage_domains CORE -halo 0
-  add_pdn_stripe -grid $grid -layer Metal5 -width $strap_width -pitch 8.4 \
+  add_pdn_stripe -grid $grid -layer Metal5 -width $strap_width -pitch 25.2 \
     -offset [strap_offset [ord::dbu_to_microns [[$inst getBBox] yMin]]]
   add_pdn_connect -grid $grid -layers {Metal4 Metal5}
   add_pdn_connect -grid $grid -layers {Metal5 TopMetal1}
