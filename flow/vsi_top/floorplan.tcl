@@ -5,12 +5,16 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set partition_width [expr {double([$channel_master getWidth]) / $dbu}]
 set partition_height [expr {double([$channel_master getHeight]) / $dbu}]
 
+# About 520 signals cross the height of u_image between the lower band and the corridor, and beside a macro
+# only Metal2 and Metal4 run north-south, about 2.5 free tracks per um after the global-route derates.
+# The two columns beside the macros are sized for that with 10% to spare.
 set margin_x 19.2           ;# 40 sites
 set margin_y 18.9           ;# 9 reserved-track periods, 5 rows
 set channel 20.16           ;# plain channel between partitions 0/1 and 2/3
-set centre_width 902.4      ;# 512x64 macro plus two 58.8 um wiring columns
+set centre_width 1014.72    ;# 512x64 macro plus two wiring columns of 115 um
 set corridor 94.5           ;# south corridor, 25 rows
 set strip 20.0              ;# north strip for the profile input buffers
+
 set row_height 3.78
 
 set core_width [expr {4 * $partition_width + 2 * $channel + $centre_width}]

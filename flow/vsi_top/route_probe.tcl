@@ -7,7 +7,7 @@ source $::env(FASTROUTE_TCL)
 source $::env(VSI_RULES)
 
 # A look at congestion and long wires before the clock tree, without repair. Nothing is written back.
-global_route -congestion_report_file $::env(REPORTS_DIR)/route_probe_congestion.rpt -allow_congestion
+global_route -congestion_report_file $::env(REPORTS_DIR)/route_probe_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -sort_by_slack -format end -group_path_count 20 \
   > $::env(REPORTS_DIR)/route_probe_timing.rpt
