@@ -363,8 +363,8 @@ def channel_config():
     # every register written mid-frame, taking effect at the next frame
     case.profile(scene.profile())
     case.wait_busy(200)
-    for addr, data in ((CFG_COMPONENTS, 2), (CFG_MTI_SHIFT, 4), (CFG_INPUT_SHIFT, 6), (CFG_BP_B0, 3100),
-                       (CFG_BP_A1, -25000), (CFG_BP_A2, 10500), (CFG_BP_SHIFT, 2), (9, 0x55), (15, 0xFFFF)):
+    for addr, data in ((CFG_COMPONENTS, 2), (CFG_MTI_SHIFT, 4), (CFG_INPUT_SHIFT, 6), (CFG_BP_B0, 3101),
+                       (CFG_BP_A1, -25001), (CFG_BP_A2, 10501), (CFG_BP_SHIFT, 0), (9, 0x55), (15, 0xFFFF)):
         case.config(addr, data)
     case.drain()
 
@@ -391,8 +391,8 @@ def channel_backpressure():
     case.start([rng.choice(full) for _ in range(CELLS)])
 
     # a band-pass on the edge of stability, so that its state and output saturate both ways
-    for addr, data in ((CFG_SWEEPS, 1), (CFG_INPUT_SHIFT, 0), (CFG_BP_B0, 32767), (CFG_BP_A1, -32768),
-                       (CFG_BP_A2, 16384), (CFG_BP_SHIFT, 0)):
+    for addr, data in ((CFG_SWEEPS, 1), (CFG_INPUT_SHIFT, 0), (CFG_BP_B0, 32767), (CFG_BP_A1, -32767),
+                       (CFG_BP_A2, 16383), (CFG_BP_SHIFT, 0)):
         case.config(addr, data)
     for chance, seed in ((128, 7), (20, 9), (240, 13), (64, 15), (200, 17)):
         case.ready(chance, seed)
