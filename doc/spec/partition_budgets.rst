@@ -1,0 +1,150 @@
+Partition floorplan and budgets
+===============================
+
+``vsi_channel`` is one rectangle with its four SRAMs in a column against the
+west edge and the logic in two channels between them and in the east region.
+Its outline, macro column, pins and grid are written by the flow scripts in
+``flow/vsi_channel`` and found by query, so the outline follows the netlist
+when the RTL changes. The figures below come from the placed run recorded in
+``runs/vsi_channel_place_4.rst``.
+
+Macro column
+------------
+
+From south to north the core holds these parts, each the full width of the
+macros (784.48 um) unless it is a band:
+
+=================== ========= =============================================
+part                height um reason
+=================== ========= =============================================
+south band          113.40    band-pass and output logic along the south pins
+``u_state``, MX     64.36     pins up, facing channel B
+channel B           75.60     capture and launch flops of ``u_bank1`` and
+                              ``u_state``, and their hold delay cells
+``u_bank1``, R0     191.34    pins down, facing channel B
+bank gap            7.56      kept empty, both edges are free of pins
+``u_bank0``, MX     191.34    pins up, facing channel A
+channel A           75.60     flops and delay cells of ``u_bank0`` and
+                              ``u_rotation``
+``u_rotation``, R0  336.46    pins down, facing channel A
+north band          94.50     ingest along the north pins
+=================== ========= =============================================
+
+A channel serves two macros, about 280 capture and launch flops and, from the
+hold estimate of about 0.8 ns on each driven input, about 220 delay cells. A
+padded scan flop is 19.2 um by 3.78 um (72.6 um2) and ``sg13g2_dlygate4sd3_1``
+is 16.3 um2, so a channel needs about 24,000 um2, or 31 um of height at full
+density along the 784 um macro edge. We give each channel 20 rows (75.6 um),
+which leaves about 60% of it for the buses that run east along the channel.
+
+Every macro has a hard placement keep-out over its own area that reaches
+3.78 um past its pin edge and 7.56 um past its other free edges. The west edge
+is the core edge and needs none.
+
+Outline
+-------
+
+The height is the sum of the parts, 1150.16 um, rounded up to 1152.90 um, a
+multiple of 18.9 um (five rows and nine reserved-track periods). The width
+follows from the 52% starting utilization, counted as cells with their padding
+plus macros over the core. Flops count at the size of their scan twin, and the
+buffers that ABC inserts are left out, because the floorplan step removes
+them.
+
+* macros: 614,640 um2
+* padded cells of the synthesized netlist: 607,026 um2 (33,051 cells, 5,238
+  of them flops)
+* core width: (614,640 + 607,026) / (0.52 x 1152.90) = 2037.8 um, rounded up
+  to 2038.08 um on the 0.48 um site grid
+
+The core starts 10.08 um from the west and east edges, 11.34 um from the south
+edge (rows start on the 3.78 um grid) and 11.76 um from the north edge, so the
+die is 2058.24 um by 1176.00 um. The height is 560 reserved-track periods and
+the width is 4,288 sites, so a partition placed on the 0.48 um and 2.1 um grid
+shares its tracks with the top.
+
+Note that the plan expected about 17,000 cells and an outline of about 1.5 mm
+by 1.2 mm. The synthesized partition has about twice that, and the outline is
+wider by the same area.
+
+Grid
+----
+
+The partition grid ends on TopMetal1, where its supply pins are. Every Metal5
+shape is a strap 1.26 um wide centred between two reserved tracks
+(y = k x 2.1 um + 1.05 um), which leaves 0.32 um to a minimum-width wire on
+either reserved track.
+
+=========== ======= ======== =====================================================
+layer       width   pitch    use
+=========== ======= ======== =====================================================
+Metal1      0.44    row      rails
+Metal4      1.20    50.4     over the logic, joins every rail whatever track it
+                             falls on
+Metal5      1.26    50.4     over the logic, crosses the Metal4 straps
+Metal5      1.26    25.2     over each SRAM, crosses its Metal4 supply pins
+TopMetal1   2.20    50.4     supply pins, crosses every Metal5 strap
+=========== ======= ======== =====================================================
+
+Rails reach Metal5 only through the Metal4 straps, so every via landing on
+Metal5 lies inside a strap and none lies beside a reserved track. ``VDD!`` of an
+SRAM covers only the 38.8 um periphery next to its pin edge, so the SRAM straps
+put a ``VDD`` strap in every 25.2 um. ``VDD!`` and ``VDDARRAY!`` join ``VDD``,
+and ``VSS!`` joins ``VSS``.
+
+Pins
+----
+
+The profile stream (``prof_*``) is on the north edge and every other port is
+on the south edge, all over the east region, so that no pin faces the macro
+column. Pins are on Metal4, which the top reaches from its strip and corridor.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the partition's registers, as at
+the top. The profile stream keeps the top's 4.0 ns and adds the top's input
+buffer and strip wire. For that we allow 0.5 ns, an estimate for
+``sg13g2_buf_4`` at the slow corner with the strip load and a wire of a few
+hundred microns. The links to the top are register to register through the
+register slices in the corridor. The top's slice, its buffer and up to a
+millimetre of repeated corridor wire take about 2 ns at the slow corner, so
+each side gets half the period.
+
+================================================ ===== ========= ========= ========
+ports                                            dir   func max  shift max min
+================================================ ===== ========= ========= ========
+``prof_tdata``, ``prof_tvalid``, ``prof_tlast``  in    4.5 ns    4.5 ns    0.0 ns
+``prof_tready``                                  out   4.5 ns    4.5 ns    0.0 ns
+``eng_tready``, ``cfg_*``                        in    5.0 ns    5.0 ns    0.0 ns
+``eng_tdata``, ``eng_tvalid``, ``eng_tlast``,    out   5.0 ns    5.0 ns    0.0 ns
+``sts_*``
+``scan_in``                                      in    5.0 ns    10.0 ns   0.0 ns
+``scan_out``                                     out   5.0 ns    10.0 ns   0.0 ns
+================================================ ===== ========= ========= ========
+
+``rst_n`` is asynchronous. Its path is bounded by ``set_max_delay
+-ignore_clock_latency`` to 5.0 ns in functional mode, where it reaches only
+the reset synchronizer, and to 20.0 ns in shift mode, where the bypass carries
+it to every flop. Its hold check is removed in both modes.
+
+Every input is driven by ``sg13g2_buf_4`` and every output loads 10 fF. The
+timing views for the top are written without the input drivers, because
+``write_timing_model`` adds the clock driver to every arc.
+
+Floorplan check
+---------------
+
+The CI check (``scripts/check_floorplan.tcl``) reads the placed database and
+the settings in ``flow/vsi_channel/config.mk`` and fails unless:
+
+* utilization, counted as above, is within 2 points below and 6 points above
+  52%, which allows the tie cells and port buffers that placement adds
+* each macro has its orientation, sits against the west edge in the order of
+  the table above and has its keep-out
+* every ``prof_*`` pin is on the north edge and every other pin on the south
+  edge, on Metal2 to Metal5
+* every flop is a scan flop and the clock gates are present
+* signals route on Metal1 to Metal5 and clock trunks on Metal4 and Metal5
+* the reserved Metal5 tracks are obstructed and no grid shape is within their
+  clearance
