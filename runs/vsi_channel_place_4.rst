@@ -49,6 +49,13 @@ Earlier placements of the day, on older RTL, gave -2.033 ns (run 1, see
 ``vsi_channel_place_1.rst``), +0.001 ns (run 2) and -0.595 ns (run 3). The
 picture of this run is ``vsi_channel_placed.png``.
 
+The rule procedures in ``flow/common/rules.tcl`` were run on the placed
+database: all 6,137 instances of the 21 padded masters have a free site on each
+side, and no grid shape lies within the clearance of a reserved track. In the
+abstract, none of the 2,240 Metal5 obstruction strips lies within the
+clearance (0.21 um) of a minimum-width wire on a reserved track, and no pin is
+on Metal5.
+
 Not checked here: routing, the clock tree, hold at the fast corner and the
 rule that clock trunks stay on Metal4 and Metal5, which only the routed
 database can show.
