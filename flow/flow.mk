@@ -1,4 +1,7 @@
 CHANNEL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
 CHANNEL_WORK = $(CHANNEL_ROOT)/build/vsi_channel
 CHANNEL_RESULTS = $(CHANNEL_WORK)/results/ihp-sg13g2/vsi_channel/base
 CHANNEL_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
