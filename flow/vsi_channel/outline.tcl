@@ -11,7 +11,6 @@ set margin_top 11.76                          ;# keeps the die height on the 2.1
 set block [ord::get_db_block]
 set macro_area 0.0
 set column_height 0.0
-set column_width 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
@@ -21,7 +20,6 @@ foreach inst [$block getInsts] {
   set height [ord::dbu_to_microns [$master getHeight]]
   set macro_area [expr {$macro_area + $width * $height}]
   set column_height [expr {$column_height + $height}]
-  set column_width [expr {max($column_width, $width)}]
 }
 
 # PADDED CELL AREA
