@@ -48,3 +48,32 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "scan mode bypasses the reset synchronizer so that the tester drives the flops' resets"
+
+# PORT BUDGETS, DERIVED FROM THE TOP'S
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["prof_tdata*", "prof_tvalid", "prof_tlast", "prof_tready"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["eng_*", "cfg_*", "sts_*"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
