@@ -196,52 +196,63 @@ class ChannelCase:
 
 
 def channel_workload():
-    case = ChannelCase("workload", 5_000_000)
-    scene = Scene(11)
-    case.start(scene.profile())
-    case.config(CFG_SWEEPS, 1)
-
-    # measured frames, each drained before the next
-    case.profile(scene.profile())
-    case.drain()
-    single = case.frames_done - 1
-    case.config(CFG_SWEEPS, 2)
-    case.profile(scene.profile())
-    case.drain()
-    double = case.frames_done - 1
-    case.config(CFG_SWEEPS, 1)
-
-    # back-to-back frames
-    case.profile(scene.profile())
-    case.profile(scene.profile())
-    case.drain()
-    case.command(OP_FIGURES, 0, single | (double << 16))
-    return case.write()
-
-
-def channel_full_scale():
-    case = ChannelCase("full_scale", 3_000_000)
+    case = ChannelCase("workload", 32_000_000)
+    rng = random.Random(23)
+    scene = Scene(11, walls=3, targets=2)
     full = [0x7FFF_FFFF] * CELLS
     case.start(full)
     case.config(CFG_SWEEPS, 1)
-    for _ in range(4):
+
+    # a constant full-scale profile from reset; the measured frames are drained one by one
+    case.profile(full)
+    case.drain()
+    single = case.frames_done - 1
+    case.config(CFG_SWEEPS, 2)
+    case.profile(full)
+    case.drain()
+    double = case.frames_done - 1
+    case.config(CFG_SWEEPS, 0)
+    for _ in range(2):
         case.profile(full)
         case.drain()
-    return case.write()
 
-
-def channel_random_row():
-    case = ChannelCase("random_row", 3_000_000)
-    rng = random.Random(23)
-    scene = Scene(29, walls=4, targets=2)
-    case.start(scene.profile())
-    case.config(CFG_SWEEPS, 1)
-    case.config(CFG_COMPONENTS, 2)
-    for _ in range(3):
+    # radar frames back to back, with configuration changes and energy back-pressure
+    for number in range(26):
+        if number == 8:
+            case.ready(128, 7)
+        elif number == 12:
+            case.ready(20, 9)
+        elif number == 16:
+            case.ready(256)
+        if number == 10:
+            # written between beat 1 and beat 64 of a profile, taking effect at the next
+            values = scene.profile()
+            case.profile(values[:10], last_at=-1)
+            for addr, data in ((CFG_COMPONENTS, 3), (CFG_MTI_SHIFT, 7), (CFG_INPUT_SHIFT, 9), (CFG_BP_SHIFT, 4)):
+                case.config(addr, data)
+            case.profile(values[10:], last_at=CELLS - 11)
+            continue
         case.profile(scene.profile())
-        case.drain()
-    case.profile(random_row(rng))
+        if number == 4:
+            # written during a sweep, taking effect at the next frame
+            case.wait_busy(200)
+            for addr, data in ((CFG_COMPONENTS, 2), (CFG_MTI_SHIFT, 4), (CFG_INPUT_SHIFT, 6), (CFG_BP_B0, 3101),
+                               (CFG_BP_A1, -25001), (CFG_BP_A2, 10501), (CFG_BP_SHIFT, 0), (9, 0x55), (15, 0xFFFF)):
+                case.config(addr, data)
+        elif number == 18:
+            for addr, data in ((CFG_COMPONENTS, 0), (CFG_MTI_SHIFT, 6), (CFG_INPUT_SHIFT, 8), (CFG_BP_B0, 2482),
+                               (CFG_BP_A1, -27034), (CFG_BP_A2, 11420), (CFG_BP_SHIFT, 3)):
+                case.config(addr, data)
+
+    # random rows, the window now reaching into its second bank, and a band-pass that saturates both ways
+    for addr, data in ((CFG_COMPONENTS, 2), (CFG_INPUT_SHIFT, 0), (CFG_BP_B0, 32767), (CFG_BP_A1, -32767),
+                       (CFG_BP_A2, 16383), (CFG_BP_SHIFT, 0)):
+        case.config(addr, data)
+    case.ready(64, 15)
+    for _ in range(4):
+        case.profile(random_row(rng))
     case.drain()
+    case.command(OP_FIGURES, 0, single | (double << 16))
     return case.write()
 
 
@@ -351,53 +362,6 @@ def channel_enable():
     case.profile(scene.profile())
     case.drain()
     case.drops()
-    return case.write()
-
-
-def channel_config():
-    case = ChannelCase("config", 3_000_000)
-    scene = Scene(53, walls=2, targets=2)
-    case.start(scene.profile())
-    case.config(CFG_SWEEPS, 0)
-
-    # every register written mid-frame, taking effect at the next frame
-    case.profile(scene.profile())
-    case.wait_busy(200)
-    for addr, data in ((CFG_COMPONENTS, 2), (CFG_MTI_SHIFT, 4), (CFG_INPUT_SHIFT, 6), (CFG_BP_B0, 3101),
-                       (CFG_BP_A1, -25001), (CFG_BP_A2, 10501), (CFG_BP_SHIFT, 0), (9, 0x55), (15, 0xFFFF)):
-        case.config(addr, data)
-    case.drain()
-
-    # written between beat 1 and beat 64 of a profile
-    values = scene.profile()
-    case.profile(values[:10], last_at=-1)
-    for addr, data in ((CFG_COMPONENTS, 3), (CFG_MTI_SHIFT, 7), (CFG_INPUT_SHIFT, 9), (CFG_BP_SHIFT, 4)):
-        case.config(addr, data)
-    case.profile(values[10:], last_at=CELLS - 11)
-    case.drain()
-    for addr, data in ((CFG_COMPONENTS, 0), (CFG_BP_B0, 2482), (CFG_BP_A1, -27034), (CFG_BP_A2, 11420)):
-        case.config(addr, data)
-    case.profile(scene.profile())
-    case.drain()
-    case.profile(scene.profile())
-    case.drain()
-    return case.write()
-
-
-def channel_backpressure():
-    case = ChannelCase("backpressure", 5_000_000)
-    rng = random.Random(59)
-    full = [0x7FFF_FFFF, 0x8000_0000]
-    case.start([rng.choice(full) for _ in range(CELLS)])
-
-    # a band-pass on the edge of stability, so that its state and output saturate both ways
-    for addr, data in ((CFG_SWEEPS, 1), (CFG_INPUT_SHIFT, 0), (CFG_BP_B0, 32767), (CFG_BP_A1, -32767),
-                       (CFG_BP_A2, 16383), (CFG_BP_SHIFT, 0)):
-        case.config(addr, data)
-    for chance, seed in ((128, 7), (20, 9), (240, 13), (64, 15), (200, 17)):
-        case.ready(chance, seed)
-        case.profile([rng.choice(full) for _ in range(CELLS)])
-        case.drain()
     return case.write()
 
 
@@ -871,8 +835,81 @@ def top_alignment():
     return case.write_files()
 
 
-CHANNEL_CASES = [channel_workload, channel_full_scale, channel_random_row, channel_reset, channel_malformed,
-                 channel_enable, channel_config, channel_backpressure]
+def channel_full_scale():
+    case = ChannelCase("full_scale", 3_000_000)
+    full = [0x7FFF_FFFF] * CELLS
+    case.start(full)
+    case.config(CFG_SWEEPS, 1)
+    for _ in range(4):
+        case.profile(full)
+        case.drain()
+    return case.write()
+
+
+def channel_random_row():
+    case = ChannelCase("random_row", 3_000_000)
+    rng = random.Random(23)
+    scene = Scene(29, walls=4, targets=2)
+    case.start(scene.profile())
+    case.config(CFG_SWEEPS, 1)
+    case.config(CFG_COMPONENTS, 2)
+    for _ in range(3):
+        case.profile(scene.profile())
+        case.drain()
+    case.profile(random_row(rng))
+    case.drain()
+    return case.write()
+
+
+def channel_config():
+    case = ChannelCase("config", 3_000_000)
+    scene = Scene(53, walls=2, targets=2)
+    case.start(scene.profile())
+    case.config(CFG_SWEEPS, 0)
+
+    # every register written mid-frame, taking effect at the next frame
+    case.profile(scene.profile())
+    case.wait_busy(200)
+    for addr, data in ((CFG_COMPONENTS, 2), (CFG_MTI_SHIFT, 4), (CFG_INPUT_SHIFT, 6), (CFG_BP_B0, 3101),
+                       (CFG_BP_A1, -25001), (CFG_BP_A2, 10501), (CFG_BP_SHIFT, 0), (9, 0x55), (15, 0xFFFF)):
+        case.config(addr, data)
+    case.drain()
+
+    # written between beat 1 and beat 64 of a profile
+    values = scene.profile()
+    case.profile(values[:10], last_at=-1)
+    for addr, data in ((CFG_COMPONENTS, 3), (CFG_MTI_SHIFT, 7), (CFG_INPUT_SHIFT, 9), (CFG_BP_SHIFT, 4)):
+        case.config(addr, data)
+    case.profile(values[10:], last_at=CELLS - 11)
+    case.drain()
+    for addr, data in ((CFG_COMPONENTS, 0), (CFG_BP_B0, 2482), (CFG_BP_A1, -27034), (CFG_BP_A2, 11420)):
+        case.config(addr, data)
+    case.profile(scene.profile())
+    case.drain()
+    case.profile(scene.profile())
+    case.drain()
+    return case.write()
+
+
+def channel_backpressure():
+    case = ChannelCase("backpressure", 5_000_000)
+    rng = random.Random(59)
+    full = [0x7FFF_FFFF, 0x8000_0000]
+    case.start([rng.choice(full) for _ in range(CELLS)])
+
+    # a band-pass on the edge of stability, so that its state and output saturate both ways
+    for addr, data in ((CFG_SWEEPS, 1), (CFG_INPUT_SHIFT, 0), (CFG_BP_B0, 32767), (CFG_BP_A1, -32767),
+                       (CFG_BP_A2, 16383), (CFG_BP_SHIFT, 0)):
+        case.config(addr, data)
+    for chance, seed in ((128, 7), (20, 9), (240, 13), (64, 15), (200, 17)):
+        case.ready(chance, seed)
+        case.profile([rng.choice(full) for _ in range(CELLS)])
+        case.drain()
+    return case.write()
+
+
+CHANNEL_CASES = [channel_workload, channel_reset, channel_malformed, channel_enable, channel_full_scale, channel_random_row,
+                 channel_config, channel_backpressure]
 
 
 TOP_CASES = [top_workload, top_apb, top_reset, top_alignment]
