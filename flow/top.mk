@@ -1,4 +1,7 @@
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
 TOP_WORK = $(TOP_ROOT)/build/vsi_top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/vsi_top/base
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \

@@ -19,9 +19,9 @@ export VERILOG_FILES ?= $(VSI_ROOT)/rtl/vsi_pkg.sv \
                         $(sort $(wildcard $(VSI_ROOT)/rtl/chan_*.sv)) \
                         $(VSI_ROOT)/rtl/vsi_channel.sv \
                         $(VSI_ROOT)/rtl/vsi_top.sv
-export SDC_FILE = $(VSI_ROOT)/constraints/vsi_top_func.sdc
+export SDC_FILE = $(TOP_DIR)/flow.sdc
 export VSI_ROOT
-export VSI_SDC_FILE = $(SDC_FILE)
+export VSI_SDC_FILE = $(VSI_ROOT)/constraints/vsi_top_func.sdc
 export VSI_RULES = $(COMMON_DIR)/rules.tcl
 
 # MACROS
