@@ -1,9 +1,13 @@
 run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,utilization_pct,note
 vsi_top_synth_1,2026-12-23,ea18cc2,vsi_top,synth,,,,,,247132,17778,,first synthesis; 16341 cells without ABC buffers; 299862 um2 padded
 vsi_top_place_1,2026-12-23,ea18cc2,vsi_top,place,0.881,0.000,-0.646,0.194,,326055,21183,87.4,centre lower band 40%; ideal clocks; partition abstract from placement
-vsi_top_place_2,2026-12-23,4810ba5,vsi_top,place,0.951,0.000,-0.627,0.191,,325812,21146,87.4,centre lower band 65%; ideal clocks; partition abstract from placement
+vsi_top_place_2,2026-12-23,4810ba5,vsi_top,place,0.951,0.000,-0.627,0.191,,325812,21146,87.4,centre lower band 65%; global-route probe 2311 overflow at -33.6 ns
 vsi_channel_synth_1,2026-12-23,cc98e65,vsi_channel,synth,,,,,,633674,45368,,first synthesis; 34538 cells without ABC buffers; 620514 um2 padded
 vsi_channel_place_1,2026-12-23,cc98e65,vsi_channel,place,-2.033,-5.400,-0.628,,,,,,flow SDC with case analysis left scan_en unbuffered; 11 ns slew at u_state A_MEN
 vsi_channel_place_2,2026-12-23,cc98e65,vsi_channel,place,0.001,0.000,-0.626,,,,,,flow SDC leaves test controls free; RTL f01f325
 vsi_channel_place_3,2026-12-23,5edaba9,vsi_channel,place,-0.595,-2.944,-0.626,,,,,,newer RTL; lanes path 40 levels; first abstract for the top
 vsi_channel_place_4,2026-12-23,c377a9a,vsi_channel,place,-0.120,-0.120,-0.615,0.099,,666732,43992,54.5,RTL 09a57c3; ideal clocks; abstract and views rewritten
+vsi_top_place_3,2026-12-23,c377a9a,vsi_top,place,1.015,0.000,-0.641,0.192,,325906,21126,87.4,SRAM Metal5 straps 25.2 um; global-route probe still congested (1718 gcells) at -27.9 ns
+vsi_top_place_4,2026-12-23,6a47a6a,vsi_top,place,0.315,0.000,-0.628,0.193,,326196,21205,86.3,centre 1014.72 um; global-route probe without overflow at -0.915 ns before repair
+vsi_top_place_5,2026-12-23,6a47a6a,vsi_top,place,0.773,0.000,-0.621,0.193,,327185,21267,86.3,partition abstract 2058.24 um; scan_en unbuffered; global-route probe -1.682 ns at u_image A_MEN
+vsi_top_place_6,2026-12-23,7a6ef3d,vsi_top,place,0.847,0.000,-0.616,0.190,,328584,21604,86.3,flow SDC with test controls free; global-route probe without overflow at -0.350 ns before repair

@@ -12,7 +12,7 @@ wire runs in the corridor, the strip, the two plain channels or the centre.
 
 The outline is computed by ``flow/vsi_top/floorplan.tcl`` from the partition
 abstract, so it follows the abstract when the partition changes. The figures
-below are those of the partition's placed abstract (2088.96 um by 1176.00 um).
+below are those of the partition's placed abstract (2058.24 um by 1176.00 um).
 
 Parts of the outline
 --------------------
@@ -20,11 +20,11 @@ Parts of the outline
 =================== ============ ==============================================
 part                size         reason
 =================== ============ ==============================================
-partition           2088.96 x    from the abstract, four times, all R0
+partition           2058.24 x    from the abstract, four times, all R0
                     1176.00 um
 plain channel       20.16 um     between partitions 0/1 and 2/3, 42 sites
-centre region       902.40 um    512x64 macro (784.48 um) and two wiring
-                    wide         columns of 58.8 um beside it
+centre region       1014.72 um   512x64 macro (784.48 um) and two wiring
+                    wide         columns of 115.1 um beside it
 south corridor      94.50 um     25 rows, room for about 180 free Metal5
                                  tracks and the link slices
 north strip         22.26 um     at least 20 um, rounded up to whole rows
@@ -32,13 +32,13 @@ core margin         19.20 um x,  pin access and grid ends, 18.9 um is nine
                     18.90 um y   reserved-track periods
 =================== ============ ==============================================
 
-The core width is 4 x 2088.96 + 2 x 20.16 + 902.40 = 9298.56 um and the core
+The core width is 4 x 2058.24 + 2 x 20.16 + 1014.72 = 9288.00 um and the core
 height is 94.50 + 1176.00 + 22.26 = 1292.76 um (342 rows). With the margins the
-die is 9336.96 um by 1330.56 um, or 7.0:1.
+die is 9326.40 um by 1330.56 um, or 7.0:1.
 
 The plan assumed partitions of about 1.5 mm by 1.2 mm, which gives 6.94 mm by
-1.31 mm and 5.3:1. The partition's synthesis has 35,108 cells against the
-planned 17,000, and its outline, held at 52%, grew to 2.09 mm. The top
+1.31 mm and 5.3:1. The partition's synthesis has 33,051 cells against the
+planned 17,000, and its outline, held at 52%, grew to 2.06 mm. The top
 outline widens with it and misses the statement of work's "about 5:1" until the
 partition shrinks. The channels (20.16 um) stay within the 30 um limit.
 
@@ -52,18 +52,18 @@ as the partition outline does.
 ======================================= ============== ==================
 content                                 area (mm2)     of the core
 ======================================= ============== ==================
-four partitions, cells and macros       4.96           41.3%
+four partitions, cells and macros       4.89           40.7%
 top cells, padded (first synthesis)     0.30           2.5%
 top SRAMs (two 512x64, one 256x32)      0.35           2.9%
-flat total over the 12.02 mm2 core      5.61           46.7%
+flat total over the 12.01 mm2 core      5.54           46.1%
 ======================================= ============== ==================
 
 Each partition is held at 52% inside its own outline. The top's own area (core
-less partitions and channels, 2.15 mm2) is filled to 30%, because the corridor
+less partitions and channels, 2.28 mm2) is filled to 28%, because the corridor
 and the strip run the whole length of the block for wiring. The flat figure
-therefore sits below 52%. The centre alone (1.06 mm2) holds the SRAMs and
-13,664 of the 21,146 placed cells, 53% with padding. Sign-off counts the
-partitions as macros, which gives 87.4% for the placed top.
+therefore sits below 52%. The centre alone (1.19 mm2) holds the SRAMs and
+15,279 of the 21,604 placed cells, 50% with padding. Sign-off counts the
+partitions as macros, which gives 86.3% for the placed top.
 
 Grids
 -----
@@ -79,6 +79,15 @@ Grids
 
 Centre region
 -------------
+
+The width of the centre is set by its vertical traffic, not by its cell area.
+Beside a macro only Metal2 and Metal4 run north-south, and after the
+global-route derates (0.65 on Metal2, 0.15 on Metal4) that is about 2.5 free
+tracks per um. About 430 to 520 signals cross the height of ``u_image`` between
+the logic above it and the corridor, the south pins and the partitions (the
+links, configuration and status, APB, result stream and scan). Two columns of
+115 um, or 230 um in all, carry them with 10% to spare. The first placement had
+columns of 58.8 um and a global route with 2,311 overflows over ``u_image``.
 
 The three SRAMs are centred in the region, each with its pin edge facing the
 back-projection logic:
