@@ -48,6 +48,10 @@ timer comparison) and ``res_tready`` to ``u_result_stream/res_tdata[29]``
 
 On this database ``scripts/check_floorplan_top.tcl`` passes,
 ``vsi_rules::unpadded_instances`` and ``vsi_rules::reserved_violations`` find
-nothing, and ``check_power_grid`` reports both nets connected.
+nothing, and ``check_power_grid`` reports both nets connected. With the shift-mode and
+scan port budgets now in the sign-off configuration, ``signoff run
+signoff/vsi_top.toml --early build/vsi_top/placed.odb`` passes ``lock``,
+``constrained``, ``exceptions`` and ``sdc`` (``SIGNOFF PARTIAL``, the best an
+early run gives).
 
 Not run: the clock tree, hold repair and detailed routing.
