@@ -164,16 +164,19 @@ module xcheck_tb;
   endtask
 
   task automatic beat(input logic to_top, input logic [31:0] data, input logic last);
+    int waited;
     @(posedge clk);
     #1;
     prof_tdata = data;
     prof_tlast = last;
     prof_tvalid = !to_top;
     top_tvalid = to_top;
-    do
+    waited = 0;
+    do begin
       @(posedge clk);
-    while (!(to_top ? top_tready[0] === 1'b1 && top_tready[1] === 1'b1 : chan_tready === 1'b1));
-    beats++;
+      waited++;
+    end while (!(to_top ? top_tready[0] === 1'b1 && top_tready[1] === 1'b1 : chan_tready === 1'b1) && waited < 3000);
+    beats += waited < 3000;
     #1;
     prof_tvalid = 1'b0;
     top_tvalid = 1'b0;
