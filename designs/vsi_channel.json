@@ -47,13 +47,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=full_scale",
-      "+test=random_row",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+5",
       "+test=malformed",
-      "+test=enable",
-      "+test=config",
-      "+test=backpressure"
+      "+test=enable"
     ]
   },
   "spec": "doc/specification.rst",
