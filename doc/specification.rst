@@ -43,17 +43,30 @@ Hierarchy and levels
 We harden one channel partition and place it four times. The top holds the
 shared logic, its three memories and the wiring between the partitions.
 
-================ ============================ =================== ========
-level            instances                    own cells, planned  macros
-================ ============================ =================== ========
-``vsi_channel``  ``u_chan0`` to ``u_chan3``   17,000 each         4 each
-``vsi_top``      block top                    12,000              3
-================ ============================ =================== ========
+================ ============================ ============ ============ ========
+level            instances                    planned      synthesized  macros
+================ ============================ ============ ============ ========
+``vsi_channel``  ``u_chan0`` to ``u_chan3``   17,000 each  33,051 each  4 each
+``vsi_top``      block top                    12,000       16,341       3
+================ ============================ ============ ============ ========
 
-The cell counts are estimates. The first synthesis replaces them,
-and the sign-off limits allow twice each. The partition's RTL is part of the
-top's design and is instantiated without parameter overrides, so the four
-copies are one netlist. The level names are also the sign-off names.
+The synthesized counts leave out the buffers that ABC inserts, because the
+floorplan step removes them. The partition count is that of RTL commit
+09a57c3, and its first synthesis at cc98e65 had 34,538
+(``runs/vsi_channel_synth_1.rst``). The top count is from its first synthesis
+(``runs/vsi_top_synth_1.rst``). The sign-off limits set 34,000 cells for the
+partition and 24,000 for the top, and the size check allows 1.5 times that.
+The size check has not been run yet.
+
+The partition has about twice its planned cells, and the lanes alone are about
+11,900 of the engine's 19,264 (Jacobi engine, Other lane counts). About 5,200
+of its flops have no reset. This kit maps each of them to
+``sg13g2_dfrbpq_1`` with its reset tied high, so the floorplan step adds one
+tie cell for each (4,800 at 09a57c3), which the count above leaves out.
+
+The partition's RTL is part of the top's design and is instantiated without
+parameter overrides, so the four copies are one netlist. The level names are
+also the sign-off names.
 
 Partition units:
 
@@ -81,10 +94,20 @@ through the wrappers ``vsi_sram_64x64``, ``vsi_sram_512x64``,
 ``vsi_sram_1024x64``, ``vsi_sram_256x32``, ``vsi_clock_gate``, ``vsi_sync``
 and ``vsi_reset_sync``.
 
-``LANES`` is a parameter of ``vsi_pkg``. It is planned at 4 and may be 3 to 6.
-It is set once, from the first synthesis, to the value that brings the
-partition nearest 17,000 cells among those whose slot table closes (see Frame
-steps and cycle budgets).
+``LANES`` is a parameter of ``vsi_pkg``, planned at 4 and allowed from 3 to 6.
+The plan sets it once, from the first synthesis, to the value that brings the
+partition nearest 17,000 cells among those whose slot table closes. The slot
+analysis of the engine section gives this:
+
+* 3 lanes close the write-back at exactly 8 cycles, with no margin.
+* 4 lanes close it at 6 cycles.
+* 5 lanes close the table but miss the pair budget (176 cycles against 160).
+* 6 lanes do not close.
+
+Since the lanes hold most of the engine's cells, that rule would pick 3 lanes.
+We have kept 4. The RTL is built for four lanes, because the word of four
+samples fixes the value, and no synthesis at three lanes has been run, so the
+saving is not measured. The choice of ``LANES`` is therefore open.
 
 Clocks, resets and modes
 ========================
@@ -291,8 +314,8 @@ macro's pins with no logic in front of it.
 Floorplan
 =========
 
-The block is a strip of about 5:1 with the partitions side by side. From west
-to east it holds partition 0, partition 1, the top's center region, partition 2
+The block is a strip with the partitions side by side. From west to east it
+holds partition 0, partition 1, the top's center region, partition 2
 and partition 3. The channels between partitions 0 and 1 and between 2 and 3
 are plain. A strip along the north edge holds the top's profile input buffers
 under the profile pins, each stream above its own partition. A corridor along
@@ -323,8 +346,14 @@ macros is left to the supply straps, the reserved tracks and the clock trunk.
 
 The center region stacks ``u_table``, ``u_integ`` and ``u_image`` with their
 pins facing the back-projection logic. Utilization starts at 52% (cells and
-macros over the core), counted with the padded cell area of the first
-synthesis. The sizes and margins are derived in the two sections that follow.
+macros over the core), counted with the padded cell area of the synthesized
+netlist. The sizes and margins are derived in the two sections that follow.
+
+The outline follows the synthesis, not the plan. The partition die is
+2058.24 um by 1176.00 um, against about 1.5 mm by 1.2 mm in the plan, and the
+top floorplan comes to 9449.28 um by 1330.56 um, or 7.1:1. The statement of
+work asks for about 5:1, so the aspect ratio is open. With the partitions
+side by side it can come nearer only if the partition shrinks.
 
 .. include:: spec/partition_budgets.rst
 
@@ -333,10 +362,18 @@ synthesis. The sizes and margins are derived in the two sections that follow.
 Power grid
 ==========
 
-A partition's grid has Metal1 rails, Metal5 straps over the macros that cross
-their Metal4 supply pins, and TopMetal1 straps. Its supply pins are on
-TopMetal1. The top adds TopMetal2, joins the partitions' TopMetal1 pins from
-it, and has its supply pins on TopMetal2.
+A partition's grid has these layers:
+
+* Metal1 rails on every row
+* Metal4 straps over the logic, which join every rail whatever track it falls
+  on and serve as the jog up to Metal5
+* Metal5 straps over the logic, crossing the Metal4 straps, and over each
+  SRAM, crossing its Metal4 supply pins
+* TopMetal1 straps, which carry the partition's supply pins
+
+The top uses the same layers outside the partitions and adds TopMetal2 straps
+over the whole block. They join the partitions' TopMetal1 pins and carry the
+block's supply pins. Widths and pitches are given with each floorplan.
 
 Static IR drop may be at most 3% per rail. A partition cell sees the top's
 drop down to the partition's pins plus the partition's own drop, and the two
@@ -345,8 +382,8 @@ TopMetal1 pins, and 1.0% (12 mV) to the top, measured from its TopMetal2 pins.
 The partitions draw most of the current and end on TopMetal1, while the top's
 share is carried mainly on the thick top metals.
 
-The Metal5 straps must also keep clear of the reserved tracks, as given in
-the next section.
+The IR drop has not been measured yet. The Metal5 straps must also keep clear
+of the reserved tracks, as given in the next section.
 
 Yield rules
 ===========
@@ -363,13 +400,16 @@ Padding
 Every flop, and every cell with five or more pins, is padded by one site on
 each side. We count signal pins only. The rule names flops separately, which
 would be redundant if supply pins counted, since every flop has at least five
-pins with them. Counted with supply pins, 61 of the library's 84 masters would qualify,
-including ``nand2``, ``xor2`` and ``mux2``. Counted as signal pins, 19
-qualify, and the two flops with four signal pins (``sg13g2_dfrbpq_1`` and
-``sg13g2_dfrbpq_2``) are padded as flops. A flop is a master whose Liberty
-cell has an ``ff`` group, so latches and clock gates are padded only by their
-pin count. The script and the check find the masters by query of the LEF and
-Liberty, never by a list of names.
+pins with them. Counted with supply pins, 61 of the library's 84 masters
+would qualify, including ``nand2``, ``xor2`` and ``mux2``. Counted as signal
+pins, 19 qualify. The two flops with four signal pins (``sg13g2_dfrbpq_1`` and
+``sg13g2_dfrbpq_2``) are padded as flops, so 21 masters are padded. A flop is
+a master whose Liberty cell has an ``ff`` group, so latches and clock gates
+are padded only by their pin count. The script and the check find the masters
+by query of the LEF and Liberty, never by a list of names.
+
+In the placed partition (``runs/vsi_channel_place_4.rst``) the rule check
+finds 6,137 instances of the 21 masters, each with a free site on each side.
 
 Reserved tracks
 ---------------
@@ -381,20 +421,30 @@ clearance: no block Metal5 shape may come within the spacing rule (0.21 um,
 0.24 um beside shapes wider than 0.39 um) of a minimum-width wire (0.2 um) on
 a reserved track. From that:
 
-* Metal5 straps are at most 1.4 um wide and centred between two reserved
-  tracks, which leaves 0.25 um to the wire.
-* A TopVia1 landing on Metal5 is 0.62 um wide. One track from a reserved track
-  it would leave 0.01 um, so landings sit only on the two middle tracks of each
-  group of four free tracks.
-* Rows are 9 tracks high, so successive rails fall 0, 4, 3, 2 and 1 tracks
-  from a reserved track. The two rails that fall on middle tracks take a
-  straight via stack to TopMetal1. The other three in five reach it through
-  a via stack with a short Metal4 jog inside the strap's footprint.
+* Every Metal5 shape of a grid is a strap 1.26 um wide, centred between two
+  reserved tracks (y = k x 2.1 um + 1.05 um). That leaves 0.32 um to a wire on
+  either track, against the 0.24 um needed beside a wide shape.
+* No rail takes a via stack of its own to Metal5. Rows are 9 tracks high, so
+  successive rails fall 0, 4, 3, 2 and 1 tracks from a reserved track, and a
+  0.62 um TopVia1 landing one track from a reserved track would leave 0.01 um.
+  The Metal4 straps join every rail instead, and the vias to Metal5 and
+  TopMetal1 sit only where a Metal4 strap crosses a Metal5 strap. Every via
+  landing on Metal5 then lies inside a centred strap.
+* Signal wiring on Metal5 is kept off the reserved tracks by routing
+  obstructions on them.
+
+The rule check finds no grid shape within the clearance on the placed
+partition (``runs/vsi_channel_place_4.rst``) and on the placed top
+(``runs/vsi_top_grid_phase.rst``). The clearance of the via landings has not
+been measured by a check of its own, and no routed layout exists yet.
 
 The stock abstract writer puts one obstruction over the whole block on every
 layer it uses, which would close every reserved track to the chip. Our
 abstract step writes the Metal5 obstruction as strips between the reserved
-tracks instead.
+tracks instead. In the partition's placed abstract none of the 2,240 strips
+lies within the clearance and no pin is on Metal5
+(``runs/vsi_channel_place_4.rst``). The top's abstract has not been written
+yet.
 
 Clock trunks
 ------------
@@ -430,35 +480,40 @@ independently of the RTL. A bench's runs take under 40 s together, so most
 runs use one sweep a frame. A write-slot assertion in the RTL checks in every
 run that each write slot of the window banks and of ``V`` finds its data.
 
-``vsi_channel_tb`` runs:
+``vsi_channel_tb`` runs, each checking every energy beat, ``sts_dropped``
+and ``sts_busy`` against the model:
 
 ======================= =====================================================================
 run                     shows
 ======================= =====================================================================
-``+test=workload``      consecutive frames, energies bit-exact against the model, the figures below, activity for power
-``+test=full_scale``    a constant full-scale profile on every cell from reset, ``B`` against ``A V`` each frame, no wrap
-``+test=random_row``    a random row after frames that have turned ``V`` from the identity, the new row against the model's ``a V``
-``+test=reset``         minimum-length core resets during a profile and during a sweep, the first beat offered in the first cycle after release, against a model that starts empty
-``+test=malformed``     profiles with ``tlast`` early, late and missing, each dropped and counted with the background unchanged
-``+test=enable``        enable and disable mid-frame, the clearing, and beats accepted and dropped while disabled
-``+test=config``        every configuration register written mid-frame and taking effect at the next frame
-``+test=backpressure``  ``eng_tready`` held low in random patterns, no energy lost or repeated
+``+test=workload``      34 frames: constant full-scale rows from reset at one and two sweeps, 26 radar frames back to back with configuration writes during a sweep and during a profile and with energy back-pressure, then random rows that reach the second window bank through a band-pass that saturates both ways, the figures below, activity for power
+``+test=full_scale``    four frames of a constant full-scale profile on every cell from the clear, one sweep each, no wrap
+``+test=random_row``    a random row after three radar frames that have turned ``V`` from the identity
+``+test=reset``         minimum-length core resets after each beat of a profile, during the clearing after an enable, at seven points of a sweep and with the first energy beat held, each with a beat offered in the first cycle after release, then a frame from a model that starts empty
+``+test=malformed``     profiles with ``tlast`` on beats 21, 1, 63 and 70 and with none, each dropped and counted, and the following good frames unchanged
+``+test=enable``        enable in a profile, disable during a sweep and during a profile, beats accepted and dropped while disabled, a frame from the cleared state
+``+test=config``        every configuration register written during a sweep and between beats 1 and 64, taking effect at the next frame
+``+test=backpressure``  ``eng_tready`` low in random patterns at five rates, with a band-pass that saturates both ways
 ======================= =====================================================================
 
-``vsi_top_tb`` runs:
+The bench sees only the ports. ``B`` against ``A V`` and the new row against
+``a V`` are checked at every macro word by the engine's unit bench and the
+model (Jacobi engine, Verification).
+
+``vsi_top_tb`` runs, each comparing every result beat with the model and
+every APB read with its expected value:
 
 ========================== ======================================================================
 run                        shows
 ========================== ======================================================================
-``+test=workload``         four channels, result frames bit-exact against the model, activity for power
-``+test=reset``            ``rst_n`` and ``presetn`` at their minimum lengths, alone and together, from a random start and in each cycle of a bridge handshake, with an access in the first cycle after each reset ends
-``+test=apb``              every register's reset value, read and write, unmapped and misaligned addresses, writes to read-only registers
-``+test=enable_one``       one channel enabled while the others run, their integration and the image being sent untouched
-``+test=dropped_profile``  one dropped profile costs one ``LATE<n>`` count and the next image is aligned
-``+test=pixel_overflow``   all four channels at 0x4000_0000 and at 0xFFFF_FFFF on one pixel, the pixel saturated and ranked first
-``+test=result_stall``     ``res_tready`` held low across a due image, which is skipped and counted
-``+test=table``            a ``TABLE_DATA_HI`` write during a back-projection held with ``pready`` low, then written
+``+test=workload``         four channels of full-scale profiles, pixel 517 summing four channels at 0x4000_0000 and saturating to 0xFFFF_FFFF as peak 0, a ``TABLE_DATA_HI`` write held by a back-projection, an image skipped while the result stream is held, activity for power
+``+test=apb``              every register's reset value, five patterns through every writable register, writes to read-only registers, 18 unmapped and misaligned addresses, the table pointer wrapping, channel enables
+``+test=reset``            both resets from a random start with an access at once, ``rst_n``, ``presetn`` and both at their minimum lengths in each of 26 cycles of a write and in every other cycle of a read, accesses while the core is held in reset
+``+test=alignment``        a dropped profile on channel 1 with the image forced by the timeout and one ``LATE1`` count, channel 1 disabled and enabled while that image is sent, the next image aligned, a core reset in the middle of a result frame
 ========================== ======================================================================
+
+All four channels at 0xFFFF_FFFF on one pixel are covered only by the top's
+unit bench with pass-through partitions (Top level, Verification).
 
 The partition's workload prints these figures:
 
@@ -477,7 +532,7 @@ The model checks what is too long for a bench:
 * a bit-exact run of 30,000 frames (about an hour of radar time), with and
   without re-orthonormalization, reporting the largest entry of
   ``V^T V - I`` and the error of rebuilt samples against a floating-point SVD.
-  That run will supply the bound on ``V^T V - I``, which is not stated yet.
+  The engine section states the bound that this run gives.
 * a constant full-scale profile on every cell for 100 frames, ``B`` against
   ``A V`` each frame
 * a full-scale sine from 0.15 to 0.6 Hz through the fixed-point biquad, with
@@ -502,3 +557,64 @@ Our own scripts cover what it does not:
 * a check in CI of the placed design against the floorplan and scan targets
   (utilization, keep-outs, pin sides, macro orientation, chains and routing
   layers)
+
+Results so far
+--------------
+
+Nothing is signed off. Both levels have been synthesized and placed, with
+ideal clocks and estimated parasitics. Hold repair, the clock tree, routing,
+extraction and every check that needs them have not been run. The figures of
+placement rest on the placed partition's abstract and timing views, so they
+are estimates.
+
+================================= ================= =========================================== ==================================================
+check                             level             result                                      run
+================================= ================= =========================================== ==================================================
+bench on RTL                      ``vsi_channel``   8 of 8 runs pass                            ``signoff run signoff/vsi_channel.toml --only lock,design,bench``, commit bdeef97
+bench on RTL                      ``vsi_top``       4 of 4 runs pass                            ``signoff run signoff/vsi_top.toml --only lock,design,bench``, commit bdeef97
+``pair_cycles * lanes``           ``vsi_channel``   177 x 4 = 708, at most 800                  partition bench, workload
+four sweeps and overhead          ``vsi_channel``   4 x 356,832 + 391,396 = 1,818,724,          partition bench, workload
+                                                    at most 12,500,000
+line and branch coverage          ``vsi_channel``   99.1% and 97.8%, at least 90%               sign-off coverage check after commit a1ddffd
+line and branch coverage          ``vsi_top``       99.6% and 98.2%, at least 90%               sign-off coverage check after commit a1ddffd
+mutants, all and control          ``vsi_channel``   25 of 30 (83.3%, fails 85%),                sign-off mutant check after commit a1ddffd
+                                                    19 of 20 (95%, passes 70%)
+mutants, all and control          ``vsi_top``       30 of 30 and 20 of 20, pass                 sign-off mutant check on the current top units
+four-state simulation             both              no unknown control output in 5,998 cycles   ``tests/xcheck/run.sh``, commit bdeef97
+early sign-off                    both              ``sdc``, ``constrained``, ``exceptions``    ``signoff run ... --early``, commit 3ddbe3d
+                                                    pass
+placed setup, ``clk``, slow       ``vsi_channel``   -0.120 ns                                   ``runs/vsi_channel_place_4.rst``
+placed setup, ``clk``, slow       ``vsi_top``       +0.315 ns, -0.915 ns on the global-route    ``runs/vsi_top_centre_columns.rst``
+                                                    estimate before repair
+floorplan check                   both              pass                                        ``runs/vsi_channel_checks.rst``, ``runs/vsi_top_place_1.rst``
+padding and reserved tracks       ``vsi_channel``   no violation on the placed database and     ``runs/vsi_channel_place_4.rst``
+                                                    the placed abstract
+================================= ================= =========================================== ==================================================
+
+The apb run of the top bench found the reset value of ``BP_A1`` wrong
+(0x969A instead of 0x9666, which is -27034), and commit bf524c6 fixed it in
+``top_registers``.
+
+The mutant survivors of the partition are the write-through read enable of
+the rotation memory wrapper, the macro enable of ``u_bank1`` stuck at 1, bit 1
+of the ``u_bank1`` address stuck at 0, a constant of the Gram-Schmidt weight
+and an operand-choice term of one lane. An earlier run also left a bit of the
+band-pass accumulator, and caught 24 of 30 (80%). Both runs predate the
+34-frame workload, whose window is the first to reach rows 32 to 63 in
+``u_bank1``, and the mutant check has not been repeated since. The partition
+testbench is being extended to catch them.
+
+Open items:
+
+* partition mutants below the bar, as above
+* ``LANES`` kept at 4 although the sizing rule picks 3 (Hierarchy and levels)
+* partition cells at about twice the plan, and the block at 7.1:1 instead of
+  about 5:1 (Floorplan)
+* partition setup at -0.120 ns after placement, on lane paths of 34 to 42
+  levels, longer than the 25 to 30 that the RTL aims at
+* the top's timer comparison in ``u_integrate``, about 45 cells deep, which
+  limits the global-route estimate
+* the top floorplan, which was derived on a partition abstract of 2088.96 um,
+  while the current abstract is 2058.24 um wide
+* the partition bench's eight runs, which took 60 s at bdeef97 on the shared
+  machine, against the 40 s budget
