@@ -12,8 +12,53 @@ A serious finding blocks the step that first builds the part concerned. The
 status gives where the fix and its test stand:
 
 * **planned** means that the test or run does not exist yet.
-* **in place** means that it exists but has not passed yet.
+* **in place** means that it exists but has not yet run on everything that it
+  must cover.
 * **passing** gives the run that passed.
+* **open** means that a run or a measurement misses, or that the fix is not
+  carried out as stated.
+
+The bench runs named below are the runs of each level's design description
+(eight for ``vsi_channel_tb``, four for ``vsi_top_tb``). All of them pass in
+``signoff run signoff/<level>.toml --only lock,design,bench`` at commit
+bdeef97.
+
+Summary
+=======
+
+======= ============================================== ================= ==========================================================
+finding case                                           severity          status
+======= ============================================== ================= ==========================================================
+R1      rotated words miss their write slot            serious           passing at four lanes, sizing rule open
+R2      window overflows on the warm-start product     serious           passing (``full_scale``, ``workload``)
+R3      row rotation has nowhere to keep the new row   serious           passing (``random_row``)
+R4      core reset leaves stale and unknown memories   serious           passing (``reset``, four-state simulation)
+R5      rotation matrix drifts from orthogonal         serious           passing (30,000-frame model runs)
+R6      pixel sum overflows                            serious           passing (top ``workload``, unit bench)
+R7      reading of the padding rule                    serious until     passing on the placed partition
+                                                       stated
+R8      band-pass state has no headroom                minor             passing (model sweep)
+R9      outline not derived from its parts             minor             floorplan check passing, size and aspect ratio open
+R10     SRAM input hold large at the slow corner       minor             planned (needs the clock tree)
+R11     hand-off abstract closes the reserved tracks   serious           in place (partition abstract)
+R12     via landings beside reserved tracks            serious           in place (placed partition and top)
+R13     column-pair budget held as a mean              minor             passing (``pair_cycles`` 177)
+S1      rotated ``q`` word misses its slot             serious           passing (assertions)
+S2      enabling one channel erased the others         serious           passing (top ``alignment``)
+S3      dropped profile left a channel out of step     serious           passing (top ``alignment``)
+S4      window entries wrap from +8 to -8              serious           passing (``full_scale``)
+S5      malformed profile changed the background       minor             passing (``malformed``)
+======= ============================================== ================= ==========================================================
+
+The synthesis changed the sizing of the plan, and that change has not been
+reviewed yet. The partition has about twice its planned cells, ``LANES`` stays
+at 4 where the plan's rule would pick 3, and the block is 7.1:1 instead of
+about 5:1 (R1 and R9 give the figures).
+
+The partition's mutant check is also open. It catches 25 of 30 mutants
+against a bar of 26 (specification, Results so far), and the survivors lie in
+the engine's memory wrappers, the ``u_bank1`` address, a Gram-Schmidt
+constant and a lane's operand choice.
 
 First review
 ============
@@ -43,12 +88,23 @@ R1. Rotated words miss their write slot
        close is not used. S1 tightens this further.
    * - Covered by
      - The slot table of every port in the specification's engine section.
-       The RTL write-slot assertion, active in every ``vsi_channel_tb`` run and
-       at round boundaries. ``FIGURE pair_cycles`` from
+       The RTL write-slot assertion in ``chan_engine`` and the read-write
+       assertions of the port modules, active in every ``vsi_channel_tb`` run
+       and at round boundaries. ``FIGURE pair_cycles`` from
        ``vsi_channel_tb +test=workload``.
    * - Status
-     - Fix stated in the specification. Slot table, assertion and run
-       planned.
+     - Passing at four lanes. The slot table is in the engine section, every
+       write-back lands 6 cycles after its read, and the assertions fire on a
+       copy of the RTL with the write-back delayed to 7 or 8 cycles. All eight
+       partition runs pass with them active, and the workload gives
+       ``pair_cycles`` 177.
+
+       Open: the sizing rule. Three lanes close the table at exactly
+       8 cycles, five close it but miss the pair budget, and six do not close.
+       The rule of bringing the partition nearest 17,000 cells would pick
+       three, since the lanes are about 11,900 of the engine's 19,264 cells.
+       We kept four, for which the RTL is built, and no synthesis at three
+       lanes has been run.
 
 R2. The window overflows on the warm-start product
 --------------------------------------------------
@@ -68,12 +124,13 @@ R2. The window overflows on the warm-start product
        (plus or minus 4,095), which leaves three guard bits.
    * - Covered by
      - The model with a constant full-scale profile on every cell from reset
-       for 100 frames, ``B`` against ``A V`` each frame.
-       ``vsi_channel_tb +test=full_scale``.
+       for 100 frames, ``B`` against ``A V`` each frame. The engine unit
+       bench on three constant full-scale frames, every macro word against
+       the model. ``vsi_channel_tb +test=full_scale`` and the full-scale
+       frames of ``+test=workload``, energies against the model.
    * - Status
-     - Format in the specification. Model case passing
-       (``python3 -m model.engine_check``, constant full-scale row). Bench run
-       planned.
+     - Passing: the model case (``python3 -m model.engine_check``), the
+       engine unit bench (bit exact) and both partition runs.
 
 R3. The row rotation has nowhere to keep the new row
 ----------------------------------------------------
@@ -95,8 +152,10 @@ R3. The row rotation has nowhere to keep the new row
        have turned ``V`` from the identity, the new row against the model's
        ``a V``.
    * - Status
-     - Model side passing (``python3 -m model.engine_check``, random rows).
-       Bench run planned.
+     - Passing: the model's random rows (``python3 -m model.engine_check``),
+       the engine unit bench on random frames, every macro word bit exact,
+       and ``vsi_channel_tb +test=random_row``. The bench sees only energies,
+       which follow from the new row.
 
 R4. A core reset leaves stale and unknown memories
 --------------------------------------------------
@@ -126,9 +185,11 @@ R4. A core reset leaves stale and unknown memories
        cycle after release, against a model that starts empty. The four-state
        simulation with X-filled SRAM models.
    * - Status
-     - Fix stated in the interface note and the specification. The CORDIC
-       case passing in the model (``python3 -m model.engine_check``, idle
-       window). Bench run and four-state simulation planned.
+     - Passing: the idle-window case in the model, ``vsi_channel_tb
+       +test=reset``, the engine's four-state run, and ``tests/xcheck/run.sh``
+       on ``vsi_top`` and one ``vsi_channel`` at commit bdeef97 (5,998 cycles,
+       no unknown control output). The reset run resets after every beat of a
+       profile but at seven points of a sweep, not in every cycle of it.
 
 R5. The rotation matrix drifts from orthogonal
 ----------------------------------------------
@@ -157,10 +218,11 @@ R5. The rotation matrix drifts from orthogonal
        samples against a floating-point SVD. The specification then states the
        bound.
    * - Status
-     - Step in place in the engine model. The 30,000-frame run is in place
-       (``python3 -m model.drift``, and with ``--without-gram-schmidt`` for
-       the comparison) but has not been run to the end, so the bound is not
-       stated yet.
+     - Passing. Both 30,000-frame runs of ``python3 -m model.drift`` have
+       finished. With Gram-Schmidt the largest entry of ``V^T V - I`` is
+       0.000477 and the engine section states a bound of 0.001. Without it the
+       entry reaches 159.4. The RTL matches the model bit for bit, including
+       Gram-Schmidt, in the engine unit bench.
 
 R6. The pixel sum overflows
 ---------------------------
@@ -177,10 +239,14 @@ R6. The pixel sum overflows
      - The sum is 34 bits wide and is saturated to 32 bits before the image
        and the sorter.
    * - Covered by
-     - ``vsi_top_tb +test=pixel_overflow`` with a case in ``tests/cases/``,
-       all four channels at 0x4000_0000 and at 0xFFFF_FFFF on one pixel.
+     - ``vsi_top_tb +test=workload``, in which pixel 517 sums four channels at
+       0x4000_0000. The ``sum_saturation`` case of the top unit bench
+       (``tests/top/run.sh``), with all four channels at 0x4000_0000 and at
+       0xFFFF_FFFF.
    * - Status
-     - Saturation in place in the top-level model. Case and run planned.
+     - Passing in both. The workload checks that pixel 517 reads 0xFFFF_FFFF
+       and is peak 0. The 0xFFFF_FFFF case runs only with the pass-through
+       partitions of the unit bench.
 
 R7. Reading of the padding rule
 -------------------------------
@@ -204,8 +270,11 @@ R7. Reading of the padding rule
      - The rule check on the placed and the final partition, listing the
        padded masters and any instance without padding.
    * - Status
-     - Reading stated in the specification (Yield rules). Rule script and
-       check planned.
+     - Passing on the placed partition: 21 masters (19 by signal pins and two
+       four-pin flops), 6,137 instances, each with its free sites
+       (``runs/vsi_channel_place_4.rst``), and no unpadded cell in the placed
+       top (``runs/vsi_top_place_1.rst``). The final partition does not exist
+       yet.
 
 R8. The band-pass state has no headroom
 ---------------------------------------
@@ -226,7 +295,10 @@ R8. The band-pass state has no headroom
      - A model sweep of a full-scale sine from 0.15 to 0.6 Hz through the
        fixed-point biquad, with no wrap and the output SNR reported.
    * - Status
-     - Shift in place in the partition model. Sweep planned.
+     - Passing. ``model/bandpass_check.py`` finds no saturated frame and an
+       output SNR of 56 to 62 dB at an amplitude of 4,095 with the reset
+       ``bp_shift`` of 3. At full 16-bit amplitude the state saturates
+       instead of wrapping, which the channel section states.
 
 R9. The outline was not derived from its parts
 ----------------------------------------------
@@ -248,8 +320,16 @@ R9. The outline was not derived from its parts
      - The CI floorplan check (utilization, outline, pin sides) on the first
        placed database.
    * - Status
-     - Derivation planned in the specification's floorplan sections. Check
-       planned.
+     - Derivation in the specification (Partition floorplan and budgets, Top
+       floorplan). The floorplan check passes on the placed partition
+       (``runs/vsi_channel_checks.rst``) and the placed top
+       (``runs/vsi_top_place_1.rst``).
+
+       Open: the synthesized partition has 33,051 cells without buffers at
+       RTL 09a57c3, not 17,000, and its die is 2058.24 um by 1176.00 um. The
+       top floorplan comes to 9449.28 um by 1330.56 um, or 7.1:1 against the
+       statement of work's about 5:1. This change of size and outline has not
+       had a review of its own.
 
 R10. SRAM input hold is large at the slow corner
 ------------------------------------------------
@@ -276,7 +356,10 @@ R10. SRAM input hold is large at the slow corner
      - Partition hold at the slow and fast corners after clock tree synthesis,
        and the cell count before and after hold repair.
    * - Status
-     - Bit mask tied high in the SRAM wrappers. Runs planned.
+     - Bit mask tied high in the SRAM wrappers and channels sized for the
+       delay cells. Planned: the clock tree has not been built, so hold is
+       known only with ideal clocks (-0.615 ns in
+       ``runs/vsi_channel_place_4.rst``, at the SRAM inputs).
 
 R11. The hand-off abstract closes every reserved track
 ------------------------------------------------------
@@ -299,7 +382,10 @@ R11. The hand-off abstract closes every reserved track
        within the clearance of y = k x 2.1 um). A detailed route over that LEF
        with a net on every reserved track, expecting no router marker.
    * - Status
-     - planned
+     - In place for the partition. In its placed abstract none of the 2,240
+       Metal5 strips lies within the clearance and no pin is on Metal5
+       (``runs/vsi_channel_place_4.rst``). Planned: the top's abstract and
+       the detailed route over it.
 
 R12. Via landings beside reserved tracks break spacing
 ------------------------------------------------------
@@ -316,16 +402,21 @@ R12. Via landings beside reserved tracks break spacing
    * - Severity
      - serious
    * - Fix
-     - The rule is a clearance (0.21 um, 0.24 um beside wide shapes).
-       Landings sit only on the two middle free tracks of each group, three
-       rails in five jog on Metal4, and straps are at most 1.4 um wide and
-       centred.
+     - The rule is a clearance (0.21 um, 0.24 um beside wide shapes). As
+       built, every Metal5 strap is 1.26 um wide and centred between reserved
+       tracks, and no rail has a via stack of its own to Metal5. Metal4 straps
+       join every rail and serve as the jog, so every landing on Metal5 lies
+       inside a strap.
    * - Covered by
      - The rule check measuring clearance on the final partition and top. The
        kit's DRC on a copy of the GDS with a minimum-width wire drawn on every
        reserved track.
    * - Status
-     - Rule stated in the specification (Yield rules). Checks planned.
+     - In place. No grid shape lies within the clearance on the placed
+       partition and the placed top (``runs/vsi_channel_place_4.rst``,
+       ``runs/vsi_top_grid_phase.rst``). The via landings are not measured by
+       a check of their own. Planned: the check on the final layouts and the
+       kit's DRC with wires on the reserved tracks.
 
 R13. The column-pair budget was held as a mean
 ----------------------------------------------
@@ -348,7 +439,9 @@ R13. The column-pair budget was held as a mean
      - ``vsi_channel_tb +test=workload``, held by the sign-off goal
        ``pair_cycles * lanes <= 800``.
    * - Status
-     - Figure defined in the specification. Run planned.
+     - Passing. The workload gives ``pair_cycles`` 177 at four lanes, 708
+       against 800, and the engine unit bench sees 177 for every pair of every
+       sweep. The sizing rule of R1 is open.
 
 Second review
 =============
@@ -375,7 +468,10 @@ S1. At four lanes the rotated q word misses its write slot
      - The engine's slot table in the specification and the RTL write-slot
        assertion.
    * - Status
-     - Fix stated in the specification. Slot table and assertion planned.
+     - Passing. In the slot table each word is written back 6 cycles after its
+       read. The assertions of ``chan_engine`` and the port modules fire on a
+       copy of the RTL with a 7- or 8-cycle write-back, and they hold in the
+       engine unit bench and in every partition run.
 
 S2. Enabling one channel erased the others
 ------------------------------------------
@@ -393,11 +489,11 @@ S2. Enabling one channel erased the others
      - On enable only that channel's 64 integration words clear. Both
        memories clear only after a core reset.
    * - Covered by
-     - ``vsi_top_tb +test=enable_one``, one channel enabled while the others
-       run.
+     - ``vsi_top_tb +test=alignment``, in which channel 1 is disabled and
+       enabled again while an image is sent and channel 0 keeps running.
    * - Status
-     - Stated in the interface note and in place in the top-level model. Run
-       planned.
+     - Passing. The result frame being sent and the next image match the
+       model, which clears only channel 1's integration words.
 
 S3. One dropped profile left a channel out of step
 --------------------------------------------------
@@ -418,10 +514,11 @@ S3. One dropped profile left a channel out of step
        delivery. A missing channel is counted late and all delivery marks
        clear.
    * - Covered by
-     - ``vsi_top_tb +test=dropped_profile``, one dropped profile.
+     - ``vsi_top_tb +test=alignment``, in which channel 1 sends a profile of
+       40 beats that is dropped.
    * - Status
-     - Stated in the interface note (Frame alignment) and in place in the
-       top-level model. Run planned.
+     - Passing. The image starts at the timeout with one ``LATE1`` count and
+       one ``DROPPED1`` count, and the next image is aligned again.
 
 S4. Window entries wrap from +8 to -8
 -------------------------------------
@@ -440,9 +537,9 @@ S4. Window entries wrap from +8 to -8
    * - Covered by
      - ``vsi_channel_tb +test=full_scale`` and the model's full-scale case.
    * - Status
-     - Stated in the specification (Number formats). Model case passing
-       (``python3 -m model.engine_check``, constant full-scale row). Bench run
-       planned.
+     - Passing in the model (``python3 -m model.engine_check``), in the
+       engine unit bench on constant full-scale frames and in
+       ``vsi_channel_tb +test=full_scale``.
 
 S5. A malformed profile changed the background
 ----------------------------------------------
@@ -463,5 +560,7 @@ S5. A malformed profile changed the background
    * - Covered by
      - ``vsi_channel_tb +test=malformed``.
    * - Status
-     - Stated in the interface note and in place in the partition model. Run
-       planned.
+     - Passing. Profiles with ``tlast`` on beats 21, 1, 63 and 70 and without
+       it are dropped and counted, and the following frames match a model
+       whose background they did not change. The 2,048-flop row register is
+       in the synthesized counts.
