@@ -8,6 +8,9 @@ identical hardened channel partitions (``vsi_channel``) remove static clutter
 and measure breathing-band energy per range cell, and the top (``vsi_top``)
 back-projects them onto a 32 x 32 floor image.
 
+The block is not signed off. Both levels are synthesized and placed, and the
+specification's Results so far gives what has been run and what is open.
+
 .. toctree::
    :maxdepth: 2
 

@@ -13,8 +13,9 @@ check the block. Port behaviour and registers are in the interface note
 Outline and pins
 ================
 
-The block is a strip of about 6.9 mm by 1.3 mm, and the delivered LEF gives
-its exact size. Inside it, from west to east, are partition 0, partition 1,
+The block is a strip. Its current floorplan is 9449.28 um by 1330.56 um
+(7.1:1), which follows the size of the synthesized partitions and will move
+with them, so the delivered LEF gives the exact size. Inside it, from west to east, are partition 0, partition 1,
 the top's center region, partition 2 and partition 3. It is placed in R0 with
 its origin on the 0.48 um grid in x and on the 2.1 um grid in y, so that its
 reserved tracks fall on the chip's. Signals use Metal1 to Metal5.
@@ -78,7 +79,8 @@ Reserved Metal5 tracks
 
 Every fifth Metal5 track over the whole block is kept for the chip's own nets.
 Metal5 runs east-west at a pitch of 0.42 um, so these tracks lie at
-y = k x 2.1 um from the block's origin, about 620 of them over its height.
+y = k x 2.1 um from the block's origin, 634 of them over the current
+height.
 The chip may route a minimum-width (0.2 um) Metal5 wire along any of them. No
 block Metal5 shape comes within 0.21 um of such a wire, or 0.24 um beside a
 shape wider than 0.39 um, and the LEF leaves the same tracks open. Its Metal5
@@ -98,8 +100,8 @@ The abstract leaves these points to the chip:
 Supply
 ======
 
-The supply pins (``VDD`` and ``VSS``) are TopMetal2 straps across the block.
-The chip joins them on TopMetal2. The block holds its static IR drop within
+The supply pins (``VDD`` and ``VSS``) are TopMetal2 straps, 2.2 um wide at a
+pitch of 75.6 um, across the whole block. The chip joins them on TopMetal2. The block holds its static IR drop within
 3% of 1.2 V, measured from these pins. The drop of the chip's own grid down to
 the pins comes on top of that and must be budgeted by the chip.
 
@@ -150,13 +152,33 @@ must protect the nets that end at the block's inputs itself.
 Open items
 ==========
 
-Nothing is signed off. At the time of writing no synthesis or layout of the
-block has been run, so none of the views above exists yet and every figure in
-these notes comes from the specification. These will come from the first
-layout and sign-off runs:
+Nothing is signed off. Both levels have been synthesized and placed, with
+ideal clocks and estimated parasitics, and no clock tree, routing or
+extraction has been run. None of the hand-off views above exists yet for
+``vsi_top``. The partition has a placed abstract and timing views, which the
+top's placement uses as estimates.
+
+What the placed runs show so far:
+
+============================ ========================== ===========================================
+item                         figure                     source
+============================ ========================== ===========================================
+partition die                2058.24 x 1176.00 um       ``runs/vsi_channel_place_4.rst``
+partition cells, synthesized 33,051 without buffers     ``runs/vsi_channel_synth_1.rst``
+top cells, synthesized       16,341 without buffers     ``runs/vsi_top_synth_1.rst``
+partition setup, slow        -0.120 ns                  ``runs/vsi_channel_place_4.rst``
+top setup, slow              +0.315 ns                  ``runs/vsi_top_centre_columns.rst``
+============================ ========================== ===========================================
+
+These will come from the later layout and sign-off runs:
 
 * the exact outline, pin positions and supply strap positions
 * the clock latency and the Liberty timing at each corner
 * power, supply current and the measured IR drop
 * the scan chain lengths
-* the number of multiplier lanes, which sets the partition's size
+
+The outline is 7.1:1 against the statement of work's about 5:1, because each
+partition has about twice its planned cells. The number
+of multiplier lanes stays at 4, although the specification's sizing rule
+would pick 3, and no synthesis at three lanes has been run. Both are open in
+the specification.
