@@ -476,7 +476,7 @@ The specification comes first, then a bit-accurate Python model, then the
 RTL. The model writes the vectors that the benches read into ``tests/cases/``.
 Each level has a self-checking testbench (``vsi_channel_tb`` and
 ``vsi_top_tb``), written from this specification and the interface note
-independently of the RTL. A bench's runs take under 40 s together, so most
+independently of the RTL. A bench's runs must take under 40 s together, so most
 runs use one sweep a frame. A write-slot assertion in the RTL checks in every
 run that each write slot of the window banks and of ``V`` finds its data.
 
