@@ -41,12 +41,15 @@ export ABC_CLOCK_PERIOD_IN_PS = 10000
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
+# The core height is chosen for the top's outline of about 5:1 and the width follows from the
+# utilization. The bands and channels share the height above the 783.5 um of macros.
 export PARTITION_UTILIZATION = 0.52
-export PARTITION_SOUTH_BAND = 113.4
-export PARTITION_CHANNEL_B = 75.6
+export PARTITION_CORE_HEIGHT = 1398.6
+export PARTITION_SOUTH_BAND = 189.0
+export PARTITION_CHANNEL_B = 113.4
 export PARTITION_BANK_GAP = 7.56
-export PARTITION_CHANNEL_A = 75.6
-export PARTITION_NORTH_BAND = 94.5
+export PARTITION_CHANNEL_A = 113.4
+export PARTITION_NORTH_BAND = 189.0
 export PARTITION_PIN_HALO = 3.78
 export PARTITION_MACRO_HALO = 7.56
 export PRE_FLOORPLAN_TCL = $(CHANNEL_DIR)/outline.tcl

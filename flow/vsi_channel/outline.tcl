@@ -54,9 +54,13 @@ foreach inst [$block getInsts] {
 }
 
 # CORE AND DIE
-set core_height [expr {$::env(PARTITION_SOUTH_BAND) + $::env(PARTITION_CHANNEL_B) + $::env(PARTITION_BANK_GAP) \
+set parts_height [expr {$::env(PARTITION_SOUTH_BAND) + $::env(PARTITION_CHANNEL_B) + $::env(PARTITION_BANK_GAP) \
   + $::env(PARTITION_CHANNEL_A) + $::env(PARTITION_NORTH_BAND) + $column_height}]
-set core_height [expr {ceil($core_height / $row_group - 1e-6) * $row_group}]
+set core_height [expr {ceil($::env(PARTITION_CORE_HEIGHT) / $row_group - 1e-6) * $row_group}]
+if {$parts_height > $core_height + 1e-6} {
+  utl::error FLW 923 [format "outline: column and bands need %.2f um, more than the %.2f um core height" \
+    $parts_height $core_height]
+}
 set core_width [expr {($macro_area + $cell_area) / ($::env(PARTITION_UTILIZATION) * $core_height)}]
 set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
