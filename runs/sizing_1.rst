@@ -4,15 +4,15 @@ Cell count and the choice of LANES
 The first synthesis of each level in the flow (runs ``vsi_channel_synth_1``
 and ``vsi_top_synth_1``) gave these counts.
 
-============== ============ ================== ============ ========== ===========
-level          cells        without buffers    padded area  planned    size bar
-============== ============ ================== ============ ========== ===========
-``vsi_channel`` 45,368      34,538             620,514 um2  17,000     51,000
-``vsi_channel`` (RTL 09a57c3) --    33,051     607,026 um2  17,000     51,000
-``vsi_top``    17,778       16,341             299,862 um2  12,000     36,000
-============== ============ ================== ============ ========== ===========
+===================== ======== ================ ============ ======== =========
+level                 cells    without buffers  padded area  planned  size bar
+===================== ======== ================ ============ ======== =========
+``vsi_channel``       45,368   34,538           620,514 um2  17,000   51,000
+``vsi_channel`` later --       33,051           607,026 um2  17,000   51,000
+``vsi_top``           17,778   16,341           299,862 um2  12,000   36,000
+===================== ======== ================ ============ ======== =========
 
-The size bar is 1.5 times the ``cells`` of each level's limits. The partition
+The later partition count is from RTL commit 09a57c3. The size bar is 1.5 times the ``cells`` of each level's limits. The partition
 is nearly twice its plan. The engine alone synthesizes to 19,264 cells
 (yosys, slow-corner cells, before buffering), of which the four lanes are
 about 11,900. The row register holds the raw 32-bit beats until ``tlast``
