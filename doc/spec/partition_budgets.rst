@@ -6,7 +6,7 @@ west edge and the logic in two channels between them and in the east region.
 Its outline, macro column, pins and grid are written by the flow scripts in
 ``flow/vsi_channel`` and found by query, so the outline follows the netlist
 when the RTL changes. The figures below come from the placed run recorded in
-``runs/vsi_channel_place_4.rst``.
+``runs/vsi_channel_aspect.rst``.
 
 Macro column
 ------------
@@ -17,25 +17,28 @@ macros (784.48 um) unless it is a band:
 =================== ========= =============================================
 part                height um reason
 =================== ========= =============================================
-south band          113.40    band-pass and output logic along the south pins
+south band          189.00    band-pass and output logic along the south pins
 ``u_state``, MX     64.36     pins up, facing channel B
-channel B           75.60     capture and launch flops of ``u_bank1`` and
+channel B           113.40    capture and launch flops of ``u_bank1`` and
                               ``u_state``, and their hold delay cells
 ``u_bank1``, R0     191.34    pins down, facing channel B
 bank gap            7.56      kept empty, both edges are free of pins
 ``u_bank0``, MX     191.34    pins up, facing channel A
-channel A           75.60     flops and delay cells of ``u_bank0`` and
+channel A           113.40    flops and delay cells of ``u_bank0`` and
                               ``u_rotation``
 ``u_rotation``, R0  336.46    pins down, facing channel A
-north band          94.50     ingest along the north pins
+north band          191.74    ingest along the north pins, and the rest of
+                              the core height
 =================== ========= =============================================
 
 A channel serves two macros, about 280 capture and launch flops and, from the
 hold estimate of about 0.8 ns on each driven input, about 220 delay cells. A
 padded scan flop is 19.2 um by 3.78 um (72.6 um2) and ``sg13g2_dlygate4sd3_1``
 is 16.3 um2, so a channel needs about 24,000 um2, or 31 um of height at full
-density along the 784 um macro edge. We give each channel 20 rows (75.6 um),
-which leaves about 60% of it for the buses that run east along the channel.
+density along the 784 um macro edge. We give each channel 30 rows (113.4 um),
+which leaves about 70% of it for the buses that run east along the channel.
+Each channel lies between two pin edges that face each other, and the flops
+wired to those pins are placed in it or just east of the column.
 
 Every macro has a hard placement keep-out over its own area that reaches
 3.78 um past its pin edge and 7.56 um past its other free edges. The west edge
@@ -44,28 +47,48 @@ is the core edge and needs none.
 Outline
 -------
 
-The height is the sum of the parts, 1150.16 um, rounded up to 1152.90 um, a
-multiple of 18.9 um (five rows and nine reserved-track periods). The width
-follows from the 52% starting utilization, counted as cells with their padding
-plus macros over the core. Flops count at the size of their scan twin, and the
-buffers that ABC inserts are left out, because the floorplan step removes
-them.
+The partition area is fixed by its cells, and its aspect is chosen for the
+top. The width follows from the 52% starting utilization, counted as cells
+with their padding plus macros over the core. Flops count at the size of their
+scan twin, and the buffers that ABC inserts are left out, because the
+floorplan step removes them.
 
 * macros: 614,640 um2
 * padded cells of the synthesized netlist: 607,026 um2 (33,051 cells, 5,238
   of them flops)
-* core width: (614,640 + 607,026) / (0.52 x 1152.90) = 2037.8 um, rounded up
-  to 2038.08 um on the 0.48 um site grid
+* core area at 52%: (614,640 + 607,026) / 0.52 = 2,349,358 um2
+
+The top places the four partitions side by side. For a partition die of w by
+h, the top die is 4w + 1093.44 um wide and h + 154.56 um tall with the north
+strip at 22.26 um (see the top floorplan note). The partition die is 20.16 um
+wider and 23.10 um taller than its core. A top of exactly 5:1 then needs a
+core height of about 1401 um. The core height must be a multiple of 18.9 um
+(five rows and nine reserved-track periods), and the nearest choices are:
+
+=============== ============== =================== =========
+core height um  core width um  top die um          top ratio
+=============== ============== =================== =========
+1379.70         1703.04        7986.24 x 1557.36   5.13:1
+1398.60         1680.00        7894.08 x 1576.26   5.01:1
+1417.50         1657.44        7803.84 x 1595.16   4.89:1
+=============== ============== =================== =========
+
+We set ``PARTITION_CORE_HEIGHT`` to 1398.60 um. The core width is
+2,349,358 / 1398.60 = 1679.8 um, rounded up to 1680.00 um on the 0.48 um site
+grid. The macro column and its bands need 1395.86 um, and the north band takes
+the remaining 2.74 um. The outline step stops with an error if the parts
+exceed the core height. The east region is 887.96 um wide, from the macro
+keep-out to the east core edge.
 
 The core starts 10.08 um from the west and east edges, 11.34 um from the south
 edge (rows start on the 3.78 um grid) and 11.76 um from the north edge, so the
-die is 2058.24 um by 1176.00 um. The height is 560 reserved-track periods and
-the width is 4,288 sites, so a partition placed on the 0.48 um and 2.1 um grid
+die is 1700.16 um by 1421.70 um. The height is 677 reserved-track periods and
+the width is 3,542 sites, so a partition placed on the 0.48 um and 2.1 um grid
 shares its tracks with the top.
 
 Note that the plan expected about 17,000 cells and an outline of about 1.5 mm
-by 1.2 mm. The synthesized partition has about twice that, and the outline is
-wider by the same area.
+by 1.2 mm. The synthesized partition has about twice that. Held at the plan's
+height of 1176 um, the die was 2058.24 um wide and the top came out 7.0:1.
 
 Grid
 ----

@@ -12,7 +12,7 @@ wire runs in the corridor, the strip, the two plain channels or the centre.
 
 The outline is computed by ``flow/vsi_top/floorplan.tcl`` from the partition
 abstract, so it follows the abstract when the partition changes. The figures
-below are those of the partition's placed abstract (2058.24 um by 1176.00 um).
+below are those of the partition's placed abstract (1700.16 um by 1421.70 um).
 
 Parts of the outline
 --------------------
@@ -20,8 +20,8 @@ Parts of the outline
 =================== ============ ==============================================
 part                size         reason
 =================== ============ ==============================================
-partition           2058.24 x    from the abstract, four times, all R0
-                    1176.00 um
+partition           1700.16 x    from the abstract, four times, all R0
+                    1421.70 um
 plain channel       20.16 um     between partitions 0/1 and 2/3, 42 sites
 centre region       1014.72 um   512x64 macro (784.48 um) and two wiring
                     wide         columns of 115.1 um beside it
@@ -32,15 +32,17 @@ core margin         19.20 um x,  pin access and grid ends, 18.9 um is nine
                     18.90 um y   reserved-track periods
 =================== ============ ==============================================
 
-The core width is 4 x 2058.24 + 2 x 20.16 + 1014.72 = 9288.00 um and the core
-height is 94.50 + 1176.00 + 22.26 = 1292.76 um (342 rows). With the margins the
-die is 9326.40 um by 1330.56 um, or 7.0:1.
+The core width is 4 x 1700.16 + 2 x 20.16 + 1014.72 = 7855.68 um and the core
+height is 94.50 + 1421.70 + 22.26 = 1538.46 um (407 rows). With the margins the
+die is 7894.08 um by 1576.26 um, or 5.01:1.
 
-The plan assumed partitions of about 1.5 mm by 1.2 mm, which gives 6.94 mm by
-1.31 mm and 5.3:1. The partition's synthesis has 33,051 cells against the
-planned 17,000, and its outline, held at 52%, grew to 2.06 mm. The top
-outline widens with it and misses the statement of work's "about 5:1" until the
-partition shrinks. The channels (20.16 um) stay within the 30 um limit.
+In general a partition die of w by h gives a top die of 4w + 1093.44 um by
+h + 154.56 um, as long as the north strip rounds to 22.26 um. The partition
+synthesizes to 33,051 cells against the planned 17,000, so its area at 52% is
+about 1.6 times the plan's. Its height is therefore chosen from this relation
+for a top of about 5:1, and its width follows from the area (see the partition
+floorplan note). A partition of 2058.24 um by 1176.00 um gave 9326.40 um by
+1330.56 um, or 7.0:1. The channels (20.16 um) stay within the 30 um limit.
 
 Utilization
 -----------
@@ -52,18 +54,19 @@ as the partition outline does.
 ======================================= ============== ==================
 content                                 area (mm2)     of the core
 ======================================= ============== ==================
-four partitions, cells and macros       4.89           40.7%
+four partitions, cells and macros       4.89           40.4%
 top cells, padded (first synthesis)     0.30           2.5%
 top SRAMs (two 512x64, one 256x32)      0.35           2.9%
-flat total over the 12.01 mm2 core      5.54           46.1%
+flat total over the 12.09 mm2 core      5.54           45.8%
 ======================================= ============== ==================
 
 Each partition is held at 52% inside its own outline. The top's own area (core
-less partitions and channels, 2.28 mm2) is filled to 28%, because the corridor
+less partitions and channels, 2.36 mm2) is filled to 28%, because the corridor
 and the strip run the whole length of the block for wiring. The flat figure
-therefore sits below 52%. The centre alone (1.19 mm2) holds the SRAMs and
-15,279 of the 21,604 placed cells, 50% with padding. Sign-off counts the
-partitions as macros, which gives 86.3% for the placed top.
+therefore sits below 52%. The centre alone (1.44 mm2 beside the partitions)
+holds the SRAMs and 16,013 of the 21,680 placed cells, 42% with padding.
+Sign-off counts the partitions as macros, which gives 85.6% for the placed
+top.
 
 Grids
 -----
