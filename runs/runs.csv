@@ -11,3 +11,5 @@ vsi_top_place_3,2026-12-23,c377a9a,vsi_top,place,1.015,0.000,-0.641,0.192,,32590
 vsi_top_place_4,2026-12-23,6a47a6a,vsi_top,place,0.315,0.000,-0.628,0.193,,326196,21205,86.3,centre 1014.72 um; global-route probe without overflow at -0.915 ns before repair
 vsi_top_place_5,2026-12-23,6a47a6a,vsi_top,place,0.773,0.000,-0.621,0.193,,327185,21267,86.3,partition abstract 2058.24 um; scan_en unbuffered; global-route probe -1.682 ns at u_image A_MEN
 vsi_top_place_6,2026-12-23,7a6ef3d,vsi_top,place,0.847,0.000,-0.616,0.190,,328584,21604,86.3,flow SDC with test controls free; global-route probe without overflow at -0.350 ns before repair
+vsi_channel_place_5,2026-12-23,e1b11eb,vsi_channel,place,-0.148,-0.467,-0.608,0.099,,669811,44233,54.7,core height 1398.6 um for a 5:1 top; die 1700.16 x 1421.70 um; 5 slew violators at SRAM inputs
+vsi_top_place_7,2026-12-23,e1b11eb,vsi_top,place,0.608,0.000,-0.635,0.100,,329406,21680,85.6,partition 1700.16 x 1421.70 um; die 7894.08 x 1576.26 um (5.01:1); global-route probe without overflow at +0.289 ns
