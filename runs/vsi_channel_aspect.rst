@@ -115,8 +115,10 @@ CI checks
 * ``signoff run signoff/vsi_channel.toml -j 4 --early
   build/vsi_channel/ci/placed.odb``: ``lock``, ``constrained``, ``exceptions``
   and ``sdc`` pass, ``SIGNOFF PARTIAL`` with no FAIL.
+* ``signoff run signoff/vsi_top.toml -j 4 --early build/vsi_top/placed.odb``:
+  the same four pass, ``SIGNOFF PARTIAL`` with no FAIL.
 
 The pictures are ``vsi_channel_placed.png`` and ``vsi_top_placed.png``.
 
 Not run: the clock tree, hold repair, detailed routing and the full CI script
-(``scripts/ci.sh``), and the top early sign-off on the placed database.
+(``scripts/ci.sh``). Its partition flow step was run by hand as listed above.
