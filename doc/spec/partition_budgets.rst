@@ -38,7 +38,9 @@ is 16.3 um2, so a channel needs about 24,000 um2, or 31 um of height at full
 density along the 784 um macro edge. We give each channel 30 rows (113.4 um),
 which leaves about 70% of it for the buses that run east along the channel.
 Each channel lies between two pin edges that face each other, and the flops
-wired to those pins are placed in it or just east of the column.
+wired to those pins are placed in it or just east of the column. The south and
+north bands share the rest of the core height equally (50 rows each), apart
+from the rounding that goes to the north band.
 
 Every macro has a hard placement keep-out over its own area that reaches
 3.78 um past its pin edge and 7.56 um past its other free edges. The west edge
