@@ -52,13 +52,13 @@ S5      malformed profile changed the background       minor             passing
 
 The synthesis changed the sizing of the plan, and that change has not been
 reviewed yet. The partition has about twice its planned cells, ``LANES`` stays
-at 4 where the plan's rule would pick 3, and the block is 7.1:1 instead of
-about 5:1 (R1 and R9 give the figures).
+at 4 where the plan's rule would pick 3, and the partition was made taller to keep
+the block at 5.01:1 (R1 and R9 give the figures).
 
-The partition's mutant check is also open. It catches 25 of 30 mutants
-against a bar of 26 (specification, Results so far), and the survivors lie in
-the engine's memory wrappers, the ``u_bank1`` address, a Gram-Schmidt
-constant and a lane's operand choice.
+The partition's mutant check passes since the workload runs 34 frames and
+fills ``u_bank1``, but four mutants survive and still need better tests: the
+rotation memory wrapper's read enable, a Gram-Schmidt Newton bit, a lane's
+operand choice and a band-pass control term (``runs/function_1.rst``).
 
 First review
 ============
@@ -326,10 +326,10 @@ R9. The outline was not derived from its parts
        (``runs/vsi_top_place_1.rst``).
 
        Open: the synthesized partition has 33,051 cells without buffers at
-       RTL 09a57c3, not 17,000, and its die is 2058.24 um by 1176.00 um. The
-       top floorplan comes to 9449.28 um by 1330.56 um, or 7.1:1 against the
-       statement of work's about 5:1. This change of size and outline has not
-       had a review of its own.
+       RTL 09a57c3, not 17,000, so its core height is derived from the
+       top's 5:1. The partition die is 1700.16 um by 1421.70 um and the top
+       7894.08 um by 1576.26 um, 5.01:1 (``runs/vsi_channel_aspect.rst``).
+       This change of size and outline has not had a review of its own.
 
 R10. SRAM input hold is large at the slow corner
 ------------------------------------------------

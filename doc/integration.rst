@@ -13,8 +13,8 @@ check the block. Port behaviour and registers are in the interface note
 Outline and pins
 ================
 
-The block is a strip. Its current floorplan is 9449.28 um by 1330.56 um
-(7.1:1), which follows the size of the synthesized partitions and will move
+The block is a strip. Its current floorplan is 7894.08 um by 1576.26 um
+(5.01:1), which follows the size of the synthesized partitions and will move
 with them, so the delivered LEF gives the exact size. Inside it, from west to east, are partition 0, partition 1,
 the top's center region, partition 2 and partition 3. It is placed in R0 with
 its origin on the 0.48 um grid in x and on the 2.1 um grid in y, so that its
@@ -163,11 +163,11 @@ What the placed runs show so far:
 ============================ ========================== ===========================================
 item                         figure                     source
 ============================ ========================== ===========================================
-partition die                2058.24 x 1176.00 um       ``runs/vsi_channel_place_4.rst``
+partition die                1700.16 x 1421.70 um       ``runs/vsi_channel_aspect.rst``
 partition cells, synthesized 33,051 without buffers     ``runs/vsi_channel_synth_1.rst``
 top cells, synthesized       16,341 without buffers     ``runs/vsi_top_synth_1.rst``
-partition setup, slow        -0.120 ns                  ``runs/vsi_channel_place_4.rst``
-top setup, slow              +0.315 ns                  ``runs/vsi_top_centre_columns.rst``
+partition setup, slow        -0.148 ns                  ``runs/vsi_channel_aspect.rst``
+top setup, slow              +0.608 ns                  ``runs/vsi_channel_aspect.rst``
 ============================ ========================== ===========================================
 
 These will come from the later layout and sign-off runs:
@@ -177,8 +177,8 @@ These will come from the later layout and sign-off runs:
 * power, supply current and the measured IR drop
 * the scan chain lengths
 
-The outline is 7.1:1 against the statement of work's about 5:1, because each
-partition has about twice its planned cells. The number
+Each partition has about twice its planned cells, so it was made taller to
+keep the block near the statement of work's 5:1. The number
 of multiplier lanes stays at 4, although the specification's sizing rule
 would pick 3, and no synthesis at three lanes has been run. Both are open in
 the specification.

@@ -349,11 +349,13 @@ pins facing the back-projection logic. Utilization starts at 52% (cells and
 macros over the core), counted with the padded cell area of the synthesized
 netlist. The sizes and margins are derived in the two sections that follow.
 
-The outline follows the synthesis, not the plan. The partition die is
-2058.24 um by 1176.00 um, against about 1.5 mm by 1.2 mm in the plan, and the
-top floorplan comes to 9449.28 um by 1330.56 um, or 7.1:1. The statement of
-work asks for about 5:1, so the aspect ratio is open. With the partitions
-side by side it can come nearer only if the partition shrinks.
+The outline follows the synthesis, not the plan. The partition has about
+twice its planned area, so we keep the top at about 5:1 by giving the
+partition a taller core: its core height of 1398.6 um is derived from the
+top's ratio, and its width from 52% utilization. The partition die is
+1700.16 um by 1421.70 um, against about 1.5 mm by 1.2 mm in the plan, and the
+top floorplan comes to 7894.08 um by 1576.26 um, or 5.01:1
+(``runs/vsi_channel_aspect.rst``).
 
 .. include:: spec/partition_budgets.rst
 
@@ -577,14 +579,14 @@ four sweeps and overhead          ``vsi_channel``   4 x 356,832 + 391,396 = 1,81
                                                     at most 12,500,000
 line and branch coverage          ``vsi_channel``   99.1% and 97.8%, at least 90%               sign-off coverage check after commit a1ddffd
 line and branch coverage          ``vsi_top``       99.6% and 98.2%, at least 90%               sign-off coverage check after commit a1ddffd
-mutants, all and control          ``vsi_channel``   25 of 30 (83.3%, fails 85%),                sign-off mutant check after commit a1ddffd
-                                                    19 of 20 (95%, passes 70%)
-mutants, all and control          ``vsi_top``       30 of 30 and 20 of 20, pass                 sign-off mutant check on the current top units
+mutants, all and control          ``vsi_channel``   pass, 3 survivors of 30 and 1 of 20         ``runs/function_1.rst``, commit c8938e3
+mutants, all and control          ``vsi_top``       pass at the bars, 4 survivors of 30 and     ``runs/function_1.rst``, commit c8938e3
+                                                    6 of 20
 four-state simulation             both              no unknown control output in 5,998 cycles   ``tests/xcheck/run.sh``, commit bdeef97
 early sign-off                    both              ``sdc``, ``constrained``, ``exceptions``    ``signoff run ... --early``, commit 3ddbe3d
                                                     pass
-placed setup, ``clk``, slow       ``vsi_channel``   -0.120 ns                                   ``runs/vsi_channel_place_4.rst``
-placed setup, ``clk``, slow       ``vsi_top``       +0.315 ns, -0.915 ns on the global-route    ``runs/vsi_top_centre_columns.rst``
+placed setup, ``clk``, slow       ``vsi_channel``   -0.148 ns                                   ``runs/vsi_channel_aspect.rst``
+placed setup, ``clk``, slow       ``vsi_top``       +0.608 ns, +0.289 ns on the global-route    ``runs/vsi_channel_aspect.rst``
                                                     estimate before repair
 floorplan check                   both              pass                                        ``runs/vsi_channel_checks.rst``, ``runs/vsi_top_place_1.rst``
 padding and reserved tracks       ``vsi_channel``   no violation on the placed database and     ``runs/vsi_channel_place_4.rst``
@@ -595,26 +597,23 @@ The apb run of the top bench found the reset value of ``BP_A1`` wrong
 (0x969A instead of 0x9666, which is -27034), and commit bf524c6 fixed it in
 ``top_registers``.
 
-The mutant survivors of the partition are the write-through read enable of
-the rotation memory wrapper, the macro enable of ``u_bank1`` stuck at 1, bit 1
-of the ``u_bank1`` address stuck at 0, a constant of the Gram-Schmidt weight
-and an operand-choice term of one lane. An earlier run also left a bit of the
-band-pass accumulator, and caught 24 of 30 (80%). Both runs predate the
-34-frame workload, whose window is the first to reach rows 32 to 63 in
-``u_bank1``, and the mutant check has not been repeated since. The partition
-testbench is being extended to catch them.
+With the 34-frame workload, whose window is the first to reach rows 32 to 63
+in ``u_bank1``, the partition's mutant check passes. Four mutants still
+survive (``runs/function_1.rst``): the write-through read enable of the
+rotation memory wrapper, a bit of the Gram-Schmidt Newton step, an
+operand-choice term of lane 3 and one control mutant of the band-pass.
 
 Open items:
 
-* partition mutants below the bar, as above
+* four partition mutants that survive, still to be answered with better tests
+  (``runs/function_1.rst``)
+* five SRAM inputs of the partition over the 0.6 ns slew limit by up to
+  0.08 ns after placement (``runs/vsi_channel_aspect.rst``)
 * ``LANES`` kept at 4 although the sizing rule picks 3 (Hierarchy and levels)
-* partition cells at about twice the plan, and the block at 7.1:1 instead of
-  about 5:1 (Floorplan)
-* partition setup at -0.120 ns after placement, on lane paths of 34 to 42
+* partition cells at about twice the plan (Floorplan)
+* partition setup at -0.148 ns after placement, on lane paths of 44 to 53
   levels, longer than the 25 to 30 that the RTL aims at
 * the top's timer comparison in ``u_integrate``, about 45 cells deep, which
   limits the global-route estimate
-* the top floorplan, which was derived on a partition abstract of 2088.96 um,
-  while the current abstract is 2058.24 um wide
-* the partition bench's eight runs, which took 60 s at bdeef97 on the shared
-  machine, against the 40 s budget
+* the partition bench's four runs, which take about 45 s against the 40 s
+  budget, because the window reaches its second bank only after 33 frames

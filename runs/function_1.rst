@@ -54,4 +54,12 @@ Open
   the Gram-Schmidt Newton step in ``chan_coefficient``, the operand choice
   ``!op_next.delayed`` of lane 3 in ``chan_lanes``, and the control mutant
   ``!range_cell[6]`` in ``chan_bandpass``.
+* Top mutants that survive in the draw of c8938e3 (26 of 30 and 14 of 20 are
+  caught, exactly the bars): in the partitions, a leading-component index bit
+  and a norm bit in ``chan_project``, a step bit in ``chan_sequencer``, bit 18
+  of the energy output in ``chan_bandpass``, the components write in
+  ``chan_config``, and the pair-start, pair-measure and rotate-end terms of the
+  sequencer, and at the top the clear-channel state of ``top_integrate``. The
+  top bench runs one sweep a frame on few frames, so much of the partition
+  logic is seen there only through its energies.
 * Coverage, gate-level simulation and every later check were not run.
