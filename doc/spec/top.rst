@@ -107,12 +107,12 @@ Back-projection
 The range-index table ``u_table`` (512 x 64) holds pixels ``2a`` and
 ``2a + 1`` in word ``a``:
 
-========== =========================================================
-bits       contents
-========== =========================================================
+=========== =========================================================
+bits        contents
+=========== =========================================================
 ``[31:0]``  pixel ``2a``: ``{ch3, ch2, ch1, ch0}`` entries
 ``[63:32]`` pixel ``2a + 1``: ``{ch3, ch2, ch1, ch0}`` entries
-========== =========================================================
+=========== =========================================================
 
 An entry is 8 bits: ``[7]`` valid, ``[6]`` ignored and ``[5:0]`` the range
 cell. Each pixel is
