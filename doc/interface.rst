@@ -150,9 +150,9 @@ Registers
 Fields not listed read as zero and ignore writes. Reset values apply after
 ``rst_n``.
 
-========= =================== ==== ========== ===================================
+========= ==================== ==== ========== ===================================
 address   name                 type reset      fields
-========= =================== ==== ========== ===================================
+========= ==================== ==== ========== ===================================
 0x000     ``ID``               RO   0x56534931 block identifier
 0x004     ``CONTROL``          RW   0x0        ``[3:0]`` channel enable
 0x008     ``STATUS``           RO   0x0        ``[3:0]`` channel busy, ``[4]`` result frame pending or in progress, ``[5]`` back-projection running, ``[6]`` clearing after reset
@@ -175,7 +175,7 @@ address   name                 type reset      fields
 0x0A0     ``IMAGES_DROPPED``   RO   0x0        ``[15:0]`` images skipped because the stream was held, saturating
 0x0A4     ``IMAGES``           RO   0x0        ``[15:0]`` images started, wrapping
 0x0B0+4n  ``PAIR_CYCLES<n>``   RO   0x0        ``[9:0]`` longest interval between pair starts in channel ``n``'s last frame
-========= =================== ==== ========== ===================================
+========= ==================== ==== ========== ===================================
 
 A write of 0 to ``SWEEPS`` or ``COMPONENTS`` is stored as 1. A range-index
 entry is 8 bits: ``[7]`` valid and ``[5:0]`` range cell. ``TABLE_DATA_LO``
