@@ -24,8 +24,8 @@ estimate.
 | --- | --- | --- | --- |
 | core clock, slow corner with OCV, placed | 100 MHz, setup slack >= 0 | partition -0.148 ns, top +0.608 ns (ideal clocks) | `runs/vsi_channel_aspect.rst` (e1b11eb) |
 | hold, slow and fast | >= 0 | not repaired yet (-0.61 ns before the clock tree) | `runs/runs.csv` |
-| APB clock | 50 MHz | placed setup +6.83 ns at the top | placed top report, e1b11eb |
-| scan shift | 25 MHz, 4 chains a partition and 4 at the top | flops replaced, setup +16.7 ns (partition) and +4.2 ns (top); chains not stitched | `runs/vsi_channel_aspect.rst`, `runs/vsi_top_flow_sdc.rst` |
+| APB clock | 50 MHz | placed setup +6.83 ns at the top | placed top func report of run `vsi_top_place_7` (e1b11eb) |
+| scan shift | 25 MHz, 4 chains a partition and 4 at the top | flops replaced, setup +16.7 ns (partition) and +5.2 ns (top); chains not stitched | `runs/vsi_channel_aspect.rst`, placed top shift report of run `vsi_top_place_7` |
 | column pair | `pair_cycles * lanes <= 800` | 177 x 4 = 708 | `runs/function_1.rst` (c8938e3) |
 | frame | `4 * sweep + overhead <= 12,500,000` | 4 x 356,832 + 391,396 = 1,818,724 | `runs/function_1.rst` |
 | outline | about 5:1 | 7894.08 x 1576.26 um, 5.01:1 | `runs/vsi_channel_aspect.rst` |
