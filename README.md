@@ -33,8 +33,8 @@ estimate.
 | channels between partitions | at most 30 um | 20 um | `doc/spec/top_floorplan.rst` |
 | cells | 17,000 a partition, 12,000 the top | 33,051 and 16,341 without buffers | `runs/sizing_1.rst` |
 | static IR drop | 2.0% partition, 1.0% top | not run | |
-| benches on RTL | pass | both levels pass | `runs/function_1.rst` |
-| mutants | 85% of 30, 70% of 20 | pass at both levels, with survivors listed | `runs/function_1.rst` |
+| benches on RTL | pass | both levels pass | `runs/ci_2.rst` (fca7155) |
+| mutants | 85% of 30, 70% of 20 | partition 27/30 and 17/20, top 26/30 and 14/20; survivors listed | `runs/ci_2.rst` (fca7155) |
 | yield rules | padding, reserved Metal5 tracks, trunk layers | padding and track clearance hold on the placed partition; trunk layers need a routed database | `runs/vsi_channel_place_4.rst` |
 
 Open items, each with its record: `LANES` stays 4 although the plan's sizing
