@@ -17,12 +17,12 @@ defaults found the flow and the kit) ended with::
 This run was the first with the partition's four bench runs (workload of 34
 frames, reset from a random start, malformed, enable).
 
-============== ========= ====================== ========================== ==========
-level          bench     mutants, all           mutants, control           mutant time
-============== ========= ====================== ========================== ==========
-``vsi_channel`` pass     27 of 30 (bar 26)      17 of 20 (bar 14)          1,189 s
-``vsi_top``    pass      26 of 30 (bar 26)      14 of 20 (bar 14)          1,004 s
-============== ========= ====================== ========================== ==========
+=============== ========= ====================== ========================== ===========
+level           bench     mutants, all           mutants, control           mutant time
+=============== ========= ====================== ========================== ===========
+``vsi_channel`` pass      27 of 30 (bar 26)      17 of 20 (bar 14)          1,189 s
+``vsi_top``     pass      26 of 30 (bar 26)      14 of 20 (bar 14)          1,004 s
+=============== ========= ====================== ========================== ===========
 
 Survivors, still to be answered with better tests:
 
