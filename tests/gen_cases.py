@@ -327,7 +327,7 @@ def channel_malformed():
 
 
 def channel_enable():
-    case = ChannelCase("enable", 3_000_000)
+    case = ChannelCase("enable", 4_000_000)
     rng = random.Random(43)
     scene = Scene(47)
     case.reset()
@@ -357,9 +357,14 @@ def channel_enable():
     case.config(CFG_ENABLE, 0)
     case.profile(values[40:], last_at=CELLS - 41)
 
-    # enable between profiles and run from the cleared state
+    # enable between profiles and run from the cleared state, on odd backgrounds that stay unsaturated
     case.enable(scene.profile())
-    case.profile(scene.profile())
+    for addr, data in ((CFG_MTI_SHIFT, 0), (CFG_INPUT_SHIFT, 0), (CFG_BP_SHIFT, 0), (CFG_COMPONENTS, 2)):
+        case.config(addr, data)
+    base = [rng.randrange(-3000, 3000) | 1 for _ in range(CELLS)]
+    case.profile(base)
+    case.config(CFG_COMPONENTS, 3)
+    case.profile([value + rng.randrange(-2000, 2000) for value in base])
     case.drain()
     case.drops()
     return case.write()
