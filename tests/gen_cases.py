@@ -411,6 +411,7 @@ READ_ONLY = [T.ID, T.STATUS, *(T.DROPPED + 4 * n for n in range(CHANNELS)), *(T.
 STATUS_MODELLED = 0x1F            # channel busy and result pending; the other bits are checked where stated
 STATUS_CLEARING = 0x40
 STATUS_BACKPROJECTION = 0x20
+PAIR_INTERVAL = 177               # sts_pair_cycles of every frame, as the partition bench measures it
 
 
 class TopCase:
@@ -524,6 +525,7 @@ class TopCase:
     def deliver(self, channels=range(CHANNELS)):
         for channel in channels:
             for energies in self.in_flight[channel]:
+                self.top.partition_status(channel, pair_cycles=PAIR_INTERVAL)
                 self.add_results(self.top.deliver(channel, energies))
             self.in_flight[channel] = []
             self.top.partition_status(channel, busy=False)
@@ -582,7 +584,7 @@ def read_counters(case, enabled):
     for channel in range(CHANNELS):
         case.read(T.DROPPED + 4 * channel)
         case.read(T.LATE + 4 * channel)
-        case.read(T.PAIR_CYCLES + 4 * channel, nonzero=bool(enabled >> channel & 1), unchecked=False)
+        case.read(T.PAIR_CYCLES + 4 * channel, nonzero=bool(enabled >> channel & 1))
     case.read(T.IMAGES_DROPPED)
     case.read(T.IMAGES)
 
@@ -806,6 +808,7 @@ def top_alignment():
     case.write(T.SWEEPS, 1)
     case.write(T.ENERGY_SHIFT, 3)
     case.write(T.FRAME_TIMEOUT, 50_000)
+    case.write(T.COMPONENTS, 2)
     case.enable(0x3, scenes)
 
     # channel 1 sends a short profile, channel 0 delivers alone and the image waits for the time-out
@@ -827,7 +830,10 @@ def top_alignment():
     case.ready(256)
     case.wait_results()
 
-    # aligned again, then a core reset in the middle of that result frame
+    # aligned again on three components, then a core reset in the middle of that result frame
+    case.write(T.COMPONENTS, 3)
+    for channel in range(CHANNELS):
+        case.read(T.PAIR_CYCLES + 4 * channel)
     case.ready(180, 5)
     case.frame({0: scenes[0].profile(), 1: scenes[1].profile()}, settle=False)
     case.command(OP_WAIT_BEATS, FRAME_WAIT // 1024, len(case.results) - 600)
@@ -837,6 +843,7 @@ def top_alignment():
     case.read(T.CONTROL)
     case.read(T.LATE + 4)
     case.wait_results()
+    case.read(T.PAIR_CYCLES)
     return case.write_files()
 
 
