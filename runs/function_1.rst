@@ -63,3 +63,63 @@ Open
   top bench runs one sweep a frame on few frames, so much of the partition
   logic is seen there only through its energies.
 * Coverage, gate-level simulation and every later check were not run.
+
+Surviving mutants of the CI draw
+--------------------------------
+
+We answered the survivors of the mutant check at fca7155 with case changes
+only, so the benches and their runs are unchanged. Each mutant was replayed by
+its number (``+signoff_mutant=N``) on the bench binaries of a mutant run at
+132aead, which has the same RTL as fca7155. The full mutant check was not
+repeated, so the new caught counts against the bars are not measured.
+
+* The partition's ``enable`` case now runs its last frame from the cleared
+  state with ``MTI_SHIFT``, ``INPUT_SHIFT`` and ``BP_SHIFT`` at 0 on odd,
+  unsaturated amplitudes, and a second frame on three components whose
+  samples differ from the stored background by less than 2,000. A background
+  that loses its bit 0 in the band-pass write-back then changes the samples.
+  The first of the two frames runs on two components.
+* The top cases read every ``PAIR_CYCLES<n>`` against 177 once channel ``n``
+  has delivered a frame, and 0 before. The ``alignment`` case runs on two
+  components and then on three.
+
+=========== =========================================== ============= ==================
+mutant      place                                       level         replay result
+=========== =========================================== ============= ==================
+14          ``chan_state_port`` write-back bit 32       partition     caught, ``enable``
+93, 111     ``chan_project`` second leading column      partition     caught, ``enable``
+8           ``vsi_sram_1024x64`` read enable on write   partition     survives
+29          ``chan_lanes`` lane 3 ``x_choice``          partition     survives, ``enable``
+110         ``chan_bandpass`` ``!range_cell[6]``        partition     survives, ``enable``
+95          ``chan_sequencer`` pair start               top           caught, ``alignment``
+97          ``chan_config`` components write           top           caught, ``alignment``
+8, 34, 99   ``chan_project`` leading1, norm0, count     top           survive, ``alignment`` and ``workload``
+31, 92, 108 ``chan_sequencer`` step, measured, end      top           survive, ``alignment`` and ``workload``
+35          ``chan_bandpass`` ``eng_tdata[18]``         top           survives, ``alignment``
+106         ``top_integrate`` clear-channel enable      top           survives, ``alignment`` and ``workload``
+=========== =========================================== ============= ==================
+
+Mutant 95 showed as ``read of 0b0 gave 000000b0, expected 000000b1``. The
+survivors at the top were replayed only on the runs named in the table, so
+the ``apb`` and ``reset`` runs were not tried with them.
+
+The partition's four runs now take 47 s together (about 45 s before, 40 s
+budget) and the top's four runs 31 s, both passing ``lock``, ``design`` and
+``bench``.
+
+Not answered:
+
+* Mutant 8 of the partition sets the rotation memory's read enable during
+  writes, so the macro also updates its read data on a write. The engine
+  registers a read only in the cycle after it asks for one, so the extra read
+  data is never captured and we expect no port to show it.
+* Mutant 29 ORs bank data into lane 3's operand on delayed operations. The
+  ``enable`` frames did not show it, and we did not find a port-level case in
+  the time available.
+* Mutant 110 needs the band-pass to hold its last energy (``eng_tready`` low)
+  while the next frame's clean samples are offered. The bench sets back-pressure
+  only by chance per cycle, so this case was not written.
+* The workload of the top cannot use more components, because the search for
+  the overflow rows of that case did not end in 5 minutes with
+  ``COMPONENTS`` at 3. A new top case for three components and a re-enabled
+  channel during its clearing would need another run.
