@@ -110,9 +110,10 @@ budget) and the top's four runs 31 s, both passing ``lock``, ``design`` and
 Not answered:
 
 * Mutant 8 of the partition sets the rotation memory's read enable during
-  writes, so the macro also updates its read data on a write. The engine
-  registers a read only in the cycle after it asks for one, so the extra read
-  data is never captured and we expect no port to show it.
+  writes, so the macro also updates its read data on a write. The capture
+  flop in ``chan_rotation_memory`` takes the macro output every cycle, and
+  the lanes use that word only through ``x_choice[2]`` after a read. We expect
+  no port to show the mutant, but this was read from the RTL and not proved.
 * Mutant 29 ORs bank data into lane 3's operand on delayed operations. The
   ``enable`` frames did not show it, and we did not find a port-level case in
   the time available.
