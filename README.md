@@ -39,8 +39,8 @@ estimate.
 
 Open items, each with its record: `LANES` stays 4 although the plan's sizing
 rule points to 3 (`runs/sizing_1.rst`); the partition's bench runs take about
-45 s against a 40 s budget, because the window fills its second bank only after
-33 frames; mutant survivors at both levels; five SRAM inputs over the slew limit
+47 s against a 40 s budget, because the window fills its second bank only after
+33 frames; mutant survivors at both levels (six answered after the CI run of fca7155, `runs/function_1.rst`); five SRAM inputs over the slew limit
 after placement; lane paths of 44 to 53 logic levels. Coverage, gate-level
 simulation, equivalence, crossings, the routed checks, DRC and LVS have not
 been run.
