@@ -12,8 +12,8 @@ level (`vsi_top`), 19 SRAM macros.
 
 **Status: not signed off.** Both levels are synthesized and placed at full
 size. Clock trees, routing, GDS and the whole sign-off run have not been done
-yet. The figures below come from commit 0b10d65 and earlier commits named in
-the runs; every timing figure is from placement with ideal clocks, so it is an
+yet. The figures below come from the commits named in the runs (the latest
+is d0727d5); every timing figure is from placement with ideal clocks, so it is an
 estimate.
 
 <img src="runs/vsi_top_placed.png" width="800" alt="placed vsi_top: four partitions with the centre region between partitions 1 and 2">
@@ -33,14 +33,14 @@ estimate.
 | channels between partitions | at most 30 um | 20 um | `doc/spec/top_floorplan.rst` |
 | cells | 17,000 a partition, 12,000 the top | 33,051 and 16,341 without buffers | `runs/sizing_1.rst` |
 | static IR drop | 2.0% partition, 1.0% top | not run | |
-| benches on RTL | pass | both levels pass | `runs/ci_2.rst` (fca7155) |
-| mutants | 85% of 30, 70% of 20 | partition 27/30 and 17/20, top 26/30 and 14/20; survivors listed | `runs/ci_2.rst` (fca7155) |
+| benches on RTL | pass | both levels pass | `runs/ci_3.rst` (d0727d5) |
+| mutants | 85% of 30, 70% of 20 | partition 28/30 and 19/20, top 26/30 and 16/20; survivors listed | `runs/ci_3.rst` (d0727d5) |
 | yield rules | padding, reserved Metal5 tracks, trunk layers | padding and track clearance hold on the placed partition; trunk layers need a routed database | `runs/vsi_channel_place_4.rst` |
 
 Open items, each with its record: `LANES` stays 4 although the plan's sizing
 rule points to 3 (`runs/sizing_1.rst`); the partition's bench runs take about
 47 s against a 40 s budget, because the window fills its second bank only after
-33 frames; mutant survivors at both levels (six answered after the CI run of fca7155, `runs/function_1.rst`); five SRAM inputs over the slew limit
+33 frames; mutant survivors at both levels (`runs/ci_3.rst`); five SRAM inputs over the slew limit
 after placement; lane paths of 44 to 53 logic levels. Coverage, gate-level
 simulation, equivalence, crossings, the routed checks, DRC and LVS have not
 been run.
