@@ -10,7 +10,8 @@ CHANNEL_ENV = cd $(CHANNEL_ROOT) && CHANNEL_RESULTS=$(CHANNEL_RESULTS) CHANNEL_W
               VSI_RULES=$(CHANNEL_ROOT)/flow/common/rules.tcl VSI_SDC_FILE=$(CHANNEL_ROOT)/constraints/vsi_channel_func.sdc
 OPENROAD_BATCH = openroad -no_init -no_splash -threads 4 -exit
 
-.PHONY: channel-synth channel-floorplan channel-place channel-timing channel-abstract channel-views channel-ci channel-image
+.PHONY: channel-synth channel-floorplan channel-place channel-timing channel-cts channel-grt channel-final
+.PHONY: channel-abstract channel-views channel-ci channel-image
 
 channel-synth:
 	$(CHANNEL_ORFS) synth
@@ -27,17 +28,28 @@ channel-timing:
 	$(CHANNEL_ENV) TIMING_MODE=func $(OPENROAD_BATCH) -log $(CHANNEL_WORK)/placed_timing_func.log flow/vsi_channel/timing.tcl
 	$(CHANNEL_ENV) TIMING_MODE=shift $(OPENROAD_BATCH) -log $(CHANNEL_WORK)/placed_timing_shift.log flow/vsi_channel/timing.tcl
 
+channel-cts: channel-place
+	$(CHANNEL_ORFS) cts
+
+channel-grt: channel-cts
+	$(CHANNEL_ORFS) grt
+
+channel-final: channel-grt
+	$(CHANNEL_ORFS) finish
+
 # Each corner is written in a session of its own, because with both corners loaded the fast view
 # takes the slow clock-to-output.
-channel-abstract: channel-place
+# The views come from the routed partition. ABSTRACT_STAGE=3_place gives early views from placement.
+ABSTRACT_STAGE ?= 6_final
+channel-abstract: channel-final
 	$(MAKE) -f $(CHANNEL_ROOT)/flow/flow.mk channel-views
 
 channel-views:
 	mkdir -p $(CHANNEL_WORK)/abstract
-	$(CHANNEL_ENV) $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
-	$(CHANNEL_ENV) ABSTRACT_CORNER=slow $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
-	$(CHANNEL_ENV) ABSTRACT_CORNER=fast $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
-	$(CHANNEL_ENV) ABSTRACT_CORNER=typ $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
+	$(CHANNEL_ENV) ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
+	$(CHANNEL_ENV) ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=slow $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
+	$(CHANNEL_ENV) ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=fast $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
+	$(CHANNEL_ENV) ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=typ $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
 
 channel-ci:
 	$(CHANNEL_ORFS) 3_3_place_gp

@@ -8,7 +8,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(TOP_ROOT)/flow/vsi_top/config.mk WORK_HOME=$(TOP_WORK)
 TOP_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/vsi_top
 
-.PHONY: top-synth top-floorplan top-place top-timing top-image top-route-probe
+.PHONY: top-synth top-floorplan top-place top-timing top-image top-route-probe top-cts top-grt top-final
 
 # The netlist takes the partition as a black box from its RTL, so it needs no partition views and
 # CI can judge it while the partition is still being placed.
@@ -24,6 +24,15 @@ top-place: top-floorplan
 	$(TOP_ORFS) place
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/placed.odb
 	$(MAKE) -f $(TOP_ROOT)/flow/top.mk top-timing top-image
+
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-grt: top-cts
+	$(TOP_ORFS) grt
+
+top-final: top-grt
+	$(TOP_ORFS) finish
 
 top-timing:
 	$(TOP_RUN)/timing.tcl RUN_LOG_NAME_STEM=3_timing_func VSI_MODE=func

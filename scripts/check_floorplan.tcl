@@ -181,6 +181,52 @@ if {$gates == 0} {
   fail "no clock gates"
 }
 
+# SCAN CHAINS
+# Each chain is followed from its input port through the flops' scan inputs to its output port.
+set chained 0
+set lengths {}
+for {set index 0} {$index < 4} {incr index} {
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+  set length 0
+  set end ""
+  while {$net ne "NULL" && $length <= $scan} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        set next [[[$iterm getInst] findITerm Q] getNet]
+        incr length
+        break
+      }
+    }
+    if {$next eq "NULL"} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$index\]"} {
+          set end [$bterm getName]
+        }
+      }
+      if {$end eq ""} {
+        # Repair buffers may sit between two flops of a chain.
+        foreach iterm [$net getITerms] {
+          set master [[$iterm getInst] getMaster]
+          if {[$iterm isInputSignal] && [string match sg13g2_buf* [$master getName]]} {
+            set next [[[$iterm getInst] findITerm X] getNet]
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  if {$end eq ""} {
+    fail "scan chain $index does not run from scan_in\[$index\] to scan_out\[$index\]"
+  }
+  lappend lengths $length
+  incr chained $length
+}
+if {$chained != $scan} {
+  fail "chains hold $chained of $scan scan flops"
+}
+
 # ROUTING LAYERS
 set tech [ord::get_db_tech]
 set low [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
@@ -207,8 +253,8 @@ foreach violation [lrange [vsi_rules::reserved_violations] 0 4] {
 foreach failure $failures {
   puts "FLOORPLAN CHECK FAIL: $failure"
 }
-puts [format "floorplan check of %s: utilization %.1f%%, %d scan flops, %d clock gates" \
-  $database [expr {100 * $utilization}] $scan $gates]
+puts [format "floorplan check of %s: utilization %.1f%%, %d scan flops in chains of %s, %d clock gates" \
+  $database [expr {100 * $utilization}] $scan [join $lengths ", "] $gates]
 if {[llength $failures] > 0} {
   exit 1
 }

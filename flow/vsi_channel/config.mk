@@ -1,7 +1,7 @@
 export DESIGN_NAME = vsi_channel
 export DESIGN_NICKNAME = vsi_channel
 export PLATFORM = ihp-sg13g2
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 VSI_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 CHANNEL_DIR = $(VSI_ROOT)/flow/vsi_channel
@@ -72,11 +72,24 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(VSI_RULES)
 export PRE_GLOBAL_PLACE_TCL = $(VSI_RULES)
 export PRE_RESIZE_TCL = $(VSI_RULES)
 export PRE_DETAIL_PLACE_TCL = $(VSI_RULES)
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/supplies.tcl
+export SCAN_CHAINS = 4
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supplies.tcl
 export SKIP_REPORT_METRICS = 1
 
-# CLOCK TREE AND ROUTING
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on the tree too, so the leaf clusters stay at 8 sinks.
 export PRE_CTS_TCL = $(VSI_RULES)
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export VSI_FLOW_SDC = $(CHANNEL_DIR)/flow.sdc
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.05
+
+# ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(VSI_RULES)
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,7 +1,7 @@
 export DESIGN_NAME = vsi_top
 export DESIGN_NICKNAME = vsi_top
 export PLATFORM = ihp-sg13g2
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 VSI_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 TOP_DIR := $(VSI_ROOT)/flow/vsi_top
@@ -30,7 +30,8 @@ export VSI_RULES = $(COMMON_DIR)/rules.tcl
 TOP_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(m).lef) \
                          $(CHANNEL_ABSTRACT)/vsi_channel.lef
-export ADDITIONAL_GDS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+CHANNEL_GDS ?= $(VSI_ROOT)/build/vsi_channel/results/ihp-sg13g2/vsi_channel/base/6_final.gds
+export ADDITIONAL_GDS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(m).gds) $(CHANNEL_GDS)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
                               $(CHANNEL_ABSTRACT)/vsi_channel_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \
@@ -66,4 +67,26 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(VSI_RULES)
 export PRE_GLOBAL_PLACE_TCL = $(VSI_RULES)
 export PRE_RESIZE_TCL = $(VSI_RULES)
 export PRE_DETAIL_PLACE_TCL = $(VSI_RULES)
+export SCAN_CHAINS = 4
+export SCAN_PCLK_CHAIN = 3
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/post_global_place.tcl
+export POST_RESIZE_TCL = $(COMMON_DIR)/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supplies.tcl
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# The partitions' clock pins are sinks whose insertion delay comes from their timing views, so the
+# tree is balanced against the partitions' own trees.
+export PRE_CTS_TCL = $(VSI_RULES)
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export VSI_FLOW_SDC = $(TOP_DIR)/flow.sdc
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.05
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(VSI_RULES)
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
