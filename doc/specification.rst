@@ -488,7 +488,7 @@ and ``sts_busy`` against the model:
 ======================= =====================================================================
 run                     shows
 ======================= =====================================================================
-``+test=workload``      34 frames: constant full-scale rows from reset at one and two sweeps, 26 radar frames back to back with configuration writes during a sweep and during a profile and with energy back-pressure, then random rows that reach the second window bank through a band-pass that saturates both ways, the figures below, activity for power
+``+test=workload``      36 frames: constant full-scale rows from reset at one and two sweeps, 26 radar frames back to back with configuration writes during a sweep and during a profile and with energy back-pressure, then six random rows that reach the second window bank up to row 35 (the last sample of its first word) through a band-pass whose state and output saturate both ways, the figures below, activity for power
 ``+test=full_scale``    four frames of a constant full-scale profile on every cell from the clear, one sweep each, no wrap
 ``+test=random_row``    a random row after three radar frames that have turned ``V`` from the identity
 ``+test=reset``         minimum-length core resets after each beat of a profile, during the clearing after an enable, at seven points of a sweep and with the first energy beat held, each with a beat offered in the first cycle after release, then a frame from a model that starts empty
@@ -508,10 +508,10 @@ every APB read with its expected value:
 ========================== ======================================================================
 run                        shows
 ========================== ======================================================================
-``+test=workload``         four channels of full-scale profiles, pixel 517 summing four channels at 0x4000_0000 and saturating to 0xFFFF_FFFF as peak 0, a ``TABLE_DATA_HI`` write held by a back-projection, an image skipped while the result stream is held, activity for power
+``+test=workload``         four channels of full-scale profiles, pixel 517 summing four channels at 0x4000_0000 and saturating to 0xFFFF_FFFF as peak 0, a ``TABLE_DATA_HI`` write held by a back-projection, an image skipped while the result stream is held, every ``PAIR_CYCLES<n>`` read as 177, activity for power
 ``+test=apb``              every register's reset value, five patterns through every writable register, writes to read-only registers, 18 unmapped and misaligned addresses, the table pointer wrapping, channel enables
 ``+test=reset``            both resets from a random start with an access at once, ``rst_n``, ``presetn`` and both at their minimum lengths in each of 26 cycles of a write and in every other cycle of a read, accesses while the core is held in reset
-``+test=alignment``        a dropped profile on channel 1 with the image forced by the timeout and one ``LATE1`` count, channel 1 disabled and enabled while that image is sent, the next image aligned, a core reset in the middle of a result frame
+``+test=alignment``        four channels with a band-pass that passes the clean samples unchanged and ``ENERGY_SHIFT`` 0: a dropped profile on channel 1 with the image forced by the timeout and one ``LATE1`` count, channel 1's late frame held by ``eng_tready`` during that back-projection, ``PAIR_CYCLES0`` still 0 about 70 cycles before channel 0's sweep ends, channel 1 disabled and enabled while that image is sent, channels 1 to 3 on two components and channel 0 late on one with its energies held by the next back-projection, disabling channels 1 to 3 completing an image of channel 0 alone, a core reset in the middle of that result frame
 ========================== ======================================================================
 
 All four channels at 0xFFFF_FFFF on one pixel are covered only by the top's
@@ -577,11 +577,10 @@ bench on RTL                      ``vsi_top``       4 of 4 runs pass            
 ``pair_cycles * lanes``           ``vsi_channel``   177 x 4 = 708, at most 800                  partition bench, workload
 four sweeps and overhead          ``vsi_channel``   4 x 356,832 + 391,396 = 1,818,724,          partition bench, workload
                                                     at most 12,500,000
-line and branch coverage          ``vsi_channel``   99.1% and 97.8%, at least 90%               sign-off coverage check after commit a1ddffd
-line and branch coverage          ``vsi_top``       99.6% and 98.2%, at least 90%               sign-off coverage check after commit a1ddffd
-mutants, all and control          ``vsi_channel``   pass, 3 survivors of 30 and 1 of 20         ``runs/function_1.rst``, commit c8938e3
-mutants, all and control          ``vsi_top``       pass at the bars, 4 survivors of 30 and     ``runs/function_1.rst``, commit c8938e3
-                                                    6 of 20
+line and branch coverage          ``vsi_channel``   99.1% and 98.0%, at least 90%               ``runs/coverage_1.rst``, cases changed after 78739b1
+line and branch coverage          ``vsi_top``       99.6% and 98.4%, at least 90%               ``runs/coverage_1.rst``, cases changed after 78739b1
+mutants, all and control          ``vsi_channel``   pass, 28 of 30 and 19 of 20 caught          ``runs/coverage_1.rst``, cases changed after 78739b1
+mutants, all and control          ``vsi_top``       pass, 28 of 30 and 17 of 20 caught          ``runs/coverage_1.rst``, cases changed after 78739b1
 four-state simulation             both              no unknown control output in 5,998 cycles   ``tests/xcheck/run.sh``, commit bdeef97
 early sign-off                    both              ``sdc``, ``constrained``, ``exceptions``    ``signoff run ... --early``, commit 3ddbe3d
                                                     pass
@@ -597,16 +596,21 @@ The apb run of the top bench found the reset value of ``BP_A1`` wrong
 (0x969A instead of 0x9666, which is -27034), and commit bf524c6 fixed it in
 ``top_registers``.
 
-With the 34-frame workload, whose window is the first to reach rows 32 to 63
-in ``u_bank1``, the partition's mutant check passes. Four mutants still
-survive (``runs/function_1.rst``): the write-through read enable of the
-rotation memory wrapper, a bit of the Gram-Schmidt Newton step, an
-operand-choice term of lane 3 and one control mutant of the band-pass.
+With the 36-frame workload, whose window reaches row 35 in ``u_bank1``, the
+partition's mutant check catches the lane 3 operand-choice mutant as well.
+Of the survivors at both levels (``runs/coverage_1.rst``) all but one are
+taken as equivalent by reasoning: the write-through read enable of the
+rotation memory wrapper, a low bit before the Newton step's shift, the
+``!range_cell[6]`` term of the band-pass, and at the top two comparisons with
+an unused state code, the pair-interval flag, the norm counter and extra
+integration reads. The one fault left is bit 19 of the largest norm in
+channel 2, which needs two leading columns of nearly equal norm on one
+component.
 
 Open items:
 
-* four partition mutants that survive, still to be answered with better tests
-  (``runs/function_1.rst``)
+* the top mutant on bit 19 of channel 2's largest norm, which needs a third
+  frame of channel 2 in the top bench (``runs/coverage_1.rst``)
 * five SRAM inputs of the partition over the 0.6 ns slew limit by up to
   0.08 ns after placement (``runs/vsi_channel_aspect.rst``)
 * ``LANES`` kept at 4 although the sizing rule picks 3 (Hierarchy and levels)
@@ -615,5 +619,6 @@ Open items:
   levels, longer than the 25 to 30 that the RTL aims at
 * the top's timer comparison in ``u_integrate``, about 45 cells deep, which
   limits the global-route estimate
-* the partition bench's four runs, which take about 45 s against the 40 s
-  budget, because the window reaches its second bank only after 33 frames
+* the partition bench's four runs, which take about 52 s against the 40 s
+  budget, because the window reaches row 35 of its second bank only after 36
+  frames

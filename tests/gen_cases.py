@@ -88,6 +88,7 @@ def random_row(rng):
     return [rng.getrandbits(32) for _ in range(CELLS)]
 
 
+
 # CHANNEL CASES
 
 class ChannelCase:
@@ -248,8 +249,10 @@ def channel_workload():
     for addr, data in ((CFG_COMPONENTS, 2), (CFG_INPUT_SHIFT, 0), (CFG_BP_B0, 32767), (CFG_BP_A1, -32767),
                        (CFG_BP_A2, 16383), (CFG_BP_SHIFT, 0)):
         case.config(addr, data)
+    # six frames: the last one writes row 35, the fourth sample of the first word of u_bank1, and the band-pass
+    # state saturates upwards as well
     case.ready(64, 15)
-    for _ in range(4):
+    for _ in range(6):
         case.profile(random_row(rng))
     case.drain()
     case.command(OP_FIGURES, 0, single | (double << 16))
@@ -584,7 +587,7 @@ def read_counters(case, enabled):
     for channel in range(CHANNELS):
         case.read(T.DROPPED + 4 * channel)
         case.read(T.LATE + 4 * channel)
-        case.read(T.PAIR_CYCLES + 4 * channel, nonzero=bool(enabled >> channel & 1))
+        case.read(T.PAIR_CYCLES + 4 * channel)
     case.read(T.IMAGES_DROPPED)
     case.read(T.IMAGES)
 
@@ -798,44 +801,85 @@ def top_reset():
     return case.write_files()
 
 
+ALIGN_TIMEOUT = 20_000            # FRAME_TIMEOUT of the alignment run
+LATE_DELAY = ALIGN_TIMEOUT + 2_300  # a late profile's energies then reach the top about 1,000 cycles into the
+                                  # back-projection that the time-out starts, and wait there for it to end
+TRANSPARENT = ((T.BP_B0, 16384), (T.BP_A1, 0), (T.BP_A2, 0), (T.BP_SHIFT, 0))
+# From the end of the late profile of the alignment run, PAIR_CYCLES0 reads 177 from about 335,900 cycles on, once
+# channel 0's sweep has ended (measured). This read ends about 70 cycles before that, while the last rotation runs.
+PAIR_READ_DELAY = 335_826
+
+
 def top_alignment():
     case = TopCase("alignment", 4_000_000)
     rng = random.Random(171)
-    scenes = [Scene(180 + channel, targets=2) for channel in range(CHANNELS)]
+    # channel 0's two frames differ by more noise, so that the energies of its second frame are large
+    scenes = [Scene(324, targets=2, noise=1 << 19)] + [Scene(180 + channel, targets=2) for channel in (1, 2, 3)]
     case.reset_both()
     case.ready(256)
     case.program_table(random_table(rng))
     case.write(T.SWEEPS, 1)
-    case.write(T.ENERGY_SHIFT, 3)
-    case.write(T.FRAME_TIMEOUT, 50_000)
+    case.write(T.ENERGY_SHIFT, 0)
+    case.write(T.FRAME_TIMEOUT, ALIGN_TIMEOUT)
     case.write(T.COMPONENTS, 2)
-    case.enable(0x3, scenes)
+    # energy = clean sample squared while the states are zero, so the energies show every bit of the engine
+    for addr, data in TRANSPARENT:
+        case.write(addr, data)
+    case.enable(0xF, scenes)
 
-    # channel 1 sends a short profile, channel 0 delivers alone and the image waits for the time-out
+    # channel 1 sends a short profile, the others deliver and the image waits for the time-out; channel 1's good
+    # profile comes late, so its energies arrive during the back-projection, are held and count for the next image
     case.ready(30, 19)
-    case.send(0, scenes[0].profile())
+    for channel in (0, 2, 3):
+        case.send(channel, scenes[channel].profile())
     case.send(1, scenes[1].profile()[:40], last_at=39)
     case.wait_sent()
-    case.deliver()
+    case.wait_clk(LATE_DELAY)
+    case.send(1, scenes[1].profile())
+    case.wait_sent()
+    # PAIR_CYCLES0 is still 0 shortly before channel 0's only sweep ends, since the partition updates
+    # sts_pair_cycles only when the frame's last rotation ends
+    case.wait_clk(PAIR_READ_DELAY)
+    case.read(T.PAIR_CYCLES)
+    case.deliver([0, 2, 3])
     case.add_results(case.top.timeout())
+    case.deliver([1])
     case.command(OP_WAIT_BEATS, FRAME_WAIT // 1024, len(case.results) - 1040)
     for addr in (T.LATE + 4, T.DROPPED + 4, T.LATE, T.IMAGES):
         case.read(addr)
+    for channel in range(CHANNELS):
+        case.read(T.PAIR_CYCLES + 4 * channel)
 
     # channel 1 off and on while that image is sent; only its history clears
     case.command(OP_WAIT_BEATS, FRAME_WAIT // 1024, len(case.results) - 700)
-    case.write(T.CONTROL, 0x1)
-    case.enable(0x3, scenes)
+    case.write(T.CONTROL, 0xD)
+    case.enable(0xF, scenes)
     case.read(T.STATUS, mask=0x10, expect=0x10)
     case.ready(256)
     case.wait_results()
 
-    # aligned again on three components, then a core reset in the middle of that result frame
-    case.write(T.COMPONENTS, 3)
-    for channel in range(CHANNELS):
-        case.read(T.PAIR_CYCLES + 4 * channel)
+    # channels 1 to 3 on two components, channel 0 late on one, with its energies held by the back-projection of
+    # the image that the time-out starts
+    case.write(T.COMPONENTS, 2)
     case.ready(180, 5)
-    case.frame({0: scenes[0].profile(), 1: scenes[1].profile()}, settle=False)
+    for channel in (1, 2, 3):
+        case.send(channel, scenes[channel].profile())
+    case.wait_sent()
+    case.write(T.COMPONENTS, 1)
+    case.wait_clk(LATE_DELAY)
+    case.send(0, scenes[0].profile())
+    case.wait_sent()
+    case.deliver([1, 2, 3])
+    case.add_results(case.top.timeout())
+    # cell 6 waits in the partition's output register behind the six beats that u_link0 holds, so the energies
+    # around it have a high bit set that a held beat could lose
+    assert all(case.in_flight[0][0][cell] >> 18 & 1 for cell in (5, 6, 7)), "channel 0's held energies are too small"
+    case.deliver([0])
+    case.wait_results()
+    case.read(T.LATE)
+
+    # disabling the others completes the next image on channel 0 alone; a core reset in the middle of its frame
+    case.write(T.CONTROL, 0x1)
     case.command(OP_WAIT_BEATS, FRAME_WAIT // 1024, len(case.results) - 600)
     case.reset_core()
     case.read(T.IMAGES, either=True)
