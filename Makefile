@@ -20,13 +20,57 @@ ci:
 	bash scripts/ci.sh
 
 # FULL SIGN-OFF, EVERY LEVEL
-signoff: channel-signoff top-signoff
+# Each level is rebuilt to GDS, then judged by the sign-off command and by our own scripts. Every
+# step runs even after an earlier one fails, and the target fails if any did.
+SIGNOFF_JOBS ?= 8
+.PHONY: channel-signoff top-signoff own-checks clock-reports handoff
 
-channel-signoff:
-	$(SIGNOFF) run signoff/vsi_channel.toml
+signoff:
+	@status=0; \
+	$(MAKE) channel-signoff || status=1; \
+	$(MAKE) top-signoff || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
 
-top-signoff: channel-signoff
-	$(SIGNOFF) run signoff/vsi_top.toml
+channel-signoff: channel-abstract
+	$(SIGNOFF) run signoff/vsi_channel.toml -j $(SIGNOFF_JOBS)
+
+top-signoff: top-final
+	$(SIGNOFF) run signoff/vsi_top.toml -j $(SIGNOFF_JOBS)
+
+own-checks:
+	@status=0; \
+	for target in scan-shift flat-timing rules-check rules-fault rules-drc clock-reports; do \
+	  $(MAKE) $$target || { echo "own check $$target FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+# Clock skew, insertion delay and core utilization of each level, and the cells at the SRAM inputs
+clock-reports:
+	mkdir -p build/reports
+	for level in vsi_channel vsi_top; do \
+	  for corner in slow fast; do \
+	    CLOCK_LEVEL=$$level CLOCK_CORNER=$$corner openroad -no_init -no_splash -exit scripts/clock_report.tcl \
+	      > build/reports/clock_$${level}_$$corner.log 2>&1 || exit 1; \
+	    grep -E '^(clock|utilization)' build/reports/clock_$${level}_$$corner.log; \
+	  done; \
+	  SRAM_LEVEL=$$level openroad -no_init -no_splash -exit scripts/sram_inputs.tcl \
+	    > build/reports/sram_inputs_$$level.log 2>&1 || exit 1; \
+	  grep '^SRAM' build/reports/sram_inputs_$$level.log; \
+	done
+
+# HAND-OFF VIEWS
+HANDOFF = build/handoff
+CHANNEL_FINAL = build/vsi_channel/results/ihp-sg13g2/vsi_channel/base
+TOP_FINAL = build/vsi_top/results/ihp-sg13g2/vsi_top/base
+handoff:
+	mkdir -p $(HANDOFF)/vsi_channel $(HANDOFF)/vsi_top
+	cp $(CHANNEL_FINAL)/6_final.gds $(CHANNEL_FINAL)/6_final.v $(CHANNEL_FINAL)/6_final.spef $(HANDOFF)/vsi_channel/
+	cp build/vsi_channel/abstract/vsi_channel.lef build/vsi_channel/abstract/vsi_channel_*.lib $(HANDOFF)/vsi_channel/
+	cp constraints/vsi_channel_func.sdc constraints/vsi_channel_shift.sdc $(HANDOFF)/vsi_channel/
+	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(HANDOFF)/vsi_top/
+	cp constraints/vsi_top_func.sdc constraints/vsi_top_shift.sdc $(HANDOFF)/vsi_top/
 
 # LONG MODEL RUNS, OUTSIDE CI
 model-long:
@@ -37,3 +81,6 @@ clean:
 
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/scan.mk
+-include flow/flat.mk
+-include flow/rules.mk

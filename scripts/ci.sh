@@ -27,9 +27,9 @@ finish() {
   fi
 }
 
-# FUNCTION: LOCK, DESIGN, BENCH AND MUTANTS AT BOTH LEVELS
-step channel_function signoff run signoff/vsi_channel.toml -j 5 --only lock,design,bench,mutants --out build/signoff/ci_vsi_channel
-step top_function signoff run signoff/vsi_top.toml -j 5 --only lock,design,bench,mutants --out build/signoff/ci_vsi_top
+# FUNCTION: LOCK, DESIGN, BENCH, MUTANTS AND COVERAGE AT BOTH LEVELS
+step channel_function signoff run signoff/vsi_channel.toml -j 5 --only lock,design,bench,mutants,coverage --out build/signoff/ci_vsi_channel
+step top_function signoff run signoff/vsi_top.toml -j 5 --only lock,design,bench,mutants,coverage --out build/signoff/ci_vsi_top
 
 # PARTITION FLOW THROUGH GLOBAL PLACEMENT, EARLY SIGN-OFF AND FLOORPLAN CHECK
 step channel_flow bash -c 'make channel-ci \

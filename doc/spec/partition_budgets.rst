@@ -17,17 +17,17 @@ macros (784.48 um) unless it is a band:
 =================== ========= =============================================
 part                height um reason
 =================== ========= =============================================
-south band          189.00    band-pass and output logic along the south pins
+south band          132.30    band-pass and output logic along the south pins
 ``u_state``, MX     64.36     pins up, facing channel B
-channel B           113.40    capture and launch flops of ``u_bank1`` and
+channel B           170.10    capture and launch flops of ``u_bank1`` and
                               ``u_state``, and their hold delay cells
 ``u_bank1``, R0     191.34    pins down, facing channel B
 bank gap            7.56      kept empty, both edges are free of pins
 ``u_bank0``, MX     191.34    pins up, facing channel A
-channel A           113.40    flops and delay cells of ``u_bank0`` and
+channel A           170.10    flops and delay cells of ``u_bank0`` and
                               ``u_rotation``
 ``u_rotation``, R0  336.46    pins down, facing channel A
-north band          191.74    ingest along the north pins, and the rest of
+north band          135.04    ingest along the north pins, and the rest of
                               the core height
 =================== ========= =============================================
 
@@ -35,12 +35,17 @@ A channel serves two macros, about 280 capture and launch flops and, from the
 hold estimate of about 0.8 ns on each driven input, about 220 delay cells. A
 padded scan flop is 19.2 um by 3.78 um (72.6 um2) and ``sg13g2_dlygate4sd3_1``
 is 16.3 um2, so a channel needs about 24,000 um2, or 31 um of height at full
-density along the 784 um macro edge. We give each channel 30 rows (113.4 um),
-which leaves about 70% of it for the buses that run east along the channel.
-Each channel lies between two pin edges that face each other, and the flops
-wired to those pins are placed in it or just east of the column. The south and
-north bands share the rest of the core height equally (50 rows each), apart
-from the rounding that goes to the north band.
+density along the 784 um macro edge. The rest of a channel carries the buses
+that run east from the pins to the east region. In channel A that is 259 nets
+(read from the first placed database with the chains), against about 390
+horizontal tracks on Metal3 and Metal5 in 30 rows, and global routing of that
+database overflowed in the channels and across the macros
+(``runs/vsi_channel_route_1.rst``). We therefore give each channel 45 rows
+(170.1 um). The floorplan script places each flop that serves one macro pin
+next to that pin and keeps the placer's other cells out of the channels with a
+soft blockage, so the lanes stay in the east region. The south and north bands
+share the rest of the core height equally (35 rows each), apart from the
+rounding that goes to the north band.
 
 Every macro has a hard placement keep-out over its own area that reaches
 3.78 um past its pin edge and 7.56 um past its other free edges. The west edge

@@ -45,11 +45,11 @@ export REMOVE_ABC_BUFFERS = 1
 # utilization. The bands and channels share the height above the 783.5 um of macros.
 export PARTITION_UTILIZATION = 0.52
 export PARTITION_CORE_HEIGHT = 1398.6
-export PARTITION_SOUTH_BAND = 189.0
-export PARTITION_CHANNEL_B = 113.4
+export PARTITION_SOUTH_BAND = 132.3
+export PARTITION_CHANNEL_B = 170.1
 export PARTITION_BANK_GAP = 7.56
-export PARTITION_CHANNEL_A = 113.4
-export PARTITION_NORTH_BAND = 189.0
+export PARTITION_CHANNEL_A = 170.1
+export PARTITION_NORTH_BAND = 132.3
 export PARTITION_PIN_HALO = 3.78
 export PARTITION_MACRO_HALO = 7.56
 export PRE_FLOORPLAN_TCL = $(CHANNEL_DIR)/outline.tcl
@@ -68,8 +68,8 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(VSI_RULES)
-export PRE_GLOBAL_PLACE_TCL = $(VSI_RULES)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CHANNEL_DIR)/place_channel_flops.tcl
+export PRE_GLOBAL_PLACE_TCL = $(CHANNEL_DIR)/place_channel_flops.tcl
 export PRE_RESIZE_TCL = $(VSI_RULES)
 export PRE_DETAIL_PLACE_TCL = $(VSI_RULES)
 export SCAN_CHAINS = 4
@@ -91,5 +91,7 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.05
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(VSI_RULES)
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/pre_global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

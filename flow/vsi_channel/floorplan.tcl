@@ -63,3 +63,148 @@ foreach entry $column {
   set x_low [expr {max([$core xMin], [$box xMin] - $halo)}]
   odb::dbBlockage_create $block $x_low [expr {[$box yMin] - $below}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $above}]
 }
+
+# CHANNEL FLOPS
+# The macros block Metal1 to Metal4, so a gate placed in a channel west of the east region reaches
+# the other channel only around the macro column. Each launch and capture flop is therefore placed
+# here next to its macro pin, and held fixed through global placement, while a soft blockage keeps
+# the placer's other cells out of the channels. Legalization and repair may still use the channels.
+proc pin_flop {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+
+  # A flop that serves several macros (the lanes' result word) is left to the placer.
+  set macros 0
+  foreach other [$net getITerms] {
+    incr macros [[[$other getInst] getMaster] isBlock]
+  }
+  if {$macros > 1} {
+    return NULL
+  }
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if {$other ne $iterm && [vsi_rules::is_flop [$inst getMaster]]} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set pin_halo [to_dbu $::env(PARTITION_PIN_HALO)]
+set channel_flops {}
+foreach entry $column {
+  lassign $entry inst orient
+  set box [$inst getBBox]
+  set pins_up [expr {$orient eq "MX"}]
+  set flops {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set flop [pin_flop $iterm]
+    if {$flop eq "NULL" || $flop in [lmap item $flops {lindex $item 1}]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x
+    lappend flops [list $pin_x $flop]
+  }
+
+  # Rows next to the pin edge, filled west to east with a site of padding between flops.
+  set rows 6
+  set next_x [lrepeat $rows [[$block getCoreArea] xMin]]
+  foreach item [lsort -integer -index 0 $flops] {
+    lassign $item pin_x flop
+    set width [expr {[[$flop getMaster] getWidth] + 2 * $site_width}]
+    set best 0
+    for {set row 1} {$row < $rows} {incr row} {
+      if {max([lindex $next_x $row], $pin_x) < max([lindex $next_x $best], $pin_x)} {
+        set best $row
+      }
+    }
+    set x [expr {max([lindex $next_x $best], $pin_x - $width / 2)}]
+    set x [expr {$x - ($x % $site_width)}]
+    lset next_x $best [expr {$x + $width}]
+    set core_low [[$block getCoreArea] yMin]
+    if {$pins_up} {
+      set edge [expr {[$box yMax] + $pin_halo - $core_low}]
+      set y [expr {$core_low + (($edge + $row_height - 1) / $row_height + $best) * $row_height}]
+    } else {
+      set edge [expr {[$box yMin] - $pin_halo - $core_low}]
+      set y [expr {$core_low + ($edge / $row_height - $best - 1) * $row_height}]
+    }
+    $flop setLocation [expr {$x + $site_width}] $y
+    $flop setPlacementStatus PLACED
+    lappend channel_flops [$flop getName]
+  }
+}
+utl::info FLW 934 "macros: [llength $channel_flops] launch and capture flops placed at their pins"
+
+# The macro placer refuses fixed cells, so they are fixed just before global placement
+# (place_channel_flops.tcl) and released after it (post_global_place.tcl), found by this property.
+foreach name $channel_flops {
+  odb::dbBoolProperty_create [$block findInst $name] vsi_channel_flop 1
+}
+
+# SPLIT OF THE SHARED WRITE WORD
+# The lanes' result word feeds u_bank1 in channel B and u_bank0 and u_rotation in channel A. Each
+# channel gets its own buffer at its east end, so that no net reaches both channels and none has to
+# cross the column.
+lassign [lmap entry $column {lindex $entry 0}] state bank1 bank0 rotation
+set east [expr {[[$rotation getBBox] xMax] + $halo}]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set sides {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match A_DIN* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    if {$inst in [list $bank0 $rotation]} {
+      dict lappend sides a $iterm
+    } elseif {$inst in [list $bank1 $state]} {
+      dict lappend sides b $iterm
+    }
+  }
+  if {[dict size $sides] < 2} {
+    continue
+  }
+  dict for {side iterms} $sides {
+    set name "[$net getName]_channel_$side"
+    set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
+    set branch [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    set edge [expr {$side eq "a" ? [[$bank0 getBBox] yMax] : [[$bank1 getBBox] yMin]}]
+    set row [expr {$side eq "a" ? 1 : -2}]
+    set y [expr {[$core yMin] + (($edge - [$core yMin]) / $row_height + $row) * $row_height}]
+    $buffer setLocation [expr {$east + ($split % 8) * 8 * $site_width}] [expr {$y + ($split / 8 % 4) * ($side eq "a" ? 1 : -1) * $row_height}]
+    $buffer setPlacementStatus PLACED
+    odb::dbBoolProperty_create $buffer vsi_channel_flop 1
+  }
+  incr split
+}
+utl::info FLW 935 "macros: $split nets split into a branch for each channel"
+
+# SOFT BLOCKAGES WEST OF THE EAST REGION
+# The bands west of the east region are kept free too, since a gate in the south band that reads
+# u_state's flops would cross the macro to reach them.
+foreach {low high} [list [$core yMin] [[$state getBBox] yMin] \
+                         [[$state getBBox] yMax] [[$bank1 getBBox] yMin] \
+                         [[$bank0 getBBox] yMax] [[$rotation getBBox] yMin] \
+                         [[$rotation getBBox] yMax] [$core yMax]] {
+  set blockage [odb::dbBlockage_create $block [$core xMin] $low $east $high]
+  $blockage setSoft
+}

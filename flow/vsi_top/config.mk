@@ -88,5 +88,7 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.05
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(VSI_RULES)
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/pre_global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
