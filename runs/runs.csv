@@ -13,3 +13,7 @@ vsi_top_place_5,2026-12-23,6a47a6a,vsi_top,place,0.773,0.000,-0.621,0.193,,32718
 vsi_top_place_6,2026-12-23,7a6ef3d,vsi_top,place,0.847,0.000,-0.616,0.190,,328584,21604,86.3,flow SDC with test controls free; global-route probe without overflow at -0.350 ns before repair
 vsi_channel_place_5,2026-12-23,e1b11eb,vsi_channel,place,-0.148,-0.467,-0.608,0.099,,669811,44233,54.7,core height 1398.6 um for a 5:1 top; die 1700.16 x 1421.70 um; 5 slew violators at SRAM inputs
 vsi_top_place_7,2026-12-23,e1b11eb,vsi_top,place,0.608,0.000,-0.635,0.100,,329406,21680,85.6,partition 1700.16 x 1421.70 um; die 7894.08 x 1576.26 um (5.01:1); global-route probe without overflow at +0.289 ns
+vsi_channel_route_1a,2026-12-23,78739b1,vsi_channel,grt,,,,14957,,,,,stopped; 30-row channels, lanes drawn into channel A; overflow tracks after 25 iterations; placed setup -0.148
+vsi_channel_route_1b,2026-12-23,78739b1 modified,vsi_channel,grt,,,,14215,,,,,stopped; flops fixed at macro pins and soft blockages; overflow tracks after 10 iterations; placed setup -0.719
+vsi_channel_route_1c,2026-12-23,78739b1 modified,vsi_channel,grt,,,,3576,,,,,stopped; 45-row channels; overflow tracks after 20 iterations; placed setup -1.221
+vsi_channel_route_1d,2026-12-23,ee32615,vsi_channel,grt,-0.021,,0.051,0,,,,,write word split per channel and bands blocked; converged after 7 extra iterations; placed setup 0.264
