@@ -41,6 +41,7 @@ channel-final: channel-grt
 # takes the slow clock-to-output.
 # The views come from the routed partition. ABSTRACT_STAGE=3_place gives early views from placement.
 ABSTRACT_STAGE ?= 6_final
+IMAGE_STAGE ?= routed
 channel-abstract: channel-final
 	$(MAKE) -f $(CHANNEL_ROOT)/flow/flow.mk channel-views
 
@@ -59,5 +60,5 @@ channel-ci:
 	$(CHANNEL_ENV) CHECK_MODE=shift $(OPENROAD_BATCH) -log $(CHANNEL_WORK)/ci/check_shift.log flow/vsi_channel/ci_check.tcl
 
 channel-image:
-	cd $(CHANNEL_ROOT) && CHANNEL_WORK=$(CHANNEL_WORK) QT_QPA_PLATFORM=offscreen \
+	cd $(CHANNEL_ROOT) && CHANNEL_WORK=$(CHANNEL_WORK) CHANNEL_RESULTS=$(CHANNEL_RESULTS) QT_QPA_PLATFORM=offscreen IMAGE_STAGE=$(IMAGE_STAGE) \
 	  openroad -no_init -no_splash -gui -exit flow/vsi_channel/image.tcl

@@ -1,0 +1,44 @@
+RULES_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PYTHON_EXE ?= python3
+export FLOW_HOME PDK_ROOT
+RULES_WORK = $(RULES_ROOT)/build/rules
+RULES_CHANNEL = $(RULES_ROOT)/build/vsi_channel/results/ihp-sg13g2/vsi_channel/base
+RULES_TOP = $(RULES_ROOT)/build/vsi_top/results/ihp-sg13g2/vsi_top/base
+RULES_VIEWS = $(RULES_ROOT)/build/vsi_channel/abstract
+RULES_OPENROAD = openroad -no_init -no_splash -exit $(RULES_ROOT)/scripts/check_rules.tcl
+RULES_FAULT_ODB ?= $(firstword $(wildcard $(RULES_CHANNEL)/6_final.odb) $(RULES_ROOT)/build/vsi_channel/placed.odb)
+RULES_FAULT_LEF ?= $(RULES_VIEWS)/vsi_channel.lef
+RULES_GDS ?= $(RULES_CHANNEL)/6_final.gds
+
+.PHONY: rules-check rules-fault rules-drc rules-drc-fault
+
+# Every input is checked even after a failure, and a missing input fails.
+rules-check:
+	@mkdir -p $(RULES_WORK)
+	@status=0; \
+	for run in channel_final:RULES_ODB=$(RULES_CHANNEL)/6_final.odb \
+	           channel_abstract:RULES_LEF=$(RULES_VIEWS)/vsi_channel.lef \
+	           top_final:RULES_ODB=$(RULES_TOP)/6_final.odb; do \
+	  name=$${run%%:*}; \
+	  env $${run#*:} RULES_VIEWS=$(RULES_VIEWS) $(RULES_OPENROAD) > $(RULES_WORK)/$$name.log 2>&1 || status=1; \
+	  echo "== $$name"; grep -v '^\[' $(RULES_WORK)/$$name.log; \
+	done; \
+	exit $$status
+
+rules-fault:
+	@mkdir -p $(RULES_WORK)
+	RULES_FAULT_ODB=$(RULES_FAULT_ODB) RULES_FAULT_LEF=$(RULES_FAULT_LEF) \
+	  openroad -no_init -no_splash -exit $(RULES_ROOT)/scripts/check_rules_fault.tcl
+
+rules-drc:
+	RULES_GDS=$(RULES_GDS) RULES_DRC_DIR=$(RULES_WORK)/drc $(PYTHON_EXE) $(RULES_ROOT)/scripts/reserved_track_drc.py
+
+# One Metal5 stub beside a reserved wire, checked with the metal table alone to keep the run short
+rules-drc-fault:
+	@mkdir -p $(RULES_WORK)
+	@RULES_GDS=$(RULES_GDS) RULES_DRC_DIR=$(RULES_WORK)/drc_fault RULES_DRC_FAULT=1 RULES_DRC_OPTIONS=--table=metaln \
+	  $(PYTHON_EXE) $(RULES_ROOT)/scripts/reserved_track_drc.py > $(RULES_WORK)/drc_fault.log 2>&1; \
+	cat $(RULES_WORK)/drc_fault.log; \
+	grep -q 'FAIL ([0-9]* markers at reserved wires)' $(RULES_WORK)/drc_fault.log
