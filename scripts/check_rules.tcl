@@ -431,7 +431,12 @@ proc trace_clock {root_net} {
         incr sink_count
       }
       foreach output [lookup [dict get $roles through] $pin {}] {
-        set next [[$inst findITerm $output] getNet]
+        set output_term [$inst findITerm $output]
+        if {$output_term eq "NULL"} {
+          dict lappend ::unknown_loads [$net getName] "[$inst getName]/$output"
+          continue
+        }
+        set next [$output_term getNet]
         if {$next ne "NULL" && $next ne ""} {
           lappend queue $next
         }

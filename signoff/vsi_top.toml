@@ -44,7 +44,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["penable"]
+reason = "the APB slave starts each access in its setup phase and holds pready low until the core answers, so the access phase carries nothing it needs"
+
 # CROSSINGS
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_chan0", "u_chan1", "u_chan2", "u_chan3"]
+modes = ["func"]
+reason = "each partition releases rst_n through its own two-flop synchronizer, which the partition's own run checks"
 
 [[crossing]]
 scheme = "reset"
@@ -57,6 +71,30 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "scan mode bypasses the reset synchronizers so that the tester drives the flops' resets"
+
+# APB BRIDGE
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_bridge.acknowledge"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_bridge.core_active"]
+reason = "the core reset's state, taken into the pclk domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_write", "u_apb.request_wdata", "u_apb.request_addr"]
+to = ["u_bridge.access_write", "u_bridge.access_wdata", "u_bridge.access_addr"]
+reason = "held by the APB side from request until acknowledge, and taken when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.response_error", "u_bridge.response_rdata"]
+to = ["u_apb.prdata", "u_apb.pslverr"]
+reason = "held by the core side while acknowledge is high, and taken when the synchronized acknowledge rises"
 
 # PORT BUDGETS IN SHIFT MODE AND OF THE SCAN PORTS
 
