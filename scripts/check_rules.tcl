@@ -385,6 +385,10 @@ proc master_roles {master} {
   set sinks {}
   set arcs {}
   foreach arc_set [$cell timing_arc_sets] {
+    # Arcs without a from pin (a timing model's internal checks) say nothing about clocks.
+    if {[$arc_set from] eq "NULL"} {
+      continue
+    }
     set from [[$arc_set from] name]
     set role [$arc_set role]
     if {$role in $::check_roles} {
@@ -730,12 +734,25 @@ foreach inst [$block getInsts] {
   if {[llength $shapes] == 0} {
     continue
   }
-  set transform [$inst getTransform]
+  # The binding reaches neither the box constructor nor the transform, so the orientation is applied here.
+  set box [$inst getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX MY R180}} {
+    cannot "[$inst getName] has orientation $orient"
+    continue
+  }
   foreach shape $shapes {
     lassign $shape kind xl yl xh yh
-    set rect [odb::Rect $xl $yl $xh $yh]
-    $transform apply $rect
-    check_metal5 instance "[$inst getName] $kind" [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+    if {$orient in {MY R180}} {
+      lassign [list [expr {$width - $xh}] [expr {$width - $xl}]] xl xh
+    }
+    if {$orient in {MX R180}} {
+      lassign [list [expr {$height - $yh}] [expr {$height - $yl}]] yl yh
+    }
+    check_metal5 instance "[$inst getName] $kind" [expr {[$box xMin] + $xl}] [expr {[$box yMin] + $yl}] \
+      [expr {[$box xMin] + $xh}] [expr {[$box yMin] + $yh}]
   }
 }
 

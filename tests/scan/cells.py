@@ -117,8 +117,10 @@ def model(cell, delay):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write zero-delay Verilog models of Liberty cells.")
+    parser = argparse.ArgumentParser(description="Write behavioural Verilog models of Liberty cells.")
     parser.add_argument("--liberty", action="append", required=True)
+    # Flop and latch outputs change 100 ps after the edge, so that flops behind clock buffers
+    # and gates, which see the same edge some delta cycles later, still take the old value.
     parser.add_argument("--clock-to-q", default="0.1", help="delay of flop and latch outputs in ns")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

@@ -368,6 +368,7 @@ def buffer(cell):
 def trace(design, chain, scan_in, scan_out):
     """Walks from scan_out back to scan_in through scan flops, buffers and inverters."""
     flops = []
+    buffers = 0
     inverted = False
     net = design.find(scan_out)
     start = design.find(scan_in)
@@ -395,6 +396,7 @@ def trace(design, chain, scan_in, scan_out):
             inverted ^= flop[1][pin]
             next_pin = flop[0]
         elif through:
+            buffers += 1
             inverted ^= through[1]
             next_pin = through[0]
         else:
@@ -404,7 +406,7 @@ def trace(design, chain, scan_in, scan_out):
             raise NetlistError(f"chain {chain}: {path}/{next_pin} ({master}) is unconnected")
         net = design.find(pins[next_pin])
     flops.reverse()
-    return flops, inverted
+    return flops, buffers, inverted
 
 
 def main():
@@ -445,7 +447,7 @@ def main():
     lines = []
     for chain, (chain_in, chain_out) in enumerate(zip(scan_in, scan_out)):
         try:
-            flops, inverted = trace(design, chain, chain_in, chain_out)
+            flops, buffers, inverted = trace(design, chain, chain_in, chain_out)
         except NetlistError as error:
             print(f"chains: FAIL {error}")
             failures += 1
@@ -462,7 +464,8 @@ def main():
             block = block if block in partitions else args.top
             blocks[block] = blocks.get(block, 0) + 1
         where = ", ".join(f"{count} in {block}" for block, count in blocks.items()) or "no flops"
-        print(f"chains: chain {chain}: {len(flops)} flops ({where}){', inverted' if inverted else ''}")
+        print(f"chains: chain {chain}: {len(flops)} flops ({where}), {buffers} buffers or inverters"
+              f"{', inverted' if inverted else ''}")
         lines.append(f"{chain} {len(flops)} {int(inverted)}")
 
     # FLOPS OUTSIDE THE CHAINS
