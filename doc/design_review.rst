@@ -382,10 +382,10 @@ R11. The hand-off abstract closes every reserved track
        within the clearance of y = k x 2.1 um). A detailed route over that LEF
        with a net on every reserved track, expecting no router marker.
    * - Status
-     - In place for the partition. In its placed abstract none of the 2,240
+     - In place for the partition. In its routed abstract none of the 2,708
        Metal5 strips lies within the clearance and no pin is on Metal5
-       (``runs/vsi_channel_place_4.rst``). Planned: the top's abstract and
-       the detailed route over it.
+       (``runs/rules_check_1.rst``). Planned: the top's abstract and the
+       detailed route over it.
 
 R12. Via landings beside reserved tracks break spacing
 ------------------------------------------------------

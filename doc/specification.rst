@@ -443,10 +443,9 @@ been measured by a check of its own, and no routed layout exists yet.
 The stock abstract writer puts one obstruction over the whole block on every
 layer it uses, which would close every reserved track to the chip. Our
 abstract step writes the Metal5 obstruction as strips between the reserved
-tracks instead. In the partition's placed abstract none of the 2,240 strips
+tracks instead. In the routed partition's abstract none of the 2,708 strips
 lies within the clearance and no pin is on Metal5
-(``runs/vsi_channel_place_4.rst``). The top's abstract has not been written
-yet.
+(``runs/rules_check_1.rst``). The top's abstract has not been written yet.
 
 Clock trunks
 ------------

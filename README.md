@@ -10,51 +10,55 @@ It is built in IHP SG13G2 at 100 MHz with OpenROAD-flow-scripts and our own Tcl
 hooks: four identical hardened channel partitions (`vsi_channel`) and a top
 level (`vsi_top`), 19 SRAM macros.
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size. Clock trees, routing, GDS and the whole sign-off run have not been done
-yet. The figures below come from the commits named in the runs (the latest
-is d0727d5); every timing figure is from placement with ideal clocks, so it is an
-estimate.
+**Status: not signed off.** Both levels are routed to GDS at full size, with
+scan chains, clock trees and the whole sign-off run at each level
+(`runs/signoff_1.rst`). Every miss stands in `signoff/pending` with its figure.
+The RTL is frozen at 09a57c3 (`runs/rtl_freeze.rst`). The routed figures below
+come from the databases built at ee32615 (partition) and b04a677 (top, whose
+flow equals ee32615), unless a row names another run.
 
-<img src="runs/vsi_top_placed.png" width="800" alt="placed vsi_top: four partitions with the centre region between partitions 1 and 2">
+<img src="runs/vsi_channel_routed.png" width="600" alt="routed vsi_channel: macro column on the west, buses along the two channels, logic in the east region">
 
 ## Targets and measured results
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock, slow corner with OCV, placed | 100 MHz, setup slack >= 0 | partition -0.148 ns, top +0.608 ns (ideal clocks) | `runs/vsi_channel_aspect.rst` (e1b11eb) |
-| hold, slow and fast | >= 0 | not repaired yet (-0.61 ns before the clock tree) | `runs/runs.csv` |
-| APB clock | 50 MHz | placed setup +6.83 ns at the top | placed top func report of run `vsi_top_place_7` (e1b11eb) |
-| scan shift | 25 MHz, 4 chains a partition and 4 at the top | flops replaced, setup +16.7 ns (partition) and +5.2 ns (top); chains not stitched | `runs/vsi_channel_aspect.rst`, placed top shift report of run `vsi_top_place_7` |
+| core clock, setup, slow corner with OCV | 100 MHz, slack >= 0 | partition met; top -0.303 ns on 28 endpoints (`u_registers` to `u_integrate`) | `runs/signoff_1.rst` |
+| hold, slow and fast | slack >= 0 | partition -0.081 ns (fast, 13 endpoints at the rotation macro's address); top -0.041 ns (`scan_in[4]` into `u_chan0`) | `runs/signoff_1.rst` |
+| APB clock | 50 MHz | met at the top | `runs/signoff_1.rst` |
+| scan shift | 25 MHz, 4 chains a partition and 4 at the top | chains of 1,309 to 1,310 flops in the partition; 888, 889, 889 and 91 (pclk) at the top; shift setup met; shift hold -0.029 ns (partition, 2 endpoints) and -0.041 ns (top) | `runs/signoff_1.rst`, `runs/scan_shift_1.rst` |
 | column pair | `pair_cycles * lanes <= 800` | 177 x 4 = 708 | `runs/function_1.rst` (c8938e3) |
 | frame | `4 * sweep + overhead <= 12,500,000` | 4 x 356,832 + 391,396 = 1,818,724 | `runs/function_1.rst` |
 | outline | about 5:1 | 7894.08 x 1576.26 um, 5.01:1 | `runs/vsi_channel_aspect.rst` |
-| starting utilization | 52% | 52.0% (partition), 54.7% after placement | `runs/vsi_channel_aspect.rst` |
+| utilization | 52% starting | partition 52.0% at the floorplan, 57.1% routed (cells and macros over the core); top 86.0% with the partitions as macros | `runs/signoff_1.rst` |
 | channels between partitions | at most 30 um | 20 um | `doc/spec/top_floorplan.rst` |
-| cells | 17,000 a partition, 12,000 the top | 33,051 and 16,341 without buffers | `runs/sizing_1.rst` |
-| static IR drop | 2.0% partition, 1.0% top | not run | |
-| benches on RTL | pass | both levels pass | `runs/ci_3.rst` (d0727d5) |
-| mutants | 85% of 30, 70% of 20 | partition 28/30 and 19/20, top 26/30 and 16/20; survivors listed | `runs/ci_3.rst` (d0727d5) |
-| yield rules | padding, reserved Metal5 tracks, trunk layers | padding and track clearance hold on the placed partition; trunk layers need a routed database | `runs/vsi_channel_place_4.rst` |
+| cells | 17,000 a partition, 12,000 the top | 45,368 and 17,778 after synthesis (33,051 and 16,341 without buffers) | `runs/sizing_1.rst` |
+| clock tree | fanout 8, trunks on Metal4 and Metal5 | partition insertion 2.27 to 2.99 ns (slow), 0.72 ns across all registers; trunk rule broken (902 partition, 531 top wire pieces below Metal4) | `runs/signoff_1.rst`, `runs/rules_check_1.rst` |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.155% on the shorter `full_scale` run (estimate, the workload did not finish in time); top 0.16% | `runs/signoff_1.rst` |
+| DRC and LVS | clean, no waiver | partition LVS clean, routing checker clean at both levels; the kit's DRC deck still running at the time of this commit | `runs/signoff_1.rst` |
+| benches, coverage, mutants | pass, 90% lines and branches | both levels pass; coverage 99.1/98.0% and 99.6/98.4% | `runs/coverage_1.rst`, `runs/signoff_1.rst` |
+| yield rules | padding, reserved Metal5 tracks, trunk layers | reserved tracks clear in both layouts and the abstract; 10 flops beside antenna diodes without their site; trunk rule broken | `runs/rules_check_1.rst` |
 
-Open items, each with its record: `LANES` stays 4 although the plan's sizing
-rule points to 3 (`runs/sizing_1.rst`); the partition's bench runs take about
-47 s against a 40 s budget, because the window fills its second bank only after
-33 frames; mutant survivors at both levels (`runs/ci_3.rst`); five SRAM inputs over the slew limit
-after placement; lane paths of 44 to 53 logic levels. Coverage, gate-level
-simulation, equivalence, crossings, the routed checks, DRC and LVS have not
-been run.
+Open items, each with its record: the clock trunks are not held to Metal4 and
+Metal5 by the global router; hold misses at both levels and the top's deep
+path from `u_registers` to `u_integrate` wait for an ECO on the routed
+databases; the partition's scan outputs have no port buffer; the partition
+workload (27 M cycles) does not finish on the final netlist within the
+sign-off time limit, so its power and IR drop are estimates from a shorter run;
+`LANES` stays 4 although the plan's sizing rule points to 3
+(`runs/sizing_1.rst`); the partition bench takes about 52 s against 40 s.
 
 ## Layout of the repository
 
 | folder | contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind `vsi_*` wrappers |
-| `tb/`, `tests/` | self-checking testbenches, the case generator `tests/gen_cases.py` and its cases, unit benches, the four-state check |
+| `tb/`, `tests/` | self-checking testbenches, the case generator `tests/gen_cases.py` and its cases, unit benches, the four-state check, the scan shift simulation |
 | `model/` | bit-accurate Python reference model and the long drift run |
 | `constraints/` | one SDC per level and mode (`func`, `shift`) |
 | `flow/` | ORFS configuration and Tcl hooks by level, the yield-rule script in `flow/common/rules.tcl` |
-| `signoff/`, `designs/` | sign-off configuration (locked limits included) and design descriptions |
+| `scripts/` | our own checks: floorplan, rules, clock and SRAM-input reports, flat timing |
+| `signoff/`, `designs/` | sign-off configuration (locked limits included), open items and design descriptions |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | table of runs, run records, layout pictures |
 
@@ -63,7 +67,8 @@ been run.
 The project needs the installed `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the `ihp-sg13g2`
 platform in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`, Yosys, OpenROAD,
-Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
+OpenSTA, Verilator, Icarus Verilog, KLayout with `$PYTHON_EXE` and Python 3 with
+NumPy.
 
 ## Commands
 
@@ -71,21 +76,23 @@ The test command, which CI runs:
 
     make ci
 
-It runs, side by side, `signoff run --only lock,design,bench,mutants` at both
-levels, the partition flow through global placement with
-`signoff run --early` on its database and the floorplan check
-`scripts/check_floorplan.tcl`, the top's synthesis with
-`signoff run --early` on its netlist, and the four-state check
-`tests/xcheck/run.sh`, and ends with a line `ci: N passed, N failed`.
+It runs, side by side, `signoff run --only lock,design,bench,mutants,coverage`
+at both levels, the partition flow through global placement with
+`signoff run --early` on its database and the floorplan and scan-chain check
+`scripts/check_floorplan.tcl`, the top's synthesis with `signoff run --early`
+on its netlist, and the four-state check `tests/xcheck/run.sh`, and ends with a
+line `ci: N passed, N failed`.
 
 Other targets:
 
 | target | what it does |
 | --- | --- |
+| `make signoff` | rebuilds both levels from the checkout to GDS, runs `signoff run` on each, then our own checks and the hand-off views; takes hours |
+| `make channel-final`, `make channel-abstract` | partition to GDS, then its LEF abstract and one Liberty view per corner, each corner in its own session |
+| `make top-final` | top to GDS with four partitions |
+| `make own-checks` | scan shift simulation, flat timing, rule check with its planted-fault and DRC runs, clock and SRAM-input reports |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level into `build/handoff` |
 | `make cases` | regenerate the bench vectors from the model |
-| `make channel-place`, `make channel-abstract` | partition through placement, placed abstract and timing views |
-| `make top-place` | top through placement with four partition abstracts |
 | `make model-long` | the 30,000-frame drift run of the model (about an hour) |
-| `make signoff` | `signoff run` at both levels (the routed layouts it needs do not exist yet) |
 
 Build output goes to `build/`.
