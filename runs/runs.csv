@@ -17,3 +17,8 @@ vsi_channel_route_1a,2026-12-23,78739b1,vsi_channel,grt,,,,14957,,,,,stopped; 30
 vsi_channel_route_1b,2026-12-23,78739b1 modified,vsi_channel,grt,,,,14215,,,,,stopped; flops fixed at macro pins and soft blockages; overflow tracks after 10 iterations; placed setup -0.719
 vsi_channel_route_1c,2026-12-23,78739b1 modified,vsi_channel,grt,,,,3576,,,,,stopped; 45-row channels; overflow tracks after 20 iterations; placed setup -1.221
 vsi_channel_route_1d,2026-12-23,ee32615,vsi_channel,grt,-0.021,,0.051,0,,,,,write word split per channel and bands blocked; converged after 7 extra iterations; placed setup 0.264
+vsi_channel_final_1,2026-12-23,ee32615,vsi_channel,final,,,-0.081,0,0,726656,,57.1,routed; no router markers; setup met at every corner; hold from signoff_vsi_channel_1
+vsi_top_final_1,2026-12-24,b04a677,vsi_top,final,-0.303,-3.445,-0.041,0,0,377691,,86.0,routed over the routed partition's views; figures from signoff_vsi_top_1
+signoff_vsi_channel_1,2026-12-24,ee32615,vsi_channel,signoff,,,-0.081,,,,,,whole run; open items in signoff/pending
+signoff_vsi_top_1,2026-12-24,b04a677,vsi_top,signoff,-0.303,-3.445,-0.041,,,,,,whole run; open items in signoff/pending
+power_estimate_channel,2026-12-24,ee32615,vsi_channel,signoff,,,,,,,,,power and ir alone with +test=full_scale; 40.283 mW; ir 0.155%
