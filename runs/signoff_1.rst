@@ -107,8 +107,14 @@ add 2.07 to 2.82 ns (slow view), so their registers see the clock at about
 4.0 to 5.2 ns against 3.6 to 4.5 ns for the top's own. The tree builder
 balanced the partitions only in part.
 
-Not judged yet
---------------
+State at this record
+--------------------
 
-The lines for ``drc``, ``mutants``, ``goals`` and ``record`` at both levels,
-and ``lvs`` and ``rtl`` at the top, are added below as the runs end.
+Later lines of the runs: the partition's ``mutants`` passed 2 of 2 (7,109 s)
+and ``rtl`` 6 of 6, the top's ``rtl`` 6 of 6. The top's ``lvs`` passed 12 of
+13 items, and the thirteenth (``inside/vsi_channel``) waits for the partition's
+own run to pass. The kit's DRC deck was still running at both levels when this
+record was written (the partition's extra decks past 80 minutes, the top's
+just started), so ``drc``, ``levels``, ``goals`` and ``record`` have no verdict
+here, the runs have no final line, and ``runs/signoff.csv`` was not written.
+They are the first thing to read on the next pass.

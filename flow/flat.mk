@@ -1,0 +1,23 @@
+FLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLAT_OUT = $(FLAT_ROOT)/build/flat
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+
+.PHONY: flat-timing
+
+# FLAT TIMING, ONE SESSION FOR EACH MODE AND CORNER
+# Every session runs even after one fails, so the table always holds all four.
+flat-timing:
+	mkdir -p $(FLAT_OUT)
+	rm -f $(FLAT_OUT)/*/figures.txt $(FLAT_OUT)/summary.txt
+	cd $(FLAT_ROOT) && status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    log=$(FLAT_OUT)/$${mode}_$$corner.log; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_init -no_splash -threads 3 -exit scripts/flat_timing.tcl \
+	      > $$log 2>&1 || status=1; \
+	    grep -E '^(flat|FLAT)' $$log; \
+	  done; \
+	done; \
+	cat $(FLAT_OUT)/summary.txt; \
+	exit $$status

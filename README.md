@@ -12,7 +12,7 @@ level (`vsi_top`), 19 SRAM macros.
 
 **Status: not signed off.** Both levels are routed to GDS at full size, with
 scan chains, clock trees and the whole sign-off run at each level
-(`runs/signoff_1.rst`). Every miss stands in `signoff/pending` with its figure.
+(`runs/signoff_1.rst`), except the kit's DRC deck, which had not finished at either level when these figures were committed. Every miss stands in `signoff/pending` with its figure.
 The RTL is frozen at 09a57c3 (`runs/rtl_freeze.rst`). The routed figures below
 come from the databases built at ee32615 (partition) and b04a677 (top, whose
 flow equals ee32615), unless a row names another run.
@@ -35,7 +35,7 @@ flow equals ee32615), unless a row names another run.
 | cells | 17,000 a partition, 12,000 the top | 45,368 and 17,778 after synthesis (33,051 and 16,341 without buffers) | `runs/sizing_1.rst` |
 | clock tree | fanout 8, trunks on Metal4 and Metal5 | partition insertion 2.27 to 2.99 ns (slow), 0.72 ns across all registers; trunk rule broken (902 partition, 531 top wire pieces below Metal4) | `runs/signoff_1.rst`, `runs/rules_check_1.rst` |
 | static IR drop | 2.0% partition, 1.0% top | partition 0.155% on the shorter `full_scale` run (estimate, the workload did not finish in time); top 0.16% | `runs/signoff_1.rst` |
-| DRC and LVS | clean, no waiver | partition LVS clean, routing checker clean at both levels; the kit's DRC deck still running at the time of this commit | `runs/signoff_1.rst` |
+| DRC and LVS | clean, no waiver | partition LVS clean, routing checker clean at both levels; the kit's DRC deck had not finished at this commit | `runs/signoff_1.rst` |
 | benches, coverage, mutants | pass, 90% lines and branches | both levels pass; coverage 99.1/98.0% and 99.6/98.4% | `runs/coverage_1.rst`, `runs/signoff_1.rst` |
 | yield rules | padding, reserved Metal5 tracks, trunk layers | reserved tracks clear in both layouts and the abstract; 10 flops beside antenna diodes without their site; trunk rule broken | `runs/rules_check_1.rst` |
 
@@ -45,6 +45,8 @@ path from `u_registers` to `u_integrate` wait for an ECO on the routed
 databases; the partition's scan outputs have no port buffer; the partition
 workload (27 M cycles) does not finish on the final netlist within the
 sign-off time limit, so its power and IR drop are estimates from a shorter run;
+flat timing across the hierarchy has been run only on the synthesized netlists
+so far, and the DRC deck's verdict is missing at both levels;
 `LANES` stays 4 although the plan's sizing rule points to 3
 (`runs/sizing_1.rst`); the partition bench takes about 52 s against 40 s.
 
