@@ -43,6 +43,7 @@ proc write_summary {} {
   set format "%-5s %-6s %-5s %-22s %9s %7s  %s"
   set table [list [format $format mode corner check class slack_ns failing "worst path, or why none"]]
   set notes {}
+  set estimated 0
   foreach mode {func shift} {
     foreach corner {slow fast} {
       set file $::flat_out/${mode}_$corner/figures.txt
@@ -56,6 +57,7 @@ proc write_summary {} {
                $line -> check class slack where count estimate]} {
           lappend table [format $format $mode $corner $check $class \
                            "$slack[expr {$estimate ne {} ? {*} : {}}]" $count $where]
+          incr estimated [expr {$estimate ne ""}]
         } elseif {[regexp {^flat \S+ \S+ (setup|hold) (\S+) (FAIL|none) (.*)$} $line -> check class word why]} {
           lappend table [format $format $mode $corner $check $class $word - $why]
         } elseif {[regexp {^flat \S+ \S+ (PASS|FAIL)(.*)$} $line -> verdict why]} {
@@ -69,8 +71,10 @@ proc write_summary {} {
   }
   set stream [open $::flat_out/summary.txt w]
   puts $stream [join $table \n]
-  puts $stream "\n* estimate on a netlist without parasitics (FLAT_NO_SPEF=1)\n"
-  puts $stream [join $notes \n]
+  if {$estimated} {
+    puts $stream "\n* estimate on a netlist without parasitics (FLAT_NO_SPEF=1)"
+  }
+  puts $stream "\n[join $notes \n]"
   close $stream
 }
 
@@ -105,7 +109,8 @@ set corner_name [dict get $corner_names $corner]
 
 # INPUTS
 # The sign-off runs leave their netlist and parasitics in their own output folders. FLAT_SOURCE=flow
-# takes the flow's results instead, whose SPEF has a single nominal RC for both corners.
+# takes the flow's results instead, whose SPEF has a single nominal RC for both corners and names
+# antenna diodes that its netlist leaves out, so expect the annotation check to fail there.
 set source [setting FLAT_SOURCE signoff]
 set signoff_out [setting SIGNOFF_OUT build/signoff]
 set channel_results build/vsi_channel/results/ihp-sg13g2/vsi_channel/base

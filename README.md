@@ -45,8 +45,9 @@ path from `u_registers` to `u_integrate` wait for an ECO on the routed
 databases; the partition's scan outputs have no port buffer; the partition
 workload (27 M cycles) does not finish on the final netlist within the
 sign-off time limit, so its power and IR drop are estimates from a shorter run;
-flat timing across the hierarchy has been run only on the synthesized netlists
-so far, and the DRC deck's verdict is missing at both levels;
+flat timing across the hierarchy fails at func slow (-0.525 ns from top inputs into
+the partitions, -0.168 ns inside them, `runs/flat_timing_1.rst`), and the DRC
+deck's verdict is missing at both levels;
 `LANES` stays 4 although the plan's sizing rule points to 3
 (`runs/sizing_1.rst`); the partition bench takes about 52 s against 40 s.
 
