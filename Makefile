@@ -33,10 +33,10 @@ signoff:
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
-channel-signoff: channel-abstract
+channel-signoff: channel-eco
 	$(SIGNOFF) run signoff/vsi_channel.toml -j $(SIGNOFF_JOBS)
 
-top-signoff: top-final
+top-signoff: top-eco
 	$(SIGNOFF) run signoff/vsi_top.toml -j $(SIGNOFF_JOBS)
 
 own-checks:
@@ -62,12 +62,13 @@ clock-reports:
 
 # HAND-OFF VIEWS
 HANDOFF = build/handoff
-CHANNEL_FINAL = build/vsi_channel/results/ihp-sg13g2/vsi_channel/base
-TOP_FINAL = build/vsi_top/results/ihp-sg13g2/vsi_top/base
+FINAL_VARIANT ?= eco
+CHANNEL_FINAL = build/vsi_channel/results/ihp-sg13g2/vsi_channel/$(FINAL_VARIANT)
+TOP_FINAL = build/vsi_top/results/ihp-sg13g2/vsi_top/$(FINAL_VARIANT)
 handoff:
 	mkdir -p $(HANDOFF)/vsi_channel $(HANDOFF)/vsi_top
 	cp $(CHANNEL_FINAL)/6_final.gds $(CHANNEL_FINAL)/6_final.v $(CHANNEL_FINAL)/6_final.spef $(HANDOFF)/vsi_channel/
-	cp build/vsi_channel/abstract/vsi_channel.lef build/vsi_channel/abstract/vsi_channel_*.lib $(HANDOFF)/vsi_channel/
+	cp build/vsi_channel/views/$(FINAL_VARIANT)/vsi_channel.lef build/vsi_channel/views/$(FINAL_VARIANT)/vsi_channel_*.lib $(HANDOFF)/vsi_channel/
 	cp constraints/vsi_channel_func.sdc constraints/vsi_channel_shift.sdc $(HANDOFF)/vsi_channel/
 	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(HANDOFF)/vsi_top/
 	cp constraints/vsi_top_func.sdc constraints/vsi_top_shift.sdc $(HANDOFF)/vsi_top/
@@ -84,3 +85,4 @@ clean:
 -include flow/scan.mk
 -include flow/flat.mk
 -include flow/rules.mk
+-include flow/eco.mk

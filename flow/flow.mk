@@ -45,12 +45,16 @@ IMAGE_STAGE ?= routed
 channel-abstract: channel-final
 	$(MAKE) -f $(CHANNEL_ROOT)/flow/flow.mk channel-views
 
+VIEWS_RESULTS ?= $(CHANNEL_RESULTS)
+VIEWS_DIR ?= $(CHANNEL_WORK)/abstract
+VIEWS_ENV = cd $(CHANNEL_ROOT) && CHANNEL_RESULTS=$(VIEWS_RESULTS) CHANNEL_WORK=$(CHANNEL_WORK) CHANNEL_VIEWS=$(VIEWS_DIR) \
+            VSI_RULES=$(CHANNEL_ROOT)/flow/common/rules.tcl VSI_SDC_FILE=$(CHANNEL_ROOT)/constraints/vsi_channel_func.sdc
 channel-views:
-	mkdir -p $(CHANNEL_WORK)/abstract
-	$(CHANNEL_ENV) ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
-	$(CHANNEL_ENV) ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=slow $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
-	$(CHANNEL_ENV) ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=fast $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
-	$(CHANNEL_ENV) ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=typ $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
+	mkdir -p $(VIEWS_DIR)
+	$(VIEWS_ENV) ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
+	$(VIEWS_ENV) ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=slow $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
+	$(VIEWS_ENV) ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=fast $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
+	$(VIEWS_ENV) ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=typ $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
 
 channel-ci:
 	$(CHANNEL_ORFS) 3_3_place_gp

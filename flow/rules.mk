@@ -4,9 +4,10 @@ PDK_ROOT ?= /opt/pdk
 PYTHON_EXE ?= python3
 export FLOW_HOME PDK_ROOT
 RULES_WORK = $(RULES_ROOT)/build/rules
-RULES_CHANNEL = $(RULES_ROOT)/build/vsi_channel/results/ihp-sg13g2/vsi_channel/base
-RULES_TOP = $(RULES_ROOT)/build/vsi_top/results/ihp-sg13g2/vsi_top/base
-RULES_VIEWS = $(RULES_ROOT)/build/vsi_channel/abstract
+FINAL_VARIANT ?= eco
+RULES_CHANNEL = $(RULES_ROOT)/build/vsi_channel/results/ihp-sg13g2/vsi_channel/$(FINAL_VARIANT)
+RULES_TOP = $(RULES_ROOT)/build/vsi_top/results/ihp-sg13g2/vsi_top/$(FINAL_VARIANT)
+RULES_VIEWS = $(RULES_ROOT)/build/vsi_channel/views/$(FINAL_VARIANT)
 RULES_OPENROAD = openroad -no_init -no_splash -exit $(RULES_ROOT)/scripts/check_rules.tcl
 RULES_FAULT_ODB ?= $(firstword $(wildcard $(RULES_CHANNEL)/6_final.odb) $(RULES_ROOT)/build/vsi_channel/placed.odb)
 RULES_FAULT_LEF ?= $(RULES_VIEWS)/vsi_channel.lef

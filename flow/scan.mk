@@ -1,6 +1,7 @@
 SCAN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-SCAN_CHANNEL_NETLIST ?= $(SCAN_ROOT)/build/vsi_channel/results/ihp-sg13g2/vsi_channel/base/6_final.v
-SCAN_TOP_NETLIST ?= $(SCAN_ROOT)/build/vsi_top/results/ihp-sg13g2/vsi_top/base/6_final.v
+FINAL_VARIANT ?= eco
+SCAN_CHANNEL_NETLIST ?= $(SCAN_ROOT)/build/vsi_channel/results/ihp-sg13g2/vsi_channel/$(FINAL_VARIANT)/6_final.v
+SCAN_TOP_NETLIST ?= $(SCAN_ROOT)/build/vsi_top/results/ihp-sg13g2/vsi_top/$(FINAL_VARIANT)/6_final.v
 
 .PHONY: scan-shift scan-shift-channel scan-shift-top
 

@@ -8,7 +8,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(TOP_ROOT)/flow/vsi_top/config.mk WORK_HOME=$(TOP_WORK)
 TOP_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/vsi_top
 
-.PHONY: top-synth top-floorplan top-place top-timing top-image top-route-probe top-cts top-grt top-final
+.PHONY: top-synth top-floorplan top-place top-timing top-image top-image-routed top-route-probe top-cts top-grt top-final
 
 # The netlist takes the partition as a black box from its RTL, so it needs no partition views and
 # CI can judge it while the partition is still being placed.
@@ -40,6 +40,10 @@ top-timing:
 
 top-image:
 	$(TOP_RUN)/image.tcl RUN_LOG_NAME_STEM=3_image VSI_IMAGE_STAGE=3_place VSI_IMAGE=$(TOP_WORK)/placed.png
+
+top-image-routed:
+	$(TOP_ORFS) FLOW_VARIANT=$(or $(FINAL_VARIANT),eco) run RUN_SCRIPT=$(TOP_ROOT)/flow/vsi_top/image.tcl \
+	  RUN_LOG_NAME_STEM=6_image VSI_IMAGE_STAGE=6_final VSI_IMAGE=$(TOP_WORK)/vsi_top_routed.png
 
 top-route-probe:
 	$(TOP_RUN)/route_probe.tcl RUN_LOG_NAME_STEM=3_route_probe

@@ -1,9 +1,10 @@
 set level $::env(CLOCK_LEVEL)
 set corner $::env(CLOCK_CORNER)
 set mode [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
-set results build/$level/results/ihp-sg13g2/$level/base
+set variant [expr {[info exists ::env(CLOCK_VARIANT)] ? $::env(CLOCK_VARIANT) : "eco"}]
+set results build/$level/results/ihp-sg13g2/$level/$variant
 set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "6_final"}]
-set abstract build/vsi_channel/abstract
+set abstract build/vsi_channel/views/$variant
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set failures {}

@@ -113,8 +113,9 @@ set corner_name [dict get $corner_names $corner]
 # antenna diodes that its netlist leaves out, so expect the annotation check to fail there.
 set source [setting FLAT_SOURCE signoff]
 set signoff_out [setting SIGNOFF_OUT build/signoff]
-set channel_results build/vsi_channel/results/ihp-sg13g2/vsi_channel/base
-set top_results build/vsi_top/results/ihp-sg13g2/vsi_top/base
+set variant [setting FLAT_VARIANT eco]
+set channel_results build/vsi_channel/results/ihp-sg13g2/vsi_channel/$variant
+set top_results build/vsi_top/results/ihp-sg13g2/vsi_top/$variant
 switch $source {
   signoff {
     set channel_netlist $signoff_out/vsi_channel/layout/final.v
@@ -129,8 +130,8 @@ switch $source {
     set top_spef $top_results/6_final.spef
   }
   synth {
-    set channel_netlist $channel_results/1_2_yosys.v
-    set top_netlist $top_results/1_2_yosys.v
+    set channel_netlist build/vsi_channel/results/ihp-sg13g2/vsi_channel/base/1_2_yosys.v
+    set top_netlist build/vsi_top/results/ihp-sg13g2/vsi_top/base/1_2_yosys.v
     set channel_spef ""
     set top_spef ""
   }

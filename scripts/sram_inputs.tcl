@@ -1,6 +1,7 @@
 set level $::env(SRAM_LEVEL)
 set stage [expr {[info exists ::env(SRAM_STAGE)] ? $::env(SRAM_STAGE) : "6_final"}]
-set database build/$level/results/ihp-sg13g2/$level/base/$stage.odb
+set variant [expr {[info exists ::env(SRAM_VARIANT)] ? $::env(SRAM_VARIANT) : "eco"}]
+set database build/$level/results/ihp-sg13g2/$level/$variant/$stage.odb
 if {![file exists $database]} {
   puts "SRAM input report FAIL: missing $database"
   exit 1

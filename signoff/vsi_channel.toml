@@ -1,10 +1,23 @@
 include = "signoff/vsi_channel.limits.toml"
 design = "designs/vsi_channel.json"
 
+# The workload (36 frames) runs about an hour on the final netlist with activity counting.
+patience = 3
+
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/vsi_channel/results/ihp-sg13g2/vsi_channel/base/1_2_yosys.v"
-odb = "build/vsi_channel/results/ihp-sg13g2/vsi_channel/base/6_final.odb"
-gds = "build/vsi_channel/results/ihp-sg13g2/vsi_channel/base/6_final.gds"
+odb = "build/vsi_channel/results/ihp-sg13g2/vsi_channel/$variant/6_final.odb"
+gds = "build/vsi_channel/results/ihp-sg13g2/vsi_channel/$variant/6_final.gds"
+
+# DECKS
+
+# Over 10,000 cells the release leaves the kit's extra rules out. Their latch-up deck alone ran
+# over two hours single-threaded on this partition.
+[decks]
+extra_rules = false
 
 # MODES
 

@@ -1,10 +1,21 @@
 include = "signoff/vsi_top.limits.toml"
 design = "designs/vsi_top.json"
+patience = 3
+
+[vars]
+variant = "eco"
+views = "build/vsi_channel/views/eco"
 
 [files]
 synth = "build/vsi_top/results/ihp-sg13g2/vsi_top/base/1_2_yosys.v"
-odb = "build/vsi_top/results/ihp-sg13g2/vsi_top/base/6_final.odb"
-gds = "build/vsi_top/results/ihp-sg13g2/vsi_top/base/6_final.gds"
+odb = "build/vsi_top/results/ihp-sg13g2/vsi_top/$variant/6_final.odb"
+gds = "build/vsi_top/results/ihp-sg13g2/vsi_top/$variant/6_final.gds"
+
+# DECKS
+
+# Over 10,000 cells the release leaves the kit's extra rules out.
+[decks]
+extra_rules = false
 
 # MODES
 
@@ -32,9 +43,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "vsi_channel"
-lef = "build/vsi_channel/abstract/vsi_channel.lef"
-gds = "build/vsi_channel/results/ihp-sg13g2/vsi_channel/base/6_final.gds"
-lib = { slow = "build/vsi_channel/abstract/vsi_channel_slow.lib", typical = "build/vsi_channel/abstract/vsi_channel_typ.lib", fast = "build/vsi_channel/abstract/vsi_channel_fast.lib" }
+lef = "$views/vsi_channel.lef"
+gds = "build/vsi_channel/results/ihp-sg13g2/vsi_channel/$variant/6_final.gds"
+lib = { slow = "$views/vsi_channel_slow.lib", typical = "$views/vsi_channel_typ.lib", fast = "$views/vsi_channel_fast.lib" }
 
 # SCAN
 

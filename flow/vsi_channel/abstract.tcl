@@ -1,5 +1,5 @@
 set results $::env(CHANNEL_RESULTS)
-set abstract $::env(CHANNEL_WORK)/abstract
+set abstract [expr {[info exists ::env(CHANNEL_VIEWS)] ? $::env(CHANNEL_VIEWS) : "$::env(CHANNEL_WORK)/abstract"}]
 file mkdir $abstract
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
