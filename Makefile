@@ -61,6 +61,7 @@ clock-reports:
 	done
 
 # HAND-OFF VIEWS
+# The SDCs are written with each port budget's reference register resolved on the final database.
 HANDOFF = build/handoff
 FINAL_VARIANT ?= eco
 CHANNEL_FINAL = build/vsi_channel/results/ihp-sg13g2/vsi_channel/$(FINAL_VARIANT)
@@ -69,9 +70,15 @@ handoff:
 	mkdir -p $(HANDOFF)/vsi_channel $(HANDOFF)/vsi_top
 	cp $(CHANNEL_FINAL)/6_final.gds $(CHANNEL_FINAL)/6_final.v $(CHANNEL_FINAL)/6_final.spef $(HANDOFF)/vsi_channel/
 	cp build/vsi_channel/views/$(FINAL_VARIANT)/vsi_channel.lef build/vsi_channel/views/$(FINAL_VARIANT)/vsi_channel_*.lib $(HANDOFF)/vsi_channel/
-	cp constraints/vsi_channel_func.sdc constraints/vsi_channel_shift.sdc $(HANDOFF)/vsi_channel/
 	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(HANDOFF)/vsi_top/
-	cp constraints/vsi_top_func.sdc constraints/vsi_top_shift.sdc $(HANDOFF)/vsi_top/
+	for level in vsi_channel vsi_top; do \
+	  for mode in func shift; do \
+	    HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_RESULTS=build/$$level/results/ihp-sg13g2/$$level/$(FINAL_VARIANT) \
+	    HANDOFF_VIEWS=build/vsi_channel/views/$(FINAL_VARIANT) HANDOFF_OUT=$(HANDOFF)/$$level/$${level}_$$mode.sdc \
+	      openroad -no_init -no_splash -threads 4 -exit scripts/handoff_sdc.tcl > $(HANDOFF)/$${level}_$$mode.log 2>&1 || exit 1; \
+	    grep '^handoff' $(HANDOFF)/$${level}_$$mode.log; \
+	  done; \
+	done
 
 # LONG MODEL RUNS, OUTSIDE CI
 model-long:
