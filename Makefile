@@ -29,8 +29,8 @@ signoff:
 	@status=0; \
 	$(MAKE) channel-signoff || status=1; \
 	$(MAKE) top-signoff || status=1; \
-	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 channel-signoff: channel-eco

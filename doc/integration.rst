@@ -126,8 +126,10 @@ shift     1              1            both 25 MHz
 No chain mixes the two clocks, so there is no lockup latch. Capture
 (``scan_mode`` high, ``scan_en`` low) is not constrained as a mode of its own
 and should run at the shift frequency. The SRAMs are disabled while
-``scan_en`` is high and keep their contents. Chain lengths will come from the
-scan insertion report.
+``scan_en`` is high and keep their contents. Each partition has four chains of
+1,309 or 1,310 flops (``scan_in[3:0]`` to ``scan_out[3:0]``), brought to the
+top's ``scan_in[19:4]`` and ``scan_out[19:4]``. The top's own chains hold 888,
+889 and 889 ``clk`` flops and 91 ``pclk`` flops (chain 3).
 
 Hand-off views
 ==============
@@ -140,7 +142,7 @@ LEF         abstract with outline, pins and obstructions, Metal5 open on the res
 Liberty     timing model at slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast corners
 netlist     Verilog of ``vsi_top`` and ``vsi_channel`` after scan insertion
 SPEF        parasitics of each level at each corner
-SDC         the ``func`` and ``shift`` constraints
+SDC         the ``func`` and ``shift`` constraints, each port budget written against the register that the final database gives
 =========== ========================================================================
 
 The fast corner pairs the cells' 1.32 V, -40 C view with the SRAMs' 1.32 V,
@@ -152,30 +154,12 @@ must protect the nets that end at the block's inputs itself.
 Open items
 ==========
 
-Nothing is signed off. Both levels have been synthesized and placed, with
-ideal clocks and estimated parasitics, and no clock tree, routing or
-extraction has been run. None of the hand-off views above exists yet for
-``vsi_top``. The partition has a placed abstract and timing views, which the
-top's placement uses as estimates.
-
-What the placed runs show so far:
-
-============================ ========================== ===========================================
-item                         figure                     source
-============================ ========================== ===========================================
-partition die                1700.16 x 1421.70 um       ``runs/vsi_channel_aspect.rst``
-partition cells, synthesized 33,051 without buffers     ``runs/vsi_channel_synth_1.rst``
-top cells, synthesized       16,341 without buffers     ``runs/vsi_top_synth_1.rst``
-partition setup, slow        -0.148 ns                  ``runs/vsi_channel_aspect.rst``
-top setup, slow              +0.608 ns                  ``runs/vsi_channel_aspect.rst``
-============================ ========================== ===========================================
-
-These will come from the later layout and sign-off runs:
-
-* the exact outline, pin positions and supply strap positions
-* the clock latency and the Liberty timing at each corner
-* power, supply current and the measured IR drop
-* the scan chain lengths
+Nothing is signed off yet. Both levels are routed to GDS, repaired by the
+routed-database ECO (``runs/eco_1.rst``), and judged by whole sign-off runs
+(``runs/signoff_2.rst``). ``make handoff`` collects the views above from the
+``eco`` databases into ``build/handoff``. The README table gives the measured
+figures and ``signoff/pending`` the open items, among them the clock trunks
+below Metal4 (``runs/rules_check_2.rst``).
 
 Each partition has about twice its planned cells, so it was made taller to
 keep the block near the statement of work's 5:1. The number

@@ -4,7 +4,7 @@ ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 # Each level's routed database is repaired against the sign-off extraction of that database: scan
 # output buffers, slew and capacitance, setup, hold and padding. The result is the eco variant, from which the sign-off files,
 # the partition's views and the hand-off views are taken.
-ECO_SETTINGS = ECO_PORT_BUFFER=sg13g2_buf_4 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20
+ECO_SETTINGS = ECO_PORT_BUFFER=sg13g2_buf_4 ECO_WIRE_BUFFER=sg13g2_buf_8 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20
 ECO_SIGNOFF ?= signoff
 ECO_EXTRACTION = $(ECO_ROOT)/build/eco
 CHANNEL_ECO = $(ECO_ROOT)/build/vsi_channel/results/ihp-sg13g2/vsi_channel/eco
@@ -26,9 +26,10 @@ channel-eco-only:
 	  --out $(ECO_EXTRACTION)/signoff_vsi_channel
 	$(CHANNEL_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SPEF_SLOW=$(ECO_EXTRACTION)/signoff_vsi_channel/parasitics/slow_1p08V_125C.spef \
-	  ECO_SPEF_FAST=$(ECO_EXTRACTION)/signoff_vsi_channel/parasitics/fast_1p32V_m40C.spef $(ECO_SETTINGS)
+	  ECO_SPEF_FAST=$(ECO_EXTRACTION)/signoff_vsi_channel/parasitics/fast_1p32V_m40C.spef $(ECO_SETTINGS) ECO_SETUP_MARGIN=0.05
 	test -f $(CHANNEL_ECO)/6_1_fill.odb
 	$(CHANNEL_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(CHANNEL_ECO)/6_1_fill.sdc $(CHANNEL_ECO)/6_final.sdc
 
 channel-eco-views:
 	$(MAKE) -f $(ECO_ROOT)/Makefile channel-views VIEWS_RESULTS=$(CHANNEL_ECO) VIEWS_DIR=$(CHANNEL_VIEWS)
@@ -45,6 +46,7 @@ top-eco-only:
 	  --only parasitics --out $(ECO_EXTRACTION)/signoff_vsi_top
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(ECO_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SPEF_SLOW=$(ECO_EXTRACTION)/signoff_vsi_top/parasitics/slow_1p08V_125C.spef \
-	  ECO_SPEF_FAST=$(ECO_EXTRACTION)/signoff_vsi_top/parasitics/fast_1p32V_m40C.spef $(ECO_SETTINGS)
+	  ECO_SPEF_FAST=$(ECO_EXTRACTION)/signoff_vsi_top/parasitics/fast_1p32V_m40C.spef $(ECO_SETTINGS) ECO_SETUP_MARGIN=0.25
 	test -f $(TOP_ECO)/6_1_fill.odb
 	$(TOP_ECO_ORFS) do-6_report do-gds
+	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc

@@ -1,5 +1,7 @@
 FLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLAT_OUT = $(FLAT_ROOT)/build/flat
+# The top's hand-off SDCs carry the budgets of the top's own timing (make handoff).
+FLAT_SDC_DIR ?= $(FLAT_ROOT)/build/handoff/vsi_top
 PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
 
@@ -14,7 +16,7 @@ flat-timing:
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    log=$(FLAT_OUT)/$${mode}_$$corner.log; \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_init -no_splash -threads 3 -exit scripts/flat_timing.tcl \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(FLAT_SDC_DIR)/vsi_top_$$mode.sdc sta -no_init -no_splash -threads 3 -exit scripts/flat_timing.tcl \
 	      > $$log 2>&1 || status=1; \
 	    grep -E '^(flat|FLAT)' $$log; \
 	  done; \

@@ -64,6 +64,8 @@ proc write_summary {} {
           lappend table [format $format $mode $corner - verdict $verdict - [string trim $why " :"]]
         } elseif {[regexp {^flat \S+ \S+ inputs (.*)$} $line -> inputs]} {
           lappend notes "$mode $corner: $inputs"
+        } elseif {[regexp {^flat \S+ \S+ constraints (.*)$} $line -> constraints]} {
+          lappend notes "$mode $corner: constraints $constraints"
         }
       }
       close $stream
@@ -154,7 +156,10 @@ lappend libraries $library_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name.li
 foreach sram {64x64 512x64 1024x64 256x32} {
   lappend libraries $library_dir/sg13g2_sram/lib/RM_IHPSG13_1P_${sram}_c2_bm_bist_[dict get $sram_corners $corner].lib
 }
-set inputs [concat $libraries [list $channel_netlist $top_netlist constraints/vsi_top_$mode.sdc]]
+# FLAT_SDC names the top's hand-off SDC, whose budgets count from the register that the top's own
+# timing chose. The project's SDC measures them again here, over every register of the flat design.
+set sdc [setting FLAT_SDC constraints/vsi_top_$mode.sdc]
+set inputs [concat $libraries [list $channel_netlist $top_netlist $sdc]]
 if {!$no_spef} {
   lappend inputs $channel_spef $top_spef
 }
@@ -353,10 +358,11 @@ foreach name $partitions {
 }
 
 # CONSTRAINTS
-# The SDC measures its port budgets from the mean clock arrival once the tree is built, here over
-# every register of the flat design, SRAM clock pins and the copies' registers included.
+# The project's SDC measures its port budgets from the mean clock arrival once the tree is built, here
+# over every register of the flat design, SRAM clock pins and the copies' registers included.
 set ::clock_tree_built [expr {!$no_spef}]
-read_input read_sdc constraints/vsi_top_$mode.sdc
+figure "flat $mode $corner constraints $sdc"
+read_input read_sdc $sdc
 if {!$no_spef} {
   foreach clock [all_clocks] {
     if {![$clock is_virtual]} {

@@ -24,53 +24,113 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# BUFFER INSERTION
+# A new buffer takes the given loads of a net onto a net of its own. The placer legalizes it later.
+proc eco_buffer {net loads master name net_name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set load_net [odb::dbNet_create $block $net_name]
+  foreach load $loads {
+    if {[string match *dbBTerm* $load]} {
+      $load connect $load_net
+    } else {
+      $load disconnect
+      $load connect $load_net
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $load_net
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $load_net
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 # SCAN OUTPUT BUFFERS
 # The chains are stitched after the flow buffered the ports, so each scan output is still driven by
 # its chain's last flop.
-set buffer_master [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
 set port_nets {}
 foreach bterm [$block getBTerms] {
   if {![string match scan_out* [$bterm getName]]} {
     continue
   }
   set net [$bterm getNet]
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq "NULL"} {
-    continue
-  }
-  if {![vsi_rules::is_flop [[$driver getInst] getMaster]]} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || ![vsi_rules::is_flop [[$driver getInst] getMaster]]} {
     continue
   }
   set index [regsub -all {[^0-9]} [$bterm getName] ""]
-  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
-  set port_net [odb::dbNet_create $block scan_out_port_$index]
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $port_net
-  set pin [lindex [$bterm getBPins] 0]
-  set pin_box [$pin getBBox]
-  set core [$block getCoreArea]
-  set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], [$pin_box xMin]))}]
-  set y [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], [$pin_box yMin]))}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set port_net [eco_buffer $net [list $bterm] [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)] \
+                  scan_out_buffer_$index scan_out_port_$index [$pin_box xMin] [$pin_box yMin]]
   lappend port_nets $net $port_net
-  utl::info FLW 941 "eco: [$buffer getName] between [[$driver getInst] getName] and [$bterm getName]"
+  utl::info FLW 941 "eco: scan_out_buffer_$index between [[$driver getInst] getName] and [$bterm getName]"
 }
+
+# LONG WIRES
+# repair_design judges a net by its own wire estimate, which some extracted wires exceed (a nand3_1
+# with 0.22 pF of wire, an SRAM output with 0.08 pF). Each net that still breaks a slew or
+# capacitance limit with its extracted wire gets a buffer beside its driver, which takes the wire.
+with_output_to_variable violations {
+  report_check_types -max_slew -max_capacitance -violators
+}
+set long_nets [dict create]
+foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $violations] {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne ""} {
+    dict set long_nets [get_full_name $net] [sta::sta_to_db_net $net]
+  }
+}
+set count 0
+foreach net [dict values $long_nets] {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set loads [$net getBTerms]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      lappend loads $iterm
+    }
+  }
+  set box [$driver getBBox]
+  lappend port_nets $net [eco_buffer $net $loads [[ord::get_db] findMaster $::env(ECO_WIRE_BUFFER)] \
+                            wire_buffer_$count wire_buffer_net_$count [$box xCenter] [$box yCenter]]
+  incr count
+}
+utl::info FLW 945 "eco: $count nets over a slew or capacitance limit buffered at their driver"
 global_connect
 
 # REPAIRS
-# Slew, capacitance and fanout first, then setup, then hold, each against the extracted wires.
+# Slew, capacitance and fanout first, then setup, then hold, each against the extracted wires. New
+# nets have no wire in this session, so setup is repaired to a margin that covers them.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# SLEW AFTER REPAIR
+# The new cells' nets have no extracted wire here, and a delay cell driving an SRAM input's long
+# wire broke its 0.6 ns slew limit at sign-off. Slew and capacitance are judged once more with every
+# wire estimated from the placement.
+estimate_parasitics -placement
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 
 # PADDING MISSES
 # Diodes from the router's antenna repair were put in without the padding. Each flop or wide cell
