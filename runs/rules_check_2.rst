@@ -2,16 +2,16 @@ Rule check of the ECO layouts
 =============================
 
 ``scripts/check_rules.tcl`` was run on the ``eco`` databases of both levels
-and on the partition's ``eco`` abstract (commit 22a6b26), as ``make
-rules-check`` runs it. The check itself is unchanged since
+and on the partition's ``eco`` abstract of the second ECO round (commit
+76ddebc), as ``make rules-check`` runs it. The check itself is unchanged since
 ``runs/rules_check_1.rst``, which also shows it failing on planted faults.
 
 =========================== ================== ================== ==================
 item                        partition          abstract           top
 =========================== ================== ================== ==================
 trunk nets                  444                                   295
-trunk pieces below Metal4   980                                   531
-reserved-track clearance    0 of 13,058 shapes 0 of 2,708 strips  0 of 24,054 shapes
+trunk pieces below Metal4   983                                   531
+reserved-track clearance    0 of 13,029 shapes 0 of 2,708 strips  0 of 24,146 shapes
 padded cells without a site 0 of 6,137                            0 of 3,503
 =========================== ================== ================== ==================
 
@@ -23,8 +23,8 @@ repair added were legalized with the padding.
 Clock trunks
 ------------
 
-The trunk pieces below Metal4 rose from 902 to 980 in the partition, because
-the ECO rerouted 177 nets, and stayed at 531 at the top. We traced their cause
+The trunk pieces below Metal4 rose from 902 to 983 in the partition, because
+the ECO rerouted 198 nets, and stayed at 531 at the top. We traced their cause
 on a copy of the partition's clock-tree database:
 
 - The database holds the clock layer range (Metal4 to Metal5) and all 1,249

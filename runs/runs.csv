@@ -22,3 +22,11 @@ vsi_top_final_1,2026-12-24,b04a677,vsi_top,final,-0.303,-3.445,-0.041,0,0,377691
 signoff_vsi_channel_1,2026-12-24,ee32615,vsi_channel,signoff,,,-0.081,,,,,,whole run; open items in signoff/pending
 signoff_vsi_top_1,2026-12-24,b04a677,vsi_top,signoff,-0.303,-3.445,-0.041,,,,,,whole run; open items in signoff/pending
 power_estimate_channel,2026-12-24,ee32615,vsi_channel,signoff,,,,,,,,,power and ir alone with +test=full_scale; 40.283 mW; ir 0.155%
+signoff_vsi_channel_base,2026-12-24,22a6b26,vsi_channel,signoff,0.194,,-0.081,,0,726656,,57.1,whole run on the base database; DRC clean (main rules); power 41.78 mW; IR 0.157%; FAIL on stale pending rows
+vsi_channel_eco_1,2026-12-24,22a6b26,vsi_channel,eco,0.194,,0.050,,0,,,,first ECO round; stage's own timing; sign-off then found slew at 10 SRAM inputs
+vsi_top_eco_1,2026-12-24,22a6b26,vsi_top,eco,0.079,,0.051,,0,,,,first ECO round; stage's own timing; sign-off then found setup -0.074 and the old slew and capacitance misses
+vsi_channel_eco_2,2026-12-24,76ddebc,vsi_channel,eco,0.192,,-0.012,,0,728258,,57.2,second ECO round; figures from signoff_vsi_channel_2
+vsi_top_eco_2,2026-12-24,76ddebc,vsi_top,eco,,,,,0,378736,,86.0,second ECO round; setup and hold met in signoff_vsi_top_2
+signoff_vsi_channel_2,2026-12-24,76ddebc,vsi_channel,signoff,0.192,,-0.012,,0,728258,,57.2,whole run; 28 passed; fails hold by 0.012 ns on one endpoint
+signoff_vsi_top_2,2026-12-24,76ddebc,vsi_top,signoff,,,,,,378736,,86.0,whole run; setup and hold met; 3 slew and 1 capacitance pins; DRC still running at this record
+flat_timing_2,2026-12-24,76ddebc,vsi_top,flat,-0.169,,-0.038,,,,,,flat across the hierarchy with the top's hand-off SDC; misses inside the partitions
