@@ -10,6 +10,9 @@ Both levels were judged by the whole ``signoff run`` with ``--record`` on the
 * ``signoff_vsi_top_2``: ``signoff run signoff/vsi_top.toml -j 4 --record``,
   started 22 minutes after the partition's run, beside it.
 
+``--record`` writes each run's figures to ``runs/signoff.csv``, which is
+committed as the command wrote it.
+
 A whole run of the ``base`` partition database (``-D variant=base``, run
 ``signoff_vsi_channel_base``) finished first and gave the verdicts that the
 first runs lacked: DRC clean (main rules), power 41.78 mW on the 36-frame
