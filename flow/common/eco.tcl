@@ -97,6 +97,7 @@ foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+
   }
 }
 set count 0
+set pass [file tail $::env(RESULTS_DIR)]
 foreach net [dict values $long_nets] {
   set driver [net_driver $net]
   if {$driver eq "NULL"} {
@@ -110,7 +111,7 @@ foreach net [dict values $long_nets] {
   }
   set box [$driver getBBox]
   lappend port_nets $net [eco_buffer $net $loads [[ord::get_db] findMaster $::env(ECO_WIRE_BUFFER)] \
-                            wire_buffer_$count wire_buffer_net_$count [$box xCenter] [$box yCenter]]
+                            wire_buffer_${pass}_$count wire_buffer_net_${pass}_$count [$box xCenter] [$box yCenter]]
   incr count
 }
 utl::info FLW 945 "eco: $count nets over a slew or capacitance limit buffered at their driver"
@@ -131,6 +132,18 @@ report_worst_slack -min -digits 3
 # wire estimated from the placement.
 estimate_parasitics -placement
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+# HOLD AFTER THE SLEW PASS
+# The slew pass resized and buffered paths that hold repair had just mended, and left one SRAM input
+# 0.012 ns short of hold at sign-off. The extracted wires are read again over the estimates, so that
+# the nets that kept their pins have their extracted wire and the new ones their estimate, and hold is
+# repaired once more. A net whose pins changed keeps its whole extracted wire (warnings STA-1651),
+# which errs on the slow side.
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0.0
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # PADDING MISSES
 # Diodes from the router's antenna repair were put in without the padding. Each flop or wide cell
