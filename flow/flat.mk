@@ -3,7 +3,8 @@ FLAT_OUT = $(FLAT_ROOT)/build/flat
 # The top's hand-off SDCs carry the budgets of the top's own timing (make handoff).
 FLAT_SDC_DIR ?= $(FLAT_ROOT)/build/handoff/vsi_top
 PDK_ROOT ?= /opt/pdk
-export PDK_ROOT
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 
 .PHONY: flat-timing
 

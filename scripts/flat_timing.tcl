@@ -150,11 +150,19 @@ if {$source eq "flow" && !$no_spef} {
   puts "FLAT NOTE: the flow's SPEF has one nominal RC, so the $corner corner keeps its own cells but not its RC."
 }
 
-set libraries {}
-set library_dir [setting LIBRARY_DIR $::env(PDK_ROOT)/ihp-sg13g2/libs.ref]
-lappend libraries $library_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name.lib
+# Each view is the platform's copy where it has one, as in the flow and the sign-off runs. The kit's
+# own standard-cell Liberty is a later revision, whose delays read the lanes' paths about 0.3 ns slower.
+proc library_file {folder name} {
+  set platform [setting PLATFORM_LIBRARY_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib]
+  if {[file exists $platform/$name]} {
+    return $platform/$name
+  }
+  return [setting LIBRARY_DIR $::env(PDK_ROOT)/ihp-sg13g2/libs.ref]/$folder/lib/$name
+}
+
+set libraries [list [library_file sg13g2_stdcell sg13g2_stdcell_$corner_name.lib]]
 foreach sram {64x64 512x64 1024x64 256x32} {
-  lappend libraries $library_dir/sg13g2_sram/lib/RM_IHPSG13_1P_${sram}_c2_bm_bist_[dict get $sram_corners $corner].lib
+  lappend libraries [library_file sg13g2_sram RM_IHPSG13_1P_${sram}_c2_bm_bist_[dict get $sram_corners $corner].lib]
 }
 # FLAT_SDC names the top's hand-off SDC, whose budgets count from the register that the top's own
 # timing chose. The project's SDC measures them again here, over every register of the flat design.
