@@ -151,15 +151,22 @@ written in a session with only its own corner loaded, so the fast view keeps
 the fast clock-to-output. The LEF pins carry no antenna values, so the chip
 must protect the nets that end at the block's inputs itself.
 
+The standard cells are timed with the flow platform's Liberty (revision
+0.1.3). The kit's own Liberty is a later revision (0.1.4) whose cells are up to
+9% slower on the partitions' lane paths, and with it the block misses setup by
+0.17 ns (``runs/flat_timing_3.rst``). The chip must time the block with the
+same revision.
+
 Open items
 ==========
 
-Nothing is signed off yet. Both levels are routed to GDS, repaired by the
-routed-database ECO (``runs/eco_1.rst``), and judged by whole sign-off runs
-(``runs/signoff_2.rst``). ``make handoff`` collects the views above from the
+The sign-off command passes at both levels on the ``eco`` databases
+(``runs/signoff_3.rst``), and flat timing across the hierarchy is met
+(``runs/flat_timing_3.rst``). The block is still not signed off, because our
+own rule check finds clock-trunk wire below Metal4 at both levels
+(``runs/rules_check_3.rst``). ``make handoff`` collects the views above from the
 ``eco`` databases into ``build/handoff``. The README table gives the measured
-figures and ``signoff/pending`` the open items, among them the clock trunks
-below Metal4 (``runs/rules_check_2.rst``).
+figures and ``signoff/pending`` the open items.
 
 Each partition has about twice its planned cells, so it was made taller to
 keep the block near the statement of work's 5:1. The number

@@ -30,3 +30,11 @@ vsi_top_eco_2,2026-12-24,76ddebc,vsi_top,eco,,,,,0,378736,,86.0,second ECO round
 signoff_vsi_channel_2,2026-12-24,76ddebc,vsi_channel,signoff,0.192,,-0.012,,0,728258,,57.2,whole run; 28 passed; fails hold by 0.012 ns on one endpoint
 signoff_vsi_top_2,2026-12-24,76ddebc,vsi_top,signoff,,,,,,378736,,86.0,whole run; setup and hold met; 3 slew and 1 capacitance pins; DRC still running at this record
 flat_timing_2,2026-12-24,76ddebc,vsi_top,flat,-0.169,,-0.038,,,,,,flat across the hierarchy with the top's hand-off SDC; misses inside the partitions
+vsi_channel_eco_3,2026-12-24,7801a79,vsi_channel,eco,0.192,,0.051,,0,728482,,57.2,two-pass ECO; stage's own timing after pass 2; rebuilt from an empty build directory
+vsi_top_eco_3,2026-12-24,7801a79,vsi_top,eco,0.244,,0.051,,0,378789,,86.0,two-pass ECO; stage's own timing after pass 2
+signoff_vsi_channel_3,2026-12-24,7801a79,vsi_channel,signoff,0.192,,0.037,,0,728482,,57.2,whole run; SIGNOFF PASS; 29 passed; power 41.82 mW; IR 0.158%
+signoff_vsi_top_3a,2026-12-24,7801a79,vsi_top,signoff,,,,,,378789,,86.0,whole run stopped after its LVS reached the partition before the partition's run had passed; other checks up to then passed
+signoff_vsi_top_3,2026-12-24,7801a79,vsi_top,signoff,0.143,,0.051,,0,378789,,86.0,whole run; SIGNOFF PASS; 29 passed; power 194.5 mW; IR 0.161%
+flat_timing_3a,2026-12-24,7801a79,vsi_top,flat,-0.170,,-0.010,,,,,,kit's Liberty revision 0.1.4; misses inside the partitions
+flat_timing_3,2026-12-24,62df19d,vsi_top,flat,0.142,,0.045,,,,,,platform's Liberty as in sign-off; every class met in both modes
+rules_check_3,2026-12-24,7801a79,vsi_top,rules,,,,,,,,,trunk pieces below Metal4 966 partition and 535 top; reserved tracks clear; padding met

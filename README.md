@@ -10,56 +10,54 @@ It is built in IHP SG13G2 at 100 MHz with OpenROAD-flow-scripts and our own Tcl
 hooks: four identical hardened channel partitions (`vsi_channel`) and a top
 level (`vsi_top`), 19 SRAM macros.
 
-**Status: not signed off.** Both levels are routed to GDS at full size, with
-scan chains, clock trees and a scripted ECO on the routed databases
-(`runs/eco_1.rst`), and the whole sign-off run has been made at each level on
-the ECO databases built at 76ddebc (`runs/signoff_2.rst`, runs
-`signoff_vsi_channel_2` and `signoff_vsi_top_2`). Neither run passes: the
-partition misses hold by 0.012 ns on one SRAM input at the fast corner, the top
-breaks the slew limit on 3 pins and the capacitance limit on one SRAM output,
-and the top's `levels` and inside-partition LVS follow the partition's verdict.
-Our own rule check still finds clock-trunk wire below Metal4, and flat timing
-fails inside the partitions. Every miss stands in `signoff/pending` with its
-figure. The RTL is frozen at 09a57c3 (`runs/rtl_freeze.rst`).
+**Status: not signed off.** The sign-off command passes at both levels
+(`SIGNOFF PASS` in `signoff_vsi_channel_3` and `signoff_vsi_top_3`,
+`runs/signoff_3.rst`) on the databases built at 7801a79 by the full flow and a
+two-pass routed-database ECO (`runs/eco_2.rst`), and flat timing across the
+hierarchy is met in every path class (`runs/flat_timing_3.rst`). Our own rule
+check still finds clock-trunk wire below Metal4 at both levels
+(`runs/rules_check_3.rst`), which keeps the design from being signed off; it
+stands in `signoff/pending`. The RTL is frozen at 09a57c3
+(`runs/rtl_freeze.rst`).
 
 <img src="runs/vsi_top_routed.png" width="800" alt="routed vsi_top: four partitions side by side, the top's logic and three SRAMs in the centre column">
 
 ## Targets and measured results
 
-Figures come from the sign-off runs on the ECO databases of 76ddebc unless a
+Figures come from the sign-off runs on the ECO databases of 7801a79 unless a
 row names another run.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup, slow corner with OCV | 100 MHz, slack >= 0 | met at both levels (partition +0.192 ns; top met on all 39 slack items) | `runs/signoff_2.rst` |
-| hold, slow and fast | slack >= 0 | partition -0.012 ns at fast on one endpoint (bank 0 `A_DIN[14]`); top met | `runs/signoff_2.rst` |
-| APB clock | 50 MHz | met at the top | `runs/signoff_2.rst` |
-| scan shift | 25 MHz, 4 chains a partition and 4 at the top | chains of 1,309 to 1,310 flops in the partition; 888, 889, 889 and 91 (`pclk`) at the top; shift timing met at both levels; shift simulation passes on both final netlists | `runs/signoff_2.rst` |
-| column pair | `pair_cycles * lanes <= 800` | 177 x 4 = 708 | `runs/signoff_2.rst` |
-| frame | `4 * sweep + overhead <= 12,500,000` | 4 x 356,832 + 391,396 = 1,818,724 | `runs/signoff_2.rst` |
+| core clock, setup, slow corner with OCV | 100 MHz, slack >= 0 | partition +0.192 ns, top +0.143 ns | `runs/signoff_3.rst` |
+| hold, slow and fast | slack >= 0 | partition +0.037 ns, top +0.051 ns | `runs/signoff_3.rst` |
+| APB clock | 50 MHz | met at the top | `runs/signoff_3.rst` |
+| scan shift | 25 MHz, 4 chains a partition and 4 at the top | chains of 1,309 to 1,310 flops in the partition; 888, 889, 889 and 91 (`pclk`) at the top; shift timing met at both levels; shift simulation passes on both final netlists | `runs/signoff_3.rst`, `make scan-shift` at 7801a79 |
+| column pair | `pair_cycles * lanes <= 800` | 177 x 4 = 708 | `runs/signoff_3.rst` |
+| frame | `4 * sweep + overhead <= 12,500,000` | 4 x 356,832 + 391,396 = 1,818,724 | `runs/signoff_3.rst` |
 | outline | about 5:1 | 7894.08 x 1576.26 um, 5.01:1 | `runs/vsi_channel_aspect.rst` |
-| utilization | 52% starting | partition 52.0% at the floorplan, 57.2% routed (cells and macros over the core); top 86.0% with the partitions as macros | `runs/signoff_2.rst` |
+| utilization | 52% starting | partition 52.0% at the floorplan, 57.2% routed (cells and macros over the core); top 86.0% with the partitions as macros | `make clock-reports` at 7801a79 |
 | channels between partitions | at most 30 um | 20 um | `doc/spec/top_floorplan.rst` |
 | cells | 17,000 a partition, 12,000 the top | 45,368 and 17,778 after synthesis (33,051 and 16,341 without buffers) | `runs/sizing_1.rst` |
-| clock tree | fanout 8, trunks on Metal4 and Metal5 | partition insertion 2.27 to 2.99 ns (slow), 0.72 ns across all registers; top registers 3.61 to 4.52 ns; trunk rule broken (983 partition, 531 top wire pieces below Metal4) | `runs/signoff_2.rst`, `runs/rules_check_2.rst` |
-| power | (none stated) | partition 41.81 mW on the 36-frame workload; top 27.2 mW, in which the partitions count only with what their Liberty views state (an estimate) | `runs/signoff_2.rst` |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.16% (VSS), 0.12% (VDD); top 0.16% (VSS), 0.12% (VDD) | `runs/signoff_2.rst` |
-| DRC and LVS | clean, no waiver | partition DRC (main rules) and LVS clean; the top's DRC deck was still running when this was committed; top LVS clean apart from the partition's inside, which follows the partition's verdict | `runs/signoff_2.rst` |
-| slew, capacitance | Liberty limits | partition met; top 3 pins over slew (2.568 ns against 2.507 ns) and one SRAM output over capacitance (67.7 fF against 64 fF) | `runs/signoff_2.rst` |
-| benches, coverage, mutants | pass, 90% lines and branches | both levels pass; coverage 99.1/98.0% and 99.6/98.4% | `runs/coverage_1.rst`, `runs/signoff_2.rst` |
-| yield rules | padding, reserved Metal5 tracks, trunk layers | padding met and reserved tracks clear in both layouts and the abstract; trunk rule broken | `runs/rules_check_2.rst` |
-| flat timing | every path class across the hierarchy | top inputs into the partitions +0.301 ns (slow setup) and -0.006 ns (fast hold, 2 endpoints); inside the partitions -0.169 ns slow setup and -0.038 ns fast hold, although each partition alone meets setup | `runs/flat_timing_2.rst` |
+| clock tree | fanout 8, trunks on Metal4 and Metal5 | partition registers 2.27 to 3.00 ns at slow; top registers 3.61 to 4.52 ns, partition clock pins 1.90 to 2.37 ns; trunk rule broken (966 partition, 535 top wire pieces below Metal4) | `make clock-reports` at 7801a79, `runs/rules_check_3.rst` |
+| SRAM input hold | delay cells counted | partition 302 driven SRAM pins, 768 cells in front (524 delay cells); top 195 pins, 107 buffers | `make clock-reports` at 7801a79 |
+| power | (none stated) | partition 41.82 mW on the 36-frame workload; top 194.5 mW with each partition at its own run's figure | `runs/signoff_3.rst` |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.158% (VSS), 0.122% (VDD); top 0.161% (VSS), 0.117% (VDD) | `runs/signoff_3.rst` |
+| DRC and LVS | clean, no waiver | clean at both levels (kit's main rules; the extra rules were not run) | `runs/signoff_3.rst` |
+| slew, capacitance | Liberty limits | met at both levels | `runs/signoff_3.rst` |
+| benches, coverage, mutants | pass, 90% lines and branches | both levels pass; lines and branches 99.1/98.0% (partition) and 99.6/98.4% (top); mutants caught 29 of 30 and 19 of 20 (partition), 28 of 30 and 17 of 20 (top) | `runs/coverage_1.rst`, `runs/signoff_3.rst` |
+| yield rules | padding, reserved Metal5 tracks, trunk layers | padding met and reserved tracks clear in both layouts and the abstract; trunk rule broken | `runs/rules_check_3.rst` |
+| flat timing | every path class across the hierarchy | met in both modes at both corners; worst setup +0.142 ns (top only), worst hold +0.045 ns (inside the partitions) | `runs/flat_timing_3.rst` |
 
-Open items, each with its record: the ECO's last slew pass left one SRAM input
-of the partition 0.012 ns short of hold, and antenna diodes added after its
-routing left three slew misses at the top; the clock trunks are not held to
-Metal4 and Metal5 (`runs/rules_check_2.rst` gives the cause); flat timing
-inside the partitions is worse than the partition's own; the DRC runs use the
-kit's main rules, with the extra rules left out as at a release (the
-partition's extra decks gave no marker in six of seven, the latch-up deck did
-not finish in two hours); `LANES` stays 4 although the plan's sizing rule
-points to 3 (`runs/sizing_1.rst`); the partition bench takes about 52 s against
-40 s.
+Open items, each with its record: the clock trunks are not held to Metal4 and
+Metal5 (`runs/rules_check_3.rst` gives the cause); the DRC runs use the kit's
+main rules, with the extra rules left out as at a release; the timing views and
+flat timing hold for the flow platform's standard-cell Liberty (revision
+0.1.3), and with the kit's later revision the partitions miss setup by 0.17 ns
+(`runs/flat_timing_3.rst`); `LANES` stays 4 although the plan's sizing rule
+points to 3 (`runs/sizing_1.rst`); the partition bench takes 54 s against
+40 s; mutants that survive the draw without a better test yet are partition 8
+and 110 and top 31, 34, 92, 99 and 106 (`runs/signoff_3.rst`).
 
 ## Layout of the repository
 
@@ -102,8 +100,8 @@ Other targets:
 | --- | --- |
 | `make signoff` | rebuilds both levels from the checkout to GDS, runs `signoff run` on each, then our own checks and the hand-off views; takes hours |
 | `make channel-final`, `make channel-abstract` | partition to GDS, then its LEF abstract and one Liberty view per corner, each corner in its own session |
-| `make channel-eco` | routed-database ECO of the partition (`eco` variant), then its views from the ECO database |
-| `make top-final`, `make top-eco` | top to GDS with four partitions, then its routed-database ECO |
+| `make channel-eco` | routed-database ECO of the partition in two passes (variants `eco1`, then `eco`), then its views from the `eco` database |
+| `make top-final`, `make top-eco` | top to GDS with four partitions, then its two-pass routed-database ECO |
 | `make own-checks` | scan shift simulation, flat timing, rule check with its planted-fault and DRC runs, clock and SRAM-input reports |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level's ECO database into `build/handoff`, the SDCs with their port budgets resolved |
 | `make cases` | regenerate the bench vectors from the model |
