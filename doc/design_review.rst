@@ -6,10 +6,13 @@ The implementation plan was reviewed against the statement of work before any
 design work. Each finding was shown with a failing case and has been fixed in
 the plan, and the specification carries the fix. A second review of the fixed
 plan found five more cases (S1 to S5), and all five held. Later changes to the
-architecture get the same review and are added here.
+architecture get the same review and are added here. The first of them is the
+sizing after the first synthesis (C1), reviewed against the statement of work
+and the specification alone.
 
 A serious finding blocks the step that first builds the part concerned. The
-status gives where the fix and its test stand:
+status gives where the fix and its test stand, with the run record in
+``runs/`` that shows it:
 
 * **planned** means that the test or run does not exist yet.
 * **in place** means that it exists but has not yet run on everything that it
@@ -17,11 +20,22 @@ status gives where the fix and its test stand:
 * **passing** gives the run that passed.
 * **open** means that a run or a measurement misses, or that the fix is not
   carried out as stated.
+* **answered** means that the finding asked how something is done, and the
+  named run shows it.
 
-The bench runs named below are the runs of each level's design description
-(eight for ``vsi_channel_tb``, four for ``vsi_top_tb``). All of them pass in
-``signoff run signoff/<level>.toml --only lock,design,bench`` at commit
-bdeef97.
+The bench runs named below are the runs of each level's design description,
+four for ``vsi_channel_tb`` (``workload``, ``reset``, ``malformed``,
+``enable``) and four for ``vsi_top_tb`` (``workload``, ``apb``, ``reset``,
+``alignment``). The partition's full-scale, random-row, configuration and
+back-pressure cases run as frames of its workload. The whole sign-off runs
+``signoff_vsi_channel_3`` and ``signoff_vsi_top_3`` on the databases of
+7801a79 end ``SIGNOFF PASS`` at both levels (``runs/signoff_3.rst``), so
+every bench run passes there on the RTL and on the synthesized and final
+netlists.
+
+Some cases are shown only by the Python model or by a unit bench. Those runs
+have no record in ``runs/``, and their results are given in the specification
+section named in the status.
 
 Summary
 =======
@@ -29,36 +43,50 @@ Summary
 ======= ============================================== ================= ==========================================================
 finding case                                           severity          status
 ======= ============================================== ================= ==========================================================
-R1      rotated words miss their write slot            serious           passing at four lanes, sizing rule open
-R2      window overflows on the warm-start product     serious           passing (``full_scale``, ``workload``)
-R3      row rotation has nowhere to keep the new row   serious           passing (``random_row``)
-R4      core reset leaves stale and unknown memories   serious           passing (``reset``, four-state simulation)
-R5      rotation matrix drifts from orthogonal         serious           passing (30,000-frame model runs)
-R6      pixel sum overflows                            serious           passing (top ``workload``, unit bench)
-R7      reading of the padding rule                    serious until     passing on the placed partition
+R1      rotated words miss their write slot            serious           passing at four lanes (``runs/signoff_3.rst``), sizing
+                                                                         rule moved to C1
+R2      window overflows on the warm-start product     serious           passing (``workload``, ``runs/signoff_3.rst``)
+R3      row rotation has nowhere to keep the new row   serious           passing (``workload``, ``runs/signoff_3.rst``)
+R4      core reset leaves stale and unknown memories   serious           passing (``reset``, ``runs/signoff_3.rst``, four-state
+                                                                         check ``runs/function_1.rst``)
+R5      rotation matrix drifts from orthogonal         serious           passing in the model (Jacobi engine), no run record
+R6      pixel sum overflows                            serious           passing (top ``workload``, ``runs/signoff_3.rst``)
+R7      reading of the padding rule                    serious until     passing on both final layouts (``runs/rules_check_3.rst``)
                                                        stated
-R8      band-pass state has no headroom                minor             passing (model sweep)
-R9      outline not derived from its parts             minor             floorplan check passing, size and aspect ratio open
-R10     SRAM input hold large at the slow corner       minor             planned (needs the clock tree)
-R11     hand-off abstract closes the reserved tracks   serious           in place (partition abstract)
-R12     via landings beside reserved tracks            serious           in place (placed partition and top)
-R13     column-pair budget held as a mean              minor             passing (``pair_cycles`` 177)
-S1      rotated ``q`` word misses its slot             serious           passing (assertions)
-S2      enabling one channel erased the others         serious           passing (top ``alignment``)
-S3      dropped profile left a channel out of step     serious           passing (top ``alignment``)
-S4      window entries wrap from +8 to -8              serious           passing (``full_scale``)
-S5      malformed profile changed the background       minor             passing (``malformed``)
+R8      band-pass state has no headroom                minor             passing in the model (channel input section), no run
+                                                                         record
+R9      outline not derived from its parts             minor             passing (``runs/vsi_channel_aspect.rst``), size change
+                                                                         moved to C1
+R10     SRAM input hold large at the slow corner       minor             passing (``runs/signoff_3.rst``, ``runs/signoff_2.rst``)
+R11     hand-off abstract closes the reserved tracks   serious           in place, partition abstract passing
+                                                                         (``runs/rules_check_3.rst``), top abstract and route
+                                                                         not run
+R12     via landings beside reserved tracks            serious           in place, partition passing (``runs/rules_check_3.rst``),
+                                                                         DRC with reserved wires not run at the top
+R13     column-pair budget held as a mean              minor             passing (``pair_cycles`` 177, ``runs/signoff_3.rst``)
+S1      rotated ``q`` word misses its slot             serious           passing (assertions, ``runs/signoff_3.rst``)
+S2      enabling one channel erased the others         serious           passing (top ``alignment``, ``runs/signoff_3.rst``)
+S3      dropped profile left a channel out of step     serious           passing (top ``alignment``, ``runs/signoff_3.rst``)
+S4      window entries wrap from +8 to -8              serious           passing (``workload``, ``runs/signoff_3.rst``)
+S5      malformed profile changed the background       minor             passing (``malformed``, ``runs/signoff_3.rst``)
+C1.1    sizing rule would pick 3 lanes                 minor             passing, rule restated (``runs/signoff_3.rst``),
+                                                                         three-lane derivative open
+C1.2    write-back margin at 4 lanes cannot be used    minor             passing (port assertions, ``runs/signoff_3.rst``)
+C1.3    three-lane saving given as a net figure        minor             planned (three-lane synthesis not run)
+C1.4    cell counts not on the statement's basis       minor             passing (``runs/vsi_channel_aspect.rst``,
+                                                                         ``runs/signoff_3.rst``)
+C1.5    north strip is 5 rows, not 20 um               minor             passing (``runs/signoff_3.rst``)
+C1.6    IR shares in mV of 1.2 V                       minor             passing (``runs/signoff_3.rst``)
+C1.7    partition current in the top's IR analysis     serious as        answered (``signoff_vsi_top_3``, ``runs/signoff_3.rst``)
+                                                       raised
+C1.8    die-area goals said to admit no growth         minor             in place, goals not yet judged by a sign-off run
 ======= ============================================== ================= ==========================================================
 
-The synthesis changed the sizing of the plan, and that change has not been
-reviewed yet. The partition has about twice its planned cells, ``LANES`` stays
-at 4 where the plan's rule would pick 3, and the partition was made taller to keep
-the block at 5.01:1 (R1 and R9 give the figures).
-
-The partition's mutant check passes since the workload runs 34 frames and
-fills ``u_bank1``, but four mutants survive and still need better tests: the
-rotation memory wrapper's read enable, a Gram-Schmidt Newton bit, a lane's
-operand choice and a band-pass control term (``runs/function_1.rst``).
+The mutant checks pass at both levels in the same sign-off runs, but some
+mutants of the draw survive and still need better tests: partition 8 and 110,
+and top 31, 34, 92, 99 and 106 (``runs/signoff_3.rst``). All but top 34 are
+taken as equivalent by reasoning from the RTL, not by proof
+(``runs/coverage_1.rst``).
 
 First review
 ============
@@ -93,18 +121,16 @@ R1. Rotated words miss their write slot
        and at round boundaries. ``FIGURE pair_cycles`` from
        ``vsi_channel_tb +test=workload``.
    * - Status
-     - Passing at four lanes. The slot table is in the engine section, every
-       write-back lands 6 cycles after its read, and the assertions fire on a
-       copy of the RTL with the write-back delayed to 7 or 8 cycles. All eight
-       partition runs pass with them active, and the workload gives
-       ``pair_cycles`` 177.
+     - Passing at four lanes. The slot table is in the engine section, and
+       every write-back lands 6 cycles after its read. The write-slot
+       assertions are active in every partition run, all four runs pass in
+       ``signoff_vsi_channel_3``, and the workload gives ``pair_cycles`` 177
+       (``runs/signoff_3.rst``, ``runs/signoff.csv``). The engine section
+       (Jacobi engine, Verification) gives the assertions firing on a copy of
+       the RTL with the write-back delayed to 7 or 8 cycles, and that run has
+       no record.
 
-       Open: the sizing rule. Three lanes close the table at exactly
-       8 cycles, five close it but miss the pair budget, and six do not close.
-       The rule of bringing the partition nearest 17,000 cells would pick
-       three, since the lanes are about 11,900 of the engine's 19,264 cells.
-       We kept four, for which the RTL is built, and no synthesis at three
-       lanes has been run.
+       The sizing rule is now part of C1.
 
 R2. The window overflows on the warm-start product
 --------------------------------------------------
@@ -126,11 +152,15 @@ R2. The window overflows on the warm-start product
      - The model with a constant full-scale profile on every cell from reset
        for 100 frames, ``B`` against ``A V`` each frame. The engine unit
        bench on three constant full-scale frames, every macro word against
-       the model. ``vsi_channel_tb +test=full_scale`` and the full-scale
-       frames of ``+test=workload``, energies against the model.
+       the model. The full-scale frames of ``vsi_channel_tb +test=workload``,
+       energies against the model.
    * - Status
-     - Passing: the model case (``python3 -m model.engine_check``), the
-       engine unit bench (bit exact) and both partition runs.
+     - Passing in the full-scale frames of the partition workload, which passes
+       in ``signoff_vsi_channel_3`` (``runs/signoff_3.rst``).
+       ``+test=full_scale`` is no longer a run of its own. The model case
+       (``python3 -m model.engine_check``) and the engine unit bench on three
+       constant full-scale frames, bit exact, are given in the engine section
+       (Jacobi engine, Accuracy and Verification) and have no run record.
 
 R3. The row rotation has nowhere to keep the new row
 ----------------------------------------------------
@@ -148,14 +178,17 @@ R3. The row rotation has nowhere to keep the new row
      - A 64-entry row register in ``chan_ingest``, counted in the cell
        estimate. S5 widens it to the raw 32-bit beats.
    * - Covered by
-     - ``vsi_channel_tb +test=random_row``, a random row after frames that
-       have turned ``V`` from the identity, the new row against the model's
-       ``a V``.
+     - The random-row frames of ``vsi_channel_tb +test=workload``, after
+       frames that have turned ``V`` from the identity, the new row against
+       the model's ``a V``.
    * - Status
-     - Passing: the model's random rows (``python3 -m model.engine_check``),
-       the engine unit bench on random frames, every macro word bit exact,
-       and ``vsi_channel_tb +test=random_row``. The bench sees only energies,
-       which follow from the new row.
+     - Passing in the six random-row frames that end the partition workload,
+       after radar frames that have turned ``V`` from the identity. The
+       workload passes in ``signoff_vsi_channel_3`` (``runs/signoff_3.rst``).
+       The bench sees only energies, which follow from the new row. The model's
+       random rows and the engine unit bench on random frames, every macro word
+       bit exact, are given in the engine section (Jacobi engine, Accuracy and
+       Verification) and have no run record.
 
 R4. A core reset leaves stale and unknown memories
 --------------------------------------------------
@@ -185,11 +218,15 @@ R4. A core reset leaves stale and unknown memories
        cycle after release, against a model that starts empty. The four-state
        simulation with X-filled SRAM models.
    * - Status
-     - Passing: the idle-window case in the model, ``vsi_channel_tb
-       +test=reset``, the engine's four-state run, and ``tests/xcheck/run.sh``
-       on ``vsi_top`` and one ``vsi_channel`` at commit bdeef97 (5,998 cycles,
-       no unknown control output). The reset run resets after every beat of a
-       profile but at seven points of a sweep, not in every cycle of it.
+     - Passing. ``vsi_channel_tb +test=reset`` passes in
+       ``signoff_vsi_channel_3`` (``runs/signoff_3.rst``). The four-state check
+       (``tests/xcheck/run.sh``) on ``vsi_top`` and one ``vsi_channel`` found
+       no unknown control output in 5,998 cycles at c8938e3
+       (``runs/function_1.rst``) and passed again in the CI run of
+       ``runs/ci_3.rst``. The reset run resets after every beat of a profile
+       but at seven points of a sweep, not in every cycle of it. The model's
+       idle-window case and the engine's four-state run are given in the engine
+       section (Jacobi engine, Verification) and have no run record.
 
 R5. The rotation matrix drifts from orthogonal
 ----------------------------------------------
@@ -218,11 +255,13 @@ R5. The rotation matrix drifts from orthogonal
        samples against a floating-point SVD. The specification then states the
        bound.
    * - Status
-     - Passing. Both 30,000-frame runs of ``python3 -m model.drift`` have
-       finished. With Gram-Schmidt the largest entry of ``V^T V - I`` is
-       0.000477 and the engine section states a bound of 0.001. Without it the
-       entry reaches 159.4. The RTL matches the model bit for bit, including
-       Gram-Schmidt, in the engine unit bench.
+     - Passing in the model, with no run record. The engine section (Jacobi
+       engine, Accuracy) gives both 30,000-frame runs of ``python3 -m
+       model.drift``. With Gram-Schmidt the largest entry of ``V^T V - I`` is
+       0.000477, against the stated bound of 0.001, and without it the entry
+       reaches 159.4. The same section (Verification) gives the RTL bit exact
+       to the model, Gram-Schmidt included, in the engine unit bench, which has
+       no run record either.
 
 R6. The pixel sum overflows
 ---------------------------
@@ -244,9 +283,12 @@ R6. The pixel sum overflows
        (``tests/top/run.sh``), with all four channels at 0x4000_0000 and at
        0xFFFF_FFFF.
    * - Status
-     - Passing in both. The workload checks that pixel 517 reads 0xFFFF_FFFF
-       and is peak 0. The 0xFFFF_FFFF case runs only with the pass-through
-       partitions of the unit bench.
+     - Passing. ``vsi_top_tb +test=workload``, in which pixel 517 reads
+       0xFFFF_FFFF and is peak 0, passes in ``signoff_vsi_top_3``
+       (``runs/signoff_3.rst``). All four channels at 0xFFFF_FFFF run only in
+       the ``sum_saturation`` case of the top unit bench with pass-through
+       partitions. The top section (Top level, Verification) gives it as
+       passing, and it has no run record.
 
 R7. Reading of the padding rule
 -------------------------------
@@ -270,11 +312,11 @@ R7. Reading of the padding rule
      - The rule check on the placed and the final partition, listing the
        padded masters and any instance without padding.
    * - Status
-     - Passing on the placed partition: 21 masters (19 by signal pins and two
-       four-pin flops), 6,137 instances, each with its free sites
-       (``runs/vsi_channel_place_4.rst``), and no unpadded cell in the placed
-       top (``runs/vsi_top_place_1.rst``). The final partition does not exist
-       yet.
+     - Passing on the final layouts. On the ``eco`` databases of 7801a79 every
+       one of the 6,137 padded instances of the partition and the 3,503 of the
+       top has a free site on each side (``runs/rules_check_3.rst``). The 21
+       padded masters (19 by signal pins and two four-pin flops) are those of
+       the placed partition (``runs/vsi_channel_place_4.rst``).
 
 R8. The band-pass state has no headroom
 ---------------------------------------
@@ -295,10 +337,11 @@ R8. The band-pass state has no headroom
      - A model sweep of a full-scale sine from 0.15 to 0.6 Hz through the
        fixed-point biquad, with no wrap and the output SNR reported.
    * - Status
-     - Passing. ``model/bandpass_check.py`` finds no saturated frame and an
-       output SNR of 56 to 62 dB at an amplitude of 4,095 with the reset
-       ``bp_shift`` of 3. At full 16-bit amplitude the state saturates
-       instead of wrapping, which the channel section states.
+     - Passing in the model, with no run record. The channel input section
+       (Channel input, band-pass and configuration) gives the sweep of
+       ``model/bandpass_check.py``, with no saturated frame and an output SNR
+       of 56 to 62 dB at an amplitude of 4,095 with the reset ``bp_shift`` of
+       3. At full 16-bit amplitude the state saturates instead of wrapping.
 
 R9. The outline was not derived from its parts
 ----------------------------------------------
@@ -320,16 +363,17 @@ R9. The outline was not derived from its parts
      - The CI floorplan check (utilization, outline, pin sides) on the first
        placed database.
    * - Status
-     - Derivation in the specification (Partition floorplan and budgets, Top
-       floorplan). The floorplan check passes on the placed partition
-       (``runs/vsi_channel_checks.rst``) and the placed top
-       (``runs/vsi_top_place_1.rst``).
+     - Passing. The derivation is in the specification (Partition floorplan and
+       budgets, Top floorplan). The floorplan checks pass on the placed
+       partition and the placed top of e1b11eb, with a die of 7894.08 um by
+       1576.26 um, or 5.01:1 (``runs/vsi_channel_aspect.rst``).
 
-       Open: the synthesized partition has 33,051 cells without buffers at
-       RTL 09a57c3, not 17,000, so its core height is derived from the
-       top's 5:1. The partition die is 1700.16 um by 1421.70 um and the top
-       7894.08 um by 1576.26 um, 5.01:1 (``runs/vsi_channel_aspect.rst``).
-       This change of size and outline has not had a review of its own.
+       The outline rests on the synthesized partition of 33,051 cells, not the
+       plan's 17,000, and its core height is derived from the top's 5:1. The
+       die areas of the databases judged in ``runs/signoff_3.rst`` (2,417,117
+       um2 and 12,443,123 um2, ``runs/signoff.csv``) lie within the
+       ``die_area_um2`` goals of the locked limits, which no sign-off run has
+       judged yet. That change of size and outline is C1.
 
 R10. SRAM input hold is large at the slow corner
 ------------------------------------------------
@@ -356,10 +400,18 @@ R10. SRAM input hold is large at the slow corner
      - Partition hold at the slow and fast corners after clock tree synthesis,
        and the cell count before and after hold repair.
    * - Status
-     - Bit mask tied high in the SRAM wrappers and channels sized for the
-       delay cells. Planned: the clock tree has not been built, so hold is
-       known only with ideal clocks (-0.615 ns in
-       ``runs/vsi_channel_place_4.rst``, at the SRAM inputs).
+     - Passing. With the clock tree built and after the two-pass ECO, partition
+       hold is met at the slow and fast corners in ``signoff_vsi_channel_3``,
+       worst +0.037 ns (``runs/signoff_3.rst``). The ECO added 75 hold buffers
+       in its first pass and 10 in its second (``runs/eco_2.rst``).
+
+       Whole-word writes leave 302 driven SRAM inputs, where the plan expected
+       about 430. The first routed partition had 700 buffers and delay cells in
+       front of them, 494 of them delay cells (``runs/signoff_1.rst``), and the
+       database of the second ECO round had 762, with 518 delay cells
+       (``runs/signoff_2.rst``), against about 650 in the plan. No record gives
+       that count on the database of 7801a79, or the whole cell count before
+       and after hold repair.
 
 R11. The hand-off abstract closes every reserved track
 ------------------------------------------------------
@@ -382,10 +434,14 @@ R11. The hand-off abstract closes every reserved track
        within the clearance of y = k x 2.1 um). A detailed route over that LEF
        with a net on every reserved track, expecting no router marker.
    * - Status
-     - In place for the partition. In its routed abstract none of the 2,708
-       Metal5 strips lies within the clearance and no pin is on Metal5
-       (``runs/rules_check_1.rst``). Planned: the top's abstract and the
-       detailed route over it.
+     - In place. The rule check passes on the partition's delivered abstract of
+       7801a79, where none of the 2,708 Metal5 strips lies within the
+       clearance, and it reports a Metal5 polygon planted in that abstract
+       (``runs/rules_check_3.rst``). No pin was on Metal5 in the first routed
+       abstract (``runs/rules_check_1.rst``).
+
+       Not run: the rule check on the top's abstract, and the detailed route
+       over a delivered LEF with a net on every reserved track.
 
 R12. Via landings beside reserved tracks break spacing
 ------------------------------------------------------
@@ -412,11 +468,17 @@ R12. Via landings beside reserved tracks break spacing
        kit's DRC on a copy of the GDS with a minimum-width wire drawn on every
        reserved track.
    * - Status
-     - In place. No grid shape lies within the clearance on the placed
-       partition and the placed top (``runs/vsi_channel_place_4.rst``,
-       ``runs/vsi_top_grid_phase.rst``). The via landings are not measured by
-       a check of their own. Planned: the check on the final layouts and the
-       kit's DRC with wires on the reserved tracks.
+     - In place. On the final layouts of 7801a79 the rule check finds no Metal5
+       shape within the clearance, 0 of 12,999 at the partition and 0 of 24,152
+       at the top (``runs/rules_check_3.rst``). The kit's DRC on a copy of the
+       partition's GDS with a 0.2 um wire on each of the 678 reserved tracks
+       gives no marker at a reserved wire, and it reports ``M5.b`` for a
+       planted Metal5 stub (``runs/rules_check_3.rst``). That run covers the
+       via landings of the partition.
+
+       Not run: the same DRC at the top. The partition's run leaves out the
+       front-end, density, antenna and extra decks
+       (``runs/rules_check_1.rst``).
 
 R13. The column-pair budget was held as a mean
 ----------------------------------------------
@@ -440,8 +502,10 @@ R13. The column-pair budget was held as a mean
        ``pair_cycles * lanes <= 800``.
    * - Status
      - Passing. The workload gives ``pair_cycles`` 177 at four lanes, 708
-       against 800, and the engine unit bench sees 177 for every pair of every
-       sweep. The sizing rule of R1 is open.
+       against 800, and the sign-off goal passes in ``signoff_vsi_channel_3``
+       (``runs/signoff_3.rst``, ``runs/signoff.csv``). The engine section
+       (Jacobi engine, Cycle budgets) gives 177 for every pair of every sweep
+       in the engine unit bench, which has no run record.
 
 Second review
 =============
@@ -469,9 +533,12 @@ S1. At four lanes the rotated q word misses its write slot
        assertion.
    * - Status
      - Passing. In the slot table each word is written back 6 cycles after its
-       read. The assertions of ``chan_engine`` and the port modules fire on a
-       copy of the RTL with a 7- or 8-cycle write-back, and they hold in the
-       engine unit bench and in every partition run.
+       read. The assertions of ``chan_engine`` and the port modules are active
+       in every partition run, and all four runs pass in
+       ``signoff_vsi_channel_3`` (``runs/signoff_3.rst``). The engine section
+       (Jacobi engine, Verification) gives them holding in the engine unit
+       bench and firing on a copy of the RTL with a 7- or 8-cycle write-back.
+       Those runs have no record.
 
 S2. Enabling one channel erased the others
 ------------------------------------------
@@ -492,8 +559,10 @@ S2. Enabling one channel erased the others
      - ``vsi_top_tb +test=alignment``, in which channel 1 is disabled and
        enabled again while an image is sent and channel 0 keeps running.
    * - Status
-     - Passing. The result frame being sent and the next image match the
-       model, which clears only channel 1's integration words.
+     - Passing. ``vsi_top_tb +test=alignment``, in which channel 1 is disabled
+       and enabled while an image is sent, passes in ``signoff_vsi_top_3``
+       (``runs/signoff_3.rst``). The result frame being sent and the next image
+       match the model, which clears only channel 1's integration words.
 
 S3. One dropped profile left a channel out of step
 --------------------------------------------------
@@ -517,8 +586,10 @@ S3. One dropped profile left a channel out of step
      - ``vsi_top_tb +test=alignment``, in which channel 1 sends a profile of
        40 beats that is dropped.
    * - Status
-     - Passing. The image starts at the timeout with one ``LATE1`` count and
-       one ``DROPPED1`` count, and the next image is aligned again.
+     - Passing. In ``vsi_top_tb +test=alignment`` the image after channel 1's
+       dropped profile starts at the timeout with one ``LATE1`` count
+       (``runs/coverage_1.rst``), and the following result frames match the
+       model. The run passes in ``signoff_vsi_top_3`` (``runs/signoff_3.rst``).
 
 S4. Window entries wrap from +8 to -8
 -------------------------------------
@@ -535,11 +606,14 @@ S4. Window entries wrap from +8 to -8
      - Every write of ``B`` and every clean sample is saturated to signed 16
        bits.
    * - Covered by
-     - ``vsi_channel_tb +test=full_scale`` and the model's full-scale case.
+     - The full-scale frames of ``vsi_channel_tb +test=workload`` and the
+       model's full-scale case.
    * - Status
-     - Passing in the model (``python3 -m model.engine_check``), in the
-       engine unit bench on constant full-scale frames and in
-       ``vsi_channel_tb +test=full_scale``.
+     - Passing in the full-scale frames of the partition workload, which passes
+       in ``signoff_vsi_channel_3`` (``runs/signoff_3.rst``). The model's
+       full-scale case (``python3 -m model.engine_check``) and the engine unit
+       bench on constant full-scale frames are given in the engine section
+       (Jacobi engine, Accuracy and Verification) and have no run record.
 
 S5. A malformed profile changed the background
 ----------------------------------------------
@@ -560,7 +634,262 @@ S5. A malformed profile changed the background
    * - Covered by
      - ``vsi_channel_tb +test=malformed``.
    * - Status
-     - Passing. Profiles with ``tlast`` on beats 21, 1, 63 and 70 and without
-       it are dropped and counted, and the following frames match a model
-       whose background they did not change. The 2,048-flop row register is
-       in the synthesized counts.
+     - Passing. ``vsi_channel_tb +test=malformed`` passes in
+       ``signoff_vsi_channel_3`` (``runs/signoff_3.rst``). Profiles with
+       ``tlast`` on beats 21, 1, 63 and 70 and without it are dropped and
+       counted, and the following frames match a model whose background they
+       did not change. The 2,048-flop row register is in the synthesized counts
+       (``runs/sizing_1.rst``).
+
+Sizing review
+=============
+
+C1. Sizing after the first synthesis
+------------------------------------
+
+The first synthesis put the partition at about twice its estimate, 33,051
+cells without buffers at RTL 09a57c3 against 17,000 (``runs/sizing_1.rst``),
+and the top at 16,341 against 12,000 (``runs/vsi_top_synth_1.rst``). The
+measured counts are now the sizes of record. To keep the block near 5:1 the
+partition was made taller, with a die of 1700.16 um by 1421.70 um, and the top
+came to 7894.08 um by 1576.26 um, or 5.01:1 (``runs/vsi_channel_aspect.rst``).
+``LANES`` stays 4.
+
+The review of the sizing change found eight cases, C1.1 to C1.8, and one of
+them was serious as raised. These cases held:
+
+* Area and utilization. The macros and padded cells fill 51.99% of the
+  1680.00 um by 1398.60 um core (specification, Partition floorplan and
+  budgets, ``runs/vsi_channel_aspect.rst``).
+* Outline. The top is 5.01:1, and the plain channels of 20.16 um stay within
+  the 30 um limit (``runs/vsi_channel_aspect.rst``).
+* Cell ceilings. The size check passes at both levels, with 41,650 and 17,778
+  synthesized cells against 51,000 and 36,000 (``runs/signoff_3.rst``,
+  ``runs/signoff.csv``).
+* Pair budgets. Of the lane counts from 3 to 6, four lanes give 177 x 4 = 708
+  (``runs/signoff.csv``) and three lanes 257 x 3 = 771 by derivation, both
+  within 800. Five lanes miss the budget and six do not close.
+* Frame budget. Four sweeps and the overhead take 1,818,724 of 12,500,000
+  cycles (``runs/signoff.csv``).
+* Slot tables. They close at 6 cycles at four lanes and at exactly 8 at three
+  (specification, Jacobi engine).
+* Energy links. The register slices in the corridor keep the links register
+  to register with half the period on each side, the taller and narrower block
+  shortens the corridor, and the top meets setup in ``signoff_vsi_top_3``
+  (``runs/signoff_3.rst``).
+
+C1.1. The sizing rule would pick three lanes
+--------------------------------------------
+
+.. list-table::
+   :widths: 18 82
+
+   * - Case
+     - The specification took, among the lane counts whose slot table closes,
+       the one that brings the partition nearest 17,000 cells. That is 3
+       lanes (about 30,076 cells against 33,051), yet ``LANES`` is 4. The
+       statement of work allows 3 to 6 with 4 planned, so the requirement is
+       met, but the specification broke its own rule. Three lanes would save
+       at most about 2,975 cells, about 57,000 um2 of core at 52% and an
+       assumed 10 um2 a cell, or 2.4%, and would not force a new core height
+       or outline.
+   * - Severity
+     - minor
+   * - Fix
+     - The rule now keeps the planned value unless another usable value
+       needs less area and changes the outline. A three-lane partition
+       fits the present outline at about 50.7%, inside the floorplan check's
+       band, so the core height of 1398.60 um and the top's 5.01:1 stay. The
+       three-lane derivative stays open as area recovery, with the 2.4%
+       figure (specification, Hierarchy and levels, Multiplier lanes).
+   * - Covered by
+     - ``FIGURE lanes`` and the goal ``pair_cycles * lanes <= 800`` in every
+       partition sign-off run. The derivative's own synthesis, when it is run.
+   * - Status
+     - Passing. ``signoff_vsi_channel_3`` runs at 4 lanes with
+       ``pair_lane_cycles`` 708 (``runs/signoff_3.rst``,
+       ``runs/signoff.csv``). The 10 um2 a cell is an assumption with no
+       record, and no synthesis at three lanes has been run.
+
+C1.2. The write-back margin at four lanes cannot be used
+--------------------------------------------------------
+
+.. list-table::
+   :widths: 18 82
+
+   * - Case
+     - The specification kept 4 lanes partly for 2 cycles of write-back
+       margin. The port of ``V`` is fully booked (read, read, write, write
+       every 4 cycles), and the banks read at 0, 1, 8 and 9 and write at 6
+       and 7, so any later write-back lands on a write or a read slot. The
+       engine section itself gives the port assertions firing with a
+       write-back of 7 or 8 cycles.
+   * - Severity
+     - minor
+   * - Fix
+     - The margin argument is gone from the specification and the engine
+       section, which now states that no later write-back fits. ``LANES``
+       stays 4 because it is the planned value, its RTL and slot schedule
+       exist and pass, and three lanes would not change the outline.
+   * - Covered by
+     - The write-slot assertion of ``chan_engine`` and the read-write
+       assertions of the port modules in every ``vsi_channel_tb`` run.
+   * - Status
+     - Passing. All four partition runs pass with the assertions active in
+       ``signoff_vsi_channel_3`` (``runs/signoff_3.rst``). The run with the
+       write-back delayed to 7 or 8 cycles is given in the engine section
+       (Jacobi engine, Verification) and has no record.
+
+C1.3. The three-lane saving was given as a net figure
+-----------------------------------------------------
+
+.. list-table::
+   :widths: 18 82
+
+   * - Case
+     - About 3,000 cells is only what one lane fewer removes. At three lanes
+       the ``p`` word is still needed 3 cycles after its capture and ``q`` 4
+       cycles after, beyond the two captures that the lane pipeline keeps.
+       Three lanes need at least two more 64-bit operand stages (128 flops),
+       a row-select multiplexer on every lane operand and assembly of the
+       result word from three lanes.
+   * - Severity
+     - minor
+   * - Fix
+     - The saving is called an upper bound, and the additions are listed as
+       part of the derivative (specification, Hierarchy and levels,
+       Multiplier lanes, and Jacobi engine, Other lane counts).
+   * - Covered by
+     - A synthesis of the three-lane partition with those additions, as part
+       of the derivative.
+   * - Status
+     - Planned. The specification carries the fix, and no synthesis at three
+       lanes has been run.
+
+C1.4. The cell counts were not on the statement's basis
+-------------------------------------------------------
+
+.. list-table::
+   :widths: 18 82
+
+   * - Case
+     - The statement of work counts cells as placed, about 80,000 for the
+       block, while the specification compared synthesized counts. As placed
+       the partition has 44,233 cells (2.6 x 17,000), the top 21,680
+       (1.8 x 12,000) and the block 4 x 44,233 + 21,680 = 198,612
+       (2.5 x 80,000).
+   * - Severity
+     - minor
+   * - Fix
+     - The specification states both bases and gives the placed counts and
+       the block total beside the synthesized ones (Hierarchy and levels,
+       Size of each level).
+   * - Covered by
+     - The placed runs ``vsi_channel_place_5`` and ``vsi_top_place_7``, and
+       the sign-off size check.
+   * - Status
+     - Passing. Both placed counts are in ``runs/vsi_channel_aspect.rst``
+       (and ``runs/runs.csv``), and the size check passes at both levels
+       (``runs/signoff_3.rst``). No record gives the cell count of the final
+       databases of 7801a79.
+
+C1.5. The north strip is 5 rows, not 20 um
+------------------------------------------
+
+.. list-table::
+   :widths: 18 82
+
+   * - Case
+     - The top floorplan gave the north strip as at least 20 um, rounded up to
+       whole rows. The partitions' top edge at 113.40 + 1421.70 = 1535.10 um
+       cuts row 401 (1534.68 um to 1538.46 um), so the strip holds 5 whole
+       rows (18.90 um).
+   * - Severity
+     - minor
+   * - Fix
+     - The top floorplan states 5 rows (18.90 um), and that the buffers and
+       hold delay cells of the profile inputs are placed and routed there.
+       A sixth row would put the die at about 12,473,000 um2, over the locked
+       goal of 12,450,000 um2, so none is added.
+   * - Covered by
+     - The whole sign-off run of the routed top.
+   * - Status
+     - Passing. ``signoff_vsi_top_3`` passes on the routed top of 7801a79
+       (``runs/signoff_3.rst``). The placement of the profile inputs' cells
+       in the five rows was read from that database and has no record.
+
+C1.6. The IR shares were stated in mV of 1.2 V
+----------------------------------------------
+
+.. list-table::
+   :widths: 18 82
+
+   * - Case
+     - The power grid section gave the shares as 24 mV and 12 mV of 1.2 V,
+       while setup is signed off at 1.08 V, which leaves open what the shares
+       are measured against.
+   * - Severity
+     - minor
+   * - Fix
+     - The shares are stated as percentages of the nominal 1.2 V that the
+       sign-off IR analysis uses. The measured drops lie far inside them at
+       either voltage (specification, Power grid).
+   * - Covered by
+     - The ``ir`` checks of the whole sign-off runs.
+   * - Status
+     - Passing. The worst drop is 0.158% at the partition
+       (``signoff_vsi_channel_3``) and 0.161% at the top
+       (``signoff_vsi_top_3``), against 2.0% and 1.0% (``runs/signoff_3.rst``).
+
+C1.7. The partitions' current in the top's IR analysis
+------------------------------------------------------
+
+.. list-table::
+   :widths: 18 82
+
+   * - Case
+     - Nothing in the specification said how the partitions' current enters
+       the top's IR analysis. If the top were analysed with its own cells
+       only, its 1.0% share would be judged without most of the block's
+       current.
+   * - Severity
+     - serious as raised
+   * - Fix
+     - The power grid section now states it. The top's analysis loads each
+       partition instance with its own run's power, 41.82 mW, at its supply
+       pins, and feeds the top's grid with ideal supplies at its TopMetal2
+       pin shapes. The top's result therefore includes the partitions'
+       current, 194.5 mW for the block.
+   * - Covered by
+     - The ``ir`` and ``power`` checks of ``signoff_vsi_top_3``.
+   * - Status
+     - Answered by ``signoff_vsi_top_3`` (``runs/signoff_3.rst``), which
+       counts each partition with the 41.82 mW of ``signoff_vsi_channel_3``
+       and gives 0.161% on VSS and 0.117% on VDD with that current. The way
+       the loads and supplies are set up was read from that run's IR
+       scripts, which the record does not list.
+
+C1.8. The die-area goals were said to admit no growth
+-----------------------------------------------------
+
+.. list-table::
+   :widths: 18 82
+
+   * - Case
+     - The specification said that the outline cannot grow without failing
+       its ``die_area_um2`` goal. The partition goal of 2,420,000 um2 admits
+       a die about 2 um wider than today's 2,417,117 um2, and the top goal of
+       12,450,000 um2 admits a top about 4.4 um wider than 12,443,123 um2.
+   * - Severity
+     - minor
+   * - Fix
+     - The specification states the slack, and that a partition more than
+       two sites wider fails the top's goal first (Floorplan). The goals are
+       locked limits and are not changed.
+   * - Covered by
+     - The ``die_area_um2`` goals of both levels' locked limits.
+   * - Status
+     - In place. The die areas recorded by ``signoff_vsi_channel_3`` and
+       ``signoff_vsi_top_3`` lie within the goals (``runs/signoff.csv``), but
+       the goals joined the limits after those runs and no sign-off run has
+       judged them yet.

@@ -43,27 +43,6 @@ Hierarchy and levels
 We harden one channel partition and place it four times. The top holds the
 shared logic, its three memories and the wiring between the partitions.
 
-================ ============================ ============ ============ ========
-level            instances                    planned      synthesized  macros
-================ ============================ ============ ============ ========
-``vsi_channel``  ``u_chan0`` to ``u_chan3``   17,000 each  33,051 each  4 each
-``vsi_top``      block top                    12,000       16,341       3
-================ ============================ ============ ============ ========
-
-The synthesized counts leave out the buffers that ABC inserts, because the
-floorplan step removes them. The partition count is that of RTL commit
-09a57c3, and its first synthesis at cc98e65 had 34,538
-(``runs/vsi_channel_synth_1.rst``). The top count is from its first synthesis
-(``runs/vsi_top_synth_1.rst``). The sign-off limits set 34,000 cells for the
-partition and 24,000 for the top, and the size check allows 1.5 times that.
-The size check has not been run yet.
-
-The partition has about twice its planned cells, and the lanes alone are about
-11,900 of the engine's 19,264 (Jacobi engine, Other lane counts). About 5,200
-of its flops have no reset. This kit maps each of them to
-``sg13g2_dfrbpq_1`` with its reset tied high, so the floorplan step adds one
-tie cell for each (4,800 at 09a57c3), which the count above leaves out.
-
 The partition's RTL is part of the top's design and is instantiated without
 parameter overrides, so the four copies are one netlist. The level names are
 also the sign-off names.
@@ -94,20 +73,121 @@ through the wrappers ``vsi_sram_64x64``, ``vsi_sram_512x64``,
 ``vsi_sram_1024x64``, ``vsi_sram_256x32``, ``vsi_clock_gate``, ``vsi_sync``
 and ``vsi_reset_sync``.
 
-``LANES`` is a parameter of ``vsi_pkg``, planned at 4 and allowed from 3 to 6.
-The plan sets it once, from the first synthesis, to the value that brings the
-partition nearest 17,000 cells among those whose slot table closes. The slot
-analysis of the engine section gives this:
+Size of each level
+------------------
 
-* 3 lanes close the write-back at exactly 8 cycles, with no margin.
-* 4 lanes close it at 6 cycles.
+The statement of work estimated about 17,000 cells a partition and about
+12,000 for the top, or about 80,000 for the block, counted as placed. We size
+the floorplan from the synthesized count instead, without the buffers that ABC
+inserts, because the floorplan step removes them. Both levels came out larger
+by either count.
+
+================ ============================ ========= ============ ============= ========== ======
+level            instances                    estimate  synthesized  with buffers  RTL        macros
+================ ============================ ========= ============ ============= ========== ======
+``vsi_channel``  ``u_chan0`` to ``u_chan3``   17,000    33,051 each  41,654 each   09a57c3    4 each
+``vsi_top``      block top                    12,000    16,341       17,778        ea18cc2    3
+================ ============================ ========= ============ ============= ========== ======
+
+The partition count is from a synthesis at the frozen RTL, recorded beside
+the first synthesis (run ``vsi_channel_synth_1``) in
+``runs/vsi_channel_synth_1.rst`` and ``runs/sizing_1.rst``. Its figure with
+buffers includes the four macros. The first synthesis itself, at cc98e65, had
+34,538 cells without buffers. The top count is from run ``vsi_top_synth_1``
+(``runs/vsi_top_synth_1.rst``), which the flow has not repeated since. The
+sign-off limits give 34,000 cells for the partition and 24,000 for the top,
+and the size check allows 1.5 times that (51,000 and 36,000). It passes at
+both levels in the whole runs ``signoff_vsi_channel_3`` and
+``signoff_vsi_top_3`` (``runs/signoff_3.rst``).
+
+On the statement of work's basis the counts are those of the placed
+databases of e1b11eb, which carry the tie cells, port buffers and repair
+buffers of placement but not yet the clock tree or hold repair:
+
+================ ========= ============= ============ ==================================================
+level            estimate  placed        of estimate  run
+================ ========= ============= ============ ==================================================
+``vsi_channel``  17,000    44,233 each   2.6 x        ``vsi_channel_place_5`` (``runs/vsi_channel_aspect.rst``)
+``vsi_top``      12,000    21,680        1.8 x        ``vsi_top_place_7`` (``runs/vsi_channel_aspect.rst``)
+block            80,000    198,612       2.5 x        4 x 44,233 + 21,680
+================ ========= ============= ============ ==================================================
+
+The top's placed count leaves out the partitions, which it places as macros.
+No record gives the cell count of the final databases of 7801a79.
+
+The partition is about twice its estimate. The records show where it exceeds
+the estimate, both in the synthesized netlist and in the cells that the flow
+adds later:
+
+* Multiplier lanes. A synthesis of ``chan_engine`` alone gives 19,264 cells,
+  and the four lanes are about 11,900 of them (``runs/sizing_1.rst``).
+* Row register. Raw 32-bit beats wait in the row register for ``tlast``, so
+  that a dropped profile never changes the background. That takes 2,048 flops
+  where the plan had 832 (``runs/sizing_1.rst``).
+* Tie cells. About 5,200 flops have no reset. Every flop of the kit has a
+  reset pin, so each maps to ``sg13g2_dfrbpq_1`` with the reset tied high, and
+  the floorplan step adds the ``sg13g2_tiehi`` cells (4,800 at 09a57c3,
+  ``runs/vsi_channel_synth_1.rst``). The synthesized counts leave them out.
+* SRAM input hold. Each driven macro input needs delay cells for its hold
+  time at the slow corner, which the estimate did not carry. On the routed
+  partition of 76ddebc, 762 buffers and delay cells (518 of them delay cells)
+  sit in front of 302 driven SRAM inputs (``runs/signoff_2.rst``).
+
+ABC adds 8,599 buffers to the partition at 09a57c3 (9,139 at cc98e65), and
+the floorplan step removes them.
+
+The top is 36% over its estimate in synthesized cells. The peak sorter (3,176
+cells with buffers), the result stream (2,867) and the register file (2,857)
+hold half of it, and the ten register slices of the energy links take 3,980
+(``runs/vsi_top_synth_1.rst``).
+
+Multiplier lanes
+----------------
+
+``LANES`` is a parameter of ``vsi_pkg``, planned at 4 and allowed from 3 to 6.
+A value can be used only if its slot table closes and its column pair fits
+800/``LANES`` cycles. The planned value stands unless another usable value
+needs less area and changes the outline. The slot analysis of the engine
+section (Jacobi engine, Other lane counts) gives this:
+
+* 3 lanes close the 8-cycle write-back exactly. A pair takes 64 + 192 cycles
+  of lane work, or 257 with the one-cycle wait for the coefficients, against
+  its budget of 266 (771 of 800 as ``pair_cycles * lanes``).
+* 4 lanes close it at 6 cycles. A pair takes 177 cycles against 200 (708 of
+  800, ``pair_cycles`` of ``signoff_vsi_channel_3``, ``runs/signoff.csv``).
 * 5 lanes close the table but miss the pair budget (176 cycles against 160).
 * 6 lanes do not close.
 
-Since the lanes hold most of the engine's cells, that rule would pick 3 lanes.
-We have kept 4. The RTL is built for four lanes, because the word of four
-samples fixes the value, and no synthesis at three lanes has been run, so the
-saving is not measured. The choice of ``LANES`` is therefore open.
+Three lanes are therefore the only usable alternative. Taking away one of
+the four lanes saves at most a quarter of their cells, about 2,975 a partition
+(``runs/sizing_1.rst``), which would bring it from 33,051 to about 30,076
+cells. That is still nearer the estimate of 17,000, but the area is small. At
+about 10 um2 a cell, which is our assumption for the lanes' adder and
+multiplexer cells and has no record, it is about 29,750 um2 of cells, or about
+57,000 um2 of core at 52%. That is 2.4% of the 2,349,648 um2 core. In its
+present outline a three-lane partition would sit at about 50.7%, inside the
+floorplan check's band, so neither the core height of 1398.60 um nor the top's
+5.01:1 has to change. ``LANES`` stays 4. It is the planned value, and the RTL
+and its slot schedule are written for it and pass every partition run with the
+write-slot assertions active (``runs/signoff_3.rst``).
+
+The saving above is an upper bound, because three lanes need more than four
+in other places. At three lanes the ``p`` word is still needed 3 cycles after
+its capture and the ``q`` word 4 cycles after, while the lane pipeline keeps
+only the last two captures. The derivative adds at least:
+
+* two more 64-bit operand stages (128 flops)
+* a row-select multiplexer on every lane operand, since the rows of a word
+  move between lanes
+* assembly of each result word from the products of three lanes
+
+The three-lane derivative stays open as area recovery. It needs a three-lane
+slot schedule in the RTL with those additions, a cell count from synthesis,
+the pair budget of 266 cycles checked by the workload, and a design review of
+its own. Note that the outline step takes the width from 52%, so a smaller
+three-lane netlist would come out narrower at the same core height (a core
+about 1639.20 um wide and a top of about 7730.88 um by 1576.26 um, 4.90:1)
+unless the width is held at its present value.
 
 Clocks, resets and modes
 ========================
@@ -351,11 +431,36 @@ netlist. The sizes and margins are derived in the two sections that follow.
 
 The outline follows the synthesis, not the plan. The partition has about
 twice its planned area, so we keep the top at about 5:1 by giving the
-partition a taller core: its core height of 1398.6 um is derived from the
+partition a taller core. Its core height of 1398.6 um is derived from the
 top's ratio, and its width from 52% utilization. The partition die is
 1700.16 um by 1421.70 um, against about 1.5 mm by 1.2 mm in the plan, and the
 top floorplan comes to 7894.08 um by 1576.26 um, or 5.01:1
 (``runs/vsi_channel_aspect.rst``).
+
+This outline, fixed at the RTL freeze, is held by a ``die_area_um2`` goal in
+the locked limits of each level:
+
+=============== ================= ====================================== ============================
+level           goal, at most     die of the current database            run
+=============== ================= ====================================== ============================
+``vsi_channel`` 2,420,000 um2     1700.16 x 1421.70 um, 2,417,117 um2    ``signoff_vsi_channel_3``
+``vsi_top``     12,450,000 um2    7894.08 x 1576.26 um, 12,443,123 um2   ``signoff_vsi_top_3``
+=============== ================= ====================================== ============================
+
+The die areas agree with the figures that the two whole sign-off runs
+recorded in ``runs/signoff.csv`` (``runs/signoff_3.rst``). The goals joined
+the limits after those runs, so no sign-off run has judged them yet.
+
+The goals are locked and are not moved, but they leave a little slack:
+
+* The partition goal admits a die up to 2,420,000 / 1421.70 = 1702.19 um wide,
+  about 2 um (four sites) wider than today.
+* The top goal admits a die up to 12,450,000 / 1576.26 = 7898.44 um wide,
+  about 4.4 um wider than today.
+* The top is 4w + 1093.44 um wide for a partition w wide, so a partition more
+  than two sites (0.96 um) wider fails the top's goal before its own.
+* Neither die can grow in height. One more reserved-track period (2.1 um) on
+  the partition or one more row (3.78 um) on the top exceeds its goal.
 
 .. include:: spec/partition_budgets.rst
 
@@ -377,15 +482,39 @@ The top uses the same layers outside the partitions and adds TopMetal2 straps
 over the whole block. They join the partitions' TopMetal1 pins and carry the
 block's supply pins. Widths and pitches are given with each floorplan.
 
-Static IR drop may be at most 3% per rail. A partition cell sees the top's
-drop down to the partition's pins plus the partition's own drop, and the two
-add. We give 2.0% (24 mV of 1.2 V) to the partition, measured from its
-TopMetal1 pins, and 1.0% (12 mV) to the top, measured from its TopMetal2 pins.
-The partitions draw most of the current and end on TopMetal1, while the top's
-share is carried mainly on the thick top metals.
+Static IR drop may be at most 3% per rail. The limit and its shares are
+percentages of the nominal 1.2 V supply, which is the voltage that the
+sign-off IR analysis uses. A partition cell sees the top's drop down to the
+partition's pins plus the partition's own drop, and the two add. We give 2.0%
+to the partition, measured from its TopMetal1 pins, and 1.0% to the top,
+measured from its TopMetal2 pins. The partitions draw most of the current and
+end on TopMetal1, while the top's share is carried mainly on the thick top
+metals.
 
-The IR drop has not been measured yet. The Metal5 straps must also keep clear
-of the reserved tracks, as given in the next section.
+Each level is analysed in its own sign-off run:
+
+* The partition run loads the partition's cells with the power of its
+  workload and feeds its grid with ideal supplies at its TopMetal1 pin shapes.
+* The top run loads each partition instance with the power of the partition's
+  own run, 41.82 mW, at the instance's supply pins, adds the top's own cells,
+  and feeds the top's grid with ideal supplies at its TopMetal2 pin shapes.
+
+The top's result therefore includes the partitions' current on the top's
+straps down to the partition pins, 194.5 mW for the block in all. Measured on
+the databases of 7801a79:
+
+=============== ===== ========= ========= =========== =========================
+level           share VSS drop  VDD drop  power       run
+=============== ===== ========= ========= =========== =========================
+``vsi_channel`` 2.0%  0.158%    0.122%    41.82 mW    ``signoff_vsi_channel_3``
+``vsi_top``     1.0%  0.161%    0.117%    194.5 mW    ``signoff_vsi_top_3``
+sum             3.0%  0.319%    0.239%
+=============== ===== ========= ========= =========== =========================
+
+Both runs are recorded in ``runs/signoff_3.rst``. The drops are far inside
+their shares, whether these are read against 1.2 V or against the 1.08 V of
+the slow corner, where setup is signed off. The Metal5 straps must also keep
+clear of the reserved tracks, as given in the next section.
 
 Yield rules
 ===========
@@ -612,8 +741,10 @@ Open items:
   frame of channel 2 in the top bench (``runs/coverage_1.rst``)
 * five SRAM inputs of the partition over the 0.6 ns slew limit by up to
   0.08 ns after placement (``runs/vsi_channel_aspect.rst``)
-* ``LANES`` kept at 4 although the sizing rule picks 3 (Hierarchy and levels)
-* partition cells at about twice the plan (Floorplan)
+* the three-lane derivative, open as area recovery (Hierarchy and levels,
+  Multiplier lanes)
+* the ``die_area_um2`` goals of the locked limits, which no sign-off run has
+  judged yet (Floorplan)
 * partition setup at -0.148 ns after placement, on lane paths of 44 to 53
   levels, longer than the 25 to 30 that the RTL aims at
 * the top's timer comparison in ``u_integrate``, about 45 cells deep, which

@@ -258,7 +258,11 @@ products read ``p`` and ``q`` of one bank in two consecutive cycles and issue
 ``p*p``, ``q*q`` and ``p*q`` in three, so they read two cycles in three and
 never write.
 
-Each write-back is the read request delayed by 6 cycles. An assertion in
+Each write-back is the read request delayed by 6 cycles, and no later delay
+fits. The port of ``V`` is busy in every cycle, and each bank reads in cycles
+0, 1, 8 and 9 of its pattern and writes in cycles 6 and 7, so a write-back of
+7 or 8 cycles lands on another word's write or on a read (Verification gives
+the assertions firing on such a copy of the RTL). An assertion in
 ``chan_engine`` checks in every write cycle that the result register holds the
 word of that address and was loaded at most one cycle before, and the port
 modules assert that no read meets a write. The sequencer inserts the
@@ -282,8 +286,11 @@ lanes   span    new ``p`` ready  new ``q`` ready   writes (``V`` / bank)        
 ======= ======= ================ ================= ============================= ==========
 
 * At three lanes the rows of a word move between lanes, and the write-back
-  closes at exactly 8 cycles, with no margin. A pair takes 64 + 192 cycles
-  against its budget of 266.
+  closes at exactly 8 cycles. A pair takes 64 + 192 cycles against its budget
+  of 266. The ``p`` word is still needed 3 cycles after its capture and ``q``
+  4 cycles after, beyond the two captures that the lane pipeline keeps, so
+  three lanes need more operand stages and row selection (Hierarchy and
+  levels, Multiplier lanes).
 * At five lanes the table is the four-lane one with a lane idle, and a pair
   still takes 176 cycles against 160. Packing word pairs into the spare lanes
   would need a different table, and ``V``'s port still moves only one word

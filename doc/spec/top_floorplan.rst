@@ -27,7 +27,8 @@ centre region       1014.72 um   512x64 macro (784.48 um) and two wiring
                     wide         columns of 115.1 um beside it
 south corridor      94.50 um     25 rows, room for about 180 free Metal5
                                  tracks and the link slices
-north strip         22.26 um     at least 20 um, rounded up to whole rows
+north strip         22.26 um,    20 um asked, the core height rounded up to
+                    5 whole rows whole rows
 core margin         19.20 um x,  pin access and grid ends, 18.9 um is nine
                     18.90 um y   reserved-track periods
 =================== ============ ==============================================
@@ -35,6 +36,15 @@ core margin         19.20 um x,  pin access and grid ends, 18.9 um is nine
 The core width is 4 x 1700.16 + 2 x 20.16 + 1014.72 = 7855.68 um and the core
 height is 94.50 + 1421.70 + 22.26 = 1538.46 um (407 rows). With the margins the
 die is 7894.08 um by 1576.26 um, or 5.01:1.
+
+The partitions' top edge lies at y = 113.40 + 1421.70 = 1535.10 um and cuts
+row 401 (1534.68 um to 1538.46 um), so the north strip holds 5 whole rows
+(18.90 um), not 20 um. That is enough. In the routed top of 7801a79, which
+passes sign-off (``signoff_vsi_top_3``, ``runs/signoff_3.rst``), the buffers
+and hold delay cells of the profile inputs are placed in those rows and
+routed. Their placement was read from the final database and has no run
+record of its own. One more row would make the die 7894.08 um by 1580.04 um,
+about 12,473,000 um2, over the locked goal of 12,450,000 um2.
 
 In general a partition die of w by h gives a top die of 4w + 1093.44 um by
 h + 154.56 um, as long as the north strip rounds to 22.26 um. The partition

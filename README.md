@@ -35,10 +35,10 @@ row names another run.
 | scan shift | 25 MHz, 4 chains a partition and 4 at the top | chains of 1,309 to 1,310 flops in the partition; 888, 889, 889 and 91 (`pclk`) at the top; shift timing met at both levels; shift simulation passes on both final netlists | `runs/signoff_3.rst`, `make scan-shift` at 7801a79 |
 | column pair | `pair_cycles * lanes <= 800` | 177 x 4 = 708 | `runs/signoff_3.rst` |
 | frame | `4 * sweep + overhead <= 12,500,000` | 4 x 356,832 + 391,396 = 1,818,724 | `runs/signoff_3.rst` |
-| outline | about 5:1 | 7894.08 x 1576.26 um, 5.01:1 | `runs/vsi_channel_aspect.rst` |
+| outline | about 5:1, die at most 2,420,000 um2 a partition and 12,450,000 um2 the block | 7894.08 x 1576.26 um, 5.01:1; die 2,417,117 um2 a partition and 12,443,123 um2 the block (goal not yet judged by a sign-off run) | `runs/vsi_channel_aspect.rst`, `runs/signoff_3.rst` |
 | utilization | 52% starting | partition 52.0% at the floorplan, 57.2% routed (cells and macros over the core); top 86.0% with the partitions as macros | `make clock-reports` at 7801a79 |
 | channels between partitions | at most 30 um | 20 um | `doc/spec/top_floorplan.rst` |
-| cells | 17,000 a partition, 12,000 the top | 45,368 and 17,778 after synthesis (33,051 and 16,341 without buffers) | `runs/sizing_1.rst` |
+| cells, the size of each level | estimate 17,000 a partition and 12,000 the top; size check at most 51,000 and 36,000 | partition 33,051 at 09a57c3 and top 16,341 at ea18cc2 after synthesis, without ABC buffers (41,654 and 17,778 with them); the partition's excess comes mainly from the four multiplier lanes (about 11,900 cells) and the 2,048-flop row register that holds raw beats until `tlast`, and the floorplan adds tie cells for about 5,200 flops without reset; size check passes at both levels | `runs/vsi_channel_synth_1.rst`, `runs/vsi_top_synth_1.rst`, `runs/sizing_1.rst`, `runs/signoff_3.rst` |
 | clock tree | fanout 8, trunks on Metal4 and Metal5 | partition registers 2.27 to 3.00 ns at slow; top registers 3.61 to 4.52 ns, partition clock pins 1.90 to 2.37 ns; trunk rule broken (966 partition, 535 top wire pieces below Metal4) | `make clock-reports` at 7801a79, `runs/rules_check_3.rst` |
 | SRAM input hold | delay cells counted | partition 302 driven SRAM pins, 768 cells in front (524 delay cells); top 195 pins, 107 buffers | `make clock-reports` at 7801a79 |
 | power | (none stated) | partition 41.82 mW on the 36-frame workload; top 194.5 mW with each partition at its own run's figure | `runs/signoff_3.rst` |
@@ -54,9 +54,11 @@ Metal5 (`runs/rules_check_3.rst` gives the cause); the DRC runs use the kit's
 main rules, with the extra rules left out as at a release; the timing views and
 flat timing hold for the flow platform's standard-cell Liberty (revision
 0.1.3), and with the kit's later revision the partitions miss setup by 0.17 ns
-(`runs/flat_timing_3.rst`); `LANES` stays 4 although the plan's sizing rule
-points to 3 (`runs/sizing_1.rst`); the partition bench takes 54 s against
-40 s; mutants that survive the draw without a better test yet are partition 8
+(`runs/flat_timing_3.rst`); `LANES` stays 4 for this release, and the
+three-lane derivative that the plan's sizing rule points to, about 3,000 cells
+fewer a partition by estimate, is open as area recovery (`runs/sizing_1.rst`);
+the sizing change awaits its own design review; the partition bench takes 54 s
+against 40 s; mutants that survive the draw without a better test yet are partition 8
 and 110 and top 31, 34, 92, 99 and 106 (`runs/signoff_3.rst`).
 
 ## Layout of the repository
