@@ -21,23 +21,27 @@ ci:
 
 # FULL SIGN-OFF, EVERY LEVEL
 # Each level is rebuilt to GDS, then judged by the sign-off command and by our own scripts. Every
-# step runs even after an earlier one fails, and the target fails if any did.
+# step runs even after an earlier one fails, and the target fails if any did. The levels build side
+# by side where they can: the top's first pass while the partition's ECO runs, and the top's ECO
+# while the partition is judged. The top is judged only after the partition's run, since its LVS
+# reads the partition's result. SIGNOFF_FLAGS=--record records both runs.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_FLAGS ?=
 .PHONY: channel-signoff top-signoff own-checks clock-reports handoff
 
 signoff:
 	@status=0; \
-	$(MAKE) channel-signoff || status=1; \
-	$(MAKE) top-signoff || status=1; \
+	$(MAKE) -j $(SIGNOFF_PARALLEL) top-signoff || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 channel-signoff: channel-eco
-	$(SIGNOFF) run signoff/vsi_channel.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/vsi_channel.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-top-signoff: top-eco
-	$(SIGNOFF) run signoff/vsi_top.toml -j $(SIGNOFF_JOBS)
+top-signoff: top-eco channel-signoff
+	$(SIGNOFF) run signoff/vsi_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 own-checks:
 	@status=0; \

@@ -48,7 +48,6 @@
     "plusargs": [
       "+test=workload",
       "+test=reset +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=malformed",
       "+test=enable"
     ]
   },

@@ -478,6 +478,16 @@ A partition's grid has these layers:
   SRAM, crossing its Metal4 supply pins
 * TopMetal1 straps, which carry the partition's supply pins
 
+The requirements name Metal5 and TopMetal1 for the partition grid. The Metal4
+straps are our addition, and we keep them for the reserved tracks: no rail may
+take a via stack of its own to Metal5 (see Reserved tracks below), so the rails
+are joined on Metal4 and reach Metal5 only inside a centred Metal5 strap. The
+straps are 1.2 um wide at a pitch of 50.4 um for each supply, which is 4.8% of
+the Metal4 tracks over the logic. The partition's drop of 0.158% against its
+2.0% share would allow a sparser pitch. We keep 50.4 um, because the rails run
+at most 25.2 um to a join, and because the straps cost the clock trunks nothing
+now that no trunk cell is placed under one (see Clock trunks).
+
 The top uses the same layers outside the partitions and adds TopMetal2 straps
 over the whole block. They join the partitions' TopMetal1 pins and carry the
 block's supply pins. Widths and pitches are given with each floorplan.
@@ -580,7 +590,28 @@ Clock trunks
 ------------
 
 Clock trunk nets, meaning every level above the last buffer before the
-flops, are routed on Metal4 and Metal5 only.
+flops, are routed on Metal4 and Metal5 only. A trunk pin is on Metal1, so each
+trunk net needs a straight via stack from every pin to Metal4, and the flow
+makes room for it:
+
+* After the tree is built, every cell with a pin on a trunk net (the tree's
+  buffers and the clock gates that drive one) that lies under a Metal4 strap
+  or within 0.8 um of one is moved just beside the strap, to the nearest free
+  place in its own row or one of the three rows above and below. The trunk
+  cells are then held FIRM, and legalization moves the ordinary cells out of
+  their way.
+* Global routing keeps the trunk nets on Metal4 and Metal5.
+* In a session of its own after global routing, the trunks are routed before
+  any other net. Metal2 and Metal3 are blocked everywhere except in a window
+  of 0.7 um around each trunk pin, so that a trunk can leave a pin only by a
+  stack. A second pass routes again any trunk that still has Metal2 or Metal3
+  more than 0.5 um from its own pins, where the windows of two nets' pins run
+  together.
+* The main detailed route, and the ECO's, hold the trunks fixed. The ECO's
+  repairs never resize, buffer or move a trunk net or cell.
+
+The rule check allows a trunk wire below Metal4 only within 0.5 um of one of
+the net's own pins, which is the reach of the pin's via stack.
 
 Clock plan
 ==========

@@ -37,7 +37,7 @@ define eco_pass
 endef
 
 channel-eco: channel-final
-	$(MAKE) -f $(ECO_ROOT)/Makefile channel-eco-only channel-eco-views
+	$(MAKE) -j1 -f $(ECO_ROOT)/Makefile channel-eco-only channel-eco-views
 
 channel-eco-only:
 	$(call eco_pass,CHANNEL,$(CHANNEL_ORFS),base,eco1,0.05,,vsi_channel)

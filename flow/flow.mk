@@ -4,7 +4,7 @@ PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 CHANNEL_WORK = $(CHANNEL_ROOT)/build/vsi_channel
 CHANNEL_RESULTS = $(CHANNEL_WORK)/results/ihp-sg13g2/vsi_channel/base
-CHANNEL_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+CHANNEL_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
                DESIGN_CONFIG=$(CHANNEL_ROOT)/flow/vsi_channel/config.mk WORK_HOME=$(CHANNEL_WORK)
 CHANNEL_ENV = cd $(CHANNEL_ROOT) && CHANNEL_RESULTS=$(CHANNEL_RESULTS) CHANNEL_WORK=$(CHANNEL_WORK) \
               VSI_RULES=$(CHANNEL_ROOT)/flow/common/rules.tcl VSI_SDC_FILE=$(CHANNEL_ROOT)/constraints/vsi_channel_func.sdc
@@ -31,8 +31,11 @@ channel-timing:
 channel-cts: channel-place
 	$(CHANNEL_ORFS) cts
 
+# The clock trunks are routed alone in a session of their own after global routing.
 channel-grt: channel-cts
 	$(CHANNEL_ORFS) grt
+	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CHANNEL_ROOT)/flow/common/trunk_route.tcl RUN_LOG_NAME_STEM=5_1_trunks_1 TRUNK_ROUTE_PASS=1
+	$(CHANNEL_ORFS) run RUN_SCRIPT=$(CHANNEL_ROOT)/flow/common/trunk_route.tcl RUN_LOG_NAME_STEM=5_1_trunks_2 TRUNK_ROUTE_PASS=2
 
 channel-final: channel-grt
 	$(CHANNEL_ORFS) finish

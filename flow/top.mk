@@ -4,7 +4,7 @@ PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 TOP_WORK = $(TOP_ROOT)/build/vsi_top
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/vsi_top/base
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(TOP_ROOT)/flow/vsi_top/config.mk WORK_HOME=$(TOP_WORK)
 TOP_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/vsi_top
 
@@ -28,8 +28,11 @@ top-place: top-floorplan
 top-cts: top-place
 	$(TOP_ORFS) cts
 
+# The clock trunks are routed alone in a session of their own after global routing.
 top-grt: top-cts
 	$(TOP_ORFS) grt
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/trunk_route.tcl RUN_LOG_NAME_STEM=5_1_trunks_1 TRUNK_ROUTE_PASS=1
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/trunk_route.tcl RUN_LOG_NAME_STEM=5_1_trunks_2 TRUNK_ROUTE_PASS=2
 
 top-final: top-grt
 	$(TOP_ORFS) finish

@@ -5,6 +5,8 @@ import shutil
 import sys
 from pathlib import Path
 
+import numpy as np
+
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
@@ -35,6 +37,7 @@ OP_WAIT_READY = 0x09
 OP_FIGURES = 0x0A
 OP_WATCHDOG = 0x0B
 OP_WAIT_ENERGY = 0x0C
+OP_WAIT_TAKEN = 0x0D
 
 # CHANNEL CONFIGURATION ADDRESSES
 CFG_ENABLE = 0
@@ -166,6 +169,16 @@ class ChannelCase:
     def wait_ready(self, timeout=CLEAR_WAIT):
         self.command(OP_WAIT_READY, 0, timeout)
 
+    def hold_last_beat(self):
+        """Take all but the last energy beat of the one frame in flight and hold the last one. The held beat is
+        checked while on offer and keeps its place in the expected beats when a reset cuts it."""
+        assert len(self.in_flight) == 1, f"{self.name}: a held beat needs exactly one frame in flight"
+        self.command(OP_WAIT_TAKEN, FRAME_WAIT // 1024, len(self.expected) + CELLS - 1)
+        self.ready(0)
+        self.command(OP_WAIT_ENERGY, 0, FRAME_WAIT)
+        energies = self.in_flight.pop()
+        self.expected += [value | ((cell == CELLS - 1) << 32) for cell, value in enumerate(energies)]
+
     def wait_busy(self, cycles):
         self.command(OP_WAIT_BUSY, 0, cycles)
 
@@ -196,6 +209,17 @@ class ChannelCase:
         return folder
 
 
+def malformed_profiles(case, scene):
+    """tlast early, on beat 1, on beat 63, late and missing, each dropped and counted."""
+    for last_at, length in ((20, 21), (0, 1), (62, 63), (69, 70), (None, 64)):
+        values = scene.profile()[:length] if length <= CELLS else scene.profile() + scene.profile()[:length - CELLS]
+        case.profile(values, last_at=-1 if last_at is None else last_at)
+        case.drops()
+    # the profile after a missing tlast is discarded up to its own tlast
+    case.profile(scene.profile())
+    case.drops()
+
+
 def channel_workload():
     case = ChannelCase("workload", 32_000_000)
     rng = random.Random(23)
@@ -204,7 +228,7 @@ def channel_workload():
     case.start(full)
     case.config(CFG_SWEEPS, 1)
 
-    # a constant full-scale profile from reset; the measured frames are drained one by one
+    # a constant full-scale profile from the clear; the measured frames are drained one by one
     case.profile(full)
     case.drain()
     single = case.frames_done - 1
@@ -216,6 +240,7 @@ def channel_workload():
     for _ in range(2):
         case.profile(full)
         case.drain()
+    malformed_profiles(case, Scene(41))
 
     # radar frames back to back, with configuration changes and energy back-pressure
     for number in range(26):
@@ -255,6 +280,7 @@ def channel_workload():
     for _ in range(6):
         case.profile(random_row(rng))
     case.drain()
+    case.drops()
     case.command(OP_FIGURES, 0, single | (double << 16))
     return case.write()
 
@@ -290,21 +316,14 @@ def channel_reset():
         case.reset()
         case.beat(rng.getrandbits(32), False)
 
-    # reset while the first energy beat is held
+    # a frame from the empty model, whose last energy beat is held when the core is reset
     case.start(scene.profile())
     case.config(CFG_SWEEPS, 1)
-    case.ready(0)
     case.profile(scene.profile())
-    case.command(OP_WAIT_ENERGY, 0, FRAME_WAIT)
+    case.hold_last_beat()
     case.idle(3)
     case.reset()
     case.ready(256)
-
-    # a frame from the empty model
-    case.start(scene.profile())
-    case.config(CFG_SWEEPS, 1)
-    case.profile(scene.profile())
-    case.drain()
     return case.write()
 
 
@@ -340,19 +359,17 @@ def channel_enable():
     case.profile(random_row(rng))
     case.profile(random_row(rng)[:30], last_at=29)
 
-    # enable in the middle of a profile
+    # enable in the middle of a profile, then disable during the sweep of the next frame
     values = scene.profile()
     case.profile(values[:25], last_at=-1)
     case.config(CFG_ENABLE, 1)
     case.profile(values[25:], last_at=CELLS - 26)
     case.config(CFG_SWEEPS, 1)
     case.profile(scene.profile())
-    case.drain()
-
-    # disable during a sweep, then during a profile
-    case.profile(scene.profile())
     case.wait_busy(1000)
     case.config(CFG_ENABLE, 0)
+
+    # a profile while disabled, then a disable during a profile
     case.profile(scene.profile())
     case.enable(scene.profile())
     values = scene.profile()
@@ -592,30 +609,53 @@ def read_counters(case, enabled):
     case.read(T.IMAGES)
 
 
+def orthogonal_profile(index, sign):
+    """Full-scale cells signed as row index of the 64 x 64 Sylvester Hadamard matrix."""
+    return [0x7FFF_FFFF if (bin(index & cell).count("1") % 2 == 0) == (sign > 0) else 0x8000_0000
+            for cell in range(CELLS)]
+
+
+def close_norms(engine):
+    """A column after the leading one whose norm is less than 2^19 below it."""
+    norms = [int(value) for value in np.sum(engine.B * engine.B, axis=0)]
+    leading = min(range(CELLS), key=lambda column: (-norms[column], column))
+    return any(norms[leading] - norms[column] < 1 << 19 for column in range(leading + 1, CELLS))
+
+
 def overflow_rows(seed):
     """Four profiles of full-scale cells with random signs per channel, and the cell of each channel whose fourth
-    energy is 0x4000_0000 under the band-pass settings of the workload."""
+    energy is 0x4000_0000 under the band-pass settings of the workload.
+
+    Channel 2 takes mutually orthogonal rows, whose window columns end up with nearly equal norms, so that the
+    choice of its leading column turns on the low bits of the norms."""
     rng = random.Random(seed)
     rows = []
     cells = []
     for channel in range(CHANNELS):
         while True:
-            profiles = [[rng.choice((0x7FFF_FFFF, 0x8000_0000)) for _ in range(CELLS)] for _ in range(5)]
+            if channel == ORTHOGONAL_CHANNEL:
+                profiles = [orthogonal_profile(index, rng.choice((1, -1))) for index in rng.sample(range(CELLS), 5)]
+            else:
+                profiles = [[rng.choice((0x7FFF_FFFF, 0x8000_0000)) for _ in range(CELLS)] for _ in range(5)]
             probe = Channel()
             for addr, data in OVERFLOW_SETTINGS:
                 if addr in T.PARTITION_CONFIG:
                     probe.write_config(T.PARTITION_CONFIG[addr][0], data)
             probe.write_config(CFG_ENABLE, 1)
+            close = False
             for values in profiles:
                 for index, value in enumerate(values):
                     energies = probe.push_beat(value, index == CELLS - 1)
-            if 0x4000_0000 in energies:
+                    if energies is not None:
+                        close = close or close_norms(probe.engine)
+            if 0x4000_0000 in energies and (close or channel != ORTHOGONAL_CHANNEL):
                 rows.append(profiles)
                 cells.append(energies.index(0x4000_0000))
                 break
     return rows, cells
 
 
+ORTHOGONAL_CHANNEL = 2
 OVERFLOW_SETTINGS = ((T.SWEEPS, 1), (T.INPUT_SHIFT, 0), (T.BP_B0, 32767), (T.BP_A1, -32768 & 0xFFFF),
                      (T.BP_A2, 16384), (T.BP_SHIFT, 0), (T.ENERGY_SHIFT, 6), (T.INTEG_SHIFT, 2))
 

@@ -21,6 +21,23 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getPlacementStatus]]
 }
 
+# CLOCK TRUNKS
+# The trunks were routed first on Metal4 and Metal5, and their cells are held FIRM clear of the
+# supply straps. The repairs must neither resize, buffer nor move them. The router is not told to hold
+# their wires here: it stops (GuideProcessor::coverPins) when special nets meet the new cells' pins,
+# whose access points the held route cannot compute.
+source [file join [file dirname $::env(VSI_RULES)] trunks.tcl]
+set trunk_nets [vsi_trunks::nets]
+set trunk_names [dict create]
+foreach net $trunk_nets {
+  dict set trunk_names [$net getName] 1
+  $net setDoNotTouch 1
+}
+foreach inst [vsi_trunks::cells $trunk_nets] {
+  $inst setDoNotTouch 1
+}
+utl::info FLW 946 "eco: [llength $trunk_nets] trunk nets and their cells held"
+
 remove_fillers
 global_route -start_incremental
 
@@ -100,7 +117,7 @@ set count 0
 set pass [file tail $::env(RESULTS_DIR)]
 foreach net [dict values $long_nets] {
   set driver [net_driver $net]
-  if {$driver eq "NULL"} {
+  if {$driver eq "NULL" || [dict exists $trunk_names [$net getName]]} {
     continue
   }
   set loads [$net getBTerms]

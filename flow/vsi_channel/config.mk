@@ -94,4 +94,14 @@ export SETUP_SLACK_MARGIN = 0.05
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/pre_global_route.tcl
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_global_route.tcl
+# The clock trunks are routed at the end of global routing, before any other net (trunk_route.tcl),
+# and held fixed while the rest is routed.
+export TRUNK_ROUTE_END_ITERATION = 10
+# The router crashes writing new pin access points while nets are special (dbITerm::setAccessPoint),
+# so it takes the global route's.
+export PRE_DETAIL_ROUTE_TCL = $(COMMON_DIR)/trunk_hold.tcl
+export POST_DETAIL_ROUTE_TCL = $(COMMON_DIR)/trunk_release.tcl
+export DETAILED_ROUTE_ARGS = -no_pin_access -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+# A second route in the session would start from the held state, so antennas are left to the ECO.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,2 @@
+# TRUNKS RELEASED
+vsi_trunks::thaw $::vsi_trunk_nets
