@@ -82,11 +82,12 @@ C1.7    partition current in the top's IR analysis     serious as        answere
 C1.8    die-area goals said to admit no growth         minor             in place, goals not yet judged by a sign-off run
 ======= ============================================== ================= ==========================================================
 
-The mutant checks pass at both levels in the same sign-off runs, but some
-mutants of the draw survive and still need better tests: partition 8 and 110,
-and top 31, 34, 92, 99 and 106 (``runs/signoff_3.rst``). All but top 34 are
-taken as equivalent by reasoning from the RTL, not by proof
-(``runs/coverage_1.rst``).
+The mutant checks pass at both levels in the same sign-off runs, and some
+mutants of the draw survive (``runs/mutants_1.rst``). Top 34 is now caught by
+the top workload. Partition 8 and top 31, 99 and 106 are proved equivalent by
+formal runs whose scripts are in ``tests/mutants``. Partition 110 and top 92
+are equivalent by reasoning only: their proof runs were undecided after 30 and
+38 minutes, so they stay open.
 
 First review
 ============

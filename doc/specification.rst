@@ -642,19 +642,21 @@ runs use one sweep a frame. A write-slot assertion in the RTL checks in every
 run that each write slot of the window banks and of ``V`` finds its data.
 
 ``vsi_channel_tb`` runs, each checking every energy beat, ``sts_dropped``
-and ``sts_busy`` against the model:
+and ``sts_busy`` against the model. The sign-off bench runs ``workload``,
+``reset`` and ``enable``. The other cases are generated with them and pass on
+their own, and their stimuli also run inside the workload.
 
 ======================= =====================================================================
 run                     shows
 ======================= =====================================================================
-``+test=workload``      36 frames: constant full-scale rows from reset at one and two sweeps, 26 radar frames back to back with configuration writes during a sweep and during a profile and with energy back-pressure, then six random rows that reach the second window bank up to row 35 (the last sample of its first word) through a band-pass whose state and output saturate both ways, the figures below, activity for power
-``+test=full_scale``    four frames of a constant full-scale profile on every cell from the clear, one sweep each, no wrap
-``+test=random_row``    a random row after three radar frames that have turned ``V`` from the identity
-``+test=reset``         minimum-length core resets after each beat of a profile, during the clearing after an enable, at seven points of a sweep and with the first energy beat held, each with a beat offered in the first cycle after release, then a frame from a model that starts empty
-``+test=malformed``     profiles with ``tlast`` on beats 21, 1, 63 and 70 and with none, each dropped and counted, and the following good frames unchanged
-``+test=enable``        enable in a profile, disable during a sweep and during a profile, beats accepted and dropped while disabled, a frame from the cleared state
-``+test=config``        every configuration register written during a sweep and between beats 1 and 64, taking effect at the next frame
-``+test=backpressure``  ``eng_tready`` low in random patterns at five rates, with a band-pass that saturates both ways
+``+test=workload``      36 frames: constant full-scale rows from reset at one and two sweeps, then the malformed profiles of ``+test=malformed`` and the discarded profile after a missing ``tlast``, 26 radar frames back to back with configuration writes during a sweep and during a profile and with energy back-pressure, then six random rows that reach the second window bank up to row 35 (the last sample of its first word) through a band-pass whose state and output saturate both ways, the figures below, activity for power
+``+test=reset``         minimum-length core resets after each beat of a profile, during the clearing after an enable, at seven points of a sweep and with the first energy beat held, each with a beat offered in the first cycle after release, then one frame from a model that starts empty, whose last energy beat is held when the core is reset
+``+test=enable``        enable in a profile, abandoning the frame in whose sweep it lands, disable during a sweep and during a profile, beats accepted and dropped while disabled, a frame from the cleared state
+``+test=full_scale``    four frames of a constant full-scale profile on every cell from the clear, one sweep each, no wrap (not in the sign-off list)
+``+test=random_row``    a random row after three radar frames that have turned ``V`` from the identity (not in the sign-off list)
+``+test=malformed``     profiles with ``tlast`` on beats 21, 1, 63 and 70 and with none, each dropped and counted, and the following good frames unchanged (not in the sign-off list, its profiles run in the workload)
+``+test=config``        every configuration register written during a sweep and between beats 1 and 64, taking effect at the next frame (not in the sign-off list)
+``+test=backpressure``  ``eng_tready`` low in random patterns at five rates, with a band-pass that saturates both ways (not in the sign-off list)
 ======================= =====================================================================
 
 The bench sees only the ports. ``B`` against ``A V`` and the new row against

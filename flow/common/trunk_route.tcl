@@ -26,7 +26,7 @@ if {$pass == 1} {
 } else {
   set route_nets [vsi_trunks::stray_nets $trunk_nets 0.5]
 }
-utl::info FLW 926 "trunks first, pass $pass: [llength $route_nets] of [llength $trunk_nets] trunk nets to route"
+utl::info FLW 976 "trunks first, pass $pass: [llength $route_nets] of [llength $trunk_nets] trunk nets to route"
 if {[llength $route_nets] == 0} {
   exit
 }
@@ -55,7 +55,7 @@ foreach net [$block getNets] {
     lappend parked $net
   }
 }
-utl::info FLW 921 "trunks first, pass $pass: [llength $parked] nets held back, [llength $kept] trunks fixed"
+utl::info FLW 971 "trunks first, pass $pass: [llength $parked] nets held back, [llength $kept] trunks fixed"
 
 # ROUTE
 # Pin access is taken from the global route, since the router crashes writing new access points
@@ -74,5 +74,5 @@ foreach net $parked {
 }
 read_guides $guides
 set stray [vsi_trunks::stray_nets $trunk_nets 0.5]
-utl::info FLW 927 "trunks first, pass $pass: [llength $stray] trunk nets with wire on Metal1 to Metal3 away from their pins"
+utl::info FLW 977 "trunks first, pass $pass: [llength $stray] trunk nets with wire on Metal1 to Metal3 away from their pins"
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -194,7 +194,7 @@ proc vsi_trunks::clear_straps {cells} {
   set block [ord::get_db_block]
   set bands [strap_bands]
   if {[llength $bands] == 0} {
-    utl::error FLW 911 "trunk keep-out: no Metal4 supply strap found"
+    utl::error FLW 961 "trunk keep-out: no Metal4 supply strap found"
   }
   set padded [vsi_rules::padded_masters]
   set first_row [lindex [$block getRows] 0]
@@ -281,7 +281,7 @@ proc vsi_trunks::clear_straps {cells} {
         }
       }
       if {$best eq ""} {
-        utl::error FLW 913 "trunk keep-out: no place clear of the straps near [$inst getName]"
+        utl::error FLW 963 "trunk keep-out: no place clear of the straps near [$inst getName]"
       }
       lassign $best cost x y orient
       set old_y [$box yMin]
@@ -294,7 +294,7 @@ proc vsi_trunks::clear_straps {cells} {
     $inst setPlacementStatus FIRM
   }
   set units [$block getDbUnitsPerMicron]
-  utl::info FLW 912 "trunk keep-out: $blocked of [llength $cells] trunk cells were under a Metal4 strap, moved [format %.1f [expr {double($distance) / $units}]] um in all"
+  utl::info FLW 962 "trunk keep-out: $blocked of [llength $cells] trunk cells were under a Metal4 strap, moved [format %.1f [expr {double($distance) / $units}]] um in all"
   detailed_placement
   set left_over 0
   foreach inst $cells {
@@ -303,7 +303,7 @@ proc vsi_trunks::clear_straps {cells} {
     }
   }
   if {$left_over > 0} {
-    utl::error FLW 914 "trunk keep-out: $left_over trunk cells under a Metal4 strap after legalization"
+    utl::error FLW 964 "trunk keep-out: $left_over trunk cells under a Metal4 strap after legalization"
   }
 }
 
@@ -372,7 +372,7 @@ proc vsi_trunks::block_lower_layers {trunks margin} {
       lappend made [odb::dbObstruction_create $block $layer {*}$rectangle]
     }
   }
-  utl::info FLW 922 "trunks first: Metal2 and Metal3 blocked outside [llength $windows] pin windows ([llength $made] obstructions)"
+  utl::info FLW 972 "trunks first: Metal2 and Metal3 blocked outside [llength $windows] pin windows ([llength $made] obstructions)"
   return $made
 }
 
@@ -437,7 +437,7 @@ proc vsi_trunks::freeze {trunks} {
   foreach net $trunks {
     set wire [$net getWire]
     if {$wire eq "NULL" || $wire eq ""} {
-      utl::error FLW 923 "trunk hold: [$net getName] has no routed wire"
+      utl::error FLW 973 "trunk hold: [$net getName] has no routed wire"
     }
     set swire [odb::dbSWire_create $net ROUTED]
     foreach box [wire_boxes $wire] {
@@ -455,7 +455,7 @@ proc vsi_trunks::freeze {trunks} {
     $net clearGuides
     $net setSpecial
   }
-  utl::info FLW 924 "trunk hold: [llength $trunks] trunk nets fixed with $count shapes"
+  utl::info FLW 974 "trunk hold: [llength $trunks] trunk nets fixed with $count shapes"
 }
 
 proc vsi_trunks::thaw {trunks} {
@@ -467,12 +467,12 @@ proc vsi_trunks::thaw {trunks} {
     $net clearSpecial
     set wire [$net getWire]
     if {$wire ne "NULL" && $wire ne ""} {
-      utl::error FLW 928 "trunk hold: the router wrote a wire on the held trunk [$net getName]"
+      utl::error FLW 978 "trunk hold: the router wrote a wire on the held trunk [$net getName]"
     }
     [dict get $detached [$net getName]] attach $net
     dict unset detached [$net getName]
   }
-  utl::info FLW 925 "trunk hold: [llength $trunks] trunk nets released"
+  utl::info FLW 975 "trunk hold: [llength $trunks] trunk nets released"
 }
 
 # Trunk nets with wire below Metal4 away from their own pins: any box on Metal1 to Metal3, or via with

@@ -1,0 +1,91 @@
+Clock trunks on Metal4 and Metal5
+=================================
+
+The rule check of the two-pass ECO layouts (``runs/rules_check_3.rst``) found
+966 trunk pieces below Metal4 in the partition and 535 at the top. We worked
+on a copy of the partition's flow from its base placement (variant ``trial``,
+8 threads, outside the repository's build folder), judged each step with
+``scripts/check_rules.tcl`` on the database it wrote, and then put the steps
+into the flow (commit 9e9311b).
+
+Causes
+------
+
+* The Metal4 supply straps (1.2 um at 50.4 um a supply) lay over 681 of the
+  partition's 1,182 trunk cells once a strap's 0.8 um clearance is counted, so
+  a straight via stack from those pins to Metal4 was impossible.
+* The trunks were routed together with every other net, so their pins' stacks
+  met other nets' Metal2 and Metal3 first, and the router took short Metal2
+  and Metal3 jogs to a free Metal4 track.
+* With Metal2 and Metal3 empty, the router still prefers a jog of a few
+  microns to a longer Metal4 and Metal5 path between two stacked buffers.
+* The main route and the ECO reroute trunk nets in regions where they repair
+  other violations.
+
+Steps and results
+-----------------
+
+=================================================== ============ ========== =====================
+step on the trial copy                              pieces below router     note
+                                                    Metal4       violations
+=================================================== ============ ========== =====================
+final ``eco`` database of 7801a79                   966                     before
+trunk cells moved off the straps, trunks routed     669          0          Metal3 jogs beside
+alone on Metal4 and Metal5 in the global route's                            pins
+session
+same with Metal2 and Metal3 blocked outside 0.45 um 669          0          obstructions not seen
+pin windows, in the global route's session                                  by the router
+windows in a session of their own, 0.45 um          not written  151        spacing to the window
+                                                                            edges, then a crash
+windows of 0.7 um, session of its own               4 (1 net)    0          two nets' windows
+                                                                            merged
+second pass for that net, other trunks fixed        0            0
+main route, trunks unheld (first trial)             763          0          main route moved trunks
+main route, trunks held as special wires            0            0          routed in 10.5 min
+=================================================== ============ ========== =====================
+
+The router's own lines for the last three:
+
+::
+
+   [INFO FLW-0927] trunks first, pass 1: 1 trunk nets with wire on Metal1 to Metal3 away from their pins
+   [INFO FLW-0927] trunks first, pass 2: 0 trunk nets with wire on Metal1 to Metal3 away from their pins
+   [INFO DRT-0199]   Number of violations = 0.
+   a. trunk segments, patches and vias reaching below Metal4: 0, above Metal5: 0
+   rules: PASS
+
+Router faults met on the way
+----------------------------
+
+* A second ``detailed_route`` in one session stopped with DRT-0300
+  (preferred access point not found) after a first one that had routed the
+  trunks alone.
+* In a fresh session the router crashed writing pin access points for nets
+  marked special (``dbITerm::setAccessPoint``), so the trunk route and the
+  held main route take the global route's access points
+  (``-no_pin_access``).
+* A special net that kept its guides crashed the global router's route check
+  (``mergeSegments``), so held nets lose their guides.
+* The router clears the routed wire of a special net when it writes its
+  result, so a held trunk's wire is detached from its net during the route and
+  attached again afterwards.
+* With a held trunk and a newly placed cell (an ECO buffer or an antenna
+  diode), ``-no_pin_access`` stops in ``GuideProcessor::coverPins``. The ECO
+  and the post-route antenna repair therefore run without the hold, and the
+  router's own antenna repair after the main route is skipped
+  (``SKIP_ANTENNA_REPAIR_POST_DRT``). Antennas are repaired in the ECO passes.
+
+The top
+-------
+
+The trunk route alone was tried on a copy of the top's base global route
+(built before the strap keep-out existed). The first pass left 9 of 295 trunk
+nets with stray Metal3, the second pass 3, each a Metal3 jog of 1.16 um beside
+a pin under a Metal4 strap. Port pins were first left out of the windows,
+which gave shorts at the ``clk`` and ``pclk`` ports, and are now included.
+
+Not checked on the trial
+------------------------
+
+No ECO, extraction, timing, antenna check or kit DRC was run on the trial
+databases. Those figures come from the clean-checkout sign-off run.
