@@ -22,6 +22,11 @@ set pass $::env(TRUNK_ROUTE_PASS)
 
 # NETS TO ROUTE
 if {$pass == 1} {
+  # A database whose trunks are all routed and clean is left as it is, so that the stage can run again.
+  if {[llength [vsi_trunks::stray_nets $trunk_nets 0.5]] == 0} {
+    utl::info FLW 979 "trunks first: every trunk is routed and clean, nothing to do"
+    exit
+  }
   set route_nets $trunk_nets
 } else {
   set route_nets [vsi_trunks::stray_nets $trunk_nets 0.5]
