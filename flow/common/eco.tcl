@@ -233,6 +233,11 @@ utl::info FLW 943 "eco: [dict size $dirty] nets routed again"
 global_route -end_incremental
 
 # DETAILED ROUTE
+# The trunks' hold on the repairs is lifted here. The router leaves a net marked dont-touch unrouted
+# where an antenna diode or a rip-up needs it, which left three trunk nets open after the first pass.
+foreach net $trunk_nets {
+  $net setDoNotTouch 0
+}
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
