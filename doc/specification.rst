@@ -607,8 +607,9 @@ makes room for it:
   stack. A second pass routes again any trunk that still has Metal2 or Metal3
   more than 0.5 um from its own pins, where the windows of two nets' pins run
   together.
-* The main detailed route, and the ECO's, hold the trunks fixed. The ECO's
-  repairs never resize, buffer or move a trunk net or cell.
+* The main detailed route holds the trunks fixed. The ECO's repairs never
+  resize, buffer or move a trunk net or cell, but the ECO's router cannot hold
+  them and reroutes some, which is still open.
 
 The rule check allows a trunk wire below Metal4 only within 0.5 um of one of
 the net's own pins, which is the reach of the pin's via stack.

@@ -84,6 +84,45 @@ nets with stray Metal3, the second pass 3, each a Metal3 jog of 1.16 um beside
 a pin under a Metal4 strap. Port pins were first left out of the windows,
 which gave shorts at the ``clk`` and ``pclk`` ports, and are now included.
 
+The clean-checkout build
+------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` was started on a fresh clone of
+9e9311b with an empty build folder. The routed databases before the ECO pass
+the rule check at both levels:
+
+=================================== ============== ==============
+``base`` ``6_final.odb``            partition      top
+=================================== ============== ==============
+trunk cells under a strap, moved    681 of 1,182   385 of 672
+trunk nets strayed after pass 1     1 (pass 2: 0)  0
+main route violations               0 (10.6 min)   0 (6.6 min)
+trunk pieces below Metal4           0              0
+reserved-track clearance misses     0              0
+padding misses                      0              0
+``rules:``                          PASS           PASS
+=================================== ============== ==============
+
+Through the ECO
+---------------
+
+The ECO's first pass stopped at its placement check with 4 padding misses
+beside antenna diodes, which the ECO now inserts (the route's own antenna
+repair is skipped). The diodes are now legalized with the padding and every
+other cell locked (0f1baff), and the ECO was run again on the same build.
+
+Its router then moved trunks again: the first pass's database has 235 trunk
+pieces below Metal4, first ``clk Metal3 (804.380 62.480) (818.500 62.680)``.
+The ECO repairs leave trunk nets and cells alone, but its detailed route
+recomputes pin access and reroutes nets in the regions it repairs, and it
+cannot hold the trunks (see above).
+
+A repair of that database was tried by scratch script, outside the flow:
+65 trunk nets with stray wire were routed again after a fresh global route,
+with every other signal net held as fixed special wires (44,417 nets, 9 s to
+convert) and the pin windows. Two nets still strayed and 31 router violations
+against held nets were left after ten iterations, so it is not a stage yet.
+
 Not checked on the trial
 ------------------------
 

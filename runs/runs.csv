@@ -38,3 +38,7 @@ signoff_vsi_top_3,2026-12-24,7801a79,vsi_top,signoff,0.143,,0.051,,0,378789,,86.
 flat_timing_3a,2026-12-24,7801a79,vsi_top,flat,-0.170,,-0.010,,,,,,kit's Liberty revision 0.1.4; misses inside the partitions
 flat_timing_3,2026-12-24,62df19d,vsi_top,flat,0.142,,0.045,,,,,,platform's Liberty as in sign-off; every class met in both modes
 rules_check_3,2026-12-24,7801a79,vsi_top,rules,,,,,,,,,trunk pieces below Metal4 966 partition and 535 top; reserved tracks clear; padding met
+vsi_channel_trunks_trial,2026-12-24,9e9311b,vsi_channel,route,,,,,0,,,,trial from the base placement; trunk cells off the straps and trunks routed first and held; 0 trunk pieces below Metal4 (was 966)
+vsi_channel_base_4,2026-12-24,9e9311b,vsi_channel,route,,,,,0,,,,clean-checkout build; 681 trunk cells moved off the straps; 0 trunk pieces below Metal4; rules PASS
+vsi_top_base_4,2026-12-24,9e9311b,vsi_top,route,,,,,0,,,,clean-checkout build; 385 trunk cells moved off the straps; 0 trunk pieces below Metal4; rules PASS
+vsi_channel_eco1_4,2026-12-24,0f1baff,vsi_channel,eco,0.108,,0.050,,0,,,,first ECO pass on the clean-checkout build; slacks from the ECO session's report; 235 trunk pieces below Metal4; 3 trunk nets open at sign-off extraction

@@ -10,15 +10,17 @@ It is built in IHP SG13G2 at 100 MHz with OpenROAD-flow-scripts and our own Tcl
 hooks: four identical hardened channel partitions (`vsi_channel`) and a top
 level (`vsi_top`), 19 SRAM macros.
 
-**Status: not signed off.** The sign-off command passes at both levels
-(`SIGNOFF PASS` in `signoff_vsi_channel_3` and `signoff_vsi_top_3`,
-`runs/signoff_3.rst`) on the databases built at 7801a79 by the full flow and a
-two-pass routed-database ECO (`runs/eco_2.rst`), and flat timing across the
-hierarchy is met in every path class (`runs/flat_timing_3.rst`). Our own rule
-check still finds clock-trunk wire below Metal4 at both levels
-(`runs/rules_check_3.rst`), which keeps the design from being signed off; it
-stands in `signoff/pending`. The RTL is frozen at 09a57c3
-(`runs/rtl_freeze.rst`).
+**Status: not signed off.** The last complete sign-off runs pass at both
+levels (`SIGNOFF PASS` in `signoff_vsi_channel_3` and `signoff_vsi_top_3`,
+`runs/signoff_3.rst`), on the databases built at 7801a79 by the flow of that
+commit, and flat timing across the hierarchy is met on them
+(`runs/flat_timing_3.rst`). Those databases break the clock-trunk rule. The
+flow now routes the trunks first on Metal4 and Metal5, and a clean-checkout
+build of 9e9311b gives routed databases with no trunk wire below Metal4 at
+either level (`runs/clock_trunks_1.rst`). The routed-database ECO still moves
+trunks off those layers, and its first pass on that build left three trunk
+nets open, so no sign-off run has judged the new databases yet. The open items
+stand in `signoff/pending`. The RTL is frozen at 09a57c3 (`runs/rtl_freeze.rst`).
 
 <img src="runs/vsi_top_routed.png" width="800" alt="routed vsi_top: four partitions side by side, the top's logic and three SRAMs in the centre column">
 
@@ -39,27 +41,38 @@ row names another run.
 | utilization | 52% starting | partition 52.0% at the floorplan, 57.2% routed (cells and macros over the core); top 86.0% with the partitions as macros | `make clock-reports` at 7801a79 |
 | channels between partitions | at most 30 um | 20 um | `doc/spec/top_floorplan.rst` |
 | cells, the size of each level | estimate 17,000 a partition and 12,000 the top; size check at most 51,000 and 36,000 | partition 33,051 at 09a57c3 and top 16,341 at ea18cc2 after synthesis, without ABC buffers (41,654 and 17,778 with them); the partition's excess comes mainly from the four multiplier lanes (about 11,900 cells) and the 2,048-flop row register that holds raw beats until `tlast`, and the floorplan adds tie cells for about 5,200 flops without reset; size check passes at both levels | `runs/vsi_channel_synth_1.rst`, `runs/vsi_top_synth_1.rst`, `runs/sizing_1.rst`, `runs/signoff_3.rst` |
-| clock tree | fanout 8, trunks on Metal4 and Metal5 | partition registers 2.27 to 3.00 ns at slow; top registers 3.61 to 4.52 ns, partition clock pins 1.90 to 2.37 ns; trunk rule broken (966 partition, 535 top wire pieces below Metal4) | `make clock-reports` at 7801a79, `runs/rules_check_3.rst` |
+| clock tree | fanout 8, trunks on Metal4 and Metal5 | partition registers 2.27 to 3.00 ns at slow; top registers 3.61 to 4.52 ns, partition clock pins 1.90 to 2.37 ns; trunk rule broken on those databases (966 partition, 535 top wire pieces below Metal4); 0 at both levels on the routed databases of 9e9311b before the ECO, 235 in the partition after the ECO's first pass | `make clock-reports` at 7801a79, `runs/rules_check_3.rst`, `runs/clock_trunks_1.rst` |
 | SRAM input hold | delay cells counted | partition 302 driven SRAM pins, 768 cells in front (524 delay cells); top 195 pins, 107 buffers | `make clock-reports` at 7801a79 |
 | power | (none stated) | partition 41.82 mW on the 36-frame workload; top 194.5 mW with each partition at its own run's figure | `runs/signoff_3.rst` |
 | static IR drop | 2.0% partition, 1.0% top | partition 0.158% (VSS), 0.122% (VDD); top 0.161% (VSS), 0.117% (VDD) | `runs/signoff_3.rst` |
 | DRC and LVS | clean, no waiver | clean at both levels (kit's main rules; the extra rules were not run) | `runs/signoff_3.rst` |
 | slew, capacitance | Liberty limits | met at both levels | `runs/signoff_3.rst` |
-| benches, coverage, mutants | pass, 90% lines and branches | both levels pass; lines and branches 99.1/98.0% (partition) and 99.6/98.4% (top); mutants caught 29 of 30 and 19 of 20 (partition), 28 of 30 and 17 of 20 (top) | `runs/coverage_1.rst`, `runs/signoff_3.rst` |
-| yield rules | padding, reserved Metal5 tracks, trunk layers | padding met and reserved tracks clear in both layouts and the abstract; trunk rule broken | `runs/rules_check_3.rst` |
+| benches, coverage, mutants | pass, 90% lines and branches | both levels pass; lines and branches 99.1/98.0% (partition) and 99.6/98.4% (top); mutants caught 29 of 30 and 19 of 20 (partition), 29 of 30 and 17 of 20 (top) with the benches of 9e9311b; of the survivors, partition 8 and top 31, 99 and 106 are proved equivalent, partition 110 and top 92 are not; partition bench 33.5 s on an idle machine, 45.4 s under load | `runs/coverage_1.rst`, `runs/signoff_3.rst`, `runs/mutants_1.rst` |
+| yield rules | padding, reserved Metal5 tracks, trunk layers | padding met and reserved tracks clear in both layouts and the abstract; trunk rule broken on the databases of 7801a79, met before the ECO on those of 9e9311b | `runs/rules_check_3.rst`, `runs/clock_trunks_1.rst` |
 | flat timing | every path class across the hierarchy | met in both modes at both corners; worst setup +0.142 ns (top only), worst hold +0.045 ns (inside the partitions) | `runs/flat_timing_3.rst` |
 
-Open items, each with its record: the clock trunks are not held to Metal4 and
-Metal5 (`runs/rules_check_3.rst` gives the cause); the DRC runs use the kit's
-main rules, with the extra rules left out as at a release; the timing views and
-flat timing hold for the flow platform's standard-cell Liberty (revision
-0.1.3), and with the kit's later revision the partitions miss setup by 0.17 ns
-(`runs/flat_timing_3.rst`); `LANES` stays 4 for this release, and the
-three-lane derivative that the plan's sizing rule points to, about 3,000 cells
-fewer a partition by estimate, is open as area recovery (`runs/sizing_1.rst`);
-the sizing change awaits its own design review; the partition bench takes 54 s
-against 40 s; mutants that survive the draw without a better test yet are partition 8
-and 110 and top 31, 34, 92, 99 and 106 (`runs/signoff_3.rst`).
+Open items, each with its record:
+
+- Clock trunks through the ECO. The flow keeps them on Metal4 and Metal5 up to
+  the routed database, but the ECO's router reroutes some of them
+  (`runs/clock_trunks_1.rst`). The ECO's first pass on the build of 9e9311b
+  also left three trunk nets open; 133f4c2 lifts the trunks' dont-touch before
+  the ECO's route, and that run had not ended at this commit.
+- No sign-off run has judged the databases of the new flow, so the
+  `die_area_um2` goals, timing, power and IR of the table above still come
+  from 7801a79.
+- The DRC runs use the kit's main rules; the extra rules are left out as at a
+  release.
+- The timing views and flat timing hold for the flow platform's standard-cell
+  Liberty (revision 0.1.3); with the kit's later revision the partitions miss
+  setup by 0.17 ns (`runs/flat_timing_3.rst`).
+- `LANES` stays 4 for this release. The three-lane derivative that the plan's
+  sizing rule points to, at most about 3,000 cells fewer a partition, is open
+  as area recovery (`runs/sizing_1.rst`, `doc/design_review.rst` C1.1 to C1.3).
+- Mutants partition 110 and top 92 are equivalent by reasoning only; their
+  proof runs did not decide (`runs/mutants_1.rst`).
+- The partition bench is under 40 s only on an idle machine (33.5 s; 45.4 s
+  under load), and the top bench took 38 to 45 s (`runs/mutants_1.rst`).
 
 ## Layout of the repository
 
