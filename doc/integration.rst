@@ -169,7 +169,7 @@ own rule check finds clock-trunk wire below Metal4 at both levels
 figures and ``signoff/pending`` the open items.
 
 Each partition has about twice its planned cells, so it was made taller to
-keep the block near the statement of work's 5:1. The number
-of multiplier lanes stays at 4, although the specification's sizing rule
-would pick 3, and no synthesis at three lanes has been run. Both are open in
-the specification.
+keep the block near the statement of work's 5:1. The number of multiplier
+lanes stays at 4 for this release, the planned value. The three-lane
+derivative that the specification's sizing rule points to is open as area
+recovery, and no synthesis at three lanes has been run.
