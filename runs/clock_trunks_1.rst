@@ -117,6 +117,23 @@ The ECO repairs leave trunk nets and cells alone, but its detailed route
 recomputes pin access and reroutes nets in the regions it repairs, and it
 cannot hold the trunks (see above).
 
+The same pass also left three trunk nets without any wire
+(``clknet_5_0_0_clk_regs``, ``clknet_3_1_0_u_engine.datapath_clk_regs`` and
+``clknet_3_1_1_u_engine.datapath_clk_regs``), so the sign-off extraction of
+its database failed:
+
+::
+
+   fail slow_1p08V_125C: 3 of 44482 loaded nets have no or partial parasitics (unrouted or open?)
+
+Lifting the trunks' dont-touch before the ECO's route (133f4c2) gave the same
+three nets and the same 235 pieces. The cause is the hold in the main route:
+it drops the trunks' guides, and the ECO's incremental global route does not
+give a ripped net without guides a new route. 1c5aa2a writes the guides
+before the hold and reads them back after it. The partition was routed again
+with it on the same build (0 router violations) and the ECO started again,
+which had not ended at this record's commit.
+
 A repair of that database was tried by scratch script, outside the flow:
 65 trunk nets with stray wire were routed again after a fresh global route,
 with every other signal net held as fixed special wires (44,417 nets, 9 s to

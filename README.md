@@ -19,7 +19,7 @@ flow now routes the trunks first on Metal4 and Metal5, and a clean-checkout
 build of 9e9311b gives routed databases with no trunk wire below Metal4 at
 either level (`runs/clock_trunks_1.rst`). The routed-database ECO still moves
 trunks off those layers, and its first pass on that build left three trunk
-nets open, so no sign-off run has judged the new databases yet. The open items
+nets unrouted, so no sign-off run has judged the new databases yet. The open items
 stand in `signoff/pending`. The RTL is frozen at 09a57c3 (`runs/rtl_freeze.rst`).
 
 <img src="runs/vsi_top_routed.png" width="800" alt="routed vsi_top: four partitions side by side, the top's logic and three SRAMs in the centre column">
@@ -54,10 +54,11 @@ row names another run.
 Open items, each with its record:
 
 - Clock trunks through the ECO. The flow keeps them on Metal4 and Metal5 up to
-  the routed database, but the ECO's router reroutes some of them
-  (`runs/clock_trunks_1.rst`). The ECO's first pass on the build of 9e9311b
-  also left three trunk nets open; 133f4c2 lifts the trunks' dont-touch before
-  the ECO's route, and that run had not ended at this commit.
+  the routed database, but the ECO's router reroutes some of them (235 pieces
+  after the first pass) and left three trunk nets unrouted, because the hold
+  in the main route had dropped their guides (`runs/clock_trunks_1.rst`).
+  1c5aa2a restores the guides; its ECO run had not ended at this commit, so
+  `make signoff` at this commit is not known to pass.
 - No sign-off run has judged the databases of the new flow, so the
   `die_area_um2` goals, timing, power and IR of the table above still come
   from 7801a79.
