@@ -131,8 +131,13 @@ three nets and the same 235 pieces. The cause is the hold in the main route:
 it drops the trunks' guides, and the ECO's incremental global route does not
 give a ripped net without guides a new route. 1c5aa2a writes the guides
 before the hold and reads them back after it. The partition was routed again
-with it on the same build (0 router violations) and the ECO started again,
-which had not ended at this record's commit.
+with it on the same build (0 router violations) and its ECO's first pass run
+again: the sign-off extraction of that pass now passes
+(``PASS  parasitics   3 of 3 items passed``), so no trunk net is left
+unrouted, but the pass has 346 trunk pieces below Metal4, first
+``clk Metal3 (813.020 404.360) (818.500 404.560)``. The ECO's router reroutes
+trunk nets, and with their guides back it uses the Metal2 and Metal3 pin
+guides again. The second pass had not ended at this record's commit.
 
 A repair of that database was tried by scratch script, outside the flow:
 65 trunk nets with stray wire were routed again after a fresh global route,

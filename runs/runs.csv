@@ -42,3 +42,4 @@ vsi_channel_trunks_trial,2026-12-24,9e9311b,vsi_channel,route,,,,,0,,,,trial fro
 vsi_channel_base_4,2026-12-24,9e9311b,vsi_channel,route,,,,,0,,,,clean-checkout build; 681 trunk cells moved off the straps; 0 trunk pieces below Metal4; rules PASS
 vsi_top_base_4,2026-12-24,9e9311b,vsi_top,route,,,,,0,,,,clean-checkout build; 385 trunk cells moved off the straps; 0 trunk pieces below Metal4; rules PASS
 vsi_channel_eco1_4,2026-12-24,0f1baff,vsi_channel,eco,0.108,,0.050,,0,,,,first ECO pass on the clean-checkout build; slacks from the ECO session's report; 235 trunk pieces below Metal4; 3 trunk nets open at sign-off extraction
+vsi_channel_eco1_4b,2026-12-24,1c5aa2a,vsi_channel,eco,,,,,0,,,,first ECO pass after the route rerun with guides restored; sign-off extraction passes; 346 trunk pieces below Metal4; second pass not ended

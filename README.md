@@ -41,7 +41,7 @@ row names another run.
 | utilization | 52% starting | partition 52.0% at the floorplan, 57.2% routed (cells and macros over the core); top 86.0% with the partitions as macros | `make clock-reports` at 7801a79 |
 | channels between partitions | at most 30 um | 20 um | `doc/spec/top_floorplan.rst` |
 | cells, the size of each level | estimate 17,000 a partition and 12,000 the top; size check at most 51,000 and 36,000 | partition 33,051 at 09a57c3 and top 16,341 at ea18cc2 after synthesis, without ABC buffers (41,654 and 17,778 with them); the partition's excess comes mainly from the four multiplier lanes (about 11,900 cells) and the 2,048-flop row register that holds raw beats until `tlast`, and the floorplan adds tie cells for about 5,200 flops without reset; size check passes at both levels | `runs/vsi_channel_synth_1.rst`, `runs/vsi_top_synth_1.rst`, `runs/sizing_1.rst`, `runs/signoff_3.rst` |
-| clock tree | fanout 8, trunks on Metal4 and Metal5 | partition registers 2.27 to 3.00 ns at slow; top registers 3.61 to 4.52 ns, partition clock pins 1.90 to 2.37 ns; trunk rule broken on those databases (966 partition, 535 top wire pieces below Metal4); 0 at both levels on the routed databases of 9e9311b before the ECO, 235 in the partition after the ECO's first pass | `make clock-reports` at 7801a79, `runs/rules_check_3.rst`, `runs/clock_trunks_1.rst` |
+| clock tree | fanout 8, trunks on Metal4 and Metal5 | partition registers 2.27 to 3.00 ns at slow; top registers 3.61 to 4.52 ns, partition clock pins 1.90 to 2.37 ns; trunk rule broken on those databases (966 partition, 535 top wire pieces below Metal4); 0 at both levels on the routed databases of 9e9311b before the ECO, 235 and then, with the guides restored, 346 in the partition after the ECO's first pass | `make clock-reports` at 7801a79, `runs/rules_check_3.rst`, `runs/clock_trunks_1.rst` |
 | SRAM input hold | delay cells counted | partition 302 driven SRAM pins, 768 cells in front (524 delay cells); top 195 pins, 107 buffers | `make clock-reports` at 7801a79 |
 | power | (none stated) | partition 41.82 mW on the 36-frame workload; top 194.5 mW with each partition at its own run's figure | `runs/signoff_3.rst` |
 | static IR drop | 2.0% partition, 1.0% top | partition 0.158% (VSS), 0.122% (VDD); top 0.161% (VSS), 0.117% (VDD) | `runs/signoff_3.rst` |
@@ -57,8 +57,10 @@ Open items, each with its record:
   the routed database, but the ECO's router reroutes some of them (235 pieces
   after the first pass) and left three trunk nets unrouted, because the hold
   in the main route had dropped their guides (`runs/clock_trunks_1.rst`).
-  1c5aa2a restores the guides; its ECO run had not ended at this commit, so
-  `make signoff` at this commit is not known to pass.
+  With 1c5aa2a, which restores the guides, the first ECO pass leaves no net
+  unrouted and its extraction passes, but it has 346 trunk pieces below
+  Metal4. The second pass had not ended at this commit, so `make signoff` at
+  this commit is not known to pass.
 - No sign-off run has judged the databases of the new flow, so the
   `die_area_um2` goals, timing, power and IR of the table above still come
   from 7801a79.
