@@ -5,10 +5,12 @@ ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 # output buffers, slew and capacitance, setup, hold and padding. The ECO runs twice: the first pass
 # (variant eco1) starts from the routed database, the second (variant eco) from the first pass's
 # result with its own sign-off extraction, so that what the first pass's routing and antenna diodes
-# changed is judged and repaired again. The eco variant feeds the sign-off files, the partition's
-# views and the hand-off views.
+# changed is judged and repaired again. The eco variant feeds the sign-off files, the partition's views
+# and the hand-off views. Within a pass the repairs, the route with the clock trunks held and each
+# antenna round are sessions of their own, with up to three rounds of diodes.
 ECO_SETTINGS = ECO_PORT_BUFFER=sg13g2_buf_4 ECO_WIRE_BUFFER=sg13g2_buf_8 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20
 ECO_SIGNOFF ?= signoff
+ECO_ROUNDS = 0 1 2 3
 ECO_EXTRACTION = $(ECO_ROOT)/build/eco
 CHANNEL_VARIANTS = $(ECO_ROOT)/build/vsi_channel/results/ihp-sg13g2/vsi_channel
 TOP_VARIANTS = $(ECO_ROOT)/build/vsi_top/results/ihp-sg13g2/vsi_top
@@ -31,6 +33,12 @@ define eco_pass
 	$(2) FLOW_VARIANT=$(4) run RUN_SCRIPT=$(ECO_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SPEF_SLOW=$(ECO_EXTRACTION)/signoff_$(7)_$(3)/parasitics/slow_1p08V_125C.spef \
 	  ECO_SPEF_FAST=$(ECO_EXTRACTION)/signoff_$(7)_$(3)/parasitics/fast_1p32V_m40C.spef $(ECO_SETTINGS) ECO_SETUP_MARGIN=$(5)
+	for round in $(ECO_ROUNDS); do \
+	  $(2) FLOW_VARIANT=$(4) run RUN_SCRIPT=$(ECO_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$round || exit 1; \
+	  $(2) FLOW_VARIANT=$(4) run RUN_SCRIPT=$(ECO_ROOT)/flow/common/eco_antenna.tcl RUN_LOG_NAME_STEM=6_eco_antenna_$$round \
+	    ECO_ANTENNA_ROUND=$$round ECO_ANTENNA_ROUNDS=$(lastword $(ECO_ROUNDS)) || exit 1; \
+	  test -f $($(1)_VARIANTS)/$(4)/6_1_fill.odb && break; \
+	done
 	test -f $($(1)_VARIANTS)/$(4)/6_1_fill.odb
 	$(2) FLOW_VARIANT=$(4) do-6_report do-gds
 	cp $($(1)_VARIANTS)/$(4)/6_1_fill.sdc $($(1)_VARIANTS)/$(4)/6_final.sdc

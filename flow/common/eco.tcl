@@ -23,9 +23,8 @@ foreach inst [$block getInsts] {
 
 # CLOCK TRUNKS
 # The trunks were routed first on Metal4 and Metal5, and their cells are held FIRM clear of the
-# supply straps. The repairs must neither resize, buffer nor move them. The router is not told to hold
-# their wires here: it stops (GuideProcessor::coverPins) when special nets meet the new cells' pins,
-# whose access points the held route cannot compute.
+# supply straps. The repairs must neither resize, buffer nor move them. Their wires are held in the
+# route sessions that follow (eco_route.tcl).
 source [file join [file dirname $::env(VSI_RULES)] trunks.tcl]
 set trunk_nets [vsi_trunks::nets]
 set trunk_names [dict create]
@@ -232,46 +231,16 @@ foreach net [dict values $dirty] {
 utl::info FLW 943 "eco: [dict size $dirty] nets routed again"
 global_route -end_incremental
 
-# DETAILED ROUTE
-# The trunks' hold on the repairs is lifted here. The router leaves a net marked dont-touch unrouted
-# where an antenna diode or a rip-up needs it, which left three trunk nets open after the first pass.
+# ACCESS POINTS
+# The route session holds the trunks as special nets, and the router crashes computing access points
+# there (dbITerm::setAccessPoint), so they are computed here for every pin, new cells included.
 foreach net $trunk_nets {
   $net setDoNotTouch 0
 }
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  set placed [dict create]
-  foreach inst [$block getInsts] {
-    dict set placed [$inst getName] 1
-  }
-  repair_antennas
+set access_args {}
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$access_args
 
-  # New diodes are legalized with the padding, every other cell locked.
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
-
-# FILL AND SUPPLIES
-# Padding is counted before the fillers, which would otherwise count as neighbours.
-set misses [vsi_rules::unpadded_instances]
-utl::info FLW 944 "eco: [llength $misses] padded cells without a free site"
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_eco_placed.sdc
