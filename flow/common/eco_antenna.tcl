@@ -21,6 +21,7 @@ if {$round < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {
   repair_antennas
 
   # New diodes are legalized with the padding, every other cell locked.
+  vsi_rules::apply_padding
   set locked {}
   foreach inst [$block getInsts] {
     if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
