@@ -145,6 +145,51 @@ with every other signal net held as fixed special wires (44,417 nets, 9 s to
 convert) and the pin windows. Two nets still strayed and 31 router violations
 against held nets were left after ten iterations, so it is not a stage yet.
 
+ECO route with the trunks held
+------------------------------
+
+The ECO's route now runs as the main route does, with the trunks held as
+fixed special wires (0b99900). The router cannot compute access points with
+special nets present, and under ``-no_pin_access`` it stops on the new cells,
+so each pass is split into sessions: the repairs end with ``pin_access`` on
+the whole design and write the database, the route session holds the trunks
+and routes with ``-no_pin_access``, and each antenna round (diodes,
+legalization, ``pin_access``) is a session of its own before the route
+session runs again.
+
+Tried on the first pass of the same partition build (1c5aa2a, variant
+``eco1t``, sign-off extraction of ``base``), with the scripts of 0b99900::
+
+   [INFO FLW-0943] eco: 217 nets routed again
+   [INFO FLW-0974] trunk hold: 444 trunk nets fixed with 13530 shapes
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0947] eco route: 0 trunk nets with wire on Metal1 to Metal3 away from their pins
+   [INFO ANT-0002] Found 0 net violations.
+
+The first route left antenna violations, one round of diodes and a second
+route cleared them (292 violations at its first iteration, 0 at the end).
+``scripts/check_rules.tcl`` on that pass::
+
+   a. trunk segments, patches and vias reaching below Metal4: 0, above Metal5: 0
+   b. within the clearance of a reserved track (0.21 um, 0.24 um beside widths over 0.39 um): 0
+   c. without a free site on each side: 4, unplaced or off a row: 0
+   rules: FAIL (c 4)
+
+The four padding misses sit beside the round's diodes: the antenna session
+loaded the rule procedures without setting the padding, so the diodes were
+legalized without it. ce9d8f7 sets the padding there. The whole pass took
+19 minutes (repairs 11, first route 7, antenna round and second route 1.5),
+against about 12 minutes for the single session before.
+
+===================================== ================ ================
+first ECO pass, partition             one session      split, held
+===================================== ================ ================
+trunk pieces below Metal4             346              0
+router violations at the end          0                0
+antenna violations at the end         0                0
+padding misses                        0                4 (fixed after)
+===================================== ================ ================
+
 Not checked on the trial
 ------------------------
 

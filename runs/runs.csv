@@ -43,3 +43,4 @@ vsi_channel_base_4,2026-12-24,9e9311b,vsi_channel,route,,,,,0,,,,clean-checkout 
 vsi_top_base_4,2026-12-24,9e9311b,vsi_top,route,,,,,0,,,,clean-checkout build; 385 trunk cells moved off the straps; 0 trunk pieces below Metal4; rules PASS
 vsi_channel_eco1_4,2026-12-24,0f1baff,vsi_channel,eco,0.108,,0.050,,0,,,,first ECO pass on the clean-checkout build; slacks from the ECO session's report; 235 trunk pieces below Metal4; 3 trunk nets open at sign-off extraction
 vsi_channel_eco1_4b,2026-12-24,1c5aa2a,vsi_channel,eco,,,,,0,,,,first ECO pass after the route rerun with guides restored; sign-off extraction passes; 346 trunk pieces below Metal4; second pass not ended
+vsi_channel_eco1_4c,2026-12-24,0b99900,vsi_channel,eco,0.108,,0.050,,0,,,,first ECO pass with the route in its own session and the trunks held; 0 trunk pieces below Metal4; 4 padding misses beside antenna diodes (fixed in ce9d8f7)
