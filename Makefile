@@ -28,7 +28,7 @@ ci:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_FLAGS ?=
-.PHONY: channel-signoff top-signoff own-checks clock-reports handoff
+.PHONY: channel-signoff top-signoff own-checks clock-reports handoff top-views timing-model
 
 signoff:
 	@status=0; \
@@ -45,7 +45,7 @@ top-signoff: top-eco channel-signoff
 
 own-checks:
 	@status=0; \
-	for target in scan-shift flat-timing rules-check rules-fault rules-drc clock-reports; do \
+	for target in scan-shift flat-timing rules-check rules-fault rules-drc clock-reports timing-model; do \
 	  $(MAKE) $$target || { echo "own check $$target FAILED"; status=1; }; \
 	done; \
 	exit $$status
@@ -70,11 +70,13 @@ HANDOFF = build/handoff
 FINAL_VARIANT ?= eco
 CHANNEL_FINAL = build/vsi_channel/results/ihp-sg13g2/vsi_channel/$(FINAL_VARIANT)
 TOP_FINAL = build/vsi_top/results/ihp-sg13g2/vsi_top/$(FINAL_VARIANT)
-handoff:
+TOP_VIEWS ?= build/vsi_top/views/$(FINAL_VARIANT)
+handoff: top-views
 	mkdir -p $(HANDOFF)/vsi_channel $(HANDOFF)/vsi_top
 	cp $(CHANNEL_FINAL)/6_final.gds $(CHANNEL_FINAL)/6_final.v $(CHANNEL_FINAL)/6_final.spef $(HANDOFF)/vsi_channel/
 	cp build/vsi_channel/views/$(FINAL_VARIANT)/vsi_channel.lef build/vsi_channel/views/$(FINAL_VARIANT)/vsi_channel_*.lib $(HANDOFF)/vsi_channel/
 	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(HANDOFF)/vsi_top/
+	cp $(TOP_VIEWS)/vsi_top.lef $(TOP_VIEWS)/vsi_top_slow.lib $(TOP_VIEWS)/vsi_top_fast.lib $(TOP_VIEWS)/vsi_top_typ.lib $(HANDOFF)/vsi_top/
 	for level in vsi_channel vsi_top; do \
 	  for mode in func shift; do \
 	    HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_RESULTS=build/$$level/results/ihp-sg13g2/$$level/$(FINAL_VARIANT) \
@@ -83,6 +85,24 @@ handoff:
 	    grep '^handoff' $(HANDOFF)/$${level}_$$mode.log; \
 	  done; \
 	done
+
+# The top's LEF abstract and one timing model per corner, each corner in a session of its own as for
+# the partition. The models read the partition's views of the same variant.
+top-views:
+	mkdir -p $(TOP_VIEWS)
+	for corner in "" slow fast typ; do \
+	  TOP_RESULTS=$(TOP_FINAL) TOP_VIEWS=$(TOP_VIEWS) CHANNEL_VIEWS=build/vsi_channel/views/$(FINAL_VARIANT) \
+	  VSI_RULES=flow/common/rules.tcl VSI_SDC_FILE=constraints/vsi_top_func.sdc ABSTRACT_CORNER=$$corner \
+	    openroad -no_init -no_splash -threads 4 -exit flow/vsi_top/abstract.tcl > $(TOP_VIEWS)/abstract$${corner:+_$$corner}.log 2>&1 \
+	    || { tail -20 $(TOP_VIEWS)/abstract$${corner:+_$$corner}.log; exit 1; }; \
+	  grep -h 'FLW-095' $(TOP_VIEWS)/abstract$${corner:+_$$corner}.log || true; \
+	done
+
+# The top's timing models against the routed block at its ports, both modes, slow and fast
+timing-model:
+	openroad -no_init -no_splash -exit scripts/timing_model_check.tcl > build/timing_model.log 2>&1 \
+	  || { tail -20 build/timing_model.log; exit 1; }
+	grep '^timing_model' build/timing_model.log
 
 # LONG MODEL RUNS, OUTSIDE CI
 model-long:

@@ -21,7 +21,8 @@ rules-check:
 	@status=0; \
 	for run in channel_final:RULES_ODB=$(RULES_CHANNEL)/6_final.odb \
 	           channel_abstract:RULES_LEF=$(RULES_VIEWS)/vsi_channel.lef \
-	           top_final:RULES_ODB=$(RULES_TOP)/6_final.odb; do \
+	           top_final:RULES_ODB=$(RULES_TOP)/6_final.odb \
+	           top_abstract:RULES_LEF=$(RULES_ROOT)/build/vsi_top/views/$(FINAL_VARIANT)/vsi_top.lef; do \
 	  name=$${run%%:*}; \
 	  env $${run#*:} RULES_VIEWS=$(RULES_VIEWS) $(RULES_OPENROAD) > $(RULES_WORK)/$$name.log 2>&1 || status=1; \
 	  echo "== $$name"; grep -v '^\[' $(RULES_WORK)/$$name.log; \
