@@ -608,8 +608,11 @@ makes room for it:
   more than 0.5 um from its own pins, where the windows of two nets' pins run
   together.
 * The main detailed route holds the trunks fixed. The ECO's repairs never
-  resize, buffer or move a trunk net or cell, but the ECO's router cannot hold
-  them and reroutes some, which is still open.
+  resize, buffer or move a trunk net or cell, and the ECO's route holds the
+  trunks fixed in the same way. The router cannot compute access points
+  while the trunks are held, so the ECO computes them for the whole design
+  after its repairs, and each round of antenna diodes does the same before
+  the route runs again.
 
 The rule check allows a trunk wire below Metal4 only within 0.5 um of one of
 the net's own pins, which is the reach of the pin's via stack.

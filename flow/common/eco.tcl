@@ -32,10 +32,27 @@ foreach net $trunk_nets {
   dict set trunk_names [$net getName] 1
   $net setDoNotTouch 1
 }
-foreach inst [vsi_trunks::cells $trunk_nets] {
+set clock_nets [vsi_trunks::reaching [vsi_trunks::clock_nets]]
+set trunk_cells [vsi_trunks::cells $trunk_nets]
+set gates 0
+foreach inst $trunk_cells {
+  # A clock gate's enable and test-enable nets stay open to repair, because a dont-touch load pin
+  # stops every buffer on its net (RSZ-3006). The library has one gate of each kind, so a gate cannot
+  # be resized, and the check after legalization holds its place.
+  set data_inputs 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && ![dict exists $clock_nets [$net getName]]} {
+      incr data_inputs
+    }
+  }
+  if {$data_inputs > 0} {
+    incr gates
+    continue
+  }
   $inst setDoNotTouch 1
 }
-utl::info FLW 946 "eco: [llength $trunk_nets] trunk nets and their cells held"
+utl::info FLW 946 "eco: [llength $trunk_nets] trunk nets and [expr {[llength $trunk_cells] - $gates}] trunk cells held, $gates clock gates left open to repair"
 
 remove_fillers
 global_route -start_incremental
@@ -200,6 +217,15 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# TRUNK CELLS UNCHANGED
+foreach inst $trunk_cells {
+  set box [$inst getBBox]
+  lassign [dict get $before [$inst getName]] master x y status
+  if {$master ne [[$inst getMaster] getName] || $x != [$box xMin] || $y != [$box yMin]} {
+    utl::error FLW 949 "eco: trunk cell [$inst getName] changed from $master at ($x $y)"
+  }
+}
 
 # NETS TO ROUTE AGAIN
 set dirty [dict create]
