@@ -16,11 +16,11 @@ mutant      level       place and change                              answer
 =========== =========== ============================================= ======================================
 8           partition   ``vsi_sram_1024x64``, ``A_REN`` high during   equivalent, proved
                         writes, so the macro writes through
-110         partition   ``chan_bandpass``, ``clean_ready`` without    equivalent by reasoning, not proved
+110         partition   ``chan_bandpass``, ``clean_ready`` without    equivalent, proved (second round)
                         ``!range_cell[6]``
 31          top         ``u_chan1`` sequencer, ``step == WAIT`` with  equivalent, proved
                         ``step[1]`` stuck at 0 (``head_p``)
-92          top         ``u_chan1`` sequencer, hold of ``measured``   equivalent by reasoning, not proved
+92          top         ``u_chan1`` sequencer, hold of ``measured``   equivalent, proved (second round)
                         inverted
 34          top         ``u_chan2`` project, bit 19 of ``norm0``      caught by the top ``workload`` run
                         lost on a store
@@ -110,6 +110,56 @@ Not proved:
   the mutation, checked against ``pair_cycles`` on ``chan_engine``, was still
   undecided after 38 minutes of PDR. A proof needs the pair schedule as an
   invariant.
+
+Second round: partition 110 and top 92
+--------------------------------------
+
+The two open proofs were run again with a model that k-induction can take.
+``formalff -declockgate`` turns every flop behind a clock gate into a flop on
+``clk`` with the gate's enable, with ``clk`` held low so that the gate's
+latch passes its enable straight through. Every flop starts from any value
+with reset in the first cycle, every port is free and SRAM read data stays a
+free input.
+
+* Partition 110 (``p110.sby``). Every use of ``clean_ready`` is qualified by
+  ``clean_valid``, so the invariant above is the whole claim. It is proved on
+  ``vsi_channel`` by k-induction at depth 3 with 31 lemmas in
+  ``frame_check.sv``, each asserted and so proved in the same run. The key
+  lemma is a sample account: in the projection phases, four times the sample
+  groups that reached the project equals the band-pass's handshakes plus
+  ``clean_valid`` plus ``buffered_count``.
+* Top 92, in two halves. On ``chan_engine`` with free inputs
+  (``p92_wait.sby``, PDR) a sweep's WAIT with pairs still to come always finds
+  ``coefficient_ready`` high (the first WAIT has 2 cycles in hand). On
+  ``chan_sequencer`` (``p92.sby``) that same file is read as an assumption
+  (``chformal -assert2assume``), and 11 lemmas give the pair schedule: 0, 48,
+  then 177 cycles between pair starts. A copy of the mutated registers then
+  reports the same longest interval as ``pair_cycles``.
+
+Each planted error is a changed lemma in the same run, because the main
+properties are reached only hundreds of thousands of cycles after reset.
+
+=================== ===================== ============================ ========
+run                 engine                result                       time
+=================== ===================== ============================ ========
+``p110.sby``        smtbmc yices, prove   PASS, k-induction            8 s
+``p110_bad.sby``    smtbmc yices, bmc     FAIL at step 11              8 s
+``p92_wait.sby``    abc pdr               PASS                         72 s
+``p92_wait_bad.sby`` smtbmc yices, bmc    FAIL at step 1042            371 s
+``p92.sby``         smtbmc yices, prove   PASS, k-induction            1 s
+``p92_bad.sby``     smtbmc yices, bmc     FAIL at step 1091            64 s
+=================== ===================== ============================ ========
+
+::
+
+   SBY 22:52:30 [/tmp/v110] summary: successful proof by k-induction.
+   SBY 22:52:30 [/tmp/v110] DONE (PASS, rc=0)
+   SBY 22:52:31 [/tmp/v92] summary: successful proof by k-induction.
+   SBY 22:53:24 [/tmp/v92w] DONE (PASS, rc=0)
+   SBY 22:53:33 [/tmp/v110b] DONE (FAIL, rc=2)
+
+Every survivor of the default draw at both levels is now caught or proved
+equivalent.
 
 Bench time
 ----------
