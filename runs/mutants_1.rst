@@ -93,7 +93,7 @@ deliberate error and failed. The scripts are kept under
 
   Counting every own read as extra, the monitor fails at step 2032.
 
-Not proved:
+Not proved in the first round (both proved in the second round below):
 
 * Partition 110. ``range_cell`` is 64 only from the load of the 64th energy
   until ``frame_active`` falls, and the project has then handed over all 64
