@@ -190,6 +190,20 @@ antenna violations at the end         0                0
 padding misses                        0                4 (fixed after)
 ===================================== ================ ================
 
+On the clean-checkout build of the closure run the partition's first pass
+ended with 0 trunk nets astray and 0 padding misses (36 diodes in one antenna
+round). The second pass then stopped in its repairs::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_engine.u_clock_gate.u_cell/SCE' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net net19378
+
+The ECO had marked every trunk cell dont-touch, clock gates included, and a
+dont-touch load pin stops every buffer on its net. The four clock gates on
+trunk nets are now left open to repair (930c8cf). The library has one gate of
+each kind (``sg13g2_slgcp_1``, ``sg13g2_lgcp_1``), so a gate cannot be
+resized, and the ECO now stops (FLW-0949) if any trunk cell changed master or
+place after legalization.
+
 Not checked on the trial
 ------------------------
 
