@@ -13,10 +13,9 @@ check the block. Port behaviour and registers are in the interface note
 Outline and pins
 ================
 
-The block is a strip. Its current floorplan is 7894.08 um by 1576.26 um
-(5.01:1), which follows the size of the synthesized partitions and will move
-with them, so the delivered LEF gives the exact size. Inside it, from west to east, are partition 0, partition 1,
-the top's center region, partition 2 and partition 3. It is placed in R0 with
+The block is a strip of 7894.08 um by 1576.26 um (5.01:1). Inside it, from
+west to east, are partition 0, partition 1, the top's center region,
+partition 2 and partition 3. It is placed in R0 with
 its origin on the 0.48 um grid in x and on the 2.1 um grid in y, so that its
 reserved tracks fall on the chip's. Signals use Metal1 to Metal5.
 
@@ -79,8 +78,8 @@ Reserved Metal5 tracks
 
 Every fifth Metal5 track over the whole block is kept for the chip's own nets.
 Metal5 runs east-west at a pitch of 0.42 um, so these tracks lie at
-y = k x 2.1 um from the block's origin, 634 of them over the current
-height.
+y = k x 2.1 um from the block's origin, 751 of them over its height. The
+first lies on the block's lower edge (phase 0.000 um in the LEF).
 The chip may route a minimum-width (0.2 um) Metal5 wire along any of them. No
 block Metal5 shape comes within 0.21 um of such a wire, or 0.24 um beside a
 shape wider than 0.39 um, and the LEF leaves the same tracks open. Its Metal5
