@@ -73,6 +73,15 @@ proc eco_buffer {net loads master name net_name x y} {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $load_net
+
+  # An output port's net carries the port's name, and the netlist writer would then give that name to
+  # both nets, joining the buffer's input to the port (a loop at sign-off). The name goes with the port.
+  foreach load $loads {
+    if {[string match *dbBTerm* $load] && [$load getName] eq [$net getName]} {
+      $net rename ${net_name}_source
+      $load_net rename [$load getName]
+    }
+  }
   set core [$block getCoreArea]
   set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
   set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
