@@ -8,7 +8,8 @@ ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 # changed is judged and repaired again. The eco variant feeds the sign-off files, the partition's views
 # and the hand-off views. Within a pass the repairs, the route with the clock trunks held and each
 # antenna round are sessions of their own, with up to three rounds of diodes.
-ECO_SETTINGS = ECO_PORT_BUFFER=sg13g2_buf_4 ECO_WIRE_BUFFER=sg13g2_buf_8 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20
+ECO_SETTINGS = ECO_PORT_BUFFER=sg13g2_buf_4 ECO_WIRE_BUFFER=sg13g2_buf_8 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
+               ECO_CLOCK_BUFFER=sg13g2_buf_4 ECO_CLOCK_SLEW=0.165
 ECO_SIGNOFF ?= signoff
 ECO_ROUNDS = 0 1 2 3
 ECO_EXTRACTION = $(ECO_ROOT)/build/eco
@@ -33,6 +34,8 @@ define eco_pass
 	$(2) FLOW_VARIANT=$(4) run RUN_SCRIPT=$(ECO_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SPEF_SLOW=$(ECO_EXTRACTION)/signoff_$(7)_$(3)/parasitics/slow_1p08V_125C.spef \
 	  ECO_SPEF_FAST=$(ECO_EXTRACTION)/signoff_$(7)_$(3)/parasitics/fast_1p32V_m40C.spef $(ECO_SETTINGS) ECO_SETUP_MARGIN=$(5)
+	$(2) FLOW_VARIANT=$(4) run RUN_SCRIPT=$(ECO_ROOT)/flow/common/trunk_route.tcl RUN_LOG_NAME_STEM=6_eco_trunks \
+	  TRUNK_ROUTE_PASS=2 TRUNK_ROUTE_STAGE=6_eco_placed
 	for round in $(ECO_ROUNDS); do \
 	  $(2) FLOW_VARIANT=$(4) run RUN_SCRIPT=$(ECO_ROOT)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route_$$round || exit 1; \
 	  $(2) FLOW_VARIANT=$(4) run RUN_SCRIPT=$(ECO_ROOT)/flow/common/eco_antenna.tcl RUN_LOG_NAME_STEM=6_eco_antenna_$$round \

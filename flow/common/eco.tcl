@@ -157,6 +157,28 @@ foreach net [dict values $long_nets] {
   incr count
 }
 utl::info FLW 945 "eco: $count nets over a slew or capacitance limit buffered at their driver"
+
+# CLOCK PINS ON LONG WIRES
+# A register clock pin whose slew is too high gets a buffer of its own beside it. Sign-off limits clock
+# slew to 0.15 ns at the typical corner, which this session does not load. On the routed top the slow
+# corner's clock slews run 1.17 times the typical ones, so the bound here is 0.165 ns at slow. The net
+# that fed the pin then drives buffers alone and becomes a trunk, which the next session routes as one.
+set clock_buffers {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= $::env(ECO_CLOCK_SLEW)} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set box [[$iterm getInst] getBBox]
+  set index [llength $clock_buffers]
+  eco_buffer $net [list $iterm] [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)] \
+    clock_buffer_${pass}_$index clock_buffer_net_${pass}_$index [$box xMin] [$box yMin]
+  lappend port_nets $net [$iterm getNet]
+  lappend clock_buffers [$block findInst clock_buffer_${pass}_$index]
+  utl::info FLW 950 [format "eco: clock_buffer_%s_%d before %s, slew %.3f ns at slow" $pass $index [get_full_name $pin] $slew]
+}
 global_connect
 
 # REPAIRS
@@ -222,6 +244,9 @@ foreach inst [$block getInsts] {
   lappend locked $inst
 }
 detailed_placement
+if {[llength $clock_buffers] > 0} {
+  vsi_trunks::clear_straps $clock_buffers
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

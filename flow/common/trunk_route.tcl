@@ -10,9 +10,11 @@
 # (DRT-0300). The first pass routes every trunk. The second routes again only the trunks that still
 # leave a pin's stack on Metal2 or Metal3 (pins of two nets whose windows merge), with the good
 # trunks fixed and windows around the rerouted nets' pins alone. Both write the global route's
-# database again.
+# database again. The ECO runs the second pass on its own database (TRUNK_ROUTE_STAGE) for a net that
+# its clock buffers turned into a trunk.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_grt.odb 5_1_grt.sdc
+set stage [expr {[info exists ::env(TRUNK_ROUTE_STAGE)] ? $::env(TRUNK_ROUTE_STAGE) : "5_1_grt"}]
+load_design $stage.odb $stage.sdc
 namespace eval vsi_rules { variable check_only 1 }
 source $::env(VSI_RULES)
 source [file join [file dirname $::env(VSI_RULES)] trunks.tcl]
@@ -46,7 +48,7 @@ foreach net $route_nets {
 set kept [lmap net $trunk_nets {expr {[dict exists $routed [$net getName]] ? [continue] : $net}}]
 
 # OTHER NETS HELD BACK
-set guides $::env(RESULTS_DIR)/5_1_grt_all.guide
+set guides $::env(RESULTS_DIR)/${stage}_all.guide
 write_guides $guides
 vsi_trunks::freeze $kept
 set parked {}
@@ -80,4 +82,4 @@ foreach net $parked {
 read_guides $guides
 set stray [vsi_trunks::stray_nets $trunk_nets 0.5]
 utl::info FLW 977 "trunks first, pass $pass: [llength $stray] trunk nets with wire on Metal1 to Metal3 away from their pins"
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_db $::env(RESULTS_DIR)/$stage.odb
