@@ -24,9 +24,9 @@ status gives where the fix and its test stand, with the run record in
   named run shows it.
 
 The bench runs named below are the runs of each level's design description,
-four for ``vsi_channel_tb`` (``workload``, ``reset``, ``malformed``,
-``enable``) and four for ``vsi_top_tb`` (``workload``, ``apb``, ``reset``,
-``alignment``). The partition's full-scale, random-row, configuration and
+three for ``vsi_channel_tb`` (``workload``, ``reset``, ``enable``) and four
+for ``vsi_top_tb`` (``workload``, ``apb``, ``reset``, ``alignment``). The
+partition's full-scale, random-row, malformed-profile, configuration and
 back-pressure cases run as frames of its workload. The whole sign-off runs
 ``signoff_vsi_channel_3`` and ``signoff_vsi_top_3`` on the databases of
 7801a79 end ``SIGNOFF PASS`` at both levels (``runs/signoff_3.rst``), so
@@ -82,12 +82,10 @@ C1.7    partition current in the top's IR analysis     serious as        answere
 C1.8    die-area goals said to admit no growth         minor             in place, goals not yet judged by a sign-off run
 ======= ============================================== ================= ==========================================================
 
-The mutant checks pass at both levels in the same sign-off runs, and some
-mutants of the draw survive (``runs/mutants_1.rst``). Top 34 is now caught by
-the top workload. Partition 8 and top 31, 99 and 106 are proved equivalent by
-formal runs whose scripts are in ``tests/mutants``. Partition 110 and top 92
-are equivalent by reasoning only: their proof runs were undecided after 30 and
-38 minutes, so they stay open.
+The mutant checks pass at both levels. Every survivor of the default draw is
+now either caught or proved equivalent (``runs/mutants_1.rst``). Top 34 is
+caught by the top workload. Partition 8 and 110 and top 31, 92, 99 and 106 are
+proved equivalent by formal runs whose scripts are in ``tests/mutants``.
 
 First review
 ============

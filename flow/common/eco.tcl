@@ -159,10 +159,11 @@ foreach net [dict values $long_nets] {
 utl::info FLW 945 "eco: $count nets over a slew or capacitance limit buffered at their driver"
 
 # CLOCK PINS ON LONG WIRES
-# A register clock pin whose slew is too high gets a buffer of its own beside it. Sign-off limits clock
-# slew to 0.15 ns at the typical corner, which this session does not load. On the routed top the slow
-# corner's clock slews run 1.17 times the typical ones, so the bound here is 0.165 ns at slow. The net
-# that fed the pin then drives buffers alone and becomes a trunk, which the next session routes as one.
+# A clock pin of a flop, SRAM or partition whose slew is too high gets a buffer of its own beside it.
+# Sign-off limits the flops' clock slew to 0.15 ns at the typical corner, which this session does not
+# load. On the routed top the slow corner's clock slews run 1.17 times the typical ones, so the bound
+# here is 0.165 ns at slow. The net that fed the pin then drives buffers alone and becomes a trunk,
+# which the next session routes as one.
 set clock_buffers {}
 foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
