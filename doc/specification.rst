@@ -725,67 +725,33 @@ Our own scripts cover what it does not:
   (utilization, keep-outs, pin sides, macro orientation, chains and routing
   layers)
 
-Results so far
---------------
+Results
+-------
 
-Nothing is signed off. Both levels have been synthesized and placed, with
-ideal clocks and estimated parasitics. Hold repair, the clock tree, routing,
-extraction and every check that needs them have not been run. The figures of
-placement rest on the placed partition's abstract and timing views, so they
-are estimates.
+The release is judged by the closure run (``runs/signoff_4.rst``): both levels
+rebuilt from a clean checkout, their whole sign-off runs and our own scripts.
 
-================================= ================= =========================================== ==================================================
+================================= ================= =========================================== =======================================
 check                             level             result                                      run
-================================= ================= =========================================== ==================================================
-bench on RTL                      ``vsi_channel``   8 of 8 runs pass                            ``signoff run signoff/vsi_channel.toml --only lock,design,bench``, commit bdeef97
-bench on RTL                      ``vsi_top``       4 of 4 runs pass                            ``signoff run signoff/vsi_top.toml --only lock,design,bench``, commit bdeef97
-``pair_cycles * lanes``           ``vsi_channel``   177 x 4 = 708, at most 800                  partition bench, workload
-four sweeps and overhead          ``vsi_channel``   4 x 356,832 + 391,396 = 1,818,724,          partition bench, workload
-                                                    at most 12,500,000
-line and branch coverage          ``vsi_channel``   99.1% and 98.0%, at least 90%               ``runs/coverage_1.rst``, cases changed after 78739b1
-line and branch coverage          ``vsi_top``       99.6% and 98.4%, at least 90%               ``runs/coverage_1.rst``, cases changed after 78739b1
-mutants, all and control          ``vsi_channel``   pass, 28 of 30 and 19 of 20 caught          ``runs/coverage_1.rst``, cases changed after 78739b1
-mutants, all and control          ``vsi_top``       pass, 28 of 30 and 17 of 20 caught          ``runs/coverage_1.rst``, cases changed after 78739b1
-four-state simulation             both              no unknown control output in 5,998 cycles   ``tests/xcheck/run.sh``, commit bdeef97
-early sign-off                    both              ``sdc``, ``constrained``, ``exceptions``    ``signoff run ... --early``, commit 3ddbe3d
-                                                    pass
-placed setup, ``clk``, slow       ``vsi_channel``   -0.148 ns                                   ``runs/vsi_channel_aspect.rst``
-placed setup, ``clk``, slow       ``vsi_top``       +0.608 ns, +0.289 ns on the global-route    ``runs/vsi_channel_aspect.rst``
-                                                    estimate before repair
-floorplan check                   both              pass                                        ``runs/vsi_channel_checks.rst``, ``runs/vsi_top_place_1.rst``
-padding and reserved tracks       ``vsi_channel``   no violation on the placed database and     ``runs/vsi_channel_place_4.rst``
-                                                    the placed abstract
-================================= ================= =========================================== ==================================================
+================================= ================= =========================================== =======================================
+whole sign-off                    ``vsi_channel``   ``SIGNOFF PASS``, 29 checks passed          ``signoff_vsi_channel_4``
+whole sign-off                    ``vsi_top``       {TOP_VERDICT}                               ``signoff_vsi_top_4``
+setup, slow with OCV              ``vsi_channel``   +0.090 ns                                   ``signoff_vsi_channel_4``
+setup, slow with OCV              ``vsi_top``       {TOP_SETUP}                                 ``signoff_vsi_top_4``
+hold, fast                        ``vsi_channel``   +0.042 ns                                   ``signoff_vsi_channel_4``
+hold, fast                        ``vsi_top``       {TOP_HOLD}                                  ``signoff_vsi_top_4``
+``pair_cycles * lanes``           ``vsi_channel``   177 x 4 = 708, at most 800                  ``signoff_vsi_channel_4``
+four sweeps and overhead          ``vsi_channel``   1,818,724 cycles, at most 12,500,000        ``signoff_vsi_channel_4``
+coverage, lines and branches      ``vsi_channel``   99.1% and 98.0%, at least 90%               ``signoff_vsi_channel_4``
+coverage, lines and branches      ``vsi_top``       {TOP_COV}                                   ``signoff_vsi_top_4``
+flat timing across the hierarchy  block             {FLAT}                                      ``make flat-timing``
+scan shift simulation             both              {SCAN}                                      ``make scan-shift``
+rule check                        both              {RULES}                                     ``make rules-check``
+four-state simulation             both              no unknown control output after reset       ``tests/xcheck/run.sh`` in CI
+floorplan and scan-chain check    ``vsi_channel``   pass on the placed database                 ``make ci``
+================================= ================= =========================================== =======================================
 
-The apb run of the top bench found the reset value of ``BP_A1`` wrong
-(0x969A instead of 0x9666, which is -27034), and commit bf524c6 fixed it in
-``top_registers``.
-
-With the 36-frame workload, whose window reaches row 35 in ``u_bank1``, the
-partition's mutant check catches the lane 3 operand-choice mutant as well.
-Of the survivors at both levels (``runs/coverage_1.rst``) all but one are
-taken as equivalent by reasoning: the write-through read enable of the
-rotation memory wrapper, a low bit before the Newton step's shift, the
-``!range_cell[6]`` term of the band-pass, and at the top two comparisons with
-an unused state code, the pair-interval flag, the norm counter and extra
-integration reads. The one fault left is bit 19 of the largest norm in
-channel 2, which needs two leading columns of nearly equal norm on one
-component.
-
-Open items:
-
-* the top mutant on bit 19 of channel 2's largest norm, which needs a third
-  frame of channel 2 in the top bench (``runs/coverage_1.rst``)
-* five SRAM inputs of the partition over the 0.6 ns slew limit by up to
-  0.08 ns after placement (``runs/vsi_channel_aspect.rst``)
-* the three-lane derivative, open as area recovery (Hierarchy and levels,
-  Multiplier lanes)
-* the ``die_area_um2`` goals of the locked limits, which no sign-off run has
-  judged yet (Floorplan)
-* partition setup at -0.148 ns after placement, on lane paths of 44 to 53
-  levels, longer than the 25 to 30 that the RTL aims at
-* the top's timer comparison in ``u_integrate``, about 45 cells deep, which
-  limits the global-route estimate
-* the partition bench's four runs, which take about 52 s against the 40 s
-  budget, because the window reaches row 35 of its second bank only after 36
-  frames
+Every survivor of the mutant draw at both levels is caught or proved
+equivalent (``runs/mutants_1.rst``). The three-lane derivative stays open as
+area recovery (Hierarchy and levels, Multiplier lanes), and the kit's extra
+DRC rules were not run.

@@ -159,23 +159,24 @@ foreach net [dict values $long_nets] {
 utl::info FLW 945 "eco: $count nets over a slew or capacitance limit buffered at their driver"
 
 # CLOCK PINS ON LONG WIRES
-# A clock pin of a flop, SRAM or partition whose slew is too high gets a buffer of its own beside it.
-# Sign-off limits the flops' clock slew to 0.15 ns at the typical corner, which this session does not
-# load. On the routed top the slow corner's clock slews run 1.17 times the typical ones, so the bound
-# here is 0.165 ns at slow. The net that fed the pin then drives buffers alone and becomes a trunk,
-# which the next session routes as one.
+# A flop's clock pin whose slew is too high gets a buffer of its own beside it. Sign-off limits the
+# flops' clock slew to 0.15 ns at the typical corner, which this session does not load. On the routed
+# top the slow corner's clock slews run 1.17 times the typical ones, so the bound here is 0.165 ns at
+# slow. SRAM and partition clock pins are left to the tree, because a buffer there would shift the
+# balance that the tree was built to. The net that fed the pin then drives buffers alone and becomes a
+# trunk, which the next session routes as one.
 set clock_buffers {}
 foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
-  if {$slew <= $::env(ECO_CLOCK_SLEW)} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$slew <= $::env(ECO_CLOCK_SLEW) || [[[$iterm getInst] getMaster] isBlock]} {
     continue
   }
-  set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
-  set box [[$iterm getInst] getBBox]
+  lassign [$iterm getAvgXY] found x y
   set index [llength $clock_buffers]
   eco_buffer $net [list $iterm] [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)] \
-    clock_buffer_${pass}_$index clock_buffer_net_${pass}_$index [$box xMin] [$box yMin]
+    clock_buffer_${pass}_$index clock_buffer_net_${pass}_$index $x $y
   lappend port_nets $net [$iterm getNet]
   lappend clock_buffers [$block findInst clock_buffer_${pass}_$index]
   utl::info FLW 950 [format "eco: clock_buffer_%s_%d before %s, slew %.3f ns at slow" $pass $index [get_full_name $pin] $slew]
