@@ -8,9 +8,9 @@ identical hardened channel partitions (``vsi_channel``) remove static clutter
 and measure breathing-band energy per range cell, and the top (``vsi_top``)
 back-projects them onto a 32 x 32 floor image.
 
-The block is not signed off. Both levels are built to GDS and have passed
-the sign-off command at 7801a79, and the clock-trunk rule is still open. The
-README gives the measured figures and ``signoff/pending`` the open items.
+The block is signed off by the closure run: both levels end ``SIGNOFF PASS``
+and our own scripts pass on the same databases (``runs/signoff_4.rst``). The
+README gives the measured figures.
 
 .. toctree::
    :maxdepth: 2

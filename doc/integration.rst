@@ -137,8 +137,8 @@ Hand-off views
 view        content
 =========== ========================================================================
 GDS         the full layout of ``vsi_top`` with its four partitions
-LEF         abstract with outline, pins and obstructions, Metal5 open on the reserved tracks
-Liberty     timing model at slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast corners
+LEF         abstract with outline, pins and obstructions, Metal5 open on the reserved tracks (3,002 strips)
+Liberty     timing model of ``vsi_top`` at slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast corners
 netlist     Verilog of ``vsi_top`` and ``vsi_channel`` after scan insertion
 SPEF        parasitics of each level at each corner
 SDC         the ``func`` and ``shift`` constraints, each port budget written against the register that the final database gives
@@ -156,19 +156,29 @@ The standard cells are timed with the flow platform's Liberty (revision
 0.17 ns (``runs/flat_timing_3.rst``). The chip must time the block with the
 same revision.
 
-Open items
-==========
+Status and limits
+=================
 
-The sign-off command passes at both levels on the ``eco`` databases
-(``runs/signoff_3.rst``), and flat timing across the hierarchy is met
-(``runs/flat_timing_3.rst``). The block is still not signed off, because our
-own rule check finds clock-trunk wire below Metal4 at both levels
-(``runs/rules_check_3.rst``). ``make handoff`` collects the views above from the
-``eco`` databases into ``build/handoff``. The README table gives the measured
-figures and ``signoff/pending`` the open items.
+The block is signed off by the closure run (``runs/signoff_4.rst``): both
+levels end ``SIGNOFF PASS`` on the ``eco`` databases, flat timing across the
+hierarchy is met, and the yield-rule check passes on both layouts and both
+abstracts. ``make handoff`` collects the views above from those databases into
+``build/handoff``.
+
+These points are left to the chip or were not checked:
+
+* The kit's extra DRC rules were not run at either level.
+* No test top was routed over the delivered LEF with a net on every reserved
+  track, and the kit's DRC with wires on the reserved tracks was run on the
+  partition's GDS only.
+* The IR-drop figures are static, with ideal supplies at the block's pins
+  (0.142% in a partition and 0.152% at the top, against shares of 2.0% and
+  1.0% of the 3% limit).
+* The timing models are compared with the routed block at its ports by
+  ``make timing-model`` (``runs/signoff_4.rst``).
 
 Each partition has about twice its planned cells, so it was made taller to
-keep the block near the statement of work's 5:1. The number of multiplier
-lanes stays at 4 for this release, the planned value. The three-lane
-derivative that the specification's sizing rule points to is open as area
-recovery, and no synthesis at three lanes has been run.
+keep the block near 5:1. The number of multiplier lanes stays at 4 for this
+release, the planned value. The three-lane derivative that the
+specification's sizing rule points to is open as area recovery, and no
+synthesis at three lanes has been run.

@@ -97,8 +97,8 @@ buffers includes the four macros. The first synthesis itself, at cc98e65, had
 (``runs/vsi_top_synth_1.rst``), which the flow has not repeated since. The
 sign-off limits give 34,000 cells for the partition and 24,000 for the top,
 and the size check allows 1.5 times that (51,000 and 36,000). It passes at
-both levels in the whole runs ``signoff_vsi_channel_3`` and
-``signoff_vsi_top_3`` (``runs/signoff_3.rst``).
+both levels in the closure run (``signoff_vsi_channel_4`` and
+``signoff_vsi_top_4``, ``runs/signoff_4.rst``).
 
 On the statement of work's basis the counts are those of the placed
 databases of e1b11eb, which carry the tie cells, port buffers and repair
@@ -113,7 +113,9 @@ block            80,000    198,612       2.5 x        4 x 44,233 + 21,680
 ================ ========= ============= ============ ==================================================
 
 The top's placed count leaves out the partitions, which it places as macros.
-No record gives the cell count of the final databases of 7801a79.
+The final databases of the closure run hold 44,563 instances a partition and
+23,764 at the top without fillers, macros and antenna diodes included (the
+flow's final report of each ``eco`` variant).
 
 The partition is about twice its estimate. The records show where it exceeds
 the estimate, both in the synthesized netlist and in the cells that the flow
@@ -169,7 +171,7 @@ present outline a three-lane partition would sit at about 50.7%, inside the
 floorplan check's band, so neither the core height of 1398.60 um nor the top's
 5.01:1 has to change. ``LANES`` stays 4. It is the planned value, and the RTL
 and its slot schedule are written for it and pass every partition run with the
-write-slot assertions active (``runs/signoff_3.rst``).
+write-slot assertions active (``runs/signoff_4.rst``).
 
 The saving above is an upper bound, because three lanes need more than four
 in other places. At three lanes the ``p`` word is still needed 3 cycles after
@@ -443,13 +445,11 @@ the locked limits of each level:
 =============== ================= ====================================== ============================
 level           goal, at most     die of the current database            run
 =============== ================= ====================================== ============================
-``vsi_channel`` 2,420,000 um2     1700.16 x 1421.70 um, 2,417,117 um2    ``signoff_vsi_channel_3``
-``vsi_top``     12,450,000 um2    7894.08 x 1576.26 um, 12,443,123 um2   ``signoff_vsi_top_3``
+``vsi_channel`` 2,420,000 um2     1700.16 x 1421.70 um, 2,417,117 um2    ``signoff_vsi_channel_4``
+``vsi_top``     12,450,000 um2    7894.08 x 1576.26 um, 12,443,123 um2   ``signoff_vsi_top_4``
 =============== ================= ====================================== ============================
 
-The die areas agree with the figures that the two whole sign-off runs
-recorded in ``runs/signoff.csv`` (``runs/signoff_3.rst``). The goals joined
-the limits after those runs, so no sign-off run has judged them yet.
+Both goals pass in the closure run (``runs/signoff_4.rst``).
 
 The goals are locked and are not moved, but they leave a little slack:
 
@@ -483,7 +483,7 @@ straps are our addition, and we keep them for the reserved tracks: no rail may
 take a via stack of its own to Metal5 (see Reserved tracks below), so the rails
 are joined on Metal4 and reach Metal5 only inside a centred Metal5 strap. The
 straps are 1.2 um wide at a pitch of 50.4 um for each supply, which is 4.8% of
-the Metal4 tracks over the logic. The partition's drop of 0.158% against its
+the Metal4 tracks over the logic. The partition's drop of 0.142% against its
 2.0% share would allow a sparser pitch. We keep 50.4 um, because the rails run
 at most 25.2 um to a join, and because the straps cost the clock trunks nothing
 now that no trunk cell is placed under one (see Clock trunks).
@@ -510,18 +510,18 @@ Each level is analysed in its own sign-off run:
   and feeds the top's grid with ideal supplies at its TopMetal2 pin shapes.
 
 The top's result therefore includes the partitions' current on the top's
-straps down to the partition pins, 194.5 mW for the block in all. Measured on
-the databases of 7801a79:
+straps down to the partition pins, 194.2 mW for the block in all. Measured on
+the databases of the closure run:
 
 =============== ===== ========= ========= =========== =========================
 level           share VSS drop  VDD drop  power       run
 =============== ===== ========= ========= =========== =========================
-``vsi_channel`` 2.0%  0.158%    0.122%    41.82 mW    ``signoff_vsi_channel_3``
-``vsi_top``     1.0%  0.161%    0.117%    194.5 mW    ``signoff_vsi_top_3``
-sum             3.0%  0.319%    0.239%
+``vsi_channel`` 2.0%  0.142%    0.118%    41.82 mW    ``signoff_vsi_channel_4``
+``vsi_top``     1.0%  0.152%    0.123%    194.2 mW    ``signoff_vsi_top_4``
+sum             3.0%  0.294%    0.241%
 =============== ===== ========= ========= =========== =========================
 
-Both runs are recorded in ``runs/signoff_3.rst``. The drops are far inside
+Both runs are recorded in ``runs/signoff_4.rst``. The drops are far inside
 their shares, whether these are read against 1.2 V or against the 1.08 V of
 the slow corner, where setup is signed off. The Metal5 straps must also keep
 clear of the reserved tracks, as given in the next section.
@@ -577,14 +577,17 @@ a reserved track. From that:
 The rule check finds no grid shape within the clearance on the placed
 partition (``runs/vsi_channel_place_4.rst``) and on the placed top
 (``runs/vsi_top_grid_phase.rst``). The clearance of the via landings has not
-been measured by a check of its own, and no routed layout exists yet.
+been measured by a check of its own. On the final layouts of the closure run
+the rule check finds no shape within the clearance either.
 
 The stock abstract writer puts one obstruction over the whole block on every
 layer it uses, which would close every reserved track to the chip. Our
 abstract step writes the Metal5 obstruction as strips between the reserved
 tracks instead. In the routed partition's abstract none of the 2,708 strips
 lies within the clearance and no pin is on Metal5
-(``runs/rules_check_1.rst``). The top's abstract has not been written yet.
+(``runs/rules_check_1.rst``). The top's abstract is written the same way,
+with 3,002 strips over its 751 reserved tracks (the first on the block's lower
+edge), and passes the same check in the closure run.
 
 Clock trunks
 ------------
@@ -735,18 +738,18 @@ rebuilt from a clean checkout, their whole sign-off runs and our own scripts.
 check                             level             result                                      run
 ================================= ================= =========================================== =======================================
 whole sign-off                    ``vsi_channel``   ``SIGNOFF PASS``, 29 checks passed          ``signoff_vsi_channel_4``
-whole sign-off                    ``vsi_top``       {TOP_VERDICT}                               ``signoff_vsi_top_4``
+whole sign-off                    ``vsi_top``       ``SIGNOFF PASS``, 30 checks passed          ``signoff_vsi_top_4``
 setup, slow with OCV              ``vsi_channel``   +0.090 ns                                   ``signoff_vsi_channel_4``
-setup, slow with OCV              ``vsi_top``       {TOP_SETUP}                                 ``signoff_vsi_top_4``
+setup, slow with OCV              ``vsi_top``       +0.585 ns                                   ``signoff_vsi_top_4``
 hold, fast                        ``vsi_channel``   +0.042 ns                                   ``signoff_vsi_channel_4``
-hold, fast                        ``vsi_top``       {TOP_HOLD}                                  ``signoff_vsi_top_4``
+hold, fast                        ``vsi_top``       +0.049 ns                                   ``signoff_vsi_top_4``
 ``pair_cycles * lanes``           ``vsi_channel``   177 x 4 = 708, at most 800                  ``signoff_vsi_channel_4``
 four sweeps and overhead          ``vsi_channel``   1,818,724 cycles, at most 12,500,000        ``signoff_vsi_channel_4``
 coverage, lines and branches      ``vsi_channel``   99.1% and 98.0%, at least 90%               ``signoff_vsi_channel_4``
-coverage, lines and branches      ``vsi_top``       {TOP_COV}                                   ``signoff_vsi_top_4``
-flat timing across the hierarchy  block             {FLAT}                                      ``make flat-timing``
-scan shift simulation             both              {SCAN}                                      ``make scan-shift``
-rule check                        both              {RULES}                                     ``make rules-check``
+coverage, lines and branches      ``vsi_top``       99.6% and 98.4%, at least 90%               ``signoff_vsi_top_4``
+flat timing across the hierarchy  block             met, func and shift, slow and fast          ``make flat-timing``
+scan shift simulation             both              every chain shifts on both netlists         ``make scan-shift``
+rule check                        both              PASS, layouts and abstracts                 ``make rules-check``
 four-state simulation             both              no unknown control output after reset       ``tests/xcheck/run.sh`` in CI
 floorplan and scan-chain check    ``vsi_channel``   pass on the placed database                 ``make ci``
 ================================= ================= =========================================== =======================================
@@ -755,3 +758,4 @@ Every survivor of the mutant draw at both levels is caught or proved
 equivalent (``runs/mutants_1.rst``). The three-lane derivative stays open as
 area recovery (Hierarchy and levels, Multiplier lanes), and the kit's extra
 DRC rules were not run.
+
