@@ -10,18 +10,18 @@ It is built in IHP SG13G2 at 100 MHz with OpenROAD-flow-scripts and our own Tcl
 hooks: four identical hardened channel partitions (`vsi_channel`) and a top
 level (`vsi_top`), 19 SRAM macros.
 
-**Status: Signed off by the closure run (`runs/signoff_4.rst`).** Both levels were
-rebuilt from a clean clone and end `SIGNOFF PASS` in their whole sign-off runs
-(`signoff_vsi_channel_4`, `signoff_vsi_top_4`), and our own scripts pass on the
-same databases: scan shift, flat timing across the hierarchy, the yield-rule
-check on both layouts and both abstracts with no clock-trunk wire below Metal4,
-its planted-fault run, and the clock and SRAM-input reports. The four-state
-check and the floorplan check pass in CI. The run was not one unbroken
-`make signoff`: it stopped three times on faults of the ECO, which were fixed
-in the flow and pulled into the same clone (see below). The partition's
-`signoff run --release` passes with nothing open; the top's release run is
-recorded in `runs/signoff_4.rst` with its verdict. The RTL is frozen at
-09a57c3 (`runs/rtl_freeze.rst`).
+**Status: sign-off passes on the closure run's databases
+(`runs/signoff_4.rst`).** Both levels were rebuilt from a clean clone and end
+`SIGNOFF PASS` in their whole sign-off runs (`signoff_vsi_channel_4`,
+`signoff_vsi_top_4`), and our own scripts pass on the same databases: scan
+shift, flat timing across the hierarchy, and the yield-rule check on both
+layouts and both abstracts with no clock-trunk wire below Metal4, with its
+planted-fault run. The four-state check and the floorplan check pass in CI.
+The run was not one unbroken `make signoff` at one commit: it stopped four
+times on faults of the ECO, which were fixed in the flow and pulled into the
+same clone (see below), so a single uninterrupted run stays to be made. The
+partition's `signoff run --release` passes with nothing open. The RTL is
+frozen at 09a57c3 (`runs/rtl_freeze.rst`).
 
 <img src="runs/vsi_top_routed.png" width="800" alt="routed vsi_top: four partitions side by side, the top's logic and three SRAMs in the centre column">
 
@@ -60,7 +60,7 @@ What is closed and what is open:
   `die_area_um2` goals; every surviving mutant of the draw caught or proved
   equivalent (`runs/mutants_1.rst`); the top's LEF abstract with Metal5 open
   on the reserved tracks.
-- The closure run was not one unbroken `make signoff`. It stopped three times
+- The closure run was not one unbroken `make signoff`. It stopped four times
   on faults of the ECO, each fixed in the flow and pulled into the same clone
   before the stage that it changes; the partition's databases come from the
   flow of 930c8cf and the top's ECO and sign-off from 1f48ba0
