@@ -174,8 +174,12 @@ These points are left to the chip or were not checked:
 * The IR-drop figures are static, with ideal supplies at the block's pins
   (0.142% in a partition and 0.152% at the top, against shares of 2.0% and
   1.0% of the 3% limit).
-* The timing models are compared with the routed block at its ports by
-  ``make timing-model`` (``runs/signoff_4.rst``).
+* The Liberty views are optimistic on input setup and hold by up to 0.36 ns
+  at slow, because the block's 5% OCV derate does not reach a check arc of a
+  timing model, so the chip must add that margin at the block's inputs. Their
+  maximum ``clk`` latency (2.38 ns at slow) is far below the block's 5.42 ns,
+  so the chip's tree must be balanced to the block's registers with the
+  block's own figure (``make timing-model``, ``runs/signoff_4.rst``).
 
 Each partition has about twice its planned cells, so it was made taller to
 keep the block near 5:1. The number of multiplier lanes stays at 4 for this

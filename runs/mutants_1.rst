@@ -139,16 +139,16 @@ free input.
 Each planted error is a changed lemma in the same run, because the main
 properties are reached only hundreds of thousands of cycles after reset.
 
-=================== ===================== ============================ ========
-run                 engine                result                       time
-=================== ===================== ============================ ========
-``p110.sby``        smtbmc yices, prove   PASS, k-induction            8 s
-``p110_bad.sby``    smtbmc yices, bmc     FAIL at step 11              8 s
-``p92_wait.sby``    abc pdr               PASS                         72 s
-``p92_wait_bad.sby`` smtbmc yices, bmc    FAIL at step 1042            371 s
-``p92.sby``         smtbmc yices, prove   PASS, k-induction            1 s
-``p92_bad.sby``     smtbmc yices, bmc     FAIL at step 1091            64 s
-=================== ===================== ============================ ========
+==================== =================== ================= =====
+run                  engine              result            time
+==================== =================== ================= =====
+``p110.sby``         smtbmc yices, prove PASS, k-induction 8 s
+``p110_bad.sby``     smtbmc yices, bmc   FAIL at step 11   8 s
+``p92_wait.sby``     abc pdr             PASS              72 s
+``p92_wait_bad.sby`` smtbmc yices, bmc   FAIL at step 1042 371 s
+``p92.sby``          smtbmc yices, prove PASS, k-induction 1 s
+``p92_bad.sby``      smtbmc yices, bmc   FAIL at step 1091 64 s
+==================== =================== ================= =====
 
 ::
 

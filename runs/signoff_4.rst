@@ -146,8 +146,14 @@ rule check (``make rules-check``)      ``rules: PASS`` on both final layouts and
                                        293 at the top), 0 shapes within a reserved track's clearance,
                                        0 padding misses
 planted faults (``make rules-fault``)  ``rules fault: PASS (every planted fault was reported)``
-DRC with reserved wires, clock and   running at this record's commit
-SRAM-input reports, timing models
+``make rules-drc``                     ``reserved-track DRC: PASS (no marker at a reserved wire)`` on
+                                       the partition's GDS with 678 reserved wires
+``make clock-reports``                 partition registers 2.30 to 3.06 ns at slow; top registers
+                                       3.60 to 4.21 ns, partition pins 1.97 to 2.44 ns; 302 driven
+                                       SRAM pins of the partition with 776 cells in front (529 delay
+                                       cells); utilization 57.2% and 86.1%
+timing models (``make timing-model``)  every port and class compared at both modes and corners;
+                                       largest difference 7.853 ns (see below)
 ====================================== ================================================================
 
 ::
@@ -156,6 +162,40 @@ SRAM-input reports, timing models
    b. within the clearance of a reserved track (0.21 um, 0.24 um beside widths over 0.39 um): 0
    c. without a free site on each side: 0, unplaced or off a row: 0
    rules: PASS
+
+Timing models of the top
+------------------------
+
+``scripts/timing_model_check.tcl`` times the top's Liberty view of each corner
+with the port budgets of the SDC and compares it with the routed block
+(netlist, SPEF, propagated clocks). Slack differences are view minus block,
+from ``build/timing_model/summary.txt``:
+
+=============================== ========== ========== ========== ==========
+class                           func slow  func fast  shift slow shift fast
+=============================== ========== ========== ========== ==========
+input setup                     +0.297     +0.152     +0.296     +0.152
+input hold                      +0.360     +0.134     +0.360     +0.134
+output setup                    +0.099     +0.033     +0.099     +0.033
+output hold                     -0.095     -0.030     -0.095     -0.030
+reset ``set_max_delay``         +3.193     +1.346     +7.853     +3.267
+=============================== ========== ========== ========== ==========
+
+The maximum ``clk`` latency is 2.379 ns in the view against 5.416 ns in the
+block at slow, and 1.239 against 2.649 ns at fast.
+
+
+- The view is optimistic on inputs by up to 0.36 ns, because the 5% OCV
+  derate of the block's SDC does not reach a setup or hold check arc of a
+  Liberty model. The chip must add that margin at the block's inputs.
+- The reset rows compare a ``set_max_delay -ignore_clock_latency`` bound,
+  which the model folds into a setup arc with the capture latency. In
+  ``shift`` the resets bypass the synchronizer, and the model, written in
+  ``func``, has only the synchronizer's arc.
+- The view's maximum ``clk`` latency (2.38 ns) is far below the block's
+  (5.42 ns, registers inside the partitions). The cause was not traced. The
+  port budgets count from the mean arrival at the block's registers, so the
+  chip's tree must be balanced with the block's own figure, not the view's.
 
 Release runs
 ------------

@@ -72,9 +72,11 @@ What is closed and what is open:
   Liberty (revision 0.1.3); with the kit's later revision the partitions miss
   setup by 0.17 ns (`runs/flat_timing_3.rst`, measured on the databases of
   7801a79).
-- The top's timing models (one Liberty view a corner) are compared with the
-  routed block at its ports by `make timing-model`; its figures are given in
-  `runs/signoff_4.rst` once the run has ended.
+- The top's timing models (one Liberty view a corner) are optimistic on
+  input checks by up to 0.36 ns (the OCV derate does not reach a Liberty
+  check arc), and their maximum `clk` latency (2.38 ns at slow) is far below
+  the block's 5.42 ns; cause not traced (`make timing-model`,
+  `runs/signoff_4.rst`).
 - `LANES` stays 4 for this release. The three-lane derivative that the plan's
   sizing rule points to is open as area recovery (`runs/sizing_1.rst`,
   `doc/design_review.rst` C1.1 to C1.3).
