@@ -47,3 +47,4 @@ vsi_channel_eco1_4c,2026-12-24,0b99900,vsi_channel,eco,0.108,,0.050,,0,,,,first 
 signoff_vsi_channel_4,2026-12-24,930c8cf,vsi_channel,signoff,0.090,0.000,0.042,,0,728500,44563,,closure run from a clean clone (base at 0b99900); SIGNOFF PASS 29 checks; 0 trunk pieces below Metal4; power 41.82 mW; IR 0.142%; cells without fillers from the eco 6_report
 release_vsi_channel_1,2026-12-24,2709218,vsi_channel,signoff,0.090,0.000,0.042,,0,728500,44563,,signoff run --release on the closure run's databases after --record; SIGNOFF PASS 30 checks; nothing open
 signoff_vsi_top_4,2026-12-25,1f48ba0,vsi_top,signoff,0.585,0.000,0.049,,0,382555,23764,,closure run; top ECO and sign-off after three ECO fixes pulled into the same clone; SIGNOFF PASS 30 checks; 0 trunk pieces below Metal4; clock slew 141 ps at typical; power 194.2 mW; IR 0.152%
+release_vsi_top_1,2026-12-25,1f48ba0,vsi_top,signoff,0.585,0.000,0.049,,0,382555,23764,,signoff run --release on the closure run databases after --record; SIGNOFF PASS 31 checks; nothing open

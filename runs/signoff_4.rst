@@ -206,7 +206,14 @@ databases, after its ``--record`` run (2709218, its own ``--out``)::
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS vsi_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The top's release run was running at this record's commit.
+``signoff run signoff/vsi_top.toml --release`` on the top's databases after
+its ``--record`` run (1f48ba0, its own ``--out``), with the partition's record
+run passed::
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS vsi_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 Not run
 -------

@@ -14,13 +14,14 @@ level (`vsi_top`), 19 SRAM macros.
 (`runs/signoff_4.rst`).** Both levels were rebuilt from a clean clone and end
 `SIGNOFF PASS` in their whole sign-off runs (`signoff_vsi_channel_4`,
 `signoff_vsi_top_4`), and our own scripts pass on the same databases: scan
-shift, flat timing across the hierarchy, and the yield-rule check on both
-layouts and both abstracts with no clock-trunk wire below Metal4, with its
-planted-fault run. The four-state check and the floorplan check pass in CI.
+shift, flat timing across the hierarchy, the yield-rule check on both
+layouts and both abstracts with no clock-trunk wire below Metal4 (with its
+planted-fault run and the kit's DRC over wires on the reserved tracks), the
+clock and SRAM-input reports, and the timing-model comparison. The four-state check and the floorplan check pass in CI.
 The run was not one unbroken `make signoff` at one commit: it stopped four
 times on faults of the ECO, which were fixed in the flow and pulled into the
 same clone (see below), so a single uninterrupted run stays to be made. The
-partition's `signoff run --release` passes with nothing open. The RTL is
+`signoff run --release` passes with nothing open at both levels. The RTL is
 frozen at 09a57c3 (`runs/rtl_freeze.rst`).
 
 <img src="runs/vsi_top_routed.png" width="800" alt="routed vsi_top: four partitions side by side, the top's logic and three SRAMs in the centre column">
