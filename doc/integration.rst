@@ -159,10 +159,13 @@ same revision.
 Status and limits
 =================
 
-The block is signed off by the closure run (``runs/signoff_4.rst``): both
-levels end ``SIGNOFF PASS`` on the ``eco`` databases, flat timing across the
-hierarchy is met, and the yield-rule check passes on both layouts and both
-abstracts. ``make handoff`` collects the views above from those databases into
+Sign-off passes on the databases of the closure run (``runs/signoff_4.rst``):
+both levels end ``SIGNOFF PASS`` on the ``eco`` databases, also as release
+runs with nothing open, flat timing across the hierarchy is met, and the
+yield-rule check passes on both layouts and both abstracts. The run that
+built them stopped four times on faults of the ECO, which were fixed and
+resumed in the same clone, so one uninterrupted ``make signoff`` at a single
+commit is still to be made. ``make handoff`` collects the views above from those databases into
 ``build/handoff``.
 
 These points are left to the chip or were not checked:
