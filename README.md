@@ -123,10 +123,12 @@ Other targets:
 | --- | --- |
 | `make signoff` | rebuilds both levels from the checkout to GDS, runs `signoff run` on each, then our own checks and the hand-off views; takes hours |
 | `make channel-final`, `make channel-abstract` | partition to GDS, then its LEF abstract and one Liberty view per corner, each corner in its own session |
-| `make channel-eco` | routed-database ECO of the partition in two passes (variants `eco1`, then `eco`), then its views from the `eco` database |
+| `make channel-eco` | routed-database ECO of the partition in two passes (variants `eco1`, then `eco`), each with the clock trunks held, then its views from the `eco` database |
 | `make top-final`, `make top-eco` | top to GDS with four partitions, then its two-pass routed-database ECO |
-| `make own-checks` | scan shift simulation, flat timing, rule check with its planted-fault and DRC runs, clock and SRAM-input reports |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level's ECO database into `build/handoff`, the SDCs with their port budgets resolved |
+| `make own-checks` | scan shift simulation, flat timing, rule check (layouts and both abstracts) with its planted-fault and DRC runs, clock and SRAM-input reports, the timing-model comparison |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level's ECO database into `build/handoff`, the SDCs with their port budgets resolved; runs `make top-views` first |
+| `make top-views` | the top's LEF abstract with Metal5 strips between the reserved tracks and one Liberty view per corner |
+| `make timing-model` | the top's Liberty views timed against the routed block at its ports, both modes, slow and fast |
 | `make cases` | regenerate the bench vectors from the model |
 | `make model-long` | the 30,000-frame drift run of the model (about an hour) |
 
