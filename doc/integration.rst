@@ -180,9 +180,11 @@ These points are left to the chip or were not checked:
 * The Liberty views are optimistic on input setup and hold by up to 0.36 ns
   at slow, because the block's 5% OCV derate does not reach a check arc of a
   timing model, so the chip must add that margin at the block's inputs. Their
-  maximum ``clk`` latency (2.38 ns at slow) is far below the block's 5.42 ns,
-  so the chip's tree must be balanced to the block's registers with the
-  block's own figure (``make timing-model``, ``runs/signoff_4.rst``).
+  ``max_clock_tree_path`` on ``clk`` (2.16 ns at slow) is below every
+  register of the block, a fault of the model writer. The chip's tree must be
+  balanced with the block's own ``clk`` latency instead, 1.56 to 5.46 ns at
+  slow and 0.79 to 2.66 ns at fast, the registers inside the partitions
+  counted (``runs/clock_latency_1.rst``).
 
 Each partition has about twice its planned cells, so it was made taller to
 keep the block near 5:1. The number of multiplier lanes stays at 4 for this

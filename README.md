@@ -75,9 +75,10 @@ What is closed and what is open:
   7801a79).
 - The top's timing models (one Liberty view a corner) are optimistic on
   input checks by up to 0.36 ns (the OCV derate does not reach a Liberty
-  check arc), and their maximum `clk` latency (2.38 ns at slow) is far below
-  the block's 5.42 ns; cause not traced (`make timing-model`,
-  `runs/signoff_4.rst`).
+  check arc), and their `max_clock_tree_path` on `clk` (2.16 ns at slow) lies
+  below every register of the block, a fault of the model writer; the chip
+  balances to the block's own latency, 1.56 to 5.46 ns at slow
+  (`runs/clock_latency_1.rst`).
 - `LANES` stays 4 for this release. The three-lane derivative that the plan's
   sizing rule points to is open as area recovery (`runs/sizing_1.rst`,
   `doc/design_review.rst` C1.1 to C1.3).
