@@ -56,7 +56,7 @@ R8      band-pass state has no headroom                minor             passing
                                                                          record
 R9      outline not derived from its parts             minor             passing (``runs/vsi_channel_aspect.rst``), size change
                                                                          moved to C1
-R10     SRAM input hold large at the slow corner       minor             passing (``runs/signoff_4.rst``, ``runs/signoff_2.rst``)
+R10     SRAM input hold large at the slow corner       minor             passing (``runs/signoff_4.rst``)
 R11     hand-off abstract closes the reserved tracks   serious           passing on both abstracts (``runs/signoff_4.rst``),
                                                                          route of a test top over the LEF not run
 R12     via landings beside reserved tracks            serious           passing on both final layouts (``runs/signoff_4.rst``),
@@ -154,10 +154,11 @@ R2. The window overflows on the warm-start product
    * - Status
      - Passing in the full-scale frames of the partition workload, which passes
        in ``signoff_vsi_channel_4`` (``runs/signoff_4.rst``).
-       ``+test=full_scale`` is no longer a run of its own. The model case
-       (``python3 -m model.engine_check``) and the engine unit bench on three
-       constant full-scale frames, bit exact, are given in the engine section
-       (Jacobi engine, Accuracy and Verification) and have no run record.
+       ``+test=full_scale`` is not in the sign-off list, and its frames run in
+       the workload. The model case (``python3 -m model.engine_check``) and the
+       engine unit bench on three constant full-scale frames, bit exact, are
+       given in the engine section (Jacobi engine, Accuracy and Verification)
+       and have no run record.
 
 R3. The row rotation has nowhere to keep the new row
 ----------------------------------------------------
@@ -235,11 +236,11 @@ R5. The rotation matrix drifts from orthogonal
      - Each column of ``V`` is rotated about 7.3 M times an hour and never
        renormalized. Where ``c`` rounds to exactly 1.0 in Q1.14 but ``s`` does
        not round to 0, both columns grow, always in the same direction. The
-       review's model of the plan's steps (``V``, ``c`` and ``s`` in Q1.14,
-       clutter of 0.3 on four cells, breathing of 0.2 on one, noise of 0.02)
-       reached a largest diagonal of ``V^T V`` of 1.34 after 400 frames, still
-       rising, with 0.03 of error in rebuilt samples. The column would reach
-       the Q1.14 limit in about 7 minutes.
+       review's model of the implementation plan's steps (``V``, ``c`` and
+       ``s`` in Q1.14, clutter of 0.3 on four cells, breathing of 0.2 on one,
+       noise of 0.02) reached a largest diagonal of ``V^T V`` of 1.34 after 400
+       frames, still rising, with 0.03 of error in rebuilt samples. The column
+       would reach the Q1.14 limit in about 7 minutes.
    * - Severity
      - serious
    * - Fix
@@ -310,10 +311,10 @@ R7. Reading of the padding rule
        padded masters and any instance without padding.
    * - Status
      - Passing on the final layouts. On the ``eco`` databases of the closure
-       run every one of the 6,137 padded instances of the partition and the
-       3,503 of the top has a free site on each side (``runs/signoff_4.rst``). The 21
-       padded masters (19 by signal pins and two four-pin flops) are those of
-       the placed partition (``runs/vsi_channel_place_4.rst``).
+       run no padded instance lacks a free site on either side, at either
+       level (``runs/signoff_4.rst``). The 21 padded masters (19 by signal
+       pins and two four-pin flops) are those of the placed partition
+       (``runs/vsi_channel_place_4.rst``).
 
 R8. The band-pass state has no headroom
 ---------------------------------------
@@ -349,7 +350,8 @@ R9. The outline was not derived from its parts
    * - Case
      - 4 x 1.5 mm + 0.9 mm + 2 x 20 um gives 6.94 mm by 1.31 mm before core
        margins. The macros take 2.81 mm2, so 52% leaves about 24 um2 a cell,
-       padding included, and the plan had not shown that it fits.
+       padding included, and the implementation plan had not shown that it
+       fits.
    * - Severity
      - minor
    * - Fix
@@ -366,11 +368,12 @@ R9. The outline was not derived from its parts
        1576.26 um, or 5.01:1 (``runs/vsi_channel_aspect.rst``).
 
        The outline rests on the synthesized partition of 33,051 cells, not the
-       plan's 17,000, and its core height is derived from the top's 5:1. The
-       die areas of the databases judged in ``runs/signoff_4.rst`` (2,417,117
-       um2 and 12,443,123 um2, ``runs/signoff.csv``) lie within the
-       ``die_area_um2`` goals of the locked limits, which no sign-off run has
-       judged yet. That change of size and outline is C1.
+       statement of work's estimate of 17,000, and its core height is derived
+       from the top's 5:1. The die areas of the databases judged in
+       ``runs/signoff_4.rst`` (2,417,117 um2 and 12,443,123 um2,
+       ``runs/signoff.csv``) lie within the ``die_area_um2`` goals, which pass
+       in both sign-off runs of the closure run. That change of size and
+       outline is C1.
 
 R10. SRAM input hold is large at the slow corner
 ------------------------------------------------
@@ -401,12 +404,11 @@ R10. SRAM input hold is large at the slow corner
        hold is met at the slow and fast corners in ``signoff_vsi_channel_4``,
        worst +0.042 ns (``runs/signoff_4.rst``).
 
-       Whole-word writes leave 302 driven SRAM inputs, where the plan expected
-       about 430. The first routed partition had 700 buffers and delay cells in
-       front of them, 494 of them delay cells (``runs/signoff_1.rst``), and the
-       database of the second ECO round had 762, with 518 delay cells
-       (``runs/signoff_2.rst``), against about 650 in the plan. No record gives
-       that count on the closure run's databases, or the whole cell count before
+       Whole-word writes leave 302 driven SRAM inputs, where the implementation
+       plan expected about 430. In the final partition of the closure run 776
+       cells sit in front of them, 529 of them delay cells
+       (``signoff_vsi_channel_4``, ``runs/signoff_4.rst``), against about 650
+       in the implementation plan. No record gives the whole cell count before
        and after hold repair.
 
 R11. The hand-off abstract closes every reserved track
@@ -430,12 +432,12 @@ R11. The hand-off abstract closes every reserved track
        within the clearance of y = k x 2.1 um). A detailed route over that LEF
        with a net on every reserved track, expecting no router marker.
    * - Status
-     - Passing on both abstracts. In the closure run the rule check passes on
-       the partition's abstract (2,708 Metal5 strips) and on the top's (3,002
-       strips over 751 reserved tracks), and its planted-fault run reports a
-       Metal5 polygon planted in the partition's abstract
-       (``runs/signoff_4.rst``). No pin was on Metal5 in the first routed
-       abstract (``runs/rules_check_1.rst``).
+     - Passing on both abstracts. In the closure run the rule check finds no
+       Metal5 shape within the clearance in the partition's abstract or in the
+       top's, and its planted-fault run reports every planted fault
+       (``runs/signoff_4.rst``). The planted faults include a Metal5 polygon in
+       the partition's abstract. The partition's abstract of 7801a79 has 2,708
+       Metal5 strips (``runs/rules_check_3.rst``).
 
        Not run: the detailed route
        over a delivered LEF with a net on every reserved track.
@@ -450,8 +452,8 @@ R12. Via landings beside reserved tracks break spacing
      - Rails sit 9 tracks apart, so successive rails land 0, 4, 3, 2 and 1
        tracks from a reserved track. A 0.62 um TopVia1 landing centred one
        track (0.42 um) from a reserved track leaves about 0.01 um to a 0.2 um
-       wire there, against 0.21 um. The plan jogged only the rails on the
-       track, and a check of overlap alone passes the others.
+       wire there, against 0.21 um. The implementation plan jogged only the
+       rails on the track, and a check of overlap alone passes the others.
    * - Severity
      - serious
    * - Fix
@@ -466,13 +468,11 @@ R12. Via landings beside reserved tracks break spacing
        reserved track.
    * - Status
      - Passing on the final layouts. In the closure run the rule check finds no
-       Metal5 shape within the clearance at either level (``runs/signoff_4.rst``).
-       The kit's DRC on a copy of the partition's GDS with a 0.2 um wire on
-       each of the 678 reserved tracks gives no marker at a reserved wire, and
-       it reports ``M5.b`` for a planted Metal5 stub. That run was made on the
-       partition of 7801a79 (``runs/rules_check_3.rst``) and is repeated on the
-       closure run's partition by ``make rules-drc`` (``runs/signoff_4.rst``).
-       It covers the via landings of the partition.
+       Metal5 shape within the clearance at either level, and ``make rules-drc``
+       on the partition's GDS, with a 0.2 um wire on each of the 678 reserved
+       tracks, gives no marker at a reserved wire (``runs/signoff_4.rst``). It
+       covers the via landings of the partition. The same DRC reports ``M5.b``
+       for a planted Metal5 stub (``runs/rules_check_3.rst``).
 
        Not run: the same DRC at the top. The partition's run leaves out the
        front-end, density, antenna and extra decks
@@ -645,9 +645,9 @@ Sizing review
 C1. Sizing after the first synthesis
 ------------------------------------
 
-The first synthesis put the partition at about twice its estimate, 33,051
-cells without buffers at RTL 09a57c3 against 17,000 (``runs/sizing_1.rst``),
-and the top at 16,341 against 12,000 (``runs/vsi_top_synth_1.rst``). The
+Synthesis put the partition at about twice its estimate, 33,051 cells without
+buffers at the frozen RTL 09a57c3 against 17,000 (``runs/sizing_1.rst``), and
+the top at 16,341 against 12,000 (``runs/vsi_top_synth_1.rst``). The
 measured counts are now the sizes of record. To keep the block near 5:1 the
 partition was made taller, with a die of 1700.16 um by 1421.70 um, and the top
 came to 7894.08 um by 1576.26 um, or 5.01:1 (``runs/vsi_channel_aspect.rst``).
@@ -813,9 +813,9 @@ C1.5. The north strip is 5 rows, not 20 um
      - The whole sign-off run of the routed top.
    * - Status
      - Passing. ``signoff_vsi_top_4`` passes on the closure run's routed top
-       (``runs/signoff_4.rst``), as ``signoff_vsi_top_3`` did on the top of
-       7801a79 (``runs/signoff_3.rst``). The placement of the profile inputs' cells
-       in the five rows was read from the database of 7801a79 and has no record.
+       (``runs/signoff_4.rst``). The placement of the profile inputs' cells in
+       the five rows was last checked on the routed top of 7801a79 and has no
+       record.
 
 C1.6. The IR shares were stated in mV of 1.2 V
 ----------------------------------------------
@@ -858,13 +858,13 @@ C1.7. The partitions' current in the top's IR analysis
        partition instance with its own run's power, 41.82 mW, at its supply
        pins, and feeds the top's grid with ideal supplies at its TopMetal2
        pin shapes. The top's result therefore includes the partitions'
-       current, 194.5 mW for the block.
+       current, 194.2 mW for the block (``signoff_vsi_top_4``).
    * - Covered by
      - The ``ir`` and ``power`` checks of ``signoff_vsi_top_4``.
    * - Status
      - Answered by ``signoff_vsi_top_4`` (``runs/signoff_4.rst``), which
        counts each partition with the 41.82 mW of ``signoff_vsi_channel_4``
-       and gives 0.161% on VSS and 0.117% on VDD with that current. The way
+       and gives 0.152% on VSS and 0.123% on VDD with that current. The way
        the loads and supplies are set up was read from that run's IR
        scripts, which the record does not list.
 

@@ -42,10 +42,10 @@ clock       functional       scan shift     source
 =========== ================ ============== ================================================
 
 The two clocks are asynchronous, and the block needs no phase relation
-between them. Both enter on the south edge. The block's clock latency is in
-its Liberty model, and the chip's tree should balance the neighbours' clocks to
-it, because the port budgets below count from the mean clock arrival at the
-block's registers.
+between them. Both enter on the south edge. The chip's tree must be balanced
+to the block's own ``clk`` latency (given under Status and limits), not to the
+``max_clock_tree_path`` of its Liberty view, because the port budgets count
+from the mean clock arrival at the block's registers.
 
 ============================== ========= ============ ============
 interface                      clock     input delay  output delay
@@ -153,8 +153,8 @@ must protect the nets that end at the block's inputs itself.
 The standard cells are timed with the flow platform's Liberty (revision
 0.1.3). The kit's own Liberty is a later revision (0.1.4) whose cells are up to
 9% slower on the partitions' lane paths, and with it the block misses setup by
-0.17 ns (``runs/flat_timing_3.rst``). The chip must time the block with the
-same revision.
+0.17 ns, measured on the databases of 7801a79 (``runs/flat_timing_3.rst``).
+The chip must time the block with the same revision.
 
 Status and limits
 =================
@@ -162,11 +162,10 @@ Status and limits
 Sign-off passes on the databases of the closure run (``runs/signoff_4.rst``):
 both levels end ``SIGNOFF PASS`` on the ``eco`` databases, also as release
 runs with nothing open, flat timing across the hierarchy is met, and the
-yield-rule check passes on both layouts and both abstracts. The run that
-built them stopped four times on faults of the ECO, which were fixed and
-resumed in the same clone, so one uninterrupted ``make signoff`` at a single
-commit is still to be made. ``make handoff`` collects the views above from those databases into
-``build/handoff``.
+yield-rule check passes on both layouts and both abstracts. They were not
+built by one uninterrupted ``make signoff`` at a single commit
+(``runs/signoff_4.rst``). ``make handoff`` collects the views above from those
+databases into ``build/handoff``.
 
 These points are left to the chip or were not checked:
 
@@ -180,14 +179,19 @@ These points are left to the chip or were not checked:
 * The Liberty views are optimistic on input setup and hold by up to 0.36 ns
   at slow, because the block's 5% OCV derate does not reach a check arc of a
   timing model, so the chip must add that margin at the block's inputs. Their
-  ``max_clock_tree_path`` on ``clk`` (2.16 ns at slow) is below every
-  register of the block, a fault of the model writer. The chip's tree must be
-  balanced with the block's own ``clk`` latency instead, 1.56 to 5.46 ns at
-  slow and 0.79 to 2.66 ns at fast, the registers inside the partitions
-  counted (``runs/clock_latency_1.rst``).
+  ``max_clock_tree_path`` arc on ``clk`` (2.16 ns at slow,
+  ``runs/clock_latency_1.rst``) lies below every register of the block. The
+  cause lies in the model writer and was not traced further. The 2.38 ns of
+  the timing-model comparison (``runs/signoff_4.rst``) is the view's latency
+  as seen through its test wrapper. The chip's tree must be balanced with the
+  block's own ``clk`` latency instead, 1.56 to 5.46 ns at slow and 0.79 to
+  2.66 ns at fast, the registers inside the partitions counted
+  (``runs/clock_latency_1.rst``).
 
-Each partition has about twice its planned cells, so it was made taller to
-keep the block near 5:1. The number of multiplier lanes stays at 4 for this
-release, the planned value. The three-lane derivative that the
-specification's sizing rule points to is open as area recovery, and no
+Each partition has about twice the cells of the statement of work's estimate,
+so it was made taller to keep the block near 5:1. The number of multiplier lanes
+stays at 4 for this release, the statement of work's planned value. The
+specification's sizing rule keeps it, because three lanes would save area but
+leave the outline as it is. A three-lane derivative is open as area recovery
+(Catskill-VSI specification, Hierarchy and levels, Multiplier lanes), and no
 synthesis at three lanes has been run.

@@ -166,7 +166,7 @@ address   name                 type reset      fields
 0x028     ``BP_SHIFT``         RW   3          ``[3:0]`` band-pass input shift
 0x02C     ``ENERGY_SHIFT``     RW   8          ``[4:0]`` energy shift before integration
 0x030     ``INTEG_SHIFT``      RW   3          ``[4:0]`` integration leak shift
-0x034     ``FRAME_TIMEOUT``    RW   6250000    ``[23:0]`` cycles from the first delivery to a forced image
+0x034     ``FRAME_TIMEOUT``    RW   6250000    ``[23:0]`` frame timeout in ``clk`` cycles (see Frame alignment)
 0x040     ``TABLE_ADDR``       RW   0x0        ``[8:0]`` range-index table word address
 0x044     ``TABLE_DATA_LO``    RW   0x0        pixel ``2a``: ``{ch3, ch2, ch1, ch0}`` entries
 0x048     ``TABLE_DATA_HI``    RW   0x0        pixel ``2a + 1``; a write stores ``{HI, LO}`` at ``TABLE_ADDR`` and increments it
@@ -209,8 +209,10 @@ Frame alignment
 
 The top starts an image when every enabled channel has delivered one frame of
 energies since the last image, when an enabled channel starts a second
-delivery, or ``FRAME_TIMEOUT`` cycles after the first delivery, whichever is
-first. An enabled channel that has not delivered by then is counted in
+delivery, or when the frame timeout runs out, whichever is first. The timeout
+runs out ``FRAME_TIMEOUT + 1`` cycles of ``clk`` after the cycle in which the
+top takes the last energy beat of the first delivery since the last image.
+An enabled channel that has not delivered by then is counted in
 ``LATE<n>``, its previous integration is used, and all delivery marks clear.
 So one dropped profile costs one late count, and the next image is aligned
 again.

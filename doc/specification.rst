@@ -85,17 +85,20 @@ by either count.
 ================ ============================ ========= ============ ============= ========== ======
 level            instances                    estimate  synthesized  with buffers  RTL        macros
 ================ ============================ ========= ============ ============= ========== ======
-``vsi_channel``  ``u_chan0`` to ``u_chan3``   17,000    33,051 each  41,654 each   09a57c3    4 each
+``vsi_channel``  ``u_chan0`` to ``u_chan3``   17,000    33,051 each  41,650 each   09a57c3    4 each
 ``vsi_top``      block top                    12,000    16,341       17,778        ea18cc2    3
 ================ ============================ ========= ============ ============= ========== ======
 
 The partition count is from a synthesis at the frozen RTL, recorded beside
 the first synthesis (run ``vsi_channel_synth_1``) in
 ``runs/vsi_channel_synth_1.rst`` and ``runs/sizing_1.rst``. Its figure with
-buffers includes the four macros. The first synthesis itself, at cc98e65, had
-34,538 cells without buffers. The top count is from run ``vsi_top_synth_1``
-(``runs/vsi_top_synth_1.rst``), which the flow has not repeated since. The
-sign-off limits give 34,000 cells for the partition and 24,000 for the top,
+buffers is the size check's ``synth_cells`` and leaves out the four macros,
+which bring it to 41,654. The first synthesis itself, at cc98e65, had 34,538
+cells without buffers. The top count
+is from run ``vsi_top_synth_1`` (``runs/vsi_top_synth_1.rst``). The closure
+run's synthesis gives the same 17,778 at the top and 41,650 in the partition
+(``signoff_vsi_top_4`` and ``signoff_vsi_channel_4``, ``runs/signoff.csv``).
+The sign-off limits give 34,000 cells for the partition and 24,000 for the top,
 and the size check allows 1.5 times that (51,000 and 36,000). It passes at
 both levels in the closure run (``signoff_vsi_channel_4`` and
 ``signoff_vsi_top_4``, ``runs/signoff_4.rst``).
@@ -125,15 +128,16 @@ adds later:
   and the four lanes are about 11,900 of them (``runs/sizing_1.rst``).
 * Row register. Raw 32-bit beats wait in the row register for ``tlast``, so
   that a dropped profile never changes the background. That takes 2,048 flops
-  where the plan had 832 (``runs/sizing_1.rst``).
+  where the implementation plan had 832 (``runs/sizing_1.rst``).
 * Tie cells. About 5,200 flops have no reset. Every flop of the kit has a
   reset pin, so each maps to ``sg13g2_dfrbpq_1`` with the reset tied high, and
   the floorplan step adds the ``sg13g2_tiehi`` cells (4,800 at 09a57c3,
   ``runs/vsi_channel_synth_1.rst``). The synthesized counts leave them out.
 * SRAM input hold. Each driven macro input needs delay cells for its hold
-  time at the slow corner, which the estimate did not carry. On the routed
-  partition of 76ddebc, 762 buffers and delay cells (518 of them delay cells)
-  sit in front of 302 driven SRAM inputs (``runs/signoff_2.rst``).
+  time at the slow corner, which the estimate did not carry. On the final
+  partition of the closure run, 776 cells (529 of them delay cells) sit in
+  front of 302 driven SRAM inputs (``signoff_vsi_channel_4``,
+  ``runs/signoff_4.rst``).
 
 ABC adds 8,599 buffers to the partition at 09a57c3 (9,139 at cc98e65), and
 the floorplan step removes them.
@@ -156,7 +160,7 @@ section (Jacobi engine, Other lane counts) gives this:
   of lane work, or 257 with the one-cycle wait for the coefficients, against
   its budget of 266 (771 of 800 as ``pair_cycles * lanes``).
 * 4 lanes close it at 6 cycles. A pair takes 177 cycles against 200 (708 of
-  800, ``pair_cycles`` of ``signoff_vsi_channel_3``, ``runs/signoff.csv``).
+  800, ``pair_cycles`` of ``signoff_vsi_channel_4``, ``runs/signoff.csv``).
 * 5 lanes close the table but miss the pair budget (176 cycles against 160).
 * 6 lanes do not close.
 
@@ -431,12 +435,12 @@ pins facing the back-projection logic. Utilization starts at 52% (cells and
 macros over the core), counted with the padded cell area of the synthesized
 netlist. The sizes and margins are derived in the two sections that follow.
 
-The outline follows the synthesis, not the plan. The partition has about
-twice its planned area, so we keep the top at about 5:1 by giving the
-partition a taller core. Its core height of 1398.6 um is derived from the
-top's ratio, and its width from 52% utilization. The partition die is
-1700.16 um by 1421.70 um, against about 1.5 mm by 1.2 mm in the plan, and the
-top floorplan comes to 7894.08 um by 1576.26 um, or 5.01:1
+The outline follows the synthesis, not the statement of work's estimate. The
+partition has about twice the estimated area, so we keep the top at about 5:1
+by giving the partition a taller core. Its core height of 1398.6 um is derived
+from the top's ratio, and its width from 52% utilization. The partition die is
+1700.16 um by 1421.70 um, against about 1.5 mm by 1.2 mm in the implementation
+plan, and the top floorplan comes to 7894.08 um by 1576.26 um, or 5.01:1
 (``runs/vsi_channel_aspect.rst``).
 
 This outline, fixed at the RTL freeze, is held by a ``die_area_um2`` goal in
@@ -485,8 +489,8 @@ are joined on Metal4 and reach Metal5 only inside a centred Metal5 strap. The
 straps are 1.2 um wide at a pitch of 50.4 um for each supply, which is 4.8% of
 the Metal4 tracks over the logic. The partition's drop of 0.142% against its
 2.0% share would allow a sparser pitch. We keep 50.4 um, because the rails run
-at most 25.2 um to a join, and because the straps cost the clock trunks nothing
-now that no trunk cell is placed under one (see Clock trunks).
+at most 25.2 um to a join, and because the straps cost the clock trunks
+nothing, since no trunk cell is placed under a strap (see Clock trunks).
 
 The top uses the same layers outside the partitions and adds TopMetal2 straps
 over the whole block. They join the partitions' TopMetal1 pins and carry the
@@ -549,8 +553,9 @@ a master whose Liberty cell has an ``ff`` group, so latches and clock gates
 are padded only by their pin count. The script and the check find the masters
 by query of the LEF and Liberty, never by a list of names.
 
-In the placed partition (``runs/vsi_channel_place_4.rst``) the rule check
-finds 6,137 instances of the 21 masters, each with a free site on each side.
+On both final layouts of the closure run the rule check finds no padded
+instance without a free site on each side (0 padding misses,
+``runs/signoff_4.rst``).
 
 Reserved tracks
 ---------------
@@ -574,20 +579,16 @@ a reserved track. From that:
 * Signal wiring on Metal5 is kept off the reserved tracks by routing
   obstructions on them.
 
-The rule check finds no grid shape within the clearance on the placed
-partition (``runs/vsi_channel_place_4.rst``) and on the placed top
-(``runs/vsi_top_grid_phase.rst``). The clearance of the via landings has not
-been measured by a check of its own. On the final layouts of the closure run
-the rule check finds no shape within the clearance either.
-
 The stock abstract writer puts one obstruction over the whole block on every
 layer it uses, which would close every reserved track to the chip. Our
 abstract step writes the Metal5 obstruction as strips between the reserved
-tracks instead. In the routed partition's abstract none of the 2,708 strips
-lies within the clearance and no pin is on Metal5
-(``runs/rules_check_1.rst``). The top's abstract is written the same way,
-with 3,002 strips over its 751 reserved tracks (the first on the block's lower
-edge), and passes the same check in the closure run.
+tracks instead. The top's abstract has 3,002 strips over its 751 reserved
+tracks (the first on the block's lower edge).
+
+On the final layouts and both abstracts of the closure run the rule check
+finds no shape within the clearance. The kit's DRC with a wire on every
+reserved track covers the partition's via landings (``runs/signoff_4.rst``).
+At the top they are covered only by the rule check.
 
 Clock trunks
 ------------
@@ -610,12 +611,27 @@ makes room for it:
   stack. A second pass routes again any trunk that still has Metal2 or Metal3
   more than 0.5 um from its own pins, where the windows of two nets' pins run
   together.
-* The main detailed route holds the trunks fixed. The ECO's repairs never
-  resize, buffer or move a trunk net or cell, and the ECO's route holds the
-  trunks fixed in the same way. The router cannot compute access points
-  while the trunks are held, so the ECO computes them for the whole design
-  after its repairs, and each round of antenna diodes does the same before
-  the route runs again.
+* The main detailed route holds the trunks fixed. The ECO's repairs do not
+  buffer a trunk net, and they do not resize or move an existing trunk cell.
+  The clock gates on trunk nets are not marked dont-touch, so that their
+  enable nets stay open to repair, because a dont-touch pin stops every
+  buffer on its net. The library has one gate of each kind, so a gate keeps
+  its master. The ECO stops if any trunk cell, gate included, has changed
+  its master or place after legalization. The ECO's route holds the trunks
+  fixed in the same way. The router cannot compute access points while the
+  trunks are held, so the ECO computes them for the whole design after its
+  repairs, and each round of antenna diodes does the same before the route
+  runs again.
+* Each ECO pass gives every flop clock pin whose slew at the slow corner
+  exceeds 0.165 ns a buffer of its own (``sg13g2_buf_4``) placed at the pin.
+  SRAM and partition clock pins are left to the tree. The buffer is moved
+  clear of the Metal4 straps like the other trunk cells. The net that fed
+  the pin becomes a trunk net once it drives buffers alone, and the trunk
+  router's second pass routes it on Metal4 and Metal5 before the ECO's
+  detailed route. Sign-off limits the flops' clock slew to 0.15 ns at the
+  typical corner, which the ECO does not load. The slow-corner clock slews
+  of the routed top run about 1.17 times the typical ones, so 0.165 ns at
+  slow keeps a pin below that limit.
 
 The rule check allows a trunk wire below Metal4 only within 0.5 um of one of
 the net's own pins, which is the reach of the pin's via stack.
@@ -628,9 +644,8 @@ reaches its own flops and the four partitions' clock pins through the south
 corridor, and it is balanced to the insertion delay that the partitions'
 timing views give. Inside a partition the trunk rises through the east region
 on Metal4 and runs along channels A and B on Metal5, where the macros' clock
-pins and the capture flops are. Trunk nets carry a double-spacing rule. The
-library's fanout limit of 8 applies to the tree as well, so leaf clusters hold
-at most 8 sinks.
+pins and the capture flops are. The library's fanout limit of 8 applies to
+the tree as well, so leaf clusters hold at most 8 sinks.
 
 The engine's clocks pass through ``vsi_clock_gate`` (``sg13g2_slgcp_1``, with
 ``scan_en`` on its test enable) and are off between frames, which is most of
@@ -757,5 +772,7 @@ floorplan and scan-chain check    ``vsi_channel``   pass on the placed database 
 Every survivor of the mutant draw at both levels is caught or proved
 equivalent (``runs/mutants_1.rst``). The three-lane derivative stays open as
 area recovery (Hierarchy and levels, Multiplier lanes), and the kit's extra
-DRC rules were not run.
+DRC rules were not run. The kit's DRC with a wire on every reserved track was
+run on the partition's GDS only, and the detailed route over the delivered LEF
+with a net on every reserved track was not run (``runs/signoff_4.rst``).
 

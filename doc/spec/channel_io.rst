@@ -193,8 +193,8 @@ After reset, the partition clears whatever ``enable`` is. Ingest writes zero
 into the 64 state words and, 8 cycles into the clear, pulses ``clear_start``
 to the engine, which clears its window banks and loads the identity into
 ``V``. The clear ends when both are done, about 1,040 cycles after ``rst_n``
-rises with the current engine. ``prof_tready`` stays low until then. Since
-``enable`` resets to 0, the channel then accepts and discards every beat.
+rises. ``prof_tready`` stays low until then. Since ``enable`` resets to 0,
+the channel then accepts and discards every beat.
 
 When ``enable`` rises, the partition clears in the same way, with
 ``prof_tready`` low from the edge of the write, and then discards beats up to

@@ -304,9 +304,9 @@ We build four lanes. ``LANES`` sizes the lane array, and the word of four
 samples fixes its value in this RTL. A yosys synthesis of ``chan_engine``
 alone (Booth multipliers, Kogge-Stone adders, slow-corner cells, before
 buffering) gives 19,264 cells, 2,452 of them flops, of which the lanes are
-about 11,900. That is above the partition's planned 17,000 cells on its own,
-and the partition's first synthesis must carry the difference into the
-outline.
+about 11,900. That alone is above the statement of work's estimate of
+17,000 cells for the partition, and the outline is derived from the
+synthesized count (Partition floorplan and budgets).
 
 Cycle budgets
 -------------
@@ -366,7 +366,7 @@ breathing of 0.2 at 0.25 Hz on one cell and noise of 0.02 (full scale 1.0).
 Every 100th frame it measures the largest entry of ``V^T V - I``, the window
 against ``A V`` and the clean row against a floating-point SVD of the same
 window. The runs were made with ``python3 -m model.drift --frames 30000``,
-with and without ``--without-gram-schmidt``, each in about 58 minutes:
+with and without ``--without-gram-schmidt``:
 
 ====================== ======================== ================ ==========================
 run                    largest ``V^T V - I``    window, LSB      clean error, of full scale

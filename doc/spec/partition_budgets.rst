@@ -37,13 +37,12 @@ padded scan flop is 19.2 um by 3.78 um (72.6 um2) and ``sg13g2_dlygate4sd3_1``
 is 16.3 um2, so a channel needs about 24,000 um2, or 31 um of height at full
 density along the 784 um macro edge. The rest of a channel carries the buses
 that run east from the pins to the east region. In channel A that is 259 nets
-(read from the first placed database with the chains), against about 390
-horizontal tracks on Metal3 and Metal5 in 30 rows, and global routing of that
-database overflowed in the channels and across the macros
-(``runs/vsi_channel_route_1.rst``). We therefore give each channel 45 rows
-(170.1 um). The floorplan script places each flop that serves one macro pin
-next to that pin and keeps the placer's other cells out of the channels with a
-soft blockage, so the lanes stay in the east region. The south and north bands
+against about 390 horizontal tracks on Metal3 and Metal5 in 30 rows. Channels
+of 30 rows overflowed in global routing (``runs/vsi_channel_route_1.rst``), so
+each channel has 45 rows (170.1 um). The floorplan script places each flop
+that serves one macro pin next to that pin and keeps the placer's other cells
+out of the channels with a soft blockage, so the lanes stay in the east
+region. The south and north bands
 share the rest of the core height equally (35 rows each), apart from the
 rounding that goes to the north band.
 
@@ -93,9 +92,9 @@ die is 1700.16 um by 1421.70 um. The height is 677 reserved-track periods and
 the width is 3,542 sites, so a partition placed on the 0.48 um and 2.1 um grid
 shares its tracks with the top.
 
-Note that the plan expected about 17,000 cells and an outline of about 1.5 mm
-by 1.2 mm. The synthesized partition has about twice that. Held at the plan's
-height of 1176 um, the die was 2058.24 um wide and the top came out 7.0:1.
+Note that the statement of work estimated about 17,000 cells, and the
+implementation plan an outline of about 1.5 mm by 1.2 mm. The synthesized
+partition has about twice that.
 
 Grid
 ----

@@ -76,8 +76,8 @@ An image is due when any of these holds:
 
 * at least one channel is marked and every enabled channel is marked
 * an enabled, marked channel offers the first beat of another delivery
-* ``FRAME_TIMEOUT + 1`` cycles have passed since the integration took the
-  last beat of the first delivery
+* the frame timeout has run out after the first delivery, as counted in the
+  interface note (Catskill-VSI interface, Frame alignment)
 
 A due image waits until no delivery is partly integrated. Meanwhile the
 deliveries in progress continue, and no new delivery starts. Deliveries are
@@ -297,7 +297,7 @@ run                     contents
 ``resets``              accesses while the core is in reset, then APB reset, core reset and both, asserted 0 to 13 ``pclk`` cycles into a write, each at minimum length, with an access in the first cycle after release
 ======================= ==========================================================================================
 
-The result frames are compared beat by beat with the model. Not yet covered
-by a test: a table write held by a running back-projection, reset lengths in
-every cycle of the read path, and the real partitions in place of the test
-doubles.
+The result frames are compared beat by beat with the model. The unit bench
+leaves out the held table write, which ``vsi_top_tb +test=workload`` covers
+with the real partitions. ``vsi_top_tb +test=reset`` applies each reset in
+every other cycle of a read, not in every cycle.

@@ -39,20 +39,20 @@ die is 7894.08 um by 1576.26 um, or 5.01:1.
 
 The partitions' top edge lies at y = 113.40 + 1421.70 = 1535.10 um and cuts
 row 401 (1534.68 um to 1538.46 um), so the north strip holds 5 whole rows
-(18.90 um), not 20 um. That is enough. In the routed top of 7801a79, which
-passes sign-off (``signoff_vsi_top_3``, ``runs/signoff_3.rst``), the buffers
-and hold delay cells of the profile inputs are placed in those rows and
-routed. Their placement was read from the final database and has no run
-record of its own. One more row would make the die 7894.08 um by 1580.04 um,
-about 12,473,000 um2, over the locked goal of 12,450,000 um2.
+(18.90 um), not 20 um. That is enough. The buffers and hold delay cells of
+the profile inputs are placed in those rows and routed. Their placement was
+last checked on the routed top of 7801a79 and has no run record of its own.
+The closure run's top passes sign-off (``signoff_vsi_top_4``,
+``runs/signoff_4.rst``). One more row would make the die 7894.08 um by
+1580.04 um, about 12,473,000 um2, over the locked goal of 12,450,000 um2.
 
 In general a partition die of w by h gives a top die of 4w + 1093.44 um by
 h + 154.56 um, as long as the north strip rounds to 22.26 um. The partition
-synthesizes to 33,051 cells against the planned 17,000, so its area at 52% is
-about 1.6 times the plan's. Its height is therefore chosen from this relation
-for a top of about 5:1, and its width follows from the area (see the partition
-floorplan note). A partition of 2058.24 um by 1176.00 um gave 9326.40 um by
-1330.56 um, or 7.0:1. The channels (20.16 um) stay within the 30 um limit.
+synthesizes to 33,051 cells against the statement of work's estimate of
+17,000, so its area at 52% is about 1.6 times the area in the implementation
+plan. Its height is therefore chosen from this relation for a top of about
+5:1, and its width follows from the area (see the partition floorplan
+note). The channels (20.16 um) stay within the 30 um limit.
 
 Utilization
 -----------
@@ -70,13 +70,15 @@ top SRAMs (two 512x64, one 256x32)      0.35           2.9%
 flat total over the 12.09 mm2 core      5.54           45.8%
 ======================================= ============== ==================
 
-Each partition is held at 52% inside its own outline. The top's own area (core
+Each partition starts at 52% inside its own outline. The top's own area (core
 less partitions and channels, 2.36 mm2) is filled to 28%, because the corridor
 and the strip run the whole length of the block for wiring. The flat figure
 therefore sits below 52%. The centre alone (1.44 mm2 beside the partitions)
 holds the SRAMs and 16,013 of the 21,680 placed cells, 42% with padding.
-Sign-off counts the partitions as macros, which gives 85.6% for the placed
-top.
+Counted without padding or fillers and with the partitions as macros, the
+final databases of the closure run fill 57.2% of the partition's core and
+86.1% of the top's (clock reports on the databases of
+``signoff_vsi_channel_4`` and ``signoff_vsi_top_4``, ``runs/signoff_4.rst``).
 
 Grids
 -----
@@ -99,8 +101,7 @@ global-route derates (0.65 on Metal2, 0.15 on Metal4) that is about 2.5 free
 tracks per um. About 430 to 520 signals cross the height of ``u_image`` between
 the logic above it and the corridor, the south pins and the partitions (the
 links, configuration and status, APB, result stream and scan). Two columns of
-115 um, or 230 um in all, carry them with 10% to spare. The first placement had
-columns of 58.8 um and a global route with 2,311 overflows over ``u_image``.
+115 um, or 230 um in all, carry them with 10% to spare.
 
 The three SRAMs are centred in the region, each with its pin edge facing the
 back-projection logic:
