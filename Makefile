@@ -66,6 +66,7 @@ clock-reports:
 
 # HAND-OFF VIEWS
 # The SDCs are written with each port budget's reference register resolved on the final database.
+# The SPEF of each corner is the sign-off run's own extraction, so the sign-off runs come first.
 HANDOFF = build/handoff
 FINAL_VARIANT ?= eco
 CHANNEL_FINAL = build/vsi_channel/results/ihp-sg13g2/vsi_channel/$(FINAL_VARIANT)
@@ -73,9 +74,16 @@ TOP_FINAL = build/vsi_top/results/ihp-sg13g2/vsi_top/$(FINAL_VARIANT)
 TOP_VIEWS ?= build/vsi_top/views/$(FINAL_VARIANT)
 handoff: top-views
 	mkdir -p $(HANDOFF)/vsi_channel $(HANDOFF)/vsi_top
-	cp $(CHANNEL_FINAL)/6_final.gds $(CHANNEL_FINAL)/6_final.v $(CHANNEL_FINAL)/6_final.spef $(HANDOFF)/vsi_channel/
+	cp $(CHANNEL_FINAL)/6_final.gds $(HANDOFF)/vsi_channel/vsi_channel.gds
+	cp $(CHANNEL_FINAL)/6_final.v $(HANDOFF)/vsi_channel/vsi_channel.v
 	cp build/vsi_channel/views/$(FINAL_VARIANT)/vsi_channel.lef build/vsi_channel/views/$(FINAL_VARIANT)/vsi_channel_*.lib $(HANDOFF)/vsi_channel/
-	cp $(TOP_FINAL)/6_final.gds $(TOP_FINAL)/6_final.v $(TOP_FINAL)/6_final.spef $(HANDOFF)/vsi_top/
+	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/vsi_top/vsi_top.gds
+	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/vsi_top/vsi_top.v
+	for level in vsi_channel vsi_top; do \
+	  for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	    cp build/signoff/$$level/parasitics/$${corner#*:}.spef $(HANDOFF)/$$level/$${level}_$${corner%%:*}.spef || exit 1; \
+	  done; \
+	done
 	cp $(TOP_VIEWS)/vsi_top.lef $(TOP_VIEWS)/vsi_top_slow.lib $(TOP_VIEWS)/vsi_top_fast.lib $(TOP_VIEWS)/vsi_top_typ.lib $(HANDOFF)/vsi_top/
 	for level in vsi_channel vsi_top; do \
 	  for mode in func shift; do \

@@ -13,7 +13,7 @@ RULES_FAULT_ODB ?= $(firstword $(wildcard $(RULES_CHANNEL)/6_final.odb) $(RULES_
 RULES_FAULT_LEF ?= $(RULES_VIEWS)/vsi_channel.lef
 RULES_GDS ?= $(RULES_CHANNEL)/6_final.gds
 
-.PHONY: rules-check rules-fault rules-drc rules-drc-fault
+.PHONY: rules-check rules-fault rules-drc rules-drc-top rules-drc-fault
 
 # Every input is checked even after a failure, and a missing input fails.
 rules-check:
@@ -36,6 +36,10 @@ rules-fault:
 
 rules-drc:
 	RULES_GDS=$(RULES_GDS) RULES_DRC_DIR=$(RULES_WORK)/drc $(PYTHON_EXE) $(RULES_ROOT)/scripts/reserved_track_drc.py
+
+# The top's copy takes about an hour, so it stays out of the own checks.
+rules-drc-top:
+	RULES_GDS=$(RULES_TOP)/6_final.gds RULES_DRC_DIR=$(RULES_WORK)/drc_top $(PYTHON_EXE) $(RULES_ROOT)/scripts/reserved_track_drc.py
 
 # One Metal5 stub beside a reserved wire, checked with the metal table alone to keep the run short
 rules-drc-fault:
