@@ -28,8 +28,8 @@ three for ``vsi_channel_tb`` (``workload``, ``reset``, ``enable``) and four
 for ``vsi_top_tb`` (``workload``, ``apb``, ``reset``, ``alignment``). The
 partition's full-scale, random-row, malformed-profile, configuration and
 back-pressure cases run as frames of its workload. The whole sign-off runs
-``signoff_vsi_channel_4`` and ``signoff_vsi_top_4`` of the closure run end
-``SIGNOFF PASS`` at both levels (``runs/signoff_4.rst``), so every bench run
+``signoff_vsi_channel_5`` and ``signoff_vsi_top_5`` of the closure run end
+``SIGNOFF PASS`` at both levels (``runs/signoff_5.rst``), so every bench run
 passes there on the RTL and on the synthesized and final netlists.
 
 Some cases are shown only by the Python model or by a unit bench. Those runs
@@ -42,42 +42,42 @@ Summary
 ======= ============================================== ================= ==========================================================
 finding case                                           severity          status
 ======= ============================================== ================= ==========================================================
-R1      rotated words miss their write slot            serious           passing at four lanes (``runs/signoff_4.rst``), sizing
+R1      rotated words miss their write slot            serious           passing at four lanes (``runs/signoff_5.rst``), sizing
                                                                          rule moved to C1
-R2      window overflows on the warm-start product     serious           passing (``workload``, ``runs/signoff_4.rst``)
-R3      row rotation has nowhere to keep the new row   serious           passing (``workload``, ``runs/signoff_4.rst``)
-R4      core reset leaves stale and unknown memories   serious           passing (``reset``, ``runs/signoff_4.rst``, four-state
+R2      window overflows on the warm-start product     serious           passing (``workload``, ``runs/signoff_5.rst``)
+R3      row rotation has nowhere to keep the new row   serious           passing (``workload``, ``runs/signoff_5.rst``)
+R4      core reset leaves stale and unknown memories   serious           passing (``reset``, ``runs/signoff_5.rst``, four-state
                                                                          check ``runs/function_1.rst``)
 R5      rotation matrix drifts from orthogonal         serious           passing in the model (Jacobi engine), no run record
-R6      pixel sum overflows                            serious           passing (top ``workload``, ``runs/signoff_4.rst``)
-R7      reading of the padding rule                    serious until     passing on both final layouts (``runs/signoff_4.rst``)
+R6      pixel sum overflows                            serious           passing (top ``workload``, ``runs/signoff_5.rst``)
+R7      reading of the padding rule                    serious until     passing on both final layouts (``runs/signoff_5.rst``)
                                                        stated
 R8      band-pass state has no headroom                minor             passing in the model (channel input section), no run
                                                                          record
 R9      outline not derived from its parts             minor             passing (``runs/vsi_channel_aspect.rst``), size change
                                                                          moved to C1
-R10     SRAM input hold large at the slow corner       minor             passing (``runs/signoff_4.rst``)
-R11     hand-off abstract closes the reserved tracks   serious           passing on both abstracts (``runs/signoff_4.rst``),
+R10     SRAM input hold large at the slow corner       minor             passing (``runs/signoff_5.rst``)
+R11     hand-off abstract closes the reserved tracks   serious           passing on both abstracts (``runs/signoff_5.rst``),
                                                                          route of a test top over the LEF not run
-R12     via landings beside reserved tracks            serious           passing on both final layouts (``runs/signoff_4.rst``),
+R12     via landings beside reserved tracks            serious           passing on both final layouts (``runs/signoff_5.rst``),
                                                                          DRC with reserved wires run on the partition only
-R13     column-pair budget held as a mean              minor             passing (``pair_cycles`` 177, ``runs/signoff_4.rst``)
-S1      rotated ``q`` word misses its slot             serious           passing (assertions, ``runs/signoff_4.rst``)
-S2      enabling one channel erased the others         serious           passing (top ``alignment``, ``runs/signoff_4.rst``)
-S3      dropped profile left a channel out of step     serious           passing (top ``alignment``, ``runs/signoff_4.rst``)
-S4      window entries wrap from +8 to -8              serious           passing (``workload``, ``runs/signoff_4.rst``)
-S5      malformed profile changed the background       minor             passing (``workload``, ``runs/signoff_4.rst``)
-C1.1    sizing rule would pick 3 lanes                 minor             passing, rule restated (``runs/signoff_4.rst``),
+R13     column-pair budget held as a mean              minor             passing (``pair_cycles`` 177, ``runs/signoff_5.rst``)
+S1      rotated ``q`` word misses its slot             serious           passing (assertions, ``runs/signoff_5.rst``)
+S2      enabling one channel erased the others         serious           passing (top ``alignment``, ``runs/signoff_5.rst``)
+S3      dropped profile left a channel out of step     serious           passing (top ``alignment``, ``runs/signoff_5.rst``)
+S4      window entries wrap from +8 to -8              serious           passing (``workload``, ``runs/signoff_5.rst``)
+S5      malformed profile changed the background       minor             passing (``workload``, ``runs/signoff_5.rst``)
+C1.1    sizing rule would pick 3 lanes                 minor             passing, rule restated (``runs/signoff_5.rst``),
                                                                          three-lane derivative open
-C1.2    write-back margin at 4 lanes cannot be used    minor             passing (port assertions, ``runs/signoff_4.rst``)
+C1.2    write-back margin at 4 lanes cannot be used    minor             passing (port assertions, ``runs/signoff_5.rst``)
 C1.3    three-lane saving given as a net figure        minor             planned (three-lane synthesis not run)
 C1.4    cell counts not on the statement's basis       minor             passing (``runs/vsi_channel_aspect.rst``,
-                                                                         ``runs/signoff_4.rst``)
-C1.5    north strip is 5 rows, not 20 um               minor             passing (``runs/signoff_4.rst``)
-C1.6    IR shares in mV of 1.2 V                       minor             passing (``runs/signoff_4.rst``)
-C1.7    partition current in the top's IR analysis     serious as        answered (``signoff_vsi_top_4``, ``runs/signoff_4.rst``)
+                                                                         ``runs/signoff_5.rst``)
+C1.5    north strip is 5 rows, not 20 um               minor             passing (``runs/signoff_5.rst``)
+C1.6    IR shares in mV of 1.2 V                       minor             passing (``runs/signoff_5.rst``)
+C1.7    partition current in the top's IR analysis     serious as        answered (``signoff_vsi_top_5``, ``runs/signoff_5.rst``)
                                                        raised
-C1.8    die-area goals said to admit no growth         minor             passing (both goals met, ``runs/signoff_4.rst``)
+C1.8    die-area goals said to admit no growth         minor             passing (both goals met, ``runs/signoff_5.rst``)
 ======= ============================================== ================= ==========================================================
 
 The mutant checks pass at both levels. Every survivor of the default draw is
@@ -121,8 +121,8 @@ R1. Rotated words miss their write slot
      - Passing at four lanes. The slot table is in the engine section, and
        every write-back lands 6 cycles after its read. The write-slot
        assertions are active in every partition run, all four runs pass in
-       ``signoff_vsi_channel_4``, and the workload gives ``pair_cycles`` 177
-       (``runs/signoff_4.rst``, ``runs/signoff.csv``). The engine section
+       ``signoff_vsi_channel_5``, and the workload gives ``pair_cycles`` 177
+       (``runs/signoff_5.rst``, ``runs/signoff.csv``). The engine section
        (Jacobi engine, Verification) gives the assertions firing on a copy of
        the RTL with the write-back delayed to 7 or 8 cycles, and that run has
        no record.
@@ -153,7 +153,7 @@ R2. The window overflows on the warm-start product
        energies against the model.
    * - Status
      - Passing in the full-scale frames of the partition workload, which passes
-       in ``signoff_vsi_channel_4`` (``runs/signoff_4.rst``).
+       in ``signoff_vsi_channel_5`` (``runs/signoff_5.rst``).
        ``+test=full_scale`` is not in the sign-off list, and its frames run in
        the workload. The model case (``python3 -m model.engine_check``) and the
        engine unit bench on three constant full-scale frames, bit exact, are
@@ -182,7 +182,7 @@ R3. The row rotation has nowhere to keep the new row
    * - Status
      - Passing in the six random-row frames that end the partition workload,
        after radar frames that have turned ``V`` from the identity. The
-       workload passes in ``signoff_vsi_channel_4`` (``runs/signoff_4.rst``).
+       workload passes in ``signoff_vsi_channel_5`` (``runs/signoff_5.rst``).
        The bench sees only energies, which follow from the new row. The model's
        random rows and the engine unit bench on random frames, every macro word
        bit exact, are given in the engine section (Jacobi engine, Accuracy and
@@ -217,7 +217,7 @@ R4. A core reset leaves stale and unknown memories
        simulation with X-filled SRAM models.
    * - Status
      - Passing. ``vsi_channel_tb +test=reset`` passes in
-       ``signoff_vsi_channel_4`` (``runs/signoff_4.rst``). The four-state check
+       ``signoff_vsi_channel_5`` (``runs/signoff_5.rst``). The four-state check
        (``tests/xcheck/run.sh``) on ``vsi_top`` and one ``vsi_channel`` found
        no unknown control output in 5,998 cycles at c8938e3
        (``runs/function_1.rst``) and passed again in the CI run of
@@ -282,8 +282,8 @@ R6. The pixel sum overflows
        0xFFFF_FFFF.
    * - Status
      - Passing. ``vsi_top_tb +test=workload``, in which pixel 517 reads
-       0xFFFF_FFFF and is peak 0, passes in ``signoff_vsi_top_4``
-       (``runs/signoff_4.rst``). All four channels at 0xFFFF_FFFF run only in
+       0xFFFF_FFFF and is peak 0, passes in ``signoff_vsi_top_5``
+       (``runs/signoff_5.rst``). All four channels at 0xFFFF_FFFF run only in
        the ``sum_saturation`` case of the top unit bench with pass-through
        partitions. The top section (Top level, Verification) gives it as
        passing, and it has no run record.
@@ -312,7 +312,7 @@ R7. Reading of the padding rule
    * - Status
      - Passing on the final layouts. On the ``eco`` databases of the closure
        run no padded instance lacks a free site on either side, at either
-       level (``runs/signoff_4.rst``). The 21 padded masters (19 by signal
+       level (``runs/signoff_5.rst``). The 21 padded masters (19 by signal
        pins and two four-pin flops) are those of the placed partition
        (``runs/vsi_channel_place_4.rst``).
 
@@ -370,7 +370,7 @@ R9. The outline was not derived from its parts
        The outline rests on the synthesized partition of 33,051 cells, not the
        statement of work's estimate of 17,000, and its core height is derived
        from the top's 5:1. The die areas of the databases judged in
-       ``runs/signoff_4.rst`` (2,417,117 um2 and 12,443,123 um2,
+       ``runs/signoff_5.rst`` (2,417,117 um2 and 12,443,123 um2,
        ``runs/signoff.csv``) lie within the ``die_area_um2`` goals, which pass
        in both sign-off runs of the closure run. That change of size and
        outline is C1.
@@ -401,13 +401,13 @@ R10. SRAM input hold is large at the slow corner
        and the cell count before and after hold repair.
    * - Status
      - Passing. With the clock tree built and after the two-pass ECO, partition
-       hold is met at the slow and fast corners in ``signoff_vsi_channel_4``,
-       worst +0.042 ns (``runs/signoff_4.rst``).
+       hold is met at the slow and fast corners in ``signoff_vsi_channel_5``,
+       worst +0.042 ns (``runs/signoff_5.rst``).
 
        Whole-word writes leave 302 driven SRAM inputs, where the implementation
        plan expected about 430. In the final partition of the closure run 776
        cells sit in front of them, 529 of them delay cells
-       (``signoff_vsi_channel_4``, ``runs/signoff_4.rst``), against about 650
+       (``signoff_vsi_channel_5``, ``runs/signoff_5.rst``), against about 650
        in the implementation plan. No record gives the whole cell count before
        and after hold repair.
 
@@ -435,7 +435,7 @@ R11. The hand-off abstract closes every reserved track
      - Passing on both abstracts. In the closure run the rule check finds no
        Metal5 shape within the clearance in the partition's abstract or in the
        top's, and its planted-fault run reports every planted fault
-       (``runs/signoff_4.rst``). The planted faults include a Metal5 polygon in
+       (``runs/signoff_5.rst``). The planted faults include a Metal5 polygon in
        the partition's abstract. The partition's abstract of 7801a79 has 2,708
        Metal5 strips (``runs/rules_check_3.rst``).
 
@@ -468,15 +468,15 @@ R12. Via landings beside reserved tracks break spacing
        reserved track.
    * - Status
      - Passing on the final layouts. In the closure run the rule check finds no
-       Metal5 shape within the clearance at either level, and ``make rules-drc``
-       on the partition's GDS, with a 0.2 um wire on each of the 678 reserved
-       tracks, gives no marker at a reserved wire (``runs/signoff_4.rst``). It
-       covers the via landings of the partition. The same DRC reports ``M5.b``
-       for a planted Metal5 stub (``runs/rules_check_3.rst``).
+       Metal5 shape within the clearance at either level. The kit's DRC on
+       the final GDS, with a 0.2 um wire on each reserved track (678 in the
+       partition, 751 at the top), gives no marker at a reserved wire at
+       either level (``runs/signoff_5.rst``), so it covers the via landings of
+       both. The same DRC reports ``M5.b`` for a planted Metal5 stub
+       (``runs/rules_check_3.rst``).
 
-       Not run: the same DRC at the top. The partition's run leaves out the
-       front-end, density, antenna and extra decks
-       (``runs/rules_check_1.rst``).
+       The runs leave out the front-end, density, antenna and extra decks,
+       which the added wires cannot change (``runs/rules_check_1.rst``).
 
 R13. The column-pair budget was held as a mean
 ----------------------------------------------
@@ -500,8 +500,8 @@ R13. The column-pair budget was held as a mean
        ``pair_cycles * lanes <= 800``.
    * - Status
      - Passing. The workload gives ``pair_cycles`` 177 at four lanes, 708
-       against 800, and the sign-off goal passes in ``signoff_vsi_channel_4``
-       (``runs/signoff_4.rst``, ``runs/signoff.csv``). The engine section
+       against 800, and the sign-off goal passes in ``signoff_vsi_channel_5``
+       (``runs/signoff_5.rst``, ``runs/signoff.csv``). The engine section
        (Jacobi engine, Cycle budgets) gives 177 for every pair of every sweep
        in the engine unit bench, which has no run record.
 
@@ -533,7 +533,7 @@ S1. At four lanes the rotated q word misses its write slot
      - Passing. In the slot table each word is written back 6 cycles after its
        read. The assertions of ``chan_engine`` and the port modules are active
        in every partition run, and all four runs pass in
-       ``signoff_vsi_channel_4`` (``runs/signoff_4.rst``). The engine section
+       ``signoff_vsi_channel_5`` (``runs/signoff_5.rst``). The engine section
        (Jacobi engine, Verification) gives them holding in the engine unit
        bench and firing on a copy of the RTL with a 7- or 8-cycle write-back.
        Those runs have no record.
@@ -558,8 +558,8 @@ S2. Enabling one channel erased the others
        enabled again while an image is sent and channel 0 keeps running.
    * - Status
      - Passing. ``vsi_top_tb +test=alignment``, in which channel 1 is disabled
-       and enabled while an image is sent, passes in ``signoff_vsi_top_4``
-       (``runs/signoff_4.rst``). The result frame being sent and the next image
+       and enabled while an image is sent, passes in ``signoff_vsi_top_5``
+       (``runs/signoff_5.rst``). The result frame being sent and the next image
        match the model, which clears only channel 1's integration words.
 
 S3. One dropped profile left a channel out of step
@@ -587,7 +587,7 @@ S3. One dropped profile left a channel out of step
      - Passing. In ``vsi_top_tb +test=alignment`` the image after channel 1's
        dropped profile starts at the timeout with one ``LATE1`` count
        (``runs/coverage_1.rst``), and the following result frames match the
-       model. The run passes in ``signoff_vsi_top_4`` (``runs/signoff_4.rst``).
+       model. The run passes in ``signoff_vsi_top_5`` (``runs/signoff_5.rst``).
 
 S4. Window entries wrap from +8 to -8
 -------------------------------------
@@ -608,7 +608,7 @@ S4. Window entries wrap from +8 to -8
        model's full-scale case.
    * - Status
      - Passing in the full-scale frames of the partition workload, which passes
-       in ``signoff_vsi_channel_4`` (``runs/signoff_4.rst``). The model's
+       in ``signoff_vsi_channel_5`` (``runs/signoff_5.rst``). The model's
        full-scale case (``python3 -m model.engine_check``) and the engine unit
        bench on constant full-scale frames are given in the engine section
        (Jacobi engine, Accuracy and Verification) and have no run record.
@@ -633,7 +633,7 @@ S5. A malformed profile changed the background
      - ``vsi_channel_tb +test=malformed``.
    * - Status
      - Passing. The malformed profiles run inside ``vsi_channel_tb +test=workload``, which passes in
-       ``signoff_vsi_channel_4`` (``runs/signoff_4.rst``). Profiles with
+       ``signoff_vsi_channel_5`` (``runs/signoff_5.rst``). Profiles with
        ``tlast`` on beats 21, 1, 63 and 70 and without it are dropped and
        counted, and the following frames match a model whose background they
        did not change. The 2,048-flop row register is in the synthesized counts
@@ -662,7 +662,7 @@ them was serious as raised. These cases held:
 * Outline. The top is 5.01:1, and the plain channels of 20.16 um stay within
   the 30 um limit (``runs/vsi_channel_aspect.rst``).
 * Cell ceilings. The size check passes at both levels, with 41,650 and 17,778
-  synthesized cells against 51,000 and 36,000 (``runs/signoff_4.rst``,
+  synthesized cells against 51,000 and 36,000 (``runs/signoff_5.rst``,
   ``runs/signoff.csv``).
 * Pair budgets. Of the lane counts from 3 to 6, four lanes give 177 x 4 = 708
   (``runs/signoff.csv``) and three lanes 257 x 3 = 771 by derivation, both
@@ -673,8 +673,8 @@ them was serious as raised. These cases held:
   (specification, Jacobi engine).
 * Energy links. The register slices in the corridor keep the links register
   to register with half the period on each side, the taller and narrower block
-  shortens the corridor, and the top meets setup in ``signoff_vsi_top_4``
-  (``runs/signoff_4.rst``).
+  shortens the corridor, and the top meets setup in ``signoff_vsi_top_5``
+  (``runs/signoff_5.rst``).
 
 C1.1. The sizing rule would pick three lanes
 --------------------------------------------
@@ -704,8 +704,8 @@ C1.1. The sizing rule would pick three lanes
      - ``FIGURE lanes`` and the goal ``pair_cycles * lanes <= 800`` in every
        partition sign-off run. The derivative's own synthesis, when it is run.
    * - Status
-     - Passing. ``signoff_vsi_channel_4`` runs at 4 lanes with
-       ``pair_lane_cycles`` 708 (``runs/signoff_4.rst``,
+     - Passing. ``signoff_vsi_channel_5`` runs at 4 lanes with
+       ``pair_lane_cycles`` 708 (``runs/signoff_5.rst``,
        ``runs/signoff.csv``). The 10 um2 a cell is an assumption with no
        record, and no synthesis at three lanes has been run.
 
@@ -734,7 +734,7 @@ C1.2. The write-back margin at four lanes cannot be used
        assertions of the port modules in every ``vsi_channel_tb`` run.
    * - Status
      - Passing. All four partition runs pass with the assertions active in
-       ``signoff_vsi_channel_4`` (``runs/signoff_4.rst``). The run with the
+       ``signoff_vsi_channel_5`` (``runs/signoff_5.rst``). The run with the
        write-back delayed to 7 or 8 cycles is given in the engine section
        (Jacobi engine, Verification) and has no record.
 
@@ -788,7 +788,7 @@ C1.4. The cell counts were not on the statement's basis
    * - Status
      - Passing. Both placed counts are in ``runs/vsi_channel_aspect.rst``
        (and ``runs/runs.csv``), and the size check passes at both levels
-       (``runs/signoff_4.rst``). The final databases hold 44,563 instances a
+       (``runs/signoff_5.rst``). The final databases hold 44,563 instances a
        partition and 23,764 at the top without fillers.
 
 C1.5. The north strip is 5 rows, not 20 um
@@ -812,8 +812,8 @@ C1.5. The north strip is 5 rows, not 20 um
    * - Covered by
      - The whole sign-off run of the routed top.
    * - Status
-     - Passing. ``signoff_vsi_top_4`` passes on the closure run's routed top
-       (``runs/signoff_4.rst``). The placement of the profile inputs' cells in
+     - Passing. ``signoff_vsi_top_5`` passes on the closure run's routed top
+       (``runs/signoff_5.rst``). The placement of the profile inputs' cells in
        the five rows was last checked on the routed top of 7801a79 and has no
        record.
 
@@ -837,8 +837,8 @@ C1.6. The IR shares were stated in mV of 1.2 V
      - The ``ir`` checks of the whole sign-off runs.
    * - Status
      - Passing. The worst drop is 0.142% at the partition
-       (``signoff_vsi_channel_4``) and 0.152% at the top
-       (``signoff_vsi_top_4``), against 2.0% and 1.0% (``runs/signoff_4.rst``).
+       (``signoff_vsi_channel_5``) and 0.152% at the top
+       (``signoff_vsi_top_5``), against 2.0% and 1.0% (``runs/signoff_5.rst``).
 
 C1.7. The partitions' current in the top's IR analysis
 ------------------------------------------------------
@@ -858,12 +858,12 @@ C1.7. The partitions' current in the top's IR analysis
        partition instance with its own run's power, 41.82 mW, at its supply
        pins, and feeds the top's grid with ideal supplies at its TopMetal2
        pin shapes. The top's result therefore includes the partitions'
-       current, 194.2 mW for the block (``signoff_vsi_top_4``).
+       current, 194.2 mW for the block (``signoff_vsi_top_5``).
    * - Covered by
-     - The ``ir`` and ``power`` checks of ``signoff_vsi_top_4``.
+     - The ``ir`` and ``power`` checks of ``signoff_vsi_top_5``.
    * - Status
-     - Answered by ``signoff_vsi_top_4`` (``runs/signoff_4.rst``), which
-       counts each partition with the 41.82 mW of ``signoff_vsi_channel_4``
+     - Answered by ``signoff_vsi_top_5`` (``runs/signoff_5.rst``), which
+       counts each partition with the 41.82 mW of ``signoff_vsi_channel_5``
        and gives 0.152% on VSS and 0.123% on VDD with that current. The way
        the loads and supplies are set up was read from that run's IR
        scripts, which the record does not list.
@@ -888,5 +888,5 @@ C1.8. The die-area goals were said to admit no growth
    * - Covered by
      - The ``die_area_um2`` goals of both levels' locked limits.
    * - Status
-     - Passing. Both goals are met in ``signoff_vsi_channel_4`` and
-       ``signoff_vsi_top_4`` (``runs/signoff_4.rst``).
+     - Passing. Both goals are met in ``signoff_vsi_channel_5`` and
+       ``signoff_vsi_top_5`` (``runs/signoff_5.rst``).

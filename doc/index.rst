@@ -8,10 +8,9 @@ identical hardened channel partitions (``vsi_channel``) remove static clutter
 and measure breathing-band energy per range cell, and the top (``vsi_top``)
 back-projects them onto a 32 x 32 floor image.
 
-Sign-off passes on the databases of the closure run: both levels end
-``SIGNOFF PASS`` and our own scripts pass on the same databases
-(``runs/signoff_4.rst``). One uninterrupted ``make signoff`` at a single
-commit is still to be made. The README gives the measured figures.
+This is release 1.0. One ``make signoff`` from a clean checkout of 54c750f
+ends ``SIGNOFF PASS`` at both levels, and our own scripts pass on the same
+databases (``runs/signoff_5.rst``). The README gives the measured figures.
 
 .. toctree::
    :maxdepth: 2

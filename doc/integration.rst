@@ -136,11 +136,11 @@ Hand-off views
 =========== ========================================================================
 view        content
 =========== ========================================================================
-GDS         the full layout of ``vsi_top`` with its four partitions
+GDS         the full layout of ``vsi_top`` with its four partitions (``vsi_top.gds``)
 LEF         abstract with outline, pins and obstructions, Metal5 open on the reserved tracks (3,002 strips)
 Liberty     timing model of ``vsi_top`` at slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast corners
 netlist     Verilog of ``vsi_top`` and ``vsi_channel`` after scan insertion
-SPEF        parasitics of each level at each corner
+SPEF        parasitics of each level at the slow, typical and fast corners (``vsi_top_slow.spef`` and so on)
 SDC         the ``func`` and ``shift`` constraints, each port budget written against the register that the final database gives
 =========== ========================================================================
 
@@ -159,20 +159,20 @@ The chip must time the block with the same revision.
 Status and limits
 =================
 
-Sign-off passes on the databases of the closure run (``runs/signoff_4.rst``):
-both levels end ``SIGNOFF PASS`` on the ``eco`` databases, also as release
-runs with nothing open, flat timing across the hierarchy is met, and the
-yield-rule check passes on both layouts and both abstracts. They were not
-built by one uninterrupted ``make signoff`` at a single commit
-(``runs/signoff_4.rst``). ``make handoff`` collects the views above from those
-databases into ``build/handoff``.
+The block is signed off at release 1.0. One ``make signoff`` from a clean
+checkout of 54c750f builds both levels, and both end ``SIGNOFF PASS`` on their
+``eco`` databases (``runs/signoff_5.rst``), also as release runs with nothing
+open (``runs/release_1.rst``). Flat timing across the hierarchy is met, and
+the yield-rule check passes on both layouts and both abstracts. ``make
+handoff`` collects the views above from those databases into
+``build/handoff``.
 
 These points are left to the chip or were not checked:
 
 * The kit's extra DRC rules were not run at either level.
 * No test top was routed over the delivered LEF with a net on every reserved
-  track, and the kit's DRC with wires on the reserved tracks was run on the
-  partition's GDS only.
+  track. The kit's DRC with a wire on every reserved track finds no marker at
+  a wire on the final GDS of either level (``runs/signoff_5.rst``).
 * The IR-drop figures are static, with ideal supplies at the block's pins
   (0.142% in a partition and 0.152% at the top, against shares of 2.0% and
   1.0% of the 3% limit).
@@ -182,7 +182,7 @@ These points are left to the chip or were not checked:
   ``max_clock_tree_path`` arc on ``clk`` (2.16 ns at slow,
   ``runs/clock_latency_1.rst``) lies below every register of the block. The
   cause lies in the model writer and was not traced further. The 2.38 ns of
-  the timing-model comparison (``runs/signoff_4.rst``) is the view's latency
+  the timing-model comparison (``runs/signoff_5.rst``) is the view's latency
   as seen through its test wrapper. The chip's tree must be balanced with the
   block's own ``clk`` latency instead, 1.56 to 5.46 ns at slow and 0.79 to
   2.66 ns at fast, the registers inside the partitions counted

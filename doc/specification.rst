@@ -97,11 +97,11 @@ which bring it to 41,654. The first synthesis itself, at cc98e65, had 34,538
 cells without buffers. The top count
 is from run ``vsi_top_synth_1`` (``runs/vsi_top_synth_1.rst``). The closure
 run's synthesis gives the same 17,778 at the top and 41,650 in the partition
-(``signoff_vsi_top_4`` and ``signoff_vsi_channel_4``, ``runs/signoff.csv``).
+(``signoff_vsi_top_5`` and ``signoff_vsi_channel_5``, ``runs/signoff.csv``).
 The sign-off limits give 34,000 cells for the partition and 24,000 for the top,
 and the size check allows 1.5 times that (51,000 and 36,000). It passes at
-both levels in the closure run (``signoff_vsi_channel_4`` and
-``signoff_vsi_top_4``, ``runs/signoff_4.rst``).
+both levels in the closure run (``signoff_vsi_channel_5`` and
+``signoff_vsi_top_5``, ``runs/signoff_5.rst``).
 
 On the statement of work's basis the counts are those of the placed
 databases of e1b11eb, which carry the tie cells, port buffers and repair
@@ -136,8 +136,8 @@ adds later:
 * SRAM input hold. Each driven macro input needs delay cells for its hold
   time at the slow corner, which the estimate did not carry. On the final
   partition of the closure run, 776 cells (529 of them delay cells) sit in
-  front of 302 driven SRAM inputs (``signoff_vsi_channel_4``,
-  ``runs/signoff_4.rst``).
+  front of 302 driven SRAM inputs (``signoff_vsi_channel_5``,
+  ``runs/signoff_5.rst``).
 
 ABC adds 8,599 buffers to the partition at 09a57c3 (9,139 at cc98e65), and
 the floorplan step removes them.
@@ -160,7 +160,7 @@ section (Jacobi engine, Other lane counts) gives this:
   of lane work, or 257 with the one-cycle wait for the coefficients, against
   its budget of 266 (771 of 800 as ``pair_cycles * lanes``).
 * 4 lanes close it at 6 cycles. A pair takes 177 cycles against 200 (708 of
-  800, ``pair_cycles`` of ``signoff_vsi_channel_4``, ``runs/signoff.csv``).
+  800, ``pair_cycles`` of ``signoff_vsi_channel_5``, ``runs/signoff.csv``).
 * 5 lanes close the table but miss the pair budget (176 cycles against 160).
 * 6 lanes do not close.
 
@@ -175,7 +175,7 @@ present outline a three-lane partition would sit at about 50.7%, inside the
 floorplan check's band, so neither the core height of 1398.60 um nor the top's
 5.01:1 has to change. ``LANES`` stays 4. It is the planned value, and the RTL
 and its slot schedule are written for it and pass every partition run with the
-write-slot assertions active (``runs/signoff_4.rst``).
+write-slot assertions active (``runs/signoff_5.rst``).
 
 The saving above is an upper bound, because three lanes need more than four
 in other places. At three lanes the ``p`` word is still needed 3 cycles after
@@ -449,11 +449,11 @@ the locked limits of each level:
 =============== ================= ====================================== ============================
 level           goal, at most     die of the current database            run
 =============== ================= ====================================== ============================
-``vsi_channel`` 2,420,000 um2     1700.16 x 1421.70 um, 2,417,117 um2    ``signoff_vsi_channel_4``
-``vsi_top``     12,450,000 um2    7894.08 x 1576.26 um, 12,443,123 um2   ``signoff_vsi_top_4``
+``vsi_channel`` 2,420,000 um2     1700.16 x 1421.70 um, 2,417,117 um2    ``signoff_vsi_channel_5``
+``vsi_top``     12,450,000 um2    7894.08 x 1576.26 um, 12,443,123 um2   ``signoff_vsi_top_5``
 =============== ================= ====================================== ============================
 
-Both goals pass in the closure run (``runs/signoff_4.rst``).
+Both goals pass in the closure run (``runs/signoff_5.rst``).
 
 The goals are locked and are not moved, but they leave a little slack:
 
@@ -520,12 +520,12 @@ the databases of the closure run:
 =============== ===== ========= ========= =========== =========================
 level           share VSS drop  VDD drop  power       run
 =============== ===== ========= ========= =========== =========================
-``vsi_channel`` 2.0%  0.142%    0.118%    41.82 mW    ``signoff_vsi_channel_4``
-``vsi_top``     1.0%  0.152%    0.123%    194.2 mW    ``signoff_vsi_top_4``
+``vsi_channel`` 2.0%  0.142%    0.118%    41.82 mW    ``signoff_vsi_channel_5``
+``vsi_top``     1.0%  0.152%    0.123%    194.2 mW    ``signoff_vsi_top_5``
 sum             3.0%  0.294%    0.241%
 =============== ===== ========= ========= =========== =========================
 
-Both runs are recorded in ``runs/signoff_4.rst``. The drops are far inside
+Both runs are recorded in ``runs/signoff_5.rst``. The drops are far inside
 their shares, whether these are read against 1.2 V or against the 1.08 V of
 the slow corner, where setup is signed off. The Metal5 straps must also keep
 clear of the reserved tracks, as given in the next section.
@@ -555,7 +555,7 @@ by query of the LEF and Liberty, never by a list of names.
 
 On both final layouts of the closure run the rule check finds no padded
 instance without a free site on each side (0 padding misses,
-``runs/signoff_4.rst``).
+``runs/signoff_5.rst``).
 
 Reserved tracks
 ---------------
@@ -587,8 +587,8 @@ tracks (the first on the block's lower edge).
 
 On the final layouts and both abstracts of the closure run the rule check
 finds no shape within the clearance. The kit's DRC with a wire on every
-reserved track covers the partition's via landings (``runs/signoff_4.rst``).
-At the top they are covered only by the rule check.
+reserved track finds no marker at a wire at either level, which covers the
+via landings (``runs/signoff_5.rst``).
 
 Clock trunks
 ------------
@@ -746,22 +746,22 @@ Our own scripts cover what it does not:
 Results
 -------
 
-The release is judged by the closure run (``runs/signoff_4.rst``): both levels
+The release is judged by the closure run (``runs/signoff_5.rst``): both levels
 rebuilt from a clean checkout, their whole sign-off runs and our own scripts.
 
 ================================= ================= =========================================== =======================================
 check                             level             result                                      run
 ================================= ================= =========================================== =======================================
-whole sign-off                    ``vsi_channel``   ``SIGNOFF PASS``, 29 checks passed          ``signoff_vsi_channel_4``
-whole sign-off                    ``vsi_top``       ``SIGNOFF PASS``, 30 checks passed          ``signoff_vsi_top_4``
-setup, slow with OCV              ``vsi_channel``   +0.090 ns                                   ``signoff_vsi_channel_4``
-setup, slow with OCV              ``vsi_top``       +0.585 ns                                   ``signoff_vsi_top_4``
-hold, fast                        ``vsi_channel``   +0.042 ns                                   ``signoff_vsi_channel_4``
-hold, fast                        ``vsi_top``       +0.049 ns                                   ``signoff_vsi_top_4``
-``pair_cycles * lanes``           ``vsi_channel``   177 x 4 = 708, at most 800                  ``signoff_vsi_channel_4``
-four sweeps and overhead          ``vsi_channel``   1,818,724 cycles, at most 12,500,000        ``signoff_vsi_channel_4``
-coverage, lines and branches      ``vsi_channel``   99.1% and 98.0%, at least 90%               ``signoff_vsi_channel_4``
-coverage, lines and branches      ``vsi_top``       99.6% and 98.4%, at least 90%               ``signoff_vsi_top_4``
+whole sign-off                    ``vsi_channel``   ``SIGNOFF PASS``, 29 checks passed          ``signoff_vsi_channel_5``
+whole sign-off                    ``vsi_top``       ``SIGNOFF PASS``, 30 checks passed          ``signoff_vsi_top_5``
+setup, slow with OCV              ``vsi_channel``   +0.090 ns                                   ``signoff_vsi_channel_5``
+setup, slow with OCV              ``vsi_top``       +0.585 ns                                   ``signoff_vsi_top_5``
+hold, fast                        ``vsi_channel``   +0.042 ns                                   ``signoff_vsi_channel_5``
+hold, fast                        ``vsi_top``       +0.049 ns                                   ``signoff_vsi_top_5``
+``pair_cycles * lanes``           ``vsi_channel``   177 x 4 = 708, at most 800                  ``signoff_vsi_channel_5``
+four sweeps and overhead          ``vsi_channel``   1,818,724 cycles, at most 12,500,000        ``signoff_vsi_channel_5``
+coverage, lines and branches      ``vsi_channel``   99.1% and 98.0%, at least 90%               ``signoff_vsi_channel_5``
+coverage, lines and branches      ``vsi_top``       99.6% and 98.4%, at least 90%               ``signoff_vsi_top_5``
 flat timing across the hierarchy  block             met, func and shift, slow and fast          ``make flat-timing``
 scan shift simulation             both              every chain shifts on both netlists         ``make scan-shift``
 rule check                        both              PASS, layouts and abstracts                 ``make rules-check``
@@ -772,7 +772,6 @@ floorplan and scan-chain check    ``vsi_channel``   pass on the placed database 
 Every survivor of the mutant draw at both levels is caught or proved
 equivalent (``runs/mutants_1.rst``). The three-lane derivative stays open as
 area recovery (Hierarchy and levels, Multiplier lanes), and the kit's extra
-DRC rules were not run. The kit's DRC with a wire on every reserved track was
-run on the partition's GDS only, and the detailed route over the delivered LEF
-with a net on every reserved track was not run (``runs/signoff_4.rst``).
+DRC rules were not run. The detailed route over the delivered LEF with a net
+on every reserved track was not run (``runs/signoff_5.rst``).
 

@@ -48,3 +48,7 @@ signoff_vsi_channel_4,2026-12-24,930c8cf,vsi_channel,signoff,0.090,0.000,0.042,,
 release_vsi_channel_1,2026-12-24,2709218,vsi_channel,signoff,0.090,0.000,0.042,,0,728500,44563,,signoff run --release on the closure run's databases after --record; SIGNOFF PASS 30 checks; nothing open
 signoff_vsi_top_4,2026-12-25,1f48ba0,vsi_top,signoff,0.585,0.000,0.049,,0,382555,23764,,closure run; top ECO and sign-off after three ECO fixes pulled into the same clone; SIGNOFF PASS 30 checks; 0 trunk pieces below Metal4; clock slew 141 ps at typical; power 194.2 mW; IR 0.152%
 release_vsi_top_1,2026-12-25,1f48ba0,vsi_top,signoff,0.585,0.000,0.049,,0,382555,23764,,signoff run --release on the closure run databases after --record; SIGNOFF PASS 31 checks; nothing open
+signoff_vsi_channel_5,2026-12-25,54c750f,vsi_channel,signoff,0.090,0.000,0.042,,0,728500,44563,,closure run: one uninterrupted make signoff from a clean clone; SIGNOFF PASS 29 checks; figures equal to signoff_vsi_channel_4; 0 trunk pieces below Metal4; power 41.82 mW; IR 0.142%
+signoff_vsi_top_5,2026-12-25,54c750f,vsi_top,signoff,0.585,0.000,0.049,,0,382555,23764,,closure run: one uninterrupted make signoff from a clean clone; SIGNOFF PASS 30 checks; figures equal to signoff_vsi_top_4; clock slew 141 ps at typical; power 194.2 mW; IR 0.152%; reserved-track DRC of the top GDS passes
+release_vsi_channel_2,2026-12-25,54c750f,vsi_channel,signoff,0.090,0.000,0.042,,0,728500,44563,,signoff run --release on the closure run's databases after --record; SIGNOFF PASS 30 checks; nothing open
+release_vsi_top_2,2026-12-25,54c750f,vsi_top,signoff,0.585,0.000,0.049,,0,382555,23764,,signoff run --release on the closure run's databases after --record; SIGNOFF PASS 31 checks; nothing open

@@ -42,8 +42,8 @@ row 401 (1534.68 um to 1538.46 um), so the north strip holds 5 whole rows
 (18.90 um), not 20 um. That is enough. The buffers and hold delay cells of
 the profile inputs are placed in those rows and routed. Their placement was
 last checked on the routed top of 7801a79 and has no run record of its own.
-The closure run's top passes sign-off (``signoff_vsi_top_4``,
-``runs/signoff_4.rst``). One more row would make the die 7894.08 um by
+The closure run's top passes sign-off (``signoff_vsi_top_5``,
+``runs/signoff_5.rst``). One more row would make the die 7894.08 um by
 1580.04 um, about 12,473,000 um2, over the locked goal of 12,450,000 um2.
 
 In general a partition die of w by h gives a top die of 4w + 1093.44 um by
@@ -78,7 +78,7 @@ holds the SRAMs and 16,013 of the 21,680 placed cells, 42% with padding.
 Counted without padding or fillers and with the partitions as macros, the
 final databases of the closure run fill 57.2% of the partition's core and
 86.1% of the top's (clock reports on the databases of
-``signoff_vsi_channel_4`` and ``signoff_vsi_top_4``, ``runs/signoff_4.rst``).
+``signoff_vsi_channel_5`` and ``signoff_vsi_top_5``, ``runs/signoff_5.rst``).
 
 Grids
 -----

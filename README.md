@@ -10,78 +10,71 @@ It is built in IHP SG13G2 at 100 MHz with OpenROAD-flow-scripts and our own Tcl
 hooks: four identical hardened channel partitions (`vsi_channel`) and a top
 level (`vsi_top`), 19 SRAM macros.
 
-**Status: sign-off passes on the closure run's databases
-(`runs/signoff_4.rst`).** Both levels were rebuilt from a clean clone and end
-`SIGNOFF PASS` in their whole sign-off runs (`signoff_vsi_channel_4`,
-`signoff_vsi_top_4`), and our own scripts pass on the same databases: scan
-shift, flat timing across the hierarchy, the yield-rule check on both
-layouts and both abstracts with no clock-trunk wire below Metal4 (with its
-planted-fault run and the kit's DRC over wires on the reserved tracks), the
-clock and SRAM-input reports, and the timing-model comparison. The four-state check and the floorplan check pass in CI.
-The run was not one unbroken `make signoff` at one commit: it stopped four
-times on faults of the ECO, which were fixed in the flow and pulled into the
-same clone (see below), so a single uninterrupted run stays to be made. The
-`signoff run --release` passes with nothing open at both levels. The RTL is
-frozen at 09a57c3 (`runs/rtl_freeze.rst`).
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. The block is signed off. One
+`make signoff SIGNOFF_FLAGS=--record` from a fresh clone of 54c750f with an
+empty `build/` rebuilt both levels to GDS without a stop, ended
+`SIGNOFF PASS` at both levels (`signoff_vsi_channel_5`, `signoff_vsi_top_5`)
+and passed every own script (`runs/signoff_5.rst`). The release runs
+(`signoff run --release`) on its databases pass with nothing open at both
+levels (`runs/release_1.rst`). The RTL is frozen at 09a57c3
+(`runs/rtl_freeze.rst`). The later commits give the hand-off one SPEF a
+corner (cd1ba84), add `make rules-drc-top` and change records and documents.
+None of them changes an input of a flow stage.
 
 <img src="runs/vsi_top_routed.png" width="800" alt="routed vsi_top: four partitions side by side, the top's logic and three SRAMs in the centre column">
 
 ## Targets and measured results
 
-Figures come from the closure run (`runs/signoff_4.rst`): the sign-off runs
-`signoff_vsi_channel_4` and `signoff_vsi_top_4` and the own checks on the
-`eco` databases built from a clean checkout, with the flow of 930c8cf (partition) and 1f48ba0 (top ECO and sign-off).
-A row that names another run says so.
+Figures come from the closure run at 54c750f (`runs/signoff_5.rst`), that is
+the sign-off runs `signoff_vsi_channel_5` and `signoff_vsi_top_5` and the own
+checks on the `eco` databases. A row that names another run says so.
 
 | target | required | measured | run |
 | --- | --- | --- | --- |
-| core clock, setup, slow corner with OCV | 100 MHz, slack >= 0 | partition +0.090 ns, top +0.585 ns | `signoff_vsi_channel_4`, `signoff_vsi_top_4` |
+| core clock, setup, slow corner with OCV | 100 MHz, slack >= 0 | partition +0.090 ns, top +0.585 ns | `signoff_vsi_channel_5`, `signoff_vsi_top_5` |
 | hold, slow and fast | slack >= 0 | partition +0.042 ns, top +0.049 ns | same |
-| APB clock | 50 MHz | met at the top | `signoff_vsi_top_4` |
-| scan shift | 25 MHz, 4 chains a partition and 4 at the top | shift timing met at both levels; shift simulation passes on both final netlists | `signoff_vsi_*_4`, `make scan-shift` in the closure run |
-| column pair | `pair_cycles * lanes <= 800` | 177 x 4 = 708 | `signoff_vsi_channel_4` |
-| frame | `4 * sweep + overhead <= 12,500,000` | 4 x 356,832 + 391,396 = 1,818,724 | `signoff_vsi_channel_4` |
-| outline | about 5:1; die at most 2,420,000 um2 a partition and 12,450,000 um2 the block | 7894.08 x 1576.26 um, 5.01:1; die 2,417,117 um2 a partition and 12,443,123 um2 the block, both goals met | `signoff_vsi_channel_4`, `signoff_vsi_top_4` |
-| channels between partitions | at most 30 um | 20 um | `doc/spec/top_floorplan.rst` |
-| cells, the size of each level | estimate 17,000 a partition and 12,000 the top | partition 41,650 after synthesis (33,051 without ABC buffers) and 44,563 instances in the final database without fillers; top 17,778 after synthesis (16,315 without buffers and ties) and 23,764 instances in the final database without fillers, the partitions counted as 4 macros; the partition's excess comes mainly from the four multiplier lanes (about 11,900 cells) and the 2,048-flop row register; size check passes at both levels | `signoff_vsi_*_4`, `runs/sizing_1.rst` |
+| APB clock | 50 MHz | met at the top | `signoff_vsi_top_5` |
+| scan shift | 25 MHz, 4 chains a partition and 4 at the top | shift timing met at both levels, shift simulation passes on both final netlists | `signoff_vsi_*_5`, `make scan-shift` in the closure run |
+| column pair | `pair_cycles * lanes <= 800` | 177 x 4 = 708 | `signoff_vsi_channel_5` |
+| frame | `4 * sweep + overhead <= 12,500,000` | 4 x 356,832 + 391,396 = 1,818,724 | `signoff_vsi_channel_5` |
+| outline | about 5:1, die at most 2,420,000 um2 a partition and 12,450,000 um2 the block | 7894.08 x 1576.26 um (5.01:1), die 2,417,117 um2 a partition and 12,443,123 um2 the block | `signoff_vsi_channel_5`, `signoff_vsi_top_5` |
+| channels between partitions | at most 30 um | 20.16 um | specification, Top floorplan |
+| cells of the partition | estimate 17,000 | 41,650 after synthesis (33,051 without ABC buffers), 44,563 instances in the final database without fillers | `signoff_vsi_channel_5`, `runs/sizing_1.rst` |
+| cells of the top | estimate 12,000 | 17,778 after synthesis (16,341 without ABC buffers), 23,764 instances in the final database without fillers, the partitions counted as 4 macros | `signoff_vsi_top_5`, `runs/vsi_top_synth_1.rst` |
 | clock tree | fanout 8, trunks on Metal4 and Metal5 only | 0 trunk wire pieces below Metal4 at both levels (444 trunk nets in the partition, 293 at the top) | `make rules-check` in the closure run |
-| power | (none stated) | partition 41.82 mW on its workload at typical; top 194.2 mW with each partition at its own run's figure | `signoff_vsi_*_4` |
-| static IR drop | 2.0% partition, 1.0% top (3% in all) | partition 0.142% (VSS), 0.118% (VDD); top top 0.152% (VSS), 0.123% (VDD) | `signoff_vsi_*_4` |
-| DRC and LVS | clean, no waiver | clean at both levels (kit's main rules; the extra rules are left out, as at a release of over 10,000 cells) | `signoff_vsi_*_4` |
-| slew, capacitance, fanout, clock slew | Liberty limits, 150 ps clock slew | met at both levels | `signoff_vsi_*_4` |
-| benches, coverage, mutants | pass, 90% lines and branches | both levels pass; lines and branches 99.1/98.0% (partition), 99.6/98.4% (top); every mutant of the default draw caught or proved equivalent; partition bench 38.7 s for its three runs | `signoff_vsi_*_4`, `runs/mutants_1.rst` |
-| yield rules | padding, reserved Metal5 tracks, trunk layers | met in both layouts and both abstracts (0 padding misses, 0 shapes within a reserved track's clearance, 0 trunk pieces) | `make rules-check` in the closure run |
-| flat timing | every path class across the hierarchy | met in both modes at both corners (`flat ... PASS` for func and shift, slow and fast) | `make flat-timing` in the closure run |
+| power | (none stated) | partition 41.82 mW on its workload at typical, top 194.2 mW with each partition at its own run's figure | `signoff_vsi_*_5` |
+| static IR drop | 2.0% partition, 1.0% top (3% in all) | partition 0.142% (VSS) and 0.118% (VDD), top 0.152% (VSS) and 0.123% (VDD) | `signoff_vsi_*_5` |
+| DRC and LVS | clean, no waiver | clean at both levels with the kit's main rules | `signoff_vsi_*_5` |
+| slew, capacitance, fanout, clock slew | Liberty limits, 150 ps clock slew | met at both levels, clock slew 86 ps (partition) and 141 ps (top) at typical | `signoff_vsi_*_5` |
+| benches and coverage | pass, 90% lines and branches | both levels pass, lines and branches 99.1/98.0% (partition) and 99.6/98.4% (top) | `signoff_vsi_*_5` |
+| mutants | caught or proved | every survivor of the default draw proved equivalent | `signoff_vsi_*_5`, `runs/mutants_1.rst` |
+| yield rules | padding, reserved Metal5 tracks, trunk layers | met in both layouts and both abstracts (0 padding misses, 0 shapes within a reserved track's clearance, 0 trunk pieces), and the kit's DRC finds no marker at a wire drawn on each reserved track, at both levels | `make rules-check` and `make rules-drc` in the closure run, the top's DRC in `runs/signoff_5.rst` |
+| flat timing | every path class across the hierarchy | met in both modes at both corners, worst setup +0.090 ns and hold +0.044 ns | `make flat-timing` in the closure run |
 
 What is closed and what is open:
 
-- Closed in the closure run: clock trunks on Metal4 and Metal5 only at both
-  levels, through the ECO (`runs/clock_trunks_1.rst`); setup, hold, slew,
-  capacitance, fanout and clock slew in both modes at every corner; the
-  `die_area_um2` goals; every surviving mutant of the draw caught or proved
-  equivalent (`runs/mutants_1.rst`); the top's LEF abstract with Metal5 open
-  on the reserved tracks.
-- The closure run was not one unbroken `make signoff`. It stopped four times
-  on faults of the ECO, each fixed in the flow and pulled into the same clone
-  before the stage that it changes; the partition's databases come from the
-  flow of 930c8cf and the top's ECO and sign-off from 1f48ba0
-  (`runs/signoff_4.rst`). A single uninterrupted run at one commit has not
-  been made.
-- The DRC runs use the kit's main rules; the extra rules are left out as at a
-  release.
+- Closed: every target of the table, at both levels, in one uninterrupted
+  run from a clean clone. The clock trunks stay on Metal4 and Metal5 through
+  the ECO (`runs/clock_trunks_1.rst`).
+- The DRC runs use the kit's main rules. The extra rules were not run.
+- No test top has been routed over the delivered LEF with a net on every
+  reserved track. The abstracts pass the rule check instead.
 - The timing views and flat timing hold for the flow platform's standard-cell
-  Liberty (revision 0.1.3); with the kit's later revision the partitions miss
-  setup by 0.17 ns (`runs/flat_timing_3.rst`, measured on the databases of
-  7801a79).
-- The top's timing models (one Liberty view a corner) are optimistic on
-  input checks by up to 0.36 ns (the OCV derate does not reach a Liberty
-  check arc), and their `max_clock_tree_path` on `clk` (2.16 ns at slow) lies
-  below every register of the block, a fault of the model writer; the chip
-  balances to the block's own latency, 1.56 to 5.46 ns at slow
-  (`runs/clock_latency_1.rst`).
-- `LANES` stays 4 for this release. The three-lane derivative that the plan's
-  sizing rule points to is open as area recovery (`runs/sizing_1.rst`,
-  `doc/design_review.rst` C1.1 to C1.3).
+  Liberty (revision 0.1.3). With the kit's later revision the partitions
+  missed setup by 0.17 ns on the databases of 7801a79
+  (`runs/flat_timing_3.rst`).
+- The top's Liberty views are optimistic on input checks by up to 0.36 ns,
+  because the OCV derate does not reach a Liberty check arc. Their
+  `max_clock_tree_path` on `clk` (2.16 ns at slow) lies below every register
+  of the block. The chip must balance to the block's own latency, 1.56 to
+  5.46 ns at slow (`runs/clock_latency_1.rst`).
+- The partition bench takes 50 s of processor time for its three runs on the
+  loaded machine of the closure run, against the 40 s that the sign-off
+  command asks for (38.7 s in `runs/signoff_4.rst`). The top's takes 43 s.
+- `LANES` stays 4 for this release. A three-lane derivative stays open as
+  area recovery (`runs/sizing_1.rst`, Design review C1.1 to C1.3).
 
 ## Layout of the repository
 
@@ -122,15 +115,22 @@ Other targets:
 
 | target | what it does |
 | --- | --- |
-| `make signoff` | rebuilds both levels from the checkout to GDS, runs `signoff run` on each, then our own checks and the hand-off views; takes hours |
+| `make signoff` | rebuilds both levels from the checkout to GDS, runs `signoff run` on each, then makes the hand-off views and runs our own checks (about 3 h on 15 cores); `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
 | `make channel-final`, `make channel-abstract` | partition to GDS, then its LEF abstract and one Liberty view per corner, each corner in its own session |
 | `make channel-eco` | routed-database ECO of the partition in two passes (variants `eco1`, then `eco`), each with the clock trunks held, then its views from the `eco` database |
 | `make top-final`, `make top-eco` | top to GDS with four partitions, then its two-pass routed-database ECO |
 | `make own-checks` | scan shift simulation, flat timing, rule check (layouts and both abstracts) with its planted-fault and DRC runs, clock and SRAM-input reports, the timing-model comparison |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level's ECO database into `build/handoff`, the SDCs with their port budgets resolved; runs `make top-views` first |
+| `make rules-drc-top` | the kit's DRC on a copy of the top's GDS with a wire on every reserved track (about an hour, not part of the own checks) |
+| `make handoff` | each level's GDS, netlist, LEF, Liberty and SPEF of every corner and SDC of each mode from its ECO database into `build/handoff/<level>`, the SDCs with their port budgets resolved; runs `make top-views` first and takes the SPEFs from the sign-off runs |
 | `make top-views` | the top's LEF abstract with Metal5 strips between the reserved tracks and one Liberty view per corner |
 | `make timing-model` | the top's Liberty views timed against the routed block at its ports, both modes, slow and fast |
 | `make cases` | regenerate the bench vectors from the model |
 | `make model-long` | the 30,000-frame drift run of the model (about an hour) |
+
+The release runs follow a recorded `make signoff` on its databases, each
+with its own output folder:
+
+    signoff run signoff/vsi_channel.toml --release --out build/signoff/release_vsi_channel
+    signoff run signoff/vsi_top.toml --release --out build/signoff/release_vsi_top
 
 Build output goes to `build/`.
