@@ -89,6 +89,26 @@ The partition's bench in ``make ci`` printed the note that its runs took
 50 s together, over the 40 s that the sign-off command asks for. The CI run
 shared the machine with the closure run. The note does not fail the check.
 
+CI at the release commit
+------------------------
+
+``.ci/run`` on a fresh clone of 8c32014 with an empty ``HOME``, on a machine
+with nothing else running::
+
+   PASS channel_function
+   PASS top_function
+   PASS channel_flow
+   PASS top_early
+   PASS xcheck
+   ci: 5 passed, 0 failed
+
+The partition bench's runs took 32.6 s (``workload``), 1.5 s (``reset``) and
+1.7 s (``enable``) of processor time, 35.8 s together, and the sign-off
+command printed no note on their length. The top's four runs took 32.9 s.
+The same runs took 45 s in the partition's release run and 50 s in its
+recorded run, both beside other flow runs, so the 40 s holds only on a
+lightly loaded machine.
+
 Not run
 -------
 

@@ -70,9 +70,10 @@ What is closed and what is open:
   `max_clock_tree_path` on `clk` (2.16 ns at slow) lies below every register
   of the block. The chip must balance to the block's own latency, 1.56 to
   5.46 ns at slow (`runs/clock_latency_1.rst`).
-- The partition bench takes 50 s of processor time for its three runs on the
-  loaded machine of the closure run, against the 40 s that the sign-off
-  command asks for (38.7 s in `runs/signoff_4.rst`). The top's takes 43 s.
+- The partition bench's three runs take 35.8 s of processor time together in
+  CI at 8c32014, within the 40 s that the sign-off command asks for, but 45 to
+  50 s on the loaded machine of the closure run (`runs/release_1.rst`). The
+  40 s therefore holds only on a lightly loaded machine.
 - `LANES` stays 4 for this release. A three-lane derivative stays open as
   area recovery (`runs/sizing_1.rst`, Design review C1.1 to C1.3).
 
