@@ -28,7 +28,7 @@ ci:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_FLAGS ?=
-.PHONY: channel-signoff top-signoff own-checks clock-reports handoff top-views timing-model
+.PHONY: channel-signoff top-signoff own-checks clock-reports handoff top-views top-abstract timing-model antenna-check
 
 signoff:
 	@status=0; \
@@ -45,7 +45,7 @@ top-signoff: top-eco channel-signoff
 
 own-checks:
 	@status=0; \
-	for target in scan-shift flat-timing rules-check rules-fault rules-drc clock-reports timing-model; do \
+	for target in scan-shift flat-timing rules-check rules-fault rules-drc clock-reports timing-model antenna-check; do \
 	  $(MAKE) $$target || { echo "own check $$target FAILED"; status=1; }; \
 	done; \
 	exit $$status
@@ -66,13 +66,16 @@ clock-reports:
 
 # HAND-OFF VIEWS
 # The SDCs are written with each port budget's reference register resolved on the final database.
-# The SPEF of each corner is the sign-off run's own extraction, so the sign-off runs come first.
+# The SPEF of each corner is the sign-off run's own extraction, so the sign-off runs come first. The
+# top's views read the hand-off SDCs, so they follow them.
 HANDOFF = build/handoff
 FINAL_VARIANT ?= eco
 CHANNEL_FINAL = build/vsi_channel/results/ihp-sg13g2/vsi_channel/$(FINAL_VARIANT)
 TOP_FINAL = build/vsi_top/results/ihp-sg13g2/vsi_top/$(FINAL_VARIANT)
 TOP_VIEWS ?= build/vsi_top/views/$(FINAL_VARIANT)
-handoff: top-views
+VIEW_MODES = func shift
+VIEW_CORNERS = slow typ fast
+handoff:
 	mkdir -p $(HANDOFF)/vsi_channel $(HANDOFF)/vsi_top
 	cp $(CHANNEL_FINAL)/6_final.gds $(HANDOFF)/vsi_channel/vsi_channel.gds
 	cp $(CHANNEL_FINAL)/6_final.v $(HANDOFF)/vsi_channel/vsi_channel.v
@@ -84,7 +87,6 @@ handoff: top-views
 	    cp build/signoff/$$level/parasitics/$${corner#*:}.spef $(HANDOFF)/$$level/$${level}_$${corner%%:*}.spef || exit 1; \
 	  done; \
 	done
-	cp $(TOP_VIEWS)/vsi_top.lef $(TOP_VIEWS)/vsi_top_slow.lib $(TOP_VIEWS)/vsi_top_fast.lib $(TOP_VIEWS)/vsi_top_typ.lib $(HANDOFF)/vsi_top/
 	for level in vsi_channel vsi_top; do \
 	  for mode in func shift; do \
 	    HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_RESULTS=build/$$level/results/ihp-sg13g2/$$level/$(FINAL_VARIANT) \
@@ -93,24 +95,53 @@ handoff: top-views
 	    grep '^handoff' $(HANDOFF)/$${level}_$$mode.log; \
 	  done; \
 	done
+	rm -f $(HANDOFF)/vsi_top/vsi_top*.lib
+	$(MAKE) -j 6 top-views
+	cp $(TOP_VIEWS)/vsi_top.lef $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/vsi_top_$(mode)_$(corner).lib)) $(HANDOFF)/vsi_top/
 
-# The top's LEF abstract and one timing model per corner, each corner in a session of its own as for
-# the partition. The models read the partition's views of the same variant.
-top-views:
+# The top's LEF abstract with antenna figures on its pins, and one Liberty view for each mode and
+# corner, each written in a session of its own from the flat routed block
+top-views: top-abstract $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),top-view-$(mode)-$(corner)))
+
+top-abstract:
 	mkdir -p $(TOP_VIEWS)
-	for corner in "" slow fast typ; do \
-	  TOP_RESULTS=$(TOP_FINAL) TOP_VIEWS=$(TOP_VIEWS) CHANNEL_VIEWS=build/vsi_channel/views/$(FINAL_VARIANT) \
-	  VSI_RULES=flow/common/rules.tcl VSI_SDC_FILE=constraints/vsi_top_func.sdc ABSTRACT_CORNER=$$corner \
-	    openroad -no_init -no_splash -threads 4 -exit flow/vsi_top/abstract.tcl > $(TOP_VIEWS)/abstract$${corner:+_$$corner}.log 2>&1 \
-	    || { tail -20 $(TOP_VIEWS)/abstract$${corner:+_$$corner}.log; exit 1; }; \
-	  grep -h 'FLW-095' $(TOP_VIEWS)/abstract$${corner:+_$$corner}.log || true; \
-	done
+	TOP_RESULTS=$(TOP_FINAL) TOP_VIEWS=$(TOP_VIEWS) VSI_RULES=flow/common/rules.tcl \
+	  openroad -no_init -no_splash -threads 4 -exit flow/vsi_top/abstract.tcl > $(TOP_VIEWS)/abstract.log 2>&1 \
+	  || { tail -20 $(TOP_VIEWS)/abstract.log; exit 1; }
+	grep -h 'FLW-095' $(TOP_VIEWS)/abstract.log || true
+	ANTENNA_DB=$(TOP_FINAL)/6_final.odb ANTENNA_LEF=$(TOP_VIEWS)/vsi_top.lef \
+	  openroad -python -no_init -no_splash scripts/lef_antenna.py > $(TOP_VIEWS)/antenna.log 2>&1 \
+	  || { tail -20 $(TOP_VIEWS)/antenna.log; exit 1; }
+	grep '^antenna' $(TOP_VIEWS)/antenna.log
 
-# The top's timing models against the routed block at its ports, both modes, slow and fast
+top-view-%:
+	mkdir -p $(TOP_VIEWS)
+	VIEW_MODE=$(word 1,$(subst -, ,$*)) VIEW_CORNER=$(word 2,$(subst -, ,$*)) VIEW_OUT=$(TOP_VIEWS) \
+	VIEW_SDC=$(HANDOFF)/vsi_top/vsi_top_$(word 1,$(subst -, ,$*)).sdc \
+	  sta -no_init -no_splash -threads 2 -exit scripts/timing_view.tcl > $(TOP_VIEWS)/view_$*.log 2>&1 \
+	  || { grep -v '^Warning' $(TOP_VIEWS)/view_$*.log | tail -20; exit 1; }
+	grep '^view' $(TOP_VIEWS)/view_$*.log
+
+# The top's views against the flat routed block at every port, both modes, slow and fast
 timing-model:
 	openroad -no_init -no_splash -exit scripts/timing_model_check.tcl > build/timing_model.log 2>&1 \
-	  || { tail -20 build/timing_model.log; exit 1; }
+	  || { tail -40 build/timing_model.log; exit 1; }
 	grep '^timing_model' build/timing_model.log
+
+# The abstract's antenna figures against the database, then a copy with one pin's gate area removed,
+# which the check must reject
+antenna-check:
+	mkdir -p build/reports
+	openroad -no_init -no_splash -exit scripts/antenna_check.tcl > build/reports/antenna.log 2>&1 \
+	  || { tail -20 build/reports/antenna.log; exit 1; }
+	grep '^antenna' build/reports/antenna.log
+	awk '!removed && /ANTENNAGATEAREA/ && !/ANTENNAGATEAREA 0\.0000/ {removed = 1; next} {print}' \
+	  $(HANDOFF)/vsi_top/vsi_top.lef > build/reports/antenna_planted.lef
+	if ANTENNA_LEF=build/reports/antenna_planted.lef openroad -no_init -no_splash -exit scripts/antenna_check.tcl \
+	  > build/reports/antenna_planted.log 2>&1; then \
+	  echo "antenna planted fault: the check passed a LEF with a figure removed"; exit 1; \
+	fi
+	grep -m 2 '^antenna FAIL' build/reports/antenna_planted.log
 
 # LONG MODEL RUNS, OUTSIDE CI
 model-long:

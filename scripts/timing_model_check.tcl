@@ -1,6 +1,7 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 set script [file normalize [info script]]
 cd $root
+source scripts/flat_block.tcl
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -10,20 +11,19 @@ proc setting {name default} {
 }
 
 set out [file normalize [setting TIMING_MODEL_OUT build/timing_model]]
-set results [file normalize [setting TIMING_MODEL_RESULTS build/vsi_top/results/ihp-sg13g2/vsi_top/eco]]
-set views [file normalize [setting TIMING_MODEL_VIEWS build/vsi_top/views/eco]]
-set channel_views [file normalize [setting TIMING_MODEL_CHANNEL_VIEWS build/vsi_channel/views/eco]]
+set views [file normalize [setting TIMING_MODEL_VIEWS build/handoff/vsi_top]]
+set view_file [setting TIMING_MODEL_VIEW_FILE {vsi_top_%1$s_%2$s.lib}]
+set abstract [file normalize [setting TIMING_MODEL_LEF $views/vsi_top.lef]]
+set sdc_dir [file normalize [setting TIMING_MODEL_SDC build/handoff/vsi_top]]
 set modes [setting TIMING_MODEL_MODES "func shift"]
-set corners [setting TIMING_MODEL_CORNERS "slow fast"]
+set corners [setting TIMING_MODEL_CORNERS "slow typ fast"]
 set side [setting TIMING_MODEL_SIDE ""]
 set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2
-set srams [setting PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 file mkdir $out
 
 # ONE SIDE OF ONE MODE AND CORNER
-# A session times either the routed block or the view and writes one line per figure:
-# port NAME DIRECTION, slack PORT CLASS CHECK NS|none, latency CLOCK MIN|MAX NS, from the block
-# reference CLOCK EARLY_NS LATE_NS, and done at the end.
+# A session times either the flat routed block or the view, with the same SDC, and writes one line per
+# figure: port NAME DIRECTION, slack PORT CLASS CHECK NS|none, latency CLOCK EDGE MIN|MAX NS, and done.
 if {$side ne ""} {
   set mode $::env(TIMING_MODEL_MODE)
   set corner $::env(TIMING_MODEL_CORNER)
@@ -37,55 +37,26 @@ if {$side ne ""} {
     exit 1
   }
 
-  # LIBRARIES OF ONE CORNER
-  set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-  set sram_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-  read_liberty $platform/lib/sg13g2_stdcell_$suffix.lib
+  # Budgets count from the clock at the pin on both sides, since the view has no register to refer to.
+  set sdc $sdc_dir/vsi_top_$mode.sdc
+  if {![file readable $sdc]} {
+    stop "cannot read $sdc"
+  }
+  port_clock_sdc $sdc $out/${mode}_${corner}_$side.sdc
 
   if {$side eq "block"} {
-    foreach file [list $results/6_final.odb $results/6_final.spef $channel_views/vsi_channel_$corner.lib] {
-      if {![file readable $file]} {
-        stop "cannot read $file"
-      }
+    if {[catch {read_flat_block $corner} message]} {
+      stop $message
     }
-    foreach size {512x64 256x32} {
-      read_liberty $srams/RM_IHPSG13_1P_${size}_c2_bm_bist_$sram_suffix.lib
-    }
-    read_liberty $channel_views/vsi_channel_$corner.lib
-    read_db $results/6_final.odb
-    read_spef $results/6_final.spef
-    set ::clock_tree_built 1
-    read_sdc constraints/vsi_top_$mode.sdc
-    set_propagated_clock [all_clocks]
-
-    # The budgets count from the register that the SDC picked. Setup analysis takes its late arrival
-    # and hold analysis its early one, for input and output budgets alike, so both go to the view.
-    sta::worst_slack_cmd max
-    foreach name [array names ::clock_arrival::chosen] {
-      set clock [lindex [split $name ,] 0]
-      set vertex [lindex [$::clock_arrival::chosen($name) vertices] 0]
-      set arrivals {}
-      foreach bound {min max} {
-        dict for {key seconds} [::clock_arrival::edges $vertex rise $bound] {
-          if {[lindex $key 0] eq $clock && [lindex $key 2] eq "rise"} {
-            lappend arrivals [format %.4f [expr {$seconds * 1e9}]]
-          }
-        }
-      }
-      if {[llength $arrivals] != 2} {
-        stop "no arrival at the reference register of $clock"
-      }
-      figure reference $clock {*}$arrivals
-    }
-    set terms [[ord::get_db_block] getBTerms]
   } else {
-    set library $views/vsi_top_$corner.lib
-    set abstract $views/vsi_top.lef
+    set library $views/[format $view_file $mode $corner]
     foreach file [list $library $abstract] {
       if {![file readable $file]} {
         stop "cannot read $file"
       }
     }
+    set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+    read_liberty $platform/lib/sg13g2_stdcell_$suffix.lib
     read_lef $platform/lef/sg13g2_tech.lef
     if {[catch {read_lef $abstract} message] || [catch {read_liberty $library} message]} {
       stop "view not read: $message"
@@ -132,7 +103,7 @@ if {$side ne ""} {
     read_verilog $wrapper
     link_design vsi_top_view
 
-    # A LEF pin without a Liberty port crashes the register search in read_sdc, so it stops here.
+    # A LEF pin without a Liberty port would be timed as a wire, so it stops here.
     set unmatched {}
     foreach term [[ord::get_db_block] getBTerms] {
       set pin [get_pins -quiet u_top/[$term getName]]
@@ -143,49 +114,14 @@ if {$side ne ""} {
     if {[llength $unmatched] > 0} {
       stop "[llength $unmatched] pins of $abstract without a port in $library: [join $unmatched { }]"
     }
-
-    # BUDGETS FROM THE BLOCK'S REFERENCE
-    # The view has no registers of its own, so a budget is counted from the arrival at the register
-    # that the block's SDC picked, as the block session measured it. Slack differences then come from
-    # the arcs alone, and the view's insertion delay is compared on its own.
-    set ::reference [setting TIMING_MODEL_REFERENCE ""]
-    if {$::reference eq ""} {
-      stop "no reference arrival from the block session"
-    }
-    proc shift_budget {command sign args} {
-      set at [lsearch -exact $args -reference_pin]
-      if {$at >= 0} {
-        set args [lreplace $args $at [expr {$at + 1}]]
-      }
-      set at [lsearch -exact $args -clock]
-      if {$at >= 0} {
-        set clock [lindex $args [expr {$at + 1}]]
-        if {![dict exists $::reference $clock]} {
-          stop "no reference arrival for $clock"
-        }
-        lassign [dict get $::reference $clock] early late
-        set arrival [expr {"-min" in $args ? $early : $late}]
-        lset args end-1 [expr {[lindex $args end-1] + $sign * $arrival}]
-      }
-      $command {*}$args
-    }
-    rename set_input_delay sdc_set_input_delay
-    rename set_output_delay sdc_set_output_delay
-    proc set_input_delay {args} {
-      shift_budget sdc_set_input_delay 1 {*}$args
-    }
-    proc set_output_delay {args} {
-      shift_budget sdc_set_output_delay -1 {*}$args
-    }
-    set ::clock_tree_built 1
-    read_sdc constraints/vsi_top_$mode.sdc
-    rename set_input_delay {}
-    rename set_output_delay {}
-    rename sdc_set_input_delay set_input_delay
-    rename sdc_set_output_delay set_output_delay
-    set_propagated_clock [all_clocks]
-    set terms [[ord::get_db_block] getBTerms]
   }
+
+  set ::clock_tree_built 1
+  if {[catch {read_sdc $out/${mode}_${corner}_$side.sdc} message]} {
+    stop "SDC not read: $message"
+  }
+  sta::set_analysis_type_cmd on_chip_variation
+  sta::set_recovery_removal_checks_enabled 1
 
   # PORTS
   set clock_ports {}
@@ -194,17 +130,13 @@ if {$side ne ""} {
       dict set clock_ports [get_full_name $source] [get_name $clock]
     }
   }
-  foreach term $terms {
-    if {[$term getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set name [$term getName]
-    set direction [string tolower [$term getIoType]]
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
     figure port $name $direction
     if {[dict exists $clock_ports $name]} {
       continue
     }
-    set port [get_ports $name]
     foreach {check delay} {setup max hold min} {
       if {$direction eq "input"} {
         set paths [find_timing_paths -from $port -path_delay $delay]
@@ -237,18 +169,20 @@ if {$side ne ""} {
   }
 
   # CLOCK LATENCY
-  # report_clock_latency adds the internal latency of a macro or model, the partitions' on the block
-  # side and the whole tree on the view side.
+  # The block side reads every register, the partitions' included. The view side reads the view's
+  # clock-tree-path figures as internal latency.
   foreach clock [all_clocks] {
     sta::redirect_string_begin
     report_clock_latency -clock $clock -include_internal_latency -digits 4
     set text [sta::redirect_string_end]
-    if {![regexp {rise -> rise.*?\n\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency\n} $text -> low high]} {
-      figure fail "no latency of [get_name $clock]"
-      continue
+    foreach edge {rise fall} {
+      if {![regexp "$edge -> $edge.*?\\n\\s*(-?\[0-9.\]+)\\s+(-?\[0-9.\]+) latency\\n" $text -> low high]} {
+        figure fail "no $edge latency of [get_name $clock]"
+        continue
+      }
+      figure latency [get_name $clock] $edge min $low
+      figure latency [get_name $clock] $edge max $high
     }
-    figure latency [get_name $clock] min $low
-    figure latency [get_name $clock] max $high
   }
   figure done
   close $figures
@@ -256,20 +190,24 @@ if {$side ne ""} {
 }
 
 # ALL MODES AND CORNERS
-# Each side runs in its own session, the block first because the view's budgets need its reference.
+# No port may read more slack in the view than in the block by over 5 ps, nor less by over the corner's
+# bar, and the view's clock-tree figures must bracket the block's register latencies within 50 ps.
+set optimism 0.005
+set pessimism {slow 0.30 typ 0.30 fast 0.15}
+set bracket 0.050
 set failures {}
-set largest 0.0
-set largest_at ""
 set table {}
+set worst_optimism -1e9
+set worst_optimism_at ""
 proc fail {message} {
   lappend ::failures $message
-  if {[llength $::failures] <= 20} {
+  if {[llength $::failures] <= 30} {
     puts "timing_model FAIL: $message"
   }
 }
 
 proc read_figures {file} {
-  set figures {ports {} slack {} latency {} reference {} fail {} stop {}}
+  set figures {ports {} slack {} latency {} fail {} stop {}}
   if {![file exists $file]} {
     dict lappend figures stop "no figures in $file"
     return $figures
@@ -280,11 +218,12 @@ proc read_figures {file} {
     switch -- [lindex $words 0] {
       port {dict set figures ports [lindex $words 1] [lindex $words 2]}
       slack {dict set figures slack [lrange $words 1 3] [lindex $words 4]}
-      latency {dict set figures latency [lrange $words 1 2] [lindex $words 3]}
-      reference {dict set figures reference [lindex $words 1] [lrange $words 2 3]}
+      latency {dict set figures latency [lrange $words 1 3] [lindex $words 4]}
       fail {dict lappend figures fail [join [lrange $words 1 end]]}
       stop {dict lappend figures stop [join [lrange $words 1 end]]}
       done {dict set figures done 1}
+      "" {}
+      default {dict lappend figures fail "unparsed line: $line"}
     }
   }
   close $stream
@@ -298,18 +237,32 @@ proc run_side {mode corner side} {
   set ::env(TIMING_MODEL_SIDE) $side
   set ::env(TIMING_MODEL_MODE) $mode
   set ::env(TIMING_MODEL_CORNER) $corner
-  set start [clock seconds]
-  set status [catch {exec openroad -no_init -no_splash -threads 4 -exit $::script >& $::out/${mode}_${corner}_$side.log}]
-  puts "timing_model $mode $corner $side session: [expr {[clock seconds] - $start}] s[expr {$status ? ", exit with error" : ""}]"
-  return [read_figures $::out/${mode}_${corner}_$side.txt]
+  file delete -force $::out/${mode}_${corner}_$side.txt
+  set tool [expr {$side eq "block" ? "sta" : "openroad"}]
+  set threads [expr {$side eq "block" ? 2 : 1}]
+  set command "$tool -no_init -no_splash -threads $threads -exit $::script > $::out/${mode}_${corner}_$side.log 2>&1"
+  return [open [list | sh -c $command] r]
 }
+
+# The block and view sessions of every mode and corner run side by side.
+set sessions {}
+foreach mode $modes {
+  foreach corner $corners {
+    foreach side {block view} {
+      dict set sessions [list $mode $corner $side] [run_side $mode $corner $side]
+    }
+  }
+}
+set start [clock seconds]
+dict for {key channel} $sessions {
+  catch {close $channel}
+}
+puts "timing_model sessions: [dict size $sessions] in [expr {[clock seconds] - $start}] s"
 
 foreach mode $modes {
   foreach corner $corners {
-    set block [run_side $mode $corner block]
-    set ::env(TIMING_MODEL_REFERENCE) [dict get $block reference]
-    set view [run_side $mode $corner view]
-    unset ::env(TIMING_MODEL_REFERENCE)
+    set block [read_figures $out/${mode}_${corner}_block.txt]
+    set view [read_figures $out/${mode}_${corner}_view.txt]
     set stopped 0
     foreach name {block view} {
       foreach message [concat [dict get [set $name] stop] [dict get [set $name] fail]] {
@@ -321,6 +274,7 @@ foreach mode $modes {
       lappend table [format "%-5s %-5s %s" $mode $corner "not compared, a session stopped"]
       continue
     }
+    set bar [dict get $pessimism $corner]
 
     # Ports on one side only
     dict for {port direction} [dict get $block ports] {
@@ -336,8 +290,9 @@ foreach mode $modes {
       }
     }
 
-    # Worst slack and largest difference of each class
+    # Each port against the bars, and the extremes of each class
     set classes {}
+    set stream [open $out/${mode}_${corner}_ports.txt w]
     dict for {key block_slack} [dict get $block slack] {
       lassign $key port class check
       set view_slack none
@@ -351,48 +306,66 @@ foreach mode $modes {
       if {$block_slack eq "none"} {
         continue
       }
-      set group "$class $check"
       set difference [expr {$view_slack - $block_slack}]
+      puts $stream [format "%-18s %-8s %-5s %9.4f %9.4f %8.4f" $port $class $check $block_slack $view_slack $difference]
+      if {$difference > $optimism} {
+        fail [format "%s %s: %s %s %s view %.4f ns optimistic (block %.4f, view %.4f)" \
+                $mode $corner $port $class $check $difference $block_slack $view_slack]
+      }
+      if {$difference < -$bar} {
+        fail [format "%s %s: %s %s %s view %.4f ns pessimistic, over %.2f (block %.4f, view %.4f)" \
+                $mode $corner $port $class $check [expr {-$difference}] $bar $block_slack $view_slack]
+      }
+      if {$difference > $worst_optimism} {
+        set worst_optimism $difference
+        set worst_optimism_at "$mode $corner $port $class $check"
+      }
+      set group "$class $check"
       if {![dict exists $classes $group]} {
-        dict set classes $group [list $block_slack $view_slack 0.0 "" 0]
+        dict set classes $group [list $block_slack $view_slack $difference $port $difference $port 0]
       }
-      lassign [dict get $classes $group] block_worst view_worst worst_difference worst_port count
-      set block_worst [expr {min($block_worst, $block_slack)}]
-      set view_worst [expr {min($view_worst, $view_slack)}]
-      if {abs($difference) >= abs($worst_difference)} {
-        set worst_difference $difference
-        set worst_port $port
+      lassign [dict get $classes $group] block_worst view_worst high high_port low low_port count
+      if {$difference > $high} {
+        set high $difference
+        set high_port $port
       }
-      dict set classes $group [list $block_worst $view_worst $worst_difference $worst_port [incr count]]
+      if {$difference < $low} {
+        set low $difference
+        set low_port $port
+      }
+      dict set classes $group [list [expr {min($block_worst, $block_slack)}] [expr {min($view_worst, $view_slack)}] \
+                                 $high $high_port $low $low_port [incr count]]
     }
+    close $stream
+    dict for {group entry} $classes {
+      lassign $entry block_worst view_worst high high_port low low_port count
+      lappend table [format "%-5s %-5s %-8s %-6s %4d %9.3f %9.3f %8.3f %-16s %8.3f %s" $mode $corner \
+        {*}$group $count $block_worst $view_worst $high $high_port $low $low_port]
+    }
+
+    # Clock-tree figures around the register latencies
     dict for {key block_latency} [dict get $block latency] {
-      lassign $key clock bound
+      lassign $key clock edge bound
       if {![dict exists $view latency $key]} {
-        fail "$mode $corner: no $bound latency of $clock in the view"
+        fail "$mode $corner: no $edge $bound latency of $clock in the view"
         continue
       }
       set view_latency [dict get $view latency $key]
-      lappend table [format "%-5s %-5s %-15s %-14s %9.3f %9.3f %8.3f  %s" $mode $corner clock \
-        "$bound latency" $block_latency $view_latency [expr {$view_latency - $block_latency}] $clock]
-      if {abs($view_latency - $block_latency) > abs($largest)} {
-        set largest [expr {$view_latency - $block_latency}]
-        set largest_at "$mode $corner $clock $bound latency"
-      }
-    }
-    dict for {group entry} $classes {
-      lassign $entry block_worst view_worst difference port count
-      lappend table [format "%-5s %-5s %-15s %-14s %9.3f %9.3f %8.3f  %s (%d ports)" $mode $corner \
-        [lindex $group 0] [lindex $group 1] $block_worst $view_worst $difference $port $count]
-      if {abs($difference) > abs($largest)} {
-        set largest $difference
-        set largest_at "$mode $corner $group at $port"
+      set outside [expr {$bound eq "min" ? $block_latency - $view_latency : $view_latency - $block_latency}]
+      lappend table [format "%-5s %-5s %-8s %-6s %4s %9.3f %9.3f %8.3f %s" $mode $corner $clock "$edge" $bound \
+        $block_latency $view_latency [expr {$view_latency - $block_latency}] \
+        [expr {$outside < 0 ? "short of the registers" : ""}]]
+      if {$outside < 0 || $outside > $bracket} {
+        fail [format "%s %s: %s %s %s latency %.3f ns in the view, %.3f in the block, not within %.3f outside it" \
+                $mode $corner $clock $edge $bound $view_latency $block_latency $bracket]
       }
     }
   }
 }
 
 # SUMMARY
-set header [format "%-5s %-5s %-15s %-14s %9s %9s %8s  %s" mode corner class check block_ns view_ns diff_ns "largest at"]
+set header [format "%-5s %-5s %-8s %-6s %4s %9s %9s %8s %-16s %8s %s" mode corner class check n block_ns view_ns \
+              high at low at]
 set stream [open $out/summary.txt w]
 puts $stream $header
 puts $stream [join $table \n]
@@ -402,13 +375,10 @@ foreach message $failures {
 close $stream
 puts $header
 puts [join $table \n]
-set verdict [format "timing_model: largest difference %.3f ns" [expr {abs($largest)}]]
-if {$largest_at ne ""} {
-  append verdict " ($largest_at)"
-}
+set verdict [format "timing_model: most optimistic port %.4f ns (%s)" $worst_optimism $worst_optimism_at]
 if {[llength $failures] > 0} {
-  puts "$verdict, FAIL (problems [llength $failures], listed in $out/summary.txt)"
+  puts "$verdict, FAIL ([llength $failures] problems, listed in $out/summary.txt)"
   exit 1
 }
-puts $verdict
+puts "$verdict, PASS"
 exit 0

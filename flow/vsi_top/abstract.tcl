@@ -1,38 +1,6 @@
 set results $::env(TOP_RESULTS)
 set views $::env(TOP_VIEWS)
-set channel_views $::env(CHANNEL_VIEWS)
 file mkdir $views
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set corner [expr {[info exists ::env(ABSTRACT_CORNER)] ? $::env(ABSTRACT_CORNER) : ""}]
-
-# TIMING VIEW OF ONE CORNER
-if {$corner ne ""} {
-  set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
-  set sram_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
-  read_liberty $platform/lib/sg13g2_stdcell_$suffix.lib
-  foreach size {512x64 256x32} {
-    read_liberty $srams/RM_IHPSG13_1P_${size}_c2_bm_bist_$sram_suffix.lib
-  }
-  read_liberty $channel_views/vsi_channel_$corner.lib
-  read_db $results/6_final.odb
-  source $platform/setRC.tcl
-
-  # The input drivers are dropped as for the partition, because write_timing_model would add the
-  # clock driver to every arc.
-  set ::clock_tree_built 1
-  rename set_driving_cell sdc_set_driving_cell
-  proc set_driving_cell {args} {}
-  read_sdc $::env(VSI_SDC_FILE)
-  rename set_driving_cell {}
-  rename sdc_set_driving_cell set_driving_cell
-
-  set_propagated_clock [all_clocks]
-  read_spef $results/6_final.spef
-  set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name vsi_top_$corner -cell_name vsi_top $views/vsi_top_$corner.lib
-  exit
-}
 
 # LEF ABSTRACT
 read_db $results/6_final.odb

@@ -1,0 +1,474 @@
+set root [file normalize [file join [file dirname [info script]] ..]]
+cd $root
+source scripts/flat_block.tcl
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set mode [setting VIEW_MODE func]
+set corner [setting VIEW_CORNER slow]
+set sdc [setting VIEW_SDC build/handoff/vsi_top/vsi_top_$mode.sdc]
+set out [file normalize [setting VIEW_OUT build/vsi_top/views/eco]]
+set guard [setting VIEW_GUARD 0.010]
+set name vsi_top_${mode}_$corner
+set script [file normalize [info script]]
+file mkdir $out/raw
+
+# RAW VIEW
+# The writer runs in a session of its own, without the input drivers, because it would add the clock
+# port's driver to every arc, and because it leaves the output loads changed behind it.
+if {[setting VIEW_STEP ""] eq "writer"} {
+  if {[catch {read_flat_block $corner} message]} {
+    puts "view FAIL: $message"
+    exit 1
+  }
+  set ::clock_tree_built 1
+  port_clock_sdc $sdc $out/raw/$name.sdc
+  rename set_driving_cell sdc_set_driving_cell
+  proc set_driving_cell {args} {}
+  read_sdc $out/raw/$name.sdc
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -library_name $name -cell_name vsi_top $out/raw/$name.lib
+  exit 0
+}
+
+# ARRIVAL AT THE VIEW'S CLOCK PINS
+# The view alone, its clock pins driven as the SDC drives them. The view's arcs count from this
+# arrival, which the chip's session puts in front of them.
+if {[setting VIEW_STEP ""] eq "pins"} {
+  set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+  read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$suffix.lib
+  read_liberty $out/raw/$name.lib
+  set stream [open $sdc]
+  set text [read $stream]
+  close $stream
+  set clock_ports [regexp -all -inline {create_clock [^\n]*\[get_ports \{(\w+)\}\]} $text]
+  set clock_ports [lmap {line port} $clock_ports {set port}]
+  set kept {}
+  foreach line [split $text \n] {
+    if {[regexp {^(create_clock|set_propagated_clock|set_timing_derate)} $line]
+        || ([regexp {^set_driving_cell .*\[get_ports \{(\w+)\}\]$} $line -> port] && $port in $clock_ports)} {
+      lappend kept $line
+    }
+  }
+  set stream [open $out/raw/$name.pins.sdc w]
+  puts $stream [join $kept \n]
+  close $stream
+  set stream [open $out/raw/$name.pins.v w]
+  puts $stream "module vsi_top_pins ([join $clock_ports {, }]);"
+  puts $stream "  input [join $clock_ports {, }];"
+  puts $stream "  vsi_top u_top ([join [lmap port $clock_ports {format .%s(%s) $port $port}] {, }]);"
+  puts $stream "endmodule"
+  close $stream
+  read_verilog $out/raw/$name.pins.v
+  link_design vsi_top_pins
+  read_sdc $out/raw/$name.pins.sdc
+  sta::worst_slack_cmd max
+  set stream [open $out/raw/$name.pins w]
+  foreach clock [all_clocks] {
+    set port [get_full_name [lindex [get_property $clock sources] 0]]
+    foreach edge {rise fall} at {0 1} {
+      set edge_time [expr {[lindex [$clock waveform] $at] * 1e9}]
+      foreach bound {early late} property {arrival_min arrival_max} {
+        puts $stream "[get_name $clock] $edge $bound [expr {[get_property [get_pins u_top/$port] ${property}_$edge] - $edge_time}]"
+      }
+    }
+  }
+  close $stream
+  exit 0
+}
+
+file delete -force $out/$name.lib $out/$name.arcs $out/raw/$name.lib $out/raw/$name.pins
+set ::env(VIEW_STEP) writer
+set writer [open [list | sh -c "sta -no_init -no_splash -threads 1 -exit $script > $out/raw/$name.log 2>&1"] r]
+
+if {[catch {read_flat_block $corner} message]} {
+  puts "view FAIL: $message"
+  exit 1
+}
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+port_clock_sdc $sdc $out/$name.sdc
+read_sdc $out/$name.sdc
+set_clock_latency -source 0 [all_clocks]
+file delete $out/$name.sdc
+
+set stream [open $sdc]
+set sdc_text [read $stream]
+close $stream
+set derate {}
+foreach line [split $sdc_text \n] {
+  if {[regexp {^set_timing_derate (-cell_delay )?-(early|late) ([0-9.]+)$} $line -> cells bound factor]} {
+    dict set derate $bound $factor
+  }
+}
+if {![dict exists $derate early] || ![dict exists $derate late]} {
+  puts "view FAIL: no cell-delay derate for both bounds in $sdc"
+  exit 1
+}
+set loads {}
+foreach {line value ports} [regexp -all -inline -line {^set_load -pin_load ([0-9.]+) \[get_ports \{([^\}]*)\}\]} $sdc_text] {
+  foreach port $ports {
+    dict set loads $port $value
+  }
+}
+
+# MEASUREMENTS ON THE FLAT BLOCK
+# Every figure below carries the SDC's derates, which the writer leaves out. Data times count from the
+# data port's first load, since the chip adds its own driver's delay up to the view's pin. Clock times
+# count from the clock's source here and from the view's clock pin once that arrival is known.
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::worst_slack_cmd max
+
+proc ns {seconds} {
+  return [expr {$seconds * 1e9}]
+}
+
+# The netlists name each port's net after the port.
+proc first_loads {port_name} {
+  set net [get_nets -quiet $port_name]
+  if {$net eq ""} {
+    return {}
+  }
+  return [get_pins -quiet -of_objects $net -filter "direction == input"]
+}
+
+# Earliest or latest arrival over the port's first loads, the one that makes the view pessimistic
+proc load_arrival {pins property pick} {
+  set values {}
+  foreach pin $pins {
+    set value [get_property $pin $property]
+    if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+      continue
+    }
+    lappend values $value
+  }
+  if {![llength $values]} {
+    return ""
+  }
+  return [tcl::mathfunc::$pick {*}$values]
+}
+
+# INPUT CHECKS
+# Setup takes the late data and the early capture clock, hold the reverse. A bound set with
+# -ignore_clock_latency counts no capture latency, so its arc is the data delay and the check time.
+set measured {clocked {} bounded {}}
+set input_ports 0
+set unclocked_bounds 0
+foreach port [all_inputs -no_clocks] {
+  set port_name [get_full_name $port]
+  set pins [first_loads $port_name]
+  if {![llength $pins]} {
+    continue
+  }
+  incr input_ports
+  foreach edge {rise fall} {
+    foreach delay {max min} {
+      set property [expr {$delay eq "max" ? "arrival_max_$edge" : "arrival_min_$edge"}]
+      set start [load_arrival $pins $property [expr {$delay eq "max" ? "min" : "max"}]]
+      set paths [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1]
+
+      # A port with no input delay, such as a reset under a bound, has no arrival of its own at its loads,
+      # so the first path gives it.
+      if {$start eq "" && [llength $paths]} {
+        set start [get_property [lindex [get_property [lindex $paths 0] points] 1] arrival]
+      }
+      foreach path $paths {
+        if {[$path is_output_delay]} {
+          puts "view FAIL: $port_name reaches output [get_full_name [get_property $path endpoint]], which this view does not model"
+          exit 1
+        }
+        set clock [$path target_clk]
+
+        # A bound can end on a pin that case analysis leaves without a check, where no arc can stand.
+        if {$clock eq "NULL" && [$path is_path_delay] && ![$path is_check]} {
+          incr unclocked_bounds
+          continue
+        }
+        if {$clock eq "NULL" || $clock eq "" || $start eq ""} {
+          puts "view FAIL: $port_name to [get_full_name [get_property $path endpoint]] has no capture clock or no start arrival\
+            (clock '$clock', start '$start', role [$path check_role], bound [$path is_path_delay])"
+          exit 1
+        }
+        set clock_name [get_name $clock]
+        set role [expr {[$path check_role] in {setup recovery} ? "setup" : "hold"}]
+        set data [expr {[ns [$path data_arrival_time]] - $start}]
+        set margin [ns [$path margin]]
+        set latency [ns [$path target_clk_delay]]
+        if {[$path is_path_delay]} {
+          set kind bounded
+          set value [expr {$data + $margin}]
+        } elseif {$role eq "setup"} {
+          set kind clocked
+          set value [expr {$data - $latency + $margin}]
+        } else {
+          set kind clocked
+          set value [expr {$latency + $margin - $data}]
+        }
+        set key [list $port_name $clock_name $role $edge]
+        if {![dict exists $measured $kind $key] || $value > [dict get $measured $kind $key]} {
+          dict set measured $kind $key $value
+        }
+      }
+    }
+  }
+}
+
+# OUTPUT ARRIVALS
+set arrivals {}
+foreach port [all_outputs] {
+  set port_name [get_full_name $port]
+  foreach edge {rise fall} {
+    foreach delay {max min} {
+      foreach path [find_timing_paths -${edge}_to $port -path_delay $delay -group_path_count 100 -endpoint_path_count 100] {
+        if {[$path is_path_delay]} {
+          continue
+        }
+        set clock [get_property $path startpoint_clock]
+        if {$clock eq "" || $clock eq "NULL"} {
+          puts "view FAIL: unclocked path to $port_name"
+          exit 1
+        }
+        set key [list $port_name [get_name $clock] $edge]
+        set value [ns [$path data_arrival_time]]
+        if {$delay eq "max"} {
+          if {![dict exists $arrivals $key late] || $value > [dict get $arrivals $key late]} {
+            dict set arrivals $key late $value
+          }
+        } else {
+          if {![dict exists $arrivals $key early] || $value < [dict get $arrivals $key early]} {
+            dict set arrivals $key early $value
+          }
+        }
+      }
+    }
+  }
+}
+
+# CLOCK LATENCY
+set latencies {}
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  sta::redirect_string_begin
+  report_clock_latency -clock $clock -include_internal_latency -digits 4
+  set text [sta::redirect_string_end]
+  foreach edge {rise fall} {
+    if {![regexp "$edge -> $edge.*?\\n\\s*(-?\[0-9.\]+)\\s+(-?\[0-9.\]+) latency\\n" $text -> low high]} {
+      puts "view FAIL: no $edge latency of $clock_name"
+      exit 1
+    }
+    dict set latencies $clock_name $edge early $low
+    dict set latencies $clock_name $edge late $high
+  }
+}
+
+# FIGURES FROM THE VIEW'S CLOCK PINS
+# Latencies and clock-to-output times count from the arrival at the view's clock pin, as the chip's
+# session will see it. Bounds set with -ignore_clock_latency count no capture latency.
+if {[catch {close $writer} message] || ![file exists $out/raw/$name.lib]} {
+  puts "view FAIL: the writer's session failed, see $out/raw/$name.log"
+  exit 1
+}
+set ::env(VIEW_STEP) pins
+if {[catch {exec sta -no_init -no_splash -threads 1 -exit $script > $out/raw/$name.pins.log 2>@1}] || ![file exists $out/raw/$name.pins]} {
+  puts "view FAIL: the clock pins' session failed, see $out/raw/$name.pins.log"
+  exit 1
+}
+set pin_arrival {}
+set stream [open $out/raw/$name.pins]
+foreach line [split [string trim [read $stream]] \n] {
+  lassign $line clock edge bound value
+  dict set pin_arrival $clock $edge $bound $value
+}
+close $stream
+
+set checks [dict get $measured bounded]
+dict for {key value} [dict get $measured clocked] {
+  lassign $key port clock role edge
+  set value [expr {$role eq "setup" ? $value + [dict get $pin_arrival $clock rise early]
+                                    : $value - [dict get $pin_arrival $clock rise late]}]
+  if {![dict exists $checks $key] || $value > [dict get $checks $key]} {
+    dict set checks $key $value
+  }
+}
+set outputs {}
+dict for {key bounds} $arrivals {
+  lassign $key port clock edge
+  foreach bound {early late} {
+    if {[dict exists $bounds $bound]} {
+      dict set outputs $key $bound [expr {[dict get $bounds $bound] - [dict get $pin_arrival $clock rise $bound]}]
+    }
+  }
+}
+set tree {}
+dict for {clock edges} $latencies {
+  dict for {edge bounds} $edges {
+    dict set tree [list $clock min_clock_tree_path $edge] \
+      [expr {[dict get $bounds early] - [dict get $pin_arrival $clock $edge early] - $guard}]
+    dict set tree [list $clock max_clock_tree_path $edge] \
+      [expr {[dict get $bounds late] - [dict get $pin_arrival $clock $edge late] + $guard}]
+  }
+}
+
+# REWRITE
+# Check arcs take the measured values plus the guard, clock-tree paths the measured latencies. The chip
+# derates a clock-to-output arc as a cell delay, late for setup and early for hold, so each table is
+# shifted to lie between the block's latest arrival over the late derate and its earliest over the
+# early one, with up to the guard on each side.
+proc table_at {index values load} {
+  set index [split [string map {" " ""} $index] ,]
+  set values [split [string map {" " ""} $values] ,]
+  set last [expr {[llength $index] - 2}]
+  for {set at 0} {$at < $last && $load > [lindex $index [expr {$at + 1}]]} {incr at} {}
+  set x0 [lindex $index $at]
+  set x1 [lindex $index [expr {$at + 1}]]
+  set y0 [lindex $values $at]
+  set y1 [lindex $values [expr {$at + 1}]]
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+
+# One timing group with every value line passed through a command, which gets the table's
+# group, index and values and returns the new values
+proc rewrite_group {lines command} {
+  set result {}
+  set group ""
+  set index ""
+  foreach line $lines {
+    regexp {^\s*(\w+)\([^)]*\) \{} $line -> group
+    regexp {^\s*index_1\("([^"]*)"\);} $line -> index
+    if {[regexp {^(\s*)values\("([^"]*)"\);} $line -> indent values]} {
+      set line "${indent}values(\"[{*}$command $group $index $values]\");"
+    }
+    lappend result $line
+  }
+  return $result
+}
+
+proc check_value {key group index values} {
+  if {![string match *_constraint $group]} {
+    return $values
+  }
+  lappend key [expr {[string match rise* $group] ? "rise" : "fall"}]
+  if {![dict exists $::checks $key]} {
+    lappend ::unmatched "check $key"
+    return $values
+  }
+  dict set ::used $key 1
+  set new [format %.5f [expr {[dict get $::checks $key] + $::guard}]]
+  lappend ::report [format "check %-18s %-5s %-6s %-4s raw %9.5f view %9.5f" {*}$key $values $new]
+  return $new
+}
+
+proc tree_value {key group index values} {
+  lappend key [expr {$group eq "cell_rise" ? "rise" : "fall"}]
+  if {![dict exists $::tree $key]} {
+    lappend ::unmatched "tree $key"
+    return $values
+  }
+  dict set ::used $key 1
+  set new [format %.5f [dict get $::tree $key]]
+  lappend ::report [format "tree  %-18s %-19s %-4s raw %9.5f view %9.5f" {*}$key $values $new]
+  return $new
+}
+
+proc delay_value {key load group index values} {
+  if {$group ni {cell_rise cell_fall}} {
+    return $values
+  }
+  lappend key [expr {$group eq "cell_rise" ? "rise" : "fall"}]
+  if {![dict exists $::outputs $key late] || ![dict exists $::outputs $key early]} {
+    lappend ::unmatched "delay $key"
+    return $values
+  }
+  dict set ::used $key 1
+  set nominal [table_at $index $values $load]
+  set low [expr {[dict get $::outputs $key late] / [dict get $::derate late]}]
+  set high [expr {[dict get $::outputs $key early] / [dict get $::derate early]}]
+  set target [expr {$high >= $low ? $low + min($::guard, ($high - $low) / 2) : ($low + $high) / 2}]
+  set shift [expr {$target - $nominal}]
+  lappend ::report [format "delay %-18s %-5s %-4s nominal %9.5f late %9.5f early %9.5f view %9.5f%s" {*}$key $nominal \
+                      $low $high $target [expr {$high < $low - 0.001 ? " spread over the derates" : ""}]]
+  return [join [lmap value [split [string map {" " ""} $values] ,] {format %.5f [expr {$value + $shift}]}] ,]
+}
+
+set stream [open $out/raw/$name.lib]
+set lines [split [read $stream] \n]
+close $stream
+set written {}
+set used {}
+set report {}
+set unmatched {}
+set pin ""
+set capacitance 0.0
+set delay_arcs 0
+for {set at 0} {$at < [llength $lines]} {incr at} {
+  set line [lindex $lines $at]
+  if {[regexp {^(\s*area : [0-9.]+)\s*$} $line -> head]} {
+    lappend written "$head;"
+    continue
+  }
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  regexp {^\s*capacitance : ([0-9.]+);} $line -> capacitance
+  if {![regexp {^(\s*)timing\(\) \{$} $line -> indent]} {
+    lappend written $line
+    continue
+  }
+  set group [list $line]
+  while {[incr at] < [llength $lines]} {
+    lappend group [lindex $lines $at]
+    if {[lindex $lines $at] eq "$indent\}"} {
+      break
+    }
+  }
+  set related $pin
+  set type ""
+  foreach entry $group {
+    regexp {^\s*related_pin : "([^"]+)";} $entry -> related
+    regexp {^\s*timing_type : (\S+);} $entry -> type
+  }
+  switch -- $type {
+    setup_rising - hold_rising {
+      set role [expr {$type eq "setup_rising" ? "setup" : "hold"}]
+      lappend written {*}[rewrite_group $group [list check_value [list $pin $related $role]]]
+    }
+    min_clock_tree_path - max_clock_tree_path {
+      lappend written {*}[rewrite_group $group [list tree_value [list $pin $type]]]
+    }
+    rising_edge {
+      set load [expr {[dict get $loads $pin] + $capacitance}]
+      lappend written {*}[rewrite_group $group [list delay_value [list $pin $related] $load]]
+      incr delay_arcs
+    }
+    default {
+      lappend unmatched "$pin $related $type"
+      lappend written {*}$group
+    }
+  }
+}
+
+foreach key [dict keys $checks] {
+  if {![dict exists $used $key]} {
+    lappend unmatched "measured but not in the writer's view: $key"
+  }
+}
+if {[llength $unmatched]} {
+  puts "view FAIL: [llength $unmatched] arcs without a counterpart: [join [lrange $unmatched 0 9] {; }]"
+  exit 1
+}
+
+set stream [open $out/$name.arcs w]
+puts $stream [join $report \n]
+close $stream
+set stream [open $out/$name.lib w]
+puts -nonewline $stream [join $written \n]
+close $stream
+puts "view $name: $input_ports inputs, [dict size $checks] check arcs from the flat block, $delay_arcs clock-to-output arcs,\
+  $unclocked_bounds bounded ends without a check,\
+  guard $guard ns, derates [dict get $derate early]/[dict get $derate late], written to $out/$name.lib"
+exit 0
