@@ -374,7 +374,9 @@ foreach message $failures {
 }
 close $stream
 puts $header
-puts [join $table \n]
+foreach line $table {
+  puts $line
+}
 set verdict [format "timing_model: most optimistic port %.4f ns (%s)" $worst_optimism $worst_optimism_at]
 if {[llength $failures] > 0} {
   puts "$verdict, FAIL ([llength $failures] problems, listed in $out/summary.txt)"
