@@ -42,10 +42,23 @@ clock       functional       scan shift     source
 =========== ================ ============== ================================================
 
 The two clocks are asynchronous, and the block needs no phase relation
-between them. Both enter on the south edge. The chip's tree must be balanced
-to the block's own ``clk`` latency (given under Status and limits), not to the
-``max_clock_tree_path`` of its Liberty view, because the port budgets count
-from the mean clock arrival at the block's registers.
+between them. Both enter on the south edge. The ``min_clock_tree_path`` and
+``max_clock_tree_path`` figures of each Liberty view bracket the latency of
+every register of the block, the partitions' included, with the OCV derate
+and 10 ps outside (table below), and the views' arcs count from the clock at
+the block's pin, so a chip that times the block through them needs no latency
+figure of its own. The port budgets of the SDC count from the mean clock
+arrival at the block's registers instead.
+
+========= ========== ==================== ==================== ====================
+clock     edge       slow (ns)            typical (ns)         fast (ns)
+========= ========== ==================== ==================== ====================
+``clk``   rise       1.883 to 5.795       1.204 to 3.792       0.838 to 2.704
+``pclk``  rise       0.529 to 0.915       0.335 to 0.611       0.228 to 0.438
+========= ========== ==================== ==================== ====================
+
+These are the views' figures as a chip's timer reads them, with the clock pin
+driven by ``sg13g2_buf_4`` (``runs/views_1.rst``).
 
 ============================== ========= ============ ============
 interface                      clock     input delay  output delay
@@ -72,6 +85,16 @@ After ``rst_n`` the block clears its memories for about 1,040 ``clk`` cycles,
 and ``prof*_tready`` stays low until then. An APB access while the core is in
 reset ends with ``pslverr``. In scan mode the reset synchronizers are
 bypassed, so both resets must be held high while shifting.
+
+The block's SDC bounds each reset with ``set_max_delay
+-ignore_clock_latency`` from its port (``rst_n`` 10 ns and ``presetn`` 20 ns
+in both modes), and removes its hold check. The Liberty view
+of each mode carries that bound as the reset pin's setup arc: the delay from
+the pin to the farthest reset pin that the mode reaches (the synchronizer in
+``func``, every flop through the bypass in ``shift``) plus its recovery time,
+with no clock latency subtracted. The chip must time ``rst_n`` and
+``presetn`` with the same bounds. Timed as ordinary clocked inputs, the arcs
+are pessimistic by the block's clock latency.
 
 Reserved Metal5 tracks
 ======================
@@ -133,22 +156,47 @@ top's ``scan_in[19:4]`` and ``scan_out[19:4]``. The top's own chains hold 888,
 Hand-off views
 ==============
 
-=========== ========================================================================
-view        content
-=========== ========================================================================
-GDS         the full layout of ``vsi_top`` with its four partitions (``vsi_top.gds``)
-LEF         abstract with outline, pins and obstructions, Metal5 open on the reserved tracks (3,002 strips)
-Liberty     timing model of ``vsi_top`` at slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast corners
-netlist     Verilog of ``vsi_top`` and ``vsi_channel`` after scan insertion
-SPEF        parasitics of each level at the slow, typical and fast corners (``vsi_top_slow.spef`` and so on)
-SDC         the ``func`` and ``shift`` constraints, each port budget written against the register that the final database gives
-=========== ========================================================================
+``make handoff`` writes these files into ``build/handoff/vsi_top``. The
+timing and antenna checks run as ``make timing-model`` and ``make
+antenna-check``.
 
-The fast corner pairs the cells' 1.32 V, -40 C view with the SRAMs' 1.32 V,
--55 C view, which is the nearest that the kit provides. Each Liberty view is
-written in a session with only its own corner loaded, so the fast view keeps
-the fast clock-to-output. The LEF pins carry no antenna values, so the chip
-must protect the nets that end at the block's inputs itself.
+=========== ================================================================ ==================================================
+view        content                                                          check
+=========== ================================================================ ==================================================
+GDS         the full layout of ``vsi_top`` with its four partitions          sign-off DRC and LVS (``signoff_vsi_top_5``)
+LEF         outline, pins and obstructions, Metal5 open on the reserved      rule check of the abstract (``make rules-check``),
+            tracks (3,002 strips), antenna figures on every signal pin       antenna figures against the database
+                                                                             (``make antenna-check``)
+Liberty     ``vsi_top_<mode>_<corner>.lib`` for ``func`` and ``shift`` at    every port and the clock-tree figures against the
+            slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast, six views  flat routed block (``make timing-model``)
+netlist     Verilog of ``vsi_top`` and ``vsi_channel`` after scan insertion  sign-off LVS and equivalence
+SPEF        parasitics of each level at the slow, typical and fast corners   the sign-off runs' own extraction
+SDC         ``vsi_top_func.sdc`` and ``vsi_top_shift.sdc``, each port        read by the flat timing and the view checks
+            budget written against the register that the final database
+            gives
+=========== ================================================================ ==================================================
+
+Each Liberty view is written from the flat routed block, both levels'
+netlists with their extraction, with only its own corner and mode loaded.
+The model writer leaves out the SDC's 5% OCV derate, so the check arcs and
+the clock-tree figures are measured on the flat block with the derate and
+written over the writer's values, and each clock-to-output table is shifted so
+that the chip's own derate gives the block's latest and earliest arrivals.
+At every port, in both modes at slow, typical and fast, the views read no
+more slack than the flat block (at most 0.1 ps more) and at most 13 ps less
+(``runs/views_1.rst``). The fast corner pairs the cells' 1.32 V, -40 C view
+with the SRAMs' 1.32 V, -55 C view, the nearest that the kit provides.
+
+Every signal pin of the LEF carries ``ANTENNAGATEAREA``, the gate area of the
+block's inputs on its net (0 where it has none), and, where a driver sits on
+the net, ``ANTENNADIFFAREA``. No antenna diode sits on a pin's net. The
+block's own wire from a pin to its buffer is not given
+(``ANTENNAPARTIALMETALAREA``), so the chip's antenna check counts only the
+chip's wire on these nets. The block's check covers its own part.
+
+The partition's views in ``build/handoff/vsi_channel`` are the flow's own,
+written in ``func`` for the top's build. Their check arcs carry no OCV, so
+the chip should not time the block through them.
 
 The standard cells are timed with the flow platform's Liberty (revision
 0.1.3). The kit's own Liberty is a later revision (0.1.4) whose cells are up to
@@ -159,13 +207,19 @@ The chip must time the block with the same revision.
 Status and limits
 =================
 
-The block is signed off at release 1.0. One ``make signoff`` from a clean
-checkout of 54c750f builds both levels, and both end ``SIGNOFF PASS`` on their
-``eco`` databases (``runs/signoff_5.rst``), also as release runs with nothing
-open (``runs/release_1.rst``). Flat timing across the hierarchy is met, and
-the yield-rule check passes on both layouts and both abstracts. ``make
-handoff`` collects the views above from those databases into
-``build/handoff``.
+The block is signed off at release 1.0 (commit df6032c, tagged ``v1.0``).
+One ``make signoff`` from a clean checkout of 54c750f builds both levels, and
+both end ``SIGNOFF PASS`` on their ``eco`` databases (``runs/signoff_5.rst``),
+also as release runs with nothing open (``runs/release_1.rst``). Flat timing
+across the hierarchy is met, and the yield-rule check passes on both layouts
+and both abstracts.
+
+Release 1.0.1 changes only the hand-off views of ``vsi_top``: six Liberty
+views, one for each mode and corner, checked against the flat block, and
+antenna figures on the LEF pins. Its views were written by ``make handoff``
+at commit 6ca97f1 from the ``eco`` databases of the 1.0 sign-off runs
+(``signoff_vsi_channel_5``, ``signoff_vsi_top_5``), which did not change, so
+those runs stand (``runs/views_1.rst``, run ``views_1``).
 
 These points are left to the chip or were not checked:
 
@@ -176,17 +230,12 @@ These points are left to the chip or were not checked:
 * The IR-drop figures are static, with ideal supplies at the block's pins
   (0.142% in a partition and 0.152% at the top, against shares of 2.0% and
   1.0% of the 3% limit).
-* The Liberty views are optimistic on input setup and hold by up to 0.36 ns
-  at slow, because the block's 5% OCV derate does not reach a check arc of a
-  timing model, so the chip must add that margin at the block's inputs. Their
-  ``max_clock_tree_path`` arc on ``clk`` (2.16 ns at slow,
-  ``runs/clock_latency_1.rst``) lies below every register of the block. The
-  cause lies in the model writer and was not traced further. The 2.38 ns of
-  the timing-model comparison (``runs/signoff_5.rst``) is the view's latency
-  as seen through its test wrapper. The chip's tree must be balanced with the
-  block's own ``clk`` latency instead, 1.56 to 5.46 ns at slow and 0.79 to
-  2.66 ns at fast, the registers inside the partitions counted
-  (``runs/clock_latency_1.rst``).
+* The Liberty views match the flat block for the boundary of the block's SDC
+  (``sg13g2_buf_4`` on every input, 10 fF on every output). Their check arcs
+  are scalar and their clock-to-output tables are indexed by load only, so a
+  different input slew or a much larger load is read with the writer's own
+  tables, which carry no OCV margin beyond the chip's derate.
+* The views hold for the platform's standard-cell Liberty 0.1.3 (above).
 
 Each partition has about twice the cells of the statement of work's estimate,
 so it was made taller to keep the block near 5:1. The number of multiplier lanes

@@ -42,3 +42,7 @@ block's figures above (``clk`` from 1.56 to 5.46 ns at slow, 0.79 to 2.66 ns
 at fast, counting the registers inside the partitions) are the ones to use,
 and the port budgets count from the mean arrival at the block's registers.
 The integration notes carry these figures.
+
+Release 1.0.1 writes the top's views from the flat routed block and sets
+both clock-tree figures from the registers' measured latencies
+(``runs/views_1.rst``).

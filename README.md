@@ -10,18 +10,25 @@ It is built in IHP SG13G2 at 100 MHz with OpenROAD-flow-scripts and our own Tcl
 hooks: four identical hardened channel partitions (`vsi_channel`) and a top
 level (`vsi_top`), 19 SRAM macros.
 
-## Release 1.0
+## Release 1.0 and 1.0.1
 
-Release 1.0 is tagged `v1.0`. The block is signed off. One
+Release 1.0 is commit df6032c (tagged `v1.0`). The block is signed off. One
 `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of 54c750f with an
 empty `build/` rebuilt both levels to GDS without a stop, ended
 `SIGNOFF PASS` at both levels (`signoff_vsi_channel_5`, `signoff_vsi_top_5`)
 and passed every own script (`runs/signoff_5.rst`). The release runs
 (`signoff run --release`) on its databases pass with nothing open at both
 levels (`runs/release_1.rst`). The RTL is frozen at 09a57c3
-(`runs/rtl_freeze.rst`). The later commits give the hand-off one SPEF a
-corner (cd1ba84), add `make rules-drc-top` and change records and documents.
-None of them changes an input of a flow stage.
+(`runs/rtl_freeze.rst`).
+
+Release 1.0.1 (tagged `v1.0.1`) changes only the top's hand-off views. The
+Liberty views are now one for each mode and corner, written from the flat
+routed block with the SDC's OCV in their check arcs and clock-tree figures,
+and the LEF pins carry antenna figures. `make handoff` wrote them at 6ca97f1
+from the `eco` databases of the 1.0 sign-off runs, and `make timing-model`
+and `make antenna-check` pass on them (`runs/views_1.rst`, run `views_1`).
+No input of a flow stage changed after 54c750f, so the 1.0 sign-off runs
+stand.
 
 <img src="runs/vsi_top_routed.png" width="800" alt="routed vsi_top: four partitions side by side, the top's logic and three SRAMs in the centre column">
 
@@ -65,11 +72,14 @@ What is closed and what is open:
   Liberty (revision 0.1.3). With the kit's later revision the partitions
   missed setup by 0.17 ns on the databases of 7801a79
   (`runs/flat_timing_3.rst`).
-- The top's Liberty views are optimistic on input checks by up to 0.36 ns,
-  because the OCV derate does not reach a Liberty check arc. Their
-  `max_clock_tree_path` on `clk` (2.16 ns at slow) lies below every register
-  of the block. The chip must balance to the block's own latency, 1.56 to
-  5.46 ns at slow (`runs/clock_latency_1.rst`).
+- Closed in 1.0.1: the top's Liberty views read no more slack than the flat
+  routed block at any port (at most 0.1 ps more), and at most 13 ps less, in
+  both modes at slow, typical and fast. Their clock-tree figures bracket
+  every register's latency within 10 ps. Against the flat block the 1.0 views
+  were optimistic by up to 0.83 ns at a data port and 8.5 ns on the reset
+  bounds (`runs/views_1.rst`).
+- The LEF gives no `ANTENNAPARTIALMETALAREA`, so the block's own wire from a
+  pin to its buffer is left out of the chip's antenna ratio on that net.
 - The partition bench's three runs take 35.8 s of processor time together in
   CI at 8c32014, within the 40 s that the sign-off command asks for, but 45 to
   50 s on the loaded machine of the closure run (`runs/release_1.rst`). The
@@ -120,11 +130,12 @@ Other targets:
 | `make channel-final`, `make channel-abstract` | partition to GDS, then its LEF abstract and one Liberty view per corner, each corner in its own session |
 | `make channel-eco` | routed-database ECO of the partition in two passes (variants `eco1`, then `eco`), each with the clock trunks held, then its views from the `eco` database |
 | `make top-final`, `make top-eco` | top to GDS with four partitions, then its two-pass routed-database ECO |
-| `make own-checks` | scan shift simulation, flat timing, rule check (layouts and both abstracts) with its planted-fault and DRC runs, clock and SRAM-input reports, the timing-model comparison |
+| `make own-checks` | scan shift simulation, flat timing, rule check (layouts and both abstracts) with its planted-fault and DRC runs, clock and SRAM-input reports, the timing-view and antenna checks |
 | `make rules-drc-top` | the kit's DRC on a copy of the top's GDS with a wire on every reserved track (about an hour, not part of the own checks) |
-| `make handoff` | each level's GDS, netlist, LEF, Liberty and SPEF of every corner and SDC of each mode from its ECO database into `build/handoff/<level>`, the SDCs with their port budgets resolved; runs `make top-views` first and takes the SPEFs from the sign-off runs |
-| `make top-views` | the top's LEF abstract with Metal5 strips between the reserved tracks and one Liberty view per corner |
-| `make timing-model` | the top's Liberty views timed against the routed block at its ports, both modes, slow and fast |
+| `make handoff` | each level's GDS, netlist and SPEF of every corner and SDC of each mode from its ECO database into `build/handoff/<level>`, the SDCs with their port budgets resolved, then `make top-views`; the SPEFs come from the sign-off runs, so those run first (about 5 min) |
+| `make top-views` | the top's LEF abstract with Metal5 strips between the reserved tracks and antenna figures on its pins, and six Liberty views (`func` and `shift` at slow, typical and fast), each written from the flat routed block in a session of its own |
+| `make timing-model` | every port of each top view against the flat routed block, both modes at slow, typical and fast, and the views' clock-tree figures against the registers' latencies |
+| `make antenna-check` | the LEF's antenna figures against the database, then a copy with one figure removed, which the check must reject |
 | `make cases` | regenerate the bench vectors from the model |
 | `make model-long` | the 30,000-frame drift run of the model (about an hour) |
 
