@@ -7,7 +7,7 @@ a corner in ``func``. Against the flat routed block, both levels' netlists with
 the sign-off runs' extraction, they read up to 0.83 ns more slack at an input
 and 0.45 ns more at an output, the reset bounds up to 8.5 ns more, and their
 ``max_clock_tree_path`` on ``clk`` ends 3.4 ns short of the latest register.
-The causes, each seen in a session of its own:
+The causes, as found on this block:
 
 - ``write_timing_model`` leaves the SDC's 5% OCV derate out. A check arc of
   ``res_tready`` came out as the data delay less the clock latency with
@@ -18,8 +18,10 @@ The causes, each seen in a session of its own:
 - The writer folds a ``set_max_delay -ignore_clock_latency`` bound into a
   setup arc with the capture latency subtracted, and the ``func`` view has only
   the synchronizer's reset arc, not the ``shift`` bypass.
-- The writer leaves the output loads changed after it has run, so nothing may
-  be measured in its session afterwards.
+- Output arrivals measured in the writer's session after it had run came out
+  up to 0.08 ns earlier than in a session of their own, which points at the
+  output loads that the writer sets. The cause was not traced further, and
+  nothing is measured in the writer's session now.
 
 Method
 ------
@@ -93,12 +95,16 @@ and ``signoff_vsi_top_5`` took 4 min 13 s, then::
 
 The last line is the planted fault of ``make antenna-check``: a copy of the
 LEF with the first non-zero gate area removed, which the check rejects as it
-must. ``make timing-model`` and ``make antenna-check`` run again at 38561d6,
+must.
+
+``make timing-model`` and ``make antenna-check`` run again at 38561d6,
 whose change only prints the table line by line, gave the same summary. The
 abstract rule check (``scripts/check_rules.tcl`` on the new LEF) passes, 0 of
 3,002 Metal5 strips within a reserved track's clearance. ``make handoff``
-wrote the same six views and LEF, byte for byte, as the trial runs before it. The twelve bounded ends without a check in ``func`` are reset paths
-that end on a pin which case analysis leaves without a check (one is
+wrote the same six views and LEF, byte for byte, as the trial runs before it.
+
+The twelve bounded ends without a check in ``func`` are reset paths that end
+on a pin which case analysis leaves without a check (one is
 ``u_apb_reset/_6_/A``), where no arc can stand.
 
 Every table gives the slack of the view less that of the block, the most
@@ -115,7 +121,13 @@ check run on the release 1.0 views (``vsi_top_<corner>.lib``, written in
 The writer's own views from the flat block, before the measured values
 replace its arcs (``build/vsi_top/views/eco/raw``), fail too, with 2,977
 problems: inputs up to 0.52 ns optimistic, outputs 0.10 ns, the reset bounds
-5.1 ns, and ``max_clock_tree_path`` on ``clk`` 0.34 ns short.
+5.1 ns, and ``max_clock_tree_path`` on ``clk`` 0.34 ns short. Both runs used
+the script of 6ca97f1 with its settings pointed at the other views::
+
+   TIMING_MODEL_VIEWS=<1.0 hand-off>/vsi_top TIMING_MODEL_VIEW_FILE='vsi_top_%2$s.lib' \
+     openroad -no_init -no_splash -exit scripts/timing_model_check.tcl
+   TIMING_MODEL_VIEWS=build/vsi_top/views/eco/raw TIMING_MODEL_LEF=build/handoff/vsi_top/vsi_top.lef \
+     openroad -no_init -no_splash -exit scripts/timing_model_check.tcl
 
 ``func`` at slow
 ~~~~~~~~~~~~~~~~
