@@ -96,7 +96,7 @@ handoff:
 	  done; \
 	done
 	rm -f $(HANDOFF)/vsi_top/vsi_top*.lib
-	$(MAKE) -j 6 top-views
+	$(MAKE) -j 7 top-views
 	cp $(TOP_VIEWS)/vsi_top.lef $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/vsi_top_$(mode)_$(corner).lib)) $(HANDOFF)/vsi_top/
 
 # The top's LEF abstract with antenna figures on its pins, and one Liberty view for each mode and
@@ -135,13 +135,14 @@ antenna-check:
 	openroad -no_init -no_splash -exit scripts/antenna_check.tcl > build/reports/antenna.log 2>&1 \
 	  || { tail -20 build/reports/antenna.log; exit 1; }
 	grep '^antenna' build/reports/antenna.log
-	awk '!removed && /ANTENNAGATEAREA/ && !/ANTENNAGATEAREA 0\.0000/ {removed = 1; next} {print}' \
+	awk '/^  PIN / {pin = $$2} !removed && /ANTENNAGATEAREA/ && !/ANTENNAGATEAREA 0\.0000/ \
+	  {removed = 1; print pin > "build/reports/antenna_planted.pin"; next} {print}' \
 	  $(HANDOFF)/vsi_top/vsi_top.lef > build/reports/antenna_planted.lef
 	if ANTENNA_LEF=build/reports/antenna_planted.lef openroad -no_init -no_splash -exit scripts/antenna_check.tcl \
 	  > build/reports/antenna_planted.log 2>&1; then \
 	  echo "antenna planted fault: the check passed a LEF with a figure removed"; exit 1; \
 	fi
-	grep -m 2 '^antenna FAIL' build/reports/antenna_planted.log
+	grep -F "antenna FAIL: $$(cat build/reports/antenna_planted.pin) has no ANTENNAGATEAREA" build/reports/antenna_planted.log
 
 # LONG MODEL RUNS, OUTSIDE CI
 model-long:

@@ -1,6 +1,4 @@
 # FLAT ROUTED BLOCK
-# Both levels' final netlists and extractions from the sign-off runs, the partitions as netlists, read as
-# sign-off and the flat timing script read them. Each step raises an error that names what failed.
 proc read_flat_block {corner {signoff_out build/signoff}} {
   set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
   set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}

@@ -137,33 +137,41 @@ if {$side ne ""} {
     if {[dict exists $clock_ports $name]} {
       continue
     }
+    # Each edge and clock apart, so that one arc of a port cannot hide behind another
     foreach {check delay} {setup max hold min} {
-      if {$direction eq "input"} {
-        set paths [find_timing_paths -from $port -path_delay $delay]
-        set far endpoint
-      } else {
-        set paths [find_timing_paths -to $port -path_delay $delay]
-        set far startpoint
-      }
-      set worst {}
-      foreach path $paths {
-        set class [expr {$direction eq "input" ? "input" : "output"}]
-        if {[$path is_path_delay]} {
-          set class bounded
-        } elseif {[[get_property $path $far] is_top_level_port]} {
-          if {$direction ne "input"} {
-            continue
+      foreach edge {rise fall} {
+        if {$direction eq "input"} {
+          set paths [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 1000000 \
+                       -endpoint_path_count 1]
+          set far endpoint
+        } else {
+          set paths [find_timing_paths -${edge}_to $port -path_delay $delay -group_path_count 1000 \
+                       -endpoint_path_count 1000]
+          set far startpoint
+        }
+        set worst {}
+        foreach path $paths {
+          set class [expr {$direction eq "input" ? "input" : "output"}]
+          if {[$path is_path_delay]} {
+            set class bounded
+          } elseif {[[get_property $path $far] is_top_level_port]} {
+            if {$direction ne "input"} {
+              continue
+            }
+            set class through
           }
-          set class through
+          set clock [expr {$direction eq "input" ? [$path target_clk] : [get_property $path startpoint_clock]}]
+          set clock [expr {$clock in {"" NULL} ? "none" : [get_name $clock]}]
+          set slack [get_property $path slack]
+          set key [list $class $clock]
+          if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+            dict set worst $key $slack
+          }
         }
-        set slack [get_property $path slack]
-        if {![dict exists $worst $class] || $slack < [dict get $worst $class]} {
-          dict set worst $class $slack
+        dict for {key slack} $worst {
+          lassign $key class clock
+          figure slack $name $class $check $edge $clock [format %.4f $slack]
         }
-      }
-      foreach class [expr {$direction eq "input" ? {input through bounded} : {output bounded}}] {
-        set value [expr {[dict exists $worst $class] ? [format %.4f [dict get $worst $class]] : "none"}]
-        figure slack $name $class $check $value
       }
     }
   }
@@ -217,7 +225,7 @@ proc read_figures {file} {
     set words [split $line " "]
     switch -- [lindex $words 0] {
       port {dict set figures ports [lindex $words 1] [lindex $words 2]}
-      slack {dict set figures slack [lrange $words 1 3] [lindex $words 4]}
+      slack {dict set figures slack [lrange $words 1 5] [lindex $words 6]}
       latency {dict set figures latency [lrange $words 1 3] [lindex $words 4]}
       fail {dict lappend figures fail [join [lrange $words 1 end]]}
       stop {dict lappend figures stop [join [lrange $words 1 end]]}
@@ -293,32 +301,31 @@ foreach mode $modes {
     # Each port against the bars, and the extremes of each class
     set classes {}
     set stream [open $out/${mode}_${corner}_ports.txt w]
+    dict for {key view_slack} [dict get $view slack] {
+      if {![dict exists $block slack $key]} {
+        fail "$mode $corner: [join $key] has a slack of $view_slack in the view and none in the block"
+      }
+    }
     dict for {key block_slack} [dict get $block slack] {
-      lassign $key port class check
-      set view_slack none
-      if {[dict exists $view slack $key]} {
-        set view_slack [dict get $view slack $key]
-      }
-      if {($block_slack eq "none") != ($view_slack eq "none")} {
-        fail "$mode $corner: $port $class $check slack is $block_slack in the block, $view_slack in the view"
+      lassign $key port class check edge clock
+      if {![dict exists $view slack $key]} {
+        fail "$mode $corner: [join $key] has a slack of $block_slack in the block and none in the view"
         continue
       }
-      if {$block_slack eq "none"} {
-        continue
-      }
+      set view_slack [dict get $view slack $key]
       set difference [expr {$view_slack - $block_slack}]
-      puts $stream [format "%-18s %-8s %-5s %9.4f %9.4f %8.4f" $port $class $check $block_slack $view_slack $difference]
+      puts $stream [format "%-18s %-8s %-5s %-4s %-5s %9.4f %9.4f %8.4f" {*}$key $block_slack $view_slack $difference]
       if {$difference > $optimism} {
-        fail [format "%s %s: %s %s %s view %.4f ns optimistic (block %.4f, view %.4f)" \
-                $mode $corner $port $class $check $difference $block_slack $view_slack]
+        fail [format "%s %s: %s view %.4f ns optimistic (block %.4f, view %.4f)" \
+                $mode $corner [join $key] $difference $block_slack $view_slack]
       }
       if {$difference < -$bar} {
-        fail [format "%s %s: %s %s %s view %.4f ns pessimistic, over %.2f (block %.4f, view %.4f)" \
-                $mode $corner $port $class $check [expr {-$difference}] $bar $block_slack $view_slack]
+        fail [format "%s %s: %s view %.4f ns pessimistic, over %.2f (block %.4f, view %.4f)" \
+                $mode $corner [join $key] [expr {-$difference}] $bar $block_slack $view_slack]
       }
       if {$difference > $worst_optimism} {
         set worst_optimism $difference
-        set worst_optimism_at "$mode $corner $port $class $check"
+        set worst_optimism_at "$mode $corner [join $key]"
       }
       set group "$class $check"
       if {![dict exists $classes $group]} {

@@ -175,8 +175,12 @@ foreach port [all_inputs -no_clocks] {
       set paths [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1]
 
       # A port with no input delay, such as a reset under a bound, has no arrival of its own at its loads,
-      # so the first path gives it.
+      # so the first path gives it, which holds only for a single load.
       if {$start eq "" && [llength $paths]} {
+        if {[llength $pins] != 1} {
+          puts "view FAIL: $port_name has no input delay and [llength $pins] first loads"
+          exit 1
+        }
         set start [get_property [lindex [get_property [lindex $paths 0] points] 1] arrival]
       }
       foreach path $paths {
@@ -390,10 +394,13 @@ proc delay_value {key load group index values} {
   set nominal [table_at $index $values $load]
   set low [expr {[dict get $::outputs $key late] / [dict get $::derate late]}]
   set high [expr {[dict get $::outputs $key early] / [dict get $::derate early]}]
+  if {$high < $low - 0.001} {
+    lappend ::spread [format "%s %.4f ns" [join $key] [expr {$low - $high}]]
+  }
   set target [expr {$high >= $low ? $low + min($::guard, ($high - $low) / 2) : ($low + $high) / 2}]
   set shift [expr {$target - $nominal}]
-  lappend ::report [format "delay %-18s %-5s %-4s nominal %9.5f late %9.5f early %9.5f view %9.5f%s" {*}$key $nominal \
-                      $low $high $target [expr {$high < $low - 0.001 ? " spread over the derates" : ""}]]
+  lappend ::report [format "delay %-18s %-5s %-4s nominal %9.5f late %9.5f early %9.5f view %9.5f" {*}$key $nominal \
+                      $low $high $target]
   return [join [lmap value [split [string map {" " ""} $values] ,] {format %.5f [expr {$value + $shift}]}] ,]
 }
 
@@ -404,6 +411,7 @@ set written {}
 set used {}
 set report {}
 set unmatched {}
+set spread {}
 set pin ""
 set capacitance 0.0
 set delay_arcs 0
@@ -459,6 +467,12 @@ foreach key [dict keys $checks] {
 }
 if {[llength $unmatched]} {
   puts "view FAIL: [llength $unmatched] arcs without a counterpart: [join [lrange $unmatched 0 9] {; }]"
+  exit 1
+}
+
+# One table cannot cover an output whose earliest and latest paths differ by more than the derates.
+if {[llength $spread]} {
+  puts "view FAIL: [llength $spread] outputs spread beyond the derates: [join [lrange $spread 0 9] {; }]"
   exit 1
 }
 
