@@ -162,6 +162,12 @@ if {$side ne ""} {
           }
           set clock [expr {$direction eq "input" ? [$path target_clk] : [get_property $path startpoint_clock]}]
           set clock [expr {$clock in {"" NULL} ? "none" : [get_name $clock]}]
+
+          # A bound that case analysis ends on a pin without a check has no arc to compare with.
+          if {$class eq "bounded" && $clock eq "none" && ![$path is_check]} {
+            figure unchecked $name $edge [get_full_name [get_property $path endpoint]]
+            continue
+          }
           set slack [get_property $path slack]
           set key [list $class $clock]
           if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
@@ -215,7 +221,7 @@ proc fail {message} {
 }
 
 proc read_figures {file} {
-  set figures {ports {} slack {} latency {} fail {} stop {}}
+  set figures {ports {} slack {} latency {} unchecked {} fail {} stop {}}
   if {![file exists $file]} {
     dict lappend figures stop "no figures in $file"
     return $figures
@@ -227,6 +233,7 @@ proc read_figures {file} {
       port {dict set figures ports [lindex $words 1] [lindex $words 2]}
       slack {dict set figures slack [lrange $words 1 5] [lindex $words 6]}
       latency {dict set figures latency [lrange $words 1 3] [lindex $words 4]}
+      unchecked {dict lappend figures unchecked [lrange $words 1 end]}
       fail {dict lappend figures fail [join [lrange $words 1 end]]}
       stop {dict lappend figures stop [join [lrange $words 1 end]]}
       done {dict set figures done 1}
@@ -344,6 +351,11 @@ foreach mode $modes {
                                  $high $high_port $low $low_port [incr count]]
     }
     close $stream
+    if {[llength [dict get $block unchecked]]} {
+      set ends [lsort -unique [lmap entry [dict get $block unchecked] {lindex $entry 2}]]
+      lappend table [format "%-5s %-5s %s" $mode $corner "[llength [dict get $block unchecked]] bounded paths end on\
+        [llength $ends] pins without a check (case analysis), not compared: [join $ends {, }]"]
+    }
     dict for {group entry} $classes {
       lassign $entry block_worst view_worst high high_port low low_port count
       lappend table [format "%-5s %-5s %-8s %-6s %4d %9.3f %9.3f %8.3f %-16s %8.3f %s" $mode $corner \
