@@ -92,9 +92,11 @@ in both modes), and removes its hold check. The Liberty view
 of each mode carries that bound as the reset pin's setup arc: the delay from
 the pin to the farthest reset pin that the mode reaches (the synchronizer in
 ``func``, every flop through the bypass in ``shift``) plus its recovery time,
-with no clock latency subtracted. The chip must time ``rst_n`` and
-``presetn`` with the same bounds. Timed as ordinary clocked inputs, the arcs
-are pessimistic by the block's clock latency.
+with no clock latency subtracted. The chip must bound the two pins in the
+same way, counted from its own reset source, for example
+``set_max_delay 10 -ignore_clock_latency -through [get_pins <instance>/rst_n]``.
+The views write these arcs as setup arcs. Timed as ordinary clocked inputs
+instead, they are pessimistic by the block's clock latency.
 
 Reserved Metal5 tracks
 ======================
@@ -182,9 +184,9 @@ The model writer leaves out the SDC's 5% OCV derate, so the check arcs and
 the clock-tree figures are measured on the flat block with the derate and
 written over the writer's values, and each clock-to-output table is shifted so
 that the chip's own derate gives the block's latest and earliest arrivals.
-At every port, in both modes at slow, typical and fast, the views read no
-more slack than the flat block (at most 0.1 ps more) and at most 13 ps less
-(``runs/views_1.rst``). The fast corner pairs the cells' 1.32 V, -40 C view
+At every port, edge and clock, in both modes at slow, typical and fast, the
+views read at most 0.1 ps more slack than the flat block and at most 13 ps
+less (``runs/views_1.rst``). The fast corner pairs the cells' 1.32 V, -40 C view
 with the SRAMs' 1.32 V, -55 C view, the nearest that the kit provides.
 
 Every signal pin of the LEF carries ``ANTENNAGATEAREA``, the gate area of the
@@ -217,7 +219,7 @@ and both abstracts.
 Release 1.0.1 changes only the hand-off views of ``vsi_top``: six Liberty
 views, one for each mode and corner, checked against the flat block, and
 antenna figures on the LEF pins. Its views were written by ``make handoff``
-at commit 6ca97f1 from the ``eco`` databases of the 1.0 sign-off runs
+at commit f602a5b from the ``eco`` databases of the 1.0 sign-off runs
 (``signoff_vsi_channel_5``, ``signoff_vsi_top_5``), which did not change, so
 those runs stand (``runs/views_1.rst``, run ``views_1``).
 

@@ -52,4 +52,4 @@ signoff_vsi_channel_5,2026-12-25,54c750f,vsi_channel,signoff,0.090,0.000,0.042,,
 signoff_vsi_top_5,2026-12-25,54c750f,vsi_top,signoff,0.585,0.000,0.049,,0,382555,23764,,closure run: one uninterrupted make signoff from a clean clone; SIGNOFF PASS 30 checks; figures equal to signoff_vsi_top_4; clock slew 141 ps at typical; power 194.2 mW; IR 0.152%; reserved-track DRC of the top GDS passes
 release_vsi_channel_2,2026-12-25,54c750f,vsi_channel,signoff,0.090,0.000,0.042,,0,728500,44563,,signoff run --release on the closure run's databases after --record; SIGNOFF PASS 30 checks; nothing open
 release_vsi_top_2,2026-12-25,54c750f,vsi_top,signoff,0.585,0.000,0.049,,0,382555,23764,,signoff run --release on the closure run's databases after --record; SIGNOFF PASS 31 checks; nothing open
-views_1,2026-12-25,6ca97f1,vsi_top,handoff,,,,,,,,,make handoff on the eco databases of signoff_vsi_*_5: six Liberty views of vsi_top from the flat block; make timing-model PASS (most optimistic port +0.0001 ns; most pessimistic -0.013 ns; latency figures 10 ps outside the registers); make antenna-check PASS on 303 pins; the same check on the 1.0 views FAIL with 3008 problems
+views_1,2026-12-25,f602a5b,vsi_top,handoff,,,,,,,,,make handoff on the eco databases of signoff_vsi_*_5: six Liberty views of vsi_top from the flat block (same bytes as at 6ca97f1); make timing-model at 7ed60df PASS (most optimistic port +0.0001 ns; most pessimistic -0.013 ns; clock-tree figures 10 ps outside the registers); make antenna-check PASS on 303 pins with its planted fault; make rules-check PASS; the same view check on the 1.0 views FAIL

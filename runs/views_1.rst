@@ -4,9 +4,10 @@ Hand-off views of the top, release 1.0.1
 The top's Liberty views of release 1.0 were written from the top's routed
 database, with the partitions read through their own Liberty views, one view
 a corner in ``func``. Against the flat routed block, both levels' netlists with
-the sign-off runs' extraction, they read up to 0.83 ns more slack at an input
+the sign-off runs' extraction, they read up to 0.85 ns more slack at an input
 and 0.45 ns more at an output, the reset bounds up to 8.5 ns more, and their
-``max_clock_tree_path`` on ``clk`` ends 3.4 ns short of the latest register.
+``max_clock_tree_path`` on ``clk`` ends 3.4 ns short of the latest register
+at the rising edge.
 The causes, as found on this block:
 
 - ``write_timing_model`` leaves the SDC's 5% OCV derate out. A check arc of
@@ -62,14 +63,18 @@ slow, which is over the 0.30 ns that a view may be pessimistic. The measured
 arcs fold in exactly the derate that the block sees.
 
 The comparison, ``scripts/timing_model_check.tcl`` (``make timing-model``),
-times the flat block and each view with the same SDC, every port and check
-class in both modes at slow, typical and fast. The port budgets count from
+times the flat block and each view with the same SDC, every port, edge, clock
+and check class in both modes at slow, typical and fast. The port budgets count from
 the clock at the block's pin on both sides, since the view has no register
 to refer to, so the absolute slacks below are not the block's sign-off
 slacks (input hold reads negative, for example). A port fails if the view
 reads more than 5 ps more slack than the block, or more than 0.30 ns (slow
 and typical) or 0.15 ns (fast) less. The clock-tree figures must lie outside
-the registers' range by at most 50 ps.
+the registers' range by at most 50 ps. A bounded path that case analysis ends
+on a pin without a check has no arc in a view, so the check lists such paths
+instead of comparing them: in ``func`` the reset bounds end on the bypass
+multiplexers of the five reset synchronizers (``u_core_reset/_6_/A``,
+``u_apb_reset/_6_/A`` and ``_53616_/A1`` in each partition).
 
 Resets
 ------
@@ -83,46 +88,51 @@ chip must put on the two pins, since the arcs are made for them.
 Results
 -------
 
-``make handoff`` at 6ca97f1 on the ``eco`` databases of ``signoff_vsi_channel_5``
-and ``signoff_vsi_top_5`` took 4 min 13 s, then::
+``make handoff`` at f602a5b on the ``eco`` databases of
+``signoff_vsi_channel_5`` and ``signoff_vsi_top_5`` took 5 min 45 s beside
+other runs. It wrote the same six views and LEF, byte for byte, as the run at
+6ca97f1 and the trial runs before it. Then, at 7ed60df for the view check::
 
    view vsi_top_func_slow: 207 inputs, 814 check arcs from the flat block, 93 clock-to-output arcs, 12 bounded ends without a check, guard 0.010 ns, derates 0.9500/1.0500, ...
    antenna figures: 303 signal pins, 211 with gate area, 93 with diffusion area, written to build/vsi_top/views/eco/vsi_top.lef
-   timing_model sessions: 12 in 117 s
-   timing_model: most optimistic port 0.0001 ns (shift typ res_tdata[27] output setup), PASS
+   timing_model sessions: 12 in 172 s
+   timing_model: most optimistic port 0.0001 ns (shift slow res_tdata[2] output setup fall clk), PASS
    antenna PASS: 303 signal pins of build/handoff/vsi_top/vsi_top.lef match the database
    antenna FAIL: clk has no ANTENNAGATEAREA, the database gives 2.9016
+   rules: abstract /work/main/build/vsi_top/views/eco/vsi_top.lef, macro vsi_top 7894.080 x 1576.260 um
+   rules: PASS
 
-The last line is the planted fault of ``make antenna-check``: a copy of the
-LEF with the first non-zero gate area removed, which the check rejects as it
-must.
+The antenna failure is the planted fault of ``make antenna-check``: a copy of
+the LEF with the first non-zero gate area removed (that of ``clk``), which
+the check must reject by that pin's name. ``make rules-check`` passes on both
+layouts and both abstracts, the new LEF with 0 of its 3,002 Metal5 strips
+within a reserved track's clearance.
 
-``make timing-model`` and ``make antenna-check`` run again at 38561d6,
-whose change only prints the table line by line, gave the same summary. The
-abstract rule check (``scripts/check_rules.tcl`` on the new LEF) passes, 0 of
-3,002 Metal5 strips within a reserved track's clearance. ``make handoff``
-wrote the same six views and LEF, byte for byte, as the trial runs before it.
+One arc made optimistic on purpose is caught. In a copy of the ``func`` fast
+view, the setup arc of ``prof0_tdata[0]`` for a rising input was lowered by
+0.5 ns, and the check of that mode and corner fails on it alone::
 
-The twelve bounded ends without a check in ``func`` are reset paths that end
-on a pin which case analysis leaves without a check (one is
-``u_apb_reset/_6_/A``), where no arc can stand.
+   timing_model: most optimistic port 0.4901 ns (func fast prof0_tdata[0] input setup rise clk), FAIL (1 problems, ...)
+
+An earlier version of the check kept one slack a port and class, and passed
+this copy, because the falling input's arc of the same port was the worse.
 
 Every table gives the slack of the view less that of the block, the most
 optimistic port first and the most pessimistic second, in ns. The latency
 rows give the view's figure less the block's. The 1.0 columns are the same
 check run on the release 1.0 views (``vsi_top_<corner>.lib``, written in
-``func``, used for both modes), which fails with 3,008 problems, among them::
+``func``, used for both modes), which fails with 5,970 problems, among them::
 
-   FAIL: func slow: presetn bounded setup view 0.5115 ns optimistic (block 19.5050, view 20.0165)
-   FAIL: func slow: prof0_tlast input setup view 0.5028 ns optimistic (block 5.1029, view 5.6057)
-   FAIL: func slow: prof0_tlast input hold view 0.4434 ns optimistic (block -1.6591, view -1.2157)
-   timing_model: most optimistic port 8.4568 ns (shift slow rst_n bounded setup), FAIL (3008 problems, ...)
+   FAIL: func slow: presetn bounded setup rise pclk view 0.5115 ns optimistic (block 19.5050, view 20.0165)
+   FAIL: func slow: prof0_tlast input setup rise clk view 0.5485 ns optimistic (block 5.1976, view 5.7461)
+   FAIL: func slow: prof0_tlast input setup fall clk view 0.5028 ns optimistic (block 5.1029, view 5.6057)
+   timing_model: most optimistic port 8.4568 ns (shift slow rst_n bounded setup rise clk), FAIL (5970 problems, ...)
 
 The writer's own views from the flat block, before the measured values
-replace its arcs (``build/vsi_top/views/eco/raw``), fail too, with 2,977
-problems: inputs up to 0.52 ns optimistic, outputs 0.10 ns, the reset bounds
+replace its arcs (``build/vsi_top/views/eco/raw``), fail too, with 5,875
+problems: inputs up to 0.52 ns optimistic, outputs 0.11 ns, the reset bounds
 5.1 ns, and ``max_clock_tree_path`` on ``clk`` 0.34 ns short. Both runs used
-the script of 6ca97f1 with its settings pointed at the other views::
+the script of 7ed60df with its settings pointed at the other views::
 
    TIMING_MODEL_VIEWS=<1.0 hand-off>/vsi_top TIMING_MODEL_VIEW_FILE='vsi_top_%2$s.lib' \
      openroad -no_init -no_splash -exit scripts/timing_model_check.tcl
@@ -135,10 +145,10 @@ the script of 6ca97f1 with its settings pointed at the other views::
 ==================== =============== ===============
 class                1.0 view        1.0.1 view
 ==================== =============== ===============
-input setup          +0.832 / +0.070 -0.007 / -0.010
-input hold           +0.663 / -0.035 -0.010 / -0.013
+input setup          +0.853 / +0.070 -0.007 / -0.010
+input hold           +0.680 / -0.035 -0.010 / -0.013
 output setup         +0.451 / +0.071 +0.000 / -0.000
-output hold          -0.065 / -0.389 +0.000 / +0.000
+output hold          -0.064 / -0.408 +0.000 / +0.000
 reset bound          +5.477 / +0.512 -0.010 / -0.010
 ``clk`` min latency  -0.044          -0.010
 ``clk`` max latency  -3.406          +0.010
@@ -152,9 +162,9 @@ reset bound          +5.477 / +0.512 -0.010 / -0.010
 ==================== =============== ===============
 class                1.0 view        1.0.1 view
 ==================== =============== ===============
-input setup          +0.468 / +0.065 -0.007 / -0.010
-input hold           +0.343 / +0.030 -0.010 / -0.012
-output setup         +0.102 / +0.024 +0.000 / +0.000
+input setup          +0.510 / +0.065 -0.007 / -0.010
+input hold           +0.346 / +0.030 -0.010 / -0.012
+output setup         +0.105 / +0.024 +0.000 / +0.000
 output hold          -0.022 / -0.095 +0.000 / +0.000
 reset bound          +3.573 / +0.328 -0.010 / -0.010
 ``clk`` min latency  +0.038          -0.010
@@ -169,10 +179,10 @@ reset bound          +3.573 / +0.328 -0.010 / -0.010
 ==================== =============== ===============
 class                1.0 view        1.0.1 view
 ==================== =============== ===============
-input setup          +0.279 / +0.013 -0.008 / -0.010
-input hold           +0.191 / +0.045 -0.010 / -0.012
-output setup         +0.002 / -0.100 +0.000 / +0.000
-output hold          +0.083 / -0.003 +0.000 / -0.000
+input setup          +0.329 / +0.012 -0.008 / -0.010
+input hold           +0.199 / +0.045 -0.010 / -0.012
+output setup         +0.004 / -0.100 +0.000 / -0.000
+output hold          +0.090 / -0.003 +0.000 / -0.000
 reset bound          +2.511 / +0.231 -0.010 / -0.010
 ``clk`` min latency  +0.074          -0.010
 ``clk`` max latency  -1.455          +0.010
@@ -186,10 +196,10 @@ reset bound          +2.511 / +0.231 -0.010 / -0.010
 ==================== =============== ===============
 class                1.0 view        1.0.1 view
 ==================== =============== ===============
-input setup          +0.832 / +0.070 -0.007 / -0.010
-input hold           +0.663 / -0.035 -0.010 / -0.013
-output setup         +0.451 / +0.071 +0.000 / +0.000
-output hold          -0.065 / -0.389 +0.000 / +0.000
+input setup          +0.853 / +0.070 -0.007 / -0.010
+input hold           +0.680 / -0.035 -0.010 / -0.013
+output setup         +0.451 / +0.071 +0.000 / -0.000
+output hold          -0.064 / -0.408 +0.000 / +0.000
 reset bound          +8.457 / +2.139 -0.010 / -0.010
 ``clk`` min latency  -0.044          -0.010
 ``clk`` max latency  -3.406          +0.010
@@ -203,9 +213,9 @@ reset bound          +8.457 / +2.139 -0.010 / -0.010
 ==================== =============== ===============
 class                1.0 view        1.0.1 view
 ==================== =============== ===============
-input setup          +0.468 / +0.065 -0.007 / -0.010
-input hold           +0.343 / +0.030 -0.010 / -0.012
-output setup         +0.102 / +0.024 +0.000 / +0.000
+input setup          +0.510 / +0.064 -0.007 / -0.010
+input hold           +0.346 / +0.030 -0.010 / -0.012
+output setup         +0.105 / +0.024 +0.000 / +0.000
 output hold          -0.022 / -0.095 +0.000 / +0.000
 reset bound          +5.381 / +1.323 -0.010 / -0.010
 ``clk`` min latency  +0.038          -0.010
@@ -220,10 +230,10 @@ reset bound          +5.381 / +1.323 -0.010 / -0.010
 ==================== =============== ===============
 class                1.0 view        1.0.1 view
 ==================== =============== ===============
-input setup          +0.279 / +0.013 -0.008 / -0.010
-input hold           +0.191 / +0.045 -0.010 / -0.012
-output setup         +0.002 / -0.100 +0.000 / +0.000
-output hold          +0.083 / -0.003 +0.000 / +0.000
+input setup          +0.329 / +0.012 -0.008 / -0.010
+input hold           +0.199 / +0.045 -0.010 / -0.012
+output setup         +0.004 / -0.100 +0.000 / +0.000
+output hold          +0.090 / -0.003 +0.000 / -0.000
 reset bound          +3.639 / +0.854 -0.010 / -0.010
 ``clk`` min latency  +0.074          -0.010
 ``clk`` max latency  -1.455          +0.010
@@ -242,7 +252,7 @@ connected inputs reaches one buffer or delay cell (``clk`` two buffers,
 ``penable`` reaches no gate and has a gate area of 0. No antenna diode sits on
 a pin's net. ``scripts/antenna_check.tcl`` recomputes the figures from the
 database and the cell LEF files as text, and fails on a missing or different
-figure. Run on the release 1.0 LEF it reports 396 problems.
+figure. Run on the release 1.0 LEF it finds 396 figures missing or different.
 
 Not covered
 -----------

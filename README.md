@@ -24,9 +24,10 @@ levels (`runs/release_1.rst`). The RTL is frozen at 09a57c3
 Release 1.0.1 (tagged `v1.0.1`) changes only the top's hand-off views. The
 Liberty views are now one for each mode and corner, written from the flat
 routed block with the SDC's OCV in their check arcs and clock-tree figures,
-and the LEF pins carry antenna figures. `make handoff` wrote them at 6ca97f1
+and the LEF pins carry antenna figures. `make handoff` wrote them at f602a5b
 from the `eco` databases of the 1.0 sign-off runs, and `make timing-model`
-and `make antenna-check` pass on them (`runs/views_1.rst`, run `views_1`).
+(at 7ed60df) and `make antenna-check` pass on them (`runs/views_1.rst`, run
+`views_1`).
 No input of a flow stage changed after 54c750f, so the 1.0 sign-off runs
 stand.
 
@@ -72,11 +73,11 @@ What is closed and what is open:
   Liberty (revision 0.1.3). With the kit's later revision the partitions
   missed setup by 0.17 ns on the databases of 7801a79
   (`runs/flat_timing_3.rst`).
-- Closed in 1.0.1: the top's Liberty views read no more slack than the flat
-  routed block at any port (at most 0.1 ps more), and at most 13 ps less, in
-  both modes at slow, typical and fast. Their clock-tree figures bracket
+- Closed in 1.0.1: at every port, edge and clock, in both modes at slow,
+  typical and fast, the top's Liberty views read at most 0.1 ps more slack
+  than the flat routed block and at most 13 ps less. Their clock-tree figures bracket
   every register's latency within 10 ps. Against the flat block the 1.0 views
-  were optimistic by up to 0.83 ns at a data port and 8.5 ns on the reset
+  were optimistic by up to 0.85 ns at a data port and 8.5 ns on the reset
   bounds (`runs/views_1.rst`).
 - The LEF gives no `ANTENNAPARTIALMETALAREA`, so the block's own wire from a
   pin to its buffer is left out of the chip's antenna ratio on that net.
