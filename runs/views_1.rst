@@ -73,7 +73,7 @@ and typical) or 0.15 ns (fast) less. The clock-tree figures must lie outside
 the registers' range by at most 50 ps. A bounded path that case analysis ends
 on a pin without a check has no arc in a view, so the check lists such paths
 instead of comparing them: in ``func`` the reset bounds end on the bypass
-multiplexers of the five reset synchronizers (``u_core_reset/_6_/A``,
+multiplexers of the six reset synchronizers (``u_core_reset/_6_/A``,
 ``u_apb_reset/_6_/A`` and ``_53616_/A1`` in each partition).
 
 Resets
