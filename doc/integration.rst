@@ -216,12 +216,13 @@ also as release runs with nothing open (``runs/release_1.rst``). Flat timing
 across the hierarchy is met, and the yield-rule check passes on both layouts
 and both abstracts.
 
-Release 1.0.1 changes only the hand-off views of ``vsi_top``: six Liberty
-views, one for each mode and corner, checked against the flat block, and
-antenna figures on the LEF pins. Its views were written by ``make handoff``
-at commit f602a5b from the ``eco`` databases of the 1.0 sign-off runs
-(``signoff_vsi_channel_5``, ``signoff_vsi_top_5``), which did not change, so
-those runs stand (``runs/views_1.rst``, run ``views_1``).
+Release 1.0.1 (commit 3bbf7b6, tagged ``v1.0.1``) changes only the hand-off
+views of ``vsi_top``: six Liberty views, one for each mode and corner, checked
+against the flat block, and antenna figures on the LEF pins. Its views were
+written by ``make handoff`` at commit f602a5b from the ``eco`` databases of
+the 1.0 sign-off runs (``signoff_vsi_channel_5``, ``signoff_vsi_top_5``),
+which did not change, so those runs stand (``runs/views_1.rst``, run
+``views_1``).
 
 These points are left to the chip or were not checked:
 

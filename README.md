@@ -21,15 +21,14 @@ and passed every own script (`runs/signoff_5.rst`). The release runs
 levels (`runs/release_1.rst`). The RTL is frozen at 09a57c3
 (`runs/rtl_freeze.rst`).
 
-Release 1.0.1 (tagged `v1.0.1`) changes only the top's hand-off views. The
-Liberty views are now one for each mode and corner, written from the flat
-routed block with the SDC's OCV in their check arcs and clock-tree figures,
-and the LEF pins carry antenna figures. `make handoff` wrote them at f602a5b
-from the `eco` databases of the 1.0 sign-off runs, and `make timing-model`
-(at 7ed60df) and `make antenna-check` pass on them (`runs/views_1.rst`, run
-`views_1`).
-No input of a flow stage changed after 54c750f, so the 1.0 sign-off runs
-stand.
+Release 1.0.1 is commit 3bbf7b6 (tagged `v1.0.1`). It changes only the top's
+hand-off views. The Liberty views are now one for each mode and corner,
+written from the flat routed block with the SDC's OCV in their check arcs and
+clock-tree figures, and the LEF pins carry antenna figures. `make handoff`
+wrote them at f602a5b from the `eco` databases of the 1.0 sign-off runs, and
+`make timing-model` (at 7ed60df) and `make antenna-check` pass on them
+(`runs/views_1.rst`, run `views_1`). No input of a flow stage changed after
+54c750f, so the 1.0 sign-off runs stand.
 
 <img src="runs/vsi_top_routed.png" width="800" alt="routed vsi_top: four partitions side by side, the top's logic and three SRAMs in the centre column">
 
