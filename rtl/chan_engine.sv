@@ -181,8 +181,8 @@ module chan_engine
   logic [63:0] rotation_word;
   logic [63:0] row_capture;
   logic [63:0] result;
-  logic [11:0] result_tag;
-  logic [1:0]  result_age;
+  logic [47:0] result_tag;
+  logic [11:0] result_age;
   logic        merge_write;
   logic [11:0] merge_tag;
 
@@ -254,10 +254,15 @@ module chan_engine
     write_rotation_address = back_rotation ? back.rotation_address : clear_rotation_address;
   end
 
-  // Every write slot must find its own word in the data-in flop, loaded at most one cycle before.
+  // Every write slot must find its own word in the data-in flop: each row loaded for that word at
+  // most 3 cycles before (rows 0 to 2 of a rotation's new p) and the last row at most one cycle
+  // before. Row 0 of a new q arrives from the lanes' held row.
   logic [11:0] back_tag;
   logic        writing;
   logic [11:0] writing_tag;
+  logic        rows_tagged;
+  logic        rows_recent;
+  logic        row_fresh;
 
   assign back_tag = back.rotation ? {MEMORY_ROTATION, back.rotation_address}
                                   : {back.bank1 ? MEMORY_BANK1 : MEMORY_BANK0, 1'b0, back.bank_address};
@@ -274,10 +279,21 @@ module chan_engine
     writing_tag <= back.write_back ? back_tag : merge_tag;
   end
 
+  always_comb begin
+    rows_tagged = 1'b1;
+    rows_recent = 1'b1;
+    row_fresh = 1'b0;
+    for (int row = 0; row < ROWS_PER_WORD; row++) begin
+      rows_tagged &= result_tag[12 * row +: 12] == writing_tag;
+      rows_recent &= result_age[3 * row +: 3] <= 3'd3;
+      row_fresh |= result_age[3 * row +: 3] <= 3'd1;
+    end
+  end
+
   always_ff @(posedge datapath_clk) begin
     if (rst_n) begin
       if (writing) begin
-        assert (result_tag == writing_tag && result_age <= 2'd1);
+        assert (rows_tagged && rows_recent && row_fresh);
       end
       assert (!coefficient_overrun);
     end

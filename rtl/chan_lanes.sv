@@ -17,8 +17,8 @@ module chan_lanes
   input  logic                              preset,          // load preset_word into the result
   input  logic [63:0]                       preset_word,
   output logic [63:0]                       result,          // data-in word of every memory
-  output logic [11:0]                       result_tag,
-  output logic [1:0]                        result_age,      // cycles since the result was loaded
+  output logic [47:0]                       result_tag,      // tag of each row's last load
+  output logic [11:0]                       result_age,      // cycles since each row's last load, to 7
   output logic                              merge_write,
   output logic [11:0]                       merge_tag,
   output logic signed [ACCUMULATOR_BITS-1:0] total_alpha,
@@ -46,10 +46,15 @@ module chan_lanes
     return saturate((value + W'(8192)) >>> 14);
   endfunction
 
-  // OPERAND WORDS
+  // OPERAND STAGES
+  // The capture word of the issuing operation, and the same word one, two and three cycles later.
+  // Lane l takes row l of the capture word directly. Every other operand reaches a lane through its
+  // late operands, loaded one cycle before their issue from a stage and row that the slot table
+  // names, so the operand trees of the multipliers keep four and seven terms.
   logic [63:0] common_word;
-  logic [63:0] previous_word;
-  logic [63:0] delayed_word;
+  logic [63:0] stage1_word;
+  logic [63:0] stage2_word;
+  logic [63:0] stage3_word;
   logic [63:0] newest_word;
   logic signed [15:0] newest_sample;
 
@@ -62,15 +67,28 @@ module chan_lanes
   end
 
   always_ff @(posedge clk) begin
-    previous_word <= common_word;
-    delayed_word <= previous_word;
+    stage1_word <= common_word;
+    stage2_word <= stage1_word;
+    stage3_word <= stage2_word;
   end
 
   assign newest_word = newest_row[5] ? bank1_word : bank0_word;
   assign newest_sample = newest_word[16 * newest_row[1:0] +: 16];
 
+  function automatic logic [15:0] operand(input logic [2:0] from, input logic [1:0] row,
+                                          input logic [63:0] capture, input logic [63:0] stage1,
+                                          input logic [63:0] stage2, input logic [63:0] stage3,
+                                          input logic [63:0] samples);
+    case (from)
+      FROM_CAPTURE: return capture[16 * row +: 16];
+      FROM_STAGE1:  return stage1[16 * row +: 16];
+      FROM_STAGE2:  return stage2[16 * row +: 16];
+      FROM_STAGE3:  return stage3[16 * row +: 16];
+      default:      return samples[16 * row +: 16];
+    endcase
+  endfunction
+
   // STAGE CONTROL
-  logic [2:0]  action_1;
   logic        reduce_1;
   logic        merge_1;
   logic        emit_1;
@@ -85,7 +103,6 @@ module chan_lanes
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      action_1 <= ACTION_NONE;
       reduce_1 <= 1'b0;
       merge_1 <= 1'b0;
       emit_1 <= 1'b0;
@@ -97,7 +114,6 @@ module chan_lanes
       emit_2 <= 1'b0;
       total_valid <= 1'b0;
     end else begin
-      action_1 <= op.action;
       reduce_1 <= op.reduce;
       merge_1 <= op.merge;
       emit_1 <= op.emit;
@@ -120,7 +136,10 @@ module chan_lanes
   logic signed [W-1:0] alpha [LANES];
   logic signed [W-1:0] beta [LANES];
   logic signed [W-1:0] gamma [LANES];
-  logic [LANES-1:0]    round_load;
+  logic [LANES-1:0]    round_load;    // second stage rounds into the lane's own row
+  logic [LANES-1:0]    round_upper;   // second stage rounds into row 3 (lane 0) or the held row (lane 1)
+  logic [LANES-1:0]    round_release; // the held row goes to row 0 (lane 1)
+  logic signed [15:0]  rounded [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic signed [15:0] x;
@@ -130,19 +149,37 @@ module chan_lanes
     logic signed [24:0] partial_low;
     logic signed [23:0] partial_high;
 
+    // The lane's plan for the next operation and for the issuing one
+    lane_plan_t plan_next;
+    lane_plan_t plan;
+
+    assign plan_next = lane_plan(lane, op_next);
+    assign plan = lane_plan(lane, op);
+
+    // Late operands: the row selection sits at their inputs, a cycle ahead of the issue.
+    logic signed [15:0] late_x;
+    logic signed [15:0] late_y;
+
+    always_ff @(posedge clk) begin
+      late_x <= operand(plan_next.x_from, plan_next.x_row, common_word, stage1_word, stage2_word,
+                        stage3_word, row_samples);
+      late_y <= operand(plan_next.y_from, plan_next.y_row, common_word, stage1_word, stage2_word,
+                        stage3_word, row_samples);
+    end
+
     // Operand choices are decoded a cycle early into one-hot flops per lane,
     // which keeps the decode and its fanout out of the multiplier stage.
     logic [2:0] x_choice;       // bank 0, bank 1, rotation
     logic       x_late;
-    logic [6:0] y_choice;       // capture, previous, cosine, sine, minus sine, row, newest
+    logic [6:0] y_choice;       // capture, late, cosine, sine, row, newest, minus sine
 
     always_ff @(posedge clk) begin
-      x_choice[0] <= !op_next.delayed && op_next.memory == MEMORY_BANK0;
-      x_choice[1] <= !op_next.delayed && op_next.memory == MEMORY_BANK1;
-      x_choice[2] <= !op_next.delayed && op_next.memory != MEMORY_BANK0 && op_next.memory != MEMORY_BANK1;
-      x_late <= op_next.delayed;
+      x_choice[0] <= !plan_next.late && op_next.memory == MEMORY_BANK0;
+      x_choice[1] <= !plan_next.late && op_next.memory == MEMORY_BANK1;
+      x_choice[2] <= !plan_next.late && op_next.memory != MEMORY_BANK0 && op_next.memory != MEMORY_BANK1;
+      x_late <= plan_next.late;
       for (int source = 0; source < 7; source++) begin
-        y_choice[source] <= !op_next.mask && op_next.y_source == 3'(source);
+        y_choice[source] <= !op_next.mask && plan_next.y_source == 3'(source);
       end
     end
 
@@ -150,9 +187,9 @@ module chan_lanes
       x = (bank0_word[16 * lane +: 16] & {16{x_choice[0]}})
         | (bank1_word[16 * lane +: 16] & {16{x_choice[1]}})
         | (rotation_word[16 * lane +: 16] & {16{x_choice[2]}})
-        | (delayed_word[16 * lane +: 16] & {16{x_late}});
+        | (late_x & {16{x_late}});
       y = (x & {16{y_choice[Y_CAPTURE]}})
-        | (previous_word[16 * lane +: 16] & {16{y_choice[Y_PREVIOUS]}})
+        | (late_y & {16{y_choice[Y_LATE]}})
         | (cosine & {16{y_choice[Y_COSINE]}})
         | (sine & {16{y_choice[Y_SINE]}})
         | (minus_sine & {16{y_choice[Y_MINUS_SINE]}})
@@ -177,17 +214,32 @@ module chan_lanes
     logic write_alpha;
     logic write_beta;
     logic write_gamma;
+    logic round;
+    logic upper;
+    logic release_;
     logic accumulate;
 
-    assign accumulate = op.action == ACTION_LOAD || op.action == ACTION_ADD;
+    assign accumulate = plan.action == ACTION_LOAD || plan.action == ACTION_ADD;
 
     always_ff @(posedge clk) begin
-      use_alpha <= (op.select == 2'd0 || op.select == 2'd3) && op.action != ACTION_LOAD;
-      use_beta <= op.select == 2'd1 && op.action != ACTION_LOAD;
-      use_gamma <= op.select == 2'd2 && op.action != ACTION_LOAD;
-      write_alpha <= (op.select == 2'd0 || op.select == 2'd3) && accumulate;
-      write_beta <= op.select == 2'd1 && accumulate;
-      write_gamma <= op.select == 2'd2 && accumulate;
+      use_alpha <= plan.select == 2'd0 && plan.action != ACTION_LOAD;
+      use_beta <= plan.select == 2'd1 && plan.action != ACTION_LOAD;
+      use_gamma <= plan.select == 2'd2 && plan.action != ACTION_LOAD;
+      write_alpha <= plan.select == 2'd0 && accumulate;
+      write_beta <= plan.select == 2'd1 && accumulate;
+      write_gamma <= plan.select == 2'd2 && accumulate;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        round <= 1'b0;
+        upper <= 1'b0;
+        release_ <= 1'b0;
+      end else begin
+        round <= plan.action == ACTION_ROUND;
+        upper <= plan.action == ACTION_ROUND && plan.upper;
+        release_ <= plan.release_;
+      end
     end
 
     // second stage: one carry-save sum of the base, both partial products and the rounding constant
@@ -197,7 +249,7 @@ module chan_lanes
 
     always_comb begin
       base = (alpha[lane] & {W{use_alpha}}) | (beta[lane] & {W{use_beta}}) | (gamma[lane] & {W{use_gamma}});
-      constant = (action_1 == ACTION_ROUND) ? W'(8192) : '0;
+      constant = round ? W'(8192) : '0;
       sum = base + (W'(partial_high) <<< 8) + W'(partial_low) + constant;
     end
 
@@ -213,22 +265,66 @@ module chan_lanes
       end
     end
 
-    assign round_load[lane] = action_1 == ACTION_ROUND;
+    assign round_load[lane] = round && !upper;
+    assign round_upper[lane] = upper;
+    assign round_release[lane] = release_;
+    assign rounded[lane] = saturate(sum >>> 14);
+  end
 
-    always_ff @(posedge clk) begin
+  // RESULT REGISTER
+  // Row l takes lane l's rounds; row 3 takes lane 0's upper rounds. Lane 1's upper round waits in
+  // the held row, which joins row 0 with lane 1's release. Each row keeps the tag and the age of
+  // its last load, for the write-slot assertion of the engine.
+  logic signed [15:0] held_row;
+  logic [11:0]        held_tag;
+  logic [3:0]         row_load;
+  logic [15:0]        row_next [ROWS_PER_WORD];
+
+  always_comb begin
+    for (int row = 0; row < ROWS_PER_WORD; row++) begin
+      row_load[row] = 1'b0;
+      row_next[row] = result[16 * row +: 16];
       if (preset) begin
-        result[16 * lane +: 16] <= preset_word[16 * lane +: 16];
+        row_load[row] = 1'b1;
+        row_next[row] = preset_word[16 * row +: 16];
       end else if (merge_3) begin
-        if (newest_row[1:0] == 2'(lane)) begin
-          result[16 * lane +: 16] <= round_saturate(total_alpha);
-        end else begin
-          result[16 * lane +: 16] <= newest_word[16 * lane +: 16];
-        end
-      end else if (round_load[lane]) begin
-        result[16 * lane +: 16] <= saturate(sum >>> 14);
+        row_load[row] = 1'b1;
+        row_next[row] = (newest_row[1:0] == 2'(row)) ? round_saturate(total_alpha) : newest_word[16 * row +: 16];
       end
     end
+    if (!preset && !merge_3) begin
+      if (round_load[0]) begin
+        row_load[0] = 1'b1;
+        row_next[0] = rounded[0];
+      end else if (round_release[1]) begin
+        row_load[0] = 1'b1;
+        row_next[0] = held_row;
+      end
+      if (round_load[1]) begin
+        row_load[1] = 1'b1;
+        row_next[1] = rounded[1];
+      end
+      if (round_load[2]) begin
+        row_load[2] = 1'b1;
+        row_next[2] = rounded[2];
+      end
+      if (round_upper[0]) begin
+        row_load[3] = 1'b1;
+        row_next[3] = rounded[0];
+      end
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < ROWS_PER_WORD; row++) begin
+      if (row_load[row]) begin
+        result[16 * row +: 16] <= row_next[row];
+      end
+    end
+    if (round_upper[1]) begin
+      held_row <= rounded[1];
+      held_tag <= tag_1;
+    end
   end
 
   // A rounding operation with a masked operand puts the finished samples into the result.
@@ -251,7 +347,10 @@ module chan_lanes
         lane_word[lane] = alpha[lane];
       end
     end
-    lane_total = lane_word[0] + lane_word[1] + lane_word[2] + lane_word[3];
+    lane_total = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_total = lane_total + lane_word[lane];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -267,22 +366,43 @@ module chan_lanes
     end
   end
 
-  // RESULT TAG
+  // RESULT TAGS
+  // The tag of a row is the word that its last load belongs to, its age the cycles since.
+  logic [11:0] row_tag [ROWS_PER_WORD];
+  logic [2:0]  row_age [ROWS_PER_WORD];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_age <= 2'd3;
-    end else if (round_load[0] || merge_3 || preset) begin
-      result_age <= '0;
-    end else if (result_age != 2'd3) begin
-      result_age <= result_age + 2'd1;
+      for (int row = 0; row < ROWS_PER_WORD; row++) begin
+        row_age[row] <= 3'd7;
+      end
+    end else begin
+      for (int row = 0; row < ROWS_PER_WORD; row++) begin
+        if (row_load[row]) begin
+          row_age[row] <= '0;
+        end else if (row_age[row] != 3'd7) begin
+          row_age[row] <= row_age[row] + 3'd1;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (merge_3) begin
-      result_tag <= total_tag;
-    end else if (round_load[0]) begin
-      result_tag <= tag_1;
+    for (int row = 0; row < ROWS_PER_WORD; row++) begin
+      if (merge_3) begin
+        row_tag[row] <= total_tag;
+      end else if (row == 0 && !round_load[0] && round_release[1]) begin
+        row_tag[row] <= held_tag;
+      end else if (row_load[row]) begin
+        row_tag[row] <= tag_1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int row = 0; row < ROWS_PER_WORD; row++) begin
+      result_tag[12 * row +: 12] = row_tag[row];
+      result_age[3 * row +: 3] = row_age[row];
     end
   end
 

@@ -61,7 +61,8 @@ module chan_sequencer
   phase_t     phase;
   task_t      step;
   logic [4:0] word;         // memory word pair within a task
-  logic [1:0] cycle;        // cycle within a word pair
+  logic [2:0] cycle;        // cycle within a word pair
+  logic       half;         // second operation of a word or column: row 3 in lane 0
   logic [9:0] count;        // clear word, or column and word of the other phases
   logic [9:0] bank_count;
   logic [3:0] drain;
@@ -131,10 +132,10 @@ module chan_sequencer
   logic rotate_end;
   logic pair_start;
 
-  assign dot_last = word == 5'd15 && cycle == 2'd2;
-  assign rotate_last = word == 5'd31 && cycle == 2'd3;
+  assign dot_last = word == 5'd15 && cycle == 3'd3;
+  assign rotate_last = word == 5'd31 && cycle == 3'd5;
   assign rotate_end = phase == PAIRS && step == ROTATE && rotate_last;
-  assign pair_start = phase == PAIRS && step == DOT && jacobi && word == 5'd0 && cycle == 2'd0;
+  assign pair_start = phase == PAIRS && step == DOT && jacobi && word == 5'd0 && cycle == 3'd0;
 
   logic last_dot_pair;
 
@@ -167,6 +168,7 @@ module chan_sequencer
       step <= DOT;
       word <= '0;
       cycle <= '0;
+      half <= 1'b0;
       count <= '0;
       bank_count <= '0;
       drain <= '0;
@@ -220,6 +222,7 @@ module chan_sequencer
             phase <= ROW;
             busy <= 1'b1;
             count <= '0;
+            half <= 1'b0;
             sweep_limit <= sweeps;
             component_limit <= components;
           end
@@ -240,12 +243,15 @@ module chan_sequencer
           clear_done <= 1'b1;
         end
 
-        // column in count[9:4], rotation word in count[3:0]
+        // column in count[9:4], rotation word in count[3:0], two operations a word
         ROW: begin
-          count <= count + 10'd1;
-          if (count == 10'd1023) begin
-            phase <= ROW_DRAIN;
-            drain <= '0;
+          half <= !half;
+          if (half) begin
+            count <= count + 10'd1;
+            if (count == 10'd1023) begin
+              phase <= ROW_DRAIN;
+              drain <= '0;
+            end
           end
         end
 
@@ -320,11 +326,11 @@ module chan_sequencer
                 if (!jacobi || head_valid || last_dot_pair) begin
                   step <= WAIT;
                 end
-              end else if (cycle == 2'd2) begin
+              end else if (cycle == 3'd3) begin
                 cycle <= '0;
                 word <= word + 5'd1;
               end else begin
-                cycle <= cycle + 2'd1;
+                cycle <= cycle + 3'd1;
               end
             end
 
@@ -337,9 +343,11 @@ module chan_sequencer
             end
 
             default: begin
-              cycle <= cycle + 2'd1;
-              if (cycle == 2'd3) begin
+              if (cycle == 3'd5) begin
+                cycle <= '0;
                 word <= word + 5'd1;
+              end else begin
+                cycle <= cycle + 3'd1;
               end
               if (rotate_last) begin
                 word <= '0;
@@ -358,6 +366,7 @@ module chan_sequencer
                 end else begin
                   phase <= NORMS;
                   count <= '0;
+                  half <= 1'b0;
                 end
               end
             end
@@ -377,11 +386,14 @@ module chan_sequencer
           end
         end
 
-        // column in count[9:4], bank word in count[3:0]
+        // column in count[9:4], bank word in count[3:0], two operations a word
         NORMS: begin
-          count <= count + 10'd1;
-          if (count == 10'd1023) begin
-            phase <= NORMS_WAIT;
+          half <= !half;
+          if (half) begin
+            count <= count + 10'd1;
+            if (count == 10'd1023) begin
+              phase <= NORMS_WAIT;
+            end
           end
         end
 
@@ -396,22 +408,30 @@ module chan_sequencer
         PROJECT_WAIT: begin
           if (output_empty && !in_flight) begin
             phase <= PROJECT;
+            half <= 1'b0;
           end
         end
 
+        // two operations a column, then two rounding operations
         PROJECT: begin
-          count <= count + 10'd1;
-          if (count[5:0] == 6'd63) begin
-            phase <= PROJECT_ROUND;
+          half <= !half;
+          if (half) begin
+            count <= count + 10'd1;
+            if (count[5:0] == 6'd63) begin
+              phase <= PROJECT_ROUND;
+            end
           end
         end
 
         PROJECT_ROUND: begin
-          in_flight <= 1'b1;
-          if (count == 10'd0) begin
-            phase <= FINISH;
-          end else begin
-            phase <= PROJECT_WAIT;
+          half <= !half;
+          if (half) begin
+            in_flight <= 1'b1;
+            if (count == 10'd0) begin
+              phase <= FINISH;
+            end else begin
+              phase <= PROJECT_WAIT;
+            end
           end
         end
 
@@ -484,11 +504,11 @@ module chan_sequencer
   assign clear_group = count[3:0];
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
-      if ({clear_group, 2'(lane)} == clear_column) begin
-        preset_word[16 * lane +: 16] = 16'(UNIT);
+    for (int row = 0; row < ROWS_PER_WORD; row++) begin
+      if ({clear_group, 2'(row)} == clear_column) begin
+        preset_word[16 * row +: 16] = 16'(UNIT);
       end else begin
-        preset_word[16 * lane +: 16] = '0;
+        preset_word[16 * row +: 16] = '0;
       end
     end
   end
@@ -511,17 +531,19 @@ module chan_sequencer
   always_comb begin
     request = '0;
     op = '0;
-    op.action = ACTION_NONE;
+    op.pattern = PATTERN_NONE;
 
     case (phase)
+      // Slot 0 reads a word of V and multiplies rows 0 to 2, slot 1 row 3.
       ROW: begin
-        request.rotation = 1'b1;
+        request.rotation = !half;
         request.rotation_address = count;
         op.memory = MEMORY_ROTATION;
-        op.y_source = Y_ROW;
-        op.action = (count[3:0] == 4'd0) ? ACTION_LOAD : ACTION_ADD;
+        op.pattern = PATTERN_ROW;
+        op.slot = {2'b00, half};
+        op.first = count[3:0] == 4'd0;
         op.row_word = count[3:0];
-        if (count[3:0] == 4'd15) begin
+        if (count[3:0] == 4'd15 && half) begin
           request.bank0 = !slot[5];
           request.bank1 = slot[5];
           request.bank_address = {count[9:4], slot[4:2]};
@@ -533,93 +555,87 @@ module chan_sequencer
 
       PAIRS: begin
         if (step == DOT) begin
+          // p and q of one bank (Jacobi) or of V (Gram-Schmidt) in cycles 0 and 1 of 4
           op.memory = dot_memory;
-          op.action = (word == 5'd0) ? ACTION_LOAD : ACTION_ADD;
-          op.select = cycle;
-          if (cycle == 2'd2) begin
-            op.delayed = 1'b1;
-            op.y_source = Y_PREVIOUS;
+          op.pattern = PATTERN_DOT;
+          op.slot = cycle;
+          op.first = word == 5'd0;
+          if (cycle == 3'd3) begin
             op.reduce = word == 5'd15;
             op.tag = {2'b11, 9'd0, normalize};
-          end else begin
-            op.y_source = Y_CAPTURE;
+          end else if (cycle[2:1] == 2'b00) begin
             if (jacobi) begin
               request.bank0 = !word_bank;
               request.bank1 = word_bank;
-              request.bank_address = {(cycle == 2'd0) ? dot_p : dot_q, word[2:0]};
+              request.bank_address = {(cycle == 3'd0) ? dot_p : dot_q, word[2:0]};
             end else begin
               request.rotation = 1'b1;
-              request.rotation_address = {(cycle == 2'd0) ? dot_p : dot_q, word[3:0]};
+              request.rotation_address = {(cycle == 3'd0) ? dot_p : dot_q, word[3:0]};
             end
           end
         end else if (step == ROTATE) begin
+          // p and q in cycles 0 and 1 of 6; each returns 8 cycles after its read
           op.memory = rotate_memory;
-          if (cycle[1] == 1'b0) begin
+          op.pattern = PATTERN_ROTATE;
+          op.slot = cycle;
+          op.both = head_both;
+          op.load = word == 5'd0 && cycle == 3'd0;
+          if (cycle[2:1] == 2'b00) begin
             request.bank0 = rotate_memory == MEMORY_BANK0;
             request.bank1 = rotate_memory == MEMORY_BANK1;
             request.rotation = rotate_memory == MEMORY_ROTATION;
-            request.write_back = (cycle == 2'd0) || head_both;
-            request.bank_address = {(cycle == 2'd0) ? head_p : head_q, word[3:1]};
-            request.rotation_address = {(cycle == 2'd0) ? head_p : head_q, word[3:0]};
+            request.write_back = (cycle == 3'd0) || head_both;
+            request.bank_address = {(cycle == 3'd0) ? head_p : head_q, word[3:1]};
+            request.rotation_address = {(cycle == 3'd0) ? head_p : head_q, word[3:0]};
           end
-          case (cycle)
-            2'd0: begin
-              op.y_source = Y_COSINE;
-              op.action = ACTION_LOAD;
-              op.load = word == 5'd0;
-            end
-            2'd1: begin
-              op.y_source = Y_MINUS_SINE;
-              op.action = ACTION_ROUND;
-              op.tag = word[4] ? {MEMORY_ROTATION, head_p, word[3:0]}
-                               : {rotate_memory, 1'b0, head_p, word[3:1]};
-            end
-            2'd2: begin
-              op.delayed = 1'b1;
-              op.y_source = Y_SINE;
-              op.action = ACTION_LOAD;
-            end
-            default: begin
-              op.delayed = 1'b1;
-              op.y_source = Y_COSINE;
-              op.action = head_both ? ACTION_ROUND : ACTION_NONE;
-              op.tag = word[4] ? {MEMORY_ROTATION, head_q, word[3:0]}
-                               : {rotate_memory, 1'b0, head_q, word[3:1]};
-            end
-          endcase
+          // Rows 0 to 2 of the new p round in slot 1 and row 3 in slot 3. The new q rounds in
+          // slot 5, its row 0 in slot 4 into the held row.
+          if (cycle == 3'd1 || cycle == 3'd3) begin
+            op.tag = word[4] ? {MEMORY_ROTATION, head_p, word[3:0]}
+                             : {rotate_memory, 1'b0, head_p, word[3:1]};
+          end else if (cycle == 3'd4 || cycle == 3'd5) begin
+            op.tag = word[4] ? {MEMORY_ROTATION, head_q, word[3:0]}
+                             : {rotate_memory, 1'b0, head_q, word[3:1]};
+          end
         end
       end
 
+      // Slot 0 reads a bank word and squares rows 0 to 2, slot 1 row 3.
       NORMS: begin
-        request.bank0 = !count[3];
-        request.bank1 = count[3];
+        request.bank0 = !count[3] && !half;
+        request.bank1 = count[3] && !half;
         request.bank_address = {count[9:4], count[2:0]};
         op.memory = count[3] ? MEMORY_BANK1 : MEMORY_BANK0;
-        op.y_source = Y_CAPTURE;
-        op.action = (count[3:0] == 4'd0) ? ACTION_LOAD : ACTION_ADD;
-        if (count[3:0] == 4'd15) begin
+        op.pattern = PATTERN_NORMS;
+        op.slot = {2'b00, half};
+        op.first = count[3:0] == 4'd0;
+        if (count[3:0] == 4'd15 && half) begin
           op.reduce = 1'b1;
           op.tag = {2'b10, 4'd0, count[9:4]};
         end
       end
 
+      // Slot 0 reads a word of V and the newest sample's bank word, slot 1 the bank word again.
       PROJECT: begin
-        request.rotation = 1'b1;
+        request.rotation = !half;
         request.rotation_address = {count[5:0], count[9:6]};
         request.bank0 = !slot[5];
         request.bank1 = slot[5];
         request.bank_address = {count[5:0], slot[4:2]};
         op.memory = MEMORY_ROTATION;
-        op.y_source = Y_NEWEST;
+        op.pattern = PATTERN_PROJECT;
+        op.slot = {2'b00, half};
         op.mask = leading;
-        op.action = (count[5:0] == 6'd0) ? ACTION_LOAD : ACTION_ADD;
+        op.first = count[5:0] == 6'd0;
       end
 
+      // Slot 0 rounds rows 1 to 3, slot 1 row 0 and emits the group.
       PROJECT_ROUND: begin
         op.memory = MEMORY_ROTATION;
+        op.pattern = PATTERN_EMIT;
+        op.slot = {2'b00, half};
         op.mask = 1'b1;
-        op.action = ACTION_ROUND;
-        op.emit = 1'b1;
+        op.emit = half;
       end
 
       default: begin

@@ -43,7 +43,10 @@ step top_early bash -c 'make top-synth \
 # FOUR-STATE CHECK
 step xcheck bash tests/xcheck/run.sh
 
-for name in channel_function top_function channel_flow top_early xcheck; do
+# PLANTED SLOT FAULTS, EACH CAUGHT BY ITS OWN ASSERTION
+step slot_faults make -C tests/engine BUILD=$PWD/build/engine CASES=$PWD/build/engine/cases faults
+
+for name in channel_function top_function channel_flow top_early xcheck slot_faults; do
   finish "$name"
 done
 

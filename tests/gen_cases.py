@@ -221,7 +221,7 @@ def malformed_profiles(case, scene):
 
 
 def channel_workload():
-    case = ChannelCase("workload", 32_000_000)
+    case = ChannelCase("workload", 48_000_000)
     rng = random.Random(23)
     scene = Scene(11, walls=3, targets=2)
     full = [0x7FFF_FFFF] * CELLS
@@ -431,7 +431,7 @@ READ_ONLY = [T.ID, T.STATUS, *(T.DROPPED + 4 * n for n in range(CHANNELS)), *(T.
 STATUS_MODELLED = 0x1F            # channel busy and result pending; the other bits are checked where stated
 STATUS_CLEARING = 0x40
 STATUS_BACKPROJECTION = 0x20
-PAIR_INTERVAL = 177               # sts_pair_cycles of every frame, as the partition bench measures it
+PAIR_INTERVAL = 257               # sts_pair_cycles of every frame, as the partition bench measures it
 
 
 class TopCase:
@@ -842,12 +842,13 @@ def top_reset():
 
 
 ALIGN_TIMEOUT = 20_000            # FRAME_TIMEOUT of the alignment run
-LATE_DELAY = ALIGN_TIMEOUT + 2_300  # a late profile's energies then reach the top about 1,000 cycles into the
-                                  # back-projection that the time-out starts, and wait there for it to end
+LATE_DELAY = ALIGN_TIMEOUT + 3_275  # a late profile's energies then reach the top about 460 cycles into the
+                                  # back-projection that the time-out starts, and wait there for it to end; the
+                                  # 3,275 covers a delivery of 64 energies (2,872 cycles at three lanes)
 TRANSPARENT = ((T.BP_B0, 16384), (T.BP_A1, 0), (T.BP_A2, 0), (T.BP_SHIFT, 0))
-# From the end of the late profile of the alignment run, PAIR_CYCLES0 reads 177 from about 335,900 cycles on, once
-# channel 0's sweep has ended (measured). This read ends about 70 cycles before that, while the last rotation runs.
-PAIR_READ_DELAY = 335_826
+# From the end of the late profile of the alignment run, PAIR_CYCLES0 reads 257 from about 497,210 cycles on, once
+# channel 0's sweep has ended (measured). This read ends 57 cycles before that, while the last rotation runs.
+PAIR_READ_DELAY = 497_155
 
 
 def top_alignment():
@@ -932,7 +933,7 @@ def top_alignment():
 
 
 def channel_full_scale():
-    case = ChannelCase("full_scale", 3_000_000)
+    case = ChannelCase("full_scale", 4_500_000)
     full = [0x7FFF_FFFF] * CELLS
     case.start(full)
     case.config(CFG_SWEEPS, 1)
@@ -943,7 +944,7 @@ def channel_full_scale():
 
 
 def channel_random_row():
-    case = ChannelCase("random_row", 3_000_000)
+    case = ChannelCase("random_row", 4_500_000)
     rng = random.Random(23)
     scene = Scene(29, walls=4, targets=2)
     case.start(scene.profile())
@@ -958,7 +959,7 @@ def channel_random_row():
 
 
 def channel_config():
-    case = ChannelCase("config", 3_000_000)
+    case = ChannelCase("config", 4_500_000)
     scene = Scene(53, walls=2, targets=2)
     case.start(scene.profile())
     case.config(CFG_SWEEPS, 0)
@@ -988,7 +989,7 @@ def channel_config():
 
 
 def channel_backpressure():
-    case = ChannelCase("backpressure", 5_000_000)
+    case = ChannelCase("backpressure", 7_500_000)
     rng = random.Random(59)
     full = [0x7FFF_FFFF, 0x8000_0000]
     case.start([rng.choice(full) for _ in range(CELLS)])

@@ -5,16 +5,16 @@ The engine (``chan_engine``) keeps the 64 x 64 window ``B = A V`` and the
 rotation matrix ``V`` of one channel, and each frame turns the new row into
 clean samples. It owns three macros: the window banks ``u_bank0`` and
 ``u_bank1`` (``vsi_sram_512x64``, in ``chan_window``) and ``u_rotation``
-(``vsi_sram_1024x64``, in ``chan_rotation_memory``). Four multiplier lanes do
-every product of the frame, fed straight from the capture flops of the
-macros. A sequencer issues one memory request and one lane operation per
+(``vsi_sram_1024x64``, in ``chan_rotation_memory``). Three multiplier lanes
+do every product of the frame, fed from the capture flops of the macros and
+from three operand stages behind them. A sequencer issues one memory request and one lane operation per
 cycle and never waits on data, except for the rotation coefficients.
 
 =========================== ==============================================================
 unit                        function
 =========================== ==============================================================
 ``chan_sequencer``          frame steps, pair order, memory requests, lane operations
-``chan_lanes``              four 16 x 16 multipliers in two stages, accumulators, rounding
+``chan_lanes``              three 16 x 16 multipliers in two stages, accumulators, rounding
 ``chan_coefficient``        input latch of the dot products, Gram-Schmidt coefficients
 ``chan_cordic``             iterative vectoring and rotation, gain correction
 ``chan_window``             ``u_bank0``, ``u_bank1``, their launch and capture flops
@@ -168,16 +168,16 @@ counts are from the unit bench.
 ============================= ================================================ =============
 step                          work                                             cycles
 ============================= ================================================ =============
-row rotation                  64 columns of 16 ``V`` words, merge into ``B``   1,024
+row rotation                  64 columns of 16 ``V`` words, merge into ``B``   2,048
 drain                         last merge written                               16
-sweeps                        ``sweeps`` x 2,016 pairs                         356,832 each
+sweeps                        ``sweeps`` x 2,016 pairs                         518,112 each
 switch                        last ``V`` write-back of the sweeps              8
-Gram-Schmidt                  64 normalizations and 2,016 column updates       386,880
-column norms                  64 columns of 16 bank words                      1,033
-projection                    16 groups of 4 samples, 65 operations each       1,233
+Gram-Schmidt                  64 normalizations and 2,016 column updates       553,280
+column norms                  64 columns of 16 bank words                      2,057
+projection                    16 groups of 4 samples, 130 operations each      2,264
 ============================= ================================================ =============
 
-``row_release`` pulses after the drain, 1,041 cycles after ``frame_start``.
+``row_release`` pulses after the drain, 2,065 cycles after ``frame_start``.
 The projection figure is with ``clean_ready`` low one cycle in four.
 ``busy`` falls two cycles after the 64th clean sample is taken, and ``t``
 advances.
@@ -196,13 +196,14 @@ being written back.
 
 The sweeps keep one pair dotted ahead: the lanes run ``D(0)``, ``D(1)``,
 ``R(0)``, ``D(2)``, ``R(1)`` and so on, where ``D`` is a pair's dot products
-(48 cycles) and ``R`` its rotation (128 cycles). The CORDIC of pair ``n + 1``
+(64 cycles) and ``R`` its rotation (192 cycles). The CORDIC of pair ``n + 1``
 runs during ``R(n)``. ``D(n + 2)`` reads only columns that ``R(n + 1)`` does
 not touch, because pairs ``n + 1`` and ``n + 2`` are disjoint inside a round
 and at a round boundary by the order above. ``R(n)`` rotates ``B`` first and
-``V`` last, so its window writes are 64 cycles old when ``D(n + 2)`` starts.
+``V`` last, so its window writes are about 90 cycles old when ``D(n + 2)``
+starts.
 Between two ``D`` the sequencer spends one cycle waiting for the
-coefficients, so consecutive pairs start 177 cycles apart.
+coefficients, so consecutive pairs start 257 cycles apart.
 
 Gram-Schmidt runs ``D``, coefficient, ``R`` for each of its 2,080 steps in
 turn, with ``D`` on ``V`` and ``R`` writing back only the updated column.
@@ -213,100 +214,122 @@ Lane pipeline
 
 The sequencer presents a request in cycle ``n - 1``. The launch flops hold it
 in cycle ``n`` (the read cycle), the macro's data is in the capture flop in
-cycle ``n + 2``, and the lane operation issues then. A lane operation reads
-``x`` from a capture flop or from the word captured two cycles earlier, and
-``y`` from the same word, the word captured one cycle earlier, ``c``, ``s``,
-the row register, or the newest window entry. The first stage forms two
-16 x 8 partial products. The second stage adds them, the base (0, an
-accumulator or the first product of a rotation) and the rounding constant in
-one carry-save sum, and loads an accumulator or the result register. The
-subtraction of a rotation uses a negated copy of ``s``, so the lanes only add.
-The operand and accumulator choices are decoded one cycle ahead into flops of
-each lane. The result register drives the data input of all three macros,
-with no logic in between. One adder sums the four lanes' accumulators, alpha,
-beta and gamma in three consecutive cycles after a dot product or a column
-sum ends. The clean samples of a group are rounded by one more operation with
-its operand masked, which leaves them in the result register.
+cycle ``n + 2``, and the lane operation issues then. An operation carries a
+pattern and a slot within it, and each lane decodes its own product from them
+(``lane_plan`` in ``vsi_pkg``), so the rows of a word can move between lanes.
 
-A word pair is four rows of columns ``p`` and ``q``. Its rotation issues
-``c*p``, ``s*q``, ``s*p`` and ``c*q``, one per cycle, one row per lane. The
-slot table of a rotation at four lanes, from the read of ``p`` in cycle 0:
+Lane ``l`` takes ``x`` either from row ``l`` of a capture flop or from its late
+``x`` operand, and ``y`` from ``x``, its late ``y`` operand, ``c``, ``s``,
+``-s``, the row register or the newest window entry. The two late operands of
+a lane are 16-bit flops loaded one cycle before their issue from any row of
+the capture word, of the three operand stages (the words captured one, two and
+three cycles earlier) or of the row register. The row selection therefore
+sits at the flop inputs, and the multiplier operand trees keep the four and
+seven terms that they have at four lanes. The first stage forms two 16 x 8
+partial products. The second stage adds them, the base (0 or an accumulator)
+and the rounding constant in one carry-save sum, and loads an accumulator or
+a row of the result register. The subtraction of a rotation uses a negated
+copy of ``s``, so the lanes only add. The accumulator and round choices are
+decoded one cycle ahead into flops of each lane.
 
-===== =============== =============== =========== ===========================
-cycle ``u_rotation``  lanes issue     result      notes
-===== =============== =============== =========== ===========================
+The result register holds four rows and drives the data input of all three
+macros, with no logic in between. Row ``l`` takes the rounds of lane ``l``,
+and row 3 the rounds that lane 0 marks as upper. An upper round of lane 1 goes
+to a 16-bit held row, which moves to row 0 with lane 1's next round. One adder
+sums the three lanes' accumulators, alpha, beta and gamma in three
+consecutive cycles after a dot product or a column sum ends.
+
+Steps that take whole words use two operations a word. In slot 0 lanes 0 to 2
+take rows 0 to 2 from the capture flop, and in slot 1 lane 0 takes row 3
+through its late operands. The row rotation, the column norms and the
+projection work this way, so each takes twice its four-lane time. In the
+projection lane 0 keeps row 3 in beta, and a group is rounded by two
+operations with ``y`` masked: rows 1 to 3 first, then row 0, which also emits
+the group.
+
+A word pair is four rows of columns ``p`` and ``q``. Its dot products take 12
+products in 4 cycles, with ``p`` and ``q`` of one bank read in cycles 0 and 1
+of every 4:
+
+===== ================== ================== ==================
+cycle lane 0             lane 1             lane 2
+===== ================== ================== ==================
+2     ``p0*p0`` (alpha)  ``p1*p1``          ``p2*p2``
+3     ``q0*q0`` (beta)   ``q1*q1``          ``q2*q2``
+4     ``p0*q0`` (gamma)  ``p1*q1``          ``p2*q2``
+5     ``p3*p3`` (alpha)  ``q3*q3`` (beta)   ``p3*q3`` (gamma)
+===== ================== ================== ==================
+
+Its rotation takes 16 products in 6 cycles. The slot table, from the read of
+``p`` in cycle 0 (``-s*q`` is written ``s*q``):
+
+===== =============== ================= ================= ============ ====================
+cycle ``u_rotation``  lane 0            lane 1            lane 2       result
+===== =============== ================= ================= ============ ====================
 0     read ``p``
 1     read ``q``
-2                     ``c*p``
-3                     ``s*q``
-4     read ``p'``     ``s*p``                     next word pair
-5     read ``q'``     ``c*q``         new ``p``
-6     write ``p``     ``c*p'``        new ``p``
-7     write ``q``     ``s*q'``        new ``q``
-8     read ``p''``    ``s*p'``        new ``q``
-9     read ``q''``    ``c*q'``        new ``p'``
-10    write ``p'``    ``c*p''``       new ``p'``
-11    write ``q'``    ``s*q''``       new ``q'``
-===== =============== =============== =========== ===========================
+2                     ``c*p0``          ``c*p1``          ``c*p2``
+3                     ``s*q0``          ``s*q1``          ``s*q2``
+4                     ``c*p3``          ``s*p1``          ``s*p2``
+5                     ``s*q3``          ``s*p0``                       new ``p``, rows 0-2
+6     read ``p'``     ``s*p3``          ``c*q0`` (held)                new ``p``, rows 0-2
+7     read ``q'``     ``c*q3``          ``c*q1``          ``c*q2``     new ``p``
+8     write ``p``     ``c*p0'``         ``c*p1'``         ``c*p2'``    new ``p``
+9     write ``q``     ``s*q0'``         ``s*q1'``         ``s*q2'``    new ``q``
+===== =============== ================= ================= ============ ====================
 
-``V`` therefore reads in cycles 0 and 1 and writes in cycles 2 and 3 of every
-4, and each word returns exactly 6 cycles after its own read. The banks use
-the same offsets. In the rotation of ``B`` the word pairs alternate between
-the banks every 4 cycles, so each bank reads in cycles 0 and 1 and writes in
-cycles 6 and 7 of every 8, ``u_bank1`` 4 cycles after ``u_bank0``. The dot
-products read ``p`` and ``q`` of one bank in two consecutive cycles and issue
-``p*p``, ``q*q`` and ``p*q`` in three, so they read two cycles in three and
-never write.
+Row 0 of the new ``q`` is rounded in cycle 6 into the held row, since the
+result register must keep the new ``p`` through cycle 8, and joins the other
+three rows at the end of cycle 8. ``V`` therefore reads in cycles 0 and 1 and
+writes in cycles 2 and 3 of every 6, and each word returns exactly 8 cycles
+after its own read. In the rotation of ``B`` the word pairs alternate between
+the banks every 6 cycles, so each bank reads in cycles 0 and 1 and writes in
+cycles 8 and 9 of every 12, ``u_bank1`` 6 cycles after ``u_bank0``. The dot
+products read two cycles in four and never write, so the last ``p`` write of
+a rotation falls between two reads when the next step reads the same memory.
 
-Each write-back is the read request delayed by 6 cycles, and no later delay
-fits. The port of ``V`` is busy in every cycle, and each bank reads in cycles
-0, 1, 8 and 9 of its pattern and writes in cycles 6 and 7, so a write-back of
-7 or 8 cycles lands on another word's write or on a read (Verification gives
-the assertions firing on such a copy of the RTL). An assertion in
-``chan_engine`` checks in every write cycle that the result register holds the
-word of that address and was loaded at most one cycle before, and the port
-modules assert that no read meets a write. The sequencer inserts the
-8-cycle switch between the sweeps and Gram-Schmidt, because the last
-rotation's writes to ``V`` would otherwise meet the first reads of ``V``.
+Each write-back is the read request delayed by 8 cycles, the only delay that
+fits. The port of ``V`` is busy four cycles in six, and a write-back of 7 or 9
+cycles lands on a read of the next word pair. ``p`` is needed until 4 cycles
+after its capture (through the third stage into lane 0's late operand) and
+``q`` until 4 cycles after its own. An assertion in ``chan_engine`` checks in
+every write cycle that each row of the result register carries the tag of
+the word being written, every row was loaded at most 3 cycles before and one
+row at most one cycle before. The port modules assert that no read meets a
+write. The sequencer inserts the 8-cycle switch between the sweeps and
+Gram-Schmidt, because the last rotation's writes to ``V`` would otherwise meet
+the first reads of ``V``.
 
 Other lane counts
 -----------------
 
-With the same structure (one word pair in the lanes at a time, products in the
-order above, a shared result register), the issue span of a word pair is
-``ceil(16/LANES)`` cycles:
+With one word pair in the lanes at a time and products in the order above,
+the issue span of a word pair is ``ceil(16/LANES)`` cycles:
 
 ======= ======= ================ ================= ============================= ==========
 lanes   span    new ``p`` ready  new ``q`` ready   writes (``V`` / bank)         closes
 ======= ======= ================ ================= ============================= ==========
-3       6       cycle 6          cycle 9           ``p`` 8, ``q`` 9, period 6    8 cycles
+3       6       cycle 7          cycle 9           ``p`` 8, ``q`` 9, period 6    8 cycles
 4       4       cycle 5          cycle 7           ``p`` 6, ``q`` 7, period 4    6 cycles
 5       4       cycle 5          cycle 7           as four lanes                 6 cycles
 6       3       cycle 5          cycle 6           ``q`` lands on a read slot    no
 ======= ======= ================ ================= ============================= ==========
 
-* At three lanes the rows of a word move between lanes, and the write-back
-  closes at exactly 8 cycles. A pair takes 64 + 192 cycles against its budget
-  of 266. The ``p`` word is still needed 3 cycles after its capture and ``q``
-  4 cycles after, beyond the two captures that the lane pipeline keeps, so
-  three lanes need more operand stages and row selection (Hierarchy and
-  levels, Multiplier lanes).
+* At three lanes the rows of a word move between lanes, the write-back closes
+  at exactly 8 cycles, and one result register is not enough. The held row
+  above keeps row 0 of the new ``q``. A pair takes 64 + 192 cycles against its
+  budget of 266.
+* At four lanes (release 1.0) each lane keeps its own row, and a pair takes
+  48 + 128 cycles against 200.
 * At five lanes the table is the four-lane one with a lane idle, and a pair
-  still takes 176 cycles against 160. Packing word pairs into the spare lanes
-  would need a different table, and ``V``'s port still moves only one word
-  pair every 4 cycles.
+  still takes 176 cycles against 160.
 * At six lanes the new ``q`` of a bank is ready in cycle 6, the next read of
   that bank, and the shared result register is overwritten in cycle 8. It
-  closes only with a data-in register per bank, and the pair then needs
-  144 cycles against 133 unless ``V``'s rotation overlaps dot products.
+  closes only with a data-in register per bank.
 
-We build four lanes. ``LANES`` sizes the lane array, and the word of four
-samples fixes its value in this RTL. A yosys synthesis of ``chan_engine``
-alone (Booth multipliers, Kogge-Stone adders, slow-corner cells, before
-buffering) gives 19,264 cells, 2,452 of them flops, of which the lanes are
-about 11,900. That alone is above the statement of work's estimate of
-17,000 cells for the partition, and the outline is derived from the
-synthesized count (Partition floorplan and budgets).
+We build three lanes, the usable count nearest the planned size (Hierarchy
+and levels, Multiplier lanes). ``LANES`` sizes the lane array. The slot tables
+above are written for three lanes, and the word of four samples fixes them.
 
 Cycle budgets
 -------------
@@ -314,12 +337,14 @@ Cycle budgets
 ================================= =========== =========================================
 figure                            budget      measured (unit bench)
 ================================= =========== =========================================
-interval between pair starts      200         177, every pair of every sweep
-one sweep                         403,200     356,832
-engine steps other than sweeps    --          390,195 with the output stalled 1 cycle in 4
-four sweeps and the other steps   12,500,000  1,817,523
-fifteen sweeps and the others     12,500,000  5,742,675
+interval between pair starts      266         257, every pair of every sweep
+one sweep                         536,256     518,112
+engine steps other than sweeps    --          559,674 with the output stalled 1 cycle in 4
+four sweeps and the other steps   12,500,000  2,632,122 (sum of the two above)
+fifteen sweeps and the others     12,500,000  8,331,354 (sum of the two above)
 ================================= =========== =========================================
+
+The pair budget is 800/``LANES`` cycles, rounded down.
 
 ``pair_cycles`` holds the longest interval between the first dot-product
 reads of consecutive pairs over all sweeps of the last frame, saturating at

@@ -9,7 +9,7 @@ MODELS := $(SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
           sg13g2_slgcp_1.sv
 PYTHON := cd $(ROOT) && PYTHONPATH=$(ROOT) python3
 
-.PHONY: all model engine units fourstate clean
+.PHONY: all model engine units fourstate faults clean
 
 all: model units engine fourstate
 
@@ -47,6 +47,10 @@ engine: $(BUILD)/engine/Vengine_tb $(foreach case,$(ENGINE_CASES),$(CASES)/$(cas
 	  grep -q "^BENCH PASS" $(BUILD)/abandon$$cycles.log || exit 1; \
 	  ! grep -q "BENCH FAIL\|%Error" $(BUILD)/abandon$$cycles.log || exit 1; \
 	done
+
+# planted slot faults, each of which must fire its own assertion
+faults: $(CASES)/random/count.txt
+	@BUILD=$(BUILD) CASES=$(CASES) MODELS="$(MODELS)" ./faults.sh
 
 $(BUILD)/cordic/Vcordic_tb: $(ROOT)/rtl/vsi_pkg.sv $(ROOT)/rtl/chan_cordic.sv cordic_tb.sv
 	mkdir -p $(BUILD)/cordic
