@@ -90,3 +90,10 @@ name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# OUTLINE
+# Die of the outline derived at 52% from the three-lane netlist, under the specification's ceiling
+[[goal]]
+figure = "outline_die_area_um2"
+value = "die_area_um2"
+max = 2383000.0

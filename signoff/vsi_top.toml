@@ -131,3 +131,10 @@ output_ns = [0.0, 9.0]
 name = ["scan_in*", "scan_out*"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# OUTLINE
+# Die of the outline derived from the three-lane partition, under the specification's ceiling
+[[goal]]
+figure = "outline_die_area_um2"
+value = "die_area_um2"
+max = 12292000.0

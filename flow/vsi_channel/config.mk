@@ -53,6 +53,10 @@ export PARTITION_NORTH_BAND = 132.3
 export PARTITION_PIN_HALO = 3.78
 export PARTITION_MACRO_HALO = 7.56
 export PRE_FLOORPLAN_TCL = $(CHANNEL_DIR)/outline.tcl
+# The floorplan script fixes every macro, so the macro placer only checks that the cells fit. It
+# takes the floorplan's keep-out as its halo, not the platform's 40 um.
+export MACRO_PLACE_HALO = 7.56 7.56
+export POST_MACRO_PLACE_TCL = $(CHANNEL_DIR)/blockages.tcl
 export POST_FLOORPLAN_TCL = $(CHANNEL_DIR)/floorplan.tcl
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/fastroute.tcl

@@ -197,14 +197,3 @@ foreach net [$block getNets] {
   incr split
 }
 utl::info FLW 935 "macros: $split nets split into a branch for each channel"
-
-# SOFT BLOCKAGES WEST OF THE EAST REGION
-# The bands west of the east region are kept free too, since a gate in the south band that reads
-# u_state's flops would cross the macro to reach them.
-foreach {low high} [list [$core yMin] [[$state getBBox] yMin] \
-                         [[$state getBBox] yMax] [[$bank1 getBBox] yMin] \
-                         [[$bank0 getBBox] yMax] [[$rotation getBBox] yMin] \
-                         [[$rotation getBBox] yMax] [$core yMax]] {
-  set blockage [odb::dbBlockage_create $block [$core xMin] $low $east $high]
-  $blockage setSoft
-}
