@@ -52,3 +52,30 @@ report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance sl
   > $reports/${mode}_slow_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/${mode}_slow_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${mode}_slow_drv.rpt
+
+# LANE ENDPOINTS
+# Worst setup slack into each group of the lanes' flops, the multipliers and the operand stages apart.
+set lanes u_engine.u_lanes
+foreach {group pattern} [list \
+    "partial products" "$lanes.g_lane*.partial_*" \
+    "accumulators" "$lanes.alpha* $lanes.beta* $lanes.gamma*" \
+    "late operands" "$lanes.g_lane*.late_*" \
+    "operand stages" "$lanes.stage*_word*" \
+    "result rows" "$lanes.result* $lanes.held_row*" \
+    "lane sums" "$lanes.total_*"] {
+  set pins {}
+  foreach name $pattern {
+    foreach inst [get_cells -quiet $name] {
+      set pin [get_pins -quiet [get_full_name $inst]/D]
+      if {$pin ne ""} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {$pins eq {}} {
+    utl::error FLW 941 "no flops found for the lane group $group"
+  }
+  set path_end [lindex [find_timing_paths -path_delay max -to $pins -group_path_count 1] 0]
+  puts [format "placed %s slow lanes: %-16s %5d flops, worst setup slack %.3f ns" $mode $group [llength $pins] \
+    [sta::time_sta_ui [$path_end slack]]]
+}
