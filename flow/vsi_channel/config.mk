@@ -69,7 +69,10 @@ export IO_PLACER_V = Metal4
 export PRE_IO_PLACEMENT_TCL = $(CHANNEL_DIR)/pins.tcl
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
-export PLACE_DENSITY = 0.55
+# Every cell sits in the east region, at about 54% of it, because the macro column with its channels
+# and bands is blocked. At a target of 0.55 the last iterations spread the cells over the whole
+# region, the wirelength rose by half and global routing overflowed.
+export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CHANNEL_DIR)/place_channel_flops.tcl
