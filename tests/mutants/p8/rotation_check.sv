@@ -9,15 +9,10 @@ module rotation_check
   input lane_op_t      op_access,
   input lane_op_t      op_issue
 );
-  logic       launch_enable;
-  logic       launch_write;
-  logic       macro_changed;
-  logic       word_changed;
-  logic       previous_changed;
-  logic       delayed_changed;
-  logic       x_rotation;
-  logic       x_late;
-  logic [6:0] y_choice;
+  logic launch_enable;
+  logic launch_write;
+  logic macro_changed;
+  logic word_changed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -37,25 +32,72 @@ module rotation_check
       macro_changed <= 1'b0;
     end
     word_changed <= macro_changed;
-    previous_changed <= word_changed && op_issue.memory != MEMORY_BANK0 && op_issue.memory != MEMORY_BANK1;
-    delayed_changed <= previous_changed;
-    x_rotation <= !op_access.delayed && op_access.memory != MEMORY_BANK0 && op_access.memory != MEMORY_BANK1;
-    x_late <= op_access.delayed;
-    for (int source = 0; source < 7; source++) begin
-      y_choice[source] <= !op_access.mask && op_access.y_source == 3'(source);
-    end
   end
 
-  logic x_changed;
-  logic y_changed;
-  logic product_used;
+  // OPERAND STAGES
+  // A marked rotation word moves down the operand stages for three more cycles, whatever the later
+  // operations read.
+  logic common_changed;
+  logic stage1_changed;
+  logic stage2_changed;
+  logic stage3_changed;
 
-  assign x_changed = x_rotation && word_changed || x_late && delayed_changed;
-  assign y_changed = y_choice[Y_CAPTURE] && x_changed || y_choice[Y_PREVIOUS] && previous_changed;
-  assign product_used = op_issue.action == ACTION_LOAD || op_issue.action == ACTION_ADD
-                     || op_issue.action == ACTION_ROUND;
+  assign common_changed = word_changed && op_issue.memory != MEMORY_BANK0 && op_issue.memory != MEMORY_BANK1;
 
-  always_comb assert (!(product_used && (y_changed || x_changed && y_choice != '0)));
+  always_ff @(posedge clk) begin
+    stage1_changed <= common_changed;
+    stage2_changed <= stage1_changed;
+    stage3_changed <= stage2_changed;
+  end
+
+  function automatic logic source_changed(input logic [2:0] from, input logic capture, input logic stage1,
+                                          input logic stage2, input logic stage3);
+    case (from)
+      FROM_CAPTURE: return capture;
+      FROM_STAGE1:  return stage1;
+      FROM_STAGE2:  return stage2;
+      FROM_STAGE3:  return stage3;
+      default:      return 1'b0;
+    endcase
+  endfunction
+
+  // LANES
+  logic [LANES-1:0] lane_fault;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    lane_plan_t plan_next;
+    lane_plan_t plan;
+    logic       x_rotation;
+    logic       x_late;
+    logic       late_x_changed;
+    logic       late_y_changed;
+    logic [6:0] y_choice;
+    logic       x_changed;
+    logic       y_changed;
+    logic       product_used;
+
+    assign plan_next = lane_plan(lane, op_access);
+    assign plan = lane_plan(lane, op_issue);
+
+    always_ff @(posedge clk) begin
+      x_rotation <= !plan_next.late && op_access.memory != MEMORY_BANK0 && op_access.memory != MEMORY_BANK1;
+      x_late <= plan_next.late;
+      late_x_changed <= source_changed(plan_next.x_from, common_changed, stage1_changed, stage2_changed,
+                                       stage3_changed);
+      late_y_changed <= source_changed(plan_next.y_from, common_changed, stage1_changed, stage2_changed,
+                                       stage3_changed);
+      for (int source = 0; source < 7; source++) begin
+        y_choice[source] <= !op_access.mask && plan_next.y_source == 3'(source);
+      end
+    end
+
+    assign x_changed = x_rotation && word_changed || x_late && late_x_changed;
+    assign y_changed = y_choice[Y_CAPTURE] && x_changed || y_choice[Y_LATE] && late_y_changed;
+    assign product_used = plan.action == ACTION_LOAD || plan.action == ACTION_ADD || plan.action == ACTION_ROUND;
+    assign lane_fault[lane] = product_used && (y_changed || x_changed && y_choice != '0);
+  end
+
+  always_comb assert (lane_fault == '0);
 endmodule
 
 bind chan_engine rotation_check u_rotation_check (.clk(datapath_clk), .rst_n(rst_n), .request(request),
