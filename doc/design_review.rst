@@ -890,3 +890,180 @@ C1.8. The die-area goals were said to admit no growth
    * - Status
      - Passing. Both goals are met in ``signoff_vsi_channel_5`` and
        ``signoff_vsi_top_5`` (``runs/signoff_5.rst``).
+
+Three-lane change
+=================
+
+Release 1.1 takes the partition from four multiplier lanes to three
+(Hierarchy and levels, Multiplier lanes). Its review read the three-lane slot
+table, the benches and the budgets against the statement of work and the
+specification, and found six cases. This review numbers them S1 to S6 on its
+own, apart from the S findings of the first review above.
+
+======= ============================================== ========== ==========================================================
+finding case                                           severity   status
+======= ============================================== ========== ==========================================================
+S1      one result register cannot serve three lanes   serious    passing (held row, write-slot assertion, planted faults,
+                                                                  ``workload`` in @@CH@@)
+S2      the cases carry four-lane timing               serious    passing (both benches at three lanes, @@CH@@, @@TOP@@)
+S3      a row select lengthens the worst path          serious    passing (placed and signed-off timing, @@CH@@)
+S4      the dot products are not unchanged             minor      passing (port assertions, planted faults)
+S5      tie-cell sharing moves no die area             minor      taken out of the change, no test
+S6      the east region's loss was overstated          minor      passing (outline derived again, @@CH@@)
+======= ============================================== ========== ==========================================================
+
+S1. One result register cannot serve the three-lane table
+---------------------------------------------------------
+
+.. list-table::
+   :widths: 18 82
+
+   * - Case
+     - With three products a cycle in the order ``c*p``, ``s*q``, ``s*p``,
+       ``c*q``, the rounds of ``c*q0`` to ``c*q2`` load the result register
+       at the end of cycle 7, so the write of the new ``p`` in cycle 8 stores
+       three rows of the new ``q``.
+   * - Severity
+     - serious
+   * - Fix
+     - A 16-bit held row in ``chan_lanes``. Row 0 of the new ``q`` is
+       rounded in cycle 6 into the held row, the other three rows in cycle 7,
+       and the held row joins them at the end of cycle 8. Rows 0 to 2 of the
+       new ``p`` are rounded in cycle 3 and row 3 in cycle 5 (the slot table
+       is in the engine section).
+   * - Covered by
+     - The write-slot assertion of ``chan_engine``, now per row of the result
+       register with the held row's tag, in every partition run. The planted
+       faults ``write_slot_held``, ``write_slot_held_late`` and
+       ``write_slot_row3`` of ``tests/engine/faults.sh`` (CI step
+       ``slot_faults``). The partition ``workload``.
+   * - Status
+     - Passing. Each planted fault fires the assertion at the first rotation
+       (cycle 3,239 or 3,240 of the unit bench's random case), and the
+       partition's three runs pass with the assertion live (@@CH@@).
+
+S2. The benches' cases carry four-lane timing
+---------------------------------------------
+
+.. list-table::
+   :widths: 18 82
+
+   * - Case
+     - The top reads ``PAIR_CYCLES`` against 177, the alignment read is timed
+       to land just before channel 0's sweep ends at four lanes, and the
+       partition workload needs about 39 M cycles against a 32 M watchdog.
+   * - Severity
+     - serious
+   * - Fix
+     - Only the lane-timing constants of ``tests/gen_cases.py`` change:
+       ``PAIR_INTERVAL`` 257, ``PAIR_READ_DELAY`` 497,155 (was 335,826), the
+       watchdogs of the partition cases that now run longer, and
+       ``LATE_DELAY`` (``ALIGN_TIMEOUT`` + 3,275, was + 2,300). The last one
+       was not in the change's plan. A delivery of 64 energies takes 2,872
+       cycles at three lanes against 1,897 at four, because the projection
+       runs at half its rate, so a late profile's energies reached the top
+       before the time-out's image and channel 1 was no longer late. Every
+       frame and every check stays.
+   * - Covered by
+     - Both benches, locked, with the new cases. The alignment read measured
+       against channel 0's update of ``sts_pair_cycles``.
+   * - Status
+     - Passing (@@CH@@, @@TOP@@). The alignment read ends 57 cycles before
+       ``PAIR_CYCLES0`` changes at three lanes (cycle 538,229 against
+       538,286), as at four lanes (375,925 against 375,982), and channel 1's
+       first late energy arrives 462 cycles after the time-out's image starts
+       at both lane counts.
+
+S3. A row select lengthens the worst path
+-----------------------------------------
+
+.. list-table::
+   :widths: 18 82
+
+   * - Case
+     - A row select on every lane operand widens the ``x`` tree from 4 terms
+       to at least 12, one more gate level on the 1.0 worst path.
+   * - Severity
+     - serious
+   * - Fix
+     - A lane takes a capture word directly only for its own row. Every other
+       row reaches it through its late operands, 16-bit flops loaded one
+       cycle ahead from any row of the capture word or of three operand
+       stages, so the row selection sits before a flop. The operand trees
+       keep 4 terms for ``x`` and 7 for ``y``.
+   * - Covered by
+     - Placed timing of the partition at the slow corner with scan flops,
+       clock gates, 5% derates and uncertainty, reported for each group of
+       lane flops (``flow/vsi_channel/timing.tcl``), and the sign-off run.
+   * - Status
+     - Passing. At placement the operand stages have @@OS@@ ns and the late
+       operands @@LO@@ ns, and the worst lane path is @@LP@@ ns. The first
+       full build (d2b7322) took the newest window entry straight into every
+       lane's ``y`` tree, and its routed partition missed setup by 0.155 ns
+       from ``newest_row`` into lane 2's partial product, while the worst path
+       from a bank word had +0.127 ns. The newest entry now reaches the lanes
+       through their late ``y`` operands, read one operation ahead, and the
+       ``y`` tree lost that term. Signed off at @@SETUP@@ ns (@@CH@@).
+
+S4. The dot products are not unchanged
+--------------------------------------
+
+.. list-table::
+   :widths: 18 82
+
+   * - Case
+     - Twelve products a word pair take 4 cycles at three lanes, not 3.
+   * - Severity
+     - minor
+   * - Fix
+     - Each bank reads ``p`` and ``q`` in cycles 0 and 1 of every 4, and the
+       fourth cycle takes row 3's three products in the three lanes (engine
+       section). The last ``p`` write of a rotation falls between two reads.
+   * - Covered by
+     - The port modules' read-write assertions in every partition run, and
+       the planted faults ``bank_port``, ``rotation_port``,
+       ``rotation_port_delay`` and ``switch_drain`` of
+       ``tests/engine/faults.sh``.
+   * - Status
+     - Passing. Each planted fault fires its own port's assertion, the
+       ``switch_drain`` fault (a 2-cycle switch) at the switch to
+       Gram-Schmidt (cycle 521,215).
+
+S5. Tie-cell sharing moves no die area
+--------------------------------------
+
+.. list-table::
+   :widths: 18 82
+
+   * - Case
+     - The outline counts the synthesized netlist without tie cells, so
+       sharing them removes placed cells and no die area.
+   * - Severity
+     - minor
+   * - Fix
+     - Taken out of the change.
+   * - Covered by
+     - None.
+   * - Status
+     - Closed without a test.
+
+S6. The east region's loss was overstated
+-----------------------------------------
+
+.. list-table::
+   :widths: 18 82
+
+   * - Case
+     - The lanes save at most about 29,750 um2 of cells, less about
+       10,500 um2 added, so the core narrows by at most about 28 um.
+   * - Severity
+     - minor
+   * - Fix
+     - The outline is derived from the synthesized netlist.
+   * - Covered by
+     - The derivation in the specification (Partition floorplan and
+       budgets), the floorplan check of CI and the die-area goals.
+   * - Status
+     - Passing. The padded cells fell by 14,561 um2 and the core by 20.16 um
+       to 1659.84 um, and both die-area goals of the project's configurations
+       are met (@@CH@@, @@TOP@@).

@@ -85,13 +85,15 @@ by either count.
 ================ ============================ ========= ============ ============= ========== ======
 level            instances                    estimate  synthesized  with buffers  RTL        macros
 ================ ============================ ========= ============ ============= ========== ======
-``vsi_channel``  ``u_chan0`` to ``u_chan3``   17,000    33,051 each  41,650 each   09a57c3    4 each
+``vsi_channel``  ``u_chan0`` to ``u_chan3``   17,000    30,836 each  38,931 each   @@RTL@@    4 each
 ``vsi_top``      block top                    12,000    16,341       17,778        ea18cc2    3
 ================ ============================ ========= ============ ============= ========== ======
 
-The partition count is from a synthesis at the frozen RTL, recorded beside
-the first synthesis (run ``vsi_channel_synth_1``) in
-``runs/vsi_channel_synth_1.rst`` and ``runs/sizing_1.rst``. Its figure with
+The partition count is from the flow's synthesis of the three-lane RTL
+(release 1.1). At four lanes (release 1.0.1, RTL 09a57c3) it was 33,051 cells
+without buffers and 41,650 with them, recorded beside the first synthesis (run
+``vsi_channel_synth_1``) in ``runs/vsi_channel_synth_1.rst`` and
+``runs/sizing_1.rst``. Its figure with
 buffers is the size check's ``synth_cells`` and leaves out the four macros,
 which bring it to 41,654. The first synthesis itself, at cc98e65, had 34,538
 cells without buffers. The top count
@@ -152,48 +154,63 @@ Multiplier lanes
 
 ``LANES`` is a parameter of ``vsi_pkg``, planned at 4 and allowed from 3 to 6.
 A value can be used only if its slot table closes and its column pair fits
-800/``LANES`` cycles. The planned value stands unless another usable value
-needs less area and changes the outline. The slot analysis of the engine
-section (Jacobi engine, Other lane counts) gives this:
+800/``LANES`` cycles. Among the usable values the one nearest the planned size
+is taken. The slot analysis of the engine section (Jacobi engine, Other lane
+counts) gives this:
 
-* 3 lanes close the 8-cycle write-back exactly. A pair takes 64 + 192 cycles
-  of lane work, or 257 with the one-cycle wait for the coefficients, against
-  its budget of 266 (771 of 800 as ``pair_cycles * lanes``).
+* 3 lanes close the 8-cycle write-back exactly, with a held row for row 0 of
+  the new ``q``. A pair takes 64 + 192 cycles of lane work, or 257 with the
+  one-cycle wait for the coefficients, against its budget of 266 (771 of 800
+  as ``pair_cycles * lanes``).
 * 4 lanes close it at 6 cycles. A pair takes 177 cycles against 200 (708 of
-  800, ``pair_cycles`` of ``signoff_vsi_channel_5``, ``runs/signoff.csv``).
+  800).
 * 5 lanes close the table but miss the pair budget (176 cycles against 160).
 * 6 lanes do not close.
 
-Three lanes are therefore the only usable alternative. Taking away one of
-the four lanes saves at most a quarter of their cells, about 2,975 a partition
-(``runs/sizing_1.rst``), which would bring it from 33,051 to about 30,076
-cells. That is still nearer the estimate of 17,000, but the area is small. At
-about 10 um2 a cell, which is our assumption for the lanes' adder and
-multiplexer cells and has no record, it is about 29,750 um2 of cells, or about
-57,000 um2 of core at 52%. That is 2.4% of the 2,349,648 um2 core. In its
-present outline a three-lane partition would sit at about 50.7%, inside the
-floorplan check's band, so neither the core height of 1398.60 um nor the top's
-5.01:1 has to change. ``LANES`` stays 4. It is the planned value, and the RTL
-and its slot schedule are written for it and pass every partition run with the
-write-slot assertions active (``runs/signoff_5.rst``).
+Release 1.0 was built with four lanes, the planned value. Its partition came
+out at about twice the estimate (Size of each level), so the sizing rule
+points to three lanes, and release 1.1 has ``LANES`` = 3. The function,
+ports, registers, clocks, modes, memories and scan chains are those of 1.0.
 
-The saving above is an upper bound, because three lanes need more than four
-in other places. At three lanes the ``p`` word is still needed 3 cycles after
-its capture and the ``q`` word 4 cycles after, while the lane pipeline keeps
-only the last two captures. The derivative adds at least:
+Three lanes need more than four in some places, because the rows of a word
+move between lanes and the words are needed longer:
 
-* two more 64-bit operand stages (128 flops)
-* a row-select multiplexer on every lane operand, since the rows of a word
-  move between lanes
-* assembly of each result word from the products of three lanes
+* a third 64-bit operand stage behind the capture flops (the stages hold the
+  words captured one, two and three cycles earlier)
+* two 16-bit late operands a lane, whose inputs select any row of a stage
+  one cycle before the issue, so the multiplier operand trees keep their
+  four-lane terms (the ``y`` tree one fewer, since the newest window entry
+  also comes through the late operand)
+* the 16-bit held row of the result register
+* per-row loads of the result register from the three lanes
 
-The three-lane derivative stays open as area recovery. It needs a three-lane
-slot schedule in the RTL with those additions, a cell count from synthesis,
-the pair budget of 266 cycles checked by the workload, and a design review of
-its own. Note that the outline step takes the width from 52%, so a smaller
-three-lane netlist would come out narrower at the same core height (a core
-about 1639.20 um wide and a top of about 7730.88 um by 1576.26 um, 4.90:1)
-unless the width is held at its present value.
+The saving was measured by ``scripts/engine_size.tcl``, one Yosys synthesis
+of ``chan_engine`` with its hierarchy kept (Booth multipliers, slow-corner
+cells, no buffering), on the RTL of 3bbf7b6 and of 63bf454:
+
+============================ ============ ============ ===========
+figure                       four lanes   three lanes  change
+============================ ============ ============ ===========
+engine cells                 19,742       18,302       -1,440
+lane cells (``chan_lanes``)  12,429       10,886       -1,543
+engine flops                 2,456        2,556        +100
+lane area, um2               165,106      150,393      -14,713
+============================ ============ ============ ===========
+
+The lanes lose 12% of their cells, not the quarter that one lane in four
+would suggest, because the result register, the lane sum, the operand stages
+and the late operands do not shrink with the lane count. The same script does
+not reproduce the record of the four-lane sizing (19,264 engine cells, about
+11,900 in the lanes) exactly, since that synthesis was flat and its script
+was not kept. A flat run of the script gives 19,421 cells at four lanes and
+17,847 at three.
+
+In the partition flow's synthesis the three-lane netlist has 30,836 cells
+without ABC buffers (33,051 at four lanes) and 592,465 um2 of padded cells
+(607,026 um2). That is 14,561 um2 less, inside the plan's bound of at most
+about 19,250 um2 (29,750 um2 of lane cells less about 10,500 um2 added). The
+outline is derived again from it (Partition floorplan and budgets), and the
+partition is 20.16 um narrower.
 
 Clocks, resets and modes
 ========================
@@ -316,12 +333,12 @@ Each partition runs its steps in a fixed order every frame. The lane work of
 the long steps is:
 
 ============================ ==================================== ======================
-step                         lane products                        cycles at four lanes
+step                         lane products                        cycles at three lanes
 ============================ ==================================== ======================
-row rotation (``a V``)       4,096                                1,024
-one column pair              704                                  at most 200
-one sweep                    2,016 pairs                          at most 403,200
-re-orthonormalization        2,080 serial steps                   386,880 (measured)
+row rotation (``a V``)       4,096                                2,048
+one column pair              704                                  at most 266
+one sweep                    2,016 pairs                          at most 536,256
+re-orthonormalization        2,080 serial steps                   553,280 (measured)
 ============================ ==================================== ======================
 
 The budgets that verification holds are these:
@@ -329,34 +346,35 @@ The budgets that verification holds are these:
 * **Column pair.** The interval between the starts of two consecutive pairs
   is at most 800/``LANES`` cycles, for every pair of a sweep and not only on
   average. A pair forms ``alpha``, ``beta`` and ``gamma`` (192 products) and
-  rotates both columns of ``B`` and of ``V`` (512 products). At four lanes
-  that is 176 cycles of lane work against a budget of 200. The CORDIC (two
-  16-iteration passes, 37 cycles) overlaps the lane work. The dot products
-  and the rotations take turns on the lanes: the dot products of pair
-  ``k + 1`` run before the rotation of pair ``k``, so each CORDIC result is
-  ready when its rotation starts. Every pair takes 177 cycles.
+  rotates both columns of ``B`` and of ``V`` (512 products). At three lanes
+  that is 64 + 192 cycles of lane work against a budget of 266. The CORDIC
+  (two 16-iteration passes, 37 cycles) overlaps the lane work. The dot
+  products and the rotations take turns on the lanes: the dot products of
+  pair ``k + 1`` run before the rotation of pair ``k``, so each CORDIC result
+  is ready when its rotation starts. Every pair takes 257 cycles.
 * **Round boundary.** A pair may share a column with the pair still rotating,
   and no column is read before its last rotated word is written back. Each
   round therefore starts with pairs that avoid the previous round's last two
   columns (30 of its 32 pairs qualify).
 * **Frame.** Four sweeps and the rest of the frame's work fit within
-  12,500,000 cycles. At four lanes one sweep takes 356,832 cycles and the
-  other engine steps 390,195 (Gram-Schmidt 386,880 of them), so four sweeps
-  and those steps take 1.82 M cycles and 15 sweeps 5.74 M.
+  12,500,000 cycles. At three lanes one sweep takes 518,112 cycles and the
+  other engine steps about 560,000 (Gram-Schmidt 553,280 of them), so four
+  sweeps and those steps take 2.63 M cycles and 15 sweeps 8.33 M.
 * **Read to write-back.** A rotated word is written back in the write slot
-  that its read fixes, at most 8 cycles after that read. At four lanes each
-  bank reads one word pair and writes one every 8 cycles, the two banks 4
-  cycles apart, and ``V`` reads and writes one word pair every 4 cycles
-  (read, read, write, write). ``V`` is the tight case.
+  that its read fixes, at most 8 cycles after that read. At three lanes each
+  bank reads one word pair and writes one every 12 cycles, the two banks 6
+  cycles apart, and ``V`` reads two words and writes two in every 6 cycles.
+  Each word returns exactly 8 cycles after its read.
 
-To meet the write-back rule on ``V``, the lanes issue ``c*p`` as soon as the
-``p`` word is captured, then ``s*q``, ``s*p`` and ``c*q``, and the rounding
-register drives the macro's data input directly, with no transport stage. The
-new ``q`` word is then written at edge 7 after a read of ``p`` at edge 0 and
-of ``q`` at edge 1. A ``LANES`` value whose slot table does not close within 8
-cycles is not used, whatever its cell count. Above four lanes the single port
-of ``V`` needs 64 cycles a pair, so the rotation of ``V`` must overlap the
-window's dot products.
+To meet the write-back rule, the lanes issue ``c*p`` as soon as the ``p``
+word is captured, and the rounding register drives the macros' data inputs
+directly, with no transport stage. At three lanes the new ``p`` is complete
+at the end of cycle 6 and must stay until its write in cycle 8, so row 0 of
+the new ``q`` waits in a held row and the other three rows are rounded in
+cycle 7. A ``LANES`` value whose slot table does not close within 8 cycles is
+not used, whatever its cell count. Above four lanes the single port of ``V``
+needs 64 cycles a pair, so the rotation of ``V`` must overlap the window's
+dot products.
 
 The engine section gives the slot table of each port at the chosen
 ``LANES``.
@@ -438,33 +456,36 @@ netlist. The sizes and margins are derived in the two sections that follow.
 The outline follows the synthesis, not the statement of work's estimate. The
 partition has about twice the estimated area, so we keep the top at about 5:1
 by giving the partition a taller core. Its core height of 1398.6 um is derived
-from the top's ratio, and its width from 52% utilization. The partition die is
-1700.16 um by 1421.70 um, against about 1.5 mm by 1.2 mm in the implementation
-plan, and the top floorplan comes to 7894.08 um by 1576.26 um, or 5.01:1
-(``runs/vsi_channel_aspect.rst``).
+from the top's ratio, and its width from 52% utilization. At three lanes the
+partition die is 1680.00 um by 1421.70 um, against about 1.5 mm by 1.2 mm in
+the implementation plan, and the top floorplan comes to 7813.44 um by
+1576.26 um, or 4.96:1 (Partition floorplan and budgets).
 
-This outline, fixed at the RTL freeze, is held by a ``die_area_um2`` goal in
-the locked limits of each level:
+The locked limits hold each level's die under a ``die_area_um2`` goal, and
+the project's sign-off configurations add the derived outline as a goal of
+their own (``outline_die_area_um2``):
 
-=============== ================= ====================================== ============================
-level           goal, at most     die of the current database            run
-=============== ================= ====================================== ============================
-``vsi_channel`` 2,420,000 um2     1700.16 x 1421.70 um, 2,417,117 um2    ``signoff_vsi_channel_5``
-``vsi_top``     12,450,000 um2    7894.08 x 1576.26 um, 12,443,123 um2   ``signoff_vsi_top_5``
-=============== ================= ====================================== ============================
+=============== ================= ================= ====================================== ============================
+level           locked goal       derived outline   die of the current database            run
+=============== ================= ================= ====================================== ============================
+``vsi_channel`` 2,420,000 um2     2,388,500 um2     1680.00 x 1421.70 um, 2,388,456 um2    ``signoff_vsi_channel_6``
+``vsi_top``     12,450,000 um2    12,316,100 um2    7813.44 x 1576.26 um, 12,316,013 um2   ``signoff_vsi_top_6``
+=============== ================= ================= ====================================== ============================
 
-Both goals pass in the closure run (``runs/signoff_5.rst``).
+At four lanes (release 1.0.1) the dies were 2,417,117 um2 and 12,443,123 um2
+(``signoff_vsi_channel_5``, ``signoff_vsi_top_5``).
 
-The goals are locked and are not moved, but they leave a little slack:
+The locked goals are not moved. At three lanes they leave more room than at
+four:
 
 * The partition goal admits a die up to 2,420,000 / 1421.70 = 1702.19 um wide,
-  about 2 um (four sites) wider than today.
+  about 22 um wider than the three-lane die.
 * The top goal admits a die up to 12,450,000 / 1576.26 = 7898.44 um wide,
-  about 4.4 um wider than today.
+  about 85 um wider than the three-lane top.
 * The top is 4w + 1093.44 um wide for a partition w wide, so a partition more
-  than two sites (0.96 um) wider fails the top's goal before its own.
-* Neither die can grow in height. One more reserved-track period (2.1 um) on
-  the partition or one more row (3.78 um) on the top exceeds its goal.
+  than about 21 um wider fails the top's goal before its own.
+* The derived-outline goals of the project's configurations hold each die to
+  its derivation, so any growth of either die fails them.
 
 .. include:: spec/partition_budgets.rst
 

@@ -78,13 +78,14 @@ module chan_lanes
   function automatic logic [15:0] operand(input logic [2:0] from, input logic [1:0] row,
                                           input logic [63:0] capture, input logic [63:0] stage1,
                                           input logic [63:0] stage2, input logic [63:0] stage3,
-                                          input logic [63:0] samples);
+                                          input logic [63:0] samples, input logic [15:0] newest);
     case (from)
       FROM_CAPTURE: return capture[16 * row +: 16];
       FROM_STAGE1:  return stage1[16 * row +: 16];
       FROM_STAGE2:  return stage2[16 * row +: 16];
       FROM_STAGE3:  return stage3[16 * row +: 16];
-      default:      return samples[16 * row +: 16];
+      FROM_ROW:     return samples[16 * row +: 16];
+      default:      return newest;
     endcase
   endfunction
 
@@ -162,23 +163,23 @@ module chan_lanes
 
     always_ff @(posedge clk) begin
       late_x <= operand(plan_next.x_from, plan_next.x_row, common_word, stage1_word, stage2_word,
-                        stage3_word, row_samples);
+                        stage3_word, row_samples, newest_sample);
       late_y <= operand(plan_next.y_from, plan_next.y_row, common_word, stage1_word, stage2_word,
-                        stage3_word, row_samples);
+                        stage3_word, row_samples, newest_sample);
     end
 
     // Operand choices are decoded a cycle early into one-hot flops per lane,
     // which keeps the decode and its fanout out of the multiplier stage.
     logic [2:0] x_choice;       // bank 0, bank 1, rotation
     logic       x_late;
-    logic [6:0] y_choice;       // capture, late, cosine, sine, row, newest, minus sine
+    logic [5:0] y_choice;       // capture, late, cosine, sine, row, minus sine
 
     always_ff @(posedge clk) begin
       x_choice[0] <= !plan_next.late && op_next.memory == MEMORY_BANK0;
       x_choice[1] <= !plan_next.late && op_next.memory == MEMORY_BANK1;
       x_choice[2] <= !plan_next.late && op_next.memory != MEMORY_BANK0 && op_next.memory != MEMORY_BANK1;
       x_late <= plan_next.late;
-      for (int source = 0; source < 7; source++) begin
+      for (int source = 0; source < 6; source++) begin
         y_choice[source] <= !op_next.mask && plan_next.y_source == 3'(source);
       end
     end
@@ -193,8 +194,7 @@ module chan_lanes
         | (cosine & {16{y_choice[Y_COSINE]}})
         | (sine & {16{y_choice[Y_SINE]}})
         | (minus_sine & {16{y_choice[Y_MINUS_SINE]}})
-        | (row_samples[16 * lane +: 16] & {16{y_choice[Y_ROW]}})
-        | (newest_sample & {16{y_choice[Y_NEWEST]}});
+        | (row_samples[16 * lane +: 16] & {16{y_choice[Y_ROW]}});
     end
 
     // first stage: two 16x8 partial products

@@ -615,18 +615,26 @@ module chan_sequencer
         end
       end
 
-      // Slot 0 reads a word of V and the newest sample's bank word, slot 1 the bank word again.
+      // Slot 0 reads a word of V and the newest sample's bank word of its column, slot 1 the bank
+      // word of the next column, which the lanes take one operation ahead.
       PROJECT: begin
         request.rotation = !half;
         request.rotation_address = {count[5:0], count[9:6]};
         request.bank0 = !slot[5];
         request.bank1 = slot[5];
-        request.bank_address = {count[5:0], slot[4:2]};
+        request.bank_address = {count[5:0] + 6'(half), slot[4:2]};
         op.memory = MEMORY_ROTATION;
         op.pattern = PATTERN_PROJECT;
         op.slot = {2'b00, half};
         op.mask = leading;
         op.first = count[5:0] == 6'd0;
+      end
+
+      // The bank word of column 0 for the first operation of a group
+      PROJECT_WAIT: begin
+        request.bank0 = !slot[5];
+        request.bank1 = slot[5];
+        request.bank_address = {6'd0, slot[4:2]};
       end
 
       // Slot 0 rounds rows 1 to 3, slot 1 row 0 and emits the group.

@@ -28,8 +28,7 @@ package vsi_pkg;
   parameter logic [2:0] Y_COSINE = 3'd2;
   parameter logic [2:0] Y_SINE = 3'd3;
   parameter logic [2:0] Y_ROW = 3'd4;       // new row samples
-  parameter logic [2:0] Y_NEWEST = 3'd5;    // newest window sample of the column, to every lane
-  parameter logic [2:0] Y_MINUS_SINE = 3'd6;
+  parameter logic [2:0] Y_MINUS_SINE = 3'd5;
   parameter logic [2:0] Y_NONE = 3'd7;
 
   parameter logic [2:0] ACTION_NONE = 3'd0;
@@ -49,12 +48,14 @@ package vsi_pkg;
 
   // Sources of the late operands, loaded one cycle before their issue: a stage and a row. The
   // capture stage is the word in the capture flop of the issuing operation, stage n the word
-  // captured n cycles earlier, and the row stage the new row's samples.
+  // captured n cycles earlier, the row stage the new row's samples, and the newest stage the
+  // newest window sample of the bank word in the capture flop.
   parameter logic [2:0] FROM_CAPTURE = 3'd0;
   parameter logic [2:0] FROM_STAGE1 = 3'd1;
   parameter logic [2:0] FROM_STAGE2 = 3'd2;
   parameter logic [2:0] FROM_STAGE3 = 3'd3;
   parameter logic [2:0] FROM_ROW = 3'd4;
+  parameter logic [2:0] FROM_NEWEST = 3'd5;    // newest window sample of the column in the capture word
 
   typedef struct packed {
     logic [1:0]  memory;     // capture word that feeds x
@@ -98,20 +99,22 @@ package vsi_pkg;
     plan.y_source = Y_NONE;
     case (op.pattern)
       // slot 0: rows 0 to 2 of the word; slot 1: row 3 in lane 0
+      // The projection's newest sample comes through the late y operand, whose bank word the
+      // sequencer reads one operation ahead.
       PATTERN_ROW, PATTERN_NORMS, PATTERN_PROJECT: begin
         if (op.slot == 3'd0) begin
           plan.action = sum;
           plan.y_source = (op.pattern == PATTERN_ROW) ? Y_ROW
-                        : (op.pattern == PATTERN_NORMS) ? Y_CAPTURE : Y_NEWEST;
+                        : (op.pattern == PATTERN_NORMS) ? Y_CAPTURE : Y_LATE;
+          plan.y_from = FROM_NEWEST;
         end else if (lane == 0) begin
           plan.action = (op.pattern == PATTERN_PROJECT) ? sum : ACTION_ADD;
           plan.select = (op.pattern == PATTERN_PROJECT) ? 2'd1 : 2'd0;
           plan.late = 1'b1;
           plan.x_from = FROM_CAPTURE;
           plan.x_row = 2'd3;
-          plan.y_source = (op.pattern == PATTERN_ROW) ? Y_LATE
-                        : (op.pattern == PATTERN_NORMS) ? Y_CAPTURE : Y_NEWEST;
-          plan.y_from = FROM_ROW;
+          plan.y_source = (op.pattern == PATTERN_NORMS) ? Y_CAPTURE : Y_LATE;
+          plan.y_from = (op.pattern == PATTERN_ROW) ? FROM_ROW : FROM_NEWEST;
           plan.y_row = 2'd3;
         end
       end

@@ -96,4 +96,4 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "outline_die_area_um2"
 value = "die_area_um2"
-max = 2383000.0
+max = 2388500.0

@@ -137,4 +137,4 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "outline_die_area_um2"
 value = "die_area_um2"
-max = 12292000.0
+max = 12316100.0

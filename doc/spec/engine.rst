@@ -220,12 +220,14 @@ pattern and a slot within it, and each lane decodes its own product from them
 
 Lane ``l`` takes ``x`` either from row ``l`` of a capture flop or from its late
 ``x`` operand, and ``y`` from ``x``, its late ``y`` operand, ``c``, ``s``,
-``-s``, the row register or the newest window entry. The two late operands of
-a lane are 16-bit flops loaded one cycle before their issue from any row of
-the capture word, of the three operand stages (the words captured one, two and
-three cycles earlier) or of the row register. The row selection therefore
-sits at the flop inputs, and the multiplier operand trees keep the four and
-seven terms that they have at four lanes. The first stage forms two 16 x 8
+``-s`` or the row register. The two late operands of a lane are 16-bit flops
+loaded one cycle before their issue from any row of the capture word, of the
+three operand stages (the words captured one, two and three cycles earlier)
+or of the row register, or from the newest window entry of the bank word in
+the capture flop. The row and entry selection therefore sits at the flop
+inputs. The ``x`` tree keeps the four terms that it has at four lanes, and
+the ``y`` tree has six, one fewer, because the newest window entry no longer
+reaches the multipliers directly. The first stage forms two 16 x 8
 partial products. The second stage adds them, the base (0 or an accumulator)
 and the rounding constant in one carry-save sum, and loads an accumulator or
 a row of the result register. The subtraction of a rotation uses a negated
@@ -243,9 +245,11 @@ Steps that take whole words use two operations a word. In slot 0 lanes 0 to 2
 take rows 0 to 2 from the capture flop, and in slot 1 lane 0 takes row 3
 through its late operands. The row rotation, the column norms and the
 projection work this way, so each takes twice its four-lane time. In the
-projection lane 0 keeps row 3 in beta, and a group is rounded by two
-operations with ``y`` masked: rows 1 to 3 first, then row 0, which also emits
-the group.
+projection every lane takes the newest window entry through its late ``y``
+operand, so the sequencer reads the bank word of a column one operation ahead
+(in slot 1 of the column before, or while it waits for the group). Lane 0
+keeps row 3 in beta, and a group is rounded by two operations with ``y``
+masked: rows 1 to 3 first, then row 0, which also emits the group.
 
 A word pair is four rows of columns ``p`` and ``q``. Its dot products take 12
 products in 4 cycles, with ``p`` and ``q`` of one bank read in cycles 0 and 1

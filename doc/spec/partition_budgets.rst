@@ -60,9 +60,9 @@ scan twin, and the buffers that ABC inserts are left out, because the
 floorplan step removes them.
 
 * macros: 614,640 um2
-* padded cells of the synthesized netlist: 589,457 um2 (30,722 cells, 5,321
+* padded cells of the synthesized netlist: 592,465 um2 (30,836 cells, 5,327
   of them flops, at three lanes)
-* core area at 52%: (614,640 + 589,457) / 0.52 = 2,315,571 um2
+* core area at 52%: (614,640 + 592,465) / 0.52 = 2,321,356 um2
 
 The top places the four partitions side by side. For a partition die of w by
 h, the top die is 4w + 1093.44 um wide and h + 154.56 um tall with the north
@@ -74,23 +74,23 @@ core height of about 1390 um. The core height must be a multiple of 18.9 um
 =============== ============== =================== =========
 core height um  core width um  top die um          top ratio
 =============== ============== =================== =========
-1379.70         1678.56        7888.32 x 1557.36   5.07:1
-1398.60         1656.00        7798.08 x 1576.26   4.95:1
-1417.50         1633.92        7709.76 x 1595.16   4.83:1
+1379.70         1682.88        7905.60 x 1557.36   5.08:1
+1398.60         1659.84        7813.44 x 1576.26   4.96:1
+1417.50         1637.76        7725.12 x 1595.16   4.84:1
 =============== ============== =================== =========
 
 The macro column and its bands need 1395.86 um, so 1379.70 um is too low. We
 keep ``PARTITION_CORE_HEIGHT`` at 1398.60 um, which also gives the ratio
-nearest 5:1. The core width is 2,315,571 / 1398.60 = 1655.6 um, rounded up to
-1656.00 um on the 0.48 um site grid. The north band takes the remaining
-2.74 um of height. The east region is 863.96 um wide, from the macro keep-out
+nearest 5:1. The core width is 2,321,356 / 1398.60 = 1659.8 um, rounded up to
+1659.84 um on the 0.48 um site grid. The north band takes the remaining
+2.74 um of height. The east region is 867.80 um wide, from the macro keep-out
 to the east core edge.
 
 The core starts 10.08 um from the west and east edges, 11.34 um from the south
 edge (rows start on the 3.78 um grid) and 11.76 um from the north edge, so the
-die is 1676.16 um by 1421.70 um (2,382,997 um2) and the top's die is
-7798.08 um by 1576.26 um (12,291,802 um2). The height is 677 reserved-track
-periods and the width is 3,492 sites, so a partition placed on the 0.48 um and
+die is 1680.00 um by 1421.70 um (2,388,456 um2) and the top's die is
+7813.44 um by 1576.26 um (12,316,013 um2). The height is 677 reserved-track
+periods and the width is 3,500 sites, so a partition placed on the 0.48 um and
 2.1 um grid shares its tracks with the top. These two areas are goals of the
 project's sign-off configurations, below the ceilings of the specification's
 limits (2,420,000 and 12,450,000 um2).
@@ -98,8 +98,8 @@ limits (2,420,000 and 12,450,000 um2).
 At four lanes (release 1.0.1) the padded cells were 607,026 um2 (33,051
 cells, 5,238 flops), the core 1680.00 um wide and the die 1700.16 um by
 1421.70 um (2,417,117 um2), with the top at 7894.08 um by 1576.26 um
-(5.01:1). The three-lane netlist is 17,569 um2 of padded cells smaller, so
-the partition is 24 um narrower and the top 96 um.
+(5.01:1). The three-lane netlist is 14,561 um2 of padded cells smaller, so
+the partition is 20.16 um narrower and the top 80.64 um.
 
 Note that the statement of work estimated about 17,000 cells, and the
 implementation plan an outline of about 1.5 mm by 1.2 mm. The synthesized

@@ -12,7 +12,7 @@ wire runs in the corridor, the strip, the two plain channels or the centre.
 
 The outline is computed by ``flow/vsi_top/floorplan.tcl`` from the partition
 abstract, so it follows the abstract when the partition changes. The figures
-below are those of the partition's placed abstract (1700.16 um by 1421.70 um).
+below are those of the three-lane partition's abstract (1680.00 um by 1421.70 um).
 
 Parts of the outline
 --------------------
@@ -20,7 +20,7 @@ Parts of the outline
 =================== ============ ==============================================
 part                size         reason
 =================== ============ ==============================================
-partition           1700.16 x    from the abstract, four times, all R0
+partition           1680.00 x    from the abstract, four times, all R0
                     1421.70 um
 plain channel       20.16 um     between partitions 0/1 and 2/3, 42 sites
 centre region       1014.72 um   512x64 macro (784.48 um) and two wiring
@@ -33,22 +33,22 @@ core margin         19.20 um x,  pin access and grid ends, 18.9 um is nine
                     18.90 um y   reserved-track periods
 =================== ============ ==============================================
 
-The core width is 4 x 1700.16 + 2 x 20.16 + 1014.72 = 7855.68 um and the core
+The core width is 4 x 1680.00 + 2 x 20.16 + 1014.72 = 7775.04 um and the core
 height is 94.50 + 1421.70 + 22.26 = 1538.46 um (407 rows). With the margins the
-die is 7894.08 um by 1576.26 um, or 5.01:1.
+die is 7813.44 um by 1576.26 um, or 4.96:1. At four lanes (release 1.0.1) the
+partition was 1700.16 um wide and the die 7894.08 um by 1576.26 um (5.01:1).
 
 The partitions' top edge lies at y = 113.40 + 1421.70 = 1535.10 um and cuts
 row 401 (1534.68 um to 1538.46 um), so the north strip holds 5 whole rows
 (18.90 um), not 20 um. That is enough. The buffers and hold delay cells of
 the profile inputs are placed in those rows and routed. Their placement was
 last checked on the routed top of 7801a79 and has no run record of its own.
-The closure run's top passes sign-off (``signoff_vsi_top_5``,
-``runs/signoff_5.rst``). One more row would make the die 7894.08 um by
-1580.04 um, about 12,473,000 um2, over the locked goal of 12,450,000 um2.
+One more row would make the die 7813.44 um by 1580.04 um, about
+12,346,000 um2, still under the locked goal of 12,450,000 um2.
 
 In general a partition die of w by h gives a top die of 4w + 1093.44 um by
 h + 154.56 um, as long as the north strip rounds to 22.26 um. The partition
-synthesizes to 33,051 cells against the statement of work's estimate of
+synthesizes to 30,836 cells against the statement of work's estimate of
 17,000, so its area at 52% is about 1.6 times the area in the implementation
 plan. Its height is therefore chosen from this relation for a top of about
 5:1, and its width follows from the area (see the partition floorplan
