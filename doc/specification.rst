@@ -85,7 +85,7 @@ by either count.
 ================ ============================ ========= ============ ============= ========== ======
 level            instances                    estimate  synthesized  with buffers  RTL        macros
 ================ ============================ ========= ============ ============= ========== ======
-``vsi_channel``  ``u_chan0`` to ``u_chan3``   17,000    30,836 each  38,931 each   @@RTL@@    4 each
+``vsi_channel``  ``u_chan0`` to ``u_chan3``   17,000    30,836 each  38,931 each   be77225    4 each
 ``vsi_top``      block top                    12,000    16,341       17,778        ea18cc2    3
 ================ ============================ ========= ============ ============= ========== ======
 
@@ -186,24 +186,23 @@ move between lanes and the words are needed longer:
 
 The saving was measured by ``scripts/engine_size.tcl``, one Yosys synthesis
 of ``chan_engine`` with its hierarchy kept (Booth multipliers, slow-corner
-cells, no buffering), on the RTL of 3bbf7b6 and of 63bf454:
+cells, no buffering), on the RTL of 3bbf7b6 and of be77225:
 
 ============================ ============ ============ ===========
 figure                       four lanes   three lanes  change
 ============================ ============ ============ ===========
-engine cells                 19,742       18,302       -1,440
-lane cells (``chan_lanes``)  12,429       10,886       -1,543
-engine flops                 2,456        2,556        +100
-lane area, um2               165,106      150,393      -14,713
+engine cells                 19,742       17,940       -1,802
+lane cells (``chan_lanes``)  12,429       10,522       -1,907
+engine flops                 2,456        2,553        +97
+lane area, um2               165,106      147,135      -17,971
 ============================ ============ ============ ===========
 
-The lanes lose 12% of their cells, not the quarter that one lane in four
+The lanes lose 15% of their cells, not the quarter that one lane in four
 would suggest, because the result register, the lane sum, the operand stages
 and the late operands do not shrink with the lane count. The same script does
 not reproduce the record of the four-lane sizing (19,264 engine cells, about
 11,900 in the lanes) exactly, since that synthesis was flat and its script
-was not kept. A flat run of the script gives 19,421 cells at four lanes and
-17,847 at three.
+was not kept. A flat run of the script gives 19,421 cells at four lanes.
 
 In the partition flow's synthesis the three-lane netlist has 30,836 cells
 without ABC buffers (33,051 at four lanes) and 592,465 um2 of padded cells

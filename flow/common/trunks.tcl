@@ -211,6 +211,15 @@ proc vsi_trunks::clear_straps {cells} {
   foreach inst $cells {
     set in_tree([$inst getName]) 1
   }
+
+  # A row may start inside a macro's hard keep-out, where no cell may go.
+  set keep_outs {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   foreach inst [$block getInsts] {
     if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
       continue
@@ -265,7 +274,7 @@ proc vsi_trunks::clear_straps {cells} {
                   break
                 }
               }
-              foreach other_band $near {
+              foreach other_band [concat $near $keep_outs] {
                 lassign $other_band bxl byl bxh byh
                 if {$x + $width > $bxl && $x < $bxh && $y + $row_height > $byl && $y < $byh} {
                   set free 0

@@ -70,9 +70,12 @@ export PRE_IO_PLACEMENT_TCL = $(CHANNEL_DIR)/pins.tcl
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 # Every cell sits in the east region, at about 54% of it, because the macro column with its channels
-# and bands is blocked. At a target of 0.55 the last iterations spread the cells over the whole
-# region, the wirelength rose by half and global routing overflowed.
+# and bands is blocked. Global placement stops at 20% overflow: its last iterations toward 10% spread
+# the cells over the whole region and left one placement in two with half as much wire again, slew
+# misses at the SRAM capture flops and, at a target of 0.55, global-route overflow. Detailed
+# placement removes the rest of the overlap.
 export PLACE_DENSITY = 0.60
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.2
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CHANNEL_DIR)/place_channel_flops.tcl

@@ -61,7 +61,7 @@ foreach {group pattern} [list \
     "accumulators" "$lanes.alpha* $lanes.beta* $lanes.gamma*" \
     "late operands" "$lanes.g_lane*.late_*" \
     "operand stages" "$lanes.stage*_word*" \
-    "result rows" "$lanes.result* $lanes.held_row*" \
+    "result rows" "$lanes.emit_samples* $lanes.held_row*" \
     "lane sums" "$lanes.total_*"] {
   set pins {}
   foreach name $pattern {
