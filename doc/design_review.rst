@@ -42,8 +42,8 @@ Summary
 ======= ============================================== ================= ==========================================================
 finding case                                           severity          status
 ======= ============================================== ================= ==========================================================
-R1      rotated words miss their write slot            serious           passing at four lanes (``runs/signoff_5.rst``), sizing
-                                                                         rule moved to C1
+R1      rotated words miss their write slot            serious           passing at three lanes (``signoff_vsi_channel_6``,
+                                                                         planted faults), sizing rule moved to C1
 R2      window overflows on the warm-start product     serious           passing (``workload``, ``runs/signoff_5.rst``)
 R3      row rotation has nowhere to keep the new row   serious           passing (``workload``, ``runs/signoff_5.rst``)
 R4      core reset leaves stale and unknown memories   serious           passing (``reset``, ``runs/signoff_5.rst``, four-state
@@ -61,16 +61,17 @@ R11     hand-off abstract closes the reserved tracks   serious           passing
                                                                          route of a test top over the LEF not run
 R12     via landings beside reserved tracks            serious           passing on both final layouts (``runs/signoff_5.rst``),
                                                                          DRC with reserved wires run on the partition only
-R13     column-pair budget held as a mean              minor             passing (``pair_cycles`` 177, ``runs/signoff_5.rst``)
+R13     column-pair budget held as a mean              minor             passing (``pair_cycles`` 257, ``signoff_vsi_channel_6``)
 S1      rotated ``q`` word misses its slot             serious           passing (assertions, ``runs/signoff_5.rst``)
 S2      enabling one channel erased the others         serious           passing (top ``alignment``, ``runs/signoff_5.rst``)
 S3      dropped profile left a channel out of step     serious           passing (top ``alignment``, ``runs/signoff_5.rst``)
 S4      window entries wrap from +8 to -8              serious           passing (``workload``, ``runs/signoff_5.rst``)
 S5      malformed profile changed the background       minor             passing (``workload``, ``runs/signoff_5.rst``)
-C1.1    sizing rule would pick 3 lanes                 minor             passing, rule restated (``runs/signoff_5.rst``),
-                                                                         three-lane derivative open
+C1.1    sizing rule would pick 3 lanes                 minor             passing, release 1.1 has three lanes
+                                                                         (``runs/three_lanes_1.rst``)
 C1.2    write-back margin at 4 lanes cannot be used    minor             passing (port assertions, ``runs/signoff_5.rst``)
-C1.3    three-lane saving given as a net figure        minor             planned (three-lane synthesis not run)
+C1.3    three-lane saving given as a net figure        minor             passing (14,561 um2 of padded cells less,
+                                                                         ``runs/three_lanes_1.rst``)
 C1.4    cell counts not on the statement's basis       minor             passing (``runs/vsi_channel_aspect.rst``,
                                                                          ``runs/signoff_5.rst``)
 C1.5    north strip is 5 rows, not 20 um               minor             passing (``runs/signoff_5.rst``)
@@ -904,12 +905,12 @@ own, apart from the S findings of the first review above.
 finding case                                           severity   status
 ======= ============================================== ========== ==========================================================
 S1      one result register cannot serve three lanes   serious    passing (held row, write-slot assertion, planted faults,
-                                                                  ``workload`` in @@CH@@)
-S2      the cases carry four-lane timing               serious    passing (both benches at three lanes, @@CH@@, @@TOP@@)
-S3      a row select lengthens the worst path          serious    passing (placed and signed-off timing, @@CH@@)
+                                                                  ``workload`` in ``signoff_vsi_channel_6``)
+S2      the cases carry four-lane timing               serious    passing (both benches at three lanes, ``signoff_vsi_channel_6``, ``signoff_vsi_top_6``)
+S3      a row select lengthens the worst path          serious    passing (placed and signed-off timing, ``signoff_vsi_channel_6``)
 S4      the dot products are not unchanged             minor      passing (port assertions, planted faults)
 S5      tie-cell sharing moves no die area             minor      taken out of the change, no test
-S6      the east region's loss was overstated          minor      passing (outline derived again, @@CH@@)
+S6      the east region's loss was overstated          minor      passing (outline derived again, ``signoff_vsi_channel_6``)
 ======= ============================================== ========== ==========================================================
 
 S1. One result register cannot serve the three-lane table
@@ -940,7 +941,7 @@ S1. One result register cannot serve the three-lane table
    * - Status
      - Passing. Each planted fault fires the assertion at the first rotation
        (cycle 3,239 or 3,240 of the unit bench's random case), and the
-       partition's three runs pass with the assertion live (@@CH@@).
+       partition's three runs pass with the assertion live (``signoff_vsi_channel_6``).
 
 S2. The benches' cases carry four-lane timing
 ---------------------------------------------
@@ -968,7 +969,7 @@ S2. The benches' cases carry four-lane timing
      - Both benches, locked, with the new cases. The alignment read measured
        against channel 0's update of ``sts_pair_cycles``.
    * - Status
-     - Passing (@@CH@@, @@TOP@@). The alignment read ends 57 cycles before
+     - Passing (``signoff_vsi_channel_6``, ``signoff_vsi_top_6``). The alignment read ends 57 cycles before
        ``PAIR_CYCLES0`` changes at three lanes (cycle 538,229 against
        538,286), as at four lanes (375,925 against 375,982), and channel 1's
        first late energy arrives 462 cycles after the time-out's image starts
@@ -996,14 +997,14 @@ S3. A row select lengthens the worst path
        clock gates, 5% derates and uncertainty, reported for each group of
        lane flops (``flow/vsi_channel/timing.tcl``), and the sign-off run.
    * - Status
-     - Passing. At placement the operand stages have @@OS@@ ns and the late
-       operands @@LO@@ ns, and the worst lane path is @@LP@@ ns. The first
+     - Passing. At placement the operand stages have +6.159 ns and the late
+       operands +4.272 ns, and the worst lane path is +0.391 ns. The first
        full build (d2b7322) took the newest window entry straight into every
-       lane's ``y`` tree, and its routed partition missed setup by 0.155 ns
-       from ``newest_row`` into lane 2's partial product, while the worst path
-       from a bank word had +0.127 ns. The newest entry now reaches the lanes
+       lane's ``y`` tree, and its partition missed setup at sign-off by
+       0.125 ns from ``newest_row`` into lane 2's partial product, while the
+       worst path from a bank word had +0.127 ns. The newest entry now reaches the lanes
        through their late ``y`` operands, read one operation ahead, and the
-       ``y`` tree lost that term. Signed off at @@SETUP@@ ns (@@CH@@).
+       ``y`` tree lost that term. Signed off at +0.129 ns (``signoff_vsi_channel_6``).
 
 S4. The dot products are not unchanged
 --------------------------------------
@@ -1066,4 +1067,4 @@ S6. The east region's loss was overstated
    * - Status
      - Passing. The padded cells fell by 14,561 um2 and the core by 20.16 um
        to 1659.84 um, and both die-area goals of the project's configurations
-       are met (@@CH@@, @@TOP@@).
+       are met (``signoff_vsi_channel_6``, ``signoff_vsi_top_6``).

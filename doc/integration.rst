@@ -13,7 +13,7 @@ check the block. Port behaviour and registers are in the interface note
 Outline and pins
 ================
 
-The block is a strip of 7894.08 um by 1576.26 um (5.01:1). Inside it, from
+The block is a strip of 7813.44 um by 1576.26 um (4.96:1). Inside it, from
 west to east, are partition 0, partition 1, the top's center region,
 partition 2 and partition 3. It is placed in R0 with
 its origin on the 0.48 um grid in x and on the 2.1 um grid in y, so that its
@@ -151,7 +151,7 @@ No chain mixes the two clocks, so there is no lockup latch. Capture
 (``scan_mode`` high, ``scan_en`` low) is not constrained as a mode of its own
 and should run at the shift frequency. The SRAMs are disabled while
 ``scan_en`` is high and keep their contents. Each partition has four chains of
-1,309 or 1,310 flops (``scan_in[3:0]`` to ``scan_out[3:0]``), brought to the
+1,331 or 1,332 flops at 1.1 (1,309 or 1,310 at 1.0.1, ``scan_in[3:0]`` to ``scan_out[3:0]``), brought to the
 top's ``scan_in[19:4]`` and ``scan_out[19:4]``. The top's own chains hold 888,
 889 and 889 ``clk`` flops and 91 ``pclk`` flops (chain 3).
 
@@ -209,6 +209,35 @@ The chip must time the block with the same revision.
 Status and limits
 =================
 
+Release 1.1 (RTL, flow and checks at commit 66701b9) has three multiplier
+lanes a partition. One ``make signoff`` from a clean checkout of 66701b9
+signs off the partition (``signoff_vsi_channel_6``, ``SIGNOFF PASS``), but the
+top fails one item: the output buffer of ``res_tdata[3]`` drives 300.008 fF
+against its 300 fF limit at the slow corner (``signoff_vsi_top_6``,
+``runs/three_lanes_1.rst``). Release 1.1 is therefore not signed off as a
+whole, and the hand-off views of 1.1 are for trial integration only. A chip
+that needs a signed-off block takes release 1.0.1, described below.
+
+========================================= ================================= =================================
+figure                                    1.1 (66701b9)                     1.0.1 (54c750f)
+========================================= ================================= =================================
+setup, slow corner with OCV               partition +0.129 ns, top +0.299 ns   partition +0.090 ns, top +0.585 ns
+hold                                      partition +0.041 ns, top +0.016 ns   partition +0.042 ns, top +0.049 ns
+die, partition                            1680.00 x 1421.70 um              1700.16 x 1421.70 um
+die, block                                7813.44 x 1576.26 um              7894.08 x 1576.26 um
+partition cells after synthesis           38,927                            41,650
+column pair                               257 cycles x 3 lanes              177 cycles x 4 lanes
+four sweeps and the frame's other steps   2,633,332 cycles                  1,818,724 cycles
+power at typical                          partition 39.51 mW, top 184.6 mW    partition 41.82 mW, top 194.2 mW
+static IR drop                            partition 0.129%, top 0.121%      partition 0.142%, top 0.152%
+========================================= ================================= =================================
+
+The other figures of these notes (clock latencies, scan chains, reserved
+tracks, hand-off views) are those of release 1.0.1, apart from the outline
+and the scan chains. The 1.1 views fail the view check on the ``res_tready``
+setup arcs (0.035 ns optimistic), and flat hold fails by 0.067 ns at a
+profile input (``runs/three_lanes_1.rst``).
+
 The block is signed off at release 1.0 (commit df6032c, tagged ``v1.0``).
 One ``make signoff`` from a clean checkout of 54c750f builds both levels, and
 both end ``SIGNOFF PASS`` on their ``eco`` databases (``runs/signoff_5.rst``),
@@ -241,9 +270,9 @@ These points are left to the chip or were not checked:
 * The views hold for the platform's standard-cell Liberty 0.1.3 (above).
 
 Each partition has about twice the cells of the statement of work's estimate,
-so it was made taller to keep the block near 5:1. The number of multiplier lanes
-stays at 4 for this release, the statement of work's planned value. The
-specification's sizing rule keeps it, because three lanes would save area but
-leave the outline as it is. A three-lane derivative is open as area recovery
-(Catskill-VSI specification, Hierarchy and levels, Multiplier lanes), and no
-synthesis at three lanes has been run.
+so it was made taller to keep the block near 5:1. Release 1.1 has three
+multiplier lanes a partition instead of four, the usable lane count nearest
+the planned size (Catskill-VSI specification, Hierarchy and levels,
+Multiplier lanes). Its function, ports, registers, clocks, modes, memories,
+scan chains and constraints are those of 1.0, and the block is 80.64 um
+narrower.

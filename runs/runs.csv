@@ -53,3 +53,9 @@ signoff_vsi_top_5,2026-12-25,54c750f,vsi_top,signoff,0.585,0.000,0.049,,0,382555
 release_vsi_channel_2,2026-12-25,54c750f,vsi_channel,signoff,0.090,0.000,0.042,,0,728500,44563,,signoff run --release on the closure run's databases after --record; SIGNOFF PASS 30 checks; nothing open
 release_vsi_top_2,2026-12-25,54c750f,vsi_top,signoff,0.585,0.000,0.049,,0,382555,23764,,signoff run --release on the closure run's databases after --record; SIGNOFF PASS 31 checks; nothing open
 views_1,2026-12-25,f602a5b,vsi_top,handoff,,,,,,,,,make handoff on the eco databases of signoff_vsi_*_5: six Liberty views of vsi_top from the flat block (same bytes as at 6ca97f1); make timing-model at 7ed60df PASS (most optimistic port +0.0001 ns; most pessimistic -0.013 ns; clock-tree figures 10 ps outside the registers); make antenna-check PASS on 303 pins with its planted fault; make rules-check PASS; the same view check on the 1.0 views FAIL
+vsi_channel_place_three_lanes_1,2026-12-25,63bf454,vsi_channel,place,-0.350,-0.895,-0.607,,,,,,three lanes at density 0.55; placed wire 2582722 um; global route overflowed after 30 rounds; stopped
+vsi_channel_place_three_lanes_2,2026-12-25,d2b7322,vsi_channel,place,0.305,0.000,-0.639,0,,,,,density 0.60; placed wire 1635681 um; the full build from it missed setup at sign-off by 0.125 ns from newest_row (no record)
+vsi_channel_place_three_lanes_3,2026-12-25,be77225,vsi_channel,place,-0.718,-2.162,-0.596,5016,,,,,newest entry through the late operands; placement converged to 2058479 um; global route overflow 5016; stopped
+vsi_channel_place_three_lanes_4,2026-12-25,66701b9,vsi_channel,place,0.391,0.000,-0.643,0,,,,,global placement stopped at 20% overflow; placed wire 1593650 um; operand stages +6.159 ns; late operands +4.272 ns
+signoff_vsi_channel_6,2026-12-25,66701b9,vsi_channel,signoff,0.129,0.000,0.041,,0,720720,43314,57.5,release 1.1 run: one uninterrupted make signoff from a clean clone; SIGNOFF PASS 29 checks; three lanes; pair_cycles 257; four sweeps and overhead 2633332; die 2388456 um2; power 39.51 mW; IR 0.129%; bench 63 s
+signoff_vsi_top_6,2026-12-25,66701b9,vsi_top,signoff,0.299,0.000,0.016,,0,383394,23797,86.0,release 1.1 run: one uninterrupted make signoff from a clean clone; SIGNOFF FAIL: output2798 (res_tdata[3]) at 300.008 fF against 300 fF at slow in both modes; 29 checks passed; power 184.6 mW; IR 0.121%; own checks: flat hold -0.067 ns (prof2_tvalid) and view check (res_tready 0.035 ns optimistic) fail

@@ -10,6 +10,40 @@ It is built in IHP SG13G2 at 100 MHz with OpenROAD-flow-scripts and our own Tcl
 hooks: four identical hardened channel partitions (`vsi_channel`) and a top
 level (`vsi_top`), 19 SRAM macros.
 
+## Release 1.1
+
+Release 1.1 takes each channel partition from four multiplier lanes to three,
+the usable lane count nearest the planned size. The function, ports,
+registers, clocks, modes, memories, scan chains, constraints and yield rules
+are those of 1.0, and the partition outline is derived again from the smaller
+netlist (20.16 um narrower a partition, 80.64 um the block). Its RTL, flow and
+checks are at commit 66701b9, and its records were committed after that
+run, with no change to a flow input.
+
+One `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of 66701b9 with
+an empty `build/` rebuilt both levels to GDS without a stop
+(`runs/three_lanes_1.rst`):
+
+- `vsi_channel` ends `SIGNOFF PASS` (`signoff_vsi_channel_6`, 29 checks), and
+  its release run (`signoff run --release`) was started on the same
+  databases and had not ended when these records were committed.
+- `vsi_top` ends `SIGNOFF FAIL` (`signoff_vsi_top_6`) on one item: the
+  output buffer of `res_tdata[3]` (`output2798`, `sg13g2_buf_1`) drives
+  300.008 fF against its 300 fF limit at the slow corner, in both modes.
+  Every other check of the top passes. The top is therefore not signed off
+  at 1.1, and its release run was not made.
+- Own scripts: scan shift on both final netlists, the rule check on both
+  layouts and both abstracts with its planted faults, the reserved-track DRC,
+  the clock and SRAM-input reports and the antenna check pass. Flat timing
+  fails hold at the fast corner in both modes by 0.067 ns on 6 endpoints, from
+  `prof2_tvalid` into `u_chan2`'s ingest (the top's own run, which times the
+  partitions through their views, has +0.016 ns). The view check fails on 12
+  arcs: the `res_tready` setup arcs of the top's Liberty views are up to
+  0.035 ns optimistic against the flat block (bar 0.005 ns).
+
+Release 1.1 is therefore signed off at the partition only. Release 1.0.1
+stays the signed-off release of the whole block.
+
 ## Release 1.0 and 1.0.1
 
 Release 1.0 is commit df6032c (tagged `v1.0`). The block is signed off. One
@@ -30,62 +64,63 @@ wrote them at f602a5b from the `eco` databases of the 1.0 sign-off runs, and
 (`runs/views_1.rst`, run `views_1`). No input of a flow stage changed after
 54c750f, so the 1.0 sign-off runs stand.
 
-<img src="runs/vsi_top_routed.png" width="800" alt="routed vsi_top: four partitions side by side, the top's logic and three SRAMs in the centre column">
+To build release 1.0.1, check out its commit in a clone of its own, with the
+locked limits beside it as for any build, and run the same targets:
+
+    git checkout 3bbf7b6
+    make signoff SIGNOFF_FLAGS=--record
+    make handoff
+
+<img src="runs/vsi_top_routed.png" width="800" alt="routed vsi_top: four three-lane partitions side by side, the top's logic and three SRAMs in the centre column">
 
 ## Targets and measured results
 
-Figures come from the closure run at 54c750f (`runs/signoff_5.rst`), that is
-the sign-off runs `signoff_vsi_channel_5` and `signoff_vsi_top_5` and the own
-checks on the `eco` databases. A row that names another run says so.
+Figures of 1.1 come from the run at 66701b9 (`runs/three_lanes_1.rst`), that
+is `signoff_vsi_channel_6` and `signoff_vsi_top_6` and the own checks on the
+`eco` databases. Figures of 1.0.1 come from the closure run at 54c750f
+(`runs/signoff_5.rst`, `signoff_vsi_channel_5` and `signoff_vsi_top_5`).
 
-| target | required | measured | run |
+| target | required | 1.1 | 1.0.1 |
 | --- | --- | --- | --- |
-| core clock, setup, slow corner with OCV | 100 MHz, slack >= 0 | partition +0.090 ns, top +0.585 ns | `signoff_vsi_channel_5`, `signoff_vsi_top_5` |
-| hold, slow and fast | slack >= 0 | partition +0.042 ns, top +0.049 ns | same |
-| APB clock | 50 MHz | met at the top | `signoff_vsi_top_5` |
-| scan shift | 25 MHz, 4 chains a partition and 4 at the top | shift timing met at both levels, shift simulation passes on both final netlists | `signoff_vsi_*_5`, `make scan-shift` in the closure run |
-| column pair | `pair_cycles * lanes <= 800` | 177 x 4 = 708 | `signoff_vsi_channel_5` |
-| frame | `4 * sweep + overhead <= 12,500,000` | 4 x 356,832 + 391,396 = 1,818,724 | `signoff_vsi_channel_5` |
-| outline | about 5:1, die at most 2,420,000 um2 a partition and 12,450,000 um2 the block | 7894.08 x 1576.26 um (5.01:1), die 2,417,117 um2 a partition and 12,443,123 um2 the block | `signoff_vsi_channel_5`, `signoff_vsi_top_5` |
-| channels between partitions | at most 30 um | 20.16 um | specification, Top floorplan |
-| cells of the partition | estimate 17,000 | 41,650 after synthesis (33,051 without ABC buffers), 44,563 instances in the final database without fillers | `signoff_vsi_channel_5`, `runs/sizing_1.rst` |
-| cells of the top | estimate 12,000 | 17,778 after synthesis (16,341 without ABC buffers), 23,764 instances in the final database without fillers, the partitions counted as 4 macros | `signoff_vsi_top_5`, `runs/vsi_top_synth_1.rst` |
-| clock tree | fanout 8, trunks on Metal4 and Metal5 only | 0 trunk wire pieces below Metal4 at both levels (444 trunk nets in the partition, 293 at the top) | `make rules-check` in the closure run |
-| power | (none stated) | partition 41.82 mW on its workload at typical, top 194.2 mW with each partition at its own run's figure | `signoff_vsi_*_5` |
-| static IR drop | 2.0% partition, 1.0% top (3% in all) | partition 0.142% (VSS) and 0.118% (VDD), top 0.152% (VSS) and 0.123% (VDD) | `signoff_vsi_*_5` |
-| DRC and LVS | clean, no waiver | clean at both levels with the kit's main rules | `signoff_vsi_*_5` |
-| slew, capacitance, fanout, clock slew | Liberty limits, 150 ps clock slew | met at both levels, clock slew 86 ps (partition) and 141 ps (top) at typical | `signoff_vsi_*_5` |
-| benches and coverage | pass, 90% lines and branches | both levels pass, lines and branches 99.1/98.0% (partition) and 99.6/98.4% (top) | `signoff_vsi_*_5` |
-| mutants | caught or proved | every survivor of the default draw proved equivalent | `signoff_vsi_*_5`, `runs/mutants_1.rst` |
-| yield rules | padding, reserved Metal5 tracks, trunk layers | met in both layouts and both abstracts (0 padding misses, 0 shapes within a reserved track's clearance, 0 trunk pieces), and the kit's DRC finds no marker at a wire drawn on each reserved track, at both levels | `make rules-check` and `make rules-drc` in the closure run, the top's DRC in `runs/signoff_5.rst` |
-| flat timing | every path class across the hierarchy | met in both modes at both corners, worst setup +0.090 ns and hold +0.044 ns | `make flat-timing` in the closure run |
+| verdict | `SIGNOFF PASS` | partition PASS, top FAIL (one output at 300.008 fF against 300 fF) | PASS at both levels |
+| core clock, setup, slow corner with OCV | 100 MHz, slack >= 0 | partition +0.129 ns, top +0.299 ns | partition +0.090 ns, top +0.585 ns |
+| hold, slow and fast | slack >= 0 | partition +0.041 ns, top +0.016 ns | partition +0.042 ns, top +0.049 ns |
+| column pair | `pair_cycles * lanes <= 800` | 257 x 3 = 771 | 177 x 4 = 708 |
+| frame | `4 * sweep + overhead <= 12,500,000` | 4 x 518,112 + 560,884 = 2,633,332 | 4 x 356,832 + 391,396 = 1,818,724 |
+| die area, partition | at most 2,420,000 um2 | 1680.00 x 1421.70 um, 2,388,456 um2 | 1700.16 x 1421.70 um, 2,417,117 um2 |
+| die area, block | at most 12,450,000 um2, about 5:1 | 7813.44 x 1576.26 um (4.96:1), 12,316,013 um2 | 7894.08 x 1576.26 um (5.01:1), 12,443,123 um2 |
+| channels between partitions | at most 30 um | 20.16 um | 20.16 um |
+| cells of the partition | estimate 17,000 | 38,927 after synthesis (30,834 without ABC buffers), 43,314 placed | 41,650 (33,049), 44,559 placed |
+| cells of the top | estimate 12,000 | 17,778 after synthesis, 23,797 placed | 17,778 after synthesis, 23,764 placed |
+| power at typical | (none stated) | partition 39.51 mW, top 184.6 mW | partition 41.82 mW, top 194.2 mW |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.129%, top 0.121% | partition 0.142%, top 0.152% |
+| DRC and LVS | clean, no waiver | clean at both levels with the kit's main rules | clean at both levels with the kit's main rules |
+| clock slew at typical | 150 ps | partition 114 ps, top 116 ps | partition 86 ps, top 141 ps |
+| benches and coverage | pass, 90% lines and branches | both levels pass; partition 99.2/98.1%, top 99.7/98.4% | 99.1/98.0%, 99.6/98.4% |
+| mutants | caught or proved | every survivor proved equivalent (`runs/mutants_2.rst`) | every survivor proved equivalent (`runs/mutants_1.rst`) |
+| partition bench time | 40 s for its runs | 63 s in the recorded run, a listed miss | 50 s in the closure run |
+| own checks | pass | flat timing (hold -0.067 ns) and view check (`res_tready`, 0.035 ns optimistic) fail, the others pass | pass |
 
-What is closed and what is open:
+What is closed and what is open at 1.1:
 
-- Closed: every target of the table, at both levels, in one uninterrupted
-  run from a clean clone. The clock trunks stay on Metal4 and Metal5 through
-  the ECO (`runs/clock_trunks_1.rst`).
-- The DRC runs use the kit's main rules. The extra rules were not run.
-- No test top has been routed over the delivered LEF with a net on every
-  reserved track. The abstracts pass the rule check instead.
-- The timing views and flat timing hold for the flow platform's standard-cell
-  Liberty (revision 0.1.3). With the kit's later revision the partitions
-  missed setup by 0.17 ns on the databases of 7801a79
-  (`runs/flat_timing_3.rst`).
-- Closed in 1.0.1: at every port, edge and clock, in both modes at slow,
-  typical and fast, the top's Liberty views read at most 0.1 ps more slack
-  than the flat routed block and at most 13 ps less. Their clock-tree figures bracket
-  every register's latency within 10 ps. Against the flat block the 1.0 views
-  were optimistic by up to 0.85 ns at a data port and 8.5 ns on the reset
-  bounds (`runs/views_1.rst`).
-- The LEF gives no `ANTENNAPARTIALMETALAREA`, so the block's own wire from a
-  pin to its buffer is left out of the chip's antenna ratio on that net.
-- The partition bench's three runs take 35.8 s of processor time together in
-  CI at 8c32014, within the 40 s that the sign-off command asks for, but 45 to
-  50 s on the loaded machine of the closure run (`runs/release_1.rst`). The
-  40 s therefore holds only on a lightly loaded machine.
-- `LANES` stays 4 for this release. A three-lane derivative stays open as
-  area recovery (`runs/sizing_1.rst`, Design review C1.1 to C1.3).
+- Closed: three lanes at both levels' benches with the locked benches, the
+  outline derived again at 52%, the partition signed off from one
+  uninterrupted run, every survivor of the default mutant draw proved
+  equivalent, and every slot assertion seen to fire on a planted fault
+  (`tests/engine/faults.sh`, in CI).
+- Open: the top's sign-off (one output pin's capacitance, 0.008 fF over its
+  limit); the cause, a port buffer whose wire the ECO's capacitance pass did
+  not see at that length, was not traced further. A new uninterrupted run
+  must follow the fix before 1.1 can be released as a whole.
+- Open: flat hold at the fast corner, -0.067 ns from `prof2_tvalid` into
+  `u_chan2` (6 endpoints), and the `res_tready` setup arcs of the top's views,
+  0.035 ns optimistic. Neither cause was traced.
+- Open: the partition bench's three runs take 63 s against 40 s. The
+  engine-bound runs grow with the pair time (257 cycles against 177), and the
+  bench was not made faster.
+- The items left open at 1.0.1 stay open: the kit's extra DRC rules, a test
+  top routed over the LEF, the Liberty revision (0.1.3 against the kit's
+  0.1.4) and the LEF's missing `ANTENNAPARTIALMETALAREA`.
 
 ## Layout of the repository
 
@@ -119,7 +154,8 @@ It runs, side by side, `signoff run --only lock,design,bench,mutants,coverage`
 at both levels, the partition flow through global placement with
 `signoff run --early` on its database and the floorplan and scan-chain check
 `scripts/check_floorplan.tcl`, the top's synthesis with `signoff run --early`
-on its netlist, and the four-state check `tests/xcheck/run.sh`, and ends with a
+on its netlist, the four-state check `tests/xcheck/run.sh` and the planted slot
+faults of `tests/engine/faults.sh`, each of which must fire its own assertion, and ends with a
 line `ci: N passed, N failed`.
 
 Other targets:
