@@ -59,3 +59,4 @@ vsi_channel_place_three_lanes_3,2026-12-25,be77225,vsi_channel,place,-0.718,-2.1
 vsi_channel_place_three_lanes_4,2026-12-25,66701b9,vsi_channel,place,0.391,0.000,-0.643,0,,,,,global placement stopped at 20% overflow; placed wire 1593650 um; operand stages +6.159 ns; late operands +4.272 ns
 signoff_vsi_channel_6,2026-12-25,66701b9,vsi_channel,signoff,0.129,0.000,0.041,,0,720720,43314,57.5,release 1.1 run: one uninterrupted make signoff from a clean clone; SIGNOFF PASS 29 checks; three lanes; pair_cycles 257; four sweeps and overhead 2633332; die 2388456 um2; power 39.51 mW; IR 0.129%; bench 63 s
 signoff_vsi_top_6,2026-12-25,66701b9,vsi_top,signoff,0.299,0.000,0.016,,0,383394,23797,86.0,release 1.1 run: one uninterrupted make signoff from a clean clone; SIGNOFF FAIL: output2798 (res_tdata[3]) at 300.008 fF against 300 fF at slow in both modes; 29 checks passed; power 184.6 mW; IR 0.121%; own checks: flat hold -0.067 ns (prof2_tvalid) and view check (res_tready 0.035 ns optimistic) fail
+release_vsi_channel_3,2026-12-25,66701b9,vsi_channel,signoff,0.129,0.000,0.041,,0,720720,43314,57.5,signoff run --release on the databases of signoff_vsi_channel_6 after --record; SIGNOFF PASS 30 checks; nothing open

@@ -261,8 +261,11 @@ Not done
 --------
 
 - The top is not signed off, so its release run was not made. The
-  partition's release run was started on the same databases and had not ended
-  when this record was committed.
+  partition's release run on the same databases, in the same clone, passes
+  with nothing open::
+
+     signoff run signoff/vsi_channel.toml --release -j 4 --out build/signoff/release_vsi_channel
+     SIGNOFF PASS vsi_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
 - The first two full builds (d2b7322 and be77225) were stopped and have no
   records beyond the figures above.
 

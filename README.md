@@ -25,8 +25,8 @@ an empty `build/` rebuilt both levels to GDS without a stop
 (`runs/three_lanes_1.rst`):
 
 - `vsi_channel` ends `SIGNOFF PASS` (`signoff_vsi_channel_6`, 29 checks), and
-  its release run (`signoff run --release`) was started on the same
-  databases and had not ended when these records were committed.
+  its release run (`signoff run --release`) on the same databases
+  passes with nothing open (`release_vsi_channel_3`, 30 checks).
 - `vsi_top` ends `SIGNOFF FAIL` (`signoff_vsi_top_6`) on one item: the
   output buffer of `res_tdata[3]` (`output2798`, `sg13g2_buf_1`) drives
   300.008 fF against its 300 fF limit at the slow corner, in both modes.
