@@ -8,8 +8,14 @@ ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 # changed is judged and repaired again. The eco variant feeds the sign-off files, the partition's views
 # and the hand-off views. Within a pass the repairs, the route with the clock trunks held and each
 # antenna round are sessions of their own, with up to three rounds of diodes.
-ECO_SETTINGS = ECO_PORT_BUFFER=sg13g2_buf_4 ECO_WIRE_BUFFER=sg13g2_buf_8 ECO_HOLD_MARGIN=0.05 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
+ECO_SETTINGS = ECO_PORT_BUFFER=sg13g2_buf_4 ECO_WIRE_BUFFER=sg13g2_buf_8 ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 \
                ECO_CLOCK_BUFFER=sg13g2_buf_4 ECO_CLOCK_SLEW=0.165
+# Hold margin of each level. The top's covers what its timing views of the partition cannot show: the
+# partition's first clock buffer is slower behind the top's clock tree (0.15 ns of slew at the fast
+# corner) than behind the SDC's driver, which put the views' hold 0.03 ns under flat timing at
+# prof2_tvalid (1.1 databases).
+CHANNEL_HOLD_MARGIN = 0.05
+TOP_HOLD_MARGIN = 0.08
 ECO_SIGNOFF ?= signoff
 ECO_ROUNDS = 0 1 2 3
 ECO_EXTRACTION = $(ECO_ROOT)/build/eco
@@ -33,7 +39,7 @@ define eco_pass
 	  --out $(ECO_EXTRACTION)/signoff_$(7)_$(3)
 	$(2) FLOW_VARIANT=$(4) run RUN_SCRIPT=$(ECO_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SPEF_SLOW=$(ECO_EXTRACTION)/signoff_$(7)_$(3)/parasitics/slow_1p08V_125C.spef \
-	  ECO_SPEF_FAST=$(ECO_EXTRACTION)/signoff_$(7)_$(3)/parasitics/fast_1p32V_m40C.spef $(ECO_SETTINGS) ECO_SETUP_MARGIN=$(5)
+	  ECO_SPEF_FAST=$(ECO_EXTRACTION)/signoff_$(7)_$(3)/parasitics/fast_1p32V_m40C.spef $(ECO_SETTINGS) ECO_HOLD_MARGIN=$($(1)_HOLD_MARGIN) ECO_SETUP_MARGIN=$(5)
 	$(2) FLOW_VARIANT=$(4) run RUN_SCRIPT=$(ECO_ROOT)/flow/common/trunk_route.tcl RUN_LOG_NAME_STEM=6_eco_trunks \
 	  TRUNK_ROUTE_PASS=2 TRUNK_ROUTE_STAGE=6_eco_placed
 	for round in $(ECO_ROUNDS); do \
@@ -54,8 +60,13 @@ channel-eco-only:
 	$(call eco_pass,CHANNEL,$(CHANNEL_ORFS),base,eco1,0.05,,vsi_channel)
 	$(call eco_pass,CHANNEL,$(CHANNEL_ORFS),eco1,eco,0.05,,vsi_channel)
 
+# The final views are measured on the sign-off extraction of the final database, which the sign-off
+# run of the partition extracts again in the same way.
 channel-eco-views:
-	$(MAKE) -f $(ECO_ROOT)/Makefile channel-views VIEWS_RESULTS=$(CHANNEL_ECO) VIEWS_DIR=$(CHANNEL_VIEWS)
+	cd $(ECO_ROOT) && $(ECO_SIGNOFF) run signoff/vsi_channel.toml -D variant=eco --only parasitics \
+	  --out $(ECO_EXTRACTION)/signoff_vsi_channel_eco
+	$(MAKE) -f $(ECO_ROOT)/Makefile channel-views VIEWS_RESULTS=$(CHANNEL_ECO) VIEWS_DIR=$(CHANNEL_VIEWS) \
+	  VIEWS_SPEF=$(ECO_EXTRACTION)/signoff_vsi_channel_eco/parasitics
 
 top-eco: top-final channel-eco
 	$(MAKE) -f $(ECO_ROOT)/Makefile top-eco-only

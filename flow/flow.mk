@@ -40,24 +40,36 @@ channel-grt: channel-cts
 channel-final: channel-grt
 	$(CHANNEL_ORFS) finish
 
-# Each corner is written in a session of its own, because with both corners loaded the fast view
-# takes the slow clock-to-output.
-# The views come from the routed partition. ABSTRACT_STAGE=3_place gives early views from placement.
-ABSTRACT_STAGE ?= 6_final
-IMAGE_STAGE ?= routed
+# The LEF abstract comes from the routed partition. The timing views are measured on it with
+# scripts/timing_view.tcl, as the top's own views are: write_timing_model leaves out the SDC's derates,
+# and its fast view read hold at the partition's inputs up to 0.13 ns better than flat timing of the
+# chip (prof2_tvalid into u_chan2, 1.1 run), so each check arc and clock-to-output arc is measured with
+# the derates and the clock port's driver. Each corner is written in a session of its own, because with
+# both corners loaded the fast view takes the slow clock-to-output. The views' SDC is the partition's
+# functional SDC with its budgets resolved on the database. VIEWS_SPEF names an extraction whose file
+# name is the corner's (slow_1p08V_125C.spef); without it the flow's own 6_final.spef serves.
 channel-abstract: channel-final
 	$(MAKE) -f $(CHANNEL_ROOT)/flow/flow.mk channel-views
 
 VIEWS_RESULTS ?= $(CHANNEL_RESULTS)
 VIEWS_DIR ?= $(CHANNEL_WORK)/abstract
+VIEWS_SPEF ?=
 VIEWS_ENV = cd $(CHANNEL_ROOT) && CHANNEL_RESULTS=$(VIEWS_RESULTS) CHANNEL_WORK=$(CHANNEL_WORK) CHANNEL_VIEWS=$(VIEWS_DIR) \
             VSI_RULES=$(CHANNEL_ROOT)/flow/common/rules.tcl VSI_SDC_FILE=$(CHANNEL_ROOT)/constraints/vsi_channel_func.sdc
 channel-views:
 	mkdir -p $(VIEWS_DIR)
-	$(VIEWS_ENV) ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
-	$(VIEWS_ENV) ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=slow $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
-	$(VIEWS_ENV) ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=fast $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
-	$(VIEWS_ENV) ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=typ $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
+	$(VIEWS_ENV) ABSTRACT_STAGE=6_final $(OPENROAD_BATCH) flow/vsi_channel/abstract.tcl
+	cd $(CHANNEL_ROOT) && HANDOFF_LEVEL=vsi_channel HANDOFF_MODE=func HANDOFF_RESULTS=$(VIEWS_RESULTS) HANDOFF_VIEWS=$(VIEWS_DIR) \
+	  HANDOFF_OUT=$(VIEWS_DIR)/vsi_channel_func.sdc openroad -no_init -no_splash -threads 4 -exit scripts/handoff_sdc.tcl \
+	  > $(VIEWS_DIR)/sdc.log 2>&1 || { tail -20 $(VIEWS_DIR)/sdc.log; exit 1; }
+	grep '^handoff' $(VIEWS_DIR)/sdc.log
+	cd $(CHANNEL_ROOT) && for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C typ:typ_1p20V_25C; do \
+	  VIEW_LEVEL=vsi_channel VIEW_MODE=func VIEW_CORNER=$${corner%%:*} VIEW_SDC=$(VIEWS_DIR)/vsi_channel_func.sdc \
+	  VIEW_OUT=$(VIEWS_DIR) VIEW_RESULTS=$(VIEWS_RESULTS) VIEW_SPEF=$(if $(VIEWS_SPEF),$(VIEWS_SPEF)/$${corner#*:}.spef) \
+	    sta -no_init -no_splash -threads 2 -exit scripts/timing_view.tcl > $(VIEWS_DIR)/view_$${corner%%:*}.log 2>&1 \
+	    || { grep -v '^Warning' $(VIEWS_DIR)/view_$${corner%%:*}.log | tail -20; exit 1; }; \
+	  grep '^view' $(VIEWS_DIR)/view_$${corner%%:*}.log; \
+	done
 
 channel-ci:
 	$(CHANNEL_ORFS) 3_3_place_gp

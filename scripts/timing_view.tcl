@@ -14,15 +14,66 @@ set corner [setting VIEW_CORNER slow]
 set sdc [setting VIEW_SDC build/handoff/vsi_top/vsi_top_$mode.sdc]
 set out [file normalize [setting VIEW_OUT build/vsi_top/views/eco]]
 set guard [setting VIEW_GUARD 0.010]
-set name vsi_top_${mode}_$corner
 set script [file normalize [info script]]
 file mkdir $out/raw
+
+# LEVEL
+# vsi_top is timed flat from its sign-off files, one view for each mode and corner. vsi_channel is timed
+# alone from a flow result (VIEW_RESULTS: 6_final.v, and VIEW_SPEF or the result's own 6_final.spef),
+# one view for each corner in the mode of VIEW_SDC, and named as the top's flow reads it.
+set level [setting VIEW_LEVEL vsi_top]
+switch -- $level {
+  vsi_top {
+    set name vsi_top_${mode}_$corner
+  }
+  vsi_channel {
+    set name vsi_channel_$corner
+    set results [file normalize [setting VIEW_RESULTS build/vsi_channel/results/ihp-sg13g2/vsi_channel/eco]]
+    set spef [file normalize [setting VIEW_SPEF $results/6_final.spef]]
+  }
+  default {
+    puts "view FAIL: unknown level $level"
+    exit 1
+  }
+}
+
+proc read_view_block {corner} {
+  if {$::level eq "vsi_top"} {
+    return [read_flat_block $corner]
+  }
+  set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+  set sram_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+  if {![dict exists $corner_names $corner]} {
+    error "unknown corner $corner"
+  }
+  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+  set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+  set libraries [list $platform/sg13g2_stdcell_[dict get $corner_names $corner].lib]
+  foreach size {64x64 512x64 1024x64} {
+    lappend libraries $srams/RM_IHPSG13_1P_${size}_c2_bm_bist_[dict get $sram_corners $corner].lib
+  }
+  set netlist $::results/6_final.v
+  foreach file [concat $libraries [list $netlist $::spef]] {
+    if {![file readable $file]} {
+      error "cannot read $file"
+    }
+  }
+  foreach library $libraries {
+    read_liberty $library
+  }
+  read_verilog $netlist
+  if {[catch {link_design -no_black_boxes vsi_channel} message] || ![sta::network_is_linked]} {
+    error "vsi_channel did not link: $message"
+  }
+  read_spef $::spef
+  return [list $::spef]
+}
 
 # RAW VIEW
 # The writer runs in a session of its own, without the input drivers, because it would add the clock
 # port's driver to every arc, and because it leaves the output loads changed behind it.
 if {[setting VIEW_STEP ""] eq "writer"} {
-  if {[catch {read_flat_block $corner} message]} {
+  if {[catch {read_view_block $corner} message]} {
     puts "view FAIL: $message"
     exit 1
   }
@@ -32,7 +83,7 @@ if {[setting VIEW_STEP ""] eq "writer"} {
   proc set_driving_cell {args} {}
   read_sdc $out/raw/$name.sdc
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name $name -cell_name vsi_top $out/raw/$name.lib
+  write_timing_model -library_name $name -cell_name $level $out/raw/$name.lib
   exit 0
 }
 
@@ -59,13 +110,13 @@ if {[setting VIEW_STEP ""] eq "pins"} {
   puts $stream [join $kept \n]
   close $stream
   set stream [open $out/raw/$name.pins.v w]
-  puts $stream "module vsi_top_pins ([join $clock_ports {, }]);"
+  puts $stream "module ${level}_pins ([join $clock_ports {, }]);"
   puts $stream "  input [join $clock_ports {, }];"
-  puts $stream "  vsi_top u_top ([join [lmap port $clock_ports {format .%s(%s) $port $port}] {, }]);"
+  puts $stream "  $level u_top ([join [lmap port $clock_ports {format .%s(%s) $port $port}] {, }]);"
   puts $stream "endmodule"
   close $stream
   read_verilog $out/raw/$name.pins.v
-  link_design vsi_top_pins
+  link_design ${level}_pins
   read_sdc $out/raw/$name.pins.sdc
   sta::worst_slack_cmd max
   set stream [open $out/raw/$name.pins w]
@@ -86,7 +137,7 @@ file delete -force $out/$name.lib $out/$name.arcs $out/raw/$name.lib $out/raw/$n
 set ::env(VIEW_STEP) writer
 set writer [open [list | sh -c "sta -no_init -no_splash -threads 1 -exit $script > $out/raw/$name.log 2>&1"] r]
 
-if {[catch {read_flat_block $corner} message]} {
+if {[catch {read_view_block $corner} message]} {
   puts "view FAIL: $message"
   exit 1
 }

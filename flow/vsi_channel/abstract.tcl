@@ -1,41 +1,9 @@
 set results $::env(CHANNEL_RESULTS)
 set abstract [expr {[info exists ::env(CHANNEL_VIEWS)] ? $::env(CHANNEL_VIEWS) : "$::env(CHANNEL_WORK)/abstract"}]
 file mkdir $abstract
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set corner [expr {[info exists ::env(ABSTRACT_CORNER)] ? $::env(ABSTRACT_CORNER) : ""}]
 set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "6_final"}]
 
-# TIMING VIEW OF ONE CORNER
-if {$corner ne ""} {
-  set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
-  set sram_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
-  read_liberty $platform/lib/sg13g2_stdcell_$suffix.lib
-  foreach size {1024x64 512x64 64x64} {
-    read_liberty $srams/RM_IHPSG13_1P_${size}_c2_bm_bist_$sram_suffix.lib
-  }
-  read_db $results/$stage.odb
-  source $platform/setRC.tcl
-
-  # The view is written without the input drivers, because write_timing_model adds the clock driver
-  # to every arc and the top then reads hold better than it is.
-  set ::clock_tree_built [expr {$stage ne "3_place"}]
-  rename set_driving_cell sdc_set_driving_cell
-  proc set_driving_cell {args} {}
-  read_sdc $::env(VSI_SDC_FILE)
-  rename set_driving_cell {}
-  rename sdc_set_driving_cell set_driving_cell
-
-  if {$stage eq "3_place"} {
-    estimate_parasitics -placement
-  } else {
-    set_propagated_clock [all_clocks]
-    read_spef $results/$stage.spef
-  }
-  set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name vsi_channel_$corner -cell_name vsi_channel $abstract/vsi_channel_$corner.lib
-  exit
-}
+# The timing views are measured by scripts/timing_view.tcl (flow.mk, channel-views).
 
 # LEF ABSTRACT
 read_db $results/$stage.odb
