@@ -92,4 +92,13 @@ foreach {unit placement} $placements {
   $inst setPlacementStatus FIRM
   lassign [memory_size $inst $dbu] width height
   keep_out $block $dbu [expr {$x - $halo}] [expr {$y - $halo}] [expr {$x + $width + $halo}] [expr {$y + $height + $halo}]
+
+  # Under u_image, between the core's foot and its keep-out, a cell reaches the logic above only around
+  # the macro, which blocks Metal1 to Metal4 and leaves Metal5 east-west. Cells there got wires that the
+  # estimates do not see (a fanout buffer of the last ECO pass drove 318 fF round the macro and missed
+  # setup by 1.19 ns, 7fa5c07), so no cell is placed there; the south pins sit beside the macro
+  # (pins.tcl), and wires still pass under it.
+  if {$unit eq "u_image"} {
+    keep_out $block $dbu [expr {$x - $halo}] $core_y0 [expr {$x + $width + $halo}] [expr {$y - $halo}]
+  }
 }

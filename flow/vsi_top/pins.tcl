@@ -19,8 +19,19 @@ foreach bterm [$block getBTerms] {
 }
 
 # SOUTH PINS
-# APB, result stream, clocks, resets and scan share the south edge under the centre region.
+# APB, result stream, clocks, resets and scan share the south edge under the centre region, beside
+# u_image rather than under it: the macro blocks Metal1 to Metal4, so a pin under it reached its port
+# buffer only round the macro (300.008 fF on res_tdata[3] at 66701b9), and no cell is placed under it
+# (macros.tcl). The APB pins take the west side, the result stream, clock, reset and scan the east.
 set centre_x0 [ord::dbu_to_microns [[[$block findInst u_chan1] getBBox] xMax]]
 set centre_x1 [ord::dbu_to_microns [[[$block findInst u_chan2] getBBox] xMin]]
-set south_pins [get_ports {paddr* psel penable pwrite pwdata* prdata* pready pslverr res_* clk rst_n pclk presetn scan_*}]
-set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.2f-%.2f" $centre_x0 $centre_x1]
+set image [$block findInst u_image/u_macro]
+if {$image eq "NULL"} {
+  error "no u_image/u_macro to place the south pins beside"
+}
+set image_x0 [expr {[ord::dbu_to_microns [[$image getBBox] xMin]] - 4.8}]
+set image_x1 [expr {[ord::dbu_to_microns [[$image getBBox] xMax]] + 4.8}]
+set west_pins [get_ports {paddr* psel penable pwrite pwdata* prdata* pready pslverr pclk presetn}]
+set east_pins [get_ports {res_* clk rst_n scan_*}]
+set_io_pin_constraint -pin_names $west_pins -region [format "bottom:%.2f-%.2f" $centre_x0 $image_x0]
+set_io_pin_constraint -pin_names $east_pins -region [format "bottom:%.2f-%.2f" $image_x1 $centre_x1]

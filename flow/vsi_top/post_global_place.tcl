@@ -1,8 +1,8 @@
 source [file join $::env(VSI_ROOT) flow common post_global_place.tcl]
 
 # PORT BUFFERS AT THEIR PINS
-# The south pins lie under u_image, whose logic is above it, so global placement left their port
-# buffers up to 470 um from the pins, beyond the macro. Each port net then carried that wire: an output
+# At 66701b9 the south pins lay under u_image, whose logic is above it, and global placement left
+# their port buffers up to 470 um from the pins, beyond the macro. Each port net then carried that wire: an output
 # buffer (sg13g2_buf_1) drove 300.008 fF against its 300 fF limit, and the long wire between res_tready
 # and its buffer made the top's timing view read that port's setup up to 0.035 ns better than the
 # block (a view's constraint does not follow the slew that the driver gives such a wire). Each port
