@@ -497,11 +497,9 @@ for {set at 0} {$at < [llength $lines]} {incr at} {
       lappend written {*}[rewrite_group $group [list check_value [list $pin $related $role]]]
     }
     min_clock_tree_path - max_clock_tree_path {
-      # The top's clock tree builder balances to a partition's max_clock_tree_path, so a partition's
-      # view keeps the writer's nominal figures, as before 7fa5c07. In 7fa5c07's run, with the derated
-      # and guarded figures, the builder put 6 delay buffers at the root where 66701b9's put 3, and the
-      # port registers' clock spread to 0.583 ns against 0.5 at sign-off. The top's views, which no
-      # builder reads, carry the measured figures.
+      # The top's clock tree builder balances to a partition's max_clock_tree_path as a nominal
+      # insertion delay, so a partition's view keeps the writer's nominal figures, as before 7fa5c07.
+      # The top's views, which no builder reads, carry the measured figures.
       if {$level eq "vsi_channel"} {
         lappend written {*}$group
       } else {
