@@ -196,9 +196,14 @@ block's own wire from a pin to its buffer is not given
 (``ANTENNAPARTIALMETALAREA``), so the chip's antenna check counts only the
 chip's wire on these nets. The block's check covers its own part.
 
-The partition's views in ``build/handoff/vsi_channel`` are the flow's own,
-written in ``func`` for the top's build. Their check arcs carry no OCV, so
-the chip should not time the block through them.
+The partition's views in ``build/handoff/vsi_channel`` are written in
+``func`` for the top's build, in the same way from the routed partition alone
+on its sign-off extraction: check arcs and clock-to-output arcs measured with
+the derate and the SDC's clock driver, the clock-tree figures the writer's
+nominal ones, which the top's tree builder reads as the insertion delay. They leave out the slew that the top's
+tree gives the partition's clock pin, so the top repairs hold to 0.08 ns
+against them, and the chip is timed flat (``make flat-timing``), not through
+them.
 
 The standard cells are timed with the flow platform's Liberty (revision
 0.1.3). The kit's own Liberty is a later revision (0.1.4) whose cells are up to

@@ -425,7 +425,7 @@ under the profile pins, each stream above its own partition. A corridor along
 the south edge carries the energy links (a register slice about every
 millimetre), the configuration fan-out, clock and reset distribution and scan
 wiring. APB, the result stream, clocks, resets and scan sit on the south edge
-under the center region.
+under the center region, on either side of ``u_image``.
 
 Partitions block Metal1 to Metal5, so all top-level wiring runs in the
 corridor, the strip and the center region. Partitions are placed with x on

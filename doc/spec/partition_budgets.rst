@@ -167,8 +167,12 @@ the reset synchronizer, and to 20.0 ns in shift mode, where the bypass carries
 it to every flop. Its hold check is removed in both modes.
 
 Every input is driven by ``sg13g2_buf_4`` and every output loads 10 fF. The
-timing views for the top are written without the input drivers, because
-``write_timing_model`` adds the clock driver to every arc.
+timing views for the top are written by ``write_timing_model`` without the
+input drivers, because it adds the clock driver to every arc, and then
+measured again on the routed partition with the SDC's derates and the clock
+port's driver (``scripts/timing_view.tcl``, as for the top's views): the
+writer leaves out the 5% OCV derate, and its fast view read hold at
+``prof_tvalid`` 0.13 ns under flat timing of the chip.
 
 Floorplan check
 ---------------

@@ -117,7 +117,11 @@ The lower band takes two thirds of the free height, because integration,
 peaks, result stream and registers settle there next to the links and the
 south pins. Each SRAM has a 4.8 um placement
 keep-out, and each plain channel is a placement blockage, so the placer puts no
-cells in them.
+cells in them. The corridor's strip under ``u_image`` is a placement blockage
+too: a cell there reaches the logic above only round the macro, which blocks
+Metal1 to Metal4, and such wires escape the placer's and the repairs' estimates
+(a fanout buffer of the last ECO pass drove 318 fF round the macro in the run of
+7fa5c07). Wires still run through the strip.
 
 Pins
 ----
@@ -127,7 +131,12 @@ Pins
   through the input buffer to the partition is then one vertical run through
   the strip.
 * APB, ``res_*``, ``clk``, ``pclk``, ``rst_n``, ``presetn`` and ``scan_*``
-  share the south edge under the centre region, ordered by the pin placer.
+  share the south edge under the centre region, beside ``u_image`` rather
+  than under it: the APB pins west of it, the others east of it, each side
+  about 110 um, ordered by the pin placer. Each port buffer is moved to the
+  row nearest its pin after global placement, so the ports' own nets are
+  short. At 66701b9 the pins lay under the macro with their buffers above it,
+  and an output buffer drove 300.008 fF round it.
 
 Power grid
 ----------
