@@ -96,9 +96,14 @@ foreach {unit placement} $placements {
   # Under u_image, between the core's foot and its keep-out, a cell reaches the logic above only around
   # the macro, which blocks Metal1 to Metal4 and leaves Metal5 east-west. Cells there got wires that the
   # estimates do not see (a fanout buffer of the last ECO pass drove 318 fF round the macro and missed
-  # setup by 1.19 ns, 7fa5c07), so no cell is placed there; the south pins sit beside the macro
-  # (pins.tcl), and wires still pass under it.
+  # setup by 1.19 ns, 7fa5c07), so global placement keeps out of the strip by a soft blockage; the
+  # south pins sit beside the macro (pins.tcl), and wires still pass under it. With a hard blockage there
+  # (b4452fa) global routing of the top stopped on GRT-0183 after 30 rounds against overflow. With the soft one, 68 cells stay
+  # in the strip after the tree (27 port buffers, the rest from repair and legalization), and global
+  # routing ends without overflow after 2 rounds.
   if {$unit eq "u_image"} {
-    keep_out $block $dbu [expr {$x - $halo}] $core_y0 [expr {$x + $width + $halo}] [expr {$y - $halo}]
+    set strip [odb::dbBlockage_create $block [expr {round(($x - $halo) * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+      [expr {round(($x + $width + $halo) * $dbu)}] [expr {round(($y - $halo) * $dbu)}]]
+    $strip setSoft
   }
 }
