@@ -16,6 +16,10 @@ ECO_SETTINGS = ECO_PORT_BUFFER=sg13g2_buf_4 ECO_WIRE_BUFFER=sg13g2_buf_8 ECO_SLE
 # prof2_tvalid (1.1 databases).
 CHANNEL_HOLD_MARGIN = 0.05
 TOP_HOLD_MARGIN = 0.08
+# Margin to the slew and capacitance limits within which the top's ECO buffers a net at its driver
+# (eco.tcl, LONG WIRES); the partition keeps only the nets over their limits.
+CHANNEL_LONG_WIRE_MARGIN = 0
+TOP_LONG_WIRE_MARGIN = 10
 ECO_SIGNOFF ?= signoff
 ECO_ROUNDS = 0 1 2 3
 ECO_EXTRACTION = $(ECO_ROOT)/build/eco
@@ -39,7 +43,7 @@ define eco_pass
 	  --out $(ECO_EXTRACTION)/signoff_$(7)_$(3)
 	$(2) FLOW_VARIANT=$(4) run RUN_SCRIPT=$(ECO_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  ECO_SPEF_SLOW=$(ECO_EXTRACTION)/signoff_$(7)_$(3)/parasitics/slow_1p08V_125C.spef \
-	  ECO_SPEF_FAST=$(ECO_EXTRACTION)/signoff_$(7)_$(3)/parasitics/fast_1p32V_m40C.spef $(ECO_SETTINGS) ECO_HOLD_MARGIN=$($(1)_HOLD_MARGIN) ECO_SETUP_MARGIN=$(5)
+	  ECO_SPEF_FAST=$(ECO_EXTRACTION)/signoff_$(7)_$(3)/parasitics/fast_1p32V_m40C.spef $(ECO_SETTINGS) ECO_HOLD_MARGIN=$($(1)_HOLD_MARGIN) ECO_LONG_WIRE_MARGIN=$($(1)_LONG_WIRE_MARGIN) ECO_SETUP_MARGIN=$(5)
 	$(2) FLOW_VARIANT=$(4) run RUN_SCRIPT=$(ECO_ROOT)/flow/common/trunk_route.tcl RUN_LOG_NAME_STEM=6_eco_trunks \
 	  TRUNK_ROUTE_PASS=2 TRUNK_ROUTE_STAGE=6_eco_placed
 	for round in $(ECO_ROUNDS); do \

@@ -124,18 +124,52 @@ foreach bterm [$block getBTerms] {
 # repair_design judges a net by its own wire estimate, which some extracted wires exceed (a nand3_1
 # with 0.22 pF of wire, an SRAM output with 0.08 pF). Each net that still breaks a slew or
 # capacitance limit with its extracted wire gets a buffer beside its driver, which takes the wire.
-with_output_to_variable violations {
-  report_check_types -max_slew -max_capacitance -violators
-}
+#
+# With ECO_LONG_WIRE_MARGIN (percent) above 0, a net also gets one when its extracted slew or
+# capacitance comes within that margin of the limit: the last pass's routing moves such nets, and at
+# the top two ended just over their limits at sign-off, 300.008 fF on a port buffer (66701b9) and
+# 64.45 fF on an SRAM output (the trial of 28c237b). Clock nets are left to the tree in that band.
 set long_nets [dict create]
-foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $violations] {
-  set pin [get_pins -quiet $pin_name]
-  if {$pin eq ""} {
-    continue
+set near_margin [expr {[info exists ::env(ECO_LONG_WIRE_MARGIN)] ? $::env(ECO_LONG_WIRE_MARGIN) : 0}]
+if {$near_margin > 0} {
+  with_output_to_variable checks {
+    report_check_types -max_slew -max_capacitance -max_count 20000 -digits 5
   }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net ne ""} {
-    dict set long_nets [get_full_name $net] [sta::sta_to_db_net $net]
+  set near 0
+  foreach {line pin_name limit value slack} [regexp -all -inline -line \
+      {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((?:VIOLATED|MET)\)$} $checks] {
+    if {$value <= $limit * (1.0 - $near_margin / 100.0)} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {$slack >= 0 && [dict exists $clock_nets [$db_net getName]]} {
+      continue
+    }
+    dict set long_nets [get_full_name $net] $db_net
+    incr near
+  }
+  utl::info FLW 953 "eco: $near pins within $near_margin% of a slew or capacitance limit, or over it"
+} else {
+  with_output_to_variable violations {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $violations] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set long_nets [get_full_name $net] [sta::sta_to_db_net $net]
+    }
   }
 }
 set count 0
