@@ -214,34 +214,36 @@ The chip must time the block with the same revision.
 Status and limits
 =================
 
-Release 1.1 (RTL, flow and checks at commit 66701b9) has three multiplier
-lanes a partition. One ``make signoff`` from a clean checkout of 66701b9
-signs off the partition (``signoff_vsi_channel_6``, ``SIGNOFF PASS``), but the
-top fails one item: the output buffer of ``res_tdata[3]`` drives 300.008 fF
-against its 300 fF limit at the slow corner (``signoff_vsi_top_6``,
-``runs/three_lanes_1.rst``). Release 1.1 is therefore not signed off as a
-whole, and the hand-off views of 1.1 are for trial integration only. A chip
-that needs a signed-off block takes release 1.0.1, described below.
+Release 1.1 has three multiplier lanes a partition; its RTL is that of
+be77225. The partition is signed off (``SIGNOFF PASS`` in the runs of
+66701b9 and 7fa5c07, the same database, ``runs/three_lanes_1.rst`` and
+``runs/three_lanes_2.rst``). The top is not: the run of 66701b9 missed one
+capacitance limit by 0.008 fF, the run of 7fa5c07 missed setup by 1.186 ns on
+one buffer of the last ECO pass and the port registers' clock spread
+0.583 ns against 0.5, and the flow of a21131d, which a top-only trial passed, has not had
+a full run. Release 1.1 is therefore not signed off as a whole, and the
+hand-off views of 1.1 are for trial integration only. A chip that needs a
+signed-off block takes release 1.0.1, described below.
 
-========================================= ================================= =================================
-figure                                    1.1 (66701b9)                     1.0.1 (54c750f)
-========================================= ================================= =================================
-setup, slow corner with OCV               partition +0.129 ns, top +0.299 ns   partition +0.090 ns, top +0.585 ns
-hold                                      partition +0.041 ns, top +0.016 ns   partition +0.042 ns, top +0.049 ns
-die, partition                            1680.00 x 1421.70 um              1700.16 x 1421.70 um
-die, block                                7813.44 x 1576.26 um              7894.08 x 1576.26 um
-partition cells after synthesis           38,927                            41,650
-column pair                               257 cycles x 3 lanes              177 cycles x 4 lanes
-four sweeps and the frame's other steps   2,633,332 cycles                  1,818,724 cycles
-power at typical                          partition 39.51 mW, top 184.6 mW    partition 41.82 mW, top 194.2 mW
-static IR drop                            partition 0.129%, top 0.121%      partition 0.142%, top 0.152%
-========================================= ================================= =================================
+========================================= ==================================== ====================================
+figure                                    1.1 (7fa5c07)                        1.0.1 (54c750f)
+========================================= ==================================== ====================================
+setup, slow corner with OCV               partition +0.129 ns, top -1.186 ns   partition +0.090 ns, top +0.585 ns
+hold                                      partition +0.041 ns, top +0.084 ns   partition +0.042 ns, top +0.049 ns
+die, partition                            1680.00 x 1421.70 um                 1700.16 x 1421.70 um
+die, block                                7813.44 x 1576.26 um                 7894.08 x 1576.26 um
+partition cells after synthesis           38,927                               41,650
+column pair                               257 cycles x 3 lanes                 177 cycles x 4 lanes
+four sweeps and the frame's other steps   2,633,332 cycles                     1,818,724 cycles
+power at typical                          partition 39.51 mW, top 184.8 mW     partition 41.82 mW, top 194.2 mW
+static IR drop                            partition 0.129%, top 0.126%         partition 0.142%, top 0.152%
+========================================= ==================================== ====================================
 
 The other figures of these notes (clock latencies, scan chains, reserved
 tracks, hand-off views) are those of release 1.0.1, apart from the outline
-and the scan chains. The 1.1 views fail the view check on the ``res_tready``
-setup arcs (0.035 ns optimistic), and flat hold fails by 0.067 ns at a
-profile input (``runs/three_lanes_1.rst``).
+and the scan chains. In the run of 7fa5c07 the 1.1 views pass the view check
+and flat hold is met (+0.121 ns at the profile inputs); flat setup fails on
+the top's miss above.
 
 The block is signed off at release 1.0 (commit df6032c, tagged ``v1.0``).
 One ``make signoff`` from a clean checkout of 54c750f builds both levels, and

@@ -60,3 +60,12 @@ vsi_channel_place_three_lanes_4,2026-12-25,66701b9,vsi_channel,place,0.391,0.000
 signoff_vsi_channel_6,2026-12-25,66701b9,vsi_channel,signoff,0.129,0.000,0.041,,0,720720,43314,57.5,release 1.1 run: one uninterrupted make signoff from a clean clone; SIGNOFF PASS 29 checks; three lanes; pair_cycles 257; four sweeps and overhead 2633332; die 2388456 um2; power 39.51 mW; IR 0.129%; bench 63 s
 signoff_vsi_top_6,2026-12-25,66701b9,vsi_top,signoff,0.299,0.000,0.016,,0,383394,23797,86.0,release 1.1 run: one uninterrupted make signoff from a clean clone; SIGNOFF FAIL: output2798 (res_tdata[3]) at 300.008 fF against 300 fF at slow in both modes; 29 checks passed; power 184.6 mW; IR 0.121%; own checks: flat hold -0.067 ns (prof2_tvalid) and view check (res_tready 0.035 ns optimistic) fail
 release_vsi_channel_3,2026-12-25,66701b9,vsi_channel,signoff,0.129,0.000,0.041,,0,720720,43314,57.5,signoff run --release on the databases of signoff_vsi_channel_6 after --record; SIGNOFF PASS 30 checks; nothing open
+signoff_vsi_channel_7,2026-12-25,7fa5c07,vsi_channel,signoff,0.129,0.000,0.041,,0,720720,43314,57.5,one uninterrupted make signoff from a clean clone; SIGNOFF PASS 29 checks; the same database as signoff_vsi_channel_6; views measured with the derates; bench 49.9 s
+signoff_vsi_top_7,2026-12-25,7fa5c07,vsi_top,signoff,-1.186,-46.470,0.084,,0,383096,23779,86.0,one uninterrupted make signoff from a clean clone; SIGNOFF FAIL: setup and 318.1 fF on fanout12240 (last ECO pass; loads under u_image); port skew 0.583 ns; own checks: flat hold +0.121 ns at top_input_to_partition; view check PASS
+vsi_top_grt_b4452fa,2026-12-25,b4452fa,vsi_top,grt,,,,,,,,,make signoff from a clean clone stopped at the top's global route: 30 rounds against overflow then GRT-0183; south pins beside u_image with a hard blockage under it
+vsi_top_grt_trial_1,2026-12-25,b4452fa,vsi_top,grt,,,,0,,,,,trial: south pins under u_image with a soft blockage under it; 6 rounds; 271 cells in the strip after the tree
+vsi_top_grt_trial_2,2026-12-25,b4452fa,vsi_top,grt,,,,0,,,,,trial: south pins beside u_image and no blockage; 6 rounds; 539 cells in the strip after the tree
+vsi_top_grt_trial_3,2026-12-25,28c237b,vsi_top,grt,,,,0,,,,,trial: south pins beside u_image with a soft blockage under it; 2 rounds; 68 cells in the strip after the tree
+vsi_top_trial_28c237b,2026-12-25,28c237b,vsi_top,signoff,0.452,0.000,0.083,,0,379576,23616,86.0,top-only trial on 7fa5c07's partition (not a make signoff): SIGNOFF FAIL on u_integ/u_macro/A_DOUT[0] at 64.45 fF against 64 (open row) and record (excepted endpoints 1870 against 1868); port skew 0.424 ns
+vsi_top_trial_a21131d,2026-12-26,a21131d,vsi_top,signoff,0.438,0.000,0.083,,0,379874,23626,86.0,top-only trial on 7fa5c07's partition (not a make signoff): every electrical limit met (pending row then unused); record fails as in any unrecorded run; port skew 0.430 ns
+signoff_stopped_28c237b,2026-12-25,28c237b,vsi_channel,signoff,,,,,,,,,make signoff stopped during the partition's sign-off (benches ended by a stop signal); no record; figures not used
