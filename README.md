@@ -130,8 +130,9 @@ What is closed and what is open at 1.1:
   0.583 ns after the port registers' mean (at most 0.5). Since then the
   strip under the macro is kept free by global placement, the south pins sit
   beside it (28c237b) and the top's ECO buffers nets within 10% of a limit
-  (a21131d); a top-only trial of a21131d passed every check but the
-  unrecorded run's `record`. No full run of a21131d was made, so the top is
+  (a21131d); a top-only trial of a21131d met every limit, and failed only
+  `record`, as any unrecorded run does, and the pending row that nothing
+  failed under any more (removed since). No full run of a21131d was made, so the top is
   not signed off and the release runs were not made. The port skew was not
   traced (0.424 and 0.430 ns in the trials).
 - Open: the partition bench's three runs take 49.9 s against 40 s (63 s at
