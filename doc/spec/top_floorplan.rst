@@ -117,11 +117,14 @@ The lower band takes two thirds of the free height, because integration,
 peaks, result stream and registers settle there next to the links and the
 south pins. Each SRAM has a 4.8 um placement
 keep-out, and each plain channel is a placement blockage, so the placer puts no
-cells in them. The corridor's strip under ``u_image`` is a placement blockage
-too: a cell there reaches the logic above only round the macro, which blocks
-Metal1 to Metal4, and such wires escape the placer's and the repairs' estimates
-(a fanout buffer of the last ECO pass drove 318 fF round the macro in the run of
-7fa5c07). Wires still run through the strip.
+cells in them. The corridor's strip under ``u_image`` is a soft placement
+blockage: a cell there reaches the logic above only round the macro, which
+blocks Metal1 to Metal4, and such wires escape the placer's and the repairs'
+estimates (a fanout buffer of the last ECO pass drove 318 fF round the macro
+in the run of 7fa5c07). Global placement keeps out of it; repair and
+legalization may still put cells there (68, 27 of them port buffers, in the
+global-route trial of 28c237b). A hard blockage there stopped the top's global
+route (b4452fa). Wires still run through the strip.
 
 Pins
 ----
