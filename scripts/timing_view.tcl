@@ -133,7 +133,44 @@ if {[setting VIEW_STEP ""] eq "pins"} {
   exit 0
 }
 
-file delete -force $out/$name.lib $out/$name.arcs $out/raw/$name.lib $out/raw/$name.pins
+# DRIVER DELAY AT THE VIEW'S DATA PINS
+# The view alone, each data input driven as the SDC drives it, with a zero input delay. The chip's
+# session sees its driver load the view's pin as one lumped capacitance; the flat block sees the port's
+# routed net, whose resistance makes the driver slower on a long net. The wrapper and SDC come from the
+# main session ($name.ports.v, $name.ports.sdc); one line per port, edge and bound.
+if {[setting VIEW_STEP ""] eq "ports"} {
+  set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+  read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$suffix.lib
+  read_liberty $out/raw/$name.lib
+  read_verilog $out/raw/$name.ports.v
+  link_design ${level}_ports
+  set ::clock_tree_built 1
+  read_sdc $out/raw/$name.ports.sdc
+  set_clock_latency -source 0 [all_clocks]
+  sta::set_analysis_type_cmd on_chip_variation
+  sta::worst_slack_cmd max
+  set stream [open $out/raw/$name.ports w]
+  foreach port [all_inputs -no_clocks] {
+    set port_name [get_full_name $port]
+    set pin [get_pins -quiet u_top/$port_name]
+    if {$pin eq ""} {
+      puts "view FAIL: no pin u_top/$port_name in the view"
+      exit 1
+    }
+    foreach edge {rise fall} {
+      foreach bound {early late} property {arrival_min arrival_max} {
+        set value [get_property $pin ${property}_$edge]
+        if {$value ne "" && $value ne "INF" && $value ne "-INF"} {
+          puts $stream "$port_name $edge $bound $value"
+        }
+      }
+    }
+  }
+  close $stream
+  exit 0
+}
+
+file delete -force $out/$name.lib $out/$name.arcs $out/raw/$name.lib $out/raw/$name.pins $out/raw/$name.ports
 set ::env(VIEW_STEP) writer
 set writer [open [list | sh -c "sta -no_init -no_splash -threads 1 -exit $script > $out/raw/$name.log 2>&1"] r]
 
@@ -211,6 +248,22 @@ proc load_arrival {pins property pick} {
 # -ignore_clock_latency counts no capture latency, so its arc is the data delay and the check time.
 set measured {clocked {} bounded {}}
 set input_ports 0
+
+# Each data port's input delays, one clock each (the budgets name one), which the driver delay at the
+# port's first loads counts from: the converted SDC counts them from the clock's edge at its source.
+set input_delays {}
+set block_drive {}
+foreach {line value clock bound ports} [regexp -all -inline -line \
+    {^set_input_delay (-?[0-9.]+) -clock \[get_clocks \{(\w+)\}\] -(max|min) -add_delay(?: -reference_pin \[get_pins \{[^\}]*\}\])? \[get_ports \{([^\}]+)\}\]$} $sdc_text] {
+  foreach port $ports {
+    if {[dict exists $input_delays $port $bound]} {
+      puts "view FAIL: $port has more than one -$bound input delay in $sdc"
+      exit 1
+    }
+    dict set input_delays $port $bound $value
+    dict set input_delays $port clock $clock
+  }
+}
 set unclocked_bounds 0
 foreach port [all_inputs -no_clocks] {
   set port_name [get_full_name $port]
@@ -224,6 +277,10 @@ foreach port [all_inputs -no_clocks] {
       set property [expr {$delay eq "max" ? "arrival_max_$edge" : "arrival_min_$edge"}]
       set start [load_arrival $pins $property [expr {$delay eq "max" ? "min" : "max"}]]
       set paths [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1]
+      if {$start ne "" && [dict exists $input_delays $port_name $delay]} {
+        dict set block_drive $port_name $edge [expr {$delay eq "max" ? "late" : "early"}] \
+          [expr {$start - [dict get $input_delays $port_name $delay]}]
+      }
 
       # A port with no input delay, such as a reset under a bound, has no arrival of its own at its loads,
       # so the first path gives it, which holds only for a single load.
@@ -343,11 +400,96 @@ foreach line [split [string trim [read $stream]] \n] {
 }
 close $stream
 
+# DRIVER DELAY AT THE DATA PINS (vsi_top)
+# The check arcs count from the port's first loads, and the chip's session puts its driver's delay into
+# the view's lumped pin capacitance in front of them. Where the block's routed port net makes that
+# driver slower than the lumped load does (a long port net: scan_in[0] ran 1.2 mm to its first load in
+# the 1.1 sign-off run), the difference goes into the arc on the pessimistic side only: added to setup
+# when the block's late delay is longer, to hold when the view's early delay is longer. A partition's
+# views are read by the top's flow, whose result is timed flat by the flat-timing check, and keep the
+# arcs as measured.
+set view_drive {}
+set corrected {}
+if {$level eq "vsi_top"} {
+  set buses {}
+  foreach port [all_inputs] {
+    set port_name [get_full_name $port]
+    if {[regexp {^(.*)\[(\d+)\]$} $port_name -> base index]} {
+      dict lappend buses $base $index
+    } else {
+      dict set buses $port_name {}
+    }
+  }
+  set declarations {}
+  set connections {}
+  dict for {base indices} $buses {
+    set range ""
+    if {$indices ne ""} {
+      set range "\[[tcl::mathfunc::max {*}$indices]:[tcl::mathfunc::min {*}$indices]\] "
+    }
+    lappend declarations "  input $range$base;"
+    lappend connections "    .$base\($base\)"
+  }
+  set stream [open $out/raw/$name.ports.v w]
+  puts $stream "module ${level}_ports ([join [dict keys $buses] {, }]);"
+  puts $stream [join $declarations \n]
+  puts $stream "  $level u_top (\n[join $connections ,\n]\n  );"
+  puts $stream "endmodule"
+  close $stream
+  set kept {}
+  foreach line [split $sdc_text \n] {
+    if {[regexp {^(create_clock|set_propagated_clock|set_timing_derate|set_driving_cell)} $line]} {
+      lappend kept $line
+    }
+  }
+  dict for {port delays} $input_delays {
+    foreach bound {max min} {
+      lappend kept "set_input_delay 0 -clock \[get_clocks \{[dict get $delays clock]\}\] -$bound -add_delay \[get_ports \{$port\}\]"
+    }
+  }
+  set stream [open $out/raw/$name.ports.sdc w]
+  puts $stream [join $kept \n]
+  close $stream
+  set ::env(VIEW_STEP) ports
+  if {[catch {exec sta -no_init -no_splash -threads 1 -exit $script > $out/raw/$name.ports.log 2>@1}] || ![file exists $out/raw/$name.ports]} {
+    puts "view FAIL: the data pins' session failed, see $out/raw/$name.ports.log"
+    exit 1
+  }
+  set stream [open $out/raw/$name.ports]
+  foreach line [split [string trim [read $stream]] \n] {
+    lassign $line port edge bound value
+    dict set view_drive $port $edge $bound $value
+  }
+  close $stream
+  dict for {port edges} $block_drive {
+    if {![dict exists $view_drive $port]} {
+      puts "view FAIL: no driver delay at the view's pin $port"
+      exit 1
+    }
+  }
+}
+
 set checks [dict get $measured bounded]
 dict for {key value} [dict get $measured clocked] {
   lassign $key port clock role edge
   set value [expr {$role eq "setup" ? $value + [dict get $pin_arrival $clock rise early]
                                     : $value - [dict get $pin_arrival $clock rise late]}]
+  if {$level eq "vsi_top" && [dict exists $block_drive $port $edge]} {
+    set bound [expr {$role eq "setup" ? "late" : "early"}]
+    if {![dict exists $view_drive $port $edge $bound] || ![dict exists $block_drive $port $edge $bound]} {
+      puts "view FAIL: no $bound driver delay of $port $edge in the block or the view"
+      exit 1
+    }
+    set block_delay [dict get $block_drive $port $edge $bound]
+    set view_delay [dict get $view_drive $port $edge $bound]
+    set difference [expr {$role eq "setup" ? $block_delay - $view_delay : $view_delay - $block_delay}]
+    if {$difference > 0} {
+      set value [expr {$value + $difference}]
+      if {![dict exists $corrected $port] || $difference > [dict get $corrected $port]} {
+        dict set corrected $port $difference
+      }
+    }
+  }
   if {![dict exists $checks $key] || $value > [dict get $checks $key]} {
     dict set checks $key $value
   }
@@ -540,6 +682,18 @@ close $stream
 set stream [open $out/$name.lib w]
 puts -nonewline $stream [join $written \n]
 close $stream
+set widest ""
+set widest_value 0.0
+dict for {port difference} $corrected {
+  if {$difference > $widest_value} {
+    set widest $port
+    set widest_value $difference
+  }
+}
+if {$level eq "vsi_top"} {
+  puts [format "view %s: driver delay into the routed port net over the lumped pin: %d ports, at most %.4f ns (%s)" \
+    $name [dict size $corrected] $widest_value $widest]
+}
 puts "view $name: $input_ports inputs, [dict size $checks] check arcs from the flat block, $delay_arcs clock-to-output arcs,\
   $unclocked_bounds bounded ends without a check,\
   guard $guard ns, derates [dict get $derate early]/[dict get $derate late], written to $out/$name.lib"
