@@ -53,12 +53,14 @@ arrival at the block's registers instead.
 ========= ========== ==================== ==================== ====================
 clock     edge       slow (ns)            typical (ns)         fast (ns)
 ========= ========== ==================== ==================== ====================
-``clk``   rise       1.883 to 5.795       1.204 to 3.792       0.838 to 2.704
-``pclk``  rise       0.529 to 0.915       0.335 to 0.611       0.228 to 0.438
+``clk``   rise       1.780 to 5.846       1.134 to 3.843       0.785 to 2.749
+``pclk``  rise       0.503 to 0.605       0.312 to 0.398       0.205 to 0.280
 ========= ========== ==================== ==================== ====================
 
-These are the views' figures as a chip's timer reads them, with the clock pin
-driven by ``sg13g2_buf_4`` (``runs/views_1.rst``).
+These are the 1.1 views' figures as a chip's timer reads them, with the clock
+pin driven by ``sg13g2_buf_4`` (``make timing-model`` in the run of 1c5029f,
+``runs/three_lanes_3.rst``). Those of 1.0.1 were 1.883 to 5.795 ns for ``clk``
+and 0.529 to 0.915 ns for ``pclk`` at slow (``runs/views_1.rst``).
 
 ============================== ========= ============ ============
 interface                      clock     input delay  output delay
@@ -165,7 +167,7 @@ antenna-check``.
 =========== ================================================================ ==================================================
 view        content                                                          check
 =========== ================================================================ ==================================================
-GDS         the full layout of ``vsi_top`` with its four partitions          sign-off DRC and LVS (``signoff_vsi_top_5``)
+GDS         the full layout of ``vsi_top`` with its four partitions          sign-off DRC and LVS (``signoff_vsi_top_9``)
 LEF         outline, pins and obstructions, Metal5 open on the reserved      rule check of the abstract (``make rules-check``),
             tracks (3,002 strips), antenna figures on every signal pin       antenna figures against the database
                                                                              (``make antenna-check``)
@@ -184,9 +186,14 @@ The model writer leaves out the SDC's 5% OCV derate, so the check arcs and
 the clock-tree figures are measured on the flat block with the derate and
 written over the writer's values, and each clock-to-output table is shifted so
 that the chip's own derate gives the block's latest and earliest arrivals.
-At every port, edge and clock, in both modes at slow, typical and fast, the
-views read at most 0.1 ps more slack than the flat block and at most 13 ps
-less (``runs/views_1.rst``). The fast corner pairs the cells' 1.32 V, -40 C view
+The data arcs count from the port's first load inside the block; where the
+routed port net slows the SDC's driver more than the view's lumped pin
+capacitance does, the difference is added to the arc on the pessimistic side
+(at most 22.6 ps, on ``scan_in[0]``, whose first load is a hold cell 1.2 mm
+from its pin). At every port, edge and clock, in both modes at slow, typical
+and fast, the 1.1 views read at most 0.3 ps more slack than the flat block and
+at most 31 ps less (``runs/three_lanes_3.rst``; 0.1 and 13 ps at 1.0.1,
+``runs/views_1.rst``). The fast corner pairs the cells' 1.32 V, -40 C view
 with the SRAMs' 1.32 V, -55 C view, the nearest that the kit provides.
 
 Every signal pin of the LEF carries ``ANTENNAGATEAREA``, the gate area of the
@@ -214,36 +221,40 @@ The chip must time the block with the same revision.
 Status and limits
 =================
 
-Release 1.1 has three multiplier lanes a partition; its RTL is that of
-be77225. The partition is signed off (``SIGNOFF PASS`` in the runs of
-66701b9 and 7fa5c07, the same database, ``runs/three_lanes_1.rst`` and
-``runs/three_lanes_2.rst``). The top is not: the run of 66701b9 missed one
-capacitance limit by 0.008 fF, the run of 7fa5c07 missed setup by 1.186 ns on
-one buffer of the last ECO pass and the port registers' clock spread
-0.583 ns against 0.5, and the flow of a21131d, which a top-only trial passed, has not had
-a full run. Release 1.1 is therefore not signed off as a whole, and the
-hand-off views of 1.1 are for trial integration only. A chip that needs a
-signed-off block takes release 1.0.1, described below.
+Release 1.1 (commit 1c5029f, tagged ``v1.1``) has three multiplier lanes a
+partition; its RTL is that of be77225. The block is signed off at 1.1: one
+``make signoff`` from a clean checkout of 1c5029f builds both levels, both
+end ``SIGNOFF PASS`` on their ``eco`` databases, and the own checks pass on
+them, flat timing and the view check included (``runs/three_lanes_3.rst``).
+The release runs on its databases pass with nothing open at both
+levels. Its hand-off views were written by ``make handoff`` in the same
+run. The run of 8a6ad1f before it failed only the view check: the top's view
+read one input, ``scan_in[0]``, 12.6 ps optimistic, because its routed port
+net (118 fF to a hold cell 1.2 mm from the pin) slows the driver more than
+the view's lumped pin capacitance does; 1c5029f changes only the top's view
+writer, which now puts that difference into the arcs. The earlier three-lane
+runs, of 66701b9 and 7fa5c07, signed off the same partition database and
+missed at the top (``runs/three_lanes_1.rst``, ``runs/three_lanes_2.rst``).
 
 ========================================= ==================================== ====================================
-figure                                    1.1 (7fa5c07)                        1.0.1 (54c750f)
+figure                                    1.1 (1c5029f)                        1.0.1 (54c750f)
 ========================================= ==================================== ====================================
-setup, slow corner with OCV               partition +0.129 ns, top -1.186 ns   partition +0.090 ns, top +0.585 ns
-hold                                      partition +0.041 ns, top +0.084 ns   partition +0.042 ns, top +0.049 ns
+setup, slow corner with OCV               partition +0.129 ns, top +0.438 ns   partition +0.090 ns, top +0.585 ns
+hold                                      partition +0.041 ns, top +0.083 ns   partition +0.042 ns, top +0.049 ns
 die, partition                            1680.00 x 1421.70 um                 1700.16 x 1421.70 um
 die, block                                7813.44 x 1576.26 um                 7894.08 x 1576.26 um
 partition cells after synthesis           38,927                               41,650
 column pair                               257 cycles x 3 lanes                 177 cycles x 4 lanes
 four sweeps and the frame's other steps   2,633,332 cycles                     1,818,724 cycles
-power at typical                          partition 39.51 mW, top 184.8 mW     partition 41.82 mW, top 194.2 mW
-static IR drop                            partition 0.129%, top 0.126%         partition 0.142%, top 0.152%
+power at typical                          partition 39.51 mW, top 184.5 mW     partition 41.82 mW, top 194.2 mW
+static IR drop                            partition 0.129%, top 0.145%         partition 0.142%, top 0.152%
 ========================================= ==================================== ====================================
 
-The other figures of these notes (clock latencies, scan chains, reserved
-tracks, hand-off views) are those of release 1.0.1, apart from the outline
-and the scan chains. In the run of 7fa5c07 the 1.1 views pass the view check
-and flat hold is met (+0.121 ns at the profile inputs); flat setup fails on
-the top's miss above.
+The other figures of these notes (clock latencies, reserved tracks, hand-off
+views) are those of release 1.0.1, apart from the outline and the scan
+chains. In the run of 1c5029f flat timing is met in both modes at slow and
+fast (setup +0.129 ns inside a partition, +0.438 ns in the top; hold +0.044 ns
+at fast), and the 1.1 views pass the view check.
 
 The block is signed off at release 1.0 (commit df6032c, tagged ``v1.0``).
 One ``make signoff`` from a clean checkout of 54c750f builds both levels, and

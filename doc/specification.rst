@@ -766,32 +766,37 @@ Our own scripts cover what it does not:
 Results
 -------
 
-The release is judged by the closure run (``runs/signoff_5.rst``): both levels
-rebuilt from a clean checkout, their whole sign-off runs and our own scripts.
+Release 1.1 (three lanes, commit 1c5029f) is judged by its sign-off run
+(``runs/three_lanes_3.rst``): both levels rebuilt from a clean checkout, their
+whole sign-off runs and our own scripts. Release 1.0.1 (four lanes) was judged
+by the closure run at 54c750f (``runs/signoff_5.rst``); its figures stand
+beside.
 
-================================= ================= =========================================== =======================================
-check                             level             result                                      run
-================================= ================= =========================================== =======================================
-whole sign-off                    ``vsi_channel``   ``SIGNOFF PASS``, 29 checks passed          ``signoff_vsi_channel_5``
-whole sign-off                    ``vsi_top``       ``SIGNOFF PASS``, 30 checks passed          ``signoff_vsi_top_5``
-setup, slow with OCV              ``vsi_channel``   +0.090 ns                                   ``signoff_vsi_channel_5``
-setup, slow with OCV              ``vsi_top``       +0.585 ns                                   ``signoff_vsi_top_5``
-hold, fast                        ``vsi_channel``   +0.042 ns                                   ``signoff_vsi_channel_5``
-hold, fast                        ``vsi_top``       +0.049 ns                                   ``signoff_vsi_top_5``
-``pair_cycles * lanes``           ``vsi_channel``   177 x 4 = 708, at most 800                  ``signoff_vsi_channel_5``
-four sweeps and overhead          ``vsi_channel``   1,818,724 cycles, at most 12,500,000        ``signoff_vsi_channel_5``
-coverage, lines and branches      ``vsi_channel``   99.1% and 98.0%, at least 90%               ``signoff_vsi_channel_5``
-coverage, lines and branches      ``vsi_top``       99.6% and 98.4%, at least 90%               ``signoff_vsi_top_5``
-flat timing across the hierarchy  block             met, func and shift, slow and fast          ``make flat-timing``
-scan shift simulation             both              every chain shifts on both netlists         ``make scan-shift``
-rule check                        both              PASS, layouts and abstracts                 ``make rules-check``
-four-state simulation             both              no unknown control output after reset       ``tests/xcheck/run.sh`` in CI
-floorplan and scan-chain check    ``vsi_channel``   pass on the placed database                 ``make ci``
-================================= ================= =========================================== =======================================
+================================= ================= ================================= =========================== ========================
+check                             level             result at 1.1                     1.1 run                     1.0.1 (``_5`` runs)
+================================= ================= ================================= =========================== ========================
+whole sign-off                    ``vsi_channel``   ``SIGNOFF PASS``, 29 checks       ``signoff_vsi_channel_9``   ``SIGNOFF PASS``
+whole sign-off                    ``vsi_top``       ``SIGNOFF PASS``, 30 checks       ``signoff_vsi_top_9``       ``SIGNOFF PASS``
+setup, slow with OCV              ``vsi_channel``   +0.129 ns                         ``signoff_vsi_channel_9``   +0.090 ns
+setup, slow with OCV              ``vsi_top``       +0.438 ns                         ``signoff_vsi_top_9``       +0.585 ns
+hold, fast                        ``vsi_channel``   +0.041 ns                         ``signoff_vsi_channel_9``   +0.042 ns
+hold, fast                        ``vsi_top``       +0.083 ns                         ``signoff_vsi_top_9``       +0.049 ns
+``pair_cycles * lanes``           ``vsi_channel``   257 x 3 = 771, at most 800        ``signoff_vsi_channel_9``   177 x 4 = 708
+four sweeps and overhead          ``vsi_channel``   2,633,332 cycles                  ``signoff_vsi_channel_9``   1,818,724 cycles
+coverage, lines and branches      ``vsi_channel``   99.2% and 98.1%                   ``signoff_vsi_channel_9``   99.1% and 98.0%
+coverage, lines and branches      ``vsi_top``       99.7% and 98.4%                   ``signoff_vsi_top_9``       99.6% and 98.4%
+flat timing across the hierarchy  block             met, func and shift, slow, fast   ``make flat-timing``        met
+scan shift simulation             both              every chain shifts, both netlists ``make scan-shift``         every chain shifts
+rule check                        both              PASS, layouts and abstracts       ``make rules-check``        PASS
+four-state simulation             both              no unknown control output         ``tests/xcheck/run.sh``     the same
+floorplan and scan-chain check    ``vsi_channel``   pass on the placed database       ``make ci``                 pass
+================================= ================= ================================= =========================== ========================
 
 Every survivor of the mutant draw at both levels is caught or proved
-equivalent (``runs/mutants_1.rst``). The three-lane derivative stays open as
-area recovery (Hierarchy and levels, Multiplier lanes), and the kit's extra
-DRC rules were not run. The detailed route over the delivered LEF with a net
-on every reserved track was not run (``runs/signoff_5.rst``).
+equivalent (``runs/mutants_1.rst`` at four lanes, ``runs/mutants_2.rst`` and
+``runs/three_lanes_3.rst`` at three). The kit's extra DRC rules were not run,
+and the detailed route over the delivered LEF with a net on every reserved
+track was not run. The partition bench's three runs take 70.0 s against the
+40 s asked for (``signoff_vsi_channel_9``, beside other runs; 49.5 s in
+``signoff_vsi_channel_8``).
 

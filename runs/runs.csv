@@ -69,3 +69,13 @@ vsi_top_grt_trial_3,2026-12-25,28c237b,vsi_top,grt,,,,0,,,,,trial: south pins be
 vsi_top_trial_28c237b,2026-12-25,28c237b,vsi_top,signoff,0.452,0.000,0.083,,0,379576,23616,86.0,top-only trial on 7fa5c07's partition (not a make signoff): SIGNOFF FAIL on u_integ/u_macro/A_DOUT[0] at 64.45 fF against 64 (open row) and record (excepted endpoints 1870 against 1868); port skew 0.424 ns
 vsi_top_trial_a21131d,2026-12-26,a21131d,vsi_top,signoff,0.438,0.000,0.083,,0,379874,23626,86.0,top-only trial on 7fa5c07's partition (not a make signoff): every electrical limit met (pending row then unused); record fails as in any unrecorded run; port skew 0.430 ns
 signoff_stopped_28c237b,2026-12-25,28c237b,vsi_channel,signoff,,,,,,,,,make signoff stopped during the partition's sign-off (benches ended by a stop signal); no record; figures not used
+signoff_vsi_channel_8,2026-12-26,8a6ad1f,vsi_channel,signoff,0.129,0.000,0.041,,0,720720,43314,57.5,one uninterrupted make signoff from a clean clone; SIGNOFF PASS 29 checks; the same database as signoff_vsi_channel_6 and _7; bench 49.5 s; own check timing-model failed at the top (scan_in[0] view 12.6 ps optimistic)
+signoff_vsi_top_8,2026-12-26,8a6ad1f,vsi_top,signoff,0.438,0.000,0.083,,0,379874,23626,86.0,one uninterrupted make signoff from a clean clone; SIGNOFF PASS 30 checks; port skew 0.430 ns; power 184.5 mW; IR 0.145%; own check timing-model FAILED (scan_in[0] setup arcs 12.6 ps optimistic); other own checks pass
+release_vsi_channel_4,2026-12-26,8a6ad1f,vsi_channel,signoff,0.129,0.000,0.041,,0,720720,43314,57.5,signoff run --release on the databases of signoff_vsi_channel_8 after --record; SIGNOFF PASS 30 checks; nothing open
+release_vsi_top_3,2026-12-26,8a6ad1f,vsi_top,signoff,0.438,0.000,0.083,,0,379874,23626,86.0,signoff run --release on the databases of signoff_vsi_top_8 after --record; SIGNOFF PASS 31 checks; nothing open
+views_trial_1c5029f,2026-12-26,1c5029f,vsi_top,views,,,,,,,,,top views rewritten by 1c5029f's writer on the databases of signoff_vsi_top_8; make timing-model PASS (most optimistic port 0.0003 ns); partition views byte-equal to the run's
+rules_drc_top_8a6ad1f,2026-12-26,8a6ad1f,vsi_top,drc,,,,,0,,,,make rules-drc-top on the top GDS of signoff_vsi_top_8: reserved-track DRC PASS; 6656 metal1_pin_Offgrid markers on SRAM pins only
+signoff_vsi_channel_9,2026-12-26,1c5029f,vsi_channel,signoff,0.129,0.000,0.041,,0,720720,43314,57.5,release 1.1 sign-off run: one uninterrupted make signoff from a clean clone; SIGNOFF PASS 29 checks; databases equal to signoff_vsi_channel_8 (DEF and netlist MD5; strmcmp on GDS); bench 70.0 s on a loaded machine
+signoff_vsi_top_9,2026-12-26,1c5029f,vsi_top,signoff,0.438,0.000,0.083,,0,379874,23626,86.0,release 1.1 sign-off run: one uninterrupted make signoff from a clean clone; SIGNOFF PASS 30 checks; every own check passes (view check most optimistic 0.0003 ns); databases equal to signoff_vsi_top_8
+release_vsi_channel_5,2026-12-26,1c5029f,vsi_channel,signoff,0.129,0.000,0.041,,0,720720,43314,57.5,signoff run --release on the databases of signoff_vsi_channel_9 after --record; SIGNOFF PASS 30 checks; nothing open
+release_vsi_top_4,2026-12-26,1c5029f,vsi_top,signoff,0.438,0.000,0.083,,0,379874,23626,86.0,signoff run --release on the databases of signoff_vsi_top_9 after --record; SIGNOFF PASS 31 checks; nothing open

@@ -19,17 +19,17 @@ vsi_channel,setup_slack_ns,0.128613
 vsi_channel,synth_cells,38927
 vsi_channel,timed_endpoints,23169
 vsi_channel,wire_length_um,1.97701e+06
-vsi_top,cell_area_um2,383096
+vsi_top,cell_area_um2,379874
 vsi_top,core_area_um2,1.19616e+07
 vsi_top,die_area_um2,1.2316e+07
-vsi_top,excepted_endpoints,1868
+vsi_top,excepted_endpoints,1870
 vsi_top,exceptions,20
-vsi_top,hold_slack_ns,0.084111
+vsi_top,hold_slack_ns,0.08346
 vsi_top,max_delays_ns,30
 vsi_top,outline_die_area_um2,1.2316e+07
 vsi_top,period_ns,10
-vsi_top,power_mw,184.76
-vsi_top,setup_slack_ns,-1.18642
+vsi_top,power_mw,184.472
+vsi_top,setup_slack_ns,0.43804
 vsi_top,synth_cells,17778
-vsi_top,timed_endpoints,13407
-vsi_top,wire_length_um,1.74191e+06
+vsi_top,timed_endpoints,13408
+vsi_top,wire_length_um,1.73509e+06

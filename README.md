@@ -12,46 +12,39 @@ level (`vsi_top`), 19 SRAM macros.
 
 ## Release 1.1
 
-Release 1.1 takes each channel partition from four multiplier lanes to three,
-the usable lane count nearest the planned size. The function, ports,
-registers, clocks, modes, memories, scan chains, constraints and yield rules
-are those of 1.0, and the partition outline is derived again from the smaller
-netlist (20.16 um narrower a partition, 80.64 um the block). Its RTL is that
-of be77225, unchanged since.
+Release 1.1 is commit 1c5029f (tagged `v1.1`). It takes each channel
+partition from four multiplier lanes to three, the usable lane count nearest
+the planned size. The function, ports, registers, clocks, modes, memories,
+scan chains, constraints and yield rules are those of 1.0, and the partition
+outline is derived again from the smaller netlist (20.16 um narrower a
+partition, 80.64 um the block). Its RTL is that of be77225, unchanged since.
 
-Release 1.1 is signed off at the partition only; the top is not signed off,
-so release 1.0.1 stays the signed-off release of the whole block. Runs of
-`make signoff SIGNOFF_FLAGS=--record`, each from a fresh clone with an empty
-`build/` (`runs/three_lanes_1.rst`, `runs/three_lanes_2.rst`); the first two
-ran to the end without a stop:
+The block is signed off at 1.1. One `make signoff SIGNOFF_FLAGS=--record`
+from a fresh clone of 1c5029f with an empty `build/` rebuilt both levels to
+GDS without a stop, ended `SIGNOFF PASS` at both levels
+(`signoff_vsi_channel_9`, `signoff_vsi_top_9`) and passed every own script,
+`make handoff`, `make timing-model` and `make antenna-check` included
+(`runs/three_lanes_3.rst`). The release runs (`signoff run --release`) on its
+databases pass with nothing open at both levels (`release_vsi_channel_5`,
+`release_vsi_top_4`).
 
-- 66701b9: `vsi_channel` `SIGNOFF PASS` (`signoff_vsi_channel_6`, and its
-  release run `release_vsi_channel_3` with nothing open); `vsi_top`
-  `SIGNOFF FAIL` on one output buffer at 300.008 fF against 300 fF. Flat
-  timing missed hold at fast by 0.067 ns and the view check found the
-  `res_tready` arcs 0.035 ns optimistic.
-- 7fa5c07 (port buffers at their pins, the partition's views measured with
-  the derates, the top's hold repaired to 0.08 ns): `vsi_channel`
-  `SIGNOFF PASS` again (`signoff_vsi_channel_7`, the same database);
-  `vsi_top` `SIGNOFF FAIL` (`signoff_vsi_top_7`): setup -1.186 ns and
-  318 fF on one buffer that the last ECO pass put above `u_image` with its
-  loads under it, and a port-register clock spread of 0.583 ns against 0.5.
-  The three misses of 66701b9 were closed there: top hold +0.084 ns, flat
-  hold +0.121 ns at `prof*_tvalid`, the view check passes, no port net near
-  its limit.
-- b4452fa (south pins beside `u_image`, a hard placement blockage under it):
-  the top's global route ended on GRT-0183 after 30 rounds against
-  overflow, and the run was stopped; nothing was signed off from it. A run
-  of 28c237b was stopped during the partition's sign-off and has no record.
+The run of 8a6ad1f before it built the same databases and also ended
+`SIGNOFF PASS` at both levels, with release runs passing at both levels, but
+its view check failed: the top's Liberty views read the setup of
+`scan_in[0]`, whose first load is a hold cell 1.2 mm from the pin, 12.6 ps
+optimistic. 1c5029f changes only the top's view writer, which now adds the
+routed port net's extra driver delay to the arcs.
 
-The flow at a21131d keeps the south pins beside `u_image` with a soft
-blockage under it (28c237b) and has the top's ECO buffer every net within
-10% of a slew or capacitance limit. A trial of the top alone on the
-partition of 7fa5c07's run, through both ECO passes and the top's
-`signoff run`, met setup (+0.438 ns), hold (+0.083 ns), port skew (0.430 ns)
-and every electrical limit (`runs/three_lanes_2.rst`). A trial is not the
-required run: closing 1.1 needs one uninterrupted `make signoff` of that flow
-from a fresh clone, then the release runs at both levels.
+The runs before it (`runs/three_lanes_1.rst`, `runs/three_lanes_2.rst`)
+signed off the same partition database and missed at the top: at 66701b9 one
+output buffer at 300.008 fF, flat hold by 0.067 ns and the `res_tready` view
+arcs; at 7fa5c07 setup (-1.186 ns) and 318 fF on one ECO buffer above
+`u_image` with its loads under it, and a port-register clock spread of
+0.583 ns. The fixes: port buffers moved to their pins after global placement,
+the partition's views measured with the SDC's derates, the top's hold
+repaired to 0.08 ns, the south pins beside `u_image` with a soft blockage
+under it, and the top's ECO buffering every net within 10% of a slew or
+capacitance limit.
 
 ## Release 1.0 and 1.0.1
 
@@ -80,64 +73,56 @@ locked limits beside it as for any build, and run the same targets:
     make signoff SIGNOFF_FLAGS=--record
     make handoff
 
-<img src="runs/vsi_top_routed.png" width="800" alt="routed vsi_top of the run at 7fa5c07: four three-lane partitions side by side, the top's logic and three SRAMs in the centre column, the south pins under u_image">
+<img src="runs/vsi_top_routed.png" width="800" alt="routed vsi_top of the sign-off run of 8a6ad1f, whose layout 1c5029f's run repeats: four three-lane partitions side by side, the top's logic and three SRAMs in the centre column, the south pins beside u_image">
 
 ## Targets and measured results
 
-Figures of 1.1 come from the latest complete run, at 7fa5c07
-(`runs/three_lanes_2.rst`), that is `signoff_vsi_channel_7` and
-`signoff_vsi_top_7` and the own checks on the `eco` databases; where the run
-at 66701b9 (`runs/three_lanes_1.rst`) differs, its figure is given too.
-Figures of 1.0.1 come from the closure run at 54c750f (`runs/signoff_5.rst`,
-`signoff_vsi_channel_5` and `signoff_vsi_top_5`).
+Figures of 1.1 come from the sign-off run of 1c5029f
+(`runs/three_lanes_3.rst`): `signoff_vsi_channel_9` and `signoff_vsi_top_9`
+and the own checks on their `eco` databases. Figures of 1.0.1 come from the
+closure run at 54c750f (`runs/signoff_5.rst`, `signoff_vsi_channel_5` and
+`signoff_vsi_top_5`).
 
 | target | required | 1.1 | 1.0.1 |
 | --- | --- | --- | --- |
-| verdict | `SIGNOFF PASS` | partition PASS; top FAIL: setup and 318 fF on one ECO buffer, port-register clock spread 0.583 ns (66701b9: one output at 300.008 fF) | PASS at both levels |
-| core clock, setup, slow corner with OCV | 100 MHz, slack >= 0 | partition +0.129 ns, top -1.186 ns (66701b9: +0.299 ns) | partition +0.090 ns, top +0.585 ns |
-| hold, slow and fast | slack >= 0 | partition +0.041 ns, top +0.084 ns (66701b9: +0.016 ns) | partition +0.042 ns, top +0.049 ns |
+| verdict | `SIGNOFF PASS` | PASS at both levels | PASS at both levels |
+| core clock, setup, slow corner with OCV | 100 MHz, slack >= 0 | partition +0.129 ns, top +0.438 ns | partition +0.090 ns, top +0.585 ns |
+| hold, slow and fast | slack >= 0 | partition +0.041 ns, top +0.083 ns | partition +0.042 ns, top +0.049 ns |
 | column pair | `pair_cycles * lanes <= 800` | 257 x 3 = 771 | 177 x 4 = 708 |
 | frame | `4 * sweep + overhead <= 12,500,000` | 4 x 518,112 + 560,884 = 2,633,332 | 4 x 356,832 + 391,396 = 1,818,724 |
 | die area, partition | at most 2,420,000 um2 | 1680.00 x 1421.70 um, 2,388,456 um2 | 1700.16 x 1421.70 um, 2,417,117 um2 |
 | die area, block | at most 12,450,000 um2, about 5:1 | 7813.44 x 1576.26 um (4.96:1), 12,316,013 um2 | 7894.08 x 1576.26 um (5.01:1), 12,443,123 um2 |
 | channels between partitions | at most 30 um | 20.16 um | 20.16 um |
 | cells of the partition | estimate 17,000 | 38,927 after synthesis (30,834 without ABC buffers), 43,314 placed | 41,650 (33,049), 44,559 placed |
-| cells of the top | estimate 12,000 | 17,778 after synthesis, 23,779 placed | 17,778 after synthesis, 23,764 placed |
-| power at typical | (none stated) | partition 39.51 mW, top 184.8 mW | partition 41.82 mW, top 194.2 mW |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.129%, top 0.126% | partition 0.142%, top 0.152% |
+| cells of the top | estimate 12,000 | 17,778 after synthesis, 23,626 placed | 17,778 after synthesis, 23,764 placed |
+| power at typical | (none stated) | partition 39.51 mW, top 184.5 mW | partition 41.82 mW, top 194.2 mW |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.129%, top 0.145% | partition 0.142%, top 0.152% |
 | DRC and LVS | clean, no waiver | clean at both levels with the kit's main rules | clean at both levels with the kit's main rules |
-| clock slew at typical | 150 ps | partition 114 ps, top 121 ps | partition 86 ps, top 141 ps |
+| clock slew at typical | 150 ps | partition 114 ps, top 76 ps | partition 86 ps, top 141 ps |
+| port-register clock spread, slow | 0.5 ns | partition 0.319 ns, top 0.430 ns | partition 0.334 ns, top 0.381 ns |
 | benches and coverage | pass, 90% lines and branches | both levels pass; partition 99.2/98.1%, top 99.7/98.4% | 99.1/98.0%, 99.6/98.4% |
-| mutants | caught or proved | every survivor proved equivalent (`runs/mutants_2.rst`) | every survivor proved equivalent (`runs/mutants_1.rst`) |
-| partition bench time | 40 s for its runs | 49.9 s (66701b9: 63 s), a listed miss | 50 s in the closure run |
-| own checks | pass | flat timing fails on the top's setup miss (hold now +0.121 ns at `top_input_to_partition`); view check, scan shift, rules, reserved-track DRC and antenna check pass | pass |
+| mutants | caught or proved | every survivor proved equivalent (`runs/mutants_2.rst`, `runs/three_lanes_3.rst`) | every survivor proved equivalent (`runs/mutants_1.rst`) |
+| partition bench time | 40 s for its runs | 70.0 s on a loaded machine (49.5 s in the run of 8a6ad1f), a listed miss | 50 s in the closure run |
+| own checks | pass | pass | pass |
 
 What is closed and what is open at 1.1:
 
 - Closed: three lanes at both levels' benches with the locked benches, the
-  outline derived again at 52%, the partition signed off (twice, the same
-  database), every survivor of the default mutant draw proved equivalent,
-  and every slot assertion seen to fire on a planted fault
-  (`tests/engine/faults.sh`, in CI).
-- Closed at 7fa5c07: the three misses of 66701b9. The output at 300.008 fF
-  and the `res_tready` view arcs came from port buffers placed far beyond
-  `u_image` from their pins; each port buffer now sits at its pin. The flat
-  hold miss came from the partition's views, which `write_timing_model`
-  writes without the SDC's derates; they are now measured like the top's.
-- Open: the top's sign-off. In the run of 7fa5c07 one fanout buffer of the
-  last ECO pass drove its loads under `u_image` round the macro (318 fF,
-  setup -1.186 ns on 112 endpoints), and the link registers' clock came
-  0.583 ns after the port registers' mean (at most 0.5). Since then the
-  strip under the macro is kept free by global placement, the south pins sit
-  beside it (28c237b) and the top's ECO buffers nets within 10% of a limit
-  (a21131d); a top-only trial of a21131d met every limit, and failed only
-  `record`, as any unrecorded run does, and the pending row that nothing
-  failed under any more (removed since). No full run of a21131d was made, so the top is
-  not signed off and the release runs were not made. The port skew was not
-  traced (0.424 and 0.430 ns in the trials).
-- Open: the partition bench's three runs take 49.9 s against 40 s (63 s at
-  66701b9 on a loaded machine). The engine-bound runs grow with the pair time
-  (257 cycles against 177), and the bench was not made faster.
+  outline derived again at 52%, both levels signed off in one uninterrupted
+  `make signoff` of 1c5029f, every own script passing on its databases,
+  every survivor of the default mutant draw proved equivalent, and every
+  slot assertion seen to fire on a planted fault (`tests/engine/faults.sh`,
+  in CI).
+- Open: the partition bench's three runs take 70.0 s in the run of 1c5029f,
+  beside other runs, and 49.5 s in that of 8a6ad1f, against 40 s. The
+  engine-bound runs grow with the pair time (257 cycles against 177), and the
+  bench was not made faster.
+- The top's reserved-track DRC (`make rules-drc-top`, about 45 minutes) is
+  not among the own checks of `make signoff`; it passed beside the run of
+  8a6ad1f, on a top GDS equal to 1c5029f's (`runs/three_lanes_3.rst`).
+- Open: the top's port-register clock spread, 0.430 ns against 0.5, was not
+  traced; it was 0.583 ns in the run of 7fa5c07, whose top was placed
+  differently.
 - The items left open at 1.0.1 stay open: the kit's extra DRC rules, a test
   top routed over the LEF, the Liberty revision (0.1.3 against the kit's
   0.1.4) and the LEF's missing `ANTENNAPARTIALMETALAREA`.
