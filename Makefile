@@ -1,4 +1,5 @@
 # Catskill-VSI build and check entry points
+include flow/library.mk
 export NUM_CORES ?= 4
 SIGNOFF ?= signoff
 

@@ -1,4 +1,5 @@
 ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(ECO_ROOT)/flow/library.mk
 
 # ROUTED-DATABASE ECO
 # Each level's routed database is repaired against the sign-off extraction of that database: scan

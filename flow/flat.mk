@@ -1,4 +1,5 @@
 FLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(FLAT_ROOT)/flow/library.mk
 FLAT_OUT = $(FLAT_ROOT)/build/flat
 # The top's hand-off SDCs carry the budgets of the top's own timing (make handoff).
 FLAT_SDC_DIR ?= $(FLAT_ROOT)/build/handoff/vsi_top

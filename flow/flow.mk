@@ -1,4 +1,5 @@
 CHANNEL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(CHANNEL_ROOT)/flow/library.mk
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
@@ -14,6 +15,7 @@ OPENROAD_BATCH = openroad -no_init -no_splash -threads 4 -exit
 .PHONY: channel-abstract channel-views channel-ci channel-image
 
 channel-synth:
+	$(STDCELL_REVISION)
 	$(CHANNEL_ORFS) synth
 
 channel-floorplan: channel-synth

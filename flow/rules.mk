@@ -1,4 +1,5 @@
 RULES_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(RULES_ROOT)/flow/library.mk
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 PYTHON_EXE ?= python3

@@ -1,4 +1,5 @@
 SCAN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(SCAN_ROOT)/flow/library.mk
 FINAL_VARIANT ?= eco
 SCAN_CHANNEL_NETLIST ?= $(SCAN_ROOT)/build/vsi_channel/results/ihp-sg13g2/vsi_channel/$(FINAL_VARIANT)/6_final.v
 SCAN_TOP_NETLIST ?= $(SCAN_ROOT)/build/vsi_top/results/ihp-sg13g2/vsi_top/$(FINAL_VARIANT)/6_final.v

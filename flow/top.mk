@@ -1,4 +1,5 @@
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+include $(TOP_ROOT)/flow/library.mk
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
@@ -13,6 +14,7 @@ TOP_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/vsi_top
 # The netlist takes the partition as a black box from its RTL, so it needs no partition views and
 # CI can judge it while the partition is still being placed.
 top-synth:
+	$(STDCELL_REVISION)
 	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/synth.v
 

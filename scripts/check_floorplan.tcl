@@ -27,7 +27,8 @@ if {![file exists $database]} {
   puts "FLOORPLAN CHECK FAIL: no placed database at $database"
   exit 1
 }
-read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+source [file join [file dirname [file normalize [info script]]] stdcell_liberty.tcl]
+read_stdcell_liberty slow_1p08V_125C
 read_db $database
 set block [ord::get_db_block]
 set die [$block getDieArea]

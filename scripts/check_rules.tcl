@@ -1,4 +1,5 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
+source $root/scripts/stdcell_liberty.tcl
 
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -336,7 +337,7 @@ if {$abstract ne ""} {
 read_db $database
 set block [ord::get_db_block]
 load_rules
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_stdcell_liberty slow_1p08V_125C
 set missing_views {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {

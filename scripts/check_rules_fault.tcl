@@ -1,4 +1,5 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
+source $root/scripts/stdcell_liberty.tcl
 
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -72,7 +73,7 @@ file copy $source $work/source.odb
 set base [run_check baseline [list RULES_ODB $work/source.odb RULES_STAGE final]]
 
 # FAULTS
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_stdcell_liberty slow_1p08V_125C
 read_db $work/source.odb
 namespace eval vsi_rules {
   variable check_only 1

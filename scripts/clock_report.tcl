@@ -6,6 +6,7 @@ set results build/$level/results/ihp-sg13g2/$level/$variant
 set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "6_final"}]
 set abstract build/vsi_channel/views/$variant
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source [file join [file dirname [file normalize [info script]]] stdcell_liberty.tcl]
 set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set failures {}
 
@@ -23,7 +24,7 @@ foreach file $inputs {
 # LIBRARIES OF ONE CORNER
 set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
 set sram_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
-read_liberty $platform/lib/sg13g2_stdcell_$suffix.lib
+read_stdcell_liberty $suffix
 foreach size {1024x64 512x64 64x64 256x32} {
   read_liberty $srams/RM_IHPSG13_1P_${size}_c2_bm_bist_$sram_suffix.lib
 }

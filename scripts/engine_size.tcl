@@ -11,12 +11,14 @@ proc env_or {name default} {
 # LIBRARIES
 set platform [env_or FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2
 set srams [env_or PDK_ROOT /opt/pdk]/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set stdcells $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+source [file join [file dirname [file normalize [info script]]] stdcell_liberty.tcl]
+set stdcells [stdcell_liberty_file slow_1p08V_125C]
 set libraries [list $stdcells \
   $srams/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
   $srams/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib]
 foreach library $libraries {
   read_liberty -lib $library
+  report_liberty $library
 }
 
 set liberty_args {}

@@ -1,3 +1,5 @@
+source [file join [file dirname [file normalize [info script]]] stdcell_liberty.tcl]
+
 # FLAT ROUTED BLOCK
 proc read_flat_block {corner {signoff_out build/signoff}} {
   set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
@@ -6,10 +8,9 @@ proc read_flat_block {corner {signoff_out build/signoff}} {
     error "unknown corner $corner"
   }
   set corner_name [dict get $corner_names $corner]
-  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
   set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
-  set libraries [list $platform/sg13g2_stdcell_$corner_name.lib]
+  set libraries [list [stdcell_liberty_file $corner_name]]
   foreach size {64x64 512x64 1024x64 256x32} {
     lappend libraries $srams/RM_IHPSG13_1P_${size}_c2_bm_bist_[dict get $sram_corners $corner].lib
   }
@@ -24,6 +25,7 @@ proc read_flat_block {corner {signoff_out build/signoff}} {
 
   foreach library $libraries {
     read_liberty $library
+    report_liberty $library
   }
   foreach netlist $netlists {
     read_verilog $netlist

@@ -1,5 +1,6 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 cd $root
+source scripts/stdcell_liberty.tcl
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -64,6 +65,8 @@ proc write_summary {} {
           lappend table [format $format $mode $corner - verdict $verdict - [string trim $why " :"]]
         } elseif {[regexp {^flat \S+ \S+ inputs (.*)$} $line -> inputs]} {
           lappend notes "$mode $corner: $inputs"
+        } elseif {[regexp {^flat \S+ \S+ liberty (.*)$} $line -> liberty]} {
+          lappend notes "$mode $corner: liberty $liberty"
         } elseif {[regexp {^flat \S+ \S+ constraints (.*)$} $line -> constraints]} {
           lappend notes "$mode $corner: constraints $constraints"
         }
@@ -150,19 +153,14 @@ if {$source eq "flow" && !$no_spef} {
   puts "FLAT NOTE: the flow's SPEF has one nominal RC, so the $corner corner keeps its own cells but not its RC."
 }
 
-# Each view is the platform's copy where it has one, as in the flow and the sign-off runs. The kit's
-# own standard-cell Liberty is a later revision, whose delays read the lanes' paths about 0.3 ns slower.
-proc library_file {folder name} {
-  set platform [setting PLATFORM_LIBRARY_DIR $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib]
-  if {[file exists $platform/$name]} {
-    return $platform/$name
-  }
-  return [setting LIBRARY_DIR $::env(PDK_ROOT)/ihp-sg13g2/libs.ref]/$folder/lib/$name
+set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+if {[catch {stdcell_liberty_file $corner_name} stdcells]} {
+  fail $stdcells
+  finish
 }
-
-set libraries [list [library_file sg13g2_stdcell sg13g2_stdcell_$corner_name.lib]]
+set libraries [list $stdcells]
 foreach sram {64x64 512x64 1024x64 256x32} {
-  lappend libraries [library_file sg13g2_sram RM_IHPSG13_1P_${sram}_c2_bm_bist_[dict get $sram_corners $corner].lib]
+  lappend libraries $srams/RM_IHPSG13_1P_${sram}_c2_bm_bist_[dict get $sram_corners $corner].lib
 }
 # FLAT_SDC names the top's hand-off SDC, whose budgets count from the register that the top's own
 # timing chose. The project's SDC measures them again here, over every register of the flat design.
@@ -192,6 +190,7 @@ proc read_input {command args} {
 # LINK
 foreach library $libraries {
   read_input read_liberty $library
+  figure "flat $mode $corner liberty $library revision [liberty_revision $library]"
 }
 read_input read_verilog $channel_netlist
 read_input read_verilog $top_netlist

@@ -3,11 +3,11 @@ set mode $::env(HANDOFF_MODE)
 set results $::env(HANDOFF_RESULTS)
 set views $::env(HANDOFF_VIEWS)
 set out $::env(HANDOFF_OUT)
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source [file join [file dirname [file normalize [info script]]] stdcell_liberty.tcl]
 set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 # SLOW CORNER
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_stdcell_liberty slow_1p08V_125C
 foreach sram [glob $srams/RM_IHPSG13_1P_*_c2_bm_bist_slow_1p08V_125C.lib] {
   read_liberty $sram
 }

@@ -56,7 +56,7 @@ if {$side ne ""} {
       }
     }
     set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-    read_liberty $platform/lib/sg13g2_stdcell_$suffix.lib
+    read_stdcell_liberty $suffix
     read_lef $platform/lef/sg13g2_tech.lef
     if {[catch {read_lef $abstract} message] || [catch {read_liberty $library} message]} {
       stop "view not read: $message"

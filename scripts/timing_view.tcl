@@ -46,9 +46,8 @@ proc read_view_block {corner} {
   if {![dict exists $corner_names $corner]} {
     error "unknown corner $corner"
   }
-  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
   set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-  set libraries [list $platform/sg13g2_stdcell_[dict get $corner_names $corner].lib]
+  set libraries [list [stdcell_liberty_file [dict get $corner_names $corner]]]
   foreach size {64x64 512x64 1024x64} {
     lappend libraries $srams/RM_IHPSG13_1P_${size}_c2_bm_bist_[dict get $sram_corners $corner].lib
   }
@@ -60,6 +59,7 @@ proc read_view_block {corner} {
   }
   foreach library $libraries {
     read_liberty $library
+    report_liberty $library
   }
   read_verilog $netlist
   if {[catch {link_design -no_black_boxes vsi_channel} message] || ![sta::network_is_linked]} {
@@ -92,7 +92,7 @@ if {[setting VIEW_STEP ""] eq "writer"} {
 # arrival, which the chip's session puts in front of them.
 if {[setting VIEW_STEP ""] eq "pins"} {
   set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-  read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$suffix.lib
+  read_stdcell_liberty $suffix
   read_liberty $out/raw/$name.lib
   set stream [open $sdc]
   set text [read $stream]
@@ -140,7 +140,7 @@ if {[setting VIEW_STEP ""] eq "pins"} {
 # main session ($name.ports.v, $name.ports.sdc); one line per port, edge and bound.
 if {[setting VIEW_STEP ""] eq "ports"} {
   set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-  read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$suffix.lib
+  read_stdcell_liberty $suffix
   read_liberty $out/raw/$name.lib
   read_verilog $out/raw/$name.ports.v
   link_design ${level}_ports
@@ -608,8 +608,17 @@ set spread {}
 set pin ""
 set capacitance 0.0
 set delay_arcs 0
+set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set stdcells [stdcell_liberty_file $corner_name]
+set library_comment "standard cells timed with [file tail $stdcells], revision [liberty_revision $stdcells]"
+set commented 0
 for {set at 0} {$at < [llength $lines]} {incr at} {
   set line [lindex $lines $at]
+  if {[regexp {^(\s*comment\s*:\s*)"";$} $line -> head]} {
+    lappend written "$head\"$library_comment\";"
+    incr commented
+    continue
+  }
   if {[regexp {^(\s*area : [0-9.]+)\s*$} $line -> head]} {
     lappend written "$head;"
     continue
@@ -665,6 +674,10 @@ foreach key [dict keys $checks] {
     lappend unmatched "measured but not in the writer's view: $key"
   }
 }
+if {$commented != 1} {
+  puts "view FAIL: the writer's view has $commented empty library comments, expected one for the revision"
+  exit 1
+}
 if {[llength $unmatched]} {
   puts "view FAIL: [llength $unmatched] arcs without a counterpart: [join [lrange $unmatched 0 9] {; }]"
   exit 1
@@ -696,5 +709,5 @@ if {$level eq "vsi_top"} {
 }
 puts "view $name: $input_ports inputs, [dict size $checks] check arcs from the flat block, $delay_arcs clock-to-output arcs,\
   $unclocked_bounds bounded ends without a check,\
-  guard $guard ns, derates [dict get $derate early]/[dict get $derate late], written to $out/$name.lib"
+  guard $guard ns, derates [dict get $derate early]/[dict get $derate late], $library_comment, written to $out/$name.lib"
 exit 0

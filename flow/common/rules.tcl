@@ -5,6 +5,7 @@ namespace eval vsi_rules {
   variable reserved_pitch 2.1                 ;# every fifth Metal5 track
   variable reserved_width 0.2                 ;# minimum Metal5 width
   variable trunk_layers Metal4-Metal5
+  variable library_script [file normalize [file join [file dirname [info script]] ../../scripts/stdcell_liberty.tcl]]
 }
 
 # PADDING
@@ -228,9 +229,26 @@ proc vsi_rules::reserved_violations {} {
   return $bad
 }
 
+# The stage's standard-cell Liberty files, by revision
+proc vsi_rules::report_libraries {} {
+  variable library_script
+  uplevel #0 [list source $library_script]
+  foreach variable {SLOW_LIB_FILES FAST_LIB_FILES LIB_FILES} {
+    if {![info exists ::env($variable)]} {
+      continue
+    }
+    foreach file $::env($variable) {
+      if {[string match *sg13g2_stdcell_* [file tail $file]]} {
+        puts "liberty $variable $file revision [liberty_revision $file]"
+      }
+    }
+  }
+}
+
 # APPLY
 # A check sets vsi_rules::check_only to load the procedures alone.
 if {![info exists vsi_rules::check_only]} {
+  vsi_rules::report_libraries
   vsi_rules::apply_padding
   vsi_rules::align_tracks
   vsi_rules::reserve_tracks

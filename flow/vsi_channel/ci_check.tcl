@@ -1,9 +1,9 @@
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source [file join [file dirname [file normalize [info script]]] ../../scripts/stdcell_liberty.tcl]
 set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set mode $::env(CHECK_MODE)
 set failures {}
 
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_stdcell_liberty slow_1p08V_125C
 foreach size {1024x64 512x64 64x64} {
   read_liberty $srams/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
 }

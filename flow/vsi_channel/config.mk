@@ -7,6 +7,7 @@ VSI_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 CHANNEL_DIR = $(VSI_ROOT)/flow/vsi_channel
 COMMON_DIR = $(VSI_ROOT)/flow/common
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+include $(VSI_ROOT)/flow/library.mk
 
 # DESIGN
 export VERILOG_FILES ?= $(VSI_ROOT)/rtl/vsi_pkg.sv \
@@ -29,6 +30,9 @@ export ADDITIONAL_SLOW_LIBS = $(foreach m,$(CHANNEL_SRAMS),$(SRAM_DIR)/lib/$(m)_
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(CHANNEL_SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(CHANNEL_SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
 
 # SYNTHESIS

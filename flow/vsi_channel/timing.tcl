@@ -2,10 +2,11 @@ set results $::env(CHANNEL_RESULTS)
 set reports $::env(CHANNEL_WORK)/reports/placed
 file mkdir $reports
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source [file join [file dirname [file normalize [info script]]] ../../scripts/stdcell_liberty.tcl]
 set srams $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 # SLOW CORNER
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_stdcell_liberty slow_1p08V_125C
 foreach size {1024x64 512x64 64x64} {
   read_liberty $srams/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
 }

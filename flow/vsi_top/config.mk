@@ -7,6 +7,7 @@ VSI_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 TOP_DIR := $(VSI_ROOT)/flow/vsi_top
 COMMON_DIR = $(VSI_ROOT)/flow/common
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+include $(VSI_ROOT)/flow/library.mk
 CHANNEL_ABSTRACT ?= $(VSI_ROOT)/build/vsi_channel/abstract
 
 # DESIGN
@@ -40,11 +41,14 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1
 # Synthesis also knows the partition's SRAMs, because it parses the black box's RTL.
 SYNTH_SRAMS = $(TOP_SRAMS) RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 export ADDITIONAL_LIBS = $(foreach m,$(SYNTH_SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export SLOW_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
 
 # SYNTHESIS
 # Mapping runs against the slow corner, where the 10 ns clock has to close.
-export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export LIB_FILES = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
 export SYNTH_BLACKBOXES = vsi_channel
 export ABC_CLOCK_PERIOD_IN_PS = 10000
 export SYNTH_HDL_FRONTEND = slang

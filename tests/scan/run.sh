@@ -25,9 +25,10 @@ cd "$repo"
 
 work=${SCAN_WORK:-build/scan/$level}
 simulator=${SCAN_SIMULATOR:-icarus}
-stdcell=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
-liberty=$stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+liberty=${STDCELL_LIB_DIR:?set in flow/library.mk}/sg13g2_stdcell_typ_1p20V_25C.lib
+[ -f "$liberty" ] || fail "scan: no Liberty $liberty"
+echo "liberty $liberty revision $(sed -n 's/^ *revision *: *"\$Revision: *\([0-9.]*\).*/\1/p' "$liberty" | head -1)"
 mkdir -p "$work"
 rm -f "$work"/chains.txt "$work"/shift.log "$work"/scan.vvp "$work"/netlist_*.v
 
