@@ -75,6 +75,32 @@ proc vsi_scan::is_first_stage {inst} {
   return [regexp {[./]stage1(\$|\[|$)} [$inst getName]]
 }
 
+# CHAIN ENDS AT THE PORTS
+# The flop of the pool nearest a port's pin, skipping synchronizer first stages for a chain's end
+proc vsi_scan::nearest {pool bterm skip_first_stage} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x [expr {double([$box xCenter]) / $units}]
+  set y [expr {double([$box yCenter]) / $units}]
+  set best -1
+  set best_distance 0.0
+  for {set at 0} {$at < [llength $pool]} {incr at} {
+    lassign [lindex $pool $at] inst flop_x flop_y
+    if {$skip_first_stage && [is_first_stage $inst]} {
+      continue
+    }
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $at
+      set best_distance $distance
+    }
+  }
+  if {$best < 0} {
+    utl::error FLW 927 "scan: no flop left for the end at [$bterm getName]"
+  }
+  return $best
+}
+
 proc vsi_scan::stitch {} {
   set block [ord::get_db_block]
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -98,6 +124,28 @@ proc vsi_scan::stitch {} {
   }
   if {$pclk_chain eq "none" && [llength $pclk_flops] > 0} {
     utl::error FLW 923 "scan: [llength $pclk_flops] pclk flops but no pclk chain"
+  }
+
+  # CHAIN ENDS
+  # With SCAN_ENDS_AT_PORTS, each chain starts on the flop nearest its scan_in pin and ends on the
+  # flop nearest its scan_out pin, taken from its clock's pool before the strips are cut. The port
+  # nets then stay short and the register at each end shares the clock tree of the ports' own
+  # registers, while the long wire to the chain's strip is an inner shift path.
+  set ends {}
+  if {[info exists ::env(SCAN_ENDS_AT_PORTS)] && $::env(SCAN_ENDS_AT_PORTS) eq "1"} {
+    for {set index 0} {$index < $chains} {incr index} {
+      set pool_name [expr {$index eq $pclk_chain ? "pclk_flops" : "clk_flops"}]
+      foreach side {in out} {
+        set bterm [$block findBTerm "scan_${side}\[$index\]"]
+        if {$bterm eq "NULL"} {
+          utl::error FLW 928 "scan: no port scan_${side}\[$index\]"
+        }
+        set pool [set $pool_name]
+        set at [nearest $pool $bterm [expr {$side eq "out"}]]
+        dict set ends $index $side [lindex $pool $at]
+        set $pool_name [lreplace $pool $at $at]
+      }
+    }
   }
 
   # STRIPS ALONG X
@@ -125,6 +173,9 @@ proc vsi_scan::stitch {} {
   }
   if {$pclk_chain ne "none"} {
     dict set ordered $pclk_chain [snake $pclk_flops]
+  }
+  dict for {index chain_ends} $ends {
+    dict set ordered $index [list [dict get $chain_ends in] {*}[dict get $ordered $index] [dict get $chain_ends out]]
   }
 
   # CONNECTIONS

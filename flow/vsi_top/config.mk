@@ -73,6 +73,7 @@ export PRE_RESIZE_TCL = $(VSI_RULES)
 export PRE_DETAIL_PLACE_TCL = $(VSI_RULES)
 export SCAN_CHAINS = 4
 export SCAN_PCLK_CHAIN = 3
+export SCAN_ENDS_AT_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/supplies.tcl

@@ -1,5 +1,45 @@
 source [file join $::env(VSI_ROOT) flow common post_global_place.tcl]
 
+# BUFFERS FOR THE STITCHED SCAN INPUTS
+# The flow buffers the ports before the chains are stitched, so a scan input of the top's own chains
+# reaches its first flop unbuffered. Every data input that does not drive a single port buffer gets one
+# here, named as the flow names its own, so that the move below places it at its pin.
+set block [ord::get_db_block]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set added 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports
+      || $net eq "NULL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0
+      || ([llength $iterms] == 1 && [regexp {^input\d+$} [[[lindex $iterms 0] getInst] getName]])} {
+    continue
+  }
+  set name input_port$added
+  set buffer [odb::dbInst_create $block $port_buffer $name]
+  set inner [odb::dbNet_create $block ${name}_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $inner
+  $buffer setLocation {*}[[[lindex $iterms 0] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 953 "port buffers: [$bterm getName] buffered ([llength $iterms] loads)"
+  incr added
+}
+global_connect
+
 # PORT BUFFERS AT THEIR PINS
 # At 66701b9 the south pins lay under u_image, whose logic is above it, and global placement left
 # their port buffers up to 470 um from the pins, beyond the macro. Each port net then carried that wire: an output
@@ -25,7 +65,7 @@ foreach bterm [$block getBTerms] {
   }
   set inst [[lindex $iterms 0] getInst]
   set master [$inst getMaster]
-  if {![regexp {^(input|output)\d+$} [$inst getName]] || ![string match sg13g2_buf_* [$master getName]]} {
+  if {![regexp {^(input|output|input_port)\d+$} [$inst getName]] || ![string match sg13g2_buf_* [$master getName]]} {
     continue
   }
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
@@ -44,3 +84,18 @@ if {$moved == 0} {
   utl::error FLW 951 "port buffers: no port buffer found to move"
 }
 utl::info FLW 952 "port buffers: $moved moved to the row nearest their pin"
+
+# PORT NETS UNTOUCHED
+# Hold repair put its delay cells on the port nets in 1.1, ahead of the port buffers and up to 1.2 mm
+# from the pin. With the nets between each data input and its buffer held, the delay cells go behind
+# the buffer, and the port's first load stays the buffer at its pin.
+set held 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni $clock_ports
+      && $net ne "NULL" && [llength [$net getITerms]] > 0} {
+    $net setDoNotTouch 1
+    incr held
+  }
+}
+utl::info FLW 954 "port buffers: $held input port nets held from repair"
