@@ -124,10 +124,23 @@ top-view-%:
 	grep '^view' $(TOP_VIEWS)/view_$*.log
 
 # The top's views against the flat routed block at every port, both modes, slow and fast
+# The views against the flat block, then a copy of one view with a setup arc made 0.1 ns optimistic,
+# which the check must reject
+PLANTED_VIEWS = build/timing_model_planted
 timing-model:
 	openroad -no_init -no_splash -exit scripts/timing_model_check.tcl > build/timing_model.log 2>&1 \
 	  || { tail -40 build/timing_model.log; exit 1; }
 	grep '^timing_model' build/timing_model.log
+	mkdir -p $(PLANTED_VIEWS)/views
+	cp $(HANDOFF)/vsi_top/vsi_top.lef $(PLANTED_VIEWS)/views/
+	python3 scripts/plant_view_fault.py $(HANDOFF)/vsi_top/vsi_top_func_slow.lib \
+	  $(PLANTED_VIEWS)/views/vsi_top_func_slow.lib prof0_tlast > $(PLANTED_VIEWS)/pin
+	if TIMING_MODEL_VIEWS=$(PLANTED_VIEWS)/views TIMING_MODEL_OUT=$(PLANTED_VIEWS)/out TIMING_MODEL_MODES=func \
+	  TIMING_MODEL_CORNERS=slow openroad -no_init -no_splash -exit scripts/timing_model_check.tcl \
+	  > $(PLANTED_VIEWS)/check.log 2>&1; then \
+	  echo "timing_model planted fault: the check passed a view with an optimistic setup arc"; exit 1; \
+	fi
+	grep -E "^timing_model FAIL: func slow: $$(cat $(PLANTED_VIEWS)/pin) [a-z]+ setup .* optimistic" $(PLANTED_VIEWS)/check.log
 
 # The abstract's antenna figures against the database, then a copy with one pin's gate area removed,
 # which the check must reject

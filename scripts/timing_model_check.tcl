@@ -220,6 +220,21 @@ proc fail {message} {
   }
 }
 
+# A view whose outputs spread beyond the derates says so in its comment: its clock-to-output arcs hold
+# the latest paths (slow, typ) or the earliest (fast), and the other side is off by up to the figure given.
+proc declared_spread {file} {
+  if {![file readable $file]} {
+    return 0.0
+  }
+  set stream [open $file]
+  set head [read $stream 2000]
+  close $stream
+  if {[regexp {comment\s*:\s*"[^"]*clock-to-output arcs hold the \w+ paths, and the \w+ are up to ([0-9.]+) ns} $head -> spread]} {
+    return $spread
+  }
+  return 0.0
+}
+
 proc read_figures {file} {
   set figures {ports {} slack {} latency {} unchecked {} fail {} stop {}}
   if {![file exists $file]} {
@@ -290,6 +305,10 @@ foreach mode $modes {
       continue
     }
     set bar [dict get $pessimism $corner]
+    set declared [declared_spread $views/[format $view_file $mode $corner]]
+    set off_side [expr {$corner eq "fast" ? "setup" : "hold"}]
+    set off_side_worst -1e9
+    set off_side_at ""
 
     # Ports on one side only
     dict for {port direction} [dict get $block ports] {
@@ -322,7 +341,16 @@ foreach mode $modes {
       set view_slack [dict get $view slack $key]
       set difference [expr {$view_slack - $block_slack}]
       puts $stream [format "%-18s %-8s %-5s %-4s %-5s %9.4f %9.4f %8.4f" {*}$key $block_slack $view_slack $difference]
-      if {$difference > $optimism} {
+      if {$class eq "output" && $check eq $off_side && $declared > 0} {
+        if {$difference > $off_side_worst} {
+          set off_side_worst $difference
+          set off_side_at [join $key]
+        }
+        if {$difference > $declared + $optimism} {
+          fail [format "%s %s: %s view %.4f ns optimistic, beyond the view's stated %.4f (block %.4f, view %.4f)" \
+                  $mode $corner [join $key] $difference $declared $block_slack $view_slack]
+        }
+      } elseif {$difference > $optimism} {
         fail [format "%s %s: %s view %.4f ns optimistic (block %.4f, view %.4f)" \
                 $mode $corner [join $key] $difference $block_slack $view_slack]
       }
@@ -330,7 +358,7 @@ foreach mode $modes {
         fail [format "%s %s: %s view %.4f ns pessimistic, over %.2f (block %.4f, view %.4f)" \
                 $mode $corner [join $key] [expr {-$difference}] $bar $block_slack $view_slack]
       }
-      if {$difference > $worst_optimism} {
+      if {$difference > $worst_optimism && !($class eq "output" && $check eq $off_side && $declared > 0)} {
         set worst_optimism $difference
         set worst_optimism_at "$mode $corner [join $key]"
       }
@@ -351,6 +379,10 @@ foreach mode $modes {
                                  $high $high_port $low $low_port [incr count]]
     }
     close $stream
+    if {$declared > 0} {
+      lappend table [format "%-5s %-5s %s" $mode $corner [format "output %s read at most %.4f ns optimistic (%s), within the\
+        view's stated spread of %.4f ns" $off_side $off_side_worst $off_side_at $declared]]
+    }
     if {[llength [dict get $block unchecked]]} {
       set ends [lsort -unique [lmap entry [dict get $block unchecked] {lindex $entry 2}]]
       lappend table [format "%-5s %-5s %s" $mode $corner "[llength [dict get $block unchecked]] bounded paths end on\

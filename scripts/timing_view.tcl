@@ -206,6 +206,25 @@ foreach {line value ports} [regexp -all -inline -line {^set_load -pin_load ([0-9
   }
 }
 
+# INPUT CAPACITANCE RANGES
+# The writer gives each input the largest capacitance of its net. The standard cells' pins have a
+# capacitance range, so the view carries the net's range too, and hold at the chip sees the lightest load.
+set capacitance_ranges {}
+foreach port [all_inputs] {
+  set net [get_nets -quiet [get_full_name $port]]
+  if {$net eq ""} {
+    continue
+  }
+  sta::redirect_string_begin
+  report_net -digits 6 [get_full_name $net]
+  set text [sta::redirect_string_end]
+  if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+    puts "view FAIL: no total capacitance in the report of [get_full_name $net]"
+    exit 1
+  }
+  dict set capacitance_ranges [get_full_name $port] [list $low [expr {$high eq "" ? $low : $high}]]
+}
+
 # MEASUREMENTS ON THE FLAT BLOCK
 # Every figure below carries the SDC's derates, which the writer leaves out. Data times count from the
 # data port's first load, since the chip adds its own driver's delay up to the view's pin. Clock times
@@ -587,10 +606,15 @@ proc delay_value {key load group index values} {
   set nominal [table_at $index $values $load]
   set low [expr {[dict get $::outputs $key late] / [dict get $::derate late]}]
   set high [expr {[dict get $::outputs $key early] / [dict get $::derate early]}]
+  # With a pin capacitance range the earliest path sees lighter loads than the latest, and one table
+  # cannot hold both. The slow view keeps the latest figure for setup and the fast view the earliest
+  # for hold, the checks that bind at those corners; flat timing judges the other side.
   if {$high < $low - 0.001} {
-    lappend ::spread [format "%s %.4f ns" [join $key] [expr {$low - $high}]]
+    lappend ::spread [expr {$low - $high}]
+    set target [expr {$::corner eq "fast" ? $high : $low}]
+  } else {
+    set target [expr {$low + min($::guard, ($high - $low) / 2)}]
   }
-  set target [expr {$high >= $low ? $low + min($::guard, ($high - $low) / 2) : ($low + $high) / 2}]
   set shift [expr {$target - $nominal}]
   lappend ::report [format "delay %-18s %-5s %-4s nominal %9.5f late %9.5f early %9.5f view %9.5f" {*}$key $nominal \
                       $low $high $target]
@@ -612,10 +636,12 @@ set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32
 set stdcells [stdcell_liberty_file $corner_name]
 set library_comment "standard cells timed with [file tail $stdcells], revision [liberty_revision $stdcells]"
 set commented 0
+set ranged 0
 for {set at 0} {$at < [llength $lines]} {incr at} {
   set line [lindex $lines $at]
-  if {[regexp {^(\s*comment\s*:\s*)"";$} $line -> head]} {
-    lappend written "$head\"$library_comment\";"
+  if {[regexp {^(\s*comment\s*:\s*)"";$} $line -> comment_head]} {
+    set comment_at [llength $written]
+    lappend written $line
     incr commented
     continue
   }
@@ -623,8 +649,17 @@ for {set at 0} {$at < [llength $lines]} {incr at} {
     lappend written "$head;"
     continue
   }
-  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> pin
   regexp {^\s*capacitance : ([0-9.]+);} $line -> capacitance
+  if {[regexp {^(\s*)capacitance : [0-9.]+;} $line -> indent] && [dict exists $capacitance_ranges $pin]} {
+    lappend written $line
+    lassign [dict get $capacitance_ranges $pin] low high
+    foreach edge {rise fall} {
+      lappend written [format "%s%s_capacitance_range (%.5f, %.5f);" $indent $edge $low $high]
+    }
+    incr ranged
+    continue
+  }
   if {![regexp {^(\s*)timing\(\) \{$} $line -> indent]} {
     lappend written $line
     continue
@@ -674,6 +709,10 @@ foreach key [dict keys $checks] {
     lappend unmatched "measured but not in the writer's view: $key"
   }
 }
+if {$ranged != [dict size $capacitance_ranges]} {
+  puts "view FAIL: capacitance ranges written for $ranged of [dict size $capacitance_ranges] inputs"
+  exit 1
+}
 if {$commented != 1} {
   puts "view FAIL: the writer's view has $commented empty library comments, expected one for the revision"
   exit 1
@@ -683,11 +722,21 @@ if {[llength $unmatched]} {
   exit 1
 }
 
-# One table cannot cover an output whose earliest and latest paths differ by more than the derates.
-if {[llength $spread]} {
-  puts "view FAIL: [llength $spread] outputs spread beyond the derates: [join [lrange $spread 0 9] {; }]"
+# Outputs whose earliest and latest paths differ by more than the derates
+set spread_limit [setting VIEW_SPREAD_LIMIT 0.150]
+set widest_spread [expr {[llength $spread] ? [tcl::mathfunc::max {*}$spread] : 0.0}]
+if {$widest_spread > $spread_limit} {
+  puts [format "view FAIL: output spread %.4f ns beyond the derates, over the %.3f ns limit" $widest_spread $spread_limit]
   exit 1
 }
+if {[llength $spread]} {
+  puts [format "view %s: %d output arcs spread beyond the derates, at most %.4f ns, written with the %s figure" \
+    $name [llength $spread] $widest_spread [expr {$corner eq "fast" ? "earliest" : "latest"}]]
+  append library_comment [format "; clock-to-output arcs hold the %s paths, and the %s are up to %.4f ns %s" \
+    {*}[expr {$corner eq "fast" ? {earliest latest} : {latest earliest}}] $widest_spread \
+    [expr {$corner eq "fast" ? "longer" : "shorter"}]]
+}
+lset written $comment_at "$comment_head\"$library_comment\";"
 
 set stream [open $out/$name.arcs w]
 puts $stream [join $report \n]
