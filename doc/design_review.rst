@@ -1068,3 +1068,161 @@ S6. The east region's loss was overstated
      - Passing. The padded cells fell by 14,561 um2 and the core by 20.16 um
        to 1659.84 um, and both die-area goals of the project's configurations
        are met (``signoff_vsi_channel_6``, ``signoff_vsi_top_6``).
+
+Library change
+==============
+
+Release 1.2 times the standard cells with the kit's own Liberty, revision
+0.1.4, in every stage, script, view and sign-off corner, where releases 1.0 to
+1.1 read the flow platform's copy, revision 0.1.3 (specification, Standard
+cells and hold margins). Its review read the plan, the flow and scripts and
+both revisions, and found five cases, L1 to L5. The runs named here are in
+``runs/library_1.rst``.
+
+======= ============================================== ========== ==========================================================
+finding case                                           severity   status
+======= ============================================== ========== ==========================================================
+L1      the change is in pin capacitance               serious    passing (``signoff_vsi_channel_10``, ``signoff_vsi_top_10``)
+L2      many steps name the platform's copy            serious    passing (``git grep``, the logs of the run)
+L3      partition views collapse the capacitance range minor      passing (ranges in the views, flat timing on 0.1.4)
+L4      sign-off times the SRAMs with the platform's   minor      passing (kit views in both configurations)
+        copies
+L5      views cannot say which revision they hold for  minor      passing (revision in each view's comment)
+======= ============================================== ========== ==========================================================
+
+L1. The change is in pin capacitance, which synthesis cannot see
+----------------------------------------------------------------
+
+.. list-table::
+   :widths: 18 82
+
+   * - Case
+     - The delay and check tables of the two revisions differ in about ten
+       cells by at most 15 ps, while 0.1.4 gives about 200 input pins a
+       capacitance range. The timer loads setup paths with the maximum and
+       hold paths with the minimum, so a database closed on 0.1.3 misses on
+       0.1.4.
+   * - Severity
+     - serious
+   * - Fix
+     - Setup is closed where the timer sees the range (placement, clock tree,
+       repair and the two ECO passes), with the RTL path class as the
+       fallback. Hold is repaired against the minimum loads, and the margins
+       are derived again (specification, Timing closure).
+   * - Covered by
+     - Flat timing and sign-off of 1c5029f's databases on 0.1.4, partition
+       synthesis on both revisions, and the sign-off run of the change.
+   * - Status
+     - Passing. On 0.1.4 the 1.1 databases miss setup inside the partitions
+       by 0.213 ns (the same path reads +0.157 ns on 0.1.3, its data path
+       0.376 ns longer on 30 fF more of pin load) and fast hold by
+       0.007 ns. Synthesis on 0.1.4 does not map the same netlist (38,924
+       cells against 38,927, 2,464 um2 less, mostly in buffer sizes), so
+       ABC reads more of the library than the single capacitance. The flow
+       closes both levels without an RTL change (``signoff_vsi_channel_10``
+       +0.114 ns and +0.029 ns, ``signoff_vsi_top_10`` +0.358 ns and
+       +0.073 ns), and the margins are derived again in the specification
+       (Standard cells and hold margins).
+
+L2. Many steps name the platform's copy, and logs cannot tell the revisions apart
+----------------------------------------------------------------------------------
+
+.. list-table::
+   :widths: 18 82
+
+   * - Case
+     - The top's ``LIB_FILES``, the placed-timing gate, the clock report, the
+       view writer, the flat block, the view check, the CI floorplan check,
+       the rule fault test and flat timing read 0.1.3 by path, and both
+       revisions carry the same library name.
+   * - Severity
+     - serious
+   * - Fix
+     - ``STDCELL_LIB_DIR`` in ``flow/library.mk`` names the folder for both
+       flows and every script. ``SLOW_LIB_FILES``, ``FAST_LIB_FILES``,
+       ``TYP_LIB_FILES`` and the top's ``LIB_FILES`` are set from it, and
+       every script that reads a Liberty prints the file and its revision
+       (``scripts/stdcell_liberty.tcl``). The flow's hooks print the stage's
+       files in the same way.
+   * - Covered by
+     - ``git grep`` for the platform's standard-cell Liberty, and the
+       revision lines of the logs of ``make signoff`` and of CI.
+   * - Status
+     - Passing. No project file names the platform's copy, and none of the
+       151 logs of the sign-off run that read a standard-cell Liberty names
+       it. Every own script's log and the placement and clock-tree stages
+       print revision 0.1.4, and so do the partition flow and top synthesis
+       steps of CI. ORFS's routing, fill, report and ECO stage logs name the
+       kit's file by its path only.
+
+L3. Partition views collapse the capacitance range
+--------------------------------------------------
+
+.. list-table::
+   :widths: 18 82
+
+   * - Case
+     - The partition's views give one capacitance a pin, so the top times
+       its drivers into each partition with one load where the flat block
+       has a range.
+   * - Severity
+     - minor
+   * - Fix
+     - Each view gives every input the rise and fall capacitance range of
+       its net (``scripts/timing_view.tcl``), which the top's timer reads.
+       Clock-to-output arcs whose earliest and latest paths differ by more
+       than the derates keep the latest figure at slow and typical and the
+       earliest at fast, and the view states the difference.
+   * - Covered by
+     - Flat timing on 0.1.4 at the partition inputs against the top's own
+       timing through the views, and the view check of the top.
+   * - Status
+     - Passing. On the top's worst hold path into a partition
+       (``u_registers/cfg_data[9]`` into ``u_chan0``) the top's sign-off
+       through the views reads +0.073 ns and flat timing on 0.1.4 +0.089 ns,
+       so the views are 16 ps pessimistic there, where 1.1's read 0.03 ns
+       optimistic at ``prof2_tvalid`` (``signoff_vsi_top_10``,
+       ``runs/library_1.rst``).
+
+L4. Sign-off times the partition's SRAMs with the platform's copies
+-------------------------------------------------------------------
+
+.. list-table::
+   :widths: 18 82
+
+   * - Case
+     - The platform's 64x64, 512x64 and 1024x64 views give the data output's
+       ``max_capacitance`` as a string, so sign-off never held the outputs
+       to 64 fF.
+   * - Severity
+     - minor
+   * - Fix
+     - Both sign-off configurations list the three corners with the kit's
+       standard-cell Liberty and name the kit's SRAM views in each
+       ``[[macro]]``.
+   * - Covered by
+     - The capacitance report of each sign-off run at slow.
+   * - Status
+     - Passing. The worst SRAM output load at slow is 10.2 fF of 64 fF in
+       the partition (``u_state.u_macro/A_DOUT[50]``, ``signoff_vsi_channel_10``)
+       and 55.0 fF at the top (``u_image/u_macro/A_DOUT[4]``,
+       ``signoff_vsi_top_10``).
+
+L5. Views cannot say which revision they hold for
+-------------------------------------------------
+
+.. list-table::
+   :widths: 18 82
+
+   * - Case
+     - View and library names are the same for 1.1 and 1.2.
+   * - Severity
+     - minor
+   * - Fix
+     - Each view's ``comment`` names the standard-cell Liberty file and its
+       revision. The view writer fails without it.
+   * - Covered by
+     - A grep of the views that ``make handoff`` writes.
+   * - Status
+     - Passing. The three partition views and six top views that
+       ``make handoff`` wrote in the run of 3dff3fd read ``revision 0.1.4``.

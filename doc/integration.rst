@@ -29,7 +29,10 @@ east, west                      none
 
 The profile pins abut the range-compression block. Each stream passes through
 one input buffer in the north strip to its partition, so the outer channels
-need no long wires on the chip's side.
+need no long wires on the chip's side. Every data input's only load inside
+the block is its buffer, within 50 um of the pin, and the hold delay cells sit
+behind that buffer. ``penable`` has no load, because the APB slave starts a
+transfer on ``psel``.
 
 Clocks
 ======
@@ -53,14 +56,15 @@ arrival at the block's registers instead.
 ========= ========== ==================== ==================== ====================
 clock     edge       slow (ns)            typical (ns)         fast (ns)
 ========= ========== ==================== ==================== ====================
-``clk``   rise       1.780 to 5.846       1.134 to 3.843       0.785 to 2.749
-``pclk``  rise       0.503 to 0.605       0.312 to 0.398       0.205 to 0.280
+``clk``   rise       1.701 to 5.870       1.082 to 3.842       0.747 to 2.744
+``pclk``  rise       0.536 to 0.651       0.334 to 0.422       0.218 to 0.291
 ========= ========== ==================== ==================== ====================
 
-These are the 1.1 views' figures as a chip's timer reads them, with the clock
-pin driven by ``sg13g2_buf_4`` (``make timing-model`` in the run of 1c5029f,
-``runs/three_lanes_3.rst``). Those of 1.0.1 were 1.883 to 5.795 ns for ``clk``
-and 0.529 to 0.915 ns for ``pclk`` at slow (``runs/views_1.rst``).
+These are the 1.2 views' figures on 0.1.4 as a chip's timer reads them, with
+the clock pin driven by ``sg13g2_buf_4`` (``make timing-model`` in the run of
+3dff3fd, ``runs/library_1.rst``). Those of 1.1 on 0.1.3 were 1.780 to 5.846 ns
+for ``clk`` and 0.503 to 0.605 ns for ``pclk`` at slow
+(``runs/three_lanes_3.rst``).
 
 ============================== ========= ============ ============
 interface                      clock     input delay  output delay
@@ -155,7 +159,10 @@ and should run at the shift frequency. The SRAMs are disabled while
 ``scan_en`` is high and keep their contents. Each partition has four chains of
 1,331 or 1,332 flops at 1.1 (1,309 or 1,310 at 1.0.1, ``scan_in[3:0]`` to ``scan_out[3:0]``), brought to the
 top's ``scan_in[19:4]`` and ``scan_out[19:4]``. The top's own chains hold 888,
-889 and 889 ``clk`` flops and 91 ``pclk`` flops (chain 3).
+889 and 889 ``clk`` flops and 91 ``pclk`` flops (chain 3). From 1.2 each of
+them starts on the flop nearest its ``scan_in`` pin and ends on the flop
+nearest its ``scan_out`` pin, so the chain's ends share the clock tree of the
+other port registers.
 
 Hand-off views
 ==============
@@ -167,7 +174,7 @@ antenna-check``.
 =========== ================================================================ ==================================================
 view        content                                                          check
 =========== ================================================================ ==================================================
-GDS         the full layout of ``vsi_top`` with its four partitions          sign-off DRC and LVS (``signoff_vsi_top_9``)
+GDS         the full layout of ``vsi_top`` with its four partitions          sign-off DRC and LVS (``signoff_vsi_top_10``)
 LEF         outline, pins and obstructions, Metal5 open on the reserved      rule check of the abstract (``make rules-check``),
             tracks (3,002 strips), antenna figures on every signal pin       antenna figures against the database
                                                                              (``make antenna-check``)
@@ -186,14 +193,15 @@ The model writer leaves out the SDC's 5% OCV derate, so the check arcs and
 the clock-tree figures are measured on the flat block with the derate and
 written over the writer's values, and each clock-to-output table is shifted so
 that the chip's own derate gives the block's latest and earliest arrivals.
-The data arcs count from the port's first load inside the block; where the
-routed port net slows the SDC's driver more than the view's lumped pin
-capacitance does, the difference is added to the arc on the pessimistic side
-(at most 22.6 ps, on ``scan_in[0]``, whose first load is a hold cell 1.2 mm
-from its pin). At every port, edge and clock, in both modes at slow, typical
-and fast, the 1.1 views read at most 0.3 ps more slack than the flat block and
-at most 31 ps less (``runs/three_lanes_3.rst``; 0.1 and 13 ps at 1.0.1,
-``runs/views_1.rst``). The fast corner pairs the cells' 1.32 V, -40 C view
+The data arcs count from the port's first load inside the block, its buffer at
+the pin. Where the routed port net slows the SDC's driver more than the view's
+lumped pin capacitance does, the difference is added to the arc on the
+pessimistic side (at most 0.7 ps in 1.2, 22.6 ps in 1.1, whose ``scan_in[0]``
+reached a hold cell 1.2 mm from its pin). At every port, edge and clock, in
+both modes at slow, typical and fast, the 1.2 views read at most 0.1 ps more
+slack than the flat block and at most 16 ps less, apart from the output side
+that each view states (``runs/library_1.rst``; 0.3 and 31 ps in 1.1,
+``runs/three_lanes_3.rst``). The fast corner pairs the cells' 1.32 V, -40 C view
 with the SRAMs' 1.32 V, -55 C view, the nearest that the kit provides.
 
 Every signal pin of the LEF carries ``ANTENNAGATEAREA``, the gate area of the
@@ -207,54 +215,80 @@ The partition's views in ``build/handoff/vsi_channel`` are written in
 ``func`` for the top's build, in the same way from the routed partition alone
 on its sign-off extraction: check arcs and clock-to-output arcs measured with
 the derate and the SDC's clock driver, the clock-tree figures the writer's
-nominal ones, which the top's tree builder reads as the insertion delay. They leave out the slew that the top's
-tree gives the partition's clock pin, so the top repairs hold to 0.08 ns
-against them, and the chip is timed flat (``make flat-timing``), not through
-them.
+nominal ones, which the top's tree builder reads as the insertion delay. Each
+input carries its net's capacitance range. They leave out the slew that the
+top's tree gives the partition's clock pin, and the chip is timed flat
+(``make flat-timing``), not through them. The top's hold margin
+against them is derived in the specification (Standard cells and hold
+margins).
 
-The standard cells are timed with the flow platform's Liberty (revision
-0.1.3). The kit's own Liberty is a later revision (0.1.4) whose cells are up to
-9% slower on the partitions' lane paths, and with it the block misses setup by
-0.17 ns, measured on the databases of 7801a79 (``runs/flat_timing_3.rst``).
-The chip must time the block with the same revision.
+The standard cells of both levels are timed with the kit's own Liberty,
+revision 0.1.4, in every stage, view and sign-off run of release 1.2, and each
+view names that revision in its ``comment``. Releases 1.0 to 1.1 were timed
+with the flow platform's copy, revision 0.1.3, and their views hold for it.
+The two revisions have the same cells and nearly the same delay tables (at
+most 15 ps apart, in about ten cells). 0.1.4 gives about 200 input pins a
+capacitance range, and the timer loads setup paths with its maximum and hold
+paths with its minimum. With it the 1.1 databases miss setup inside the
+partitions by 0.213 ns and fast hold by 0.007 ns (``runs/library_1.rst``),
+because their nets are heavier for setup and lighter for hold, not because the
+cells are slower. The chip must time the block with the revision that its
+views name.
+
+On 0.1.4 the earliest and latest clock-to-output paths differ by more than the
+5% derate, since the early paths see the lighter loads. One table holds one
+figure, so the slow and typical views keep the latest paths, for setup, and the
+fast view the earliest, for hold. Each view's ``comment`` gives how far the
+other side lies (at most 0.123 ns in the top's 1.2 views and 0.082 ns in the
+partition's). The chip's setup at the fast corner and hold at the slow corner
+on the block's outputs are read that much optimistic. In the block's flat
+timing those checks have at least 2.832 ns (setup at fast) and 0.289 ns (hold
+at slow) of slack. Each input pin gives the capacitance range of its net
+inside the block.
 
 Status and limits
 =================
 
+Release 1.2 (commit 3dff3fd, tagged ``v1.2``) is release 1.1 timed with the
+kit's standard-cell Liberty 0.1.4 at both levels, with the top's inputs
+buffered at their pins and its scan chains' ends at their ports. The block is
+signed off at 1.2: one ``make signoff`` from a clean checkout of 3dff3fd
+builds both levels, both end ``SIGNOFF PASS`` on the 0.1.4 corners, and the
+own checks pass on them, flat timing on 0.1.4 and the view check included
+(``runs/library_1.rst``). The release runs on its databases pass with nothing
+open at both levels. Its hand-off views, written in the
+same run, hold for 0.1.4.
+
 Release 1.1 (commit 1c5029f, tagged ``v1.1``) has three multiplier lanes a
-partition; its RTL is that of be77225. The block is signed off at 1.1: one
-``make signoff`` from a clean checkout of 1c5029f builds both levels, both
-end ``SIGNOFF PASS`` on their ``eco`` databases, and the own checks pass on
-them, flat timing and the view check included (``runs/three_lanes_3.rst``).
-The release runs on its databases pass with nothing open at both
-levels. Its hand-off views were written by ``make handoff`` in the same
-run. The run of 8a6ad1f before it failed only the view check: the top's view
-read one input, ``scan_in[0]``, 12.6 ps optimistic, because its routed port
-net (118 fF to a hold cell 1.2 mm from the pin) slows the driver more than
-the view's lumped pin capacitance does; 1c5029f changes only the top's view
-writer, which now puts that difference into the arcs. The earlier three-lane
-runs, of 66701b9 and 7fa5c07, signed off the same partition database and
-missed at the top (``runs/three_lanes_1.rst``, ``runs/three_lanes_2.rst``).
+partition. Its RTL is that of be77225 and is unchanged in 1.2. It is signed
+off on the platform's Liberty 0.1.3 (``runs/three_lanes_3.rst``), and its
+views hold for that revision. It is built from its own commit with the same
+targets.
 
 ========================================= ==================================== ====================================
-figure                                    1.1 (1c5029f)                        1.0.1 (54c750f)
+figure                                    1.2 (3dff3fd, Liberty 0.1.4)         1.1 (1c5029f, Liberty 0.1.3)
 ========================================= ==================================== ====================================
-setup, slow corner with OCV               partition +0.129 ns, top +0.438 ns   partition +0.090 ns, top +0.585 ns
-hold                                      partition +0.041 ns, top +0.083 ns   partition +0.042 ns, top +0.049 ns
-die, partition                            1680.00 x 1421.70 um                 1700.16 x 1421.70 um
-die, block                                7813.44 x 1576.26 um                 7894.08 x 1576.26 um
-partition cells after synthesis           38,927                               41,650
-column pair                               257 cycles x 3 lanes                 177 cycles x 4 lanes
-four sweeps and the frame's other steps   2,633,332 cycles                     1,818,724 cycles
-power at typical                          partition 39.51 mW, top 184.5 mW     partition 41.82 mW, top 194.2 mW
-static IR drop                            partition 0.129%, top 0.145%         partition 0.142%, top 0.152%
+setup, slow corner with OCV               partition +0.114 ns, top +0.358 ns   partition +0.129 ns, top +0.438 ns
+hold                                      partition +0.029 ns, top +0.073 ns   partition +0.041 ns, top +0.083 ns
+die, partition                            1680.00 x 1421.70 um                 1680.00 x 1421.70 um
+die, block                                7813.44 x 1576.26 um                 7813.44 x 1576.26 um
+partition cells after synthesis           38,924                               38,927
+placed cells, partition and top           43,855 and 23,882                    43,314 and 23,626
+utilization, partition and top            57.8% and 86.0%                      57.5% and 86.0%
+column pair                               257 cycles x 3 lanes                 257 cycles x 3 lanes
+four sweeps and the frame's other steps   2,633,332 cycles                     2,633,332 cycles
+power at typical                          partition 39.87 mW, top 186.2 mW     partition 39.51 mW, top 184.5 mW
+static IR drop                            partition 0.131%, top 0.176%         partition 0.129%, top 0.145%
+clock slew at typical                     partition 96 ps, top 70 ps           partition 114 ps, top 76 ps
+port-register clock spread, slow          partition 0.293 ns, top 0.186 ns     partition 0.319 ns, top 0.430 ns
 ========================================= ==================================== ====================================
 
-The other figures of these notes (clock latencies, reserved tracks, hand-off
-views) are those of release 1.0.1, apart from the outline and the scan
-chains. In the run of 1c5029f flat timing is met in both modes at slow and
-fast (setup +0.129 ns inside a partition, +0.438 ns in the top; hold +0.044 ns
-at fast), and the 1.1 views pass the view check.
+In the run of 3dff3fd flat timing on 0.1.4 is met in both modes at slow and
+fast. Setup at slow is +0.114 ns inside a partition and +0.592 ns in the top,
+and hold at fast is +0.045 ns inside a partition, +0.085 ns in the top and
++0.089 ns from the top into a partition. The same databases pass flat timing on the platform's 0.1.3 too
+(setup +0.328 ns, hold +0.091 ns), so a chip still on that revision can take
+the block, though the views are written for 0.1.4.
 
 The block is signed off at release 1.0 (commit df6032c, tagged ``v1.0``).
 One ``make signoff`` from a clean checkout of 54c750f builds both levels, and
@@ -285,7 +319,8 @@ These points are left to the chip or were not checked:
   are scalar and their clock-to-output tables are indexed by load only, so a
   different input slew or a much larger load is read with the writer's own
   tables, which carry no OCV margin beyond the chip's derate.
-* The views hold for the platform's standard-cell Liberty 0.1.3 (above).
+* The 1.2 views hold for the kit's standard-cell Liberty 0.1.4, those of 1.1
+  for the platform's 0.1.3 (above).
 
 Each partition has about twice the cells of the statement of work's estimate,
 so it was made taller to keep the block near 5:1. Release 1.1 has three

@@ -672,6 +672,48 @@ The engine's clocks pass through ``vsi_clock_gate`` (``sg13g2_slgcp_1``, with
 each frame. ``pclk`` enters beside ``clk`` and has a small tree of its own for
 the APB slave and its half of the bridge.
 
+Standard cells and hold margins
+===============================
+
+Every flow stage, sign-off run, own script and view of both levels times the
+standard cells with the kit's own Liberty, revision 0.1.4, whose folder
+``STDCELL_LIB_DIR`` names (``flow/library.mk``). Releases 1.0 to 1.1 used the
+flow platform's copy, revision 0.1.3. The two revisions have the same cells,
+areas and functions, and their delay tables differ by at most 15 ps in about
+ten cells. 0.1.4 gives about 200 input pins a capacitance range (``xor2_1`` A
+4.78 to 6.25 fF against 5.41, flop clock pins +6% at the maximum), and the
+timer loads setup paths with the maximum and hold paths with the minimum.
+Setup paths are therefore slower and hold paths faster than on 0.1.3, the
+clock tree's included.
+
+Hold is repaired to a margin in the clock-tree step (0.05 ns at both levels)
+and in the two ECO passes (0.05 ns in the partition, 0.08 ns at the top). The
+margin covers what the last repair cannot see. The figures below come from the
+sign-off run of release 1.2 (``signoff_vsi_channel_10``,
+``signoff_vsi_top_10``, flat timing of the same databases):
+
+============================================== =============== ===========
+hold at the fast corner                        ``vsi_channel`` ``vsi_top``
+============================================== =============== ===========
+last ECO pass, its own worst hold              +0.051 ns       +0.082 ns
+sign-off, worst at an input                    +0.029 ns       +0.073 ns
+sign-off, worst between registers              +0.052 ns       +0.085 ns
+flat timing, inside the partitions or the top  +0.045 ns       +0.085 ns
+flat timing, top into a partition              none            +0.089 ns
+============================================== =============== ===========
+
+* Between registers a partition loses up to 7 ps in the chip (flat timing
+  against the partition alone), and its inputs up to 22 ps from the last ECO
+  figure to sign-off, on paths whose input budget is zero. The chip's drivers
+  give those inputs more (+0.141 ns flat at the profile inputs). A margin of
+  0.05 ns covers both.
+* At the top the largest loss is 9 ps, at a partition input read through the
+  partition's view. With the capacitance ranges in the views, flat timing
+  reads that path 16 ps better than the view, where 1.1's views read
+  0.03 ns optimistic, which set 0.08 ns. A margin of 0.05 ns would cover the
+  top on 0.1.4. It stays at 0.08 ns in 1.2, which costs hold cells but no
+  check.
+
 Verification
 ============
 
@@ -766,37 +808,36 @@ Our own scripts cover what it does not:
 Results
 -------
 
-Release 1.1 (three lanes, commit 1c5029f) is judged by its sign-off run
-(``runs/three_lanes_3.rst``): both levels rebuilt from a clean checkout, their
-whole sign-off runs and our own scripts. Release 1.0.1 (four lanes) was judged
-by the closure run at 54c750f (``runs/signoff_5.rst``); its figures stand
-beside.
+Release 1.2 (commit 3dff3fd, the standard cells on the kit's Liberty 0.1.4) is
+judged by its sign-off run (``runs/library_1.rst``): both levels rebuilt from
+a clean checkout, their whole sign-off runs and our own scripts. Release 1.1
+(commit 1c5029f, on the platform's Liberty 0.1.3) was judged by its own run
+(``runs/three_lanes_3.rst``); its figures stand beside.
 
-================================= ================= ================================= =========================== ========================
-check                             level             result at 1.1                     1.1 run                     1.0.1 (``_5`` runs)
-================================= ================= ================================= =========================== ========================
-whole sign-off                    ``vsi_channel``   ``SIGNOFF PASS``, 29 checks       ``signoff_vsi_channel_9``   ``SIGNOFF PASS``
-whole sign-off                    ``vsi_top``       ``SIGNOFF PASS``, 30 checks       ``signoff_vsi_top_9``       ``SIGNOFF PASS``
-setup, slow with OCV              ``vsi_channel``   +0.129 ns                         ``signoff_vsi_channel_9``   +0.090 ns
-setup, slow with OCV              ``vsi_top``       +0.438 ns                         ``signoff_vsi_top_9``       +0.585 ns
-hold, fast                        ``vsi_channel``   +0.041 ns                         ``signoff_vsi_channel_9``   +0.042 ns
-hold, fast                        ``vsi_top``       +0.083 ns                         ``signoff_vsi_top_9``       +0.049 ns
-``pair_cycles * lanes``           ``vsi_channel``   257 x 3 = 771, at most 800        ``signoff_vsi_channel_9``   177 x 4 = 708
-four sweeps and overhead          ``vsi_channel``   2,633,332 cycles                  ``signoff_vsi_channel_9``   1,818,724 cycles
-coverage, lines and branches      ``vsi_channel``   99.2% and 98.1%                   ``signoff_vsi_channel_9``   99.1% and 98.0%
-coverage, lines and branches      ``vsi_top``       99.7% and 98.4%                   ``signoff_vsi_top_9``       99.6% and 98.4%
-flat timing across the hierarchy  block             met, func and shift, slow, fast   ``make flat-timing``        met
-scan shift simulation             both              every chain shifts, both netlists ``make scan-shift``         every chain shifts
-rule check                        both              PASS, layouts and abstracts       ``make rules-check``        PASS
-four-state simulation             both              no unknown control output         ``tests/xcheck/run.sh``     the same
-floorplan and scan-chain check    ``vsi_channel``   pass on the placed database       ``make ci``                 pass
-================================= ================= ================================= =========================== ========================
+================================= ================= ================================= ============================ ========================
+check                             level             result at 1.2                     1.2 run                      1.1 (``_9`` runs)
+================================= ================= ================================= ============================ ========================
+whole sign-off                    ``vsi_channel``   ``SIGNOFF PASS``, 29 checks       ``signoff_vsi_channel_10``   ``SIGNOFF PASS``
+whole sign-off                    ``vsi_top``       ``SIGNOFF PASS``, 30 checks       ``signoff_vsi_top_10``       ``SIGNOFF PASS``
+setup, slow with OCV              ``vsi_channel``   +0.114 ns                         ``signoff_vsi_channel_10``   +0.129 ns
+setup, slow with OCV              ``vsi_top``       +0.358 ns                         ``signoff_vsi_top_10``       +0.438 ns
+hold, fast                        ``vsi_channel``   +0.029 ns                         ``signoff_vsi_channel_10``   +0.041 ns
+hold, fast                        ``vsi_top``       +0.073 ns                         ``signoff_vsi_top_10``       +0.083 ns
+``pair_cycles * lanes``           ``vsi_channel``   257 x 3 = 771, at most 800        ``signoff_vsi_channel_10``   257 x 3 = 771
+four sweeps and overhead          ``vsi_channel``   2,633,332 cycles                  ``signoff_vsi_channel_10``   2,633,332 cycles
+coverage, lines and branches      ``vsi_channel``   99.2% and 98.1%                   ``signoff_vsi_channel_10``   99.2% and 98.1%
+coverage, lines and branches      ``vsi_top``       99.7% and 98.4%                   ``signoff_vsi_top_10``       99.7% and 98.4%
+flat timing across the hierarchy  block             met, func and shift, slow, fast   ``make flat-timing``         met
+scan shift simulation             both              every chain shifts, both netlists ``make scan-shift``          every chain shifts
+rule check                        both              PASS, layouts and abstracts       ``make rules-check``         PASS
+four-state simulation             both              no unknown control output         ``tests/xcheck/run.sh``      the same
+floorplan and scan-chain check    ``vsi_channel``   pass on the placed database       ``make ci``                  pass
+================================= ================= ================================= ============================ ========================
 
 Every survivor of the mutant draw at both levels is caught or proved
 equivalent (``runs/mutants_1.rst`` at four lanes, ``runs/mutants_2.rst`` and
-``runs/three_lanes_3.rst`` at three). The kit's extra DRC rules were not run,
-and the detailed route over the delivered LEF with a net on every reserved
-track was not run. The partition bench's three runs take 70.0 s against the
-40 s asked for (``signoff_vsi_channel_9``, beside other runs; 49.5 s in
-``signoff_vsi_channel_8``).
-
+``runs/three_lanes_3.rst`` at three; the RTL of 1.2 is that of 1.1). The kit's
+extra DRC rules were not run, and the detailed route over the delivered LEF
+with a net on every reserved track was not run. The partition bench's three
+runs take 64.6 s against the 40 s asked for (``signoff_vsi_channel_10``; 70.0 s
+in ``signoff_vsi_channel_9``).

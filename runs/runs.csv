@@ -79,3 +79,15 @@ signoff_vsi_channel_9,2026-12-26,1c5029f,vsi_channel,signoff,0.129,0.000,0.041,,
 signoff_vsi_top_9,2026-12-26,1c5029f,vsi_top,signoff,0.438,0.000,0.083,,0,379874,23626,86.0,release 1.1 sign-off run: one uninterrupted make signoff from a clean clone; SIGNOFF PASS 30 checks; every own check passes (view check most optimistic 0.0003 ns); databases equal to signoff_vsi_top_8
 release_vsi_channel_5,2026-12-26,1c5029f,vsi_channel,signoff,0.129,0.000,0.041,,0,720720,43314,57.5,signoff run --release on the databases of signoff_vsi_channel_9 after --record; SIGNOFF PASS 30 checks; nothing open
 release_vsi_top_4,2026-12-26,1c5029f,vsi_top,signoff,0.438,0.000,0.083,,0,379874,23626,86.0,signoff run --release on the databases of signoff_vsi_top_9 after --record; SIGNOFF PASS 31 checks; nothing open
+gap_flat_1c5029f,2026-12-26,1c5029f,block,flat,-0.213,,-0.007,,,,,,flat timing of signoff_vsi_top_9's databases on the kit's Liberty 0.1.4 (1c5029f's script with the kit's views): 24 setup endpoints inside the partitions (u_lanes total_alpha[15] to emit_samples[9]) and 22 fast hold endpoints fail; +0.129/+0.044 on 0.1.3
+gap_timing_vsi_channel_1c5029f,2026-12-26,1c5029f,vsi_channel,signoff,-0.213,,-0.004,,,,,,signoff run --only timing of signoff_vsi_channel_9's database with the 0.1.4 corners: setup -0.21272 ns on 6 endpoints; fast hold -0.003805 ns at prof_tdata[31]
+vsi_channel_synth_0p1p4,2026-12-26,f0e69e8,vsi_channel,synth,,,,,,1184230,38924,,partition synthesis on 0.1.4: 30833 cells without ABC buffers; on 0.1.3 38927 cells and 1186694 um2 (netlists differ)
+top_trial_3017ded,2026-12-26,3017ded,vsi_top,signoff,0.187,0.000,0.055,,,,,,top-only trial on 1c5029f's partition and 0.1.3 views with the top's cells on 0.1.4 (not a make signoff): signoff run --only timing PASS; port skew 0.271 ns; every data input buffered at its pin
+signoff_stopped_f0e69e8,2026-12-26,f0e69e8,vsi_channel,views,,,,,,,,,make signoff stopped at the partition's views: the writer failed on 102 clock-to-output arcs spread beyond the derates on 0.1.4; ended after that; no record
+vsi_channel_place_3dff3fd,2026-12-26,3dff3fd,vsi_channel,place,0.252,0.000,-0.637,,,,,,placed timing on 0.1.4 at slow with scan flops clock gates OCV and uncertainty (partial products worst); +0.391 in 1.1
+signoff_vsi_channel_10,2026-12-26,3dff3fd,vsi_channel,signoff,0.114,0.000,0.029,,0,726992,43855,57.8,release 1.2 sign-off run on the kit's Liberty 0.1.4: one uninterrupted make signoff from a clean clone; SIGNOFF PASS 29 checks; bench 64.6 s; SRAM output load at slow 10.2 fF of 64
+signoff_vsi_top_10,2026-12-26,3dff3fd,vsi_top,signoff,0.358,0.000,0.073,,0,384165,23882,86.0,release 1.2 sign-off run on 0.1.4: SIGNOFF PASS 30 checks; port skew 0.186 ns; power 186.2 mW; IR 0.176%; every own check passes (view check most optimistic 0.0001 ns; planted view rejected); SRAM output load at slow 55.0 fF of 64
+rules_drc_top_3dff3fd,2026-12-26,3dff3fd,vsi_top,drc,,,,,0,,,,make rules-drc-top on the top GDS of signoff_vsi_top_10: reserved-track DRC PASS; 6656 metal1_pin_Offgrid markers on SRAM pins only
+flat_timing_013_3dff3fd,2026-12-26,3dff3fd,block,flat,0.328,,0.091,,,,,,flat timing of the 1.2 databases on the platform's Liberty 0.1.3 (STDCELL_LIB_DIR on the command line): PASS in both modes at slow and fast
+release_vsi_top_5,2026-12-26,3dff3fd,vsi_top,signoff,0.358,0.000,0.073,,0,384165,23882,86.0,signoff run --release on the databases of signoff_vsi_top_10 after --record; SIGNOFF PASS 31 checks; nothing open
+release_vsi_channel_6,2026-12-26,3dff3fd,vsi_channel,signoff,0.114,0.000,0.029,,0,726992,43855,57.8,signoff run --release on the databases of signoff_vsi_channel_10 after --record; SIGNOFF PASS 30 checks; nothing open

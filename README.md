@@ -10,11 +10,49 @@ It is built in IHP SG13G2 at 100 MHz with OpenROAD-flow-scripts and our own Tcl
 hooks: four identical hardened channel partitions (`vsi_channel`) and a top
 level (`vsi_top`), 19 SRAM macros.
 
+## Release 1.2
+
+Release 1.2 is commit 3dff3fd (tagged `v1.2`). It times the standard cells
+with the kit's own Liberty, revision 0.1.4, in every flow stage, own script,
+view and sign-off corner of both levels, where 1.0 to 1.1 read the flow
+platform's copy, revision 0.1.3. `STDCELL_LIB_DIR` in `flow/library.mk`
+names the folder, and every own script that reads a Liberty prints the file
+and its revision. The views of 1.2 hold for 0.1.4 and name it in their text.
+The RTL, outline, ports, clocks, modes, constraints and yield rules are those
+of 1.1.
+Each top input's first load is now its buffer at the pin, with hold delay
+cells behind it, and each of the top's scan chains starts and ends on the flop
+nearest its scan ports.
+
+The block is signed off at 1.2. One `make signoff SIGNOFF_FLAGS=--record`
+from a fresh clone of 3dff3fd with an empty `build/` rebuilt both levels to
+GDS without a stop, ended `SIGNOFF PASS` at both levels on the 0.1.4 corners
+(`signoff_vsi_channel_10`, `signoff_vsi_top_10`) and passed every own script,
+flat timing on 0.1.4 and the view and antenna checks included
+(`runs/library_1.rst`). The release runs (`signoff run --release`) on its
+databases pass with nothing open at both levels (`release_vsi_channel_6`,
+`release_vsi_top_5`).
+
+On 0.1.4 the 1.1 databases miss setup inside the partitions by 0.213 ns and
+fast hold by 0.007 ns. The cause is the pins' capacitance range of 0.1.4,
+which the timer reads as heavier loads for setup and lighter for hold. Its
+delay tables differ little. The flow closed both levels without an RTL change.
+
+<img src="runs/vsi_top_routed.png" width="800" alt="routed vsi_top of the release 1.2 sign-off run of 3dff3fd: four three-lane partitions side by side, the top's logic and three SRAMs in the centre column, the south pins beside u_image">
+
 ## Release 1.1
 
-Release 1.1 is commit 1c5029f (tagged `v1.1`). It takes each channel
-partition from four multiplier lanes to three, the usable lane count nearest
-the planned size. The function, ports, registers, clocks, modes, memories,
+Release 1.1 is commit 1c5029f (tagged `v1.1`). It was closed and signed off
+on the platform's Liberty 0.1.3, and its figures and views hold for that
+revision. To build it, check out its commit in a clone of its own, with the
+locked limits beside it as for any build, and run the same targets:
+
+    git checkout 1c5029f
+    make signoff SIGNOFF_FLAGS=--record
+    make handoff
+
+Release 1.1 takes each channel partition from four multiplier lanes to three,
+the usable lane count nearest the planned size. The function, ports, registers, clocks, modes, memories,
 scan chains, constraints and yield rules are those of 1.0, and the partition
 outline is derived again from the smaller netlist (20.16 um narrower a
 partition, 80.64 um the block). Its RTL is that of be77225, unchanged since.
@@ -73,59 +111,61 @@ locked limits beside it as for any build, and run the same targets:
     make signoff SIGNOFF_FLAGS=--record
     make handoff
 
-<img src="runs/vsi_top_routed.png" width="800" alt="routed vsi_top of the sign-off run of 8a6ad1f, whose layout 1c5029f's run repeats: four three-lane partitions side by side, the top's logic and three SRAMs in the centre column, the south pins beside u_image">
-
 ## Targets and measured results
 
-Figures of 1.1 come from the sign-off run of 1c5029f
-(`runs/three_lanes_3.rst`): `signoff_vsi_channel_9` and `signoff_vsi_top_9`
-and the own checks on their `eco` databases. Figures of 1.0.1 come from the
-closure run at 54c750f (`runs/signoff_5.rst`, `signoff_vsi_channel_5` and
-`signoff_vsi_top_5`).
+Figures of 1.2 come from the sign-off run of 3dff3fd on 0.1.4
+(`runs/library_1.rst`): `signoff_vsi_channel_10` and `signoff_vsi_top_10` and
+the own checks on their `eco` databases. Figures of 1.1 come from the sign-off
+run of 1c5029f on 0.1.3 (`runs/three_lanes_3.rst`, `signoff_vsi_channel_9` and
+`signoff_vsi_top_9`).
 
-| target | required | 1.1 | 1.0.1 |
+| target | required | 1.2 (0.1.4) | 1.1 (0.1.3) |
 | --- | --- | --- | --- |
 | verdict | `SIGNOFF PASS` | PASS at both levels | PASS at both levels |
-| core clock, setup, slow corner with OCV | 100 MHz, slack >= 0 | partition +0.129 ns, top +0.438 ns | partition +0.090 ns, top +0.585 ns |
-| hold, slow and fast | slack >= 0 | partition +0.041 ns, top +0.083 ns | partition +0.042 ns, top +0.049 ns |
-| column pair | `pair_cycles * lanes <= 800` | 257 x 3 = 771 | 177 x 4 = 708 |
-| frame | `4 * sweep + overhead <= 12,500,000` | 4 x 518,112 + 560,884 = 2,633,332 | 4 x 356,832 + 391,396 = 1,818,724 |
-| die area, partition | at most 2,420,000 um2 | 1680.00 x 1421.70 um, 2,388,456 um2 | 1700.16 x 1421.70 um, 2,417,117 um2 |
-| die area, block | at most 12,450,000 um2, about 5:1 | 7813.44 x 1576.26 um (4.96:1), 12,316,013 um2 | 7894.08 x 1576.26 um (5.01:1), 12,443,123 um2 |
+| core clock, setup, slow corner with OCV | 100 MHz, slack >= 0 | partition +0.114 ns, top +0.358 ns | partition +0.129 ns, top +0.438 ns |
+| hold, slow and fast | slack >= 0 | partition +0.029 ns, top +0.073 ns | partition +0.041 ns, top +0.083 ns |
+| column pair | `pair_cycles * lanes <= 800` | 257 x 3 = 771 | 257 x 3 = 771 |
+| frame | `4 * sweep + overhead <= 12,500,000` | 4 x 518,112 + 560,884 = 2,633,332 | 2,633,332 |
+| die area, partition | at most 2,420,000 um2 | 1680.00 x 1421.70 um, 2,388,456 um2 | the same |
+| die area, block | at most 12,450,000 um2, about 5:1 | 7813.44 x 1576.26 um (4.96:1), 12,316,013 um2 | the same |
 | channels between partitions | at most 30 um | 20.16 um | 20.16 um |
-| cells of the partition | estimate 17,000 | 38,927 after synthesis (30,834 without ABC buffers), 43,314 placed | 41,650 (33,049), 44,559 placed |
-| cells of the top | estimate 12,000 | 17,778 after synthesis, 23,626 placed | 17,778 after synthesis, 23,764 placed |
-| power at typical | (none stated) | partition 39.51 mW, top 184.5 mW | partition 41.82 mW, top 194.2 mW |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.129%, top 0.145% | partition 0.142%, top 0.152% |
-| DRC and LVS | clean, no waiver | clean at both levels with the kit's main rules | clean at both levels with the kit's main rules |
-| clock slew at typical | 150 ps | partition 114 ps, top 76 ps | partition 86 ps, top 141 ps |
-| port-register clock spread, slow | 0.5 ns | partition 0.319 ns, top 0.430 ns | partition 0.334 ns, top 0.381 ns |
-| benches and coverage | pass, 90% lines and branches | both levels pass; partition 99.2/98.1%, top 99.7/98.4% | 99.1/98.0%, 99.6/98.4% |
-| mutants | caught or proved | every survivor proved equivalent (`runs/mutants_2.rst`, `runs/three_lanes_3.rst`) | every survivor proved equivalent (`runs/mutants_1.rst`) |
-| partition bench time | 40 s for its runs | 70.0 s on a loaded machine (49.5 s in the run of 8a6ad1f), a listed miss | 50 s in the closure run |
+| cells of the partition | estimate 17,000 | 38,924 after synthesis (30,833 without ABC buffers), 43,855 placed | 38,927 (30,834), 43,314 placed |
+| cells of the top | estimate 12,000 | 17,778 after synthesis, 23,882 placed | 17,778, 23,626 placed |
+| utilization | (none stated) | partition 57.8%, top 86.0% | partition 57.5%, top 86.0% |
+| power at typical | (none stated) | partition 39.87 mW, top 186.2 mW | partition 39.51 mW, top 184.5 mW |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.131%, top 0.176% | partition 0.129%, top 0.145% |
+| DRC and LVS | clean, no waiver | clean at both levels with the kit's main rules | the same |
+| clock slew at typical | 150 ps | partition 96 ps, top 70 ps | partition 114 ps, top 76 ps |
+| port-register clock spread, slow | 0.5 ns | partition 0.293 ns, top 0.186 ns | partition 0.319 ns, top 0.430 ns |
+| SRAM data output load, slow | 64 fF | partition 10.2 fF, top 55.0 fF | not judged (the platform's views give the limit as a string) |
+| benches and coverage | pass, 90% lines and branches | both levels pass; partition 99.2/98.1%, top 99.7/98.4% | the same |
+| mutants | caught or proved | the draw of 1.1, every survivor proved equivalent (`runs/three_lanes_3.rst`) | the same |
+| partition bench time | 40 s for its runs | 64.6 s, a listed miss | 70.0 s (49.5 s in the run of 8a6ad1f) |
 | own checks | pass | pass | pass |
 
-What is closed and what is open at 1.1:
+What is closed and what is open at 1.2:
 
-- Closed: three lanes at both levels' benches with the locked benches, the
-  outline derived again at 52%, both levels signed off in one uninterrupted
-  `make signoff` of 1c5029f, every own script passing on its databases,
-  every survivor of the default mutant draw proved equivalent, and every
-  slot assertion seen to fire on a planted fault (`tests/engine/faults.sh`,
-  in CI).
-- Open: the partition bench's three runs take 70.0 s in the run of 1c5029f,
-  beside other runs, and 49.5 s in that of 8a6ad1f, against 40 s. The
-  engine-bound runs grow with the pair time (257 cycles against 177), and the
-  bench was not made faster.
-- The top's reserved-track DRC (`make rules-drc-top`, about 45 minutes) is
-  not among the own checks of `make signoff`; it passed beside the run of
-  8a6ad1f, on a top GDS equal to 1c5029f's (`runs/three_lanes_3.rst`).
-- Open: the top's port-register clock spread, 0.430 ns against 0.5, was not
-  traced; it was 0.583 ns in the run of 7fa5c07, whose top was placed
-  differently.
-- The items left open at 1.0.1 stay open: the kit's extra DRC rules, a test
-  top routed over the LEF, the Liberty revision (0.1.3 against the kit's
-  0.1.4) and the LEF's missing `ANTENNAPARTIALMETALAREA`.
+- Closed: every stage, own script, view and sign-off corner on the kit's
+  Liberty 0.1.4, both levels signed off in one uninterrupted `make signoff`
+  of 3dff3fd with the 1.1 outline, every own script passing, the top's
+  inputs buffered at their pins, and the port-register clock spread traced
+  (`runs/library_1.rst`).
+- Open: the partition bench's three runs take 64.6 s against 40 s. The
+  engine-bound runs grow with the pair time, and the bench was not made
+  faster.
+- The top's reserved-track DRC (`make rules-drc-top`) is not among the own
+  checks of `make signoff`. It passed beside the run of 3dff3fd, on that run's
+  top GDS (6,656 `metal1_pin_Offgrid` markers on SRAM pins, none at a
+  reserved wire, `runs/library_1.rst`).
+- The 1.2 databases also pass flat timing on 0.1.3 in both modes at slow
+  and fast (setup +0.328 ns, hold +0.091 ns, `runs/library_1.rst`), so a
+  chip on the platform's copy can take them. Their views name 0.1.4.
+- Open: ORFS's own stage logs outside our hooks (routing, fill, reports, the
+  ECO sessions) and Yosys's logs name the kit's Liberty by its path and print
+  no revision line. The own scripts, the placement and clock-tree hooks and
+  the synthesis step of `make` print it.
+- The items left open at 1.1 stay open: the kit's extra DRC rules, a test top
+  routed over the LEF and the LEF's missing `ANTENNAPARTIALMETALAREA`.
 
 ## Layout of the repository
 
@@ -175,10 +215,14 @@ Other targets:
 | `make rules-drc-top` | the kit's DRC on a copy of the top's GDS with a wire on every reserved track (about an hour, not part of the own checks) |
 | `make handoff` | each level's GDS, netlist and SPEF of every corner and SDC of each mode from its ECO database into `build/handoff/<level>`, the SDCs with their port budgets resolved, then `make top-views`; the SPEFs come from the sign-off runs, so those run first (about 5 min) |
 | `make top-views` | the top's LEF abstract with Metal5 strips between the reserved tracks and antenna figures on its pins, and six Liberty views (`func` and `shift` at slow, typical and fast), each written from the flat routed block in a session of its own; it reads the sign-off runs' netlists and extraction and the hand-off SDCs, so it runs inside `make handoff` |
-| `make timing-model` | every port of each top view against the flat routed block, both modes at slow, typical and fast, and the views' clock-tree figures against the registers' latencies |
+| `make timing-model` | every port of each top view against the flat routed block, both modes at slow, typical and fast, and the views' clock-tree figures against the registers' latencies; then a copy of one view with a setup arc made 0.1 ns optimistic, which the check must reject |
 | `make antenna-check` | the LEF's antenna figures against the database, then a copy with one figure removed, which the check must reject |
 | `make cases` | regenerate the bench vectors from the model |
 | `make model-long` | the 30,000-frame drift run of the model (about an hour) |
+
+`STDCELL_LIB_DIR` can be given on the command line to time the built
+databases with another revision of the standard cells, as
+`make flat-timing STDCELL_LIB_DIR=<folder> FLAT_OUT=<folder>` did for 0.1.3.
 
 The release runs follow a recorded `make signoff` on its databases, each
 with its own output folder:
