@@ -56,9 +56,9 @@ cell area           1,186,694 um2 1,184,230 um2
 =================== ============= =============
 
 Apart from the source attributes, 180,328 lines of the two netlists differ.
-ABC reads the delay tables of the cells whose tables changed as well as the
-single ``capacitance``. The sizing of buffers moved most, and the gates are
-nearly the same. Synthesis on 0.1.3 in two folders gave equal netlists, so the
+The single ``capacitance`` of each pin is the same in both revisions, so ABC's
+mapping depends on more of the library than that. The sizing of buffers moved
+most, and the gates are nearly the same. Synthesis on 0.1.3 in two folders gave equal netlists, so the
 difference is the library's.
 
 Change
@@ -77,7 +77,7 @@ Change
   SRAM views in every ``[[macro]]``.
 - The views. On 0.1.4 the earliest and latest clock-to-output paths of both
   levels differ by more than the SDC's derates, because the early paths see
-  the lighter minimum loads (up to 0.080 ns at the partition's slow corner
+  the lighter minimum loads (up to 0.084 ns at the partition's slow corner
   and 0.125 ns at the top's on the 1.1 databases). The view writer stopped on
   that. One table serves both checks, so the slow and typical views keep the
   latest figure and the fast view the earliest, the side that binds at each
@@ -125,15 +125,15 @@ transfer on ``psel``, and ``clk`` and ``pclk`` go to their trees.
 The 1.1 spread of 0.430 ns (slow, ``clk``) was at ``u_registers/pair_cycles[37]``,
 the head of chain 2 at (4330, 91) um beside the scan pins, whose clock
 arrived at 4.400 ns against a mean of 3.970 ns. Its clock branch held two long
-nets: 243 fF from ``clkbuf_3_5_4_clk_regs`` into ``wire10949``, a buffer that
-a repair step put on the clock net (0.386 ns), and 226 fF from
-``clkbuf_6_42_0_clk_regs`` into the leaf buffer (0.242 ns). In 1.2 the chains'
+nets, which a hold report at slow shows: 243 fF from
+``clkbuf_3_5_4_clk_regs`` into ``wire10949``, a buffer that a repair step put
+on the clock net (0.386 ns), and 226 fF from ``clkbuf_6_42_0_clk_regs`` into
+the leaf buffer (0.242 ns). In 1.2 the chains'
 ends are the flops nearest their ports, the tree is built again, and no port
 register sits behind such a branch. The spread is 0.186 ns, with
 ``u_result_stream/upper_half`` latest at 4.104 ns against a mean of
 3.919 ns (typical 0.142 ns, fast 0.110 ns). ``pair_cycles[37]`` is no longer a
-port register, and its clock arrives at 4.332 ns through two 0.17 pF nets and
-no wire buffer.
+port register, and no wire buffer sits on its clock branch.
 
 Sign-off run
 ------------
