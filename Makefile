@@ -29,7 +29,8 @@ ci:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_FLAGS ?=
-.PHONY: channel-signoff top-signoff own-checks clock-reports handoff top-views top-abstract timing-model antenna-check
+.PHONY: channel-signoff top-signoff own-checks clock-reports handoff top-views top-abstract timing-model antenna-check \
+  handoff-channel-lef antenna-proof view-pairs
 
 signoff:
 	@status=0; \
@@ -44,10 +45,23 @@ channel-signoff: channel-eco
 top-signoff: top-eco channel-signoff
 	$(SIGNOFF) run signoff/vsi_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+# The chip trial and the antenna proof read only the hand-off files, so they run beside the others,
+# each into its own log.
+BESIDE_CHECKS = chip-trial antenna-proof
 own-checks:
-	@status=0; \
+	@mkdir -p build/reports; status=0; \
+	for target in $(BESIDE_CHECKS); do \
+	  rm -f build/reports/$$target.status; \
+	  ( $(MAKE) $$target > build/reports/$$target.log 2>&1; echo $$? > build/reports/$$target.status ) & \
+	done; \
 	for target in scan-shift flat-timing rules-check rules-fault rules-drc clock-reports timing-model antenna-check; do \
 	  $(MAKE) $$target || { echo "own check $$target FAILED"; status=1; }; \
+	done; \
+	wait; \
+	for target in $(BESIDE_CHECKS); do \
+	  echo "own check $$target (build/reports/$$target.log):"; \
+	  grep -E '^(chip-trial|planted|antenna)' build/reports/$$target.log; \
+	  [ "$$(cat build/reports/$$target.status 2>/dev/null)" = 0 ] || { echo "own check $$target FAILED"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -76,11 +90,13 @@ TOP_FINAL = build/vsi_top/results/ihp-sg13g2/vsi_top/$(FINAL_VARIANT)
 TOP_VIEWS ?= build/vsi_top/views/$(FINAL_VARIANT)
 VIEW_MODES = func shift
 VIEW_CORNERS = slow typ fast
+VIEW_ADDED = slow_early typ_early fast_late
 handoff:
 	mkdir -p $(HANDOFF)/vsi_channel $(HANDOFF)/vsi_top
 	cp $(CHANNEL_FINAL)/6_final.gds $(HANDOFF)/vsi_channel/vsi_channel.gds
 	cp $(CHANNEL_FINAL)/6_final.v $(HANDOFF)/vsi_channel/vsi_channel.v
 	cp build/vsi_channel/views/$(FINAL_VARIANT)/vsi_channel.lef build/vsi_channel/views/$(FINAL_VARIANT)/vsi_channel_*.lib $(HANDOFF)/vsi_channel/
+	$(MAKE) handoff-channel-lef
 	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/vsi_top/vsi_top.gds
 	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/vsi_top/vsi_top.v
 	for level in vsi_channel vsi_top; do \
@@ -98,10 +114,30 @@ handoff:
 	done
 	rm -f $(HANDOFF)/vsi_top/vsi_top*.lib
 	$(MAKE) -j 7 top-views
-	cp $(TOP_VIEWS)/vsi_top.lef $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/vsi_top_$(mode)_$(corner).lib)) $(HANDOFF)/vsi_top/
+	cp $(TOP_VIEWS)/vsi_top.lef $(foreach mode,$(VIEW_MODES),$(foreach view,$(VIEW_CORNERS) $(VIEW_ADDED),$(TOP_VIEWS)/vsi_top_$(mode)_$(view).lib)) $(HANDOFF)/vsi_top/
+	cp scripts/vsi_top_read_views.tcl $(HANDOFF)/vsi_top/
+	$(MAKE) view-pairs
 
-# The top's LEF abstract with antenna figures on its pins, and one Liberty view for each mode and
-# corner, each written in a session of its own from the flat routed block
+# Each pair of views against each other, then a copy of one added view with a check value changed,
+# which the comparison must reject
+view-pairs:
+	for mode in $(VIEW_MODES); do \
+	  for pair in slow:slow_early typ:typ_early fast:fast_late; do \
+	    python3 scripts/compare_view_pair.py $(HANDOFF)/vsi_top/vsi_top_$${mode}_$${pair%%:*}.lib \
+	      $(HANDOFF)/vsi_top/vsi_top_$${mode}_$${pair#*:}.lib || exit 1; \
+	  done; \
+	done
+	mkdir -p build/view_pairs
+	awk '!done && /_constraint\(vsi_check\)/ {armed = 1} armed && !done && /values\(/ {sub(/values\("/, "values(\"9"); done = 1} {print}' \
+	  $(HANDOFF)/vsi_top/vsi_top_func_slow_early.lib > build/view_pairs/vsi_top_func_slow_early.lib
+	if python3 scripts/compare_view_pair.py $(HANDOFF)/vsi_top/vsi_top_func_slow.lib \
+	  build/view_pairs/vsi_top_func_slow_early.lib > build/view_pairs/planted.log; then \
+	  echo "view pair planted fault: a changed check value passed"; exit 1; \
+	fi
+	grep -E 'FAIL \(line [0-9]+ differs outside the clock-to-output tables \(pin [^,]+, (setup|hold)_rising' build/view_pairs/planted.log
+
+# The top's LEF abstract with antenna figures on its pins, and a pair of Liberty views for each mode
+# and corner, each pair written in a session of its own from the flat routed block
 top-views: top-abstract $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),top-view-$(mode)-$(corner)))
 
 top-abstract:
@@ -123,40 +159,114 @@ top-view-%:
 	  || { grep -v '^Warning' $(TOP_VIEWS)/view_$*.log | tail -20; exit 1; }
 	grep '^view' $(TOP_VIEWS)/view_$*.log
 
-# The top's views against the flat routed block at every port, both modes, slow and fast
-# The views against the flat block, then a copy of one view with a setup arc made 0.1 ns optimistic,
-# which the check must reject
+# VIEW TABLE AXES
+# Transitions (ns) at the top view's data and clock pins. The view's check, clock-to-output and
+# clock-tree tables run over them, and the view check times the block at both ends of each.
+export VIEW_DATA_TRANSITIONS = 0.005 0.1 0.5
+export VIEW_CLOCK_TRANSITIONS = 0.05 0.35
+
+# The top's views against the flat routed block in every mode, corner and read, then two copies of the
+# func slow views that the check must reject by port name: one with every setup value of an input 0.1 ns
+# smaller, one whose early file has an output's clock-to-output delays 0.1 ns larger. The copies are
+# compared with the block figures of the first run. Every step runs, and the target fails if any did.
+TIMING_MODEL_VIEWS ?= $(HANDOFF)/vsi_top
 PLANTED_VIEWS = build/timing_model_planted
 timing-model:
-	openroad -no_init -no_splash -exit scripts/timing_model_check.tcl > build/timing_model.log 2>&1 \
-	  || { tail -40 build/timing_model.log; exit 1; }
-	grep '^timing_model' build/timing_model.log
-	mkdir -p $(PLANTED_VIEWS)/views
-	cp $(HANDOFF)/vsi_top/vsi_top.lef $(PLANTED_VIEWS)/views/
-	python3 scripts/plant_view_fault.py $(HANDOFF)/vsi_top/vsi_top_func_slow.lib \
-	  $(PLANTED_VIEWS)/views/vsi_top_func_slow.lib prof0_tlast > $(PLANTED_VIEWS)/pin
-	if TIMING_MODEL_VIEWS=$(PLANTED_VIEWS)/views TIMING_MODEL_OUT=$(PLANTED_VIEWS)/out TIMING_MODEL_MODES=func \
-	  TIMING_MODEL_CORNERS=slow openroad -no_init -no_splash -exit scripts/timing_model_check.tcl \
-	  > $(PLANTED_VIEWS)/check.log 2>&1; then \
-	  echo "timing_model planted fault: the check passed a view with an optimistic setup arc"; exit 1; \
-	fi
-	grep -E "^timing_model FAIL: func slow: $$(cat $(PLANTED_VIEWS)/pin) [a-z]+ setup .* optimistic" $(PLANTED_VIEWS)/check.log
+	@status=0; \
+	TIMING_MODEL_VIEWS=$(TIMING_MODEL_VIEWS) openroad -no_init -no_splash -exit scripts/timing_model_check.tcl \
+	  > build/timing_model.log 2>&1 || status=1; \
+	grep '^timing_model' build/timing_model.log || tail -40 build/timing_model.log; \
+	rm -rf $(PLANTED_VIEWS); \
+	for plant in setup:vsi_top_func_slow.lib:vsi_top_func_slow_early.lib:prof0_tlast \
+	             early:vsi_top_func_slow_early.lib:vsi_top_func_slow.lib:pready; do \
+	  kind=$${plant%%:*}; rest=$${plant#*:}; planted=$${rest%%:*}; rest=$${rest#*:}; kept=$${rest%%:*}; pin=$${rest#*:}; \
+	  folder=$(PLANTED_VIEWS)/$$kind; mkdir -p $$folder/views; \
+	  cp $(TIMING_MODEL_VIEWS)/vsi_top.lef $(TIMING_MODEL_VIEWS)/$$kept $$folder/views/ \
+	    && python3 scripts/plant_view_fault.py $$kind $(TIMING_MODEL_VIEWS)/$$planted $$folder/views/$$planted $$pin \
+	      > $$folder/pin \
+	    || { echo "timing_model planted fault $$kind: no copy of $$planted with $$pin planted, FAIL"; status=1; continue; }; \
+	  if TIMING_MODEL_VIEWS=$$folder/views TIMING_MODEL_OUT=$$folder/out TIMING_MODEL_BLOCK=build/timing_model \
+	    TIMING_MODEL_MODES=func TIMING_MODEL_CORNERS=slow openroad -no_init -no_splash -exit scripts/timing_model_check.tcl \
+	    > $$folder/check.log 2>&1; then \
+	    echo "timing_model planted fault $$kind: the check passed $$planted with $$pin 0.1 ns optimistic, FAIL"; status=1; \
+	    continue; \
+	  fi; \
+	  case $$kind in setup) expected="[a-z]+ [a-z0-9]+: $$pin input setup ";; *) expected="(pair|swapped) [a-z0-9]+: $$pin output hold ";; esac; \
+	  if rejected=$$(grep -E "^FAIL: func slow $$expected.* optimistic" $$folder/out/summary.txt); then \
+	    count=$$(echo "$$rejected" | wc -l); first=$$(echo "$$rejected" | head -1 | cut -d' ' -f2-); \
+	    echo "timing_model planted fault $$kind: $$planted with $$pin 0.1 ns optimistic rejected at $$count figures, $$first"; \
+	  else \
+	    echo "timing_model planted fault $$kind: the check failed $$planted but not at $$pin, FAIL"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
-# The abstract's antenna figures against the database, then a copy with one pin's gate area removed,
-# which the check must reject
+# Both levels' hand-off LEF against their databases, then two planted faults the check must reject by
+# name: a copy of the top's LEF with one pin's gate area removed, and a copy of the partition's with one
+# pin's partial metal areas removed
+ANTENNA_PLANTED = build/reports/antenna_planted
 antenna-check:
-	mkdir -p build/reports
-	openroad -no_init -no_splash -exit scripts/antenna_check.tcl > build/reports/antenna.log 2>&1 \
-	  || { tail -20 build/reports/antenna.log; exit 1; }
-	grep '^antenna' build/reports/antenna.log
+	mkdir -p build/reports $(ANTENNA_PLANTED)
+	for level in vsi_top vsi_channel; do \
+	  ANTENNA_LEVEL=$$level ANTENNA_DB=build/$$level/results/ihp-sg13g2/$$level/$(FINAL_VARIANT)/6_final.odb \
+	  ANTENNA_LEF=$(HANDOFF)/$$level/$$level.lef ANTENNA_REPORTS=build/reports/antenna_$$level \
+	    openroad -no_init -no_splash -exit scripts/antenna_check.tcl > build/reports/antenna_$$level.log 2>&1 \
+	    || { tail -20 build/reports/antenna_$$level.log; exit 1; }; \
+	  grep '^antenna' build/reports/antenna_$$level.log; \
+	done
 	awk '/^  PIN / {pin = $$2} !removed && /ANTENNAGATEAREA/ && !/ANTENNAGATEAREA 0\.0000/ \
-	  {removed = 1; print pin > "build/reports/antenna_planted.pin"; next} {print}' \
-	  $(HANDOFF)/vsi_top/vsi_top.lef > build/reports/antenna_planted.lef
-	if ANTENNA_LEF=build/reports/antenna_planted.lef openroad -no_init -no_splash -exit scripts/antenna_check.tcl \
-	  > build/reports/antenna_planted.log 2>&1; then \
-	  echo "antenna planted fault: the check passed a LEF with a figure removed"; exit 1; \
+	  {removed = 1; print pin > "$(ANTENNA_PLANTED)/gate.pin"; next} {print}' \
+	  $(HANDOFF)/vsi_top/vsi_top.lef > $(ANTENNA_PLANTED)/gate.lef
+	if ANTENNA_LEVEL=vsi_top ANTENNA_DB=$(TOP_FINAL)/6_final.odb ANTENNA_LEF=$(ANTENNA_PLANTED)/gate.lef \
+	  ANTENNA_REPORTS=$(ANTENNA_PLANTED)/gate openroad -no_init -no_splash -exit scripts/antenna_check.tcl \
+	  > $(ANTENNA_PLANTED)/gate.log 2>&1; then \
+	  echo "antenna planted fault: the check passed a LEF with a gate area removed"; exit 1; \
 	fi
-	grep -F "antenna FAIL: $$(cat build/reports/antenna_planted.pin) has no ANTENNAGATEAREA" build/reports/antenna_planted.log
+	grep -F "antenna FAIL: vsi_top/$$(cat $(ANTENNA_PLANTED)/gate.pin) has no ANTENNAGATEAREA" $(ANTENNA_PLANTED)/gate.log
+	awk '/^  PIN / {pin = $$2} /ANTENNAPARTIALMETALAREA/ && (chosen == "" || pin == chosen) \
+	  {if (chosen == "") {chosen = pin; print pin > "$(ANTENNA_PLANTED)/metal.pin"}; next} {print}' \
+	  $(HANDOFF)/vsi_channel/vsi_channel.lef > $(ANTENNA_PLANTED)/metal.lef
+	if ANTENNA_LEVEL=vsi_channel ANTENNA_DB=$(CHANNEL_FINAL)/6_final.odb ANTENNA_LEF=$(ANTENNA_PLANTED)/metal.lef \
+	  ANTENNA_REPORTS=$(ANTENNA_PLANTED)/metal openroad -no_init -no_splash -exit scripts/antenna_check.tcl \
+	  > $(ANTENNA_PLANTED)/metal.log 2>&1; then \
+	  echo "antenna planted fault: the check passed a LEF with partial metal areas removed"; exit 1; \
+	fi
+	grep -F "antenna FAIL: vsi_channel/$$(cat $(ANTENNA_PLANTED)/metal.pin) has no ANTENNAPARTIALMETALAREA" \
+	  $(ANTENNA_PLANTED)/metal.log
+
+# The partition's hand-off LEF with the antenna figures of its routed database. Only the hand-off copy
+# is annotated, because the top's flow reads the partition's own LEF.
+handoff-channel-lef:
+	ANTENNA_DB=$(CHANNEL_FINAL)/6_final.odb ANTENNA_LEF=$(HANDOFF)/vsi_channel/vsi_channel.lef \
+	  openroad -python -no_init -no_splash scripts/lef_antenna.py > $(HANDOFF)/vsi_channel_antenna.log 2>&1 \
+	  || { tail -20 $(HANDOFF)/vsi_channel_antenna.log; exit 1; }
+	grep '^antenna' $(HANDOFF)/vsi_channel_antenna.log
+
+# ANTENNA FIGURES ON A LAYOUT
+# The chip's antenna checker reads only gate and diffusion areas from a macro pin, so the top's figures
+# are proven with the kit's own deck. The top's LEF is placed in a die, two input pins get a Metal2 chip
+# wire, one at 80 % and one at 125 % of the longest wire their figures allow, and the chip is streamed
+# with the block's GDS. The deck must flag the long wire's gate and not the other.
+ANTENNA_PROOF = build/antenna_proof
+ANTENNA_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_DECK_THREADS ?= 8
+antenna-proof:
+	mkdir -p $(ANTENNA_PROOF)
+	PROOF_LEF=$(HANDOFF)/vsi_top/vsi_top.lef PROOF_DB=$(TOP_FINAL)/6_final.odb PROOF_OUT=$(ANTENNA_PROOF) \
+	  openroad -python -no_init -no_splash scripts/antenna_proof.py > $(ANTENNA_PROOF)/chip.log 2>&1 \
+	  || { tail -20 $(ANTENNA_PROOF)/chip.log; exit 1; }
+	grep '^antenna_proof' $(ANTENNA_PROOF)/chip.log
+	$(PYTHON_EXE) scripts/antenna_proof_stream.py $(HANDOFF)/vsi_top/vsi_top.gds $(ANTENNA_PROOF)/wires.tsv \
+	  $(ANTENNA_PROOF)/antenna_proof.gds
+	rm -f $(ANTENNA_PROOF)/antenna_proof.lyrdb
+	start=$$(date +%s); \
+	timeout 3600 klayout -b -r $(ANTENNA_DECK) -rd input=$(CURDIR)/$(ANTENNA_PROOF)/antenna_proof.gds \
+	  -rd topcell=antenna_proof -rd report=$(CURDIR)/$(ANTENNA_PROOF)/antenna_proof.lyrdb \
+	  -rd log=$(CURDIR)/$(ANTENNA_PROOF)/deck.log -rd run_mode=deep -rd threads=$(ANTENNA_DECK_THREADS) \
+	  > $(ANTENNA_PROOF)/deck.out 2>&1 \
+	  || { tail -20 $(ANTENNA_PROOF)/deck.out; echo "antenna_proof FAIL: the deck stopped"; exit 1; }; \
+	echo "antenna_proof deck: $$(( $$(date +%s) - start )) s on the merged GDS"
+	$(PYTHON_EXE) scripts/antenna_proof_check.py $(ANTENNA_PROOF)/wires.tsv $(ANTENNA_PROOF)/antenna_proof.lyrdb
 
 # LONG MODEL RUNS, OUTSIDE CI
 model-long:
@@ -171,3 +281,4 @@ clean:
 -include flow/flat.mk
 -include flow/rules.mk
 -include flow/eco.mk
+-include flow/chip_trial.mk

@@ -16,8 +16,9 @@ Outline and pins
 The block is a strip of 7813.44 um by 1576.26 um (4.96:1). Inside it, from
 west to east, are partition 0, partition 1, the top's center region,
 partition 2 and partition 3. It is placed in R0 with
-its origin on the 0.48 um grid in x and on the 2.1 um grid in y, so that its
-reserved tracks fall on the chip's. Signals use Metal1 to Metal5.
+its origin on the 0.48 um grid in x and on the 0.42 um grid in y, so that its
+reserved tracks fall on the chip's Metal5 tracks (Chip routing over the
+block). Signals use Metal1 to Metal5.
 
 =============================== =============================================================
 edge                            pins
@@ -245,6 +246,97 @@ on the block's outputs are read that much optimistic. In the block's flat
 timing those checks have at least 2.832 ns (setup at fast) and 0.289 ns (hold
 at slow) of slack. Each input pin gives the capacitance range of its net
 inside the block.
+
+Chip routing over the block
+===========================
+
+A chip wire on a reserved track is legal only where the chip's router has a
+Metal5 track at the reserved track's exact height. The block's obstruction
+strips leave a minimum-width wire 0.01 um of play on either side, so a track
+line of another pitch reaches only the few reserved tracks that it happens to
+meet. The flow platform's own track file puts Metal5 at a 0.48 um pitch, which
+meets 94 of the 751 reserved tracks, and must not be used for a chip that
+routes over the block.
+
+We take the technology's own lines, counted from the die origin. Metal5 runs
+east-west, so its y line (offset 0, pitch 0.42 um) is the one that matters.
+The lower layers carry the chip's nets to the block's pins, which are centred
+on the 0.48 um Metal2 and Metal4 pitch. The chip's tracks are::
+
+   make_tracks Metal1 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+   make_tracks Metal2 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+   make_tracks Metal3 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+   make_tracks Metal4 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+   make_tracks Metal5 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+
+The block is placed in R0 with its origin on this grid, counted from the die
+origin:
+
+====================================== ========== ==================================================
+item                                   value      reason
+====================================== ========== ==================================================
+origin grid, x                         0.48 um    every signal pin is centred on a multiple of
+                                                  0.48 um from the origin (the Metal2 and Metal4
+                                                  pitch, and the site width)
+origin grid, y                         0.42 um    the reserved tracks lie at k x 2.1 um, five
+                                                  Metal5 pitches, from the origin
+reserved tracks on chip Metal5 tracks  751        k = 0 to 750, from the lower edge to 1575.0 um
+====================================== ========== ==================================================
+
+Both grids are multiples of the 0.005 um manufacturing grid. The block's
+outline is a whole number of sites wide, so its east edge lands on the x grid
+as well.
+
+Two points of OpenROAD's global router matter to a chip routed with it:
+
+* The default router (FastRoute) counts a whole track lost for every
+  obstruction strip in a gcell and takes Metal5 away over a block whose Metal4
+  is obstructed, so it finds no reserved track free and sends every net around
+  the block. CUGR (``global_route -use_cugr``) counts the open tracks and routes
+  them straight.
+* A reserved track that lies on the edge between two gcell rows is counted in
+  neither. With 7.2 um gcells from the die origin this happens to every 24th
+  reserved track when the origin is on the 2.1 um grid, and the router sends
+  the nets of that track and of the three below it around the block (120 of
+  the 751 nets in the trial, with no violation left). An origin y that is not
+  a multiple of 2.1 um keeps every track off the edges.
+
+``make chip-trial`` checks these lines by routing a small chip over the
+hand-off LEF. It reads the track lines and the grid from this section, counts
+the reserved tracks that meet a Metal5 track and stops unless there are 751.
+The die is 7914.24 um by 1677.90 um, with the block's origin at (50.40,
+50.82) um, one grid step above the first position that puts a track on a
+gcell edge. Every signal pin of the block is joined by a chip net of its own
+to a die pin straight across the margin on the block's edge of the die, and
+every reserved track carries a chip net between die pins at its height on the
+west and east edges. Global routing keeps the full Metal5 capacity (layer
+adjustment 0) and is followed by detailed routing. The trial passes only
+when:
+
+* detailed routing ends with no violation,
+* every block pin is connected to its die pin by the routed wire,
+* each west-east net is connected and holds exactly one Metal5 segment at its
+  track's height across the block's full width, and 751 nets do.
+
+It then repeats the routing over a copy of the LEF in which one reserved
+track is closed by a short Metal5 obstruction, and fails unless that run
+fails and names the net of the closed track. OpenROAD runs on 8 threads, so
+the routing repeats exactly.
+
+============================== ============ ========== =========== ===== =======
+run                            tracks met   nets       block pins  DRC   time
+                                            across     connected
+============================== ============ ========== =========== ===== =======
+hand-off LEF                   751 of 751   751        303 of 303  0     54 s
+track 375 closed at x 3900 um  751 of 751   748        303 of 303  0     65 s
+origin y on the 2.1 um grid    751 of 751   631        303 of 303  0     91 s
+============================== ============ ========== =========== ===== =======
+
+The whole target took 120 s to 141 s in our runs, depending on the load of
+the machine. With track 375 closed the router also takes the nets of tracks
+374 and 376 around the block, so the run names all three. The last row was
+run once by hand, with the block left at (50.40, 50.40) um, and is not part
+of the target.
 
 Status and limits
 =================

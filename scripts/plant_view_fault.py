@@ -1,44 +1,79 @@
 #!/usr/bin/env python3
-"""Copy a Liberty view with one setup arc made 0.1 ns optimistic, and print its pin."""
+"""Copy a Liberty view with one pin's arcs made 0.1 ns optimistic, and print the pin."""
 import re
 import sys
 
-source, target = sys.argv[1], sys.argv[2]
-wanted = sys.argv[3] if len(sys.argv) > 3 else None
-lines = open(source).read().split("\n")
+# Kind: timing types, tables, and the shift that makes them optimistic
+PLANTS = {
+    "setup": (r"setup_(rising|falling)", ("rise_constraint", "fall_constraint"), -0.1),
+    "early": (r"(rising|falling)_edge", ("cell_rise", "cell_fall"), 0.1),
+}
 
-pin = None
-planted = None
-depth_at_timing = None
-depth = 0
-inside_setup = False
-group = []
-for index, line in enumerate(lines):
-    match = re.match(r'\s*pin\("([^"]+)"\)', line)
-    if match:
-        pin = match.group(1)
-    if planted is None and (wanted is None or pin == wanted) and re.match(r"\s*timing\(\) \{", line):
-        depth_at_timing = depth
-        group = [index]
-    depth += line.count("{") - line.count("}")
-    if depth_at_timing is not None and planted is None:
-        if "timing_type : setup_rising;" in line:
-            inside_setup = True
-        if depth == depth_at_timing:
-            if inside_setup:
-                planted = (pin, group[0], index)
-            depth_at_timing = None
-            inside_setup = False
 
-if planted is None:
-    sys.exit("no setup arc in " + source)
+def group_end(text, start):
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index + 1
+    sys.exit("unbalanced braces after offset %d" % start)
 
-pin, first, last = planted
-for index in range(first, last + 1):
-    match = re.match(r'(\s*values\(")([^"]+)("\);.*)', lines[index])
-    if match:
-        values = [float(value) - 0.1 for value in match.group(2).replace(" ", "").split(",")]
-        lines[index] = match.group(1) + ", ".join("%.5f" % value for value in values) + match.group(3)
 
-open(target, "w").write("\n".join(lines))
-print(pin)
+def shifted(table, shift):
+    def numbers(string):
+        return re.sub(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?",
+                      lambda number: "%.5f" % (float(number.group(0)) + shift), string.group(0))
+    return re.sub(r"values\s*\(.*?\)\s*;",
+                  lambda values: re.sub(r'"[^"]*"', numbers, values.group(0)), table, flags=re.S)
+
+
+def plant(group, names, shift):
+    count = 0
+    cursor = 0
+    pattern = re.compile(r"\b(%s)\s*\([^)]*\)\s*\{" % "|".join(names))
+    while True:
+        table = pattern.search(group, cursor)
+        if table is None:
+            return group, count
+        end = group_end(group, table.start())
+        changed = shifted(group[table.start():end], shift)
+        group = group[:table.start()] + changed + group[end:]
+        cursor = table.start() + len(changed)
+        count += 1
+
+
+kind, source, target, wanted = sys.argv[1:5]
+if kind not in PLANTS:
+    sys.exit("unknown plant %s, expected %s" % (kind, " or ".join(PLANTS)))
+arc_types, names, shift = PLANTS[kind]
+text = open(source).read()
+
+pin = re.search(r'pin\s*\(\s*"%s"\s*\)\s*\{' % re.escape(wanted), text)
+if pin is None:
+    sys.exit("no pin %s in %s" % (wanted, source))
+pin_end = group_end(text, pin.start())
+body = text[pin.start():pin_end]
+
+planted = 0
+cursor = 0
+timing_pattern = re.compile(r"\btiming\s*\(\s*\)\s*\{")
+while True:
+    timing = timing_pattern.search(body, cursor)
+    if timing is None:
+        break
+    end = group_end(body, timing.start())
+    group = body[timing.start():end]
+    arc = re.search(r"timing_type\s*:\s*(\w+)", group)
+    if arc and re.fullmatch(arc_types, arc.group(1)):
+        group, count = plant(group, names, shift)
+        planted += count
+        body = body[:timing.start()] + group + body[end:]
+    cursor = timing.start() + len(group)
+
+if planted == 0:
+    sys.exit("no %s tables of %s in %s" % (" or ".join(names), wanted, source))
+open(target, "w").write(text[:pin.start()] + body + text[pin_end:])
+print(wanted)

@@ -14,6 +14,9 @@ set corner [setting VIEW_CORNER slow]
 set sdc [setting VIEW_SDC build/handoff/vsi_top/vsi_top_$mode.sdc]
 set out [file normalize [setting VIEW_OUT build/vsi_top/views/eco]]
 set guard [setting VIEW_GUARD 0.010]
+set output_guard [setting VIEW_OUTPUT_GUARD 0.001]
+set data_axis [setting VIEW_DATA_TRANSITIONS "0.005 0.1 0.5"]
+set clock_axis [setting VIEW_CLOCK_TRANSITIONS "0.05 0.35"]
 set script [file normalize [info script]]
 file mkdir $out/raw
 
@@ -127,6 +130,11 @@ if {[setting VIEW_STEP ""] eq "pins"} {
       foreach bound {early late} property {arrival_min arrival_max} {
         puts $stream "[get_name $clock] $edge $bound [expr {[get_property [get_pins u_top/$port] ${property}_$edge] - $edge_time}]"
       }
+      if {$level eq "vsi_top"} {
+        foreach bound {slew_early slew_late} property {slew_min slew_max} {
+          puts $stream "[get_name $clock] $edge $bound [get_property [get_pins u_top/$port] ${property}_$edge]"
+        }
+      }
     }
   }
   close $stream
@@ -158,7 +166,7 @@ if {[setting VIEW_STEP ""] eq "ports"} {
       exit 1
     }
     foreach edge {rise fall} {
-      foreach bound {early late} property {arrival_min arrival_max} {
+      foreach bound {early late slew_early slew_late} property {arrival_min arrival_max slew_min slew_max} {
         set value [get_property $pin ${property}_$edge]
         if {$value ne "" && $value ne "INF" && $value ne "-INF"} {
           puts $stream "$port_name $edge $bound $value"
@@ -182,6 +190,16 @@ if {[catch {read_view_block $corner} message]} {
 # CONSTRAINTS
 set ::clock_tree_built 1
 port_clock_sdc $sdc $out/$name.sdc
+
+# The top's grid is timed first with ideal edges at the pins, since a driving cell wins over a later
+# set_input_transition. The SDC's drivers are applied after it.
+set drivers {}
+if {$level eq "vsi_top"} {
+  rename set_driving_cell sdc_set_driving_cell
+  proc set_driving_cell {args} {
+    lappend ::drivers $args
+  }
+}
 read_sdc $out/$name.sdc
 set_clock_latency -source 0 [all_clocks]
 file delete $out/$name.sdc
@@ -260,6 +278,126 @@ proc load_arrival {pins property pick} {
     return ""
   }
   return [tcl::mathfunc::$pick {*}$values]
+}
+
+# GRID OF EDGES (vsi_top)
+# Each point drives every data pin and every clock pin with an ideal edge of the axes' transitions, so
+# that each figure counts from the view's own pin: check arcs from the data port, clock-to-output and
+# clock-tree figures from the clock port.
+proc grid_checks {} {
+  set values {}
+  foreach port [all_inputs -no_clocks] {
+    set port_name [get_full_name $port]
+    if {![llength [first_loads $port_name]]} {
+      continue
+    }
+    foreach edge {rise fall} {
+      foreach delay {max min} {
+        foreach path [find_timing_paths -${edge}_from $port -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+          set clock [$path target_clk]
+          if {$clock eq "NULL" && [$path is_path_delay] && ![$path is_check]} {
+            continue
+          }
+          if {[$path is_output_delay] || $clock eq "NULL" || $clock eq ""} {
+            error "$port_name to [get_full_name [get_property $path endpoint]] has no capture clock in the grid"
+          }
+          set role [expr {[$path check_role] in {setup recovery} ? "setup" : "hold"}]
+          set start [get_property [lindex [get_property $path points] 0] arrival]
+          set data [expr {[ns [$path data_arrival_time]] - $start}]
+          set margin [ns [$path margin]]
+          set latency [ns [$path target_clk_delay]]
+          if {[$path is_path_delay]} {
+            set value [expr {$data + $margin}]
+          } elseif {$role eq "setup"} {
+            set value [expr {$data - $latency + $margin}]
+          } else {
+            set value [expr {$latency + $margin - $data}]
+          }
+          set key [list $port_name [get_name $clock] $role $edge]
+          if {![dict exists $values $key] || $value > [dict get $values $key]} {
+            dict set values $key $value
+          }
+        }
+      }
+    }
+  }
+  return $values
+}
+
+proc grid_outputs {} {
+  set values {}
+  foreach port [all_outputs] {
+    set port_name [get_full_name $port]
+    foreach edge {rise fall} {
+      foreach delay {max min} {
+        foreach path [find_timing_paths -${edge}_to $port -path_delay $delay -group_path_count 100 -endpoint_path_count 100] {
+          if {[$path is_path_delay]} {
+            continue
+          }
+          set clock [get_property $path startpoint_clock]
+          if {$clock eq "" || $clock eq "NULL"} {
+            error "unclocked path to $port_name in the grid"
+          }
+          set key [list $port_name [get_name $clock] $edge]
+          set value [ns [$path data_arrival_time]]
+          set bound [expr {$delay eq "max" ? "late" : "early"}]
+          if {![dict exists $values $key $bound] || ($delay eq "max" ? $value > [dict get $values $key $bound]
+                                                                     : $value < [dict get $values $key $bound])} {
+            dict set values $key $bound $value
+          }
+        }
+      }
+      foreach bound {early late} property {slew_min slew_max} {
+        dict set values [list $port_name slew $edge] $bound [get_property $port ${property}_$edge]
+      }
+    }
+  }
+  return $values
+}
+
+proc grid_latencies {} {
+  set values {}
+  foreach clock [all_clocks] {
+    sta::redirect_string_begin
+    report_clock_latency -clock $clock -include_internal_latency -digits 4
+    set text [sta::redirect_string_end]
+    foreach edge {rise fall} {
+      if {![regexp "$edge -> $edge.*?\\n\\s*(-?\[0-9.\]+)\\s+(-?\[0-9.\]+) latency\\n" $text -> low high]} {
+        error "no $edge latency of [get_name $clock] in the grid"
+      }
+      dict set values [get_name $clock] $edge early $low
+      dict set values [get_name $clock] $edge late $high
+    }
+  }
+  return $values
+}
+
+set grid {}
+if {$level eq "vsi_top"} {
+  set clock_ports [get_ports [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]]
+  set grid_start [clock seconds]
+  if {[catch {
+    foreach clock_slew $clock_axis {
+      set_input_transition $clock_slew $clock_ports
+      foreach data_slew $data_axis {
+        set_input_transition $data_slew [all_inputs -no_clocks]
+        dict set grid checks $data_slew $clock_slew [grid_checks]
+      }
+      dict set grid outputs $clock_slew [grid_outputs]
+      dict set grid latencies $clock_slew [grid_latencies]
+    }
+  } message]} {
+    puts "view FAIL: $message"
+    exit 1
+  }
+  puts "view $name: grid of [llength $data_axis] data and [llength $clock_axis] clock transitions timed in\
+    [expr {[clock seconds] - $grid_start}] s"
+
+  rename set_driving_cell {}
+  rename sdc_set_driving_cell set_driving_cell
+  foreach arguments $drivers {
+    set_driving_cell {*}$arguments
+  }
 }
 
 # INPUT CHECKS
@@ -619,6 +757,400 @@ proc delay_value {key load group index values} {
   lappend ::report [format "delay %-18s %-5s %-4s nominal %9.5f late %9.5f early %9.5f view %9.5f" {*}$key $nominal \
                       $low $high $target]
   return [join [lmap value [split [string map {" " ""} $values] ,] {format %.5f [expr {$value + $shift}]}] ,]
+}
+
+# TABLES OVER EDGES (vsi_top)
+# Every table holds the grid's figures. Where the table, read at the edges that the SDC's drivers give
+# at the view's pins, would be optimistic against the figure measured with those drivers, the whole
+# table moves by the difference the pessimistic way.
+proc bracket {axis value} {
+  set last [expr {[llength $axis] - 2}]
+  for {set at 0} {$at < $last && $value > [lindex $axis [expr {$at + 1}]]} {incr at} {}
+  set x0 [lindex $axis $at]
+  set x1 [lindex $axis [expr {$at + 1}]]
+  return [list $at [expr {($value - $x0) / ($x1 - $x0)}]]
+}
+
+proc interpolate {axis values x} {
+  lassign [bracket $axis $x] at t
+  set y0 [lindex $values $at]
+  return [expr {$y0 + ([lindex $values [expr {$at + 1}]] - $y0) * $t}]
+}
+
+proc interpolate2 {rows columns matrix x y} {
+  lassign [bracket $rows $x] at t
+  set low [interpolate $columns [lindex $matrix $at] $y]
+  set high [interpolate $columns [lindex $matrix [expr {$at + 1}]] $y]
+  return [expr {$low + ($high - $low) * $t}]
+}
+
+proc shifted {values shift} {
+  return [lmap value $values {expr {$value + $shift}}]
+}
+
+proc row_text {values} {
+  return "\"[join [lmap value $values {format %.5f $value}] {, }]\""
+}
+
+proc sdc_slew {table key edge bound} {
+  if {![dict exists $table $key $edge $bound]} {
+    error "no $bound slew of $key $edge at the view's pin with the SDC's driver"
+  }
+  return [dict get $table $key $edge $bound]
+}
+
+if {$level eq "vsi_top"} {
+  set binding [expr {$corner eq "fast" ? "early" : "late"}]
+  set added [expr {$corner eq "fast" ? "late" : "early"}]
+  set added_name ${name}_$added
+  set lifts {check {} output {} tree {}}
+  set arcs_report {}
+  if {[catch {
+    # Check arcs, rows over the data axis and columns over the clock axis
+    set check_tables {}
+    dict for {data_slew columns} [dict get $grid checks] {
+      dict for {clock_slew point} $columns {
+        dict for {key value} $point {
+          if {![dict exists $checks $key]} {
+            error "grid arc $key has no figure with the SDC's drivers"
+          }
+        }
+      }
+    }
+    dict for {key sdc_value} $checks {
+      lassign $key port clock role edge
+      set matrix {}
+      foreach data_slew $data_axis {
+        set row {}
+        foreach clock_slew $clock_axis {
+          set point [dict get $grid checks $data_slew $clock_slew]
+          if {![dict exists $point $key]} {
+            error "arc $key missing from the grid at data $data_slew, clock $clock_slew"
+          }
+          lappend row [expr {[dict get $point $key] + $guard}]
+        }
+        lappend matrix $row
+      }
+      set data_slew [sdc_slew $view_drive $port $edge [expr {$role eq "setup" ? "slew_late" : "slew_early"}]]
+      set clock_slew [sdc_slew $pin_arrival $clock rise [expr {$role eq "setup" ? "slew_early" : "slew_late"}]]
+      set read [interpolate2 $data_axis $clock_axis $matrix $data_slew $clock_slew]
+      set lift [expr {$sdc_value + $guard - $read}]
+      if {$lift > 0} {
+        set matrix [lmap row $matrix {shifted $row $lift}]
+        dict lappend lifts check $lift
+      }
+      dict set check_tables $key $matrix
+      lappend arcs_report [format "check %-18s %-5s %-5s %-4s sdc %9.5f at %.4f/%.4f table %9.5f lift %8.5f" \
+        {*}$key [expr {$sdc_value + $guard}] $data_slew $clock_slew $read [expr {max($lift, 0)}]]
+    }
+
+    # Clock-to-output figures for each side, over the clock axis
+    set output_figures {}
+    set stated 0.0
+    dict for {key sdc} $outputs {
+      lassign $key port clock edge
+      set figures {}
+      foreach bound {late early} {
+        set derate_value [dict get $derate $bound]
+        set sign [expr {$bound eq "late" ? 1 : -1}]
+        set values {}
+        foreach clock_slew $clock_axis {
+          set point [dict get $grid outputs $clock_slew]
+          if {![dict exists $point $key $bound]} {
+            error "no $bound arrival of $key at clock $clock_slew in the grid"
+          }
+          lappend values [expr {[dict get $point $key $bound] / $derate_value + $sign * $output_guard}]
+        }
+        set target [expr {[dict get $sdc $bound] / $derate_value + $sign * $output_guard}]
+        set clock_slew [sdc_slew $pin_arrival $clock rise slew_$bound]
+        set read [interpolate $clock_axis $values $clock_slew]
+        set lift [expr {$sign * ($target - $read)}]
+        if {$lift > 0} {
+          set values [shifted $values [expr {$sign * $lift}]]
+          dict lappend lifts output $lift
+        }
+        dict set figures $bound $values
+        dict set figures ${bound}_sdc $target
+        lappend arcs_report [format "delay %-18s %-5s %-4s %-5s sdc %9.5f at %.4f table %9.5f lift %8.5f" \
+          {*}$key $bound $target $clock_slew $read [expr {max($lift, 0)}]]
+      }
+
+      # What a chip reading only the binding file gets wrong on the other side, in slack
+      foreach at [concat $clock_axis sdc] {
+        if {$at eq "sdc"} {
+          set late [dict get $sdc late]
+          set early [dict get $sdc early]
+          set late_view [interpolate $clock_axis [dict get $figures late] [sdc_slew $pin_arrival $clock rise slew_late]]
+          set early_view [interpolate $clock_axis [dict get $figures early] [sdc_slew $pin_arrival $clock rise slew_early]]
+        } else {
+          set index [lsearch -exact $clock_axis $at]
+          set late [dict get $grid outputs $at $key late]
+          set early [dict get $grid outputs $at $key early]
+          set late_view [lindex [dict get $figures late] $index]
+          set early_view [lindex [dict get $figures early] $index]
+        }
+        set off [expr {$binding eq "late" ? $late_view * [dict get $derate early] - $early
+                                          : $late - $early_view * [dict get $derate late]}]
+        set stated [expr {max($stated, $off)}]
+      }
+      dict set output_figures $key $figures
+    }
+
+    # Clock-tree figures over the clock axis
+    set tree_tables {}
+    dict for {key sdc_value} $tree {
+      lassign $key clock type edge
+      set bound [expr {$type eq "min_clock_tree_path" ? "early" : "late"}]
+      set sign [expr {$bound eq "late" ? 1 : -1}]
+      set values {}
+      foreach clock_slew $clock_axis {
+        lappend values [expr {[dict get $grid latencies $clock_slew $clock $edge $bound] + $sign * $guard}]
+      }
+      set clock_slew [sdc_slew $pin_arrival $clock $edge slew_$bound]
+      set read [interpolate $clock_axis $values $clock_slew]
+      set lift [expr {$sign * ($sdc_value - $read)}]
+      if {$lift > 0} {
+        set values [shifted $values [expr {$sign * $lift}]]
+        dict lappend lifts tree $lift
+      }
+      dict set tree_tables $key $values
+      lappend arcs_report [format "tree  %-18s %-19s %-4s sdc %9.5f at %.4f table %9.5f lift %8.5f" \
+        {*}$key $sdc_value $clock_slew $read [expr {max($lift, 0)}]]
+    }
+  } message]} {
+    puts "view FAIL: $message"
+    exit 1
+  }
+
+  # The figure covers the whole clock axis, up to 0.35 ns edges, where the sides lie furthest apart.
+  set spread_limit [setting VIEW_SPREAD_LIMIT 0.200]
+  if {$stated > $spread_limit} {
+    puts [format "view FAIL: the binding view alone reads the other side %.4f ns optimistic, over the %.3f ns limit" \
+      $stated $spread_limit]
+    exit 1
+  }
+  set stated [expr {ceil($stated * 1e4) / 1e4}]
+
+  # Comments of the pair
+  set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+  set stdcells [stdcell_liberty_file $corner_name]
+  set library_comment "standard cells timed with [file tail $stdcells], revision [liberty_revision $stdcells]"
+  set words {late latest early earliest}
+  set comments [dict create]
+  dict set comments $added "$added view of vsi_top, mode $mode, corner $corner: clock-to-output arcs hold the\
+    [dict get $words $added] paths; $library_comment"
+  dict set comments $binding [format "%s view of vsi_top, mode %s, corner %s: clock-to-output arcs hold the %s paths,\
+    and the %s are up to %.4f ns %s; %s" $binding $mode $corner [dict get $words $binding] [dict get $words $added] \
+    $stated [expr {$binding eq "late" ? "shorter" : "longer"}] $library_comment]
+
+  # Both files from the writer's view
+  set stream [open $out/raw/$name.lib]
+  set lines [split [read $stream] \n]
+  close $stream
+  set files {late {} early {}}
+  proc emit {args} {
+    foreach side {late early} {
+      dict lappend ::files $side {*}$args
+    }
+  }
+  set pin ""
+  set capacitance 0.0
+  set commented 0
+  set ranged 0
+  set templated 0
+  set counts {check 0 tree 0 delay 0}
+  set unmatched {}
+  set used {}
+  for {set at 0} {$at < [llength $lines]} {incr at} {
+    set line [lindex $lines $at]
+    if {[regexp {^(\s*comment\s*:\s*)"";$} $line -> comment_head]} {
+      foreach side {late early} {
+        dict lappend files $side "$comment_head\"[dict get $comments $side]\";"
+      }
+      incr commented
+      continue
+    }
+    if {[regexp {^(\s*area : [0-9.]+)\s*$} $line -> head]} {
+      emit "$head;"
+      continue
+    }
+    if {[regexp {^  lu_table_template\(template_1\) \{$} $line]} {
+      emit $line
+      while {[incr at] < [llength $lines]} {
+        emit [lindex $lines $at]
+        regexp {^\s*index_1\("([^"]*)"\);} [lindex $lines $at] -> load_axis
+        if {[lindex $lines $at] eq "  \}"} {
+          break
+        }
+      }
+      set load_axis [string map {" " ""} $load_axis]
+      emit "  lu_table_template(vsi_check) \{" "    variable_1 : constrained_pin_transition;" \
+        "    variable_2 : related_pin_transition;" "    index_1(\"[join $data_axis {, }]\");" \
+        "    index_2(\"[join $clock_axis {, }]\");" "  \}"
+      emit "  lu_table_template(vsi_tree) \{" "    variable_1 : input_net_transition;" \
+        "    index_1(\"[join $clock_axis {, }]\");" "  \}"
+      emit "  lu_table_template(vsi_delay) \{" "    variable_1 : input_net_transition;" \
+        "    variable_2 : total_output_net_capacitance;" "    index_1(\"[join $clock_axis {, }]\");" \
+        "    index_2(\"[join [split $load_axis ,] {, }]\");" "  \}"
+      incr templated
+      continue
+    }
+    regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> pin
+    regexp {^\s*capacitance : ([0-9.]+);} $line -> capacitance
+    if {[regexp {^(\s*)capacitance : [0-9.]+;} $line -> indent] && [dict exists $capacitance_ranges $pin]} {
+      emit $line
+      lassign [dict get $capacitance_ranges $pin] low high
+      foreach edge {rise fall} {
+        emit [format "%s%s_capacitance_range (%.5f, %.5f);" $indent $edge $low $high]
+      }
+      incr ranged
+      continue
+    }
+    if {![regexp {^(\s*)timing\(\) \{$} $line -> indent]} {
+      emit $line
+      continue
+    }
+    set group [list $line]
+    while {[incr at] < [llength $lines]} {
+      lappend group [lindex $lines $at]
+      if {[lindex $lines $at] eq "$indent\}"} {
+        break
+      }
+    }
+    set related $pin
+    set type ""
+    set key ""
+    foreach entry $group {
+      regexp {^\s*related_pin : "([^"]+)";} $entry -> related
+      regexp {^\s*timing_type : (\S+);} $entry -> type
+    }
+    switch -- $type {
+      setup_rising - hold_rising {
+        set role [expr {$type eq "setup_rising" ? "setup" : "hold"}]
+        set kept {}
+        foreach entry $group {
+          if {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{$} $entry -> head edge]} {
+            set key [list $pin $related $role $edge]
+            if {![dict exists $check_tables $key]} {
+              lappend unmatched "check $key"
+              set key ""
+            } else {
+              dict set used $key 1
+            }
+            set entry "$head${edge}_constraint(vsi_check) \{"
+          } elseif {[regexp {^(\s*)values\(} $entry -> head] && $key ne ""} {
+            set entry "${head}values([join [lmap row [dict get $check_tables $key] {row_text $row}] {, }]);"
+          }
+          lappend kept $entry
+        }
+        emit {*}$kept
+        dict incr counts check
+      }
+      min_clock_tree_path - max_clock_tree_path {
+        set kept {}
+        foreach entry $group {
+          if {[regexp {^(\s*)cell_(rise|fall)\(scalar\) \{$} $entry -> head edge]} {
+            set key [list $pin $type $edge]
+            if {![dict exists $tree_tables $key]} {
+              lappend unmatched "tree $key"
+              set key ""
+            } else {
+              dict set used $key 1
+            }
+            set entry "${head}cell_$edge\(vsi_tree\) \{"
+          } elseif {[regexp {^(\s*)values\(} $entry -> head] && $key ne ""} {
+            set entry "${head}values([row_text [dict get $tree_tables $key]]);"
+          }
+          lappend kept $entry
+        }
+        emit {*}$kept
+        dict incr counts tree
+      }
+      rising_edge {
+        set load [expr {[dict get $loads $pin] + $capacitance}]
+        set key [list $pin $related]
+        foreach side {late early} {
+          set kept {}
+          set table ""
+          foreach entry $group {
+            if {[regexp {^(\s*)(cell|rise_transition|fall_transition)(_rise|_fall)?\(template_1\) \{$} $entry -> head kind edge]} {
+              set table [expr {$kind eq "cell" ? "cell$edge" : $kind}]
+              set entry "$head$table\(vsi_delay\) \{"
+            } elseif {[regexp {^(\s*)index_1\("([^"]*)"\);} $entry -> head index]} {
+              set index [split [string map {" " ""} $index] ,]
+              set entry "${head}index_1(\"[join $clock_axis {, }]\");\n${head}index_2(\"[join $index {, }]\");"
+            } elseif {[regexp {^(\s*)values\("([^"]*)"\);} $entry -> head values]} {
+              set values [split [string map {" " ""} $values] ,]
+              set edge [expr {[string match *rise* $table] ? "rise" : "fall"}]
+              if {![dict exists $output_figures [concat $key $edge]]} {
+                lappend unmatched "delay $key $edge"
+                lappend kept $entry
+                continue
+              }
+              dict set used [concat $key $edge] 1
+              set nominal [table_at [join $index ,] [join $values ,] $load]
+              set rows {}
+              set position -1
+              foreach clock_slew $clock_axis {
+                incr position
+                if {[string match cell_* $table]} {
+                  set target [lindex [dict get $output_figures [concat $key $edge] $side] $position]
+                } else {
+                  set target [dict get $grid outputs $clock_slew [list $pin slew $edge] $side]
+                }
+                lappend rows [row_text [shifted $values [expr {$target - $nominal}]]]
+              }
+              set entry "${head}values([join $rows {, }]);"
+            }
+            lappend kept $entry
+          }
+          dict lappend files $side {*}$kept
+        }
+        dict incr counts delay
+      }
+      default {
+        lappend unmatched "$pin $related $type"
+        emit {*}$group
+      }
+    }
+  }
+
+  foreach key [concat [dict keys $checks] [dict keys $tree]] {
+    if {![dict exists $used $key]} {
+      lappend unmatched "measured but not in the writer's view: $key"
+    }
+  }
+  if {$templated != 1 || $commented != 1 || $ranged != [dict size $capacitance_ranges]} {
+    puts "view FAIL: writer's view not as expected ($templated load templates, $commented library comments,\
+      capacitance ranges for $ranged of [dict size $capacitance_ranges] inputs)"
+    exit 1
+  }
+  if {[llength $unmatched]} {
+    puts "view FAIL: [llength $unmatched] arcs without a counterpart: [join [lrange $unmatched 0 9] {; }]"
+    exit 1
+  }
+
+  # Files
+  set stream [open $out/$name.arcs w]
+  puts $stream [join $arcs_report \n]
+  close $stream
+  foreach side [list $binding $added] file [list $name $added_name] {
+    set text [join [dict get $files $side] \n]
+    set stream [open $out/$file.lib w]
+    puts -nonewline $stream $text
+    close $stream
+  }
+  dict for {kind values} $lifts {
+    puts [format "view %s: %d %s tables moved to the SDC drivers' figure, at most %.4f ns" $name [llength $values] $kind \
+      [expr {[llength $values] ? [tcl::mathfunc::max {*}$values] : 0.0}]]
+  }
+  puts [format "view %s: the %s file alone reads the %s side up to %.4f ns optimistic, stated in its comment" \
+    $name $binding $added $stated]
+  puts "view $name: $input_ports inputs, [dict get $counts check] check groups and [dict get $counts delay] clock-to-output\
+    arcs over data transitions ($data_axis) and clock transitions ($clock_axis), $unclocked_bounds bounded ends without\
+    a check, guard $guard ns, derates [dict get $derate early]/[dict get $derate late], $library_comment,\
+    written to $out/$name.lib ($binding) and $out/$added_name.lib ($added)"
+  exit 0
 }
 
 set stream [open $out/raw/$name.lib]
