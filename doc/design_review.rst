@@ -58,7 +58,7 @@ R9      outline not derived from its parts             minor             passing
                                                                          moved to C1
 R10     SRAM input hold large at the slow corner       minor             passing (``runs/signoff_5.rst``)
 R11     hand-off abstract closes the reserved tracks   serious           passing on both abstracts (``runs/signoff_5.rst``),
-                                                                         route of a test top over the LEF not run
+                                                                         a chip routed over the LEF (``runs/views_2.rst``)
 R12     via landings beside reserved tracks            serious           passing on both final layouts (``runs/signoff_5.rst``),
                                                                          DRC with reserved wires run on the partition only
 R13     column-pair budget held as a mean              minor             passing (``pair_cycles`` 257, ``signoff_vsi_channel_6``)
@@ -440,8 +440,10 @@ R11. The hand-off abstract closes every reserved track
        the partition's abstract. The partition's abstract of 7801a79 has 2,708
        Metal5 strips (``runs/rules_check_3.rst``).
 
-       Not run: the detailed route
-       over a delivered LEF with a net on every reserved track.
+       From 1.2.1 ``make chip-trial`` routes a chip over the top's
+       delivered LEF with a net on every one of the 751 reserved tracks, and
+       detailed routing ends with no violation (``runs/views_2.rst``, finding
+       V3). The partition's LEF is routed over by the top's own flow.
 
 R12. Via landings beside reserved tracks break spacing
 ------------------------------------------------------
@@ -1226,3 +1228,185 @@ L5. Views cannot say which revision they hold for
    * - Status
      - Passing. The three partition views and six top views that
        ``make handoff`` wrote in the run of 3dff3fd read ``revision 0.1.4``.
+
+Hand-off views
+==============
+
+Release 1.2.1 changes only the hand-off views of ``vsi_top``, both levels'
+hand-off LEF and the integration notes (integration notes, Hand-off views and
+Chip routing over the block). Its review read the plan, the view writer and
+its check, the antenna scripts, the abstract step, the integration notes, the
+flow platform's track file and the installed timer's and antenna checker's
+behaviour, and found five cases, V1 to V5. The runs named here are in
+``runs/views_2.rst``.
+
+======= ============================================== ========== ==========================================================
+finding case                                           severity   status
+======= ============================================== ========== ==========================================================
+V1      the views hold for one input and clock edge    serious    passing (``make timing-model``, boundaries)
+V2      the trial could pass on a track grid no stock  serious    passing (``make chip-trial``, 751 tracks counted)
+        chip uses
+V3      the planted closed track need not fail         serious    passing (``make chip-trial``, ``track_375`` named)
+V4      no chip tool reads partial antenna areas       serious    passing (``make antenna-proof``)
+V5      a plain read of a pair keeps one side          serious    passing (``make timing-model``, three reads)
+======= ============================================== ========== ==========================================================
+
+V1. The views hold for one input and clock edge only
+----------------------------------------------------
+
+.. list-table::
+   :widths: 18 82
+
+   * - Case
+     - The 1.2 views were measured with ``sg13g2_buf_4`` on every input and on
+       ``clk``. A slower clock edge from the chip's tree delays every register
+       behind the block's tree, and a faster data edge from the abutting
+       block, the hold case, lies below any table that starts at the SDC's
+       edge.
+   * - Severity
+     - serious
+   * - Fix
+     - Check arcs over data and clock transitions, clock-to-output arcs over
+       clock transition and load, clock-tree figures over clock transition,
+       all timed on the flat block. The data axis is 0.005, 0.1 and 0.5 ns
+       (the SDC's driver gives 0.0096 to 0.051 ns), the clock axis 0.05 and
+       0.35 ns, the range that the integration notes ask of the chip's tree.
+       Each table is moved the pessimistic way only, until it reads no better
+       than the block at the SDC's own edges.
+   * - Covered by
+     - ``make timing-model`` at the fastest data edge with the slowest clock
+       edge and at the slowest data edge with the fastest clock edge, in every
+       read, mode and corner.
+   * - Status
+     - Passing. In the run of 3a2440e every figure of the pair reads at
+       least 1 ps less slack than the flat block at both boundaries, in both
+       modes at every corner, and at most 48 ps less (``scan_in[2]`` setup at
+       slow). The 1.2 views, reshaped to the same axes with their scalar
+       values, read up to 0.221 ns optimistic at the slow data edge with the
+       fast clock edge in a probe on the same databases.
+
+V2. The chip trial can pass on a track grid that no stock chip uses
+-------------------------------------------------------------------
+
+.. list-table::
+   :widths: 18 82
+
+   * - Case
+     - The flow platform's track file puts Metal5 at 0.48 um, where only 94
+       of the 751 reserved tracks meet a router track, and a trial built on
+       the project's own track file would pass anyway.
+   * - Severity
+     - serious
+   * - Fix
+     - The integration notes give the chip's track lines and the origin's
+       grid exactly (Chip routing over the block). The trial reads both from
+       that text and first counts the reserved tracks that meet a Metal5
+       track.
+   * - Covered by
+     - ``make chip-trial``, which stops unless the count is 751.
+   * - Status
+     - Passing. The trial of the run of 3a2440e counts 751 of 751
+       reserved tracks on the chip's Metal5 tracks. With the platform's
+       0.48 um pitch the count gave 94 in a probe.
+
+V3. The planted closed track need not fail, and the trial can pass with nothing tested
+--------------------------------------------------------------------------------------
+
+.. list-table::
+   :widths: 18 82
+
+   * - Case
+     - With a subset of tracks the closed one may carry no net, a net can
+       detour round the block or move to another track, and the check over
+       the block also passes when no net crosses. The global router's Metal5
+       adjustment can round a reserved track's capacity down.
+   * - Severity
+     - serious
+   * - Fix
+     - One net on every reserved track, between die pins at its height on the
+       west and east edges. Net by net, one Metal5 segment at that height
+       across the block, and 751 such nets. Metal5 adjustment zero. The
+       planted copy closes a track that carries a net, and the failure must
+       name it.
+   * - Covered by
+     - ``make chip-trial`` and its planted fault, among the own checks of
+       ``make signoff``.
+   * - Status
+     - Passing. In the run of 3a2440e, 751 nets cross the block on their
+       tracks, 303 of 303 block pins are connected and detailed routing ends
+       with no violation. With track 375 closed the trial fails and names
+       ``track_375`` (and ``track_374`` and ``track_376``, which the router
+       also took round the block). The trial needs OpenROAD's CUGR router,
+       since the default router sends every reserved-track net round the
+       block, and the block's origin is kept off the multiples of 2.1 um in
+       y, where every 24th track falls on a gcell edge.
+
+V4. No chip tool on this machine reads partial antenna areas
+------------------------------------------------------------
+
+.. list-table::
+   :widths: 18 82
+
+   * - Case
+     - OpenROAD's antenna checker takes only the gate and diffusion areas of a
+       macro pin, so a chip check gives the 1.2 result while a comparison of
+       the LEF with the database passes. Under the cumulative rule a pin that
+       fans out to several gates also needs the block's own ratio.
+   * - Severity
+     - serious
+   * - Fix
+     - ``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` on every
+       signal pin of both levels, ``ANTENNAMAXAREACAR`` per layer on every
+       input pin, from the routed databases. The figures are proven with the
+       kit's antenna deck on a merged chip layout, and the integration notes
+       say which checkers use them.
+   * - Covered by
+     - ``make antenna-check`` (figures against the databases, two plants)
+       and ``make antenna-proof`` (a wire at 80% and one at 125% of what the
+       figures allow).
+   * - Status
+     - Passing. In the run of 3a2440e the figures match the databases
+       (2,880 on 303 top pins, 1,239 on 115 partition pins), both plants are
+       rejected by name, and the kit's deck flags the 364.42 um wire at
+       ``scan_mode`` (ratio 247.19, 246.33 by the figures) and not the
+       116.52 um wire at ``pwrite``. The proof runs on a layout of its own,
+       tests Metal2 only and no via.
+
+V5. A plain read of a view pair keeps one side without an error
+---------------------------------------------------------------
+
+.. list-table::
+   :widths: 18 82
+
+   * - Case
+     - A chip on the flow's stock scripts reads every Liberty file without
+       ``-min`` or ``-max``, and the timer keeps the last file read for both
+       sides. With the early view read last, setup at slow on the outputs
+       reads optimistic by the spread between the sides.
+   * - Severity
+     - serious
+   * - Fix
+     - Each corner keeps its 1.2-named view with the side that binds there,
+       and the other side ships as an added file read with ``-min`` (slow,
+       typical) or ``-max`` (fast). The integration notes give the reads and
+       the ORFS hook, ``vsi_top_read_views.tcl``.
+   * - Covered by
+     - ``make timing-model``: the pair in both read orders (1 ps bar) and the
+       single file (only the stated side optimistic, by no more than its
+       comment's figure). ``make view-pairs`` compares the files of each
+       pair, and a read through the hook in both orders was compared with a
+       plain read.
+   * - Status
+     - Passing. In the run of 3a2440e the pair reads agree in both
+       orders, and the 1.2-named files alone read their stated side at most
+       0.1409, 0.1165 and 0.1166 ns optimistic at slow, typical and fast,
+       against 0.1493, 0.1220 and 0.1166 ns in their comments. Both plants
+       are rejected by port name. Through the hook the slow pair gives
+       ``prdata[31]`` 3.082 ns early and 3.121 ns late, and a plain read of
+       both files 3.082 ns on both sides.
+
+Minor: the files of a pair differ only in the clock-to-output delay and
+transition tables and the comment (``make view-pairs``, and the view check
+compares them too). The added file's transition tables come from the slews of
+its own side's paths. The second planted fault moves only ``cell_rise`` and
+``cell_fall`` of one output.

@@ -8,13 +8,19 @@ identical hardened channel partitions (``vsi_channel``) remove static clutter
 and measure breathing-band energy per range cell, and the top (``vsi_top``)
 back-projects them onto a 32 x 32 floor image.
 
-This is release 1.2 (commit 3dff3fd), timed with the kit's standard-cell
+Release 1.2 (commit 3dff3fd) is timed with the kit's standard-cell
 Liberty 0.1.4 at every step. One ``make signoff`` from a clean checkout of
 3dff3fd ends ``SIGNOFF PASS`` at both levels on the 0.1.4 corners, and our own
 scripts pass on the same databases (``runs/library_1.rst``). Release 1.1
 (1c5029f, three multiplier lanes a partition) was signed off on the platform's
 Liberty 0.1.3 (``runs/three_lanes_3.rst``). The README gives the measured
 figures of both.
+
+Release 1.2.1 (commit 3a2440e) is the views' release on the databases of 1.2:
+a late and an early Liberty view for each mode and corner, over input and clock
+transitions, antenna figures for the chip's checkers on both levels' LEF, and
+a chip trial routed over the top's LEF (``runs/views_2.rst``, integration
+notes).
 
 .. toctree::
    :maxdepth: 2

@@ -47,25 +47,25 @@ clock       functional       scan shift     source
 
 The two clocks are asynchronous, and the block needs no phase relation
 between them. Both enter on the south edge. The ``min_clock_tree_path`` and
-``max_clock_tree_path`` figures of each Liberty view bracket the latency of
+``max_clock_tree_path`` tables of each Liberty view bracket the latency of
 every register of the block, the partitions' included, with the OCV derate
-and 10 ps outside (table below), and the views' arcs count from the clock at
-the block's pin, so a chip that times the block through them needs no latency
-figure of its own. The port budgets of the SDC count from the mean clock
-arrival at the block's registers instead.
+and at least 10 ps outside, over the clock pin's transition (Liberty views).
+The views' arcs count from the clock at the block's pin, so a chip that times
+the block through them needs no latency figure of its own. The port budgets
+of the SDC count from the mean clock arrival at the block's registers instead.
 
 ========= ========== ==================== ==================== ====================
 clock     edge       slow (ns)            typical (ns)         fast (ns)
 ========= ========== ==================== ==================== ====================
-``clk``   rise       1.701 to 5.870       1.082 to 3.842       0.747 to 2.744
-``pclk``  rise       0.536 to 0.651       0.334 to 0.422       0.218 to 0.291
+``clk``   rise       1.699 to 5.905       1.080 to 3.871       0.746 to 2.768
+``pclk``  rise       0.535 to 0.654       0.333 to 0.425       0.218 to 0.300
 ========= ========== ==================== ==================== ====================
 
-These are the 1.2 views' figures on 0.1.4 as a chip's timer reads them, with
-the clock pin driven by ``sg13g2_buf_4`` (``make timing-model`` in the run of
-3dff3fd, ``runs/library_1.rst``). Those of 1.1 on 0.1.3 were 1.780 to 5.846 ns
-for ``clk`` and 0.503 to 0.605 ns for ``pclk`` at slow
-(``runs/three_lanes_3.rst``).
+These are the 1.2.1 views' figures on 0.1.4 as a chip's timer reads them, with
+the clock pin driven by ``sg13g2_buf_4`` (``make timing-model``,
+``runs/views_2.rst``). The registers' own latencies there are 1.717 to
+5.860 ns for ``clk`` and 0.549 to 0.641 ns for ``pclk`` at slow. The 1.2
+views gave 1.701 to 5.870 ns and 0.536 to 0.651 ns (``runs/library_1.rst``).
 
 ============================== ========= ============ ============
 interface                      clock     input delay  output delay
@@ -169,18 +169,25 @@ Hand-off views
 ==============
 
 ``make handoff`` writes these files into ``build/handoff/vsi_top``. The
-timing and antenna checks run as ``make timing-model`` and ``make
-antenna-check``.
+views are those of release 1.2.1, written from the databases of release 1.2.
+The checks run as ``make timing-model``, ``make view-pairs``, ``make
+antenna-check``, ``make antenna-proof`` and ``make chip-trial``.
 
 =========== ================================================================ ==================================================
 view        content                                                          check
 =========== ================================================================ ==================================================
 GDS         the full layout of ``vsi_top`` with its four partitions          sign-off DRC and LVS (``signoff_vsi_top_10``)
 LEF         outline, pins and obstructions, Metal5 open on the reserved      rule check of the abstract (``make rules-check``),
-            tracks (3,002 strips), antenna figures on every signal pin       antenna figures against the database
-                                                                             (``make antenna-check``)
-Liberty     ``vsi_top_<mode>_<corner>.lib`` for ``func`` and ``shift`` at    every port and the clock-tree figures against the
-            slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast, six views  flat routed block (``make timing-model``)
+            tracks (3,002 strips), antenna figures on every signal pin       figures against the database (``make
+                                                                             antenna-check``), the kit's antenna deck on a
+                                                                             merged layout (``make antenna-proof``), a chip
+                                                                             routed over it (``make chip-trial``)
+Liberty     twelve views, a pair for ``func`` and ``shift`` at slow          every port, edge and clock against the flat routed
+            (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (table below)    block, three reads at three edge settings
+                                                                             (``make timing-model``), each pair's files
+                                                                             against each other (``make view-pairs``)
+hook        ``vsi_top_read_views.tcl``, which reads each view with           a read of both orders (below)
+            ``-min`` or ``-max`` in a chip on the flow's stock scripts
 netlist     Verilog of ``vsi_top`` and ``vsi_channel`` after scan insertion  sign-off LVS and equivalence
 SPEF        parasitics of each level at the slow, typical and fast corners   the sign-off runs' own extraction
 SDC         ``vsi_top_func.sdc`` and ``vsi_top_shift.sdc``, each port        read by the flat timing and the view checks
@@ -188,40 +195,132 @@ SDC         ``vsi_top_func.sdc`` and ``vsi_top_shift.sdc``, each port        rea
             gives
 =========== ================================================================ ==================================================
 
-Each Liberty view is written from the flat routed block, both levels'
-netlists with their extraction, with only its own corner and mode loaded.
-The model writer leaves out the SDC's 5% OCV derate, so the check arcs and
-the clock-tree figures are measured on the flat block with the derate and
-written over the writer's values, and each clock-to-output table is shifted so
-that the chip's own derate gives the block's latest and earliest arrivals.
-The data arcs count from the port's first load inside the block, its buffer at
-the pin. Where the routed port net slows the SDC's driver more than the view's
-lumped pin capacitance does, the difference is added to the arc on the
-pessimistic side (at most 0.7 ps in 1.2, 22.6 ps in 1.1, whose ``scan_in[0]``
-reached a hold cell 1.2 mm from its pin). At every port, edge and clock, in
-both modes at slow, typical and fast, the 1.2 views read at most 0.1 ps more
-slack than the flat block and at most 16 ps less, apart from the output side
-that each view states (``runs/library_1.rst``; 0.3 and 31 ps in 1.1,
-``runs/three_lanes_3.rst``). The fast corner pairs the cells' 1.32 V, -40 C view
-with the SRAMs' 1.32 V, -55 C view, the nearest that the kit provides.
+Liberty views
+-------------
 
-Every signal pin of the LEF carries ``ANTENNAGATEAREA``, the gate area of the
-block's inputs on its net (0 where it has none), and, where a driver sits on
-the net, ``ANTENNADIFFAREA``. No antenna diode sits on a pin's net. The
-block's own wire from a pin to its buffer is not given
-(``ANTENNAPARTIALMETALAREA``), so the chip's antenna check counts only the
-chip's wire on these nets. The block's check covers its own part.
+On 0.1.4 the earliest and latest clock-to-output paths differ by more than the
+5% derate, since the early paths see the pins' lighter loads, and a table
+holds one figure. Each mode and corner therefore has two files. The file under
+the 1.2 name holds the side that binds at its corner, and the added file holds
+the other side.
+
+====== ================================= ================================= ================
+corner maximum library (``-max``)        minimum library (``-min``)        read alone
+====== ================================= ================================= ================
+slow   ``vsi_top_<mode>_slow.lib``       ``vsi_top_<mode>_slow_early.lib`` the late file
+typ    ``vsi_top_<mode>_typ.lib``        ``vsi_top_<mode>_typ_early.lib``  the late file
+fast   ``vsi_top_<mode>_fast_late.lib``  ``vsi_top_<mode>_fast.lib``       the early file
+====== ================================= ================================= ================
+
+The two files of a pair differ only in their clock-to-output delay and output
+transition tables and in their ``comment``, which names the side, mode, corner
+and standard-cell revision. The timer takes setup arcs from the maximum
+library, hold arcs from the minimum and clock-tree figures from the first file
+read, so both files carry the same check arcs and clock-tree figures. A chip
+that reads only the 1.2-named file gets what 1.2 gave, and the other side of
+the outputs (hold at slow and typical, setup at fast) then reads optimistic by
+up to the figure in that file's ``comment`` (0.1493, 0.1220 and 0.1166 ns).
+
+OpenSTA and OpenROAD read a pair as::
+
+   read_liberty -corner slow -max vsi_top_func_slow.lib
+   read_liberty -corner slow -min vsi_top_func_slow_early.lib
+   read_liberty -corner fast -max vsi_top_func_fast_late.lib
+   read_liberty -corner fast -min vsi_top_func_fast.lib
+
+ORFS reads every file of a corner's ``LIB_FILES`` without ``-min`` or
+``-max``, and the timer then keeps the last ``vsi_top`` file read for both
+sides. A chip on the flow's stock scripts lists both files of each corner and
+names ``vsi_top_read_views.tcl`` as its ``PLATFORM_TCL`` (or sources it from
+its own). The hook wraps ``read_liberty`` so that each ``vsi_top`` view is read
+with the side that its name gives, and it prints one line per view. Read in
+either order through the hook, the slow pair gives ``prdata[31]`` 3.082 ns
+early and 3.121 ns late at a 0.05 ns clock edge, where a plain read of both
+files gives 3.082 ns on both sides.
+
+Each pair is written from the flat routed block, both levels' netlists with
+their extraction, with only its own corner and mode loaded. The check arcs are
+tables over the data pin's and the clock pin's transition, the clock-to-output
+arcs over the clock pin's transition and the load, and the clock-tree figures
+over the clock pin's transition. Every table point is timed on the flat block
+with the SDC's 5% OCV derate and an ideal edge of that transition at the
+block's pins.
+
+=================== ===================== ==========================================================
+pins                transitions (ns)      reason
+=================== ===================== ==========================================================
+data inputs         0.005, 0.1, 0.5       the SDC's ``sg13g2_buf_4`` gives 0.0096 to 0.051 ns at the
+                                          pins, and a fast edge from the abutting block is the
+                                          hold case
+``clk``, ``pclk``   0.05, 0.35            the range that the chip's tree must deliver
+=================== ===================== ==========================================================
+
+The chip's tree must bring ``clk`` and ``pclk`` to the block's pins with a
+transition between 0.05 and 0.35 ns at every corner, and no data pin may see
+an edge slower than 0.5 ns. The SDC's driver gives 0.110 to 0.303 ns at
+``clk`` and 0.062 to 0.169 ns at ``pclk``. The view lumps each port net into
+its pin capacitance, while the block sees the driver on the routed net, so the
+two differ at the SDC's drivers by up to 40 ps. Each table is moved as a whole,
+only the pessimistic way, until it reads no better than the block at the edges
+that the SDC's drivers give at the view's pins. The check arcs carry a further
+10 ps and the clock-tree figures lie 10 ps outside the registers' latencies.
+
+Checked at every port, edge and clock, in both modes at slow, typical and
+fast, with the pair read in both orders and at the SDC's drivers and both
+boundaries (fastest data edge with slowest clock edge, slowest data edge with
+fastest clock edge), the 1.2.1 views read at least 1 ps less slack than the
+flat block and at most 48 ps less (``runs/views_2.rst``). The clock-tree
+figures lie 10 to 49 ps outside the registers' latencies. The 1.2 views,
+whose check arcs hold for the SDC's edges only, read up to 0.221 ns
+optimistic at a 0.5 ns data edge with a 0.05 ns clock edge. The fast corner
+pairs the cells' 1.32 V, -40 C view with the SRAMs' 1.32 V, -55 C view, the
+nearest that the kit provides.
+
+Antenna figures
+---------------
+
+Every signal pin of both levels' LEF carries ``ANTENNAGATEAREA``, the gate
+area of the block's inputs on its net (0 where it has none), and, where a
+driver or diode sits on the net, ``ANTENNADIFFAREA``. From 1.2.1 it also
+carries ``ANTENNAPARTIALMETALAREA`` for every routing layer and
+``ANTENNAPARTIALCUTAREA`` for every cut layer that its net uses inside the
+block, and each input pin carries ``ANTENNAMAXAREACAR`` for each metal layer:
+the block's own cumulative area ratio at the worst gate on the net, as
+OpenROAD's antenna checker computes it on the routed database. The kit's metal
+layers use the cumulative ratio (``ANTENNACUMAREARATIO`` 200), so a chip wire
+of area A on Metal2 at an input with gate area G is allowed while
+``ANTENNAMAXAREACAR + A / G`` stays within 200.
+
+The checkers read these figures differently:
+
+* OpenROAD's ``check_antennas`` reads only a macro pin's gate and diffusion
+  areas, so a chip checked with it counts the chip's wire against the gate
+  area alone and misses the block's own part.
+* A checker that reads the LEF's partial areas and ``ANTENNAMAXAREACAR``
+  counts the block's part as given here.
+* The kit's KLayout antenna deck on the merged GDS sees the block's own wires
+  and gates directly and needs no LEF figure.
+
+``make antenna-proof`` places the LEF in a die, hangs a Metal2 wire on two
+input pins, one at 80% and one at 125% of the length that these figures
+allow, streams the chip with the block's GDS and runs the kit's deck. The deck
+flags the long wire at ``scan_mode`` (ratio 247.19, 246.33 from the figures)
+and not the short one at ``pwrite``. The proof runs on a layout of its own,
+not on the routed trial below.
+
+Partition views and Liberty revision
+------------------------------------
 
 The partition's views in ``build/handoff/vsi_channel`` are written in
 ``func`` for the top's build, in the same way from the routed partition alone
 on its sign-off extraction: check arcs and clock-to-output arcs measured with
 the derate and the SDC's clock driver, the clock-tree figures the writer's
 nominal ones, which the top's tree builder reads as the insertion delay. Each
-input carries its net's capacitance range. They leave out the slew that the
-top's tree gives the partition's clock pin, and the chip is timed flat
-(``make flat-timing``), not through them. The top's hold margin
-against them is derived in the specification (Standard cells and hold
-margins).
+input carries its net's capacitance range. They stay one file a corner with
+scalar checks, and they leave out the slew that the top's tree gives the
+partition's clock pin, because the chip is timed flat (``make flat-timing``),
+not through them. The top's hold margin against them is derived in the
+specification (Standard cells and hold margins).
 
 The standard cells of both levels are timed with the kit's own Liberty,
 revision 0.1.4, in every stage, view and sign-off run of release 1.2, and each
@@ -234,18 +333,8 @@ paths with its minimum. With it the 1.1 databases miss setup inside the
 partitions by 0.213 ns and fast hold by 0.007 ns (``runs/library_1.rst``),
 because their nets are heavier for setup and lighter for hold, not because the
 cells are slower. The chip must time the block with the revision that its
-views name.
-
-On 0.1.4 the earliest and latest clock-to-output paths differ by more than the
-5% derate, since the early paths see the lighter loads. One table holds one
-figure, so the slow and typical views keep the latest paths, for setup, and the
-fast view the earliest, for hold. Each view's ``comment`` gives how far the
-other side lies (at most 0.123 ns in the top's 1.2 views and 0.082 ns in the
-partition's). The chip's setup at the fast corner and hold at the slow corner
-on the block's outputs are read that much optimistic. In the block's flat
-timing those checks have at least 2.832 ns (setup at fast) and 0.289 ns (hold
-at slow) of slack. Each input pin gives the capacitance range of its net
-inside the block.
+views name. Each input pin gives the capacitance range of its net inside the
+block.
 
 Chip routing over the block
 ===========================
@@ -327,19 +416,28 @@ the routing repeats exactly.
 run                            tracks met   nets       block pins  DRC   time
                                             across     connected
 ============================== ============ ========== =========== ===== =======
-hand-off LEF                   751 of 751   751        303 of 303  0     54 s
-track 375 closed at x 3900 um  751 of 751   748        303 of 303  0     65 s
+hand-off LEF                   751 of 751   751        303 of 303  0     46 s
+track 375 closed at x 3900 um  751 of 751   748        303 of 303  0     53 s
 origin y on the 2.1 um grid    751 of 751   631        303 of 303  0     91 s
 ============================== ============ ========== =========== ===== =======
 
-The whole target took 120 s to 141 s in our runs, depending on the load of
-the machine. With track 375 closed the router also takes the nets of tracks
-374 and 376 around the block, so the run names all three. The last row was
-run once by hand, with the block left at (50.40, 50.40) um, and is not part
-of the target.
+The first two rows are the trial in the sign-off run of 3a2440e
+(``runs/views_2.rst``), 99 s for the whole target. With track 375 closed the
+router also takes the nets of tracks 374 and 376 around the block, so the run
+names all three. The last row was a probe by hand, with the block at (50.40,
+50.40) um, and is not part of the target.
 
 Status and limits
 =================
+
+Release 1.2.1 (commit 3a2440e, tagged ``v1.2.1``) is the views' release. It
+changes the hand-off views of ``vsi_top``, both levels' hand-off LEF and
+these notes, with the checks that prove them. The RTL, constraints, flow and
+databases are those of 1.2. One ``make signoff`` from a fresh clone of
+3a2440e with an empty ``build/`` rebuilt both levels, ended ``SIGNOFF PASS``
+at both (``signoff_vsi_channel_11``, ``signoff_vsi_top_11``) with the figures of 1.2, and passed every own check, the
+view check, view pairs, antenna check and proof and chip trial included
+(``runs/views_2.rst``).
 
 Release 1.2 (commit 3dff3fd, tagged ``v1.2``) is release 1.1 timed with the
 kit's standard-cell Liberty 0.1.4 at both levels, with the top's inputs
@@ -400,19 +498,23 @@ which did not change, so those runs stand (``runs/views_1.rst``, run
 These points are left to the chip or were not checked:
 
 * The kit's extra DRC rules were not run at either level.
-* No test top was routed over the delivered LEF with a net on every reserved
-  track. The kit's DRC with a wire on every reserved track finds no marker at
-  a wire on the final GDS of either level (``runs/signoff_5.rst``).
+* The chip trial routes over the LEF with CUGR. OpenROAD's default global
+  router sends every reserved-track net around the block (Chip routing over
+  the block), so a chip that keeps it cannot use the tracks.
+* The antenna proof hangs Metal2 wires on two inputs whose nets stay on
+  Metal1 and Metal2 inside the block. The deck sums the via ratios, while the
+  kit's LEF rule for vias is per layer, and no via was tested. Only inputs
+  carry ``ANTENNAMAXAREACAR``.
 * The IR-drop figures are static, with ideal supplies at the block's pins
   (0.142% in a partition and 0.152% at the top, against shares of 2.0% and
   1.0% of the 3% limit).
-* The Liberty views match the flat block for the boundary of the block's SDC
-  (``sg13g2_buf_4`` on every input, 10 fF on every output). Their check arcs
-  are scalar and their clock-to-output tables are indexed by load only, so a
-  different input slew or a much larger load is read with the writer's own
-  tables, which carry no OCV margin beyond the chip's derate.
-* The 1.2 views hold for the kit's standard-cell Liberty 0.1.4, those of 1.1
-  for the platform's 0.1.3 (above).
+* The Liberty views hold for data edges of 0.005 to 0.5 ns and clock edges of
+  0.05 to 0.35 ns at the pins, checked at the SDC's drivers and at both
+  corners of that range. Between the table points they interpolate, and a
+  load beyond the writer's last index (0.3 pF) is extrapolated. Their
+  clock-to-output tables carry no OCV margin beyond the chip's derate.
+* The 1.2 and 1.2.1 views hold for the kit's standard-cell Liberty 0.1.4,
+  those of 1.1 for the platform's 0.1.3 (above).
 
 Each partition has about twice the cells of the statement of work's estimate,
 so it was made taller to keep the block near 5:1. Release 1.1 has three

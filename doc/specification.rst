@@ -837,7 +837,8 @@ floorplan and scan-chain check    ``vsi_channel``   pass on the placed database 
 Every survivor of the mutant draw at both levels is caught or proved
 equivalent (``runs/mutants_1.rst`` at four lanes, ``runs/mutants_2.rst`` and
 ``runs/three_lanes_3.rst`` at three; the RTL of 1.2 is that of 1.1). The kit's
-extra DRC rules were not run, and the detailed route over the delivered LEF
-with a net on every reserved track was not run. The partition bench's three
+extra DRC rules were not run. The detailed route over the top's delivered
+LEF with a net on every reserved track passes in the chip trial of release
+1.2.1 (``make chip-trial``, ``runs/views_2.rst``). The partition bench's three
 runs take 64.6 s against the 40 s asked for (``signoff_vsi_channel_10``; 70.0 s
 in ``signoff_vsi_channel_9``).

@@ -91,3 +91,9 @@ rules_drc_top_3dff3fd,2026-12-26,3dff3fd,vsi_top,drc,,,,,0,,,,make rules-drc-top
 flat_timing_013_3dff3fd,2026-12-26,3dff3fd,block,flat,0.328,,0.091,,,,,,flat timing of the 1.2 databases on the platform's Liberty 0.1.3 (STDCELL_LIB_DIR on the command line): PASS in both modes at slow and fast
 release_vsi_top_5,2026-12-26,3dff3fd,vsi_top,signoff,0.358,0.000,0.073,,0,384165,23882,86.0,signoff run --release on the databases of signoff_vsi_top_10 after --record; SIGNOFF PASS 31 checks; nothing open
 release_vsi_channel_6,2026-12-26,3dff3fd,vsi_channel,signoff,0.114,0.000,0.029,,0,726992,43855,57.8,signoff run --release on the databases of signoff_vsi_channel_10 after --record; SIGNOFF PASS 30 checks; nothing open
+signoff_vsi_channel_11,2026-12-26,3a2440e,vsi_channel,signoff,0.114,0.000,0.029,,0,726992,43855,57.8,release 1.2.1 sign-off run: one uninterrupted make signoff from a fresh clone; SIGNOFF PASS 29 checks; eco database byte for byte that of signoff_vsi_channel_10; signoff.csv unchanged
+signoff_vsi_top_11,2026-12-26,3a2440e,vsi_top,signoff,0.358,0.000,0.073,,0,384165,23882,86.0,release 1.2.1 sign-off run: SIGNOFF PASS 30 checks; eco database byte for byte that of signoff_vsi_top_10; every own check passes with the view check (pair within -1 ps; boundaries b1 and b2) and view pairs and antenna check and proof and chip trial
+views_2,2026-12-26,3a2440e,vsi_top,handoff,,,,,,,,,make handoff in the run of signoff_vsi_*_11: twelve views over data (0.005 0.1 0.5 ns) and clock (0.05 0.35 ns) transitions; make timing-model PASS in 24 sessions (most optimistic -0.0010 ns; most pessimistic -0.048 ns; single files' stated side 0.1409/0.1165/0.1166 ns against 0.1493/0.1220/0.1166); both plants rejected by port name; view pairs PASS
+antenna_proof_3a2440e,2026-12-26,3a2440e,vsi_top,antenna,,,,,,,,,make antenna-proof in the run of signoff_vsi_top_11: kit antenna deck on the merged GDS (1394 s) flags scan_mode's 364.42 um Metal2 wire (ratio 247.19; 246.33 by the LEF figures) and not pwrite's 116.52 um wire; make antenna-check PASS 2880 top and 1239 partition figures
+chip_trial_3a2440e,2026-12-26,3a2440e,vsi_top,route,,,,0,0,,,,make chip-trial in the run of signoff_vsi_top_11: 751 of 751 reserved tracks counted; 751 nets across the block; 303 of 303 pins connected; no violation; track 375 closed fails naming track_375 (and 374 and 376); 99 s
+release_vsi_channel_7,2026-12-26,3a2440e,vsi_channel,signoff,0.114,0.000,0.029,,0,726992,43855,57.8,signoff run --release on the databases of signoff_vsi_channel_11 after --record; SIGNOFF PASS 30 checks; nothing open

@@ -10,6 +10,48 @@ It is built in IHP SG13G2 at 100 MHz with OpenROAD-flow-scripts and our own Tcl
 hooks: four identical hardened channel partitions (`vsi_channel`) and a top
 level (`vsi_top`), 19 SRAM macros.
 
+## Release 1.2.1
+
+Release 1.2.1 is commit 3a2440e (tagged `v1.2.1`), the hand-off views'
+release. It keeps the RTL, constraints, flow and databases of 1.2 and changes
+only what the chip team reads:
+
+- Twelve Liberty views of `vsi_top`: for each mode and corner the 1.2-named
+  file holds the side that binds there (the latest clock-to-output paths at
+  slow and typical, the earliest at fast), and an added file
+  (`vsi_top_<mode>_slow_early.lib`, `..._typ_early.lib`,
+  `..._fast_late.lib`) holds the other, read as the minimum or maximum
+  library. The two differ only in clock-to-output and output transition tables
+  and their comment.
+- Check arcs are tables over the data and clock transitions (0.005 to 0.5 ns
+  and 0.05 to 0.35 ns), clock-to-output arcs over clock transition and load,
+  clock-tree figures over clock transition, all timed on the flat block with
+  the SDC's derates.
+- Both levels' LEF carry the partial metal and cut areas of each pin's net and,
+  on inputs, the block's cumulative antenna ratio.
+- `vsi_top_read_views.tcl`, the hook that a chip on the flow's stock scripts
+  needs to read each pair with `-min` and `-max`.
+- The integration notes give the chip's Metal5 track line and the block
+  origin's grid exactly, and a chip trial routes over the LEF with a net on
+  each of the 751 reserved tracks.
+
+One `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of 3a2440e with
+an empty `build/` rebuilt both levels to GDS without a stop, ended
+`SIGNOFF PASS` at both (`signoff_vsi_channel_11`, `signoff_vsi_top_11`) with the figures of 1.2 below, and passed
+every own check, the new ones included (`runs/views_2.rst`). The release run of
+the partition on its databases passes with nothing open (`release_vsi_channel_7`,
+30 checks). The top's release run was still running when this was written.
+
+| check | target | result in the run of 3a2440e |
+| --- | --- | --- |
+| view check, 12 views, 2 modes x 3 corners | pair in both orders and the single file, each at the SDC's drivers and both edge boundaries, against the flat block | PASS: every figure of the pair reads at least 1 ps less slack than the flat block and at most 48 ps less; the single file's stated side at most 0.1409, 0.1165 and 0.1166 ns optimistic (slow, typical, fast) against its comment's 0.1493, 0.1220 and 0.1166 ns; clock-tree figures 10 to 49 ps outside the registers; both plants rejected by port name (18 and 12 figures) |
+| view pairs | files of a pair differ only in clock-to-output tables and comment | PASS for all six pairs; a changed check value rejected |
+| antenna check | every figure of both LEFs against the databases, two plants rejected | PASS: 2,880 figures on 303 top pins and 1,239 on 115 partition pins; a removed gate area (`clk`) and removed metal areas (`cfg_addr[0]`) rejected |
+| antenna proof | kit's deck on a merged chip layout | PASS: the deck flags the 364.42 um wire at `scan_mode` (ratio 247.19, 246.33 by the figures) and not the 116.52 um wire at `pwrite` |
+| chip trial | 751 reserved tracks routed over the LEF, a closed track named | PASS: 751 of 751 tracks counted, 751 nets across the block, 303 of 303 pins connected, no violation; with track 375 closed the trial fails and names `track_375` |
+
+<img src="runs/chip_trial.png" width="800" alt="chip trial of release 1.2.1: vsi_top's LEF in a die, a Metal5 net on each of the 751 reserved tracks from the west to the east edge, and each signal pin joined to a die pin on its own edge">
+
 ## Release 1.2
 
 Release 1.2 is commit 3dff3fd (tagged `v1.2`). It times the standard cells
@@ -39,6 +81,8 @@ which the timer reads as heavier loads for setup and lighter for hold. Its
 delay tables differ little. The flow closed both levels without an RTL change.
 
 <img src="runs/vsi_top_routed.png" width="800" alt="routed vsi_top of the release 1.2 sign-off run of 3dff3fd: four three-lane partitions side by side, the top's logic and three SRAMs in the centre column, the south pins beside u_image">
+
+<img src="runs/vsi_channel_routed.png" width="500" alt="routed vsi_channel from the eco database of the release 1.2 sign-off run of 3dff3fd: the SRAM column on the west side, the engine and lanes to the east">
 
 ## Release 1.1
 
@@ -115,7 +159,10 @@ locked limits beside it as for any build, and run the same targets:
 
 Figures of 1.2 come from the sign-off run of 3dff3fd on 0.1.4
 (`runs/library_1.rst`): `signoff_vsi_channel_10` and `signoff_vsi_top_10` and
-the own checks on their `eco` databases. Figures of 1.1 come from the sign-off
+the own checks on their `eco` databases. The sign-off run of 3a2440e
+(release 1.2.1, `signoff_vsi_channel_11` and `signoff_vsi_top_11`) rebuilt
+the same databases byte for byte and recorded the same figures
+(`runs/views_2.rst`). Figures of 1.1 come from the sign-off
 run of 1c5029f on 0.1.3 (`runs/three_lanes_3.rst`, `signoff_vsi_channel_9` and
 `signoff_vsi_top_9`).
 
@@ -164,8 +211,13 @@ What is closed and what is open at 1.2:
   ECO sessions) and Yosys's logs name the kit's Liberty by its path and print
   no revision line. The own scripts, the placement and clock-tree hooks and
   the synthesis step of `make` print it.
-- The items left open at 1.1 stay open: the kit's extra DRC rules, a test top
-  routed over the LEF and the LEF's missing `ANTENNAPARTIALMETALAREA`.
+- The kit's extra DRC rules stay unrun at both levels.
+- Closed at 1.2.1: the test top routed over the LEF (`make chip-trial`) and
+  the LEF's partial antenna areas (`make antenna-check`, `make
+  antenna-proof`). The trial needs OpenROAD's CUGR router, since the default
+  router sends every reserved-track net around the block. The antenna proof
+  tests Metal2 wires on two inputs and no via (integration notes, Status and
+  limits).
 
 ## Layout of the repository
 
@@ -211,12 +263,15 @@ Other targets:
 | `make channel-final`, `make channel-abstract` | partition to GDS, then its LEF abstract and one Liberty view per corner, each corner in its own session: the writer's view with its check and clock-to-output arcs measured again on the routed partition with the SDC's derates (`scripts/timing_view.tcl`) |
 | `make channel-eco` | routed-database ECO of the partition in two passes (variants `eco1`, then `eco`), each with the clock trunks held, then its views from the `eco` database on its sign-off extraction |
 | `make top-final`, `make top-eco` | top to GDS with four partitions, then its two-pass routed-database ECO |
-| `make own-checks` | scan shift simulation, flat timing, rule check (layouts and both abstracts) with its planted-fault and DRC runs, clock and SRAM-input reports, the timing-view and antenna checks |
+| `make own-checks` | scan shift simulation, flat timing, rule check (layouts and both abstracts) with its planted-fault and DRC runs, clock and SRAM-input reports, the timing-view and antenna checks, and beside them the chip trial and the antenna proof |
 | `make rules-drc-top` | the kit's DRC on a copy of the top's GDS with a wire on every reserved track (about an hour, not part of the own checks) |
-| `make handoff` | each level's GDS, netlist and SPEF of every corner and SDC of each mode from its ECO database into `build/handoff/<level>`, the SDCs with their port budgets resolved, then `make top-views`; the SPEFs come from the sign-off runs, so those run first (about 5 min) |
-| `make top-views` | the top's LEF abstract with Metal5 strips between the reserved tracks and antenna figures on its pins, and six Liberty views (`func` and `shift` at slow, typical and fast), each written from the flat routed block in a session of its own; it reads the sign-off runs' netlists and extraction and the hand-off SDCs, so it runs inside `make handoff` |
-| `make timing-model` | every port of each top view against the flat routed block, both modes at slow, typical and fast, and the views' clock-tree figures against the registers' latencies; then a copy of one view with a setup arc made 0.1 ns optimistic, which the check must reject |
-| `make antenna-check` | the LEF's antenna figures against the database, then a copy with one figure removed, which the check must reject |
+| `make handoff` | each level's GDS, netlist and SPEF of every corner and SDC of each mode from its ECO database into `build/handoff/<level>`, the SDCs with their port budgets resolved, the partition's LEF with antenna figures, then `make top-views`, the read hook and `make view-pairs`; the SPEFs come from the sign-off runs, so those run first (about 20 min) |
+| `make top-views` | the top's LEF abstract with Metal5 strips between the reserved tracks and antenna figures on its pins, and six view pairs (`func` and `shift` at slow, typical and fast), each pair written from the flat routed block in a session of its own over a grid of data and clock transitions; it reads the sign-off runs' netlists and extraction and the hand-off SDCs, so it runs inside `make handoff` |
+| `make timing-model` | every port, edge and clock of each top view pair against the flat routed block, both modes at slow, typical and fast, read as a pair in both orders and as the single file, each at the SDC's drivers and at the two edge boundaries, with the clock-tree figures against the registers' latencies; then two planted copies (an input's setup values 0.1 ns smaller, an output's early delays 0.1 ns larger) that the check must reject by port name |
+| `make antenna-check` | both levels' hand-off LEF antenna figures (gate, diffusion, partial metal and cut areas, cumulative ratio) against their databases, then copies with a gate area and with a pin's metal areas removed, which the check must reject by name |
+| `make view-pairs` | the two files of each view pair against each other, then a copy with a check value changed, which the comparison must reject |
+| `make antenna-proof` | the top's LEF in a die with a Metal2 wire on two inputs (80% and 125% of what the figures allow), streamed with the block's GDS and run through the kit's antenna deck, which must flag only the long one (about 25 min) |
+| `make chip-trial` | a small chip routed over the top's LEF with the track line and origin grid of the integration notes, a net on each reserved track, then the same over a copy with one track closed, which must fail and name its net (about 2 min) |
 | `make cases` | regenerate the bench vectors from the model |
 | `make model-long` | the 30,000-frame drift run of the model (about an hour) |
 
