@@ -437,7 +437,8 @@ databases are those of 1.2. One ``make signoff`` from a fresh clone of
 3a2440e with an empty ``build/`` rebuilt both levels, ended ``SIGNOFF PASS``
 at both (``signoff_vsi_channel_11``, ``signoff_vsi_top_11``) with the figures of 1.2, and passed every own check, the
 view check, view pairs, antenna check and proof and chip trial included
-(``runs/views_2.rst``).
+(``runs/views_2.rst``). The release runs on its databases pass with nothing
+open (``release_vsi_channel_7``, ``release_vsi_top_6``).
 
 Release 1.2 (commit 3dff3fd, tagged ``v1.2``) is release 1.1 timed with the
 kit's standard-cell Liberty 0.1.4 at both levels, with the top's inputs

@@ -97,3 +97,4 @@ views_2,2026-12-26,3a2440e,vsi_top,handoff,,,,,,,,,make handoff in the run of si
 antenna_proof_3a2440e,2026-12-26,3a2440e,vsi_top,antenna,,,,,,,,,make antenna-proof in the run of signoff_vsi_top_11: kit antenna deck on the merged GDS (1394 s) flags scan_mode's 364.42 um Metal2 wire (ratio 247.19; 246.33 by the LEF figures) and not pwrite's 116.52 um wire; make antenna-check PASS 2880 top and 1239 partition figures
 chip_trial_3a2440e,2026-12-26,3a2440e,vsi_top,route,,,,0,0,,,,make chip-trial in the run of signoff_vsi_top_11: 751 of 751 reserved tracks counted; 751 nets across the block; 303 of 303 pins connected; no violation; track 375 closed fails naming track_375 (and 374 and 376); 99 s
 release_vsi_channel_7,2026-12-26,3a2440e,vsi_channel,signoff,0.114,0.000,0.029,,0,726992,43855,57.8,signoff run --release on the databases of signoff_vsi_channel_11 after --record; SIGNOFF PASS 30 checks; nothing open
+release_vsi_top_6,2026-12-26,3a2440e,vsi_top,signoff,0.358,0.000,0.073,,0,384165,23882,86.0,signoff run --release on the databases of signoff_vsi_top_11 after --record; SIGNOFF PASS 31 checks; nothing open

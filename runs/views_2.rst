@@ -93,7 +93,9 @@ reserved-track DRC, the clock and SRAM reports, the view check, the antenna
 check, the chip trial and the antenna proof. The handoff took 17 minutes, of
 which the views' grid took 677 s at slow. The twelve views and both LEFs are
 byte for byte those written from 1.2's databases while the change was made,
-and the partition's views are those of 1.2.
+and the partition's views are those of 1.2. The release runs on the run's
+databases (``signoff run --release``) end ``SIGNOFF PASS`` with nothing open:
+``release_vsi_channel_7`` (30 checks) and ``release_vsi_top_6`` (31 checks).
 
 View check
 ----------

@@ -38,9 +38,9 @@ only what the chip team reads:
 One `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of 3a2440e with
 an empty `build/` rebuilt both levels to GDS without a stop, ended
 `SIGNOFF PASS` at both (`signoff_vsi_channel_11`, `signoff_vsi_top_11`) with the figures of 1.2 below, and passed
-every own check, the new ones included (`runs/views_2.rst`). The release run of
-the partition on its databases passes with nothing open (`release_vsi_channel_7`,
-30 checks). The top's release run was still running when this was written.
+every own check, the new ones included (`runs/views_2.rst`). The release runs
+on its databases pass with nothing open (`release_vsi_channel_7`, 30 checks,
+and `release_vsi_top_6`, 31 checks).
 
 | check | target | result in the run of 3a2440e |
 | --- | --- | --- |
