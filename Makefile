@@ -54,7 +54,7 @@ own-checks:
 	  rm -f build/reports/$$target.status; \
 	  ( $(MAKE) $$target > build/reports/$$target.log 2>&1; echo $$? > build/reports/$$target.status ) & \
 	done; \
-	for target in scan-shift flat-timing rules-check rules-fault rules-drc clock-reports timing-model antenna-check; do \
+	for target in scan-shift flat-timing rules-check rules-fault rules-drc table-port clock-reports timing-model antenna-check; do \
 	  $(MAKE) $$target || { echo "own check $$target FAILED"; status=1; }; \
 	done; \
 	wait; \

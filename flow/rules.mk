@@ -14,7 +14,7 @@ RULES_FAULT_ODB ?= $(firstword $(wildcard $(RULES_CHANNEL)/6_final.odb) $(RULES_
 RULES_FAULT_LEF ?= $(RULES_VIEWS)/vsi_channel.lef
 RULES_GDS ?= $(RULES_CHANNEL)/6_final.gds
 
-.PHONY: rules-check rules-fault rules-drc rules-drc-top rules-drc-fault
+.PHONY: rules-check rules-fault rules-drc rules-drc-top rules-drc-fault table-port
 
 # Every input is checked even after a failure, and a missing input fails.
 rules-check:
@@ -32,8 +32,8 @@ rules-check:
 
 rules-fault:
 	@mkdir -p $(RULES_WORK)
-	RULES_FAULT_ODB=$(RULES_FAULT_ODB) RULES_FAULT_LEF=$(RULES_FAULT_LEF) \
-	  openroad -no_init -no_splash -exit $(RULES_ROOT)/scripts/check_rules_fault.tcl
+	RULES_FAULT_ODB=$(RULES_FAULT_ODB) RULES_FAULT_LEF=$(RULES_FAULT_LEF) RULES_FAULT_TOP_ODB=$(RULES_TOP)/6_final.odb \
+	  RULES_VIEWS=$(RULES_VIEWS) openroad -no_init -no_splash -exit $(RULES_ROOT)/scripts/check_rules_fault.tcl
 
 rules-drc:
 	RULES_GDS=$(RULES_GDS) RULES_DRC_DIR=$(RULES_WORK)/drc $(PYTHON_EXE) $(RULES_ROOT)/scripts/reserved_track_drc.py
@@ -49,3 +49,12 @@ rules-drc-fault:
 	  $(PYTHON_EXE) $(RULES_ROOT)/scripts/reserved_track_drc.py > $(RULES_WORK)/drc_fault.log 2>&1; \
 	cat $(RULES_WORK)/drc_fault.log; \
 	grep -q 'FAIL ([0-9]* markers at reserved wires)' $(RULES_WORK)/drc_fault.log
+
+# The range-index table keeps its contents through a core reset, so no asynchronous reset may reach its
+# macro's inputs, in the RTL or in the final netlist.
+TABLE_PORT_LIBS = $(STDCELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach size,64x64 512x64 1024x64 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib) \
+  $(RULES_VIEWS)/vsi_channel_slow.lib
+table-port:
+	python3 $(RULES_ROOT)/scripts/table_port_check.py rtl $(RULES_ROOT)/rtl $(RULES_WORK)/table_port_rtl
+	python3 $(RULES_ROOT)/scripts/table_port_check.py netlist $(RULES_TOP)/6_final.v $(RULES_WORK)/table_port_netlist $(TABLE_PORT_LIBS)

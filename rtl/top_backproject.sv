@@ -93,12 +93,10 @@ module top_backproject (
 
   // TABLE READ
   // One table word serves two pixels, so it is read on every eighth step.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      table_read <= 1'b0;
-    end else begin
-      table_read <= issuing & (step[2:0] == 3'd0);
-    end
+  // The table outlives a core reset, so its port changes only at a clock
+  // edge: table_read has no asynchronous reset and takes rst_n as data.
+  always_ff @(posedge clk) begin
+    table_read <= rst_n & issuing & (step[2:0] == 3'd0);
   end
 
   always_ff @(posedge clk) begin

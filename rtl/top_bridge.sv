@@ -20,12 +20,15 @@ module top_bridge (
   output logic        access_write,
   input  logic        access_hold,
   input  logic [31:0] access_rdata,
-  input  logic        access_error
+  input  logic        access_error,
+  input  logic        access_deferred,  // acknowledge only once access_settling is low
+  input  logic        access_settling
 );
 
   typedef enum logic [1:0] {
     IDLE,
     SERVE,
+    SETTLE,
     ACKNOWLEDGE
   } state_t;
 
@@ -61,7 +64,21 @@ module top_bridge (
         SERVE: begin
           if (!request_sync) begin
             state <= IDLE;
+          end else if (!access_hold && access_deferred) begin
+            state       <= SETTLE;
           end else if (!access_hold) begin
+            acknowledge <= 1'b1;
+            state       <= ACKNOWLEDGE;
+          end
+        end
+
+        // A table write, performed at the last edge, is acknowledged at the
+        // edge where the macro takes it, so that a core reset cannot undo a
+        // write that the APB side has already seen acknowledged.
+        SETTLE: begin
+          if (!request_sync) begin
+            state <= IDLE;
+          end else if (!access_settling) begin
             acknowledge <= 1'b1;
             state       <= ACKNOWLEDGE;
           end

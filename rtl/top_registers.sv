@@ -11,6 +11,8 @@ module top_registers (
   output logic             access_hold,
   output logic [31:0]      access_rdata,
   output logic             access_error,
+  output logic             access_deferred,  // this access is acknowledged only after access_settling falls
+  output logic             access_settling,  // a table write is on its way into the macro
 
   // Partition configuration and status
   output logic [3:0]       cfg_valid,
@@ -77,6 +79,7 @@ module top_registers (
   logic [8:0]       table_addr;
   logic [31:0]      table_data_lo;
   logic [31:0]      table_data_hi;
+  logic             table_stage;
 
   logic [3:0]       busy;
   logic [3:0]       dropped_pulse;
@@ -225,13 +228,21 @@ module top_registers (
   end
 
   // TABLE WRITE
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      table_write <= 1'b0;
-    end else begin
-      table_write <= write & (access_addr == ADDR_TABLE_DATA_HI);
-    end
+  // The range-index table keeps its contents through a core reset, so a core
+  // reset may change the macro's port only at a clock edge: these flops have
+  // no asynchronous reset and take rst_n as data. A TABLE_DATA_HI write is
+  // staged at the edge that performs the access and drives the port in the
+  // next cycle, only if rst_n is still high at that edge, so that the address
+  // and data captured at the first edge are known clean. The macro takes the
+  // word at the edge after that, and the bridge raises acknowledge at that
+  // same edge (access_settling), never before the word is in the macro.
+  always_ff @(posedge clk) begin
+    table_stage <= write & (access_addr == ADDR_TABLE_DATA_HI);
+    table_write <= table_stage & rst_n;
   end
+
+  assign access_settling = table_stage;
+  assign access_deferred = access_valid & access_write & (access_addr == ADDR_TABLE_DATA_HI);
 
   always_ff @(posedge clk) begin
     if (write && access_addr == ADDR_TABLE_DATA_HI) begin

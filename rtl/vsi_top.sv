@@ -64,6 +64,8 @@ module vsi_top (
   logic              access_hold;
   logic [31:0]       access_rdata;
   logic              access_error;
+  logic              access_deferred;
+  logic              access_settling;
   logic [3:0]        cfg_valid;
   logic [3:0][3:0]   cfg_addr;
   logic [3:0][15:0]  cfg_data;
@@ -179,7 +181,9 @@ module vsi_top (
     .access_write   (access_write),
     .access_hold    (access_hold),
     .access_rdata   (access_rdata),
-    .access_error   (access_error)
+    .access_error   (access_error),
+    .access_deferred(access_deferred),
+    .access_settling(access_settling)
   );
 
   top_registers u_registers (
@@ -192,6 +196,8 @@ module vsi_top (
     .access_hold      (access_hold),
     .access_rdata     (access_rdata),
     .access_error     (access_error),
+    .access_deferred  (access_deferred),
+    .access_settling  (access_settling),
     .cfg_valid        (cfg_valid),
     .cfg_addr         (cfg_addr),
     .cfg_data         (cfg_data),

@@ -339,6 +339,7 @@ set block [ord::get_db_block]
 load_rules
 read_stdcell_liberty slow_1p08V_125C
 set missing_views {}
+set partitions {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
     if {![$master isBlock]} {
@@ -351,6 +352,9 @@ foreach library [[ord::get_db] getLibs] {
         set view $candidate
         break
       }
+    }
+    if {$view eq "$views/${name}_slow.lib"} {
+      lappend partitions $name
     }
     if {$view eq ""} {
       lappend missing_views $name
@@ -371,7 +375,10 @@ if {[$die yMin] != 0} {
 
 # CLOCK NETS
 # A sink is the clock pin of a timing check or of a clock-to-output arc (flops, latches, macros, clock
-# gates). The trace continues through buffers, inverters and the clock-to-output path of a clock gate.
+# gates, partitions). The trace continues through buffers, inverters and the clock-to-output path of a
+# clock gate. A net is a leaf only if it drives a sink that ends the tree there (a flop, latch or
+# memory), so a net whose loads are clock gates, partition clock pins, buffers or inverters is a trunk.
+# A partition's own tree starts at its clock pin and is checked in its own database.
 set check_roles {setup hold recovery removal {Reg Clk to Q} {Latch En to Q}}
 proc master_roles {master} {
   set name [$master getName]
@@ -432,8 +439,10 @@ proc trace_clock {root_net} {
         continue
       }
       if {$pin in [dict get $roles sinks]} {
-        set leaf 1
         incr sink_count
+        if {![dict exists [dict get $roles through] $pin] && [[$inst getMaster] getName] ni $::partitions} {
+          set leaf 1
+        }
       }
       foreach output [lookup [dict get $roles through] $pin {}] {
         set output_term [$inst findITerm $output]

@@ -9,6 +9,7 @@ proc setting {name {default ""}} {
 }
 
 set source [setting RULES_FAULT_ODB $root/build/vsi_channel/placed.odb]
+set top_source [setting RULES_FAULT_TOP_ODB $root/build/vsi_top/results/ihp-sg13g2/vsi_top/eco/6_final.odb]
 set abstract [setting RULES_FAULT_LEF $root/build/vsi_channel/abstract/vsi_channel.lef]
 set clock_port [setting RULES_FAULT_CLOCK clk]
 set work $root/build/rules/fault
@@ -61,8 +62,8 @@ proc expect {condition message} {
   }
 }
 
-if {![file exists $source] || ![file exists $abstract]} {
-  puts "rules fault: FAIL (needs $source and $abstract)"
+if {![file exists $source] || ![file exists $abstract] || ![file exists $top_source]} {
+  puts "rules fault: FAIL (needs $source, $top_source and $abstract)"
   exit 1
 }
 file delete -force $work
@@ -108,6 +109,24 @@ $encoder newPath [$tech findLayer Metal3] ROUTED
 $encoder addPoint $center_x [expr {$center_k * $pitch + $track_pitch}]
 $encoder addPoint [expr {$center_x + 20000}] [expr {$center_k * $pitch + $track_pitch}]
 $encoder end
+
+# Clock-gate input: 20 um of Metal3 mid-die on the net into the engine's clock gate, whose loads are
+# the gate and buffers only, so the net is a trunk.
+proc plant_metal3 {net layer x y} {
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbSBox_create $swire $layer $x [expr {$y - 100}] [expr {$x + 20000}] [expr {$y + 100}] STRIPE
+}
+set gate_net ""
+foreach inst [$block getInsts] {
+  if {[string match u_engine.u_clock_gate* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    set gate_net [[$inst findITerm CLK] getNet]
+  }
+}
+if {$gate_net eq "" || $gate_net eq "NULL"} {
+  puts "rules fault: FAIL (no clock gate u_engine.u_clock_gate* with a clock net)"
+  exit 1
+}
+plant_metal3 $gate_net [$tech findLayer Metal3] $center_x [expr {($center_k - 3) * $pitch + $track_pitch}]
 
 # Metal5: a minimum wire on a reserved track and a 0.62 um landing one track off another, both
 # faults. A minimum wire one track off a third is 0.22 um clear, so it must pass.
@@ -179,16 +198,31 @@ foreach flop $flops {
   $flop setPlacementStatus PLACED
   set x [[$flop getBBox] xMax]
 }
-puts "planted: Metal3 on rules_fault_trunk, two Metal5 faults on rules_fault_metal5,\
+puts "planted: Metal3 on rules_fault_trunk and on [$gate_net getName], two Metal5 faults on rules_fault_metal5,\
   [join [lmap flop $flops {$flop getName}] { and }] abutted at y [ord::dbu_to_microns [[$row getBBox] yMin]] um"
 write_db $work/fault.odb
 
 set fault [run_check fault [list RULES_ODB $work/fault.odb RULES_STAGE final]]
-foreach {item planted} {a 1 b 2 c 2} {
+foreach {item planted} {a 2 b 2 c 2} {
   expect {[dict get $fault $item] - [dict get $base $item] == $planted} \
     "item $item: [dict get $base $item] before, [dict get $fault $item] after, $planted planted"
 }
 expect {[dict get $fault status] != 0 && [string match FAIL* [dict get $fault verdict]]} "the faulted database passed"
+
+# PARTITION CLOCK NET AT THE TOP
+# 20 um of Metal3 mid-die on the net into the first partition's clock pin, above the partition's tree.
+set top_base [run_check top_baseline [list RULES_ODB $top_source RULES_STAGE final]]
+set ::env(RULES_FAULT_TOP_ODB) $top_source
+if {[catch {exec openroad -no_init -no_splash -exit $root/scripts/check_rules_fault_top.tcl 2>@1} output]} {
+  puts $output
+  puts "rules fault: FAIL (the top's fault was not planted)"
+  exit 1
+}
+puts [lindex [regexp -all -inline -line {^planted: .*$} $output] end]
+set top_fault [run_check top_fault [list RULES_ODB $work/top_fault.odb RULES_STAGE final]]
+expect {[dict get $top_fault a] - [dict get $top_base a] == 1} \
+  "top item a: [dict get $top_base a] before, [dict get $top_fault a] after, 1 planted"
+expect {[dict get $top_fault status] != 0 && [string match FAIL* [dict get $top_fault verdict]]} "the faulted top database passed"
 
 # ABSTRACT
 # The first Metal5 strip moves onto the reserved track at y 2.1 um, and a polygon is added that the
@@ -214,7 +248,7 @@ expect {[dict get $missing status] != 0} "a missing database passed"
 
 # SUMMARY
 puts [format "%-22s %-8s %-8s %-8s %s" run a b c verdict]
-foreach {name counts} [list "database" $base "database, faulted" $fault \
+foreach {name counts} [list "database" $base "database, faulted" $fault "top" $top_base "top, faulted" $top_fault \
                            "abstract" $lef_base "abstract, faulted" $lef_fault "missing database" $missing] {
   puts [format "%-22s %-8s %-8s %-8s %s" $name [dict get $counts a] [dict get $counts b] [dict get $counts c] \
           [lookup $counts verdict]]

@@ -43,10 +43,16 @@ step top_early bash -c 'make top-synth \
 # FOUR-STATE CHECK
 step xcheck bash tests/xcheck/run.sh
 
+# TOP UNIT BENCH, TABLE WRITES CUT BY A CORE RESET INCLUDED
+step top_unit env TOP_SCRATCH=$PWD/build/top_unit bash tests/top/run.sh
+
+# NO ASYNCHRONOUS RESET AT THE RANGE-INDEX TABLE'S PORT, WITH ITS PLANT
+step table_port python3 scripts/table_port_check.py rtl rtl build/ci/table_port
+
 # PLANTED SLOT FAULTS, EACH CAUGHT BY ITS OWN ASSERTION
 step slot_faults make -C tests/engine BUILD=$PWD/build/engine CASES=$PWD/build/engine/cases faults
 
-for name in channel_function top_function channel_flow top_early xcheck slot_faults; do
+for name in channel_function top_function channel_flow top_early xcheck top_unit table_port slot_faults; do
   finish "$name"
 done
 

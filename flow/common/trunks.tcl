@@ -3,12 +3,14 @@ namespace eval vsi_trunks {
   variable detached {}
   variable keepout 0.8                                ;# Metal4 strap edge to trunk cell edge, um
   variable pin_window 0.7                             ;# free Metal2 and Metal3 around a trunk pin, um
+  variable partitions {vsi_channel}                   ;# hardened blocks whose clock tree starts at their pin
 }
 
 # CLOCK NET TRACE
-# A sink is the clock pin of a timing check or of a clock-to-output arc (flops, macros, clock gates).
-# The trace runs from every input port through buffers, inverters and clock gates. A clock net with
-# a sink on it is a leaf net, and every other clock net is a trunk net.
+# A sink is the clock pin of a timing check or of a clock-to-output arc (flops, macros, clock gates,
+# partitions). The trace runs from every input port through buffers, inverters and clock gates. A
+# clock net that drives a flop, latch or memory is a leaf net. Every other clock net is a trunk net,
+# so a net whose loads are only clock gates, partition clock pins, buffers or inverters is a trunk.
 proc vsi_trunks::master_roles {master} {
   variable roles
   set name [$master getName]
@@ -58,6 +60,7 @@ proc vsi_trunks::clock_nets {} {
       continue
     }
     set leaf 0
+    set sink 0
     set next {}
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ni {INPUT INOUT}} {
@@ -66,10 +69,13 @@ proc vsi_trunks::clock_nets {} {
       set inst [$iterm getInst]
       set roles [master_roles [$inst getMaster]]
       set pin [[$iterm getMTerm] getName]
-      if {$pin in [dict get $roles sinks]} {
-        set leaf 1
-      }
       set through [dict get $roles through]
+      if {$pin in [dict get $roles sinks]} {
+        set sink 1
+        if {![dict exists $through $pin] && [[$inst getMaster] getName] ni $::vsi_trunks::partitions} {
+          set leaf 1
+        }
+      }
       if {[dict exists $through $pin]} {
         foreach output [dict get $through $pin] {
           set output_net [[$inst findITerm $output] getNet]
@@ -79,19 +85,19 @@ proc vsi_trunks::clock_nets {} {
         }
       }
     }
-    dict set found [$net getName] [list $net $leaf]
+    dict set found [$net getName] [list $net $leaf $sink]
     # Data inputs reach buffers too, so only nets that lead to a sink count as clock nets.
     lappend queue {*}$next
   }
   return $found
 }
 
-# Nets of the trace that reach a sink, each with its leaf flag
+# Nets of the trace that reach a sink
 proc vsi_trunks::reaching {found} {
   set reach {}
   set changed 1
   dict for {name entry} $found {
-    if {[lindex $entry 1]} {
+    if {[lindex $entry 2]} {
       dict set reach $name 1
     }
   }
@@ -130,7 +136,7 @@ proc vsi_trunks::nets {} {
   set reach [reaching $found]
   set trunks {}
   dict for {name entry} $found {
-    lassign $entry net leaf
+    lassign $entry net leaf sink
     if {!$leaf && [dict exists $reach $name]} {
       lappend trunks $net
     }
@@ -138,12 +144,15 @@ proc vsi_trunks::nets {} {
   return $trunks
 }
 
-# Cells with a pin on a trunk net: the tree's buffers and inverters, and the clock gates that drive one
+# Cells with a pin on a trunk net: the tree's buffers and inverters, and the clock gates. Partitions
+# are not moved.
 proc vsi_trunks::cells {trunks} {
   set cells {}
   foreach net $trunks {
     foreach iterm [$net getITerms] {
-      dict set cells [[$iterm getInst] getName] [$iterm getInst]
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        dict set cells [[$iterm getInst] getName] [$iterm getInst]
+      }
     }
   }
   return [dict values $cells]

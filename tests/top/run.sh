@@ -1,8 +1,9 @@
 #!/bin/sh
-# Builds the top unit bench in a scratch folder and runs every case.
+# Builds the top unit bench in a scratch folder and runs every case. RTL_DIR selects another RTL folder.
 set -e
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 build=${TOP_SCRATCH:-/var/cache/catskill-vsi/scratch/top_rtl}/unit
+rtl=${RTL_DIR:-$repo/rtl}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$build"
 
@@ -13,17 +14,22 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIO
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
-  "$repo/rtl/vsi_pkg.sv" "$repo/rtl/vsi_sync.sv" "$repo/rtl/vsi_reset_sync.sv" \
-  "$repo/rtl/vsi_sram_256x32.sv" "$repo/rtl/vsi_sram_512x64.sv" \
-  "$repo"/rtl/top_*.sv "$repo/rtl/vsi_top.sv" \
+  "$rtl/vsi_pkg.sv" "$rtl/vsi_sync.sv" "$rtl/vsi_reset_sync.sv" \
+  "$rtl/vsi_sram_256x32.sv" "$rtl/vsi_sram_512x64.sv" \
+  "$rtl"/top_*.sv "$rtl/vsi_top.sv" \
   "$repo/tests/top/channel_passthrough.sv" "$repo/tests/top/top_tb.sv" > "$build/build.log"
 
 status=0
 for run in "+test=case +case=$build/cases/sum_saturation.txt" \
            "+test=case +case=$build/cases/alignment.txt" \
-           "+test=resets"; do
+           "+test=resets" \
+           "+test=table_reset +clk_period=10 +pclk_period=20" \
+           "+test=table_reset +clk_period=17.7 +pclk_period=20.2" \
+           "+test=table_reset +clk_period=10 +pclk_period=40" \
+           "+test=table_reset +clk_period=20 +pclk_period=20"; do
   result=$("$build/obj/top_tb" $run | tee "$build/last.log" | grep BENCH | tail -1)
   echo "$run: $result"
+  grep '^table_reset' "$build/last.log" || true
   grep ERROR "$build/last.log" | head -8 || true
   [ "$result" = "BENCH PASS" ] || status=1
 done

@@ -30,13 +30,25 @@ module top_tb;
 
   int          errors = 0;
   logic [33:0] expected [$];
+  logic        capturing = 1'b0;
+  logic [33:0] captured [$];
 
-  always #5 clk = ~clk;
+  // CLOCKS
+  // The default pclk period is slightly off 20 ns, so its phase drifts against clk.
+  real         clk_period = 10.0;
+  real         pclk_period = 20.14;
+  real         pclk_delay = 3.3;
 
-  // pclk runs at 50 MHz with a phase that drifts against clk
   initial begin
-    #3.3;
-    forever #10.07 pclk = ~pclk;
+    void'($value$plusargs("clk_period=%f", clk_period));
+    void'($value$plusargs("pclk_period=%f", pclk_period));
+    fork
+      forever #(clk_period / 2) clk = ~clk;
+      begin
+        #(pclk_delay);
+        forever #(pclk_period / 2) pclk = ~pclk;
+      end
+    join
   end
 
   vsi_top dut (
@@ -85,7 +97,9 @@ module top_tb;
       $display("ERROR result beat fields not zero while tvalid is low");
       errors++;
     end
-    if (res_tvalid && res_tready) begin
+    if (res_tvalid && res_tready && capturing) begin
+      captured.push_back({res_tuser, res_tlast, res_tdata});
+    end else if (res_tvalid && res_tready) begin
       if (expected.size() == 0) begin
         $display("ERROR unexpected result beat %h", res_tdata);
         errors++;
@@ -348,6 +362,301 @@ module top_tb;
     end
   endtask
 
+  // TABLE WRITE CUT BY A CORE RESET
+  // Every entry is valid. Channels 0 and 1 spell out the pixel and whether the entries are new.
+  function automatic logic [31:0] table_entries(input int pixel, input logic fresh);
+    logic [9:0] p;
+    logic [5:0] cells [4];
+    p = 10'(pixel);
+    cells[0] = p[5:0];
+    cells[1] = {fresh, 1'b0, p[9:6]};
+    cells[2] = p[5:0] ^ (fresh ? 6'h3F : 6'h15);
+    cells[3] = {p[9:6], fresh, !fresh};
+    return {2'b10, cells[3], 2'b10, cells[2], 2'b10, cells[1], 2'b10, cells[0]};
+  endfunction
+
+  // Cell energies stay below 65 in their own byte, so a pixel sum never carries between channels.
+  function automatic logic [31:0] cell_energy(input int channel, input int range_cell);
+    return 32'(range_cell + 1) << (8 * channel);
+  endfunction
+
+  function automatic logic [31:0] pixel_value(input logic [31:0] entries);
+    logic [31:0] sum;
+    sum = 0;
+    for (int channel = 0; channel < 4; channel++) begin
+      if (entries[8 * channel + 7]) begin
+        sum += cell_energy(channel, int'(entries[8 * channel +: 6]));
+      end
+    end
+    return sum;
+  endfunction
+
+  function automatic logic [63:0] word_image(input int word, input logic fresh);
+    return {pixel_value(table_entries(2 * word + 1, fresh)), pixel_value(table_entries(2 * word, fresh))};
+  endfunction
+
+  task automatic read_image(output logic [63:0] words [512]);
+    logic [31:0] energies [4][64];
+    int          waited;
+
+    for (int channel = 0; channel < 4; channel++) begin
+      for (int range_cell = 0; range_cell < 64; range_cell++) begin
+        energies[channel][range_cell] = cell_energy(channel, range_cell);
+      end
+    end
+    check_write(12'h02C, 32'h0, 1'b0);
+    check_write(12'h030, 32'h0, 1'b0);
+    check_write(12'h004, 32'hF, 1'b0);
+
+    captured.delete();
+    capturing = 1'b1;
+    fork
+      deliver(0, energies[0]);
+      deliver(1, energies[1]);
+      deliver(2, energies[2]);
+      deliver(3, energies[3]);
+    join
+    waited = 0;
+    while (captured.size() < 1041 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (4) @(posedge clk);
+    capturing = 1'b0;
+
+    if (captured.size() != 1041) begin
+      $display("ERROR image has %0d beats, expected 1041", captured.size());
+      errors++;
+    end else if (!captured[0][33] || captured[0][3:0] != 4'hF || !captured[1040][32]) begin
+      $display("ERROR image header %h or last beat %h malformed", captured[0], captured[1040]);
+      errors++;
+    end
+    for (int word = 0; word < 512; word++) begin
+      words[word] = '0;
+      if (captured.size() > 2 * word + 2) begin
+        words[word] = {captured[2 * word + 2][31:0], captured[2 * word + 1][31:0]};
+      end
+    end
+  endtask
+
+  // A good STATUS read with bit 6 high must be seen before the one with bit 6 low.
+  task automatic wait_clearing();
+    logic [31:0] status;
+    logic        error;
+    logic        done;
+    logic        seen;
+    seen = 1'b0;
+    for (int poll = 0; poll < 1000; poll++) begin
+      apb(1'b0, 12'h008, 32'h0, status, error, done);
+      if (done && !error && status[6]) begin
+        seen = 1'b1;
+      end else if (done && !error && seen) begin
+        return;
+      end
+    end
+    $display("ERROR clearing after core reset not seen to start and end in STATUS");
+    errors++;
+  endtask
+
+  task automatic timed_table_write(input logic [31:0] data, output real latency);
+    real start;
+    fork
+      check_write(12'h048, data, 1'b0);
+      begin
+        @(posedge psel);
+        start = $realtime;
+        @(posedge pready);
+        latency = $realtime - start;
+      end
+    join
+  endtask
+
+  // Middle of the given gap between clock edges after start, or -1 when the gaps end before stop
+  function automatic real gap_middle(input real start, input real stop, input int gap);
+    real edges [$];
+    real previous;
+    int  found;
+
+    for (int n = int'($floor(start / (clk_period / 2))); n * clk_period / 2 <= stop; n++) begin
+      edges.push_back(n * clk_period / 2);
+    end
+    for (int n = int'($floor((start - pclk_delay) / (pclk_period / 2))); pclk_delay + n * pclk_period / 2 <= stop; n++) begin
+      edges.push_back(pclk_delay + n * pclk_period / 2);
+    end
+    edges.sort();
+
+    previous = start;
+    found = 0;
+    foreach (edges[i]) begin
+      if (edges[i] > previous + 0.01) begin
+        if (found == gap) begin
+          return (previous + edges[i]) / 2;
+        end
+        found++;
+      end
+      if (edges[i] > previous) begin
+        previous = edges[i];
+      end
+    end
+    return -1.0;
+  endfunction
+
+  // With gap at -1 the reset comes offset after psel rises, otherwise in the middle of that gap.
+  // Past the last gap the reset comes span after psel and past_end is set.
+  task automatic cut_table_write(input int word, input real offset, input int gap, input real span,
+                                 output real used, output logic ended_normally, output logic past_end);
+    logic [31:0] rdata;
+    logic        error;
+    logic        done;
+    real         middle;
+
+    check_write(12'h040, 32'(word), 1'b0);
+    check_write(12'h044, table_entries(2 * word, 1'b1), 1'b0);
+    past_end = 1'b0;
+    used = offset;
+    fork
+      apb(1'b1, 12'h048, table_entries(2 * word + 1, 1'b1), rdata, error, done);
+      begin
+        @(posedge psel);
+        if (gap >= 0) begin
+          middle = gap_middle($realtime, $realtime + span, gap);
+          past_end = middle < 0;
+          used = past_end ? span : middle - $realtime;
+        end
+        #(used);
+        rst_n = 1'b0;
+        #(16 * clk_period);
+        rst_n = 1'b1;
+      end
+    join
+    if (!done) begin
+      $display("ERROR cut table write to word %0d never ended", word);
+      errors++;
+    end
+    ended_normally = done && !error;
+    wait_clearing();
+  endtask
+
+  task automatic run_table_reset();
+    logic [63:0] shown [512];
+    int          case_of_word [512];
+    real         offsets [$];
+    logic        normal [$];
+    real         latency;
+    real         longest;
+    int          steps;
+    int          word;
+    real         offset;
+    logic        ended_normally;
+    logic        past_end;
+    int          normal_count;
+    int          stored;
+    int          lost;
+    int          garbled;
+    int          changed;
+    string       ending;
+
+    // Known contents
+    check_write(12'h040, 32'h0, 1'b0);
+    for (int w = 0; w < 512; w++) begin
+      check_write(12'h044, table_entries(2 * w, 1'b0), 1'b0);
+      check_write(12'h048, table_entries(2 * w + 1, 1'b0), 1'b0);
+    end
+    read_image(shown);
+    for (int w = 0; w < 512; w++) begin
+      if (shown[w] != word_image(w, 1'b0)) begin
+        $display("ERROR word %0d before the cuts shows %h, expected %h", w, shown[w], word_image(w, 1'b0));
+        errors++;
+      end
+    end
+
+    // Uncut writes of the same contents to words 0 to 7
+    longest = 0;
+    check_write(12'h040, 32'h0, 1'b0);
+    for (int w = 0; w < 8; w++) begin
+      check_write(12'h044, table_entries(2 * w, 1'b0), 1'b0);
+      timed_table_write(table_entries(2 * w + 1, 1'b0), latency);
+      if (latency > longest) begin
+        longest = latency;
+      end
+    end
+
+    // Cuts a quarter clk cycle apart up to the clk cycle in which pready comes, then one in
+    // every gap between clock edges up to a clk cycle after it. The gaps catch windows
+    // narrower than a quarter cycle, which open between a pclk edge and the next clk edge.
+    steps = 4 * int'($ceil(longest / clk_period));
+    for (int w = 0; w < 512; w++) begin
+      case_of_word[w] = -1;
+    end
+    past_end = 1'b0;
+    for (int k = 0; !past_end; k++) begin
+      word = 8 + 2 * k;
+      if (word > 511) begin
+        $display("ERROR cuts do not fit in the table");
+        errors++;
+        break;
+      end
+      case_of_word[word] = k;
+      if (k <= steps) begin
+        cut_table_write(word, k * clk_period / 4, -1, 0.0, offset, ended_normally, past_end);
+      end else begin
+        cut_table_write(word, 0.0, k - steps - 1, longest + clk_period, offset, ended_normally, past_end);
+      end
+      offsets.push_back(offset);
+      normal.push_back(ended_normally);
+    end
+
+    // Every word in one image
+    read_image(shown);
+    normal_count = 0;
+    stored = 0;
+    lost = 0;
+    garbled = 0;
+    changed = 0;
+    for (int w = 0; w < 512; w++) begin
+      int k;
+      k = case_of_word[w];
+      if (k < 0) begin
+        if (shown[w] != word_image(w, 1'b0)) begin
+          $display("ERROR word %0d changed: shows %h, expected %h", w, shown[w], word_image(w, 1'b0));
+          errors++;
+          changed++;
+        end
+        continue;
+      end
+      if (normal[k]) begin
+        normal_count++;
+      end
+      if (shown[w] == word_image(w, 1'b1)) begin
+        stored++;
+        continue;
+      end
+      if (normal[k]) begin
+        lost++;
+      end
+      if (shown[w] != word_image(w, 1'b0)) begin
+        garbled++;
+      end
+      if (normal[k] || shown[w] != word_image(w, 1'b0)) begin
+        ending = "with pslverr";
+        if (normal[k]) begin
+          ending = "normally";
+        end
+        $display("ERROR word %0d, reset %.3f ns after psel, write ended %s: shows %h, old %h, new %h",
+                 w, offsets[k], ending, shown[w],
+                 word_image(w, 1'b0), word_image(w, 1'b1));
+        errors++;
+      end
+    end
+    if (normal_count == 0 || normal_count == normal.size()) begin
+      $display("ERROR cuts did not give both endings (%0d of %0d ended normally)", normal_count, normal.size());
+      errors++;
+    end
+    $display("table_reset clk %.2f ns pclk %.2f ns: %0d cases, %0d ended normally, %0d with pslverr, %0d stored, %0d lost, %0d garbled, %0d other words changed (longest uncut write %.1f ns)",
+             clk_period, pclk_period, normal.size(), normal_count, normal.size() - normal_count,
+             stored, lost, garbled, changed, longest);
+  endtask
+
   initial begin
     string test;
     string path;
@@ -366,6 +675,8 @@ module top_tb;
     end
     if (test == "resets") begin
       run_resets();
+    end else if (test == "table_reset") begin
+      run_table_reset();
     end else begin
       if (!$value$plusargs("case=%s", path)) begin
         path = "cases/sum_saturation.txt";
