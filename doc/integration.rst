@@ -46,7 +46,8 @@ clock       functional       scan shift     source
 =========== ================ ============== ================================================
 
 The two clocks are asynchronous, and the block needs no phase relation
-between them. Both enter on the south edge. The ``min_clock_tree_path`` and
+between them. ``pclk`` may stop or change its frequency between transfers.
+Both enter on the south edge. The ``min_clock_tree_path`` and
 ``max_clock_tree_path`` tables of each Liberty view bracket the latency of
 every register of the block, the partitions' included, with the OCV derate
 and at least 10 ps outside, over the clock pin's transition (Liberty views).
@@ -85,13 +86,15 @@ Resets
 
 ``rst_n`` (core) and ``presetn`` (APB) are active low. They may be asserted
 asynchronously and released at any time and in any order, because each is
-synchronized inside the block. The minimum lengths are 16 ``clk`` cycles for
-``rst_n`` and 8 ``pclk`` cycles for ``presetn``, with both clocks running.
+synchronized inside the block. ``rst_n`` must be held low for 16 ``clk``
+cycles or 5 ``pclk`` cycles, whichever is longer, or for 16 ``clk`` cycles
+while ``pclk`` is stopped. ``presetn`` must be held low for 8 ``pclk`` cycles
+with both clocks running.
 
-After ``rst_n`` the block clears its memories for about 1,040 ``clk`` cycles,
-and ``prof*_tready`` stays low until then. An APB access while the core is in
-reset ends with ``pslverr``. In scan mode the reset synchronizers are
-bypassed, so both resets must be held high while shifting.
+After ``rst_n`` rises the block clears its memories for at most 1,040 ``clk``
+cycles, and ``prof*_tready`` stays low until then. An APB access while the
+core is in reset ends with ``pslverr``. In scan mode the reset synchronizers
+are bypassed, so both resets must be held high while shifting.
 
 The block's SDC bounds each reset with ``set_max_delay
 -ignore_clock_latency`` from its port (``rst_n`` 10 ns and ``presetn`` 20 ns
@@ -473,6 +476,10 @@ static IR drop                            partition 0.131%, top 0.176%         p
 clock slew at typical                     partition 96 ps, top 70 ps           partition 114 ps, top 76 ps
 port-register clock spread, slow          partition 0.293 ns, top 0.186 ns     partition 0.319 ns, top 0.430 ns
 ========================================= ==================================== ====================================
+
+The figure for four sweeps and the frame's other steps counts the cycles from
+a profile's first beat to its frame's last energy beat on one channel, with
+the energies taken at once.
 
 In the run of 3dff3fd flat timing on 0.1.4 is met in both modes at slow and
 fast. Setup at slow is +0.114 ns inside a partition and +0.592 ns in the top,

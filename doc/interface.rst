@@ -25,19 +25,21 @@ Each reset is released through a two-flop synchronizer in its own domain, and
 each partition synchronizes ``rst_n`` itself. In scan mode the synchronizers
 are bypassed.
 
-The minimum reset length is 16 ``clk`` cycles for ``rst_n`` and 8 ``pclk``
-cycles for ``presetn``. Both cover the two-flop synchronizers and the bridge
-handshake in the other domain (4 ``clk`` and 4 ``pclk`` cycles at most), with
-margin.
+``rst_n`` must be held low for 16 ``clk`` cycles or 5 ``pclk`` cycles,
+whichever is longer, and for 16 ``clk`` cycles while ``pclk`` is stopped.
+``presetn`` must be held low for 8 ``pclk`` cycles. These lengths let the
+bridge handshake return to idle in the other domain before the reset ends
+(Catskill-VSI specification, Top level, Resets).
 
 Core reset alone (``rst_n``)
    Every core register returns to its reset value, counters clear and any
    frame, image or result in progress is abandoned. After release the top
    clears the integration and image memories (768 cycles) and each partition
    clears its window banks and state memory and loads the identity into the
-   rotation memory (1,040 cycles). ``prof*_tready`` stays low during reset and
-   until the partition's clearing is done, ``res_tvalid`` stays low during
-   reset, and the first profile beat is accepted only once clearing ends.
+   rotation memory, which ends at most 1,040 cycles after ``rst_n`` rises.
+   ``prof*_tready`` stays low during reset and until the partition's clearing
+   is done, ``res_tvalid`` stays low during reset, and the first profile beat
+   is accepted only once clearing ends.
    After the clearing a partition discards beats up to and including the first
    ``tlast``, so it starts on a frame boundary. An APB access that reaches the
    core side while the core is in reset ends with ``pslverr`` high.
@@ -107,8 +109,8 @@ is 64 beats, one signed 32-bit amplitude per range cell in cell order, with
 ``tlast`` on beat 64. A profile whose ``tlast`` comes on another beat is
 dropped and counted in ``DROPPED<n>``, and the partition then discards beats up
 to and including the next ``tlast``. A dropped profile leaves no trace in the
-channel's state. A disabled channel accepts every beat and discards it, so the
-source is never held. While a channel is busy with a frame, ``tready`` is low
+channel's state. A disabled channel accepts every beat and discards it,
+except while it clears. While a channel is busy with a frame, ``tready`` is low
 until it can take the next profile.
 
 Result stream
@@ -138,11 +140,17 @@ APB
 
 APB3 with wait states and ``pslverr``. Every register is 32 bits in the
 ``clk`` domain, so every access takes a request and acknowledge handshake
-across the clocks and ``pready`` is low until it completes (about 4 ``clk``
-plus 4 ``pclk`` cycles). ``pslverr`` is high with ``pready`` when the address
-is not in the map, ``paddr[1:0]`` is not zero, or the core is in reset. A
-failed write changes nothing and a failed read returns zero. Writes to
-read-only registers are ignored without error.
+across the clocks and ``pready`` is low until it completes. An access ends at
+most 9 ``clk`` plus 8 ``pclk`` cycles after its setup phase begins, and a
+``TABLE_DATA_HI`` write at most 11 ``clk`` plus 8 ``pclk`` cycles, a write held
+by a back-projection excepted. An access that begins in the first 3 ``pclk``
+cycles after ``presetn`` rises can take up to 3 ``pclk`` cycles more.
+
+``pslverr`` is high with ``pready`` when the address is not in the map,
+``paddr[1:0]`` is not zero, or the core is in reset. A failed write changes
+nothing, except that a ``TABLE_DATA_HI`` write cut by a core reset may have
+been stored. A failed read returns zero. Writes to read-only registers are
+ignored without error.
 
 Registers
 ---------
@@ -184,11 +192,11 @@ and ``TABLE_DATA_HI`` read back the last values written.
 Channel configuration written over APB is sent to the partitions at once and
 takes effect at each partition's next frame. ``CONTROL`` enables and disables
 channels. A channel that is enabled clears its window, state and rotation
-memories (about 1,040 cycles) and the top clears that channel's 64 integration
-words, so its history starts afresh. The image memory and the other channels'
-integration are not touched. A channel that is disabled finishes nothing:
-its frame in progress is abandoned and its profiles are accepted and
-discarded.
+memories, which ends at most 1,040 cycles after the write, and the top clears
+that channel's 64 integration words, so its history starts afresh. The image
+memory and the other channels' integration are not touched. A channel that is
+disabled finishes nothing. Its frame in progress is abandoned, and once any
+clear has ended its profiles are accepted and discarded.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -211,8 +219,9 @@ The top starts an image when every enabled channel has delivered one frame of
 energies since the last image, when an enabled channel starts a second
 delivery, or when the frame timeout runs out, whichever is first. The timeout
 runs out ``FRAME_TIMEOUT + 1`` cycles of ``clk`` after the cycle in which the
-top takes the last energy beat of the first delivery since the last image.
-An enabled channel that has not delivered by then is counted in
+top takes the last energy beat of the first delivery since the last image or
+skipped image. A write to ``FRAME_TIMEOUT`` applies to a timeout already
+running. An enabled channel that has not delivered by then is counted in
 ``LATE<n>``, its previous integration is used, and all delivery marks clear.
 So one dropped profile costs one late count, and the next image is aligned
 again.

@@ -256,27 +256,30 @@ released through ``vsi_reset_sync`` in that domain. The top synchronizes
 so no reset release path runs between levels. In scan mode the synchronizer
 passes the port straight to the flops, so the tester controls the resets.
 
-=========== ==================== =============================
-reset       minimum length       at the functional period
-=========== ==================== =============================
-``rst_n``   16 ``clk`` cycles    160 ns
-``presetn`` 8 ``pclk`` cycles    160 ns
-=========== ==================== =============================
+=========== =============================================== =============================
+reset       minimum length                                  at the functional period
+=========== =============================================== =============================
+``rst_n``   the longer of 16 ``clk`` and 5 ``pclk`` cycles  160 ns
+``presetn`` 8 ``pclk`` cycles                               160 ns
+=========== =============================================== =============================
 
 Every flop that needs a reset clears on assertion, so the pipelines and the
 synchronizers need no minimum length of their own. The length is set by the
 bridge handshake, which runs in both domains and must be idle on both sides
 when the reset ends. At assertion a request or an acknowledge can be up in
-the other domain, and the four-phase handshake returns to idle within
-4 ``clk`` plus 4 ``pclk`` cycles (120 ns). Both minimums are 160 ns, which
-covers that with 40 ns to spare.
+the other domain. A core reset reaches the APB side through a synchronizer,
+and that side drops ``request`` up to 4 ``pclk`` cycles after the assertion,
+so ``rst_n`` is counted in ``pclk`` cycles as well. Both lengths are derived
+in the top level (Top level, Resets).
 
 What each reset must clear:
 
-* ``rst_n`` clears every core flop at the top and in the partitions, the core
-  half of the bridge and the register slices of the energy links. After
+* ``rst_n`` clears every core control flop at the top and in the partitions,
+  the core half of the bridge and the register slices of the energy links.
+  The range-index table keeps its contents, and the flops at its port take
+  the reset only at a clock edge (Top level, Resets). After
   release each partition clears its window banks and state memory and loads
-  the identity into ``V`` (about 1,040 cycles), and the top clears the
+  the identity into ``V`` (at most 1,040 cycles), and the top clears the
   integration and image memories (768 cycles). ``prof*_tready`` stays low
   until the clearing ends, and ingest then discards beats up to and including
   the first ``tlast``, so every frame starts from known memory. The top's and
@@ -318,7 +321,7 @@ The window keeps three guard bits because an entry of ``a V`` reaches the
 row's 2-norm, up to 8 times a sample. For a full-scale constant row the ideal
 leading entry is 32,760, and rounding can give 32,768, which would wrap to
 -8.0. Every write of ``B`` and every clean sample is therefore saturated to
-the signed 16-bit range.
+plus or minus 32,767.
 
 The band-pass recursion has a gain of about 21 at DC and 14 at 0.3 Hz with
 the reset coefficients, so a breathing component above about 0.57 would wrap
@@ -833,6 +836,10 @@ rule check                        both              PASS, layouts and abstracts 
 four-state simulation             both              no unknown control output         ``tests/xcheck/run.sh``      the same
 floorplan and scan-chain check    ``vsi_channel``   pass on the placed database       ``make ci``                  pass
 ================================= ================= ================================= ============================ ========================
+
+The figure for four sweeps and overhead counts the cycles from a profile's
+first beat to its frame's last energy beat on one channel, with the energies
+taken at once.
 
 Every survivor of the mutant draw at both levels is caught or proved
 equivalent (``runs/mutants_1.rst`` at four lanes, ``runs/mutants_2.rst`` and

@@ -185,16 +185,17 @@ Reset, clearing and enable
 
 ``rst_n`` is released through ``u_reset_sync``, two ``clk`` edges after it
 rises. Every control flop clears on assertion, so the partition needs
-``rst_n`` low for one ``clk`` cycle only. The block's minimum of 16 cycles
-covers this. A ``cfg_*`` write in the two cycles after ``rst_n`` rises meets
+``rst_n`` low for one ``clk`` cycle only, which the block's minimum length
+covers. A ``cfg_*`` write in the two cycles after ``rst_n`` rises meets
 the partition still in reset and is lost.
 
 After reset, the partition clears whatever ``enable`` is. Ingest writes zero
 into the 64 state words and, 8 cycles into the clear, pulses ``clear_start``
 to the engine, which clears its window banks and loads the identity into
-``V``. The clear ends when both are done, about 1,040 cycles after ``rst_n``
-rises. ``prof_tready`` stays low until then. Since ``enable`` resets to 0,
-the channel then accepts and discards every beat.
+``V``. The clear ends when both are done, at most 1,040 cycles after ``rst_n``
+rises or after the enabling write. ``prof_tready`` stays low until then.
+Since ``enable`` resets to 0, the channel then accepts and discards every
+beat.
 
 When ``enable`` rises, the partition clears in the same way, with
 ``prof_tready`` low from the edge of the write, and then discards beats up to
@@ -209,7 +210,9 @@ whether or not its beat was taken. This is the one exception to the stream
 rule. A frame cut short ends without ``eng_tlast``, so the top must restart
 its cell count for the channel when it enables it again. A beat accepted in the
 cycle of the write still counts as a profile beat (it may complete or drop a
-profile), and is then abandoned with the rest.
+profile), and is then abandoned with the rest. A falling ``enable`` during a
+clear takes effect when the clear ends, and ``prof_tready`` stays low until
+then.
 
 Port timing
 -----------

@@ -348,7 +348,8 @@ four sweeps and the other steps   12,500,000  2,632,122 (sum of the two above)
 fifteen sweeps and the others     12,500,000  8,331,354 (sum of the two above)
 ================================= =========== =========================================
 
-The pair budget is 800/``LANES`` cycles, rounded down.
+The last two figures count the cycles from ``frame_start`` until ``busy``
+falls. The pair budget is 800/``LANES`` cycles, rounded down.
 
 ``pair_cycles`` holds the longest interval between the first dot-product
 reads of consecutive pairs over all sweeps of the last frame, saturating at

@@ -90,8 +90,8 @@ timeout counter stops, and ``IMAGES`` counts up. The header carries the
 enabled channels (a snapshot of ``CONTROL``) and the late ones.
 
 If the previous result frame is still pending or being sent when an image
-becomes due, the image is skipped. All marks clear, ``IMAGES_DROPPED`` counts
-up, and neither ``LATE<n>`` nor ``IMAGES`` changes.
+becomes due, the image is skipped. All marks clear, the timeout counter stops,
+``IMAGES_DROPPED`` counts up, and neither ``LATE<n>`` nor ``IMAGES`` changes.
 
 Disabling a channel clears its mark and its beat count. If that leaves every
 enabled channel marked, the image starts (the CONTROL write completes it).
@@ -170,9 +170,10 @@ image started.
 
 The frame is pending from the image start, and the stream starts after the
 back-projection's done pulse. ``u_image`` is read ahead into a four-word
-buffer, so with ``res_tready`` held high the frame takes about 1,045 cycles.
-The frame stops being pending when its last beat is taken. ``STATUS[4]`` shows
-the pending state, and an image due during it is skipped as above.
+buffer, so with ``res_tready`` held high the frame takes 1,044 cycles from
+the header to the last beat. The frame stops being pending when its last beat
+is taken. ``STATUS[4]`` shows the pending state, and an image due during it is
+skipped as above.
 
 Registers and configuration
 ---------------------------
@@ -205,7 +206,10 @@ reset. Registers can be accessed during the clearing.
 When a ``CONTROL`` bit rises, ``top_integrate`` writes zeros to that
 channel's 64 words in ``u_integ`` before it takes another beat or starts an
 image. The image memory and the other channels are not touched, because the
-image may still be being sent and the other channels keep their history.
+image may still be being sent and the other channels keep their history. A
+channel whose bit rises while the back-projection runs is cleared when the
+back-projection ends, so an image that sums the channel reads its previous
+integration.
 
 APB bridge
 ----------
@@ -218,11 +222,25 @@ change while ``request`` is high, so they cross as qualified data.
 ``top_bridge`` synchronizes ``request`` with ``vsi_sync``, copies the fields,
 and performs the access in the next cycle unless the register unit holds it.
 It stores the read data and the error flag in response registers and raises
-``acknowledge``. The APB side synchronizes ``acknowledge``, takes the response
-and drives ``pready`` high for one cycle, with ``pslverr`` and, for a good
-read, ``prdata``. It drops ``request``, and the bridge drops ``acknowledge``
-when it sees that. A new access waits until the synchronized ``acknowledge``
-is low. An access takes about 4 ``clk`` plus 4 ``pclk`` cycles.
+``acknowledge`` at the edge that performs the access. The APB side
+synchronizes ``acknowledge``, takes the response and drives ``pready`` high
+for one cycle, with ``pslverr`` and, for a good read, ``prdata``. It drops
+``request``, and the bridge drops ``acknowledge`` when it sees that. A new
+access waits until the synchronized ``acknowledge`` is low.
+
+A ``TABLE_DATA_HI`` write is acknowledged two cycles later, once the word is
+in ``u_table``. The edge that performs the access stages it
+(``table_stage`` in ``top_registers``). The next edge drives the macro's port
+(``table_write``) only if the core reset is still released at that edge, and
+the macro takes the word at the edge after that. The bridge waits in its
+state ``SETTLE`` and raises ``acknowledge`` at that same edge.
+
+A synchronized signal is seen two or three edges of the receiving clock after
+it changes. An access whose handshake starts idle therefore ends within
+5 ``clk`` plus 6 ``pclk`` cycles of the start of its setup phase. One that
+follows another at once can wait up to 4 ``clk`` plus 2 ``pclk`` cycles more
+for the previous ``acknowledge`` to fall, which gives the bound in the
+interface note (Catskill-VSI interface, APB).
 
 ``pslverr`` is set for an address outside the map, for ``paddr[1:0]`` not
 zero, and when the core is in reset. The core side drives ``core_active``, a
@@ -243,10 +261,13 @@ Core reset alone (``rst_n``)
    Every core flop with a reset clears at once, including ``acknowledge`` and
    ``core_active``. An access that has not yet been acknowledged ends with
    ``pslverr`` once the APB side sees ``core_active`` low, and ``request``
-   falls. An access that the core side had already completed may end
-   normally. Its write is then undone by the reset, except a table write,
-   which stays in the memory. After release the top clears its memories as
-   above.
+   falls. An access that the core side had already acknowledged may end
+   normally, and a register write is then undone by the reset. A
+   ``TABLE_DATA_HI`` write whose access ends normally is in the table. One
+   whose access ends with ``pslverr`` because of the reset may have been
+   stored, and nothing else in the table changes. After release the top
+   clears its other memories as above. The table is the only memory whose
+   contents outlive a core reset.
 
 APB reset alone (``presetn``)
    ``pready``, ``pslverr``, ``prdata`` and ``request`` clear at once. If the
@@ -261,21 +282,35 @@ APB reset alone (``presetn``)
 Both resets together
    As the core reset alone. Both sides of the handshake start idle.
 
-The minimum lengths are 16 ``clk`` cycles (160 ns) for ``rst_n`` and 8
-``pclk`` cycles (160 ns) for ``presetn``. They follow from the handshake:
+The flops that drive the port of ``u_table`` (``table_write`` and the write
+address and data in ``top_registers``, ``table_read`` and the read address in
+``top_backproject``) have no asynchronous reset, and the two strobes take the
+core reset as data. An asserting core reset therefore changes the macro's
+inputs only at a clock edge.
+
+The minimum lengths are the longer of 16 ``clk`` and 5 ``pclk`` cycles for
+``rst_n`` (16 ``clk`` cycles while ``pclk`` is stopped) and 8 ``pclk`` cycles
+for ``presetn``, 160 ns each at the functional periods. They follow from the
+handshake:
 
 * Core reset. ``core_active`` stays low for the reset plus the two-flop
-  release, at least 180 ns. The APB side sees it within three ``pclk`` edges
-  and drops ``request`` at the next, at most 80 ns after the reset is asserted.
-  The bridge's own synchronizer is held in reset and samples ``request``
-  again only after release, when ``request`` has been low for at least 80 ns.
-  No stale request can therefore be served.
+  release, at least 5 ``pclk`` plus 2 ``clk`` cycles, so the APB side always
+  sees it. It sees it within three ``pclk`` edges and drops ``request`` at the
+  next, so ``request`` is low at most 4 ``pclk`` cycles after the reset is
+  asserted. The bridge's own synchronizer is held in reset and samples
+  ``request`` again only at the third ``clk`` edge after ``rst_n`` rises, by
+  which time ``request`` has been low for at least one ``pclk`` cycle. No
+  stale request can therefore be served. While ``pclk`` is stopped no access
+  is in progress and ``request`` is already low. At the functional periods
+  ``request`` is low within 80 ns and the 16 ``clk`` cycles bind.
 * APB reset. ``request`` falls at once. The bridge sees it within three
-  ``clk`` edges, finishes an access already started in one more, and drops
-  ``acknowledge`` in the next, within about 50 ns. The APB side's
-  synchronizers sample ``acknowledge`` only after release, at least 160 ns
-  later, so they find it low. A new request comes at least 200 ns after the
-  old one fell, long enough for the bridge to have seen it low.
+  ``clk`` edges and has dropped ``acknowledge`` by the fourth (40 ns). A
+  ``TABLE_DATA_HI`` write that the bridge has already performed reaches the
+  table whether or not ``acknowledge`` rises. The APB side's
+  synchronizers sample ``acknowledge`` only after release, at least 10
+  ``pclk`` cycles (200 ns) after the reset is asserted, so at the functional
+  periods they find it low. A new request comes at least 12 ``pclk`` cycles
+  after the old one fell, long enough for the bridge to have seen it low.
 
 Verification
 ------------
@@ -295,6 +330,7 @@ run                     contents
 ``sum_saturation``      pixel 5 summing four channels at ``0x4000_0000`` and then at ``0xFFFF_FFFF`` (both saturate), two partial pixels
 ``alignment``           all delivered, timeout with one late channel, a second delivery, a skipped image with the stream held, re-enable clearing one channel, disable completing an image, register reads and error addresses
 ``resets``              accesses while the core is in reset, then APB reset, core reset and both, asserted 0 to 13 ``pclk`` cycles into a write, each at minimum length, with an access in the first cycle after release
+``table_reset``         a ``TABLE_DATA_HI`` write cut by a core reset of minimum length at every quarter ``clk`` cycle from its setup phase to its ``pready`` and between every pair of clock edges, at ``clk``/``pclk`` of 10/20, 17.7/20.2, 10/40 and 20/20 ns, each cut to a word of its own. One image then shows every word: a write that ended normally must be stored, one that ended with ``pslverr`` must show the old or the new word, and no other word may change
 ======================= ==========================================================================================
 
 The result frames are compared beat by beat with the model. The unit bench

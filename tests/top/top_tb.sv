@@ -525,7 +525,7 @@ module top_tb;
         end
         #(used);
         rst_n = 1'b0;
-        #(16 * clk_period);
+        #(16 * clk_period > 5 * pclk_period ? 16 * clk_period : 5 * pclk_period);
         rst_n = 1'b1;
       end
     join

@@ -172,7 +172,7 @@ run of 1c5029f on 0.1.3 (`runs/three_lanes_3.rst`, `signoff_vsi_channel_9` and
 | core clock, setup, slow corner with OCV | 100 MHz, slack >= 0 | partition +0.114 ns, top +0.358 ns | partition +0.129 ns, top +0.438 ns |
 | hold, slow and fast | slack >= 0 | partition +0.029 ns, top +0.073 ns | partition +0.041 ns, top +0.083 ns |
 | column pair | `pair_cycles * lanes <= 800` | 257 x 3 = 771 | 257 x 3 = 771 |
-| frame | `4 * sweep + overhead <= 12,500,000` | 4 x 518,112 + 560,884 = 2,633,332 | 2,633,332 |
+| frame, from a profile's first beat to its frame's last energy beat on one channel, energies taken at once | `4 * sweep + overhead <= 12,500,000` | 4 x 518,112 + 560,884 = 2,633,332 cycles | 2,633,332 cycles |
 | die area, partition | at most 2,420,000 um2 | 1680.00 x 1421.70 um, 2,388,456 um2 | the same |
 | die area, block | at most 12,450,000 um2, about 5:1 | 7813.44 x 1576.26 um (4.96:1), 12,316,013 um2 | the same |
 | channels between partitions | at most 30 um | 20.16 um | 20.16 um |
