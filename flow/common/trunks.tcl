@@ -391,6 +391,47 @@ proc vsi_trunks::block_lower_layers {trunks margin} {
     }
   }
   utl::info FLW 972 "trunks first: Metal2 and Metal3 blocked outside [llength $windows] pin windows ([llength $made] obstructions)"
+  return [concat $made [partition_pin_columns $trunks]]
+}
+
+# A partition's clock pin sits on Metal4 between other pins at twice the track pitch. A trunk that
+# reaches it along the track beside its column leaves the neighbouring pin no legal access, and the
+# main route then ends with a Metal4 spacing violation there. Metal4 beside the pin's column is
+# blocked for 5 um outside the partition's edge, so the trunk arrives straight along the column.
+proc vsi_trunks::partition_pin_columns {trunks} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set clearance [expr {round(0.3 * $units)}]
+  set side [expr {round(0.7 * $units)}]
+  set reach [expr {round(5.0 * $units)}]
+  set layer [[ord::get_db_tech] findLayer Metal4]
+  set made {}
+  foreach net $trunks {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set outline [$inst getBBox]
+      set pin [$iterm getBBox]
+      if {[$pin yMin] == [$outline yMin]} {
+        set low [expr {[$pin yMin] - $reach}]
+        set high [$pin yMax]
+      } elseif {[$pin yMax] == [$outline yMax]} {
+        set low [$pin yMin]
+        set high [expr {[$pin yMax] + $reach}]
+      } else {
+        utl::error FLW 980 "trunks first: [$inst getName]/[[$iterm getMTerm] getName] is not on the south or north edge"
+      }
+      lappend made [odb::dbObstruction_create $block $layer \
+        [expr {[$pin xMin] - $clearance - $side}] $low [expr {[$pin xMin] - $clearance}] $high]
+      lappend made [odb::dbObstruction_create $block $layer \
+        [expr {[$pin xMax] + $clearance}] $low [expr {[$pin xMax] + $clearance + $side}] $high]
+    }
+  }
+  if {[llength $made] > 0} {
+    utl::info FLW 981 "trunks first: Metal4 blocked beside [expr {[llength $made] / 2}] partition clock pins"
+  }
   return $made
 }
 
