@@ -617,9 +617,16 @@ Clock trunks
 ------------
 
 Clock trunk nets, meaning every level above the last buffer before the
-flops, are routed on Metal4 and Metal5 only. A trunk pin is on Metal1, so each
-trunk net needs a straight via stack from every pin to Metal4, and the flow
-makes room for it:
+flops, are routed on Metal4 and Metal5 only. The flow and the rule check trace
+the clock nets from the clock ports through buffers, inverters and clock
+gates (``CLK`` to ``GCLK``). A net that drives a flop, latch or SRAM clock pin
+is a leaf. Every other clock net is a trunk, so a net whose loads are only
+clock gates, partition clock pins, buffers or inverters is a trunk: in each
+partition the four nets into the clock gates of ``chan_engine``,
+``chan_bandpass`` and ``chan_ingest``, and at the top the nets into the four
+partitions' ``clk`` pins, above each partition's own tree. A trunk pin is on
+Metal1, so each trunk net needs a straight via stack from every pin to
+Metal4, and the flow makes room for it:
 
 * After the tree is built, every cell with a pin on a trunk net (the tree's
   buffers and the clock gates that drive one) that lies under a Metal4 strap
@@ -631,9 +638,12 @@ makes room for it:
 * In a session of its own after global routing, the trunks are routed before
   any other net. Metal2 and Metal3 are blocked everywhere except in a window
   of 0.7 um around each trunk pin, so that a trunk can leave a pin only by a
-  stack. A second pass routes again any trunk that still has Metal2 or Metal3
-  more than 0.5 um from its own pins, where the windows of two nets' pins run
-  together.
+  stack. A partition's ``clk`` pin is on Metal4 between two other pins at
+  twice the track pitch, so Metal4 beside its column is blocked for 5 um
+  outside the partition and the trunk reaches it straight, leaving the
+  neighbouring pins their own columns. A second pass routes again any trunk
+  that still has Metal2 or Metal3 more than 0.5 um from its own pins, where
+  the windows of two nets' pins run together.
 * The main detailed route holds the trunks fixed. The ECO's repairs do not
   buffer a trunk net, and they do not resize or move an existing trunk cell.
   The clock gates on trunk nets are not marked dont-touch, so that their
