@@ -58,15 +58,16 @@ of the SDC count from the mean clock arrival at the block's registers instead.
 ========= ========== ==================== ==================== ====================
 clock     edge       slow (ns)            typical (ns)         fast (ns)
 ========= ========== ==================== ==================== ====================
-``clk``   rise       1.699 to 5.905       1.080 to 3.871       0.746 to 2.768
-``pclk``  rise       0.535 to 0.654       0.333 to 0.425       0.218 to 0.300
+``clk``   rise       1.709 to 5.763       1.094 to 3.768       0.760 to 2.694
+``pclk``  rise       0.558 to 0.708       0.349 to 0.460       0.232 to 0.323
 ========= ========== ==================== ==================== ====================
 
-These are the 1.2.1 views' figures on 0.1.4 as a chip's timer reads them, with
-the clock pin driven by ``sg13g2_buf_4`` (``make timing-model``,
-``runs/views_2.rst``). The registers' own latencies there are 1.717 to
-5.860 ns for ``clk`` and 0.549 to 0.641 ns for ``pclk`` at slow. The 1.2
-views gave 1.701 to 5.870 ns and 0.536 to 0.651 ns (``runs/library_1.rst``).
+These are the 1.2.2 views' figures on 0.1.4 as a chip's timer reads them, with
+the clock pin driven by ``sg13g2_buf_4`` (``make timing-model`` in the run of
+c5b14ec, ``runs/signoff_6.rst``). The registers' own latencies there are
+1.728 to 5.715 ns for ``clk`` and 0.573 to 0.696 ns for ``pclk`` at slow. The
+1.2.1 views gave 1.699 to 5.905 ns and 0.535 to 0.654 ns
+(``runs/views_2.rst``).
 
 ============================== ========= ============ ============
 interface                      clock     input delay  output delay
@@ -172,7 +173,8 @@ Hand-off views
 ==============
 
 ``make handoff`` writes these files into ``build/handoff/vsi_top``. The
-views are those of release 1.2.1, written from the databases of release 1.2.
+views are those of release 1.2.2, written from its databases in the same
+way as release 1.2.1's.
 The checks run as ``make timing-model``, ``make view-pairs``, ``make
 antenna-check``, ``make antenna-proof`` and ``make chip-trial``.
 
@@ -263,7 +265,7 @@ transition between 0.05 and 0.35 ns at every corner, and no data pin may see
 an edge slower than 0.5 ns. The SDC's driver gives 0.110 to 0.303 ns at
 ``clk`` and 0.062 to 0.169 ns at ``pclk``. The view lumps each port net into
 its pin capacitance, while the block sees the driver on the routed net, so the
-two differ at the SDC's drivers by up to 40 ps. Each table is moved as a whole,
+two differ at the SDC's drivers by up to 42 ps. Each table is moved as a whole,
 only the pessimistic way, until it reads no better than the block at the edges
 that the SDC's drivers give at the view's pins. The check arcs carry a further
 10 ps and the clock-tree figures lie 10 ps outside the registers' latencies.
@@ -271,9 +273,12 @@ that the SDC's drivers give at the view's pins. The check arcs carry a further
 Checked at every port, edge and clock, in both modes at slow, typical and
 fast, with the pair read in both orders and at the SDC's drivers and both
 boundaries (fastest data edge with slowest clock edge, slowest data edge with
-fastest clock edge), the 1.2.1 views read at least 1 ps less slack than the
-flat block and at most 48 ps less (``runs/views_2.rst``). The clock-tree
-figures lie 10 to 49 ps outside the registers' latencies. The 1.2 views,
+fastest clock edge), the 1.2.2 views read at least 1 ps less slack than the
+flat block and at most 50 ps less (``runs/signoff_6.rst``). The clock-tree
+figures lie 10 to 51 ps outside the registers' latencies, and the check's
+bracket of 50 ps is missed by up to 0.97 ps on the pessimistic side at slow
+(``clk`` minimum at both boundaries, ``clk`` falling maximum at the SDC's
+driver). The 1.2.1 views were 10 to 49 ps outside. The 1.2 views,
 whose check arcs hold for the SDC's edges only, read up to 0.221 ns
 optimistic at a 0.5 ns data edge with a 0.05 ns clock edge. The fast corner
 pairs the cells' 1.32 V, -40 C view with the SRAMs' 1.32 V, -55 C view, the
@@ -307,9 +312,10 @@ The checkers read these figures differently:
 ``make antenna-proof`` places the LEF in a die, hangs a Metal2 wire on two
 input pins, one at 80% and one at 125% of the length that these figures
 allow, streams the chip with the block's GDS and runs the kit's deck. The deck
-flags the long wire at ``scan_mode`` (ratio 247.19, 246.33 from the figures)
-and not the short one at ``pwrite``. The proof runs on a layout of its own,
-not on the routed trial below.
+flags the long wire at ``scan_in[13]`` (ratio 241.39, 240.20 from the
+figures) and not the short one at ``paddr[0]`` (166.80 from the figures) in
+the run of c5b14ec. The proof runs on a layout of its own, not on the routed
+trial below.
 
 Partition views and Liberty revision
 ------------------------------------
@@ -419,19 +425,33 @@ the routing repeats exactly.
 run                            tracks met   nets       block pins  DRC   time
                                             across     connected
 ============================== ============ ========== =========== ===== =======
-hand-off LEF                   751 of 751   751        303 of 303  0     46 s
-track 375 closed at x 3900 um  751 of 751   748        303 of 303  0     53 s
+hand-off LEF                   751 of 751   751        303 of 303  0     79 s
+track 375 closed at x 3900 um  751 of 751   748        303 of 303  0     80 s
 origin y on the 2.1 um grid    751 of 751   631        303 of 303  0     91 s
 ============================== ============ ========== =========== ===== =======
 
-The first two rows are the trial in the sign-off run of 3a2440e
-(``runs/views_2.rst``), 99 s for the whole target. With track 375 closed the
+The first two rows are the trial in the sign-off run of c5b14ec
+(``runs/signoff_6.rst``), 161 s for the whole target. With track 375 closed the
 router also takes the nets of tracks 374 and 376 around the block, so the run
 names all three. The last row was a probe by hand, with the block at (50.40,
 50.40) um, and is not part of the target.
 
 Status and limits
 =================
+
+Release 1.2.2 (commit c5b14ec, tagged ``v1.2.2``) changes the top's RTL at
+the range-index table, so that a ``TABLE_DATA_HI`` write whose access ends
+normally survives a core reset, and routes the nets into the partitions'
+clock gates and clock pins as clock trunks. Both levels were laid out again.
+One ``make signoff`` from a fresh clone of c5b14ec rebuilt both levels and
+ended ``SIGNOFF PASS`` at both (``signoff_vsi_channel_12``,
+``signoff_vsi_top_12``, ``runs/signoff_6.rst``). The ports, outline, pins,
+clocks, modes and constraints are those of 1.2.1. A ``TABLE_DATA_HI`` write
+takes two ``clk`` cycles longer than before (Catskill-VSI interface, APB).
+The release runs on its databases pass with nothing open
+(``release_vsi_channel_8``, ``release_vsi_top_7``). Every own check passes
+except the view check, whose clock-tree bracket the ``clk`` figures of the
+slow views miss by up to 0.97 ps on the pessimistic side (Liberty views).
 
 Release 1.2.1 (commit 3a2440e, tagged ``v1.2.1``) is the views' release. It
 changes the hand-off views of ``vsi_top``, both levels' hand-off LEF and
@@ -521,7 +541,7 @@ These points are left to the chip or were not checked:
   corners of that range. Between the table points they interpolate, and a
   load beyond the writer's last index (0.3 pF) is extrapolated. Their
   clock-to-output tables carry no OCV margin beyond the chip's derate.
-* The 1.2 and 1.2.1 views hold for the kit's standard-cell Liberty 0.1.4,
+* The 1.2, 1.2.1 and 1.2.2 views hold for the kit's standard-cell Liberty 0.1.4,
   those of 1.1 for the platform's 0.1.3 (above).
 
 Each partition has about twice the cells of the statement of work's estimate,

@@ -821,31 +821,32 @@ Our own scripts cover what it does not:
 Results
 -------
 
-Release 1.2 (commit 3dff3fd, the standard cells on the kit's Liberty 0.1.4) is
-judged by its sign-off run (``runs/library_1.rst``): both levels rebuilt from
-a clean checkout, their whole sign-off runs and our own scripts. Release 1.1
-(commit 1c5029f, on the platform's Liberty 0.1.3) was judged by its own run
-(``runs/three_lanes_3.rst``); its figures stand beside.
+Release 1.2.2 (commit c5b14ec) is judged by its sign-off run
+(``runs/signoff_6.rst``): both levels rebuilt from a clean checkout, their
+whole sign-off runs and our own scripts. Release 1.2 (commit 3dff3fd, the
+first on the kit's Liberty 0.1.4) was judged by its own run
+(``runs/library_1.rst``), and its figures stand beside.
 
-================================= ================= ================================= ============================ ========================
-check                             level             result at 1.2                     1.2 run                      1.1 (``_9`` runs)
-================================= ================= ================================= ============================ ========================
-whole sign-off                    ``vsi_channel``   ``SIGNOFF PASS``, 29 checks       ``signoff_vsi_channel_10``   ``SIGNOFF PASS``
-whole sign-off                    ``vsi_top``       ``SIGNOFF PASS``, 30 checks       ``signoff_vsi_top_10``       ``SIGNOFF PASS``
-setup, slow with OCV              ``vsi_channel``   +0.114 ns                         ``signoff_vsi_channel_10``   +0.129 ns
-setup, slow with OCV              ``vsi_top``       +0.358 ns                         ``signoff_vsi_top_10``       +0.438 ns
-hold, fast                        ``vsi_channel``   +0.029 ns                         ``signoff_vsi_channel_10``   +0.041 ns
-hold, fast                        ``vsi_top``       +0.073 ns                         ``signoff_vsi_top_10``       +0.083 ns
-``pair_cycles * lanes``           ``vsi_channel``   257 x 3 = 771, at most 800        ``signoff_vsi_channel_10``   257 x 3 = 771
-four sweeps and overhead          ``vsi_channel``   2,633,332 cycles                  ``signoff_vsi_channel_10``   2,633,332 cycles
-coverage, lines and branches      ``vsi_channel``   99.2% and 98.1%                   ``signoff_vsi_channel_10``   99.2% and 98.1%
-coverage, lines and branches      ``vsi_top``       99.7% and 98.4%                   ``signoff_vsi_top_10``       99.7% and 98.4%
-flat timing across the hierarchy  block             met, func and shift, slow, fast   ``make flat-timing``         met
-scan shift simulation             both              every chain shifts, both netlists ``make scan-shift``          every chain shifts
-rule check                        both              PASS, layouts and abstracts       ``make rules-check``         PASS
-four-state simulation             both              no unknown control output         ``tests/xcheck/run.sh``      the same
-floorplan and scan-chain check    ``vsi_channel``   pass on the placed database       ``make ci``                  pass
-================================= ================= ================================= ============================ ========================
+================================ =============== ================================= ========================== ==================
+check                            level           result at 1.2.2                   1.2.2 run                  1.2 (``_10`` runs)
+================================ =============== ================================= ========================== ==================
+whole sign-off                   ``vsi_channel`` ``SIGNOFF PASS``, 29 checks       ``signoff_vsi_channel_12`` ``SIGNOFF PASS``
+whole sign-off                   ``vsi_top``     ``SIGNOFF PASS``, 30 checks       ``signoff_vsi_top_12``     ``SIGNOFF PASS``
+setup, slow with OCV             ``vsi_channel`` +0.083 ns                         ``signoff_vsi_channel_12`` +0.114 ns
+setup, slow with OCV             ``vsi_top``     +0.308 ns                         ``signoff_vsi_top_12``     +0.358 ns
+hold, fast                       ``vsi_channel`` +0.032 ns                         ``signoff_vsi_channel_12`` +0.029 ns
+hold, fast                       ``vsi_top``     +0.055 ns                         ``signoff_vsi_top_12``     +0.073 ns
+``pair_cycles * lanes``          ``vsi_channel`` 257 x 3 = 771, at most 800        ``signoff_vsi_channel_12`` 257 x 3 = 771
+four sweeps and overhead         ``vsi_channel`` 2,633,332 cycles                  ``signoff_vsi_channel_12`` 2,633,332 cycles
+coverage, lines and branches     ``vsi_channel`` 99.2% and 98.1%                   ``signoff_vsi_channel_12`` 99.2% and 98.1%
+coverage, lines and branches     ``vsi_top``     99.5% and 98.3%                   ``signoff_vsi_top_12``     99.7% and 98.4%
+flat timing across the hierarchy block           met, func and shift, slow, fast   ``make flat-timing``       met
+scan shift simulation            both            every chain shifts, both netlists ``make scan-shift``        every chain shifts
+rule check                       both            PASS, layouts and abstracts       ``make rules-check``       PASS
+table port check                 ``vsi_top``     PASS, RTL and final netlist       ``make table-port``        not run
+four-state simulation            both            no unknown control output         ``tests/xcheck/run.sh``    the same
+floorplan and scan-chain check   ``vsi_channel`` pass on the placed database       ``make ci``                pass
+================================ =============== ================================= ========================== ==================
 
 The figure for four sweeps and overhead counts the cycles from a profile's
 first beat to its frame's last energy beat on one channel, with the energies
@@ -853,9 +854,11 @@ taken at once.
 
 Every survivor of the mutant draw at both levels is caught or proved
 equivalent (``runs/mutants_1.rst`` at four lanes, ``runs/mutants_2.rst`` and
-``runs/three_lanes_3.rst`` at three; the RTL of 1.2 is that of 1.1). The kit's
-extra DRC rules were not run. The detailed route over the top's delivered
-LEF with a net on every reserved track passes in the chip trial of release
-1.2.1 (``make chip-trial``, ``runs/views_2.rst``). The partition bench's three
-runs take 64.6 s against the 40 s asked for (``signoff_vsi_channel_10``; 70.0 s
-in ``signoff_vsi_channel_9``).
+``runs/three_lanes_3.rst`` at three, ``runs/signoff_6.rst`` for the draw of
+1.2.2). The kit's extra DRC rules were not run. The detailed route over the
+top's delivered LEF with a net on every reserved track passes in the chip
+trial (``make chip-trial``). The view check (``make timing-model``) misses
+its clock-tree bracket of 50 ps by up to 0.97 ps on the pessimistic side at
+1.2.2 (``runs/signoff_6.rst``). The partition bench's three runs take 57.4 s
+against the 40 s asked for (``signoff_vsi_channel_12``; 64.6 s in
+``signoff_vsi_channel_10``).

@@ -98,3 +98,9 @@ antenna_proof_3a2440e,2026-12-26,3a2440e,vsi_top,antenna,,,,,,,,,make antenna-pr
 chip_trial_3a2440e,2026-12-26,3a2440e,vsi_top,route,,,,0,0,,,,make chip-trial in the run of signoff_vsi_top_11: 751 of 751 reserved tracks counted; 751 nets across the block; 303 of 303 pins connected; no violation; track 375 closed fails naming track_375 (and 374 and 376); 99 s
 release_vsi_channel_7,2026-12-26,3a2440e,vsi_channel,signoff,0.114,0.000,0.029,,0,726992,43855,57.8,signoff run --release on the databases of signoff_vsi_channel_11 after --record; SIGNOFF PASS 30 checks; nothing open
 release_vsi_top_6,2026-12-26,3a2440e,vsi_top,signoff,0.358,0.000,0.073,,0,384165,23882,86.0,signoff run --release on the databases of signoff_vsi_top_11 after --record; SIGNOFF PASS 31 checks; nothing open
+layout_f6b8cdf,2026-12-27,f6b8cdf,vsi_top,route,,,,,1,,,,make signoff from a fresh clone of f6b8cdf (new trunk trace without the Metal4 block beside partition clock pins): SIGNOFF PASS at both levels but the router kept one Metal4 spacing violation at u_chan2/scan_en against the trunk into u_chan2/clk through the main route and both ECO passes; superseded by the run of c5b14ec
+signoff_vsi_channel_12,2026-12-27,c5b14ec,vsi_channel,signoff,0.083,0.000,0.032,,0,727037,43858,57.8,release 1.2.2 sign-off run: one uninterrupted make signoff from a fresh clone; SIGNOFF PASS 29 checks; 459 trunk nets (455 by the old trace) none below Metal4
+signoff_vsi_top_12,2026-12-27,c5b14ec,vsi_top,signoff,0.308,0.000,0.055,,0,384027,23796,86.0,release 1.2.2 sign-off run: SIGNOFF PASS 30 checks; 289 trunk nets (285 by the old trace) none below Metal4; own checks pass except make timing-model (30 clock-tree figures at slow up to 50.97 ps outside the registers against the 50 ps bracket; pessimistic side)
+release_vsi_channel_8,2026-12-27,c5b14ec,vsi_channel,signoff,0.083,0.000,0.032,,0,727037,43858,57.8,signoff run --release on the databases of signoff_vsi_channel_12 after --record; SIGNOFF PASS 30 checks; nothing open
+release_vsi_top_7,2026-12-27,c5b14ec,vsi_top,signoff,0.308,0.000,0.055,,0,384027,23796,86.0,signoff run --release on the databases of signoff_vsi_top_12 after --record; SIGNOFF PASS 31 checks; nothing open
+table_reset_1,2026-12-27,c5b14ec,vsi_top,rtl,,,,,,,,,tests/top/run.sh +test=table_reset at clk/pclk 10/20 17.7/20.2 10/40 20/20 ns: PASS with 0 lost writes (FAIL on the RTL of f479972 with 2 4 2 and 7 lost); table port check PASS on RTL and final netlist with its plant

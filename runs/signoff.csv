@@ -3,33 +3,33 @@ vsi_channel,bench_frame_overhead_cycles,560884
 vsi_channel,bench_lanes,3
 vsi_channel,bench_pair_cycles,257
 vsi_channel,bench_sweep_cycles,518112
-vsi_channel,cell_area_um2,726992
+vsi_channel,cell_area_um2,727037
 vsi_channel,core_area_um2,2.32145e+06
 vsi_channel,die_area_um2,2.38846e+06
-vsi_channel,excepted_endpoints,1466
+vsi_channel,excepted_endpoints,1456
 vsi_channel,exceptions,8
 vsi_channel,four_sweep_frame_cycles,2.63333e+06
-vsi_channel,hold_slack_ns,0.028596
+vsi_channel,hold_slack_ns,0.031684
 vsi_channel,max_delays_ns,25
 vsi_channel,outline_die_area_um2,2.38846e+06
 vsi_channel,pair_lane_cycles,771
 vsi_channel,period_ns,10
-vsi_channel,power_mw,39.8734
-vsi_channel,setup_slack_ns,0.114187
+vsi_channel,power_mw,39.8805
+vsi_channel,setup_slack_ns,0.083258
 vsi_channel,synth_cells,38924
-vsi_channel,timed_endpoints,23174
-vsi_channel,wire_length_um,1.94582e+06
-vsi_top,cell_area_um2,384165
+vsi_channel,timed_endpoints,23169
+vsi_channel,wire_length_um,1.94554e+06
+vsi_top,cell_area_um2,384027
 vsi_top,core_area_um2,1.19616e+07
 vsi_top,die_area_um2,1.2316e+07
-vsi_top,excepted_endpoints,1868
+vsi_top,excepted_endpoints,1870
 vsi_top,exceptions,20
-vsi_top,hold_slack_ns,0.073243
+vsi_top,hold_slack_ns,0.055111
 vsi_top,max_delays_ns,30
 vsi_top,outline_die_area_um2,1.2316e+07
 vsi_top,period_ns,10
-vsi_top,power_mw,186.193
-vsi_top,setup_slack_ns,0.358027
-vsi_top,synth_cells,17778
-vsi_top,timed_endpoints,13407
-vsi_top,wire_length_um,1.74956e+06
+vsi_top,power_mw,186.461
+vsi_top,setup_slack_ns,0.30806
+vsi_top,synth_cells,17678
+vsi_top,timed_endpoints,13413
+vsi_top,wire_length_um,1.76004e+06

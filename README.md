@@ -10,6 +10,41 @@ It is built in IHP SG13G2 at 100 MHz with OpenROAD-flow-scripts and our own Tcl
 hooks: four identical hardened channel partitions (`vsi_channel`) and a top
 level (`vsi_top`), 19 SRAM macros.
 
+## Release 1.2.2
+
+Release 1.2.2 is commit c5b14ec (tagged `v1.2.2`). It changes the top's RTL
+at the range-index table and the clock-trunk trace of both levels, and both
+levels are laid out again from the RTL:
+
+- A `TABLE_DATA_HI` write whose APB access ends normally is in the table
+  after a core reset. The flops at the port of `u_table` have no asynchronous
+  reset, so an asserting `rst_n` changes the macro's inputs only at a clock
+  edge, and the bridge acknowledges a table write at the edge where the macro
+  takes it (`runs/table_reset_1.rst`).
+- The trunk trace of the flow and of the rule check passes through clock
+  gates and the partitions' clock pins, so the nets into the partition's four
+  clock gates and into the four partitions' `clk` pins are trunks, routed and
+  checked on Metal4 and Metal5 (`runs/clock_trunks_2.rst`).
+- The documents give `rst_n`'s minimum as the longer of 16 `clk` and 5 `pclk`
+  cycles, and bound the clear, an APB access and the result frame.
+
+One `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of c5b14ec with
+an empty `build/` rebuilt both levels to GDS without a stop and ended
+`SIGNOFF PASS` at both (`signoff_vsi_channel_12`, `signoff_vsi_top_12`).
+The release runs on its databases pass with nothing open
+(`release_vsi_channel_8`, 30 checks, and `release_vsi_top_7`, 31 checks). Every
+own check of that run passes except the view check `make timing-model`: the
+`clk` clock-tree figures of both slow views lie up to 50.97 ps outside the
+registers' latencies, against the check's bracket of 50 ps, on the
+pessimistic side (30 figures, `runs/signoff_6.rst`). Release 1.2.1's views
+were up to 49 ps outside. The bracket was kept, so this is a listed miss.
+No metal-only ECO or patch was used. The ECO passes are part of the flow
+and ran inside that run.
+
+<img src="runs/vsi_top_routed.png" width="800" alt="routed vsi_top of the release 1.2.2 sign-off run of c5b14ec: four three-lane partitions side by side, the top's logic and three SRAMs in the centre column, the south pins beside u_image">
+
+<img src="runs/vsi_channel_routed.png" width="500" alt="routed vsi_channel from the eco database of the release 1.2.2 sign-off run of c5b14ec: the SRAM column on the west side, the engine and lanes to the east">
+
 ## Release 1.2.1
 
 Release 1.2.1 is commit 3a2440e (tagged `v1.2.1`), the hand-off views'
@@ -79,10 +114,6 @@ On 0.1.4 the 1.1 databases miss setup inside the partitions by 0.213 ns and
 fast hold by 0.007 ns. The cause is the pins' capacitance range of 0.1.4,
 which the timer reads as heavier loads for setup and lighter for hold. Its
 delay tables differ little. The flow closed both levels without an RTL change.
-
-<img src="runs/vsi_top_routed.png" width="800" alt="routed vsi_top of the release 1.2 sign-off run of 3dff3fd: four three-lane partitions side by side, the top's logic and three SRAMs in the centre column, the south pins beside u_image">
-
-<img src="runs/vsi_channel_routed.png" width="500" alt="routed vsi_channel from the eco database of the release 1.2 sign-off run of 3dff3fd: the SRAM column on the west side, the engine and lanes to the east">
 
 ## Release 1.1
 
@@ -157,67 +188,67 @@ locked limits beside it as for any build, and run the same targets:
 
 ## Targets and measured results
 
-Figures of 1.2 come from the sign-off run of 3dff3fd on 0.1.4
-(`runs/library_1.rst`): `signoff_vsi_channel_10` and `signoff_vsi_top_10` and
-the own checks on their `eco` databases. The sign-off run of 3a2440e
-(release 1.2.1, `signoff_vsi_channel_11` and `signoff_vsi_top_11`) rebuilt
-the same databases byte for byte and recorded the same figures
-(`runs/views_2.rst`). Figures of 1.1 come from the sign-off
-run of 1c5029f on 0.1.3 (`runs/three_lanes_3.rst`, `signoff_vsi_channel_9` and
-`signoff_vsi_top_9`).
+Figures of 1.2.2 come from the sign-off run of c5b14ec
+(`signoff_vsi_channel_12`, `signoff_vsi_top_12`, `runs/signoff_6.rst`) and
+the own checks on its `eco` databases. Figures of 1.2 come from the sign-off
+run of 3dff3fd on 0.1.4 (`runs/library_1.rst`), and the run of 3a2440e
+(release 1.2.1) rebuilt the same databases byte for byte
+(`runs/views_2.rst`).
 
-| target | required | 1.2 (0.1.4) | 1.1 (0.1.3) |
+| target | required | 1.2.2 | 1.2 and 1.2.1 |
 | --- | --- | --- | --- |
-| verdict | `SIGNOFF PASS` | PASS at both levels | PASS at both levels |
-| core clock, setup, slow corner with OCV | 100 MHz, slack >= 0 | partition +0.114 ns, top +0.358 ns | partition +0.129 ns, top +0.438 ns |
-| hold, slow and fast | slack >= 0 | partition +0.029 ns, top +0.073 ns | partition +0.041 ns, top +0.083 ns |
+| verdict | `SIGNOFF PASS` | PASS at both levels, release runs pass | PASS at both levels |
+| core clock, setup, slow corner with OCV | 100 MHz, slack >= 0 | partition +0.083 ns, top +0.308 ns | partition +0.114 ns, top +0.358 ns |
+| hold, slow and fast | slack >= 0 | partition +0.032 ns, top +0.055 ns | partition +0.029 ns, top +0.073 ns |
 | column pair | `pair_cycles * lanes <= 800` | 257 x 3 = 771 | 257 x 3 = 771 |
 | frame, from a profile's first beat to its frame's last energy beat on one channel, energies taken at once | `4 * sweep + overhead <= 12,500,000` | 4 x 518,112 + 560,884 = 2,633,332 cycles | 2,633,332 cycles |
 | die area, partition | at most 2,420,000 um2 | 1680.00 x 1421.70 um, 2,388,456 um2 | the same |
 | die area, block | at most 12,450,000 um2, about 5:1 | 7813.44 x 1576.26 um (4.96:1), 12,316,013 um2 | the same |
 | channels between partitions | at most 30 um | 20.16 um | 20.16 um |
-| cells of the partition | estimate 17,000 | 38,924 after synthesis (30,833 without ABC buffers), 43,855 placed | 38,927 (30,834), 43,314 placed |
-| cells of the top | estimate 12,000 | 17,778 after synthesis, 23,882 placed | 17,778, 23,626 placed |
-| utilization | (none stated) | partition 57.8%, top 86.0% | partition 57.5%, top 86.0% |
-| power at typical | (none stated) | partition 39.87 mW, top 186.2 mW | partition 39.51 mW, top 184.5 mW |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.131%, top 0.176% | partition 0.129%, top 0.145% |
+| cells of the partition | estimate 17,000 | 38,924 after synthesis (30,833 without ABC buffers), 43,858 placed | 38,924 (30,833), 43,855 placed |
+| cells of the top | estimate 12,000 | 17,678 after synthesis, 23,796 placed | 17,778, 23,882 placed |
+| utilization | (none stated) | partition 57.8%, top 86.0% | partition 57.8%, top 86.0% |
+| power at typical | (none stated) | partition 39.88 mW, top 186.5 mW | partition 39.87 mW, top 186.2 mW |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.131%, top 0.162% | partition 0.131%, top 0.176% |
 | DRC and LVS | clean, no waiver | clean at both levels with the kit's main rules | the same |
-| clock slew at typical | 150 ps | partition 96 ps, top 70 ps | partition 114 ps, top 76 ps |
-| port-register clock spread, slow | 0.5 ns | partition 0.293 ns, top 0.186 ns | partition 0.319 ns, top 0.430 ns |
-| SRAM data output load, slow | 64 fF | partition 10.2 fF, top 55.0 fF | not judged (the platform's views give the limit as a string) |
-| benches and coverage | pass, 90% lines and branches | both levels pass; partition 99.2/98.1%, top 99.7/98.4% | the same |
-| mutants | caught or proved | the draw of 1.1, every survivor proved equivalent (`runs/three_lanes_3.rst`) | the same |
-| partition bench time | 40 s for its runs | 64.6 s, a listed miss | 70.0 s (49.5 s in the run of 8a6ad1f) |
-| own checks | pass | pass | pass |
+| clock trunks on Metal4 and Metal5 | no trunk wire below Metal4 | none, 459 and 289 trunk nets traced through clock gates and partition clock pins | none, 455 and 285 trunk nets traced to the first clock gate or partition pin |
+| clock slew at typical | 150 ps | partition 98 ps, top 65 ps | partition 96 ps, top 70 ps |
+| port-register clock spread, slow | 0.5 ns | partition 0.297 ns, top 0.176 ns | partition 0.293 ns, top 0.186 ns |
+| SRAM data output load, slow | 64 fF | partition 10.7 fF, top 52.5 fF | partition 10.2 fF, top 55.0 fF |
+| benches and coverage | pass, 90% lines and branches | both levels pass; partition 99.2/98.1%, top 99.5/98.3% | partition 99.2/98.1%, top 99.7/98.4% |
+| mutants | caught or proved | pass at both levels | the draw of 1.1, every survivor proved equivalent |
+| partition bench time | 40 s for its runs | 57.4 s, a listed miss | 64.6 s, a listed miss |
+| own checks | pass | pass except `make timing-model` (clock-tree figures up to 50.97 ps outside the registers against 50 ps), a listed miss | pass |
 
-What is closed and what is open at 1.2:
+What is closed and what is open at 1.2.2:
 
-- Closed: every stage, own script, view and sign-off corner on the kit's
-  Liberty 0.1.4, both levels signed off in one uninterrupted `make signoff`
-  of 3dff3fd with the 1.1 outline, every own script passing, the top's
-  inputs buffered at their pins, and the port-register clock spread traced
-  (`runs/library_1.rst`).
-- Open: the partition bench's three runs take 64.6 s against 40 s. The
+- Closed: a `TABLE_DATA_HI` write that ends normally survives a core reset
+  at every cut that `tests/top/run.sh` tries at four clock ratios, and no
+  asynchronous reset reaches the table's port in the RTL or the final netlist
+  (`runs/table_reset_1.rst`). The nets into clock gates and partition clock
+  pins are trunks, routed and checked on Metal4 and Metal5 at both levels
+  (`runs/clock_trunks_2.rst`). Both levels signed off in one uninterrupted
+  `make signoff` of c5b14ec, with the release runs passing.
+- Open: `make timing-model` fails on the clock-tree bracket, by up to 0.97 ps
+  on the pessimistic side (`clk` at slow, 30 figures). The
+  figures follow from the up to 41 ps by which the lumped view pin and the
+  routed port net differ at the SDC's driver, plus the 10 ps guard.
+- Open: the partition bench's three runs take 57.4 s against 40 s. The
   engine-bound runs grow with the pair time, and the bench was not made
   faster.
 - The top's reserved-track DRC (`make rules-drc-top`) is not among the own
-  checks of `make signoff`. It passed beside the run of 3dff3fd, on that run's
-  top GDS (6,656 `metal1_pin_Offgrid` markers on SRAM pins, none at a
-  reserved wire, `runs/library_1.rst`).
-- The 1.2 databases also pass flat timing on 0.1.3 in both modes at slow
-  and fast (setup +0.328 ns, hold +0.091 ns, `runs/library_1.rst`), so a
-  chip on the platform's copy can take them. Their views name 0.1.4.
+  checks of `make signoff` and was not run on the 1.2.2 GDS. It passed
+  beside the run of 3dff3fd (`runs/library_1.rst`).
 - Open: ORFS's own stage logs outside our hooks (routing, fill, reports, the
   ECO sessions) and Yosys's logs name the kit's Liberty by its path and print
   no revision line. The own scripts, the placement and clock-tree hooks and
   the synthesis step of `make` print it.
 - The kit's extra DRC rules stay unrun at both levels.
-- Closed at 1.2.1: the test top routed over the LEF (`make chip-trial`) and
-  the LEF's partial antenna areas (`make antenna-check`, `make
-  antenna-proof`). The trial needs OpenROAD's CUGR router, since the default
-  router sends every reserved-track net around the block. The antenna proof
-  tests Metal2 wires on two inputs and no via (integration notes, Status and
-  limits).
+- The chip trial needs OpenROAD's CUGR router, since the default router sends
+  every reserved-track net around the block. The antenna proof tests Metal2
+  wires on two inputs and no via (integration notes, Status and limits).
+- Flat timing on the platform's Liberty 0.1.3 was run on the 1.2 databases
+  only, not on 1.2.2's.
 
 ## Layout of the repository
 
@@ -251,19 +282,21 @@ It runs, side by side, `signoff run --only lock,design,bench,mutants,coverage`
 at both levels, the partition flow through global placement with
 `signoff run --early` on its database and the floorplan and scan-chain check
 `scripts/check_floorplan.tcl`, the top's synthesis with `signoff run --early`
-on its netlist, the four-state check `tests/xcheck/run.sh` and the planted slot
-faults of `tests/engine/faults.sh`, each of which must fire its own assertion, and ends with a
-line `ci: N passed, N failed`.
+on its netlist, the four-state check `tests/xcheck/run.sh`, the top's unit
+bench `tests/top/run.sh` (table writes cut by a core reset included), the
+table port check `scripts/table_port_check.py` on the RTL with its plant, and
+the planted slot faults of `tests/engine/faults.sh`, each of which must fire
+its own assertion, and ends with a line `ci: N passed, N failed`.
 
 Other targets:
 
 | target | what it does |
 | --- | --- |
-| `make signoff` | rebuilds both levels from the checkout to GDS, runs `signoff run` on each, then makes the hand-off views and runs our own checks (about 3 h on 15 cores); `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
+| `make signoff` | rebuilds both levels from the checkout to GDS, runs `signoff run` on each, then makes the hand-off views and runs our own checks (3 h 32 min on 15 cores for c5b14ec, beside another run for its first two hours); `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
 | `make channel-final`, `make channel-abstract` | partition to GDS, then its LEF abstract and one Liberty view per corner, each corner in its own session: the writer's view with its check and clock-to-output arcs measured again on the routed partition with the SDC's derates (`scripts/timing_view.tcl`) |
 | `make channel-eco` | routed-database ECO of the partition in two passes (variants `eco1`, then `eco`), each with the clock trunks held, then its views from the `eco` database on its sign-off extraction |
 | `make top-final`, `make top-eco` | top to GDS with four partitions, then its two-pass routed-database ECO |
-| `make own-checks` | scan shift simulation, flat timing, rule check (layouts and both abstracts) with its planted-fault and DRC runs, clock and SRAM-input reports, the timing-view and antenna checks, and beside them the chip trial and the antenna proof |
+| `make own-checks` | scan shift simulation, flat timing, rule check (layouts and both abstracts) with its planted-fault and DRC runs, the table port check on the RTL and the top's final netlist, clock and SRAM-input reports, the timing-view and antenna checks, and beside them the chip trial and the antenna proof |
 | `make rules-drc-top` | the kit's DRC on a copy of the top's GDS with a wire on every reserved track (about an hour, not part of the own checks) |
 | `make handoff` | each level's GDS, netlist and SPEF of every corner and SDC of each mode from its ECO database into `build/handoff/<level>`, the SDCs with their port budgets resolved, the partition's LEF with antenna figures, then `make top-views`, the read hook and `make view-pairs`; the SPEFs come from the sign-off runs, so those run first (about 20 min) |
 | `make top-views` | the top's LEF abstract with Metal5 strips between the reserved tracks and antenna figures on its pins, and six view pairs (`func` and `shift` at slow, typical and fast), each pair written from the flat routed block in a session of its own over a grid of data and clock transitions; it reads the sign-off runs' netlists and extraction and the hand-off SDCs, so it runs inside `make handoff` |
