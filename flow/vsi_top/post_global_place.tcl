@@ -38,6 +38,42 @@ foreach bterm [$block getBTerms] {
   utl::info FLW 953 "port buffers: [$bterm getName] buffered ([llength $iterms] loads)"
   incr added
 }
+
+# CLOCK PORT BUFFERS
+# Each clock input drives one buffer, moved to its pin below, and the tree starts at that buffer's
+# output. In 1.2.2 the clk port net ran 1.2 mm to the tree's root buffer and carried 140 fF of wire:
+# the chip's driver sees the view's pin as one lumped capacitance, but the routed net's resistance
+# shields most of it, so the view's pin arrival read about 40 ps later than the block's. The view's
+# clock-tree tables then had to be moved by that much to stay pessimistic, and read up to 51 ps
+# outside the block's register latencies (run of c5b14ec). With the buffer at the pin, the port net is
+# a few micrometres long and its lumped capacitance is what any driver sees.
+set clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set clock_buffered 0
+foreach port_name $clock_ports {
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    utl::error FLW 955 "clock port buffers: no net on clock port $port_name"
+  }
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    utl::error FLW 955 "clock port buffers: clock port $port_name drives nothing"
+  }
+  set name clock_port$clock_buffered
+  set buffer [odb::dbInst_create $block $clock_buffer $name]
+  set inner [odb::dbNet_create $block ${name}_net]
+  $inner setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $inner
+  $buffer setLocation {*}[[[lindex $iterms 0] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 955 "clock port buffers: $port_name buffered ([llength $iterms] loads)"
+  incr clock_buffered
+}
 global_connect
 
 # PORT BUFFERS AT THEIR PINS
@@ -65,7 +101,7 @@ foreach bterm [$block getBTerms] {
   }
   set inst [[lindex $iterms 0] getInst]
   set master [$inst getMaster]
-  if {![regexp {^(input|output|input_port)\d+$} [$inst getName]] || ![string match sg13g2_buf_* [$master getName]]} {
+  if {![regexp {^(input|output|input_port|clock_port)\d+$} [$inst getName]] || ![string match sg13g2_buf_* [$master getName]]} {
     continue
   }
   set pin_box [[lindex [$bterm getBPins] 0] getBBox]
