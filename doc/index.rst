@@ -16,12 +16,14 @@ scripts pass on the same databases (``runs/library_1.rst``). Release 1.1
 Liberty 0.1.3 (``runs/three_lanes_3.rst``). The README gives the measured
 figures of both.
 
-Release 1.2.2 (commit c5b14ec) keeps a table write that ends normally
-through a core reset and routes the nets into clock gates and partition clock
-pins as clock trunks, with both levels laid out again. One ``make signoff``
-from a clean checkout of c5b14ec ends ``SIGNOFF PASS`` at both levels
-(``runs/signoff_6.rst``). Of our own checks, only the view check's clock-tree
-bracket is missed, by under 1 ps on the pessimistic side.
+Release 1.2.3 (commit c73cd94) keeps a table write that ends normally
+through a core reset, routes the nets into clock gates and partition clock
+pins as clock trunks, and buffers each clock input at its pin. One ``make
+signoff`` from a clean checkout of c73cd94 ends ``SIGNOFF PASS`` at both
+levels, and every one of our own checks passes on the same databases
+(``runs/signoff_7.rst``). Release 1.2.2 (commit c5b14ec) had the same RTL
+and missed only the view check's clock-tree bracket, by under 1 ps on the
+pessimistic side (``runs/signoff_6.rst``).
 
 Release 1.2.1 (commit 3a2440e) is the views' release on the databases of 1.2:
 a late and an early Liberty view for each mode and corner, over input and clock

@@ -33,7 +33,9 @@ one input buffer in the north strip to its partition, so the outer channels
 need no long wires on the chip's side. Every data input's only load inside
 the block is its buffer, within 50 um of the pin, and the hold delay cells sit
 behind that buffer. ``penable`` has no load, because the APB slave starts a
-transfer on ``psel``.
+transfer on ``psel``. From 1.2.3 each clock input's only load is likewise one
+buffer (``sg13g2_buf_16``) in the row next to its pin, and the block's clock
+tree starts behind it.
 
 Clocks
 ======
@@ -58,16 +60,16 @@ of the SDC count from the mean clock arrival at the block's registers instead.
 ========= ========== ==================== ==================== ====================
 clock     edge       slow (ns)            typical (ns)         fast (ns)
 ========= ========== ==================== ==================== ====================
-``clk``   rise       1.709 to 5.763       1.094 to 3.768       0.760 to 2.694
-``pclk``  rise       0.558 to 0.708       0.349 to 0.460       0.232 to 0.323
+``clk``   rise       1.617 to 5.621       1.055 to 3.695       0.749 to 2.655
+``pclk``  rise       0.589 to 0.743       0.375 to 0.492       0.259 to 0.354
 ========= ========== ==================== ==================== ====================
 
-These are the 1.2.2 views' figures on 0.1.4 as a chip's timer reads them, with
+These are the 1.2.3 views' figures on 0.1.4 as a chip's timer reads them, with
 the clock pin driven by ``sg13g2_buf_4`` (``make timing-model`` in the run of
-c5b14ec, ``runs/signoff_6.rst``). The registers' own latencies there are
-1.728 to 5.715 ns for ``clk`` and 0.573 to 0.696 ns for ``pclk`` at slow. The
-1.2.1 views gave 1.699 to 5.905 ns and 0.535 to 0.654 ns
-(``runs/views_2.rst``).
+c73cd94, ``runs/signoff_7.rst``). The registers' own latencies there are
+1.632 to 5.609 ns for ``clk`` and 0.604 to 0.731 ns for ``pclk`` at slow. The
+1.2.2 views gave 1.709 to 5.763 ns and 0.558 to 0.708 ns
+(``runs/signoff_6.rst``).
 
 ============================== ========= ============ ============
 interface                      clock     input delay  output delay
@@ -173,7 +175,7 @@ Hand-off views
 ==============
 
 ``make handoff`` writes these files into ``build/handoff/vsi_top``. The
-views are those of release 1.2.2, written from its databases in the same
+views are those of release 1.2.3, written from its databases in the same
 way as release 1.2.1's.
 The checks run as ``make timing-model``, ``make view-pairs``, ``make
 antenna-check``, ``make antenna-proof`` and ``make chip-trial``.
@@ -181,7 +183,7 @@ antenna-check``, ``make antenna-proof`` and ``make chip-trial``.
 =========== ================================================================ ==================================================
 view        content                                                          check
 =========== ================================================================ ==================================================
-GDS         the full layout of ``vsi_top`` with its four partitions          sign-off DRC and LVS (``signoff_vsi_top_10``)
+GDS         the full layout of ``vsi_top`` with its four partitions          sign-off DRC and LVS (``signoff_vsi_top_13``)
 LEF         outline, pins and obstructions, Metal5 open on the reserved      rule check of the abstract (``make rules-check``),
             tracks (3,002 strips), antenna figures on every signal pin       figures against the database (``make
                                                                              antenna-check``), the kit's antenna deck on a
@@ -224,7 +226,8 @@ library, hold arcs from the minimum and clock-tree figures from the first file
 read, so both files carry the same check arcs and clock-tree figures. A chip
 that reads only the 1.2-named file gets what 1.2 gave, and the other side of
 the outputs (hold at slow and typical, setup at fast) then reads optimistic by
-up to the figure in that file's ``comment`` (0.1493, 0.1220 and 0.1166 ns).
+up to the figure in that file's ``comment`` (0.1214, 0.1023 and 0.1011 ns in
+1.2.3).
 
 OpenSTA and OpenROAD read a pair as::
 
@@ -257,28 +260,33 @@ pins                transitions (ns)      reason
 data inputs         0.005, 0.1, 0.5       the SDC's ``sg13g2_buf_4`` gives 0.0096 to 0.051 ns at the
                                           pins, and a fast edge from the abutting block is the
                                           hold case
-``clk``, ``pclk``   0.05, 0.35            the range that the chip's tree must deliver
+``clk``, ``pclk``   0.05, 0.35            the range of the chip's tree at the pins (below)
 =================== ===================== ==========================================================
 
 The chip's tree must bring ``clk`` and ``pclk`` to the block's pins with a
-transition between 0.05 and 0.35 ns at every corner, and no data pin may see
-an edge slower than 0.5 ns. The SDC's driver gives 0.110 to 0.303 ns at
-``clk`` and 0.062 to 0.169 ns at ``pclk``. The view lumps each port net into
-its pin capacitance, while the block sees the driver on the routed net, so the
-two differ at the SDC's drivers by up to 42 ps. Each table is moved as a whole,
-only the pessimistic way, until it reads no better than the block at the edges
-that the SDC's drivers give at the view's pins. The check arcs carry a further
-10 ps and the clock-tree figures lie 10 ps outside the registers' latencies.
+transition of at most 0.35 ns at every corner, and no data pin may see an edge
+slower than 0.5 ns. Each clock pin's only load is a ``sg13g2_buf_16`` next to
+it (Outline and pins), so the SDC's ``sg13g2_buf_4`` gives 0.021 to 0.057 ns
+at both clock pins, faster than the clock axis at typical and fast. The timer
+reads the tables there by extrapolation. The view check times the SDC's edges
+and both ends of the axis, so edges from 0.021 to 0.35 ns have been tried, and
+a faster edge has not. The view lumps each port net into its pin capacitance,
+while the block sees the driver on the routed net, so the two differ at the
+SDC's drivers, by up to 8.4 ps with the clock pins buffered (42 ps in 1.2.2,
+when the ``clk`` port net ran 1.2 mm to the tree's root). Each table is moved
+as a whole, only the pessimistic way, until it reads no better than the block
+at the edges that the SDC's drivers give at the view's pins. The check arcs
+carry a further 10 ps and the clock-tree figures lie 10 ps outside the
+registers' latencies.
 
 Checked at every port, edge and clock, in both modes at slow, typical and
 fast, with the pair read in both orders and at the SDC's drivers and both
 boundaries (fastest data edge with slowest clock edge, slowest data edge with
-fastest clock edge), the 1.2.2 views read at least 1 ps less slack than the
-flat block and at most 50 ps less (``runs/signoff_6.rst``). The clock-tree
-figures lie 10 to 51 ps outside the registers' latencies, and the check's
-bracket of 50 ps is missed by up to 0.97 ps on the pessimistic side at slow
-(``clk`` minimum at both boundaries, ``clk`` falling maximum at the SDC's
-driver). The 1.2.1 views were 10 to 49 ps outside. The 1.2 views,
+fastest clock edge), the 1.2.3 views read at least 1 ps less slack than the
+flat block and at most 18 ps less (``runs/signoff_7.rst``). The clock-tree
+figures lie 10 to 18 ps outside the registers' latencies, inside the check's
+bracket of 50 ps. The 1.2.2 views read up to 50 ps less slack, and their
+clock-tree figures lay up to 51 ps outside and missed the bracket. The 1.2 views,
 whose check arcs hold for the SDC's edges only, read up to 0.221 ns
 optimistic at a 0.5 ns data edge with a 0.05 ns clock edge. The fast corner
 pairs the cells' 1.32 V, -40 C view with the SRAMs' 1.32 V, -55 C view, the
@@ -312,9 +320,9 @@ The checkers read these figures differently:
 ``make antenna-proof`` places the LEF in a die, hangs a Metal2 wire on two
 input pins, one at 80% and one at 125% of the length that these figures
 allow, streams the chip with the block's GDS and runs the kit's deck. The deck
-flags the long wire at ``scan_in[13]`` (ratio 241.39, 240.20 from the
-figures) and not the short one at ``paddr[0]`` (166.80 from the figures) in
-the run of c5b14ec. The proof runs on a layout of its own, not on the routed
+flags the long wire at ``scan_in[14]`` (ratio 243.08, 241.89 from the
+figures) and not the short one at ``paddr[0]`` (166.50 from the figures) in
+the run of c73cd94. The proof runs on a layout of its own, not on the routed
 trial below.
 
 Partition views and Liberty revision
@@ -425,19 +433,30 @@ the routing repeats exactly.
 run                            tracks met   nets       block pins  DRC   time
                                             across     connected
 ============================== ============ ========== =========== ===== =======
-hand-off LEF                   751 of 751   751        303 of 303  0     79 s
-track 375 closed at x 3900 um  751 of 751   748        303 of 303  0     80 s
+hand-off LEF                   751 of 751   751        303 of 303  0     67 s
+track 375 closed at x 3900 um  751 of 751   748        303 of 303  0     71 s
 origin y on the 2.1 um grid    751 of 751   631        303 of 303  0     91 s
 ============================== ============ ========== =========== ===== =======
 
-The first two rows are the trial in the sign-off run of c5b14ec
-(``runs/signoff_6.rst``), 161 s for the whole target. With track 375 closed the
+The first two rows are the trial in the sign-off run of c73cd94
+(``runs/signoff_7.rst``), 140 s for the whole target. With track 375 closed the
 router also takes the nets of tracks 374 and 376 around the block, so the run
 names all three. The last row was a probe by hand, with the block at (50.40,
 50.40) um, and is not part of the target.
 
 Status and limits
 =================
+
+Release 1.2.3 (commit c73cd94, tagged ``v1.2.3``) buffers each clock input
+at its pin, so that the views' lumped pin capacitance is the load that the
+chip's driver sees. The RTL, constraints, ports, outline, pins and partition
+are those of 1.2.2, and the top was laid out again. One ``make signoff`` from
+a fresh clone of c73cd94 rebuilt both levels and ended ``SIGNOFF PASS`` at
+both (``signoff_vsi_channel_13``, ``signoff_vsi_top_13``,
+``runs/signoff_7.rst``), and every own check passes, the view check
+included. The release runs on its databases pass with nothing open
+(``release_vsi_channel_9``, ``release_vsi_top_8``). The partition's databases
+are those of 1.2.2 byte for byte.
 
 Release 1.2.2 (commit c5b14ec, tagged ``v1.2.2``) changes the top's RTL at
 the range-index table, so that a ``TABLE_DATA_HI`` write whose access ends
@@ -449,9 +468,9 @@ ended ``SIGNOFF PASS`` at both (``signoff_vsi_channel_12``,
 clocks, modes and constraints are those of 1.2.1. A ``TABLE_DATA_HI`` write
 takes two ``clk`` cycles longer than before (Catskill-VSI interface, APB).
 The release runs on its databases pass with nothing open
-(``release_vsi_channel_8``, ``release_vsi_top_7``). Every own check passes
+(``release_vsi_channel_8``, ``release_vsi_top_7``). Every own check passed
 except the view check, whose clock-tree bracket the ``clk`` figures of the
-slow views miss by up to 0.97 ps on the pessimistic side (Liberty views).
+slow views missed by up to 0.97 ps on the pessimistic side.
 
 Release 1.2.1 (commit 3a2440e, tagged ``v1.2.1``) is the views' release. It
 changes the hand-off views of ``vsi_top``, both levels' hand-off LEF and
@@ -537,11 +556,12 @@ These points are left to the chip or were not checked:
   (0.142% in a partition and 0.152% at the top, against shares of 2.0% and
   1.0% of the 3% limit).
 * The Liberty views hold for data edges of 0.005 to 0.5 ns and clock edges of
-  0.05 to 0.35 ns at the pins, checked at the SDC's drivers and at both
-  corners of that range. Between the table points they interpolate, and a
-  load beyond the writer's last index (0.3 pF) is extrapolated. Their
+  0.021 to 0.35 ns at the pins, checked at the SDC's drivers and at both
+  corners of the tables' range (0.05 to 0.35 ns for the clocks). Between the
+  table points they interpolate, a clock edge below 0.05 ns and a load
+  beyond the writer's last index (0.3 pF) are extrapolated. Their
   clock-to-output tables carry no OCV margin beyond the chip's derate.
-* The 1.2, 1.2.1 and 1.2.2 views hold for the kit's standard-cell Liberty 0.1.4,
+* The 1.2, 1.2.1, 1.2.2 and 1.2.3 views hold for the kit's standard-cell Liberty 0.1.4,
   those of 1.1 for the platform's 0.1.3 (above).
 
 Each partition has about twice the cells of the statement of work's estimate,

@@ -672,7 +672,11 @@ the net's own pins, which is the reach of the pin's via stack.
 Clock plan
 ==========
 
-``clk`` enters on the south edge under the center region. The top's tree
+``clk`` enters on the south edge under the center region. From release 1.2.3
+each clock input drives one ``sg13g2_buf_16`` in the row next to its pin, on
+a port net of about 23 um, and the top's tree starts at that buffer's output.
+The view's pin capacitance is then the load that any driver of the pin sees
+(Catskill-VSI integration notes, Liberty views). The top's tree
 reaches its own flops and the four partitions' clock pins through the south
 corridor, and it is balanced to the insertion delay that the partitions'
 timing views give. Inside a partition the trunk rises through the east region
@@ -821,29 +825,31 @@ Our own scripts cover what it does not:
 Results
 -------
 
-Release 1.2.2 (commit c5b14ec) is judged by its sign-off run
-(``runs/signoff_6.rst``): both levels rebuilt from a clean checkout, their
-whole sign-off runs and our own scripts. Release 1.2 (commit 3dff3fd, the
-first on the kit's Liberty 0.1.4) was judged by its own run
-(``runs/library_1.rst``), and its figures stand beside.
+Release 1.2.3 (commit c73cd94) is judged by its sign-off run
+(``runs/signoff_7.rst``): both levels rebuilt from a clean checkout, their
+whole sign-off runs and our own scripts. Release 1.2.2 (commit c5b14ec, the
+same RTL with the clock inputs unbuffered) was judged by its own run
+(``runs/signoff_6.rst``), and its figures stand beside.
 
 ================================ =============== ================================= ========================== ==================
-check                            level           result at 1.2.2                   1.2.2 run                  1.2 (``_10`` runs)
+check                            level           result at 1.2.3                   1.2.3 run                  1.2.2 (``_12`` runs)
 ================================ =============== ================================= ========================== ==================
-whole sign-off                   ``vsi_channel`` ``SIGNOFF PASS``, 29 checks       ``signoff_vsi_channel_12`` ``SIGNOFF PASS``
-whole sign-off                   ``vsi_top``     ``SIGNOFF PASS``, 30 checks       ``signoff_vsi_top_12``     ``SIGNOFF PASS``
-setup, slow with OCV             ``vsi_channel`` +0.083 ns                         ``signoff_vsi_channel_12`` +0.114 ns
-setup, slow with OCV             ``vsi_top``     +0.308 ns                         ``signoff_vsi_top_12``     +0.358 ns
-hold, fast                       ``vsi_channel`` +0.032 ns                         ``signoff_vsi_channel_12`` +0.029 ns
-hold, fast                       ``vsi_top``     +0.055 ns                         ``signoff_vsi_top_12``     +0.073 ns
-``pair_cycles * lanes``          ``vsi_channel`` 257 x 3 = 771, at most 800        ``signoff_vsi_channel_12`` 257 x 3 = 771
-four sweeps and overhead         ``vsi_channel`` 2,633,332 cycles                  ``signoff_vsi_channel_12`` 2,633,332 cycles
-coverage, lines and branches     ``vsi_channel`` 99.2% and 98.1%                   ``signoff_vsi_channel_12`` 99.2% and 98.1%
-coverage, lines and branches     ``vsi_top``     99.5% and 98.3%                   ``signoff_vsi_top_12``     99.7% and 98.4%
+whole sign-off                   ``vsi_channel`` ``SIGNOFF PASS``, 29 checks       ``signoff_vsi_channel_13`` ``SIGNOFF PASS``
+whole sign-off                   ``vsi_top``     ``SIGNOFF PASS``, 30 checks       ``signoff_vsi_top_13``     ``SIGNOFF PASS``
+setup, slow with OCV             ``vsi_channel`` +0.083 ns                         ``signoff_vsi_channel_13`` +0.083 ns
+setup, slow with OCV             ``vsi_top``     +0.384 ns                         ``signoff_vsi_top_13``     +0.308 ns
+hold, fast                       ``vsi_channel`` +0.032 ns                         ``signoff_vsi_channel_13`` +0.032 ns
+hold, fast                       ``vsi_top``     +0.080 ns                         ``signoff_vsi_top_13``     +0.055 ns
+``pair_cycles * lanes``          ``vsi_channel`` 257 x 3 = 771, at most 800        ``signoff_vsi_channel_13`` 257 x 3 = 771
+four sweeps and overhead         ``vsi_channel`` 2,633,332 cycles                  ``signoff_vsi_channel_13`` 2,633,332 cycles
+coverage, lines and branches     ``vsi_channel`` 99.2% and 98.1%                   ``signoff_vsi_channel_13`` 99.2% and 98.1%
+coverage, lines and branches     ``vsi_top``     99.5% and 98.3%                   ``signoff_vsi_top_13``     99.5% and 98.3%
 flat timing across the hierarchy block           met, func and shift, slow, fast   ``make flat-timing``       met
 scan shift simulation            both            every chain shifts, both netlists ``make scan-shift``        every chain shifts
 rule check                       both            PASS, layouts and abstracts       ``make rules-check``       PASS
-table port check                 ``vsi_top``     PASS, RTL and final netlist       ``make table-port``        not run
+table port check                 ``vsi_top``     PASS, RTL and final netlist       ``make table-port``        PASS
+view check                       ``vsi_top``     PASS, clock-tree figures 10 to    ``make timing-model``      missed by 0.97 ps
+                                                 18 ps outside the registers
 four-state simulation            both            no unknown control output         ``tests/xcheck/run.sh``    the same
 floorplan and scan-chain check   ``vsi_channel`` pass on the placed database       ``make ci``                pass
 ================================ =============== ================================= ========================== ==================
@@ -855,10 +861,11 @@ taken at once.
 Every survivor of the mutant draw at both levels is caught or proved
 equivalent (``runs/mutants_1.rst`` at four lanes, ``runs/mutants_2.rst`` and
 ``runs/three_lanes_3.rst`` at three, ``runs/signoff_6.rst`` for the draw of
-1.2.2). The kit's extra DRC rules were not run. The detailed route over the
+1.2.2, which the run of 1.2.3 drew again on the same RTL). The kit's extra DRC rules were not run. The detailed route over the
 top's delivered LEF with a net on every reserved track passes in the chip
-trial (``make chip-trial``). The view check (``make timing-model``) misses
+trial (``make chip-trial``). The view check (``make timing-model``) missed
 its clock-tree bracket of 50 ps by up to 0.97 ps on the pessimistic side at
-1.2.2 (``runs/signoff_6.rst``). The partition bench's three runs take 57.4 s
-against the 40 s asked for (``signoff_vsi_channel_12``; 64.6 s in
-``signoff_vsi_channel_10``).
+1.2.2 (``runs/signoff_6.rst``) and passes at 1.2.3 with the clock inputs
+buffered at their pins (``runs/signoff_7.rst``). The partition bench's three
+runs take 55 s against the 40 s asked for (``signoff_vsi_channel_13``; 57.4 s
+in ``signoff_vsi_channel_12``).

@@ -74,7 +74,7 @@ signoff_vsi_top_8,2026-12-26,8a6ad1f,vsi_top,signoff,0.438,0.000,0.083,,0,379874
 release_vsi_channel_4,2026-12-26,8a6ad1f,vsi_channel,signoff,0.129,0.000,0.041,,0,720720,43314,57.5,signoff run --release on the databases of signoff_vsi_channel_8 after --record; SIGNOFF PASS 30 checks; nothing open
 release_vsi_top_3,2026-12-26,8a6ad1f,vsi_top,signoff,0.438,0.000,0.083,,0,379874,23626,86.0,signoff run --release on the databases of signoff_vsi_top_8 after --record; SIGNOFF PASS 31 checks; nothing open
 views_trial_1c5029f,2026-12-26,1c5029f,vsi_top,views,,,,,,,,,top views rewritten by 1c5029f's writer on the databases of signoff_vsi_top_8; make timing-model PASS (most optimistic port 0.0003 ns); partition views byte-equal to the run's
-rules_drc_top_8a6ad1f,2026-12-26,8a6ad1f,vsi_top,drc,,,,,0,,,,make rules-drc-top on the top GDS of signoff_vsi_top_8: reserved-track DRC PASS; 6656 metal1_pin_Offgrid markers on SRAM pins only
+rules_drc_top_8a6ad1f,2026-12-26,8a6ad1f,vsi_top,drc,,,,,0,,,,make rules-drc-top on the top GDS of signoff_vsi_top_8: reserved-track DRC PASS; 6656 metal1_pin_Offgrid markers (the count of the earlier runs; where they lie was not read this time), none at a reserved wire
 signoff_vsi_channel_9,2026-12-26,1c5029f,vsi_channel,signoff,0.129,0.000,0.041,,0,720720,43314,57.5,release 1.1 sign-off run: one uninterrupted make signoff from a clean clone; SIGNOFF PASS 29 checks; databases equal to signoff_vsi_channel_8 (DEF and netlist MD5; strmcmp on GDS); bench 70.0 s on a loaded machine
 signoff_vsi_top_9,2026-12-26,1c5029f,vsi_top,signoff,0.438,0.000,0.083,,0,379874,23626,86.0,release 1.1 sign-off run: one uninterrupted make signoff from a clean clone; SIGNOFF PASS 30 checks; every own check passes (view check most optimistic 0.0003 ns); databases equal to signoff_vsi_top_8
 release_vsi_channel_5,2026-12-26,1c5029f,vsi_channel,signoff,0.129,0.000,0.041,,0,720720,43314,57.5,signoff run --release on the databases of signoff_vsi_channel_9 after --record; SIGNOFF PASS 30 checks; nothing open
@@ -87,7 +87,7 @@ signoff_stopped_f0e69e8,2026-12-26,f0e69e8,vsi_channel,views,,,,,,,,,make signof
 vsi_channel_place_3dff3fd,2026-12-26,3dff3fd,vsi_channel,place,0.252,0.000,-0.637,,,,,,placed timing on 0.1.4 at slow with scan flops clock gates OCV and uncertainty (partial products worst); +0.391 in 1.1
 signoff_vsi_channel_10,2026-12-26,3dff3fd,vsi_channel,signoff,0.114,0.000,0.029,,0,726992,43855,57.8,release 1.2 sign-off run on the kit's Liberty 0.1.4: one uninterrupted make signoff from a clean clone; SIGNOFF PASS 29 checks; bench 64.6 s; SRAM output load at slow 10.2 fF of 64
 signoff_vsi_top_10,2026-12-26,3dff3fd,vsi_top,signoff,0.358,0.000,0.073,,0,384165,23882,86.0,release 1.2 sign-off run on 0.1.4: SIGNOFF PASS 30 checks; port skew 0.186 ns; power 186.2 mW; IR 0.176%; every own check passes (view check most optimistic 0.0001 ns; planted view rejected); SRAM output load at slow 55.0 fF of 64
-rules_drc_top_3dff3fd,2026-12-26,3dff3fd,vsi_top,drc,,,,,0,,,,make rules-drc-top on the top GDS of signoff_vsi_top_10: reserved-track DRC PASS; 6656 metal1_pin_Offgrid markers on SRAM pins only
+rules_drc_top_3dff3fd,2026-12-26,3dff3fd,vsi_top,drc,,,,,0,,,,make rules-drc-top on the top GDS of signoff_vsi_top_10: reserved-track DRC PASS; 6656 metal1_pin_Offgrid markers (the count of the earlier runs; where they lie was not read this time), none at a reserved wire
 flat_timing_013_3dff3fd,2026-12-26,3dff3fd,block,flat,0.328,,0.091,,,,,,flat timing of the 1.2 databases on the platform's Liberty 0.1.3 (STDCELL_LIB_DIR on the command line): PASS in both modes at slow and fast
 release_vsi_top_5,2026-12-26,3dff3fd,vsi_top,signoff,0.358,0.000,0.073,,0,384165,23882,86.0,signoff run --release on the databases of signoff_vsi_top_10 after --record; SIGNOFF PASS 31 checks; nothing open
 release_vsi_channel_6,2026-12-26,3dff3fd,vsi_channel,signoff,0.114,0.000,0.029,,0,726992,43855,57.8,signoff run --release on the databases of signoff_vsi_channel_10 after --record; SIGNOFF PASS 30 checks; nothing open
@@ -104,3 +104,8 @@ signoff_vsi_top_12,2026-12-27,c5b14ec,vsi_top,signoff,0.308,0.000,0.055,,0,38402
 release_vsi_channel_8,2026-12-27,c5b14ec,vsi_channel,signoff,0.083,0.000,0.032,,0,727037,43858,57.8,signoff run --release on the databases of signoff_vsi_channel_12 after --record; SIGNOFF PASS 30 checks; nothing open
 release_vsi_top_7,2026-12-27,c5b14ec,vsi_top,signoff,0.308,0.000,0.055,,0,384027,23796,86.0,signoff run --release on the databases of signoff_vsi_top_12 after --record; SIGNOFF PASS 31 checks; nothing open
 table_reset_1,2026-12-27,c5b14ec,vsi_top,rtl,,,,,,,,,tests/top/run.sh +test=table_reset at clk/pclk 10/20 17.7/20.2 10/40 20/20 ns: PASS with 0 lost writes (FAIL on the RTL of f479972 with 2 4 2 and 7 lost); table port check PASS on RTL and final netlist with its plant
+signoff_vsi_channel_13,2026-12-27,c73cd94,vsi_channel,signoff,0.083,0.000,0.032,,0,727037,43858,57.8,release 1.2.3 sign-off run: one uninterrupted make signoff from a fresh clone; SIGNOFF PASS 29 checks; eco odb def and netlist byte for byte those of signoff_vsi_channel_12
+signoff_vsi_top_13,2026-12-27,c73cd94,vsi_top,signoff,0.384,0.000,0.080,,0,384517,23856,86.0,release 1.2.3 sign-off run: clock inputs buffered at their pins (port nets 23 and 22 um); SIGNOFF PASS 30 checks; 291 trunk nets none below Metal4; every own check passes including make timing-model (clock-tree figures 10 to 18 ps outside the registers)
+release_vsi_channel_9,2026-12-27,c73cd94,vsi_channel,signoff,0.083,0.000,0.032,,0,727037,43858,57.8,signoff run --release on the databases of signoff_vsi_channel_13 after --record; SIGNOFF PASS 30 checks; nothing open
+release_vsi_top_8,2026-12-27,c73cd94,vsi_top,signoff,0.384,0.000,0.080,,0,384517,23856,86.0,signoff run --release on the databases of signoff_vsi_top_13 after --record; SIGNOFF PASS 31 checks; nothing open
+rules_drc_top_c73cd94,2026-12-27,c73cd94,vsi_top,drc,,,,,0,,,,scripts/reserved_track_drc.py (the script of make rules-drc-top) on a copy of the top GDS of signoff_vsi_top_13: reserved-track DRC PASS; 6656 metal1_pin_Offgrid markers (the count of the earlier runs; where they lie was not read this time), none at a reserved wire

@@ -19,17 +19,17 @@ vsi_channel,setup_slack_ns,0.083258
 vsi_channel,synth_cells,38924
 vsi_channel,timed_endpoints,23169
 vsi_channel,wire_length_um,1.94554e+06
-vsi_top,cell_area_um2,384027
+vsi_top,cell_area_um2,384517
 vsi_top,core_area_um2,1.19616e+07
 vsi_top,die_area_um2,1.2316e+07
-vsi_top,excepted_endpoints,1870
+vsi_top,excepted_endpoints,1874
 vsi_top,exceptions,20
-vsi_top,hold_slack_ns,0.055111
+vsi_top,hold_slack_ns,0.080409
 vsi_top,max_delays_ns,30
 vsi_top,outline_die_area_um2,1.2316e+07
 vsi_top,period_ns,10
-vsi_top,power_mw,186.461
-vsi_top,setup_slack_ns,0.30806
+vsi_top,power_mw,186.525
+vsi_top,setup_slack_ns,0.384291
 vsi_top,synth_cells,17678
-vsi_top,timed_endpoints,13413
-vsi_top,wire_length_um,1.76004e+06
+vsi_top,timed_endpoints,13415
+vsi_top,wire_length_um,1.75739e+06

@@ -10,6 +10,35 @@ It is built in IHP SG13G2 at 100 MHz with OpenROAD-flow-scripts and our own Tcl
 hooks: four identical hardened channel partitions (`vsi_channel`) and a top
 level (`vsi_top`), 19 SRAM macros.
 
+## Release 1.2.3
+
+Release 1.2.3 is commit c73cd94 (tagged `v1.2.3`). It keeps the RTL,
+constraints and partition of 1.2.2 and changes one step of the top's flow:
+each clock input (`clk`, `pclk`) now drives one `sg13g2_buf_16` in the row
+next to its pin, and the top's clock tree starts behind it. In 1.2.2 the
+`clk` port net ran 1.2 mm to the tree's root with 140 fF of wire. The chip
+sees the view's pin as one lumped capacitance while the routed net's
+resistance shields most of it from the driver, so the views' clock-tree
+tables had to be moved by up to 41 ps to stay pessimistic, and the view check
+missed its 50 ps bracket. With the buffer the port nets are 23 um long and
+the tables move by at most 8.4 ps (`runs/signoff_7.rst`).
+
+One `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of c73cd94
+with an empty `build/` rebuilt both levels to GDS without a stop and ended
+`SIGNOFF PASS` at both (`signoff_vsi_channel_13`, `signoff_vsi_top_13`).
+Every own check of that run passes, the view check `make timing-model`
+included: the clock-tree figures lie 10 to 18 ps outside the registers'
+latencies, against its bracket of 50 ps, and every port figure of the pairs
+reads 1 to 18 ps less slack than the flat block.
+The release runs on its databases pass with nothing open
+(`release_vsi_channel_9`, 30 checks, and `release_vsi_top_8`, 31 checks). The
+partition's databases and figures are those of 1.2.2. No metal-only ECO or
+patch was used. The ECO passes are part of the flow and ran inside that run.
+
+<img src="runs/vsi_top_routed.png" width="800" alt="routed vsi_top of the release 1.2.3 sign-off run of c73cd94: four three-lane partitions side by side, the top's logic and three SRAMs in the centre column, the south pins beside u_image">
+
+<img src="runs/vsi_channel_routed.png" width="500" alt="routed vsi_channel from the eco database of the release 1.2.2 sign-off run of c5b14ec, which the run of c73cd94 rebuilt unchanged: the SRAM column on the west side, the engine and lanes to the east">
+
 ## Release 1.2.2
 
 Release 1.2.2 is commit c5b14ec (tagged `v1.2.2`). It changes the top's RTL
@@ -40,10 +69,6 @@ pessimistic side (30 figures, `runs/signoff_6.rst`). Release 1.2.1's views
 were up to 49 ps outside. The bracket was kept, so this is a listed miss.
 No metal-only ECO or patch was used. The ECO passes are part of the flow
 and ran inside that run.
-
-<img src="runs/vsi_top_routed.png" width="800" alt="routed vsi_top of the release 1.2.2 sign-off run of c5b14ec: four three-lane partitions side by side, the top's logic and three SRAMs in the centre column, the south pins beside u_image">
-
-<img src="runs/vsi_channel_routed.png" width="500" alt="routed vsi_channel from the eco database of the release 1.2.2 sign-off run of c5b14ec: the SRAM column on the west side, the engine and lanes to the east">
 
 ## Release 1.2.1
 
@@ -188,39 +213,39 @@ locked limits beside it as for any build, and run the same targets:
 
 ## Targets and measured results
 
-Figures of 1.2.2 come from the sign-off run of c5b14ec
-(`signoff_vsi_channel_12`, `signoff_vsi_top_12`, `runs/signoff_6.rst`) and
-the own checks on its `eco` databases. Figures of 1.2 come from the sign-off
-run of 3dff3fd on 0.1.4 (`runs/library_1.rst`), and the run of 3a2440e
-(release 1.2.1) rebuilt the same databases byte for byte
-(`runs/views_2.rst`).
+Figures of 1.2.3 come from the sign-off run of c73cd94
+(`signoff_vsi_channel_13`, `signoff_vsi_top_13`, `runs/signoff_7.rst`) and
+the own checks on its `eco` databases. Figures of 1.2.2 come from the
+sign-off run of c5b14ec (`signoff_vsi_channel_12`, `signoff_vsi_top_12`,
+`runs/signoff_6.rst`). The partition's databases of the two runs are the
+same byte for byte.
 
-| target | required | 1.2.2 | 1.2 and 1.2.1 |
+| target | required | 1.2.3 | 1.2.2 |
 | --- | --- | --- | --- |
-| verdict | `SIGNOFF PASS` | PASS at both levels, release runs pass | PASS at both levels |
-| core clock, setup, slow corner with OCV | 100 MHz, slack >= 0 | partition +0.083 ns, top +0.308 ns | partition +0.114 ns, top +0.358 ns |
-| hold, slow and fast | slack >= 0 | partition +0.032 ns, top +0.055 ns | partition +0.029 ns, top +0.073 ns |
+| verdict | `SIGNOFF PASS` | PASS at both levels, release runs pass | PASS at both levels, release runs pass |
+| core clock, setup, slow corner with OCV | 100 MHz, slack >= 0 | partition +0.083 ns, top +0.384 ns | partition +0.083 ns, top +0.308 ns |
+| hold, slow and fast | slack >= 0 | partition +0.032 ns, top +0.080 ns | partition +0.032 ns, top +0.055 ns |
 | column pair | `pair_cycles * lanes <= 800` | 257 x 3 = 771 | 257 x 3 = 771 |
 | frame, from a profile's first beat to its frame's last energy beat on one channel, energies taken at once | `4 * sweep + overhead <= 12,500,000` | 4 x 518,112 + 560,884 = 2,633,332 cycles | 2,633,332 cycles |
 | die area, partition | at most 2,420,000 um2 | 1680.00 x 1421.70 um, 2,388,456 um2 | the same |
 | die area, block | at most 12,450,000 um2, about 5:1 | 7813.44 x 1576.26 um (4.96:1), 12,316,013 um2 | the same |
 | channels between partitions | at most 30 um | 20.16 um | 20.16 um |
-| cells of the partition | estimate 17,000 | 38,924 after synthesis (30,833 without ABC buffers), 43,858 placed | 38,924 (30,833), 43,855 placed |
-| cells of the top | estimate 12,000 | 17,678 after synthesis, 23,796 placed | 17,778, 23,882 placed |
+| cells of the partition | estimate 17,000 | 38,924 after synthesis (30,833 without ABC buffers), 43,858 placed | the same |
+| cells of the top | estimate 12,000 | 17,678 after synthesis, 23,856 placed | 17,678, 23,796 placed |
 | utilization | (none stated) | partition 57.8%, top 86.0% | partition 57.8%, top 86.0% |
-| power at typical | (none stated) | partition 39.88 mW, top 186.5 mW | partition 39.87 mW, top 186.2 mW |
-| static IR drop | 2.0% partition, 1.0% top | partition 0.131%, top 0.162% | partition 0.131%, top 0.176% |
+| power at typical | (none stated) | partition 39.88 mW, top 186.5 mW | partition 39.88 mW, top 186.5 mW |
+| static IR drop | 2.0% partition, 1.0% top | partition 0.131%, top 0.172% | partition 0.131%, top 0.162% |
 | DRC and LVS | clean, no waiver | clean at both levels with the kit's main rules | the same |
-| clock trunks on Metal4 and Metal5 | no trunk wire below Metal4 | none, 459 and 289 trunk nets traced through clock gates and partition clock pins | none, 455 and 285 trunk nets traced to the first clock gate or partition pin |
-| clock slew at typical | 150 ps | partition 98 ps, top 65 ps | partition 96 ps, top 70 ps |
-| port-register clock spread, slow | 0.5 ns | partition 0.297 ns, top 0.176 ns | partition 0.293 ns, top 0.186 ns |
-| SRAM data output load, slow | 64 fF | partition 10.7 fF, top 52.5 fF | partition 10.2 fF, top 55.0 fF |
-| benches and coverage | pass, 90% lines and branches | both levels pass; partition 99.2/98.1%, top 99.5/98.3% | partition 99.2/98.1%, top 99.7/98.4% |
-| mutants | caught or proved | pass at both levels | the draw of 1.1, every survivor proved equivalent |
-| partition bench time | 40 s for its runs | 57.4 s, a listed miss | 64.6 s, a listed miss |
-| own checks | pass | pass except `make timing-model` (clock-tree figures up to 50.97 ps outside the registers against 50 ps), a listed miss | pass |
+| clock trunks on Metal4 and Metal5 | no trunk wire below Metal4 | none, 459 and 291 trunk nets | none, 459 and 289 trunk nets |
+| clock slew at typical | 150 ps | partition 98 ps, top 75 ps | partition 98 ps, top 65 ps |
+| port-register clock spread, slow | 0.5 ns | partition 0.297 ns, top 0.172 ns | partition 0.297 ns, top 0.176 ns |
+| SRAM data output load, slow | 64 fF | partition 10.7 fF, top 53.2 fF | partition 10.7 fF, top 52.5 fF |
+| benches and coverage | pass, 90% lines and branches | both levels pass; partition 99.2/98.1%, top 99.5/98.3% | the same |
+| mutants | caught or proved | pass at both levels | pass at both levels |
+| partition bench time | 40 s for its runs | 55 s, a listed miss | 57.4 s, a listed miss |
+| own checks | pass | pass | pass except `make timing-model` (clock-tree figures up to 50.97 ps outside the registers against 50 ps), a listed miss |
 
-What is closed and what is open at 1.2.2:
+What is closed and what is open at 1.2.3:
 
 - Closed: a `TABLE_DATA_HI` write that ends normally survives a core reset
   at every cut that `tests/top/run.sh` tries at four clock ratios, and no
@@ -228,17 +253,21 @@ What is closed and what is open at 1.2.2:
   (`runs/table_reset_1.rst`). The nets into clock gates and partition clock
   pins are trunks, routed and checked on Metal4 and Metal5 at both levels
   (`runs/clock_trunks_2.rst`). Both levels signed off in one uninterrupted
-  `make signoff` of c5b14ec, with the release runs passing.
-- Open: `make timing-model` fails on the clock-tree bracket, by up to 0.97 ps
-  on the pessimistic side (`clk` at slow, 30 figures). The
-  figures follow from the up to 41 ps by which the lumped view pin and the
-  routed port net differ at the SDC's driver, plus the 10 ps guard.
-- Open: the partition bench's three runs take 57.4 s against 40 s. The
-  engine-bound runs grow with the pair time, and the bench was not made
-  faster.
+  `make signoff` of c73cd94, every own check passing, with the release runs
+  passing (`runs/signoff_7.rst`).
+- Closed: the view check's clock-tree bracket, missed at 1.2.2, holds with
+  the clock inputs buffered at their pins (10 to 18 ps outside the
+  registers, `runs/signoff_7.rst`).
+- The SDC's driver gives 0.021 to 0.057 ns at the buffered clock pins, below
+  the views' clock axis (0.05 to 0.35 ns) at typical and fast. The timer
+  extrapolates the tables there, and the view check's SDC point covers those
+  edges. An edge faster than 0.021 ns was not tried.
+- Open: the partition bench's three runs take 55 s against 40 s
+  (`signoff_vsi_channel_13`). The engine-bound runs grow with the pair time,
+  and the bench was not made faster.
 - The top's reserved-track DRC (`make rules-drc-top`) is not among the own
-  checks of `make signoff` and was not run on the 1.2.2 GDS. It passed
-  beside the run of 3dff3fd (`runs/library_1.rst`).
+  checks of `make signoff`. Its script ran beside the run of c73cd94 on a
+  copy of that run's top GDS and found no marker at a reserved wire.
 - Open: ORFS's own stage logs outside our hooks (routing, fill, reports, the
   ECO sessions) and Yosys's logs name the kit's Liberty by its path and print
   no revision line. The own scripts, the placement and clock-tree hooks and
@@ -248,7 +277,9 @@ What is closed and what is open at 1.2.2:
   every reserved-track net around the block. The antenna proof tests Metal2
   wires on two inputs and no via (integration notes, Status and limits).
 - Flat timing on the platform's Liberty 0.1.3 was run on the 1.2 databases
-  only, not on 1.2.2's.
+  only, not on 1.2.2's or 1.2.3's.
+- Not traced: the top's setup slack rose by 0.076 ns and its clock-tree step
+  inserted 283 more hold buffers than at 1.2.2.
 
 ## Layout of the repository
 
@@ -292,7 +323,7 @@ Other targets:
 
 | target | what it does |
 | --- | --- |
-| `make signoff` | rebuilds both levels from the checkout to GDS, runs `signoff run` on each, then makes the hand-off views and runs our own checks (3 h 32 min on 15 cores for c5b14ec, beside another run for its first two hours); `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
+| `make signoff` | rebuilds both levels from the checkout to GDS, runs `signoff run` on each, then makes the hand-off views and runs our own checks (3 h 38 min on 15 cores for c73cd94, beside its two release runs and a reserved-track DRC in its second half); `SIGNOFF_FLAGS=--record` records the figures in `runs/signoff.csv` |
 | `make channel-final`, `make channel-abstract` | partition to GDS, then its LEF abstract and one Liberty view per corner, each corner in its own session: the writer's view with its check and clock-to-output arcs measured again on the routed partition with the SDC's derates (`scripts/timing_view.tcl`) |
 | `make channel-eco` | routed-database ECO of the partition in two passes (variants `eco1`, then `eco`), each with the clock trunks held, then its views from the `eco` database on its sign-off extraction |
 | `make top-final`, `make top-eco` | top to GDS with four partitions, then its two-pass routed-database ECO |
