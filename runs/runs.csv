@@ -109,3 +109,4 @@ signoff_vsi_top_13,2026-12-27,c73cd94,vsi_top,signoff,0.384,0.000,0.080,,0,38451
 release_vsi_channel_9,2026-12-27,c73cd94,vsi_channel,signoff,0.083,0.000,0.032,,0,727037,43858,57.8,signoff run --release on the databases of signoff_vsi_channel_13 after --record; SIGNOFF PASS 30 checks; nothing open
 release_vsi_top_8,2026-12-27,c73cd94,vsi_top,signoff,0.384,0.000,0.080,,0,384517,23856,86.0,signoff run --release on the databases of signoff_vsi_top_13 after --record; SIGNOFF PASS 31 checks; nothing open
 rules_drc_top_c73cd94,2026-12-27,c73cd94,vsi_top,drc,,,,,0,,,,scripts/reserved_track_drc.py (the script of make rules-drc-top) on a copy of the top GDS of signoff_vsi_top_13: reserved-track DRC PASS; 6656 metal1_pin_Offgrid markers (the count of the earlier runs; where they lie was not read this time), none at a reserved wire
+mutants_channel_again,2026-12-27,c73cd94,vsi_channel,mutants,,,,,,,,,signoff run --only mutants on the databases of signoff_vsi_channel_13: PASS; mutant 28 proved equivalent (it was listed as a survivor in signoff_vsi_channel_13 where the proof stopped at its frame limit under load); survivors 8 and 110 as before

@@ -134,6 +134,18 @@ gives 0.021 to 0.057 ns there, which lies below the views' clock axis
 extrapolation. The check's SDC point covers those edges, and its two
 boundaries the ends of the axis. An edge faster than 0.021 ns was not tried.
 
+The mutant draws are those of 1.2.2 on the same RTL, and the mutants check
+passes at both levels. In the partition's run, mutant 28 (bit 3 of
+``NEWTON_THREE - alpha`` inverted, ``rtl/chan_coefficient.sv`` line 92) is
+listed as a survivor: the command's equivalence proof, which ended
+"Networks are equivalent" in 2 s in the run of c5b14ec, stopped at its frame
+limit without a verdict while two release runs and a DRC shared the machine.
+``signoff run --only mutants`` on the same databases afterwards
+(``build/signoff/mutants_channel_again``, 1,562 s) proved it equivalent
+again, with 8 and 110 the only survivors, both proved before
+(``runs/mutants_2.rst``). The top's survivors are 32, 92, 99 and 106, as at
+1.2.2.
+
 The release runs on the recorded databases pass with nothing open
 (``release_vsi_channel_9``, 30 checks, and ``release_vsi_top_8``, 31 checks).
 The top's reserved-track DRC (``make rules-drc-top``, outside ``make
