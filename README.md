@@ -20,8 +20,8 @@ next to its pin, and the top's clock tree starts behind it. In 1.2.2 the
 sees the view's pin as one lumped capacitance while the routed net's
 resistance shields most of it from the driver, so the views' clock-tree
 tables had to be moved by up to 41 ps to stay pessimistic, and the view check
-missed its 50 ps bracket. With the buffer the port nets are 23 um long and
-the tables move by at most 8.4 ps (`runs/signoff_7.rst`).
+missed its 50 ps bracket. With the buffer the port nets are 23 and 22 um long
+and the tables move by at most 8.4 ps (`runs/signoff_7.rst`).
 
 One `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of c73cd94
 with an empty `build/` rebuilt both levels to GDS without a stop and ended
@@ -280,6 +280,11 @@ What is closed and what is open at 1.2.3:
   only, not on 1.2.2's or 1.2.3's.
 - Not traced: the top's setup slack rose by 0.076 ns and its clock-tree step
   inserted 283 more hold buffers than at 1.2.2.
+- In `signoff_vsi_channel_13` the command's equivalence proof of mutant 28
+  stopped without a verdict while the machine was shared, so the mutant is
+  listed there as a survivor. `signoff run --only mutants` on the same
+  databases proved it equivalent, as the run of c5b14ec had
+  (`runs/signoff_7.rst`).
 
 ## Layout of the repository
 
