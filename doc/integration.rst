@@ -269,8 +269,8 @@ slower than 0.5 ns. Each clock pin's only load is a ``sg13g2_buf_16`` next to
 it (Outline and pins), so the SDC's ``sg13g2_buf_4`` gives 0.021 to 0.057 ns
 at both clock pins, faster than the clock axis at typical and fast. The timer
 reads the tables there by extrapolation. The view check times the SDC's edges
-and both ends of the axis, so edges from 0.021 to 0.35 ns have been tried, and
-a faster edge has not. The view lumps each port net into its pin capacitance,
+(0.021 to 0.057 ns) and both ends of the axis. No edge faster than 0.021 ns
+was tried. The view lumps each port net into its pin capacitance,
 while the block sees the driver on the routed net, so the two differ at the
 SDC's drivers, by up to 8.4 ps with the clock pins buffered (42 ps in 1.2.2,
 when the ``clk`` port net ran 1.2 mm to the tree's root). Each table is moved
