@@ -92,7 +92,7 @@ asynchronously and released at any time and in any order, because each is
 synchronized inside the block. ``rst_n`` must be held low for 16 ``clk``
 cycles or 5 ``pclk`` cycles, whichever is longer, or for 16 ``clk`` cycles
 while ``pclk`` is stopped. ``presetn`` must be held low for 8 ``pclk`` cycles
-with both clocks running.
+or 5 ``clk`` cycles, whichever is longer.
 
 After ``rst_n`` rises the block clears its memories for at most 1,040 ``clk``
 cycles, and ``prof*_tready`` stays low until then. An APB access while the

@@ -27,9 +27,10 @@ are bypassed.
 
 ``rst_n`` must be held low for 16 ``clk`` cycles or 5 ``pclk`` cycles,
 whichever is longer, and for 16 ``clk`` cycles while ``pclk`` is stopped.
-``presetn`` must be held low for 8 ``pclk`` cycles. These lengths let the
-bridge handshake return to idle in the other domain before the reset ends
-(Catskill-VSI specification, Top level, Resets).
+``presetn`` must be held low for 8 ``pclk`` cycles or 5 ``clk`` cycles,
+whichever is longer. These lengths let the bridge handshake return to idle
+in the other domain before the reset ends (Catskill-VSI specification, Top
+level, Resets).
 
 Core reset alone (``rst_n``)
    Every core register returns to its reset value, counters clear and any

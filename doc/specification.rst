@@ -260,7 +260,7 @@ passes the port straight to the flops, so the tester controls the resets.
 reset       minimum length                                  at the functional period
 =========== =============================================== =============================
 ``rst_n``   the longer of 16 ``clk`` and 5 ``pclk`` cycles  160 ns
-``presetn`` 8 ``pclk`` cycles                               160 ns
+``presetn`` the longer of 8 ``pclk`` and 5 ``clk`` cycles   160 ns
 =========== =============================================== =============================
 
 Every flop that needs a reset clears on assertion, so the pipelines and the
@@ -269,8 +269,11 @@ bridge handshake, which runs in both domains and must be idle on both sides
 when the reset ends. At assertion a request or an acknowledge can be up in
 the other domain. A core reset reaches the APB side through a synchronizer,
 and that side drops ``request`` up to 4 ``pclk`` cycles after the assertion,
-so ``rst_n`` is counted in ``pclk`` cycles as well. Both lengths are derived
-in the top level (Top level, Resets).
+so ``rst_n`` is counted in ``pclk`` cycles as well. An APB reset drops
+``request`` at once, but the core side sees that only at ``clk`` edges and
+drops ``acknowledge`` up to 4 ``clk`` cycles after the assertion, so
+``presetn`` is counted in ``clk`` cycles as well. Both lengths are derived in
+the top level (Top level, Resets).
 
 What each reset must clear:
 
@@ -287,8 +290,8 @@ What each reset must clear:
   harmless, because no energy beat can be offered while the partitions clear.
 * ``presetn`` clears the APB slave and the ``pclk`` half of the bridge. An
   access whose request already reached the core side is completed there, and
-  the core side drops its acknowledge once it sees the request fall, well
-  inside the minimum length. Register contents are not touched.
+  the core side drops its acknowledge once it sees the request fall, inside
+  the minimum length. Register contents are not touched.
 
 The behaviour at the ports during and after each reset, alone and together,
 is given in the interface note (Catskill-VSI interface, Clocks and resets).

@@ -289,9 +289,9 @@ core reset as data. An asserting core reset therefore changes the macro's
 inputs only at a clock edge.
 
 The minimum lengths are the longer of 16 ``clk`` and 5 ``pclk`` cycles for
-``rst_n`` (16 ``clk`` cycles while ``pclk`` is stopped) and 8 ``pclk`` cycles
-for ``presetn``, 160 ns each at the functional periods. They follow from the
-handshake:
+``rst_n`` (16 ``clk`` cycles while ``pclk`` is stopped) and the longer of 8
+``pclk`` and 5 ``clk`` cycles for ``presetn``, 160 ns each at the functional
+periods. They follow from the handshake:
 
 * Core reset. ``core_active`` stays low for the reset plus the two-flop
   release, at least 5 ``pclk`` plus 2 ``clk`` cycles, so the APB side always
@@ -304,13 +304,13 @@ handshake:
   is in progress and ``request`` is already low. At the functional periods
   ``request`` is low within 80 ns and the 16 ``clk`` cycles bind.
 * APB reset. ``request`` falls at once. The bridge sees it within three
-  ``clk`` edges and has dropped ``acknowledge`` by the fourth (40 ns). A
-  ``TABLE_DATA_HI`` write that the bridge has already performed reaches the
-  table whether or not ``acknowledge`` rises. The APB side's
-  synchronizers sample ``acknowledge`` only after release, at least 10
-  ``pclk`` cycles (200 ns) after the reset is asserted, so at the functional
-  periods they find it low. A new request comes at least 12 ``pclk`` cycles
-  after the old one fell, long enough for the bridge to have seen it low.
+  ``clk`` edges and by the fourth (40 ns at 100 MHz) has dropped ``acknowledge`` and
+  returned to ``IDLE``. A ``TABLE_DATA_HI`` write that the bridge has already
+  performed reaches the table whether or not ``acknowledge`` rises.
+  ``presetn`` lasts at least 5 ``clk`` cycles, so the APB side's
+  synchronizers, which sample ``acknowledge`` only after release, find it
+  low. A new request also comes only after release, so the bridge has seen
+  the old one low and cannot serve the old access's fields in its place.
 
 Verification
 ------------
@@ -331,6 +331,7 @@ run                     contents
 ``alignment``           all delivered, timeout with one late channel, a second delivery, a skipped image with the stream held, re-enable clearing one channel, disable completing an image, register reads and error addresses
 ``resets``              accesses while the core is in reset, then APB reset, core reset and both, asserted 0 to 13 ``pclk`` cycles into a write, each at minimum length, with an access in the first cycle after release
 ``table_reset``         a ``TABLE_DATA_HI`` write cut by a core reset of minimum length at every quarter ``clk`` cycle from its setup phase to its ``pready`` and between every pair of clock edges, at ``clk``/``pclk`` of 10/20, 17.7/20.2, 10/40 and 20/20 ns, each cut to a word of its own. One image then shows every word: a write that ended normally must be stored, one that ended with ``pslverr`` must show the old or the new word, and no other word may change
+``apb_reset``           a read of ``ID`` and a ``FRAME_TIMEOUT`` write cut by an APB reset of minimum length at every quarter cycle of the faster clock from the setup phase to one ``clk`` cycle past the longest access and between every pair of clock edges, at ``clk``/``pclk`` of 10/20, 150/20, 200/20, 300/20 and 500/20 ns. A read of ``MTI_SHIFT`` in the first cycle after release must end without ``pslverr`` within 9 ``clk`` plus 11 ``pclk`` cycles and return ``MTI_SHIFT``, and ``FRAME_TIMEOUT`` must then hold the old or the new value. The script also runs 200/20 ns with ``presetn`` held 8 ``pclk`` cycles only, which must fail
 ======================= ==========================================================================================
 
 The result frames are compared beat by beat with the model. The unit bench

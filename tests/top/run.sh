@@ -26,11 +26,27 @@ for run in "+test=case +case=$build/cases/sum_saturation.txt" \
            "+test=table_reset +clk_period=10 +pclk_period=20" \
            "+test=table_reset +clk_period=17.7 +pclk_period=20.2" \
            "+test=table_reset +clk_period=10 +pclk_period=40" \
-           "+test=table_reset +clk_period=20 +pclk_period=20"; do
+           "+test=table_reset +clk_period=20 +pclk_period=20" \
+           "+test=apb_reset +clk_period=10 +pclk_period=20" \
+           "+test=apb_reset +clk_period=150 +pclk_period=20" \
+           "+test=apb_reset +clk_period=200 +pclk_period=20" \
+           "+test=apb_reset +clk_period=300 +pclk_period=20" \
+           "+test=apb_reset +clk_period=500 +pclk_period=20"; do
   result=$("$build/obj/top_tb" $run | tee "$build/last.log" | grep BENCH | tail -1)
   echo "$run: $result"
-  grep '^table_reset' "$build/last.log" || true
+  grep -E '^(table|apb)_reset' "$build/last.log" || true
   grep ERROR "$build/last.log" | head -8 || true
   [ "$result" = "BENCH PASS" ] || status=1
 done
+
+# presetn without its clk term, which must be caught
+run="+test=apb_reset +clk_period=200 +pclk_period=20 +apb_reset_pclk_only"
+result=$("$build/obj/top_tb" $run | tee "$build/last.log" | grep BENCH | tail -1)
+echo "$run: $result (presetn held 8 pclk cycles only, a bad input that must fail)"
+grep '^apb_reset' "$build/last.log" || true
+grep ERROR "$build/last.log" | head -4 || true
+case "$result" in
+  "BENCH FAIL "*" errors") echo "bad input failed as expected" ;;
+  *) echo "ERROR bad input was not caught"; status=1 ;;
+esac
 exit $status

@@ -657,6 +657,165 @@ module top_tb;
              stored, lost, garbled, changed, longest);
   endtask
 
+  // APB RESET CUTS
+  task automatic timed_access(input logic write, input logic [31:0] value, output real latency);
+    real start;
+    fork
+      if (write) begin
+        check_write(12'h034, value, 1'b0);
+      end else begin
+        check_read(12'h000, 32'h5653_4931, 1'b0);
+      end
+      begin
+        @(posedge psel);
+        start = $realtime;
+        @(posedge pready);
+        latency = $realtime - start;
+      end
+    join
+  endtask
+
+  // ID read or FRAME_TIMEOUT write cut by presetn
+  task automatic cut_access(input logic write, input logic [31:0] value, input real offset, input int gap,
+                            input real span, input real hold, output real used, output logic ended,
+                            output logic [31:0] rdata, output logic error, output logic past_end);
+    logic done;
+    real  middle;
+
+    past_end = 1'b0;
+    used = offset;
+    fork
+      apb(write, write ? 12'h034 : 12'h000, value, rdata, error, done);
+      begin
+        @(posedge psel);
+        if (gap >= 0) begin
+          middle = gap_middle($realtime, $realtime + span, gap);
+          past_end = middle < 0;
+          used = past_end ? span : middle - $realtime;
+        end
+        #(used);
+        presetn = 1'b0;
+        #(hold);
+        presetn = 1'b1;
+      end
+    join
+    ended = done;
+  endtask
+
+  task automatic run_apb_reset();
+    logic [31:0] mti_shift;
+    logic [31:0] timeout;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic [31:0] cut_data;
+    logic        error;
+    logic        done;
+    logic        ended;
+    logic        past_end;
+    real         hold;
+    real         latency;
+    real         longest;
+    real         step;
+    real         span;
+    real         offset;
+    real         start;
+    int          steps;
+    int          cuts;
+    int          ended_count;
+    int          failed;
+    int          errors_before;
+    string       access;
+
+    // Known values
+    mti_shift = 32'h9;
+    timeout = 32'h0012_3456;
+    check_write(12'h014, mti_shift, 1'b0);
+    check_write(12'h034, timeout, 1'b0);
+    check_read(12'h014, mti_shift, 1'b0);
+    check_read(12'h034, timeout, 1'b0);
+
+    // Uncut accesses
+    longest = 0;
+    for (int n = 0; n < 16; n++) begin
+      timed_access(n[0], timeout, latency);
+      if (latency > longest) begin
+        longest = latency;
+      end
+    end
+
+    // Reset length, or 8 pclk cycles alone with +apb_reset_pclk_only as a bad input
+    hold = 8 * pclk_period;
+    if (!$test$plusargs("apb_reset_pclk_only") && 5 * clk_period > hold) begin
+      hold = 5 * clk_period;
+    end
+
+    // Cuts a quarter cycle of the faster clock apart from the setup phase to a clk cycle past
+    // the longest access, then one in every gap between clock edges over the same span.
+    // The span is kept off the clock edges, because the last cut comes at its end and a reset
+    // on a pclk edge races the port monitor.
+    step = (clk_period < pclk_period ? clk_period : pclk_period) / 4;
+    span = longest + clk_period + step / 2;
+    steps = int'($ceil(span / step));
+    cuts = 0;
+    ended_count = 0;
+    failed = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      past_end = 1'b0;
+      for (int k = 0; !past_end; k++) begin
+        errors_before = errors;
+        value = 32'h00A0_0000 + 32'(2 * k + kind);
+        access = kind ? "FRAME_TIMEOUT write" : "ID read";
+        if (k <= steps) begin
+          cut_access(kind[0], value, k * step, -1, 0.0, hold, offset, ended, cut_data, error, past_end);
+        end else begin
+          cut_access(kind[0], value, 0.0, k - steps - 1, span, hold, offset, ended, cut_data, error, past_end);
+        end
+        cuts++;
+        if (ended) begin
+          ended_count++;
+        end
+
+        // First access after release, which may take 3 pclk cycles more than the usual bound
+        fork
+          apb(1'b0, 12'h014, 32'h0, rdata, error, done);
+          begin
+            @(posedge psel);
+            start = $realtime;
+          end
+        join
+        latency = $realtime - start;
+        if (!done || error || rdata !== mti_shift || latency > 9 * clk_period + 11 * pclk_period) begin
+          $display("ERROR MTI_SHIFT after presetn %.3f ns into %s: %h pslverr %b, pready %b, %.1f ns",
+                   offset, access, rdata, error, done, latency);
+          errors++;
+        end
+
+        if (kind == 0 && ended && cut_data !== 32'h5653_4931) begin
+          $display("ERROR ID read ended before presetn %.3f ns into it: %h", offset, cut_data);
+          errors++;
+        end
+        if (kind == 1) begin
+          apb(1'b0, 12'h034, 32'h0, rdata, error, done);
+          if (!done || error || (rdata !== value && (ended || rdata !== timeout))) begin
+            $display("ERROR FRAME_TIMEOUT after presetn %.3f ns into its write (ended %b): %h, old %h, new %h",
+                     offset, ended, rdata, timeout, value);
+            errors++;
+          end
+          if (rdata === value) begin
+            timeout = value;
+          end
+        end
+        check_read(12'h000, 32'h5653_4931, 1'b0);
+
+        if (errors != errors_before) begin
+          failed++;
+        end
+      end
+    end
+    $display("apb_reset clk %.2f ns pclk %.2f ns: presetn low %.1f ns, %0d cuts, %0d ended before the reset, %0d failed, %0d errors (longest uncut access %.1f ns)",
+             clk_period, pclk_period, hold, cuts, ended_count, failed, errors, longest);
+  endtask
+
   initial begin
     string test;
     string path;
@@ -677,6 +836,8 @@ module top_tb;
       run_resets();
     end else if (test == "table_reset") begin
       run_table_reset();
+    end else if (test == "apb_reset") begin
+      run_apb_reset();
     end else begin
       if (!$value$plusargs("case=%s", path)) begin
         path = "cases/sum_saturation.txt";
