@@ -23,7 +23,9 @@ signoff`` from a clean checkout of c73cd94 ends ``SIGNOFF PASS`` at both
 levels, and every one of our own checks passes on the same databases
 (``runs/signoff_7.rst``). Release 1.2.2 (commit c5b14ec) had the same RTL
 and missed only the view check's clock-tree bracket, by under 1 ps on the
-pessimistic side (``runs/signoff_6.rst``).
+pessimistic side (``runs/signoff_6.rst``). After c73cd94 the documents give
+``presetn``'s minimum as the longer of 8 ``pclk`` and 5 ``clk`` cycles, with
+the RTL unchanged (``runs/apb_reset_1.rst``).
 
 Release 1.2.1 (commit 3a2440e) is the views' release on the databases of 1.2:
 a late and an early Liberty view for each mode and corner, over input and clock

@@ -110,3 +110,4 @@ release_vsi_channel_9,2026-12-27,c73cd94,vsi_channel,signoff,0.083,0.000,0.032,,
 release_vsi_top_8,2026-12-27,c73cd94,vsi_top,signoff,0.384,0.000,0.080,,0,384517,23856,86.0,signoff run --release on the databases of signoff_vsi_top_13 after --record; SIGNOFF PASS 31 checks; nothing open
 rules_drc_top_c73cd94,2026-12-27,c73cd94,vsi_top,drc,,,,,0,,,,scripts/reserved_track_drc.py (the script of make rules-drc-top) on a copy of the top GDS of signoff_vsi_top_13: reserved-track DRC PASS; 6656 metal1_pin_Offgrid markers (the count of the earlier runs; where they lie was not read this time), none at a reserved wire
 mutants_channel_again,2026-12-27,c73cd94,vsi_channel,mutants,,,,,,,,,signoff run --only mutants on the databases of signoff_vsi_channel_13: PASS; mutant 28 proved equivalent (it was listed as a survivor in signoff_vsi_channel_13 where the proof stopped at its frame limit under load); survivors 8 and 110 as before
+apb_reset_1,2026-12-27,7f83636,vsi_top,rtl,,,,,,,,,tests/top/run.sh +test=apb_reset with pclk 20 ns: presetn at the longer of 8 pclk and 5 clk cycles 0 failed cuts at clk 10 40 100 150 200 300 500 ns; at 8 pclk only 53 118 208 330 failed cuts at clk 150 200 300 500 ns (0 at 10 40 100); the script requires the 8-pclk run at 200 ns to fail

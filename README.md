@@ -39,6 +39,17 @@ patch was used. The ECO passes are part of the flow and ran inside that run.
 
 <img src="runs/vsi_channel_routed.png" width="500" alt="routed vsi_channel from the eco database of the release 1.2.2 sign-off run of c5b14ec, which the run of c73cd94 rebuilt unchanged: the SRAM column on the west side, the engine and lanes to the east">
 
+## Since release 1.2.3
+
+The commits after c73cd94 change documents and the top's unit bench only.
+`presetn`'s minimum is now the longer of 8 `pclk` and 5 `clk` cycles. With
+`clk` much slower than `pclk`, a reset of 8 `pclk` cycles could end before
+the bridge saw `request` fall, and the first access after it then returned
+the cut access's response. `tests/top/run.sh` cuts accesses by an APB reset
+of the new length with `clk` from 10 to 500 ns, and the 8-`pclk` reset must
+fail there at 200 ns (`runs/apb_reset_1.rst`). The RTL, constraints and flow
+are those of c73cd94, so its sign-off runs and figures stand.
+
 ## Release 1.2.2
 
 Release 1.2.2 is commit c5b14ec (tagged `v1.2.2`). It changes the top's RTL
@@ -255,6 +266,10 @@ What is closed and what is open at 1.2.3:
   (`runs/clock_trunks_2.rst`). Both levels signed off in one uninterrupted
   `make signoff` of c73cd94, every own check passing, with the release runs
   passing (`runs/signoff_7.rst`).
+- Closed after 1.2.3: an access in the first cycle after an APB reset of
+  minimum length gets its own response at every cut that
+  `tests/top/run.sh` tries, with `clk` from 10 to 500 ns
+  (`runs/apb_reset_1.rst`).
 - Closed: the view check's clock-tree bracket, missed at 1.2.2, holds with
   the clock inputs buffered at their pins (10 to 18 ps outside the
   registers, `runs/signoff_7.rst`).
@@ -319,7 +334,8 @@ at both levels, the partition flow through global placement with
 `signoff run --early` on its database and the floorplan and scan-chain check
 `scripts/check_floorplan.tcl`, the top's synthesis with `signoff run --early`
 on its netlist, the four-state check `tests/xcheck/run.sh`, the top's unit
-bench `tests/top/run.sh` (table writes cut by a core reset included), the
+bench `tests/top/run.sh` (table writes cut by a core reset and accesses
+cut by an APB reset included), the
 table port check `scripts/table_port_check.py` on the RTL with its plant, and
 the planted slot faults of `tests/engine/faults.sh`, each of which must fire
 its own assertion, and ends with a line `ci: N passed, N failed`.
